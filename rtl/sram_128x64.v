@@ -1,6 +1,6 @@
-// --------------------------------------------------------------------------
-// sram_128x64.v  chroma store, one 128x64 macro
-// --------------------------------------------------------------------------
+// ----------------------------------------------------------------------------
+// sram_128x64.v    Chroma store, one 128x64 macro
+// ----------------------------------------------------------------------------
 
 module sram_128x64 (
     input         clk,
@@ -11,13 +11,13 @@ module sram_128x64 (
     output [63:0] rdata
 );
 
-fakeram7_128x64 u_macro (
-    .clk     (clk),
-    .ce_in   (ce),
-    .we_in   (we),
-    .addr_in (addr),
-    .wd_in   (wdata),
-    .rd_out  (rdata)
-);
+    fakeram7_128x64 u_macro (
+        .clk     (clk),
+        .ce_in   (ce),
+        .we_in   (we),
+        .addr_in (addr),
+        .wd_in   (wdata),
+        .rd_out  (rdata)
+    );
 
 endmodule

@@ -1,6 +1,6 @@
-// --------------------------------------------------------------------------
-// sram_256x32.v  cost bank, one 256x32 macro
-// --------------------------------------------------------------------------
+// ----------------------------------------------------------------------------
+// sram_256x32.v    Cost bank, one 256x32 macro
+// ----------------------------------------------------------------------------
 
 module sram_256x32 (
     input         clk,
@@ -11,13 +11,13 @@ module sram_256x32 (
     output [31:0] rdata
 );
 
-fakeram7_256x32 u_macro (
-    .clk     (clk),
-    .ce_in   (ce),
-    .we_in   (we),
-    .addr_in (addr),
-    .wd_in   (wdata),
-    .rd_out  (rdata)
-);
+    fakeram7_256x32 u_macro (
+        .clk     (clk),
+        .ce_in   (ce),
+        .we_in   (we),
+        .addr_in (addr),
+        .wd_in   (wdata),
+        .rd_out  (rdata)
+    );
 
 endmodule

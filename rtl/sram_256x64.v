@@ -1,6 +1,6 @@
-// --------------------------------------------------------------------------
-// sram_256x64.v  staging slot, one 256x64 macro
-// --------------------------------------------------------------------------
+// ----------------------------------------------------------------------------
+// sram_256x64.v    Staging slot, one 256x64 macro
+// ----------------------------------------------------------------------------
 
 module sram_256x64 (
     input         clk,
@@ -11,13 +11,13 @@ module sram_256x64 (
     output [63:0] rdata
 );
 
-fakeram_256x64 u_macro (
-    .clk     (clk),
-    .ce_in   (ce),
-    .we_in   (we),
-    .addr_in (addr),
-    .wd_in   (wdata),
-    .rd_out  (rdata)
-);
+    fakeram_256x64 u_macro (
+        .clk     (clk),
+        .ce_in   (ce),
+        .we_in   (we),
+        .addr_in (addr),
+        .wd_in   (wdata),
+        .rd_out  (rdata)
+    );
 
 endmodule

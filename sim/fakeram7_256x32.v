@@ -1,6 +1,6 @@
-// --------------------------------------------------------------------------
-// fakeram7_256x32.v  256x32 macro simulation model
-// --------------------------------------------------------------------------
+// ----------------------------------------------------------------------------
+// fakeram7_256x32.v    256x32 macro simulation model
+// ----------------------------------------------------------------------------
 
 module fakeram7_256x32 (
     output reg [31:0] rd_out,
@@ -11,18 +11,18 @@ module fakeram7_256x32 (
     input             ce_in
 );
 
-reg [31:0] mem [0:255];
+    reg [31:0] mem [0:255];
 
-// The macro does not return data on a write, so the output goes unknown.
-always @(posedge clk) begin
-    if (ce_in) begin
-        if (we_in) begin
-            mem[addr_in] <= wd_in;
-            rd_out <= {32{1'bx}};
-        end else begin
-            rd_out <= mem[addr_in];
+    // The macro does not return data on a write, so the output goes unknown.
+    always @(posedge clk) begin
+        if (ce_in) begin
+            if (we_in) begin
+                mem[addr_in] <= wd_in;
+                rd_out <= {32{1'bx}};
+            end else begin
+                rd_out <= mem[addr_in];
+            end
         end
     end
-end
 
 endmodule
