@@ -1,0 +1,255 @@
+// ----------------------------------------------------------------------------
+// reg_block.v    Register port and configuration registers
+// ----------------------------------------------------------------------------
+
+module reg_block #(
+    parameter LANES = 4
+) (
+    input              reg_clk,
+    input              reg_rst,
+    input              scan_en,
+
+    input              reg_req,
+    input              reg_write,
+    input      [15:0]  reg_addr,
+    input      [31:0]  reg_wdata,
+    output reg         reg_ack,
+    output reg [31:0]  reg_rdata,
+
+    output     [697:0] cfg_bits,
+    output reg         cfg_send,
+    input              cfg_sent,
+    input      [31:0]  status
+);
+
+    // ------------------------------------------------------------------------
+    // Register map
+    // ------------------------------------------------------------------------
+
+    localparam [13:0] WORD_ID          = 14'h0000;
+    localparam [13:0] WORD_PIC_SIZE    = 14'h0001;
+    localparam [13:0] WORD_SPLIT_RULES = 14'h0002;
+    localparam [13:0] WORD_STATUS      = 14'h0003;
+    localparam [7:0]  RATE_PAGE        = 8'h01;
+    localparam        RATE_COUNT       = 54;
+
+    localparam [31:0] ID_VALUE = {16'h5350, 8'h01, LANES[7:0]};
+
+    localparam [9:0]  DEFAULT_PIC_WIDTH  = 10'd480;
+    localparam [9:0]  DEFAULT_PIC_HEIGHT = 10'd270;
+    localparam [2:0]  DEFAULT_MIN_QT     = 3'd3;
+    localparam [2:0]  DEFAULT_MAX_BT     = 3'd6;
+    localparam [2:0]  DEFAULT_MIN_BT     = 3'd3;
+    localparam [2:0]  DEFAULT_MAX_EQT    = 3'd6;
+    localparam [2:0]  DEFAULT_MIN_EQT    = 3'd4;
+    localparam [3:0]  DEFAULT_MAX_DEPTH  = 4'd8;
+
+    // ------------------------------------------------------------------------
+    // Port registers
+    // ------------------------------------------------------------------------
+
+    reg        request;
+    reg        write;
+    reg [15:0] address;
+    reg [31:0] write_data;
+
+    always @(posedge reg_clk) begin
+        if (reg_rst) begin
+            request <= 1'b0;
+        end else begin
+            request <= reg_req;
+        end
+    end
+
+    always @(posedge reg_clk) begin
+        write      <= reg_write;
+        address    <= reg_addr;
+        write_data <= reg_wdata;
+    end
+
+    // ------------------------------------------------------------------------
+    // Address decode
+    // ------------------------------------------------------------------------
+
+    wire [13:0] word      = address[15:2];
+    wire [5:0]  rate_word = address[7:2];
+
+    wire hit_pic_size = (word == WORD_PIC_SIZE);
+    wire hit_split    = (word == WORD_SPLIT_RULES);
+    wire hit_rate     = (address[15:8] == RATE_PAGE) && (rate_word < RATE_COUNT);
+    wire hit_config   = hit_pic_size | hit_split | hit_rate;
+
+    // ------------------------------------------------------------------------
+    // Access sequencer
+    // ------------------------------------------------------------------------
+
+    localparam [2:0] STATE_LOAD     = 3'd0;
+    localparam [2:0] STATE_DEFAULTS = 3'd1;
+    localparam [2:0] STATE_IDLE     = 3'd2;
+    localparam [2:0] STATE_WRITE    = 3'd3;
+    localparam [2:0] STATE_ACK      = 3'd4;
+
+    reg  [2:0]  state;
+    reg  [31:0] read_value;
+
+    wire start         = (state == STATE_IDLE) && request;
+    wire config_write  = start && write && hit_config;
+
+    always @(posedge reg_clk) begin
+        if (reg_rst) begin
+            state    <= STATE_LOAD;
+            cfg_send <= 1'b0;
+            reg_ack  <= 1'b0;
+        end else begin
+            case (state)
+                STATE_LOAD: begin
+                    cfg_send <= 1'b1;
+                    state    <= STATE_DEFAULTS;
+                end
+                STATE_DEFAULTS: begin
+                    cfg_send <= 1'b0;
+                    if (cfg_sent) begin
+                        state <= STATE_IDLE;
+                    end
+                end
+                STATE_IDLE: begin
+                    if (config_write) begin
+                        cfg_send <= 1'b1;
+                        state    <= STATE_WRITE;
+                    end else if (request) begin
+                        reg_ack <= 1'b1;
+                        state   <= STATE_ACK;
+                    end
+                end
+                STATE_WRITE: begin
+                    cfg_send <= 1'b0;
+                    if (cfg_sent) begin
+                        reg_ack <= 1'b1;
+                        state   <= STATE_ACK;
+                    end
+                end
+                STATE_ACK: begin
+                    if (!request) begin
+                        reg_ack <= 1'b0;
+                        state   <= STATE_IDLE;
+                    end
+                end
+            endcase
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Read data
+    // ------------------------------------------------------------------------
+
+    always @(posedge reg_clk) begin
+        if (reg_rst) begin
+            reg_rdata <= 32'd0;
+        end else if (start && !write) begin
+            reg_rdata <= read_value;
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Configuration registers
+    // ------------------------------------------------------------------------
+
+    reg [9:0]   pic_width;
+    reg [9:0]   pic_height;
+    reg [2:0]   min_qt;
+    reg [2:0]   max_bt;
+    reg [2:0]   min_bt;
+    reg [2:0]   max_eqt;
+    reg [2:0]   min_eqt;
+    reg [3:0]   max_depth;
+    reg [647:0] rates;
+
+    wire config_clk;
+
+    clock_gate u_config_gate (
+        .clk         (reg_clk),
+        .enable      (config_write),
+        .rst         (reg_rst),
+        .test_enable (scan_en),
+        .gclk        (config_clk)
+    );
+
+    always @(posedge config_clk) begin
+        if (reg_rst) begin
+            pic_width  <= DEFAULT_PIC_WIDTH;
+            pic_height <= DEFAULT_PIC_HEIGHT;
+            min_qt     <= DEFAULT_MIN_QT;
+            max_bt     <= DEFAULT_MAX_BT;
+            min_bt     <= DEFAULT_MIN_BT;
+            max_eqt    <= DEFAULT_MAX_EQT;
+            min_eqt    <= DEFAULT_MIN_EQT;
+            max_depth  <= DEFAULT_MAX_DEPTH;
+        end else if (config_write) begin
+            if (hit_pic_size) begin
+                pic_width  <= write_data[12:3];
+                pic_height <= write_data[28:19];
+            end
+            if (hit_split) begin
+                min_qt    <= write_data[2:0];
+                max_bt    <= write_data[6:4];
+                min_bt    <= write_data[10:8];
+                max_eqt   <= write_data[14:12];
+                min_eqt   <= write_data[18:16];
+                max_depth <= write_data[23:20];
+            end
+        end
+    end
+
+    integer index;
+
+    always @(posedge config_clk) begin
+        if (reg_rst) begin
+            rates <= 648'd0;
+        end else if (config_write && hit_rate) begin
+            for (index = 0; index < RATE_COUNT; index = index + 1) begin
+                if (rate_word == index[5:0]) begin
+                    rates[12*index +: 12] <= write_data[11:0];
+                end
+            end
+        end
+    end
+
+    wire [23:0] split_rules = {max_depth, 1'b0, min_eqt, 1'b0, max_eqt, 1'b0, min_bt, 1'b0, max_bt, 1'b0, min_qt};
+
+    assign cfg_bits = {rates, split_rules, pic_height, 3'b000, pic_width, 3'b000};
+
+    // ------------------------------------------------------------------------
+    // Read multiplexer
+    // ------------------------------------------------------------------------
+
+    reg [11:0] rate_value;
+
+    always @(*) begin
+        rate_value = 12'd0;
+        for (index = 0; index < RATE_COUNT; index = index + 1) begin
+            if (rate_word == index[5:0]) begin
+                rate_value = rates[12*index +: 12];
+            end
+        end
+    end
+
+    always @(*) begin
+        read_value = 32'd0;
+        if (word == WORD_ID) begin
+            read_value = ID_VALUE;
+        end
+        if (hit_pic_size) begin
+            read_value = {3'b000, pic_height, 3'b000, 3'b000, pic_width, 3'b000};
+        end
+        if (hit_split) begin
+            read_value = {8'd0, split_rules};
+        end
+        if (word == WORD_STATUS) begin
+            read_value = status;
+        end
+        if (hit_rate) begin
+            read_value = {20'd0, rate_value};
+        end
+    end
+
+endmodule
