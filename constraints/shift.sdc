@@ -1,0 +1,124 @@
+# -----------------------------------------------------------------------------
+# shift.sdc : sarissa scan shift mode constraints
+# -----------------------------------------------------------------------------
+# Times in ps, loads in fF.
+
+# =============================================================================
+# Clocks
+# =============================================================================
+create_clock -name clk     -period 10000 [get_ports clk]
+create_clock -name reg_clk -period 10000 [get_ports reg_clk]
+
+set_clock_uncertainty -setup 30 [all_clocks]
+set_clock_uncertainty -hold  8  [all_clocks]
+
+# =============================================================================
+# Mode
+# =============================================================================
+# Shift mode: scan muxes select the chain, clock gates are held open and
+# the reset synchronizers are bypassed, with both clocks at 100 MHz.
+set_case_analysis 1 [get_ports scan_en]
+set_case_analysis 1 [get_ports scan_mode]
+
+# =============================================================================
+# Boundary electrical
+# =============================================================================
+set_load 5 [all_outputs]
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+
+# =============================================================================
+# On-chip variation
+# =============================================================================
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+
+# The SRAM macros have only a typical view, so they get twice the margin
+foreach macro {fakeram7_256x32 fakeram7_128x64 fakeram_256x64} {
+    set_timing_derate -early 0.90 -cell_delay [get_lib_cells */$macro]
+    set_timing_derate -late  1.10 -cell_delay [get_lib_cells */$macro]
+}
+
+# =============================================================================
+# Port budgets
+# =============================================================================
+# Budgets count from the mean clock arrival at the port registers
+source /opt/signoff/sdc.tcl
+set core_clock     [at_mean_arrival clk]
+set register_clock [at_mean_arrival reg_clk]
+
+# West edge, cost input
+set west_inputs  [get_ports {cin_valid cin_data[*]}]
+set west_outputs [get_ports cin_ready]
+set_input_delay  {*}$core_clock -max 400 $west_inputs
+set_input_delay  {*}$core_clock -min 0   $west_inputs
+set_output_delay {*}$core_clock -max 400 $west_outputs
+set_output_delay {*}$core_clock -min 0   $west_outputs
+
+# East edge, tree and chroma output
+set east_inputs  [get_ports {tree_ready chroma_ready}]
+set east_outputs [get_ports {tree_valid tree_data[*] chroma_valid chroma_data[*]}]
+set_input_delay  {*}$core_clock -max 500 $east_inputs
+set_input_delay  {*}$core_clock -min 0   $east_inputs
+set_output_delay {*}$core_clock -max 500 $east_outputs
+set_output_delay {*}$core_clock -min 0   $east_outputs
+
+# South edge, register port
+set south_inputs  [get_ports {reg_req reg_write reg_addr[*] reg_wdata[*]}]
+set south_outputs [get_ports {reg_ack reg_rdata[*]}]
+set_input_delay  {*}$register_clock -max 5000 $south_inputs
+set_input_delay  {*}$register_clock -min 0    $south_inputs
+set_output_delay {*}$register_clock -max 5000 $south_outputs
+set_output_delay {*}$register_clock -min 0    $south_outputs
+
+# South edge, scan. Each chain lies in one clock domain, and both clocks run
+# at the same period here, so the scan ports are timed against both.
+set scan_inputs  [get_ports {scan_in[*]}]
+set scan_outputs [get_ports {scan_out[*]}]
+foreach clock [list $core_clock $register_clock] {
+    set_input_delay  {*}$clock -max 5000 -add_delay $scan_inputs
+    set_input_delay  {*}$clock -min 0    -add_delay $scan_inputs
+    set_output_delay {*}$clock -max 5000 -add_delay $scan_outputs
+    set_output_delay {*}$clock -min 0    -add_delay $scan_outputs
+}
+
+# =============================================================================
+# Resets
+# =============================================================================
+# rst_n and reg_rst_n are asynchronous inputs into two-flop synchronizers.
+# The wire to the first stage is bounded by one clk period, and hold does not
+# apply to an asynchronous input. In shift mode they also reach every
+# register through the scan bypass.
+set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
+set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
+
+# =============================================================================
+# Configuration and status crossing
+# =============================================================================
+# clk and reg_clk are asynchronous. Configuration and status cross as held
+# data under a request/acknowledge handshake through two-flop synchronizers.
+# Each crossing path is bounded by one clk period, so the held data settles
+# before the synchronized request samples it, and hold is not checked across.
+proc crossing_registers {clock patterns} {
+    set found {}
+    foreach cell [all_registers -cells -clock $clock] {
+        set name [get_full_name $cell]
+        foreach pattern $patterns {
+            if {[string match $pattern $name]} {
+                lappend found $cell
+                break
+            }
+        }
+    }
+    return $found
+}
+set register_side [crossing_registers reg_clk {u_reg_block[./]* u_config_sync[./]*}]
+set core_side     [crossing_registers clk {u_config_sync[./]*}]
+
+# Configuration and handshake request, reg_clk to clk
+set_max_delay 1000 -ignore_clock_latency -from $register_side -to $core_side
+set_false_path -hold -from $register_side -to $core_side
+# Status and handshake acknowledge, clk to reg_clk
+set_max_delay 1000 -ignore_clock_latency -from $core_side -to $register_side
+set_false_path -hold -from $core_side -to $register_side
