@@ -1,0 +1,450 @@
+.. ==========================================================================
+.. interface.rst
+.. Ports, formats and registers of Sarissa-PDE
+.. ==========================================================================
+
+======================
+Sarissa-PDE Interface
+======================
+
+Sarissa-PDE has three neighbours. Mode decision sends cost and chroma
+records on the west edge, reconstruction takes the decided tree and the
+committed chroma on the east edge, and the host reaches the registers on
+the south edge, where the scan ports also lie. This document gives what
+each of them sees at the ports of ``sarissa``. The function behind the
+ports is defined in the Sarissa-PDE Specification.
+
+
+--------------------------------------------------------------------------
+1  Ports
+--------------------------------------------------------------------------
+
+1.1  Port list
+==============
+
+Every port of the top module is listed below. The parameter ``LANES``
+(2 to 6, default 4) changes no port. ``SCAN_CHAINS`` is fixed at 32.
+
+=================  ====  =====  =========  =====  =================================================
+Port               Dir   Width  Clock      Edge   Function
+=================  ====  =====  =========  =====  =================================================
+``clk``            in    1                 south  core clock
+``rst_n``          in    1      clk        south  core reset, active low
+``reg_clk``        in    1                 south  register clock, asynchronous to clk
+``reg_rst_n``      in    1      reg_clk    south  register reset, active low
+``cin_valid``      in    1      clk        west   input beat valid
+``cin_data``       in    256    clk        west   four 64-bit records
+``cin_ready``      out   1      clk        west   input beat accepted when valid is high
+``tree_valid``     out   1      clk        east   tree word valid
+``tree_data``      out   64     clk        east   tree word
+``tree_ready``     in    1      clk        east   tree word taken when valid is high
+``chroma_valid``   out   1      clk        east   chroma beat valid
+``chroma_data``    out   128    clk        east   chroma beat
+``chroma_ready``   in    1      clk        east   chroma beat taken when valid is high
+``reg_req``        in    1      reg_clk    south  register request
+``reg_write``      in    1      reg_clk    south  1 for a write, 0 for a read
+``reg_addr``       in    16     reg_clk    south  byte address
+``reg_wdata``      in    32     reg_clk    south  write data
+``reg_ack``        out   1      reg_clk    south  register acknowledge
+``reg_rdata``      out   32     reg_clk    south  read data, valid while ``reg_ack`` is high
+``scan_en``        in    1      both       south  scan shift enable, 0 in mode ``func``
+``scan_mode``      in    1      both       south  scan mode, 0 in mode ``func``
+``scan_in``        in    32     both       south  scan chain inputs
+``scan_out``       out   32     both       south  scan chain outputs
+=================  ====  =====  =========  =====  =================================================
+
+All data ports are registered at the boundary, with a flop right behind
+each input pin and right before each output pin. No output depends
+combinationally on an input. The port delays, drivers and loads are given
+in the Sarissa-PDE Specification, section 7.4.
+
+1.2  Valid and ready
+====================
+
+The west and east ports use the same handshake. A beat or word transfers
+on a rising edge of clk at which valid and ready are both high. Once the
+engine raises ``tree_valid`` or ``chroma_valid`` it keeps valid high and
+the data unchanged until the transfer. The only exception is a reset of
+clk, which withdraws the word (section 7.2). The engine may raise or lower
+``cin_ready`` in any cycle, whether ``cin_valid`` is high or not. It
+places no rule on ``cin_valid`` or ``cin_data`` between transfers, and it
+takes ``tree_ready`` and ``chroma_ready`` as they come.
+
+
+--------------------------------------------------------------------------
+2  Cost input
+--------------------------------------------------------------------------
+
+2.1  Beats and records
+======================
+
+A beat on ``cin_data`` holds four 64-bit records. Record slot s (0 to 3)
+is ``cin_data[64s+63:64s]``, and slot 0 comes first in record order. The
+kind of a record is held in bits [63:60]. The record kinds and their
+fields are listed below. Bits not named are ignored.
+
+====  ====================  =========================================================
+Kind  Name                  Fields
+====  ====================  =========================================================
+0     empty                 none, ignored
+1     header                [47:40] ``ctu_x``, [39:32] ``ctu_y``, [15:0] lambda
+2     cost                  [58:48] node word address, [25:0] cost
+3     ancestor chroma cost  [58:48] chroma-cost word address, [25:0] cost
+4     chroma                [59:0] six 10-bit samples, sample 0 in [9:0]
+5     end                   none
+6-15  reserved              counted as format errors, otherwise ignored
+====  ====================  =========================================================
+
+``ctu_x`` and ``ctu_y`` are the unit's column and row, so the unit starts
+at luma sample (64 ``ctu_x``, 64 ``ctu_y``). Node and chroma-cost word
+addresses are those of the node table (Sarissa-PDE Specification,
+section 2).
+
+2.2  Unit
+=========
+
+A unit is sent as the following records, in order:
+
+1. one header;
+2. a cost record for every node that is inside or crossing the picture,
+   and an ancestor chroma cost record for every chroma-cost word whose
+   geometry is inside or crossing, in any order;
+3. 768 chroma records;
+4. one end record.
+
+Words that the source does not write are never read by the engine. If a
+word is written twice the last record wins, and within one beat the
+higher slot is the later record. The first chroma or end record closes
+the cost phase. Empty records may stand anywhere. A beat must not hold
+records of two units, so the source pads the last beat of a unit with
+empty records.
+
+Chroma record j (0 to 767) of a unit is word j mod 384 of copy j / 384,
+so the ancestor copy (0) comes first and the children copy (1) second.
+Copy word i holds word k = i mod 6 of tile t = i / 6, where words 0 to 2
+are Cb and words 3 to 5 are Cr. Word k of a component holds its samples
+6k to 6k+5 in raster order within the 4x4 tile. Samples 16 and 17 of a
+component, the last two slots of its third word, are padding and are
+carried to the output unchanged.
+
+2.3  Format errors
+==================
+
+The records below are format errors. Each one adds 1 to the error count
+in STATUS, which stops at 255, and records around it are unaffected.
+
+=============================================  ========================================
+Record                                         Outcome
+=============================================  ========================================
+reserved kind (6 to 15)                        ignored
+cost, chroma or end record with no open unit   dropped
+header inside an open unit                     ignored, the open unit goes on
+cost record after the cost phase has closed    dropped
+chroma record beyond the 768th                 dropped
+=============================================  ========================================
+
+An end record after fewer than 768 chroma records is not an error. It
+closes the unit, and the chroma words that were not sent keep whatever
+the chroma store held.
+
+2.4  Acceptance rate
+====================
+
+At full rate the engine takes one beat a cycle. ``cin_ready`` is low in
+the following cases:
+
+- while records of the accepted beat that share a bank are written in
+  turn, in slot order;
+- while the staging FIFO drains, four records a cycle;
+- while the staging FIFO is full;
+- while the clk reset is in effect.
+
+A source that sends cost records in ascending address order hits four
+distinct banks in each beat and is not slowed by bank sharing.
+
+
+--------------------------------------------------------------------------
+3  Tree output
+--------------------------------------------------------------------------
+
+The engine sends one 64-bit word for each node of the final tree, in
+depth-first pre-order, with the children of a node in the child order of
+its chosen candidate. Nodes outside the picture are never sent. The word
+format is given below.
+
+=======  ========================================================
+Bits     Field
+=======  ========================================================
+[63]     first word of the unit
+[62]     last word of the unit
+[61:59]  split code (0 NS, 1 QT, 2 BTH, 3 BTV, 4 EQTH, 5 EQTV)
+[58]     chroma flag, set when the chosen split is flagged
+[57]     luma-only node
+[56:53]  x / 4
+[52:49]  y / 4
+[48:46]  log2 w
+[45:43]  log2 h
+[42]     0
+[41:34]  ``ctu_x``
+[33:26]  ``ctu_y``
+[25:0]   decided cost of the node
+=======  ========================================================
+
+A unit whose tree is the root alone sends one word with both bits 63 and
+62 set. A leaf has split code 0 and chroma flag 0.
+
+
+--------------------------------------------------------------------------
+4  Chroma output
+--------------------------------------------------------------------------
+
+Every unit sends exactly 192 chroma beats, three for each tile, with the
+tiles in raster order. Beat b carries words 6t + 2(b mod 3) and
+6t + 2(b mod 3) + 1 of the selected copy of tile t = b / 3, so the three
+beats of a tile carry Cb0 and Cb1, then Cb2 and Cr0, then Cr1 and Cr2.
+The selected copy is the ancestor copy if the tile lies inside a node of
+the final tree whose chosen split is flagged, and the children copy
+otherwise. Tiles outside the picture are sent from the children copy.
+The beat format is given below.
+
+=========  ==========================================
+Bits       Field
+=========  ==========================================
+[59:0]     samples of the first word
+[60]       0
+[61]       ancestor copy used for this tile
+[62]       last beat of the unit
+[63]       first beat of the unit
+[123:64]   samples of the second word
+[127:124]  0
+=========  ==========================================
+
+
+--------------------------------------------------------------------------
+5  Registers
+--------------------------------------------------------------------------
+
+5.1  Register map
+=================
+
+Addresses are byte addresses, and bits [1:0] of ``reg_addr`` are ignored.
+The registers are listed below with their reset values after
+``reg_rst_n``.
+
+========================  ===========  ======  ===============  ===============================================
+Address                   Name         Access  Reset            Fields
+========================  ===========  ======  ===============  ===============================================
+0x0000                    ID           RO      0x5350_01nn      [31:16] 0x5350, [15:8] version 0x01, [7:0] ``LANES``
+0x0004                    PIC_SIZE     RW      0x0870_0F00      [28:16] height, [12:0] width
+0x0008                    SPLIT_RULES  RW      0x0084_6363      see below
+0x000C                    STATUS       RO      0x0000_0000      [31:24] format errors, [23:0] units completed
+0x0100 + 4 (6 L + c)      RATE_L_c     RW      0x0000_0000      [11:0] split-flag rate of candidate c at level L
+========================  ===========  ======  ===============  ===============================================
+
+The reset of PIC_SIZE is a 3840x2160 picture. Bits [2:0] of the width and
+[18:16] of the height are held at 0, so the picture size is a multiple of
+8. The 54 rate registers run from 0x0100 (L = 0, c = 0) to 0x01D4 (L = 8,
+c = 5), with c in the candidate order NS, QT, BTH, BTV, EQTH, EQTV.
+Addresses that are not mapped read 0 and ignore writes. Writes to ID and
+STATUS are ignored. Bits without a field read 0.
+
+The SPLIT_RULES fields hold sizes as log2 of the luma side. Their reset
+values allow every split.
+
+=======  ===============  =====  =======================================================
+Bits     Field            Reset  Meaning
+=======  ===============  =====  =======================================================
+[2:0]    min_qt_log2      3      smallest node side that may take QT
+[6:4]    max_bt_log2      6      largest node side that may take BTH or BTV
+[10:8]   min_bt_log2      3      smallest split side for BTH or BTV
+[14:12]  max_eqt_log2     6      largest node side that may take EQTH or EQTV
+[18:16]  min_eqt_log2     4      smallest split side for EQTH or EQTV
+[23:20]  max_depth        8      splits need depth below this, 8 and up restrict nothing
+=======  ===============  =====  =======================================================
+
+STATUS is the reg_clk copy of a snapshot that the clk side sends whenever
+it changes. Units completed counts tree walks that have ended, modulo
+2^24. The format error count stops at 255. Both counts are cleared by a
+reset of clk, and the copy is cleared by a reset of reg_clk.
+
+5.2  Register port protocol
+===========================
+
+The port uses a four-phase request and acknowledge, synchronous to
+reg_clk:
+
+1. The host raises ``reg_req`` with ``reg_write``, ``reg_addr`` and
+   ``reg_wdata`` stable.
+2. The engine raises ``reg_ack``. For a read, ``reg_rdata`` is valid while
+   ``reg_ack`` is high.
+3. The host lowers ``reg_req``, and may change the other inputs from then.
+4. The engine lowers ``reg_ack``.
+
+A new request may start only once ``reg_ack`` is low. Every access is
+acknowledged, mapped or not. A write to PIC_SIZE, SPLIT_RULES or a rate
+register is acknowledged only after the clk side has captured the new
+configuration. While clk runs outside reset, every access is acknowledged
+within 16 reg_clk cycles of ``reg_req`` rising.
+
+5.3  When a configuration write takes effect
+============================================
+
+The engine takes the configuration at each unit header that it takes
+from the record stream. A write therefore applies to every unit whose
+header is taken after the write's ``reg_ack`` has risen, and to no unit
+whose header was taken before ``reg_req`` rose. A header taken between
+those two points may see the write or not. Because a header waits in the
+staging FIFO while the previous unit owns the banks, the host cannot see
+when it is taken. A write that must apply to unit k and not to unit k-1
+is therefore made after the first tree word of unit k-1 has appeared, and
+the header of unit k is sent only after its acknowledge.
+
+
+--------------------------------------------------------------------------
+6  Requests that meet
+--------------------------------------------------------------------------
+
+The table below gives the outcome wherever two requests can meet on one
+address or resource.
+
++------------------------------------+----------------------------------------------------------+
+| Case                               | Outcome                                                  |
++====================================+==========================================================+
+| Register write during a unit       | The unit in progress keeps the configuration taken at    |
+|                                    | its header. The write takes effect at the next header    |
+|                                    | taken (section 5.3).                                     |
++------------------------------------+----------------------------------------------------------+
+| Header taken in the cycle that the | The header uses the configuration held before the        |
+| clk side captures a write          | capture. The write's acknowledge comes later, so the     |
+|                                    | host cannot tell the two orders apart.                   |
++------------------------------------+----------------------------------------------------------+
+| Read of STATUS while a snapshot is | The read returns either the old or the new snapshot,     |
+| crossing                           | never a mixture.                                         |
++------------------------------------+----------------------------------------------------------+
+| Back-pressure on one east output   | Independent. Each port's valid and data follow its own   |
+| while the other runs               | ready alone, and a stall on one port never holds a word  |
+|                                    | offered on the other. The two ports are coupled only by  |
+|                                    | unit order: the chroma of unit N starts after the tree   |
+|                                    | walk of unit N has ended, and the tree of unit N+1       |
+|                                    | starts after the last chroma beat of unit N has been     |
+|                                    | accepted. Between the last tree words of a unit and its  |
+|                                    | chroma beats the order is free.                          |
++------------------------------------+----------------------------------------------------------+
+| Record for a bank that a lane is   | Cannot happen. The banks are written only while no unit  |
+| reading                            | is being decided, so the record waits in the staging     |
+|                                    | FIFO.                                                    |
++------------------------------------+----------------------------------------------------------+
+| Next unit's header while the       | Waits in the staging FIFO until the tree walk of the     |
+| current unit owns the banks        | current unit ends.                                       |
++------------------------------------+----------------------------------------------------------+
+| Word written twice by the source   | The last record wins. Within one beat the higher slot is |
+|                                    | the later record.                                        |
++------------------------------------+----------------------------------------------------------+
+| Two cost records of one beat in    | Written in turn, in slot order, while ``cin_ready`` is   |
+| one bank                           | low.                                                     |
++------------------------------------+----------------------------------------------------------+
+| Next unit's chroma while the       | Waits in the staging FIFO, then at the port, until the   |
+| current unit's chroma is being     | last chroma beat of the current unit is accepted. The    |
+| sent                               | next unit's decision goes on meanwhile.                  |
++------------------------------------+----------------------------------------------------------+
+| Tree read by the writer and a bank | Cannot happen. The writer reads only after the decision  |
+| write by the ingress               | and the ingress writes only after the walk.              |
++------------------------------------+----------------------------------------------------------+
+| Copy-select bits set by the walk   | Cannot happen. The next walk starts only after the last  |
+| and read by chroma output          | chroma beat of the previous unit has been accepted.      |
++------------------------------------+----------------------------------------------------------+
+
+
+--------------------------------------------------------------------------
+7  Resets
+--------------------------------------------------------------------------
+
+7.1  Reset timing
+=================
+
+Each reset pin is synchronized to its own clock by two flops. The reset
+takes effect at the second rising edge of its clock after the pin is
+sampled low and ends at the second edge after it is sampled high. It must
+be held low for at least 4 cycles of its clock, with the clock running.
+While a reset is in effect no port of its domain accepts or offers a
+transfer. ``cin_ready``, ``tree_valid`` and ``chroma_valid`` are 0 during
+a clk reset, and ``reg_ack`` is 0 during a reg_clk reset. After either
+reset every control output is known (0 or 1) from the first cycle in which
+the reset is in effect.
+
+7.2  Reset of clk alone
+=======================
+
+The effect of a clk reset on each interface is given below.
+
++------------------------------+----------------------------------------------------------+
+| Interface                    | Effect                                                   |
++==============================+==========================================================+
+| West input                   | ``cin_ready`` is 0 while the reset is in effect. Records |
+|                              | already accepted, including those in the staging FIFO,   |
+|                              | are lost. After the reset the ingress discards records   |
+|                              | until a header, and counts an end record without a       |
+|                              | header as a format error. A header offered in the first  |
+|                              | cycle that ``cin_ready`` is high is taken.               |
++------------------------------+----------------------------------------------------------+
+| East outputs                 | ``tree_valid`` and ``chroma_valid`` fall, even when a    |
+|                              | word is held by back-pressure. That word is withdrawn    |
+|                              | and the rest of the unit is not sent. The next unit      |
+|                              | starts with its first-of-unit bits set.                  |
++------------------------------+----------------------------------------------------------+
+| Register port                | Served as usual. A configuration write whose transfer is |
+|                              | in flight is captured after the reset ends, and its      |
+|                              | acknowledge waits until then.                            |
++------------------------------+----------------------------------------------------------+
+| Configuration                | Kept. The next header takes the configuration held       |
+|                              | before the reset, or a later write.                      |
++------------------------------+----------------------------------------------------------+
+| STATUS                       | Both counts restart from 0, and STATUS reads 0 once the  |
+|                              | new snapshot has crossed.                                |
++------------------------------+----------------------------------------------------------+
+
+7.3  Reset of reg_clk alone
+===========================
+
+The effect of a reg_clk reset on each interface is given below.
+
++------------------------------+----------------------------------------------------------+
+| Interface                    | Effect                                                   |
++==============================+==========================================================+
+| Register port                | ``reg_ack`` is 0 and requests are not served while the   |
+|                              | reset is in effect and until the defaults have been      |
+|                              | transferred to the clk side. The transfer of defaults    |
+|                              | starts only once the acknowledge of any interrupted      |
+|                              | transfer has returned to 0. A request that is high when  |
+|                              | this hold-off ends is then served as a new request, so a |
+|                              | request raised in the first cycle after the reset is     |
+|                              | answered after the hold-off.                             |
++------------------------------+----------------------------------------------------------+
+| Registers                    | Return to their reset values. An access interrupted by   |
+|                              | the reset has no effect and must be repeated.            |
++------------------------------+----------------------------------------------------------+
+| Configuration                | The engine keeps the configuration it last took and      |
+|                              | takes the defaults at its next header.                   |
++------------------------------+----------------------------------------------------------+
+| West and east ports          | Unaffected. A unit in progress is decided and sent with  |
+|                              | the configuration taken at its header.                   |
++------------------------------+----------------------------------------------------------+
+| STATUS                       | Reads 0 until the clk side next sends its snapshot,      |
+|                              | which happens at its next change.                        |
++------------------------------+----------------------------------------------------------+
+
+A reset of both clocks returns the whole engine to the state after power-on
+reset, with the defaults in effect from the first header.
+
+
+--------------------------------------------------------------------------
+8  Scan
+--------------------------------------------------------------------------
+
+In mode ``func`` the host holds ``scan_en`` and ``scan_mode`` at 0. In
+mode ``shift`` both are held at 1, both clocks run at 100 MHz, and
+``scan_in[n]`` shifts chain n to ``scan_out[n]``. Each chain holds at most
+400 flops of one clock domain and inverts, because the ASAP7 scan flop has
+only an inverted output. With ``scan_mode`` at 1 the reset synchronizers
+are bypassed, so each internal reset follows its pin. The chains are
+stitched after placement, and ``scan_out`` is 0 in the RTL.

@@ -1,0 +1,759 @@
+.. ==========================================================================
+.. specification.rst
+.. Datasheet of the Sarissa-PDE partition decision engine
+.. ==========================================================================
+
+==========================
+Sarissa-PDE Specification
+==========================
+
+Sarissa-PDE decides the partition of one 64x64 coding tree unit (CTU) for
+the AVS3 broadcast encoder. The mode-decision lanes deliver a
+rate-distortion cost for every candidate block of the unit and two chroma
+reconstructions of the whole unit. The engine weighs six split candidates
+at every node, bottom-up, and returns the best legal tree together with
+the committed chroma reconstruction of each 4x4 chroma tile. It is one
+flat block in ASAP7 with 20 SRAM macros and about 50,000 standard cells
+(estimate), clocked at 1.0 GHz at SS, 0.63 V, 100 C. The encoder carries
+two engines, for 7680x4320 at 30 frames a second.
+
+The ports, record formats and registers are given in the Sarissa-PDE
+Interface document. The names below are used by every file of the
+project.
+
+=============================  ==========================================
+Item                           Name
+=============================  ==========================================
+Top module (flat)              ``sarissa``
+Core clock, port and SDC       ``clk``
+Register clock, port and SDC   ``reg_clk``
+Resets, active low             ``rst_n`` (clk), ``reg_rst_n`` (reg_clk)
+Modes                          ``func``, ``shift``
+Sizing parameter               ``LANES``, 2 to 6, planned 4
+Scan chains                    ``SCAN_CHAINS`` = 32
+=============================  ==========================================
+
+
+--------------------------------------------------------------------------
+1  Function
+--------------------------------------------------------------------------
+
+1.1  Candidate nodes
+====================
+
+A node is a rectangle (x, y, w, h) inside the unit, in luma samples, with
+two state bits. The bit ``lo`` marks a luma-only node. The bit ``qa``
+tells whether QT is still allowed, and it is kept only for squares of 8
+and up. For every other shape ``qa`` is normalised to 1. Sides run from 4
+to 64 and the aspect ratio is at most 8.
+
+Six candidates are weighed at each node. Their index is also the split
+code. The child rectangles are given relative to the node, in child order.
+
+=====  ======  ==================  =========================================================================
+Index  Name    Condition           Children (x, y, w, h)
+=====  ======  ==================  =========================================================================
+0      NS      always              none
+1      QT      w = h, w >= 8, qa   (0,0,w/2,h/2) (w/2,0,w/2,h/2) (0,h/2,w/2,h/2) (w/2,h/2,w/2,h/2)
+2      BTH     h >= 8              (0,0,w,h/2) (0,h/2,w,h/2)
+3      BTV     w >= 8              (0,0,w/2,h) (w/2,0,w/2,h)
+4      EQTH    h >= 16, w >= 8     (0,0,w,h/4) (0,h/4,w/2,h/2) (w/2,h/4,w/2,h/2) (0,3h/4,w,h/4)
+5      EQTV    w >= 16, h >= 8     (0,0,w/4,h) (w/4,0,w/2,h/2) (w/4,h/2,w/2,h/2) (3w/4,0,w/4,h)
+=====  ======  ==================  =========================================================================
+
+A split candidate exists only if every child has both sides of at least 4
+and an aspect ratio of at most 8. A candidate is *flagged* when its node
+is not luma-only and one of its children has a side under 8, because the
+child's 4:2:0 chroma would then fall under four samples. The chroma is
+then coded once at the flagged node, which becomes an ancestor. The
+children of a flagged candidate, and all children of a luma-only node,
+are luma-only. Children of QT have ``qa`` = 1 and children of BTH, BTV,
+EQTH and EQTV have ``qa`` = 0, so QT is never allowed below a binary or
+extended split.
+
+A node record is shared by every path that reaches it. For that reason
+every depth rule is stated by size or by area and none depends on the
+path. The area level of a node is L = log2(w h) - 4, from 0 (4x4) to 8
+(64x64), and its depth is d = 8 - L, counted in halvings of area from
+4,096. The children of one candidate always lie in a single level below
+their parent, so the tree is decided level by level from 0 to 8.
+
+1.2  Decision rule
+==================
+
+Each node is decided from its own cost record, the decided costs of its
+children, the chroma cost of its geometry and the split-flag rates of its
+level. Costs are 26-bit unsigned and every addition saturates.
+
+=================  ============================================================
+Term               Definition
+=================  ============================================================
+sat(v)             min(v, 2^26 - 1)
+t[L][c]            (lambda x rate[L][c]) >> 4, lambda 16 bits, rate 12 bits, t 24 bits
+cost[NS]           sat(own cost + t[L][0])
+cost[c], c = 1..5  sat(sum of child best costs + chroma cost if c is flagged + t[L][c])
+key[c]             {not legal[c], cost[c]}, 27 bits
+winner             least key, ties to the lower candidate index
+=================  ============================================================
+
+The child sum leaves out children that lie outside the picture. All terms
+are non-negative, so the saturated sum does not depend on the order of the
+additions and a lane may read the children in any order. The legal bit
+above the cost makes a masked candidate lose even against a saturated
+legal one.
+
+The decided word replaces the node's input word in its bank. Its format
+is given below.
+
+=======  ==================================================
+Bits     Field
+=======  ==================================================
+[25:0]   best cost (cost of the winner)
+[28:26]  split code of the winner
+[29]     chroma flag, set when the winner is flagged (0 for NS)
+[31:30]  0
+=======  ==================================================
+
+1.3  Legality
+=============
+
+The legality unit gives a legal mask for each node from its descriptor,
+the unit position (``ctu_x``, ``ctu_y``), the picture size and the split
+rules. The split rules are held in log2 of the luma size. Inside nodes
+follow the normal rules below.
+
+==========  ====================================================================
+Candidate   Legal when
+==========  ====================================================================
+NS          always
+any split   it exists and d < max_depth
+QT          log2 w >= min_qt_log2
+BTH         max(log2 w, log2 h) <= max_bt_log2 and log2 h >= min_bt_log2
+BTV         max(log2 w, log2 h) <= max_bt_log2 and log2 w >= min_bt_log2
+EQTH        max(log2 w, log2 h) <= max_eqt_log2 and log2 h >= min_eqt_log2
+EQTV        max(log2 w, log2 h) <= max_eqt_log2 and log2 w >= min_eqt_log2
+==========  ====================================================================
+
+The picture boundary is handled with the remaining width and height of
+the unit, rem_w = min(pic_w - 64 ctu_x, 64) and rem_h = min(pic_h - 64
+ctu_y, 64). The picture width and height are multiples of 8, and the
+source must send only units with rem_w and rem_h of at least 8. Each node
+is then marked as follows.
+
+===============  ==============================  ==================================================
+Mark             Condition                       Effect
+===============  ==============================  ==================================================
+outside          x >= rem_w or y >= rem_h        not walked, cost 0 in a parent's sum, not emitted
+crossing right   not outside, x + w > rem_w      NS masked, forced candidate legal
+crossing bottom  not outside, y + h > rem_h      NS masked, forced candidate legal
+inside           neither                         normal rules
+===============  ==============================  ==================================================
+
+A crossing node keeps its normal rules for the splits and adds a forced
+candidate, which is legal whatever the split rules say, provided that it
+exists. A node crossing the bottom edge only is forced to BTH, one
+crossing the right edge only to BTV, and one crossing both to QT, or to
+both BTH and BTV where QT does not exist for the node. The generator
+checks that every crossing node, for every rem_w and rem_h from 8 to 64
+in steps of 8, has a forced candidate that exists, so every walked node
+has at least one legal candidate. A picture smaller than one unit is
+handled by the same rules.
+
+1.4  Chroma
+===========
+
+A unit holds 64 chroma tiles of 4x4 chroma samples (8x8 luma), numbered
+t = 8 ty + tx in raster order. For every tile the mode decision delivers
+two reconstructions of Cb and Cr. Copy 0 is the ancestor reconstruction,
+coded once for a flagged split. Copy 1 is the children reconstruction,
+coded with the luma blocks. Chroma-coded nodes are aligned to the tile
+grid, so an ancestor always covers whole tiles.
+
+The output chroma of tile t is copy 0 if t lies inside a node of the final
+tree whose chosen split is flagged, and copy 1 otherwise. Tiles outside
+the picture are emitted with copy 1. A decision is final only when the
+node's parent in the final tree has chosen it, because nodes are shared.
+The rollback unit therefore commits tiles as the tree walk reaches each
+emitted node, by one copy-select bit a tile, and never moves sample data.
+The reference model uses the same definition.
+
+
+--------------------------------------------------------------------------
+2  Node table and bank map
+--------------------------------------------------------------------------
+
+2.1  Counts
+===========
+
+The node set, the bank map and the descriptor ROM are produced by the
+node-table generator of the model directory, which also checks them. Its
+summary, with every split legal, reads as follows.
+
+.. code-block:: text
+
+   candidate nodes          1729
+   luma-only nodes          1312
+   ancestor geometries       312
+   bank words used          2041 of 2048
+   words per bank          256 255 255 255 255 255 255 255
+
+The nodes are spread over the nine area levels as given below. Node
+addresses are sorted by level, so each level occupies one address range.
+
+=====  =====  =====  =========  ===========
+Level  Area   Nodes  Luma-only  Addresses
+=====  =====  =====  =========  ===========
+0      16     256    256        0..255
+1      32     480    480        256..735
+2      64     528    400        736..1263
+3      128    288    176        1264..1551
+4      256    104    0          1552..1655
+5      512    48     0          1656..1703
+6      1024   20     0          1704..1723
+7      2048   4      0          1724..1727
+8      4096   1      0          1728
+=====  =====  =====  =========  ===========
+
+An ancestor geometry is a distinct (x, y, w, h) of a non-luma-only node
+that has a flagged candidate. The two ``qa`` variants of a square share
+one chroma-cost word, so 392 nodes read 312 chroma-cost words. With every
+split legal a unit needs 8,617 bank reads (1,729 own words, 392
+chroma-cost words and 6,496 child words) and 1,729 decided-word writes.
+
+2.2  Addresses and banks
+========================
+
+A word address a has 11 bits. The bank is a[2:0] and the row is a[10:3].
+Node words take addresses 0 to 1728 by ascending level, with the root
+last. Within a level the generator orders the nodes so that the children
+of any one candidate have distinct a[2:0] and therefore lie in distinct
+banks. Chroma-cost words take addresses 1729 to 2040, and 2041 to 2047 are
+unused. Bank 0 therefore holds 256 words and banks 1 to 7 hold 255.
+
+2.3  Descriptor ROM
+===================
+
+The generator writes the descriptor ROM as a Verilog module
+(``node_table``) with an 11-bit address and a registered 219-bit
+descriptor, valid one cycle after the address. Addresses 1729 and up
+return zero. The descriptor fields, from the least significant bit, are
+listed below.
+
+===================  ================================================================
+Bits                 Field
+===================  ================================================================
+[3:0]                x / 4
+[7:4]                y / 4
+[10:8]               log2 w (2 to 6)
+[13:11]              log2 h
+[14]                 lo
+[15]                 qa, as normalised
+[20:16]              candidate exists, bit 16 for QT up to bit 20 for EQTV
+[25:21]              candidate flagged, bit 21 for QT up to bit 25 for EQTV
+[26]                 node has a chroma-cost word
+[37:27]              chroma-cost word address, 0 if none
+[41:38]              area level L
+[42]                 last node of its level
+[43+11k+10:43+11k]   child slot k address, k = 0 to 15
+===================  ================================================================
+
+Child slots 0 to 3 belong to QT, 4 and 5 to BTH, 6 and 7 to BTV, 8 to 11
+to EQTH and 12 to 15 to EQTV, each in child order. Slots of a candidate
+that does not exist hold 0.
+
+
+--------------------------------------------------------------------------
+3  Units and sequencing
+--------------------------------------------------------------------------
+
+3.1  Units
+==========
+
+The engine is built from the units below, one module per file. SRAMs,
+clock gates and synchronizers sit behind wrappers.
+
+=====================  =========  ==================================================================
+Module                 Clock      Function
+=====================  =========  ==================================================================
+``record_ingress``     clk        west port, record decode, stations, bank and chroma write requests
+``staging_fifo``       clk        1,024-record FIFO over the four 256x64 macros
+``decision_core``      clk        holds the banks, the lanes and the walker
+``cost_banks``         clk        eight 256x32 banks, arbitration of lane reads and writes
+``node_walker``        clk        walks the node table level by level, issues nodes to free lanes
+``legality_unit``      clk        size, depth and boundary rules, legal mask per node
+``cost_lane``          clk        ``LANES`` copies, child reads, six saturating sums, compare-select
+``chroma_rollback``    clk        eight 128x64 macros, copy-select bits, commit
+``output_writer``      clk        walks the decided tree, emits tree words and chroma beats
+``reg_block``          reg_clk    register port, configuration and status registers
+``config_sync``        both       handshake transfer of configuration and status
+=====================  =========  ==================================================================
+
+3.2  Flow of a unit
+===================
+
+A unit arrives as a header, its cost and chroma-cost records, 768 chroma
+records and an end record. Taking the header latches its fields and the
+active configuration, and starts the weighted-rate table (54 products).
+Cost records are written to their banks. The first chroma or end record
+closes the cost phase, and the decision starts once the cost phase is
+closed and the rate table is ready. Chroma records go to the chroma store
+over the same 4 x 64-bit record bus while the unit is decided.
+
+The walker issues the nodes of each level to free lanes. A lane reads the
+node's own word, its chroma-cost word where a flagged candidate is legal,
+and the children of every legal candidate, one read a cycle, in any order
+that finds a free bank. It then writes the decided word. A level starts
+reading only once the last parent write of the previous level is
+readable.
+
+After the root is decided the writer walks the chosen tree from the root
+in depth-first pre-order, reading the children of a node back to back, and
+emits one tree word a node. The rollback unit sets the copy-select bits of
+each emitted node whose chosen split is flagged. After the walk the writer
+sends the 192 chroma beats of the unit from the selected copies.
+
+3.3  Ownership
+==============
+
+Three resources are handed from unit to unit: the cost banks, the chroma
+store (the eight 128x64 macros) and the 64 copy-select bits. The rules
+below fix who owns each of them. Together they keep a unit from
+overwriting data that an earlier unit has not finished with.
+
+1. The banks are free at reset. A header is taken only while the banks
+   are free, and from then on they belong to that unit.
+2. Chroma records are written only while the chroma store is free, that
+   is after the previous unit's last chroma beat has been accepted.
+   Otherwise the records wait in the staging FIFO. The waiting chroma
+   record still closes the cost phase, so the decision is not delayed.
+3. The tree walk starts when the decision is done and the previous unit's
+   last chroma beat has been accepted. The walk clears the copy-select
+   bits at its start. The banks are released when the walk ends.
+4. Chroma output starts when the walk has ended and the unit's end record
+   has been taken. The chroma store is freed when the unit's last chroma
+   beat is accepted.
+
+Every wait in these rules is for an earlier unit, and no step of an
+earlier unit waits for a later one, so the sequence cannot deadlock. A
+unit's end record is always taken before the next header, because the
+ingress takes records in order. The ingress writes the banks only while
+no unit is being decided and the writer is not walking, and the writer
+reads them only while no unit is being decided, so the three never meet
+on a bank port.
+
+3.4  Staging FIFO
+=================
+
+Records that arrive while the banks or the chroma store are owned wait in
+the staging FIFO, which holds 1,024 records in four single-port macros,
+one for each record slot of the input beat. While the FIFO holds records,
+new beats are written into it. It drains four records a cycle, and the
+port waits while it drains because a single-port macro cannot be written
+and read in the same cycle. An empty FIFO is bypassed. The FIFO does not
+shorten the period. It lets the source run ahead by up to 256 beats while
+a unit is decided or its chroma is held back.
+
+
+--------------------------------------------------------------------------
+4  Throughput and latency
+--------------------------------------------------------------------------
+
+4.1  Required period
+====================
+
+Each engine carries half of a 7680x4320 picture at 30 frames a second,
+which is 120 x 68 x 30 / 2 = 122,400 units a second, the same as one
+3840x2160 stream at 60 frames a second. At 1.0 GHz that allows 8,170
+cycles a unit. The requirement is 8,000 cycles a unit at four lanes and
+8,000 x 4 / ``LANES`` in general, held as a goal on the product of the
+measured period and the lane count (32,000 at most). The testbench reads
+the lane count from the ID register.
+
+4.2  Period estimate
+====================
+
+The serial part of the period is the load of the header and the 2,041
+cost records after the banks are released (511 cycles at four records a
+cycle), the decision, and the tree walk (one node a cycle, 511 nodes for
+the deepest tree). The rate table and the 192 chroma beats of input
+overlap the decision, and the 192 chroma beats of output overlap the next
+unit's load.
+
+The decision time follows from the bank traffic of section 2.1. Four
+lanes on eight single-port banks find a free bank for about 3.3 reads a
+cycle, and the 1,729 decided-word writes also take bank cycles. Each of
+the eight level boundaries costs up to one loop time (10 cycles). The
+resulting estimates are given below, with the worst tree walk. They are
+estimates until the workload run measures the period.
+
+=========================  ========  ========  ========
+Step (cycles)              2 lanes   4 lanes   6 lanes
+=========================  ========  ========  ========
+Record load                511       511       511
+Decision (estimate)        5,500     3,000     2,450
+Tree walk, deepest tree    511       511       511
+Period (estimate)          6,500     4,000     3,450
+Required                   16,000    8,000     5,333
+=========================  ========  ========  ========
+
+At four lanes the estimate leaves a factor of two against the requirement.
+That margin also covers a slow east receiver. Chroma output held back by
+``chroma_ready`` delays only the next tree walk (section 3.3, rule 3),
+and the next unit's load and decision go on meanwhile.
+
+4.3  Child-to-parent loop
+=========================
+
+From the cycle in which a lane issues the last child read of a node to the
+cycle in which the parent's word is readable in its bank (a read issued
+in that cycle returns it) takes at most 10 cycles, when no write
+arbitration stalls it. The loop must reach the farthest bank and come
+back. It is split as follows.
+
+=====  ==========================================  ========
+Cycle  Stage                                       Place
+=====  ==========================================  ========
+1      address station                             midway
+2      bank access (macro captures the address)    bank
+3      read-data register behind the macro         bank
+4      read-data station                           midway
+5      accumulate                                  lane
+6      rate add                                    lane
+7      compare, first stage                        lane
+8      compare, second stage                       lane
+9      write station                               midway
+10     bank write                                  bank
+=====  ==========================================  ========
+
+No stage has a spare cycle, so every bank must lie within one station of
+every lane. The macro's access time is about 0.22 ns plus the 10% derate
+of section 5, which leaves most of cycle 3 for the read-data register's
+setup and the wire to it.
+
+4.4  Ingress bound
+==================
+
+A cost record accepted at the west port is written into its bank at most
+5 cycles later, when it does not wait in the FIFO or for a bank conflict.
+The path has four stages: port register, record decode, one station and
+the bank write, which leaves one cycle of margin for the bank-side input
+register.
+
+Both bounds are checked by assertions in the RTL that owns the path,
+because the testbench cannot see inside the design.
+
+
+--------------------------------------------------------------------------
+5  Memories
+--------------------------------------------------------------------------
+
+All macros come from the ASAP7 platform. Their Liberty views are
+typical-only, so every timing or power figure that rests on them is an
+estimate, and timing applies a 10% derate to them. The table below gives
+their use and area.
+
+=================  =====  ===============  ===========  ===============================================
+Macro              Count  Size (um)        Area (um2)   Use
+=================  =====  ===============  ===========  ===============================================
+fakeram7_256x32    8      8.36 x 42.00     2,809.0      cost banks, one word a node or chroma-cost word
+fakeram7_128x64    8      16.72 x 21.60    2,889.2      chroma store, four macros a copy
+fakeram_256x64     4      16.72 x 42.00    2,809.0      staging FIFO, one macro a record slot
+Total              20                      8,507.1
+=================  =====  ===============  ===========  ===============================================
+
+A chroma copy uses 384 words (64 tiles, six words a tile), spread over its
+four macros by word index modulo 4, so one copy fills 96 of the 128 rows.
+The 128x64 macro ships no simulation model. The project supplies its own
+model with the pins of the LEF. Every macro has all signal pins on M4
+along one long side, the west side in orientation R0.
+
+
+--------------------------------------------------------------------------
+6  Clocks, resets and modes
+--------------------------------------------------------------------------
+
+6.1  Clocks
+===========
+
+The two clocks are asynchronous to each other. Uncertainty is 30 ps for
+setup and 8 ps for hold, with 5% OCV early and late.
+
+===========  ==============  ===============  ====================================
+Clock        func period     shift period     Domain
+===========  ==============  ===============  ====================================
+``clk``      1.0 ns          10 ns            everything but the register block
+``reg_clk``  10 ns           10 ns            register block, its side of the crossing
+===========  ==============  ===============  ====================================
+
+6.2  Reset
+==========
+
+Each reset pin passes a two-flop synchronizer and is synchronous inside,
+because the ASAP7 scan flop has no asynchronous reset. The synchronized
+reset takes effect two clock edges after the pin falls and ends two edges
+after it rises. It is ORed into the enable of every clock gate, inside the
+gate wrapper, so that registers behind a closed gate are reset too. A
+reset must be held for at least 4 cycles of its clock, with the clock
+running. While a reset is in effect no port of its domain accepts or
+offers a transfer: ``cin_ready``, ``tree_valid`` and ``chroma_valid`` are
+0 during a clk reset and ``reg_ack`` is 0 during a reg_clk reset.
+
+In mode ``shift`` the synchronizer is bypassed and the internal reset
+follows the pin directly.
+
+6.3  Reset of clk alone
+=======================
+
+A reset of clk alone clears the engine: the ingress, the FIFO pointers,
+bank and chroma-store ownership, the walker, the lanes, the writer and
+the rollback state. Every ready and valid drops, including a valid held
+by back-pressure, whose word is withdrawn. The unit in flight is lost on
+both sides, together with any records held in the staging FIFO. After the
+reset the ingress discards records until a header arrives, and counts an
+end record without a header as a format error. The next complete unit is
+decided normally, and its first tree word and first chroma beat carry
+the first-of-unit flag.
+
+The register block and both clk-side copies of the configuration keep
+their values, so the engine needs no new register writes. A configuration
+write whose transfer is in flight is completed after the reset ends, and
+its acknowledge waits until then.
+
+6.4  Reset of reg_clk alone
+===========================
+
+A reset of reg_clk alone returns the registers to their defaults and holds
+the register port off (``reg_ack`` 0, requests ignored) until the defaults
+have been transferred to the clk side. The transfer of defaults starts
+only once the acknowledge of any interrupted transfer has returned to 0.
+The engine keeps the configuration it last took and takes the defaults at
+its next header. STATUS reads 0 until the clk side next sends its
+snapshot.
+
+6.5  Configuration and status crossing
+======================================
+
+The register block holds the configuration (698 bits) as the data of a
+four-phase request and acknowledge handshake. The request passes a
+two-flop synchronizer into clk and the acknowledge passes one back into
+reg_clk. The clk side captures the configuration into its received copy
+when it sees the request, and loads its active copy from the received copy
+in the cycle a header is taken. The held data is stable for the whole
+handshake and its path is bounded by a maximum delay of one clk period.
+The status crosses the other way in the same manner. The clk side holds
+a 32-bit snapshot and sends it whenever it changes and no transfer is in
+flight.
+
+6.6  Modes and scan
+===================
+
+Mode ``func`` holds ``scan_en`` and ``scan_mode`` at 0. Mode ``shift``
+holds both at 1 and runs both clocks at 100 MHz. Full scan is stitched
+after placement, with chains of at most 400 flops, each chain in one clock
+domain. ASAP7's scan flop has only an inverted output, so chains invert.
+
+The plan expects about 9,000 flops (estimate). The reg_clk domain holds
+about 850 of them (the 698 configuration bits, the status copy and the
+port), which fills 3 chains. The remaining 8,150 clk flops fill 29
+chains. With 32 chains the average is about 280 flops and a full load
+takes at most 400 shift cycles, 4 us at 100 MHz.
+
+6.7  Clock gating and idle power
+================================
+
+A clock gate sits at the root of each unit's subtree, and station gates
+are nested below it. With no input every gate is closed except those of
+the ingress control, the walker's idle state and the crossing. The
+requirement limits idle standard-cell power (clock running, no input) to
+15% of full load. Both figures are taken at SS, 100 C, where leakage is
+six to fourteen times that at TT. Leakage alone would then be about 10%
+of full load with free use of SLVT, so the leakage budget is part of the
+idle target. Flops and clock buffers are LVT or RVT, SLVT is used only on
+paths that need it (28% of cells at most), and Vt is recovered by slack
+after routing. TT figures are reported beside the SS ones.
+
+
+--------------------------------------------------------------------------
+7  Floorplan
+--------------------------------------------------------------------------
+
+7.1  Outline
+============
+
+The outline is a 2:1 rectangle with the long side east-west, to fit the
+encoder's column between mode decision and reconstruction. The starting
+utilization is 50%, counted as the standard-cell area plus the macro area
+over the core area. The flops are swapped for scan flops after the
+floorplan (SDFHx1, 0.3645 um2, against 0.2916 um2 for DFFHQNx1), so the
+outline is sized from the synthesized cell area plus that increase. The
+area budget is derived below from the planned figures.
+
+==========================================  ===============
+Item                                        Area (um2)
+==========================================  ===============
+Standard cells, 50,000 (estimate)           6,000
+Scan-flop swap, 9,000 x 0.073 (estimate)    660
+Macros (section 5)                          8,507
+Total                                       15,167
+Core at 50% utilization                     30,334
+==========================================  ===============
+
+A 2:1 core of 30,334 um2 measures about 246 by 123 um (estimate). The
+outline is fixed from the first synthesis and locked at RTL freeze. The
+die, not the core, is held to 2:1 (ratio 1.99 to 2.01), so a core margin
+that is equal on all sides leaves the core slightly longer than 2:1.
+
+7.2  Macro placement
+====================
+
+Data flows from west to east. Every macro group is a mirrored pair of
+columns: the west column in MY has its pins on its east side, the east
+column in R0 has its pins on its west side, and the two share a 10 um
+pin channel that opens to the south. Only R0 and MY are used. The groups
+are listed below.
+
+===============  ==========================  ================  ==============================================
+Group            Macros                      Block (um)        Place
+===============  ==========================  ================  ==============================================
+Staging          4 x 256x64, 2 columns of 2  43.4 x 84.0       north-west, set back for the ``cin_*`` wires
+Banks            8 x 256x32, 4 pairs         about 110 x 42.0  middle of the north half, in order B0 to B7
+Chroma store     8 x 128x64, 2 columns of 4  43.4 x 86.4       north-east, set back for the east pin wires
+===============  ==========================  ================  ==============================================
+
+The ingress stands east of and below the staging block. The lanes, walker
+and legality unit lie directly south of the banks, so that every bank is
+within one station of every lane. The writer lies between the banks and
+the chroma store, with its stations south of the chroma store. The
+register block and the crossing take the middle of the south edge.
+
+.. code-block:: text
+
+    +--------------------------------------------------------------------------+
+    |   +-------+       [B0|B1]  [B2|B3]  [B4|B5]  [B6|B7]          +-------+   |
+    |   |stage  |        lanes, walker, legality                   |chroma |   |
+    |   |MY | R0| ingress                                          |MY | R0|   |
+    |   +-------+                                        writer    +-------+   |
+    |   ingress stations      register block, crossing             stations   |
+    +--------------------------------------------------------------------------+
+     west: cin_*          south: reg_*, scan_*, clocks, resets        east: tree_*, chroma_*
+
+Rows narrowed by the 10 um channels get no taps from the stock tap step,
+so the floorplan script places taps in the channels. Each channel leaves
+room for about five hold buffers on each macro input.
+
+7.3  Pins
+=========
+
+Data ports are registered at the boundary, with a flop right behind each
+input pin and right before each output pin. The pins are placed by edge
+as given below. No pin is placed on the north edge.
+
+=====  ====================================================  ====  =====
+Edge   Ports                                                 Pins  Layer
+=====  ====================================================  ====  =====
+West   ``cin_valid``, ``cin_data``, ``cin_ready``            258   M4
+East   ``tree_*`` (66), ``chroma_*`` (130)                   196   M4
+South  ``reg_*`` (83), ``scan_*`` (66), clocks and resets    153   M5
+=====  ====================================================  ====  =====
+
+At the M4 pitch of 0.048 um the 258 west pins need 12.4 um of edge
+packed, against 123 um available, so they are spread over the edge.
+
+7.4  Port timing budgets
+========================
+
+Port delays count from the mean clock arrival at the port registers. The
+budgets left inside the block follow from the period, the port delay and
+the setup uncertainty, before the 5% OCV derate.
+
+=====================================  ===========  ==========  ==========================
+Interface                              Period (ps)  Delay (ps)  Left in the block (ps)
+=====================================  ===========  ==========  ==========================
+West input ``cin_*``                   1,000        400         570, pin to port register
+East output ``tree_*``, ``chroma_*``   1,000        500         470, port register to pin
+South ``reg_*``                        10,000       5,000       4,970
+South ``scan_*``, mode ``shift``       10,000       5,000       4,970
+=====================================  ===========  ==========  ==========================
+
+Each input is driven by a BUFx2 and each output drives 5 fF. The east
+budget is the tightest, and it holds only if the port registers sit next
+to the east pins and their clock arrives close to the mean.
+
+7.5  Power grid and IR drop
+===========================
+
+Signals route on M1 to M7, and M8 and M9 carry only power. The grid has
+M1 and M2 rails, M5 and M6 straps, an M7 to M9 mesh, and M5 straps over
+every macro joined to its M4 supply pins.
+
+The macros are charged 34 mW (1.5 mW for each 256x32 or 128x64 macro and
+2.5 mW for each 256x64), almost all in the north half, where they load
+the grid with about 2.3 W/mm2. Single feed points on an alternating 40 um
+pitch would drop about 5 to 7%. Each rail therefore has its own 40 um
+bump grid, the two grids offset by half a pitch on the diagonal, and each
+bump feeds the block as the M9 strap segments under a 16 um pad. All of
+them are listed as power sources. On a 246 by 123 um die each rail gets
+about 18 bumps, which share the 54 mA of macro current at about 3 mA a
+bump before the standard cells are added.
+
+The static drop limit is 3% of 0.63 V, 18.9 mV on each rail at SS. The
+block is flat, so the whole limit is its own. The drop is checked at SS on
+the first floorplan, before the outline is locked, and on every full run.
+
+7.6  Clock tree
+===============
+
+Both clocks enter at the middle of the south edge. The clk tree is built
+below the root clock gates of the units, and the station gates hang below
+those. The macro clock pins are taken off their own branch and hung on
+the branch of the registers that they talk to, so that each macro and its
+registers are balanced. The tree builder's skew bound keeps the port
+registers close to the mean arrival that the port budgets count from.
+The reg_clk tree serves only the register block and its side of the
+crossing.
+
+
+--------------------------------------------------------------------------
+8  Bus plan
+--------------------------------------------------------------------------
+
+The buses longer than 100 um are planned as given below. The project
+keeps the table and holds it to the routed database, where the routed
+slack of each bus is added. The station counts agree with the latencies
+of section 4.
+
+==========================  ===============  ===========================  =====================  =========
+Bus                         Width            From, to                     Stations               Layers
+==========================  ===============  ===========================  =====================  =========
+Record bus to banks         4 x 64           ingress, banks               1                      M4 to M7
+Chroma records              4 x 64           ingress, chroma store        2                      M6, M7
+Lane read address, data     11 + 32 a lane   lanes, farthest bank         1 each way             M4 to M7
+Lane write                  11 + 32 a lane   lanes, farthest bank         1                      M4 to M7
+Tree read                   11 + 32          writer, banks                1 each way             M6, M7
+Configuration               698              crossing, lanes, legality    1                      M4 to M7
+==========================  ===============  ===========================  =====================  =========
+
+
+--------------------------------------------------------------------------
+9  Targets
+--------------------------------------------------------------------------
+
+The targets of the requirements are listed below with their values. The
+Sarissa-PDE Verification Plan gives the check that measures each one.
+
+==========================================  ================================================
+Target                                      Value
+==========================================  ================================================
+Core clock                                  1.0 GHz, setup and hold, SS and FF, 5% OCV
+Modes                                       ``func`` and ``shift`` (100 MHz)
+Scan                                        full scan, chains of at most 400 flops
+Throughput                                  8,000 x 4 / ``LANES`` cycles a unit at most
+Child-to-parent loop                        10 cycles at most
+West record to bank                         5 cycles at most
+Outline                                     2:1, long side east-west, 50% starting utilization
+Routing layers                              signals M1 to M7, power M8 and M9
+Static IR drop                              3% per rail at SS
+SLVT share                                  28% of cells at most
+Idle standard-cell power                    15% of full load at most, SS, routed parasitics
+Bus plan                                    agrees with the RTL latencies and the routed database
+==========================================  ================================================
