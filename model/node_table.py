@@ -434,6 +434,13 @@ def summary_text(table):
     lines.append("ancestor geometries     %5d" % len(table.ancestors))
     lines.append("bank words used         %5d of %d" % (table.word_count(), WORDS))
     lines.append("words per bank          %s" % " ".join("%d" % c for c in words_per_bank(table)))
+    parents = [n for n in table.nodes if any(table.exists(n, c) for c in SPLITS)]
+    chroma_reads = sum(1 for n in table.nodes if table.has_chroma_word(n))
+    child_reads = sum(len(table.children[n][c] or []) for n in table.nodes for c in SPLITS)
+    lines.append("nodes with a split      %5d" % len(parents))
+    lines.append("reads, all splits legal %5d (own %d, chroma cost %d, children %d)"
+                 % (len(table.nodes) + chroma_reads + child_reads, len(table.nodes),
+                    chroma_reads, child_reads))
     lines.append("")
     lines.append("level  area  nodes  luma-only  addresses")
     ranges = table.ranges
