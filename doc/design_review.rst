@@ -11,9 +11,10 @@ The architecture plan was reviewed before design work by reviewers who
 had no part in it and were given only the requirements and the plan.
 They worked concrete cases through it and reported only faults that they
 could show, each with its failing case. Rows R1 to R9 come from that
-review. Row S1 comes from a second review of the plan. Rows D1 to D5 were found while the specification
-was written, by working the area, the floorplan, the bank traffic and the
-ownership rules through concrete cases.
+review. Row S1 comes from a second review of the plan. Rows D1 to D6
+were found while the specification was written, by working the area, the
+floorplan, the bank traffic, the ownership rules and the resets through
+concrete cases.
 
 
 --------------------------------------------------------------------------
@@ -143,8 +144,19 @@ section 1.2, and check names those of its section 3.
 |     | still reach unit k-1 when unit k-2 is being    |          | of unit k is held until its acknowledge.     |                                |
 |     | decided.                                       |          |                                              |                                |
 +-----+------------------------------------------------+----------+----------------------------------------------+--------------------------------+
+| D6  | The clk side's copy of the configuration has   | medium   | The interface requires the host to send the  | every testbench run, which     |
+|     | no reset, so that it survives a clk reset. At  |          | first header only after the register port    | reads ID before it sends a     |
+|     | power-on a source that sends a header in the   |          | has answered a request, which it does only   | record, on RTL and on netlists |
+|     | first cycles after the resets end, before the  |          | once the defaults have crossed. Holding      | from random starts             |
+|     | defaults have crossed (about eight reg_clk     |          | cin_ready low until the first capture would  |                                |
+|     | cycles), gets a unit decided with an unknown   |          | remove the rule from the host.               |                                |
+|     | configuration. It is unknown in a four-state   |          |                                              |                                |
+|     | simulation and random in the gate-level runs   |          |                                              |                                |
+|     | from random starts.                            |          |                                              |                                |
++-----+------------------------------------------------+----------+----------------------------------------------+--------------------------------+
 
 Every fix is part of the Sarissa-PDE Specification and the Sarissa-PDE
 Interface. Rows D1 and D2 change the floorplan of the plan, row D3
-changes only the period estimate, and rows D4 and D5 add rules to the
-interface without changing the design.
+changes only the period estimate, and rows D4, D5 and D6 add rules to the
+interface without changing the design. Row D6 is met by a rule on the
+host, because the design keeps the configuration through a clk reset.

@@ -114,8 +114,9 @@ A unit is sent as the following records, in order:
 
 Words that the source does not write are never read by the engine. If a
 word is written twice the last record wins, and within one beat the
-higher slot is the later record. The first chroma or end record closes
-the cost phase. Empty records may stand anywhere. A beat must not hold
+higher slot is the later record. The cost phase closes when the first
+chroma record or the end record is taken. Empty records may stand
+anywhere. A beat must not hold
 records of two units, so the source pads the last beat of a unit with
 empty records.
 
@@ -158,6 +159,9 @@ the following cases:
 - while the staging FIFO drains, four records a cycle;
 - while the staging FIFO is full;
 - while the clk reset is in effect.
+
+Records behind a header, chroma record or end record that must wait
+(section 6) wait with it, first in the staging FIFO and then at the port.
 
 A source that sends cost records in ascending address order hits four
 distinct banks in each beat and is not slowed by bank sharing.
@@ -264,8 +268,8 @@ Bits     Field            Reset  Meaning
 
 STATUS is the reg_clk copy of a snapshot that the clk side sends whenever
 it changes. Units completed counts tree walks that have ended, modulo
-2^24. The format error count stops at 255. Both counts are cleared by a
-reset of clk, and the copy is cleared by a reset of reg_clk.
+2^24. The format error count stops at 255. Both counts and the copy are
+cleared by a reset of reg_clk and kept through a reset of clk.
 
 5.2  Register port protocol
 ===========================
@@ -283,8 +287,8 @@ reg_clk:
 A new request may start only once ``reg_ack`` is low. Every access is
 acknowledged, mapped or not. A write to PIC_SIZE, SPLIT_RULES or a rate
 register is acknowledged only after the clk side has captured the new
-configuration. While clk runs outside reset, every access is acknowledged
-within 16 reg_clk cycles of ``reg_req`` rising.
+configuration. While clk runs, in reset or not, every access is
+acknowledged within 16 reg_clk cycles of ``reg_req`` rising.
 
 5.3  When a configuration write takes effect
 ============================================
@@ -298,6 +302,11 @@ staging FIFO while the previous unit owns the banks, the host cannot see
 when it is taken. A write that must apply to unit k and not to unit k-1
 is therefore made after the first tree word of unit k-1 has appeared, and
 the header of unit k is sent only after its acknowledge.
+
+The clk side's copy of the configuration has no reset and is unknown
+after power-on until the defaults have crossed. The port answers no
+request until then, so the host sends the first header only after the
+port has answered one request.
 
 
 --------------------------------------------------------------------------
@@ -343,9 +352,10 @@ address or resource.
 | Two cost records of one beat in    | Written in turn, in slot order, while ``cin_ready`` is   |
 | one bank                           | low.                                                     |
 +------------------------------------+----------------------------------------------------------+
-| Next unit's chroma while the       | Waits in the staging FIFO, then at the port, until the   |
-| current unit's chroma is being     | last chroma beat of the current unit is accepted. The    |
-| sent                               | next unit's decision goes on meanwhile.                  |
+| Next unit's chroma or end record   | Waits in the staging FIFO, then at the port, until the   |
+| while the current unit's chroma is | last chroma beat of the current unit is accepted. The    |
+| being sent                         | next unit's cost phase closes, and its decision starts,  |
+|                                    | only when its first chroma record is taken.              |
 +------------------------------------+----------------------------------------------------------+
 | Tree read by the writer and a bank | Cannot happen. The writer reads only after the decision  |
 | write by the ingress               | and the ingress writes only after the walk.              |
@@ -392,15 +402,15 @@ The effect of a clk reset on each interface is given below.
 |                              | and the rest of the unit is not sent. The next unit      |
 |                              | starts with its first-of-unit bits set.                  |
 +------------------------------+----------------------------------------------------------+
-| Register port                | Served as usual. A configuration write whose transfer is |
-|                              | in flight is captured after the reset ends, and its      |
-|                              | acknowledge waits until then.                            |
+| Register port                | Served as usual. The configuration handshake takes no    |
+|                              | clk reset, so a write in flight is captured and          |
+|                              | acknowledged as usual.                                   |
 +------------------------------+----------------------------------------------------------+
 | Configuration                | Kept. The next header takes the configuration held       |
 |                              | before the reset, or a later write.                      |
 +------------------------------+----------------------------------------------------------+
-| STATUS                       | Both counts restart from 0, and STATUS reads 0 once the  |
-|                              | new snapshot has crossed.                                |
+| STATUS                       | Kept. Both counts go on through the reset, and records   |
+|                              | discarded after it add to the format error count.        |
 +------------------------------+----------------------------------------------------------+
 
 7.3  Reset of reg_clk alone
@@ -423,18 +433,21 @@ The effect of a reg_clk reset on each interface is given below.
 | Registers                    | Return to their reset values. An access interrupted by   |
 |                              | the reset has no effect and must be repeated.            |
 +------------------------------+----------------------------------------------------------+
-| Configuration                | The engine keeps the configuration it last took and      |
-|                              | takes the defaults at its next header.                   |
+| Configuration                | The engine keeps the configuration it last took. A       |
+|                              | header taken before the defaults have crossed takes the  |
+|                              | configuration held before the reset, and later headers   |
+|                              | take the defaults.                                       |
 +------------------------------+----------------------------------------------------------+
 | West and east ports          | Unaffected. A unit in progress is decided and sent with  |
 |                              | the configuration taken at its header.                   |
 +------------------------------+----------------------------------------------------------+
-| STATUS                       | Reads 0 until the clk side next sends its snapshot,      |
-|                              | which happens at its next change.                        |
+| STATUS                       | Both counts restart from 0 and STATUS reads 0.           |
 +------------------------------+----------------------------------------------------------+
 
-A reset of both clocks returns the whole engine to the state after power-on
-reset, with the defaults in effect from the first header.
+A reset of both clocks returns the engine to its state after power-on,
+except that the clk side keeps its copy of the configuration until the
+defaults cross. The defaults are in effect from the first header sent
+after the register port has answered a request (section 5.3).
 
 
 --------------------------------------------------------------------------

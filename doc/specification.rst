@@ -294,10 +294,11 @@ Module                 Clock      Function
 A unit arrives as a header, its cost and chroma-cost records, 768 chroma
 records and an end record. Taking the header latches its fields and the
 active configuration, and starts the weighted-rate table (54 products).
-Cost records are written to their banks. The first chroma or end record
-closes the cost phase, and the decision starts once the cost phase is
-closed and the rate table is ready. Chroma records go to the chroma store
-over the same 4 x 64-bit record bus while the unit is decided.
+Cost records are written to their banks. The cost phase closes when the
+first chroma record or the end record is taken, and the decision starts
+once the cost phase is closed and the rate table is ready. Chroma records
+go to the chroma store over the same 4 x 64-bit record bus while the unit
+is decided.
 
 The walker issues the nodes of each level to free lanes. A lane reads the
 node's own word, its chroma-cost word where a flagged candidate is legal,
@@ -322,10 +323,11 @@ overwriting data that an earlier unit has not finished with.
 
 1. The banks are free at reset. A header is taken only while the banks
    are free, and from then on they belong to that unit.
-2. Chroma records are written only while the chroma store is free, that
-   is after the previous unit's last chroma beat has been accepted.
-   Otherwise the records wait in the staging FIFO. The waiting chroma
-   record still closes the cost phase, so the decision is not delayed.
+2. The chroma store belongs to a unit from the moment its end record is
+   taken until its last chroma beat is accepted. Chroma records and end
+   records are taken only while the store is free, so the next unit's
+   chroma waits, in the staging FIFO, until the previous unit's last beat
+   has been accepted.
 3. The tree walk starts when the decision is done and the previous unit's
    last chroma beat has been accepted. The walk clears the copy-select
    bits at its start. The banks are released when the walk ends.
@@ -397,9 +399,12 @@ Required                   16,000    8,000     5,333
 =========================  ========  ========  ========
 
 At four lanes the estimate leaves a factor of two against the requirement.
-That margin also covers a slow east receiver. Chroma output held back by
-``chroma_ready`` delays only the next tree walk (section 3.3, rule 3),
-and the next unit's load and decision go on meanwhile.
+That margin also covers a slow east receiver. The previous unit's chroma
+output (192 cycles at full rate) runs while the next unit's costs load
+(511 cycles), so at full rate it delays nothing. Output held back by
+``chroma_ready`` for longer than the load delays the next unit's first
+chroma record, and with it the close of the cost phase and the decision,
+by the excess (section 3.3, rule 2).
 
 4.3  Child-to-parent loop
 =========================
@@ -515,9 +520,9 @@ decided normally, and its first tree word and first chroma beat carry
 the first-of-unit flag.
 
 The register block and both clk-side copies of the configuration keep
-their values, so the engine needs no new register writes. A configuration
-write whose transfer is in flight is completed after the reset ends, and
-its acknowledge waits until then.
+their values, so the engine needs no new register writes. The
+configuration handshake and the status counters take no clk reset, so a
+register write in flight completes normally and STATUS keeps its counts.
 
 6.4  Reset of reg_clk alone
 ===========================
@@ -526,9 +531,11 @@ A reset of reg_clk alone returns the registers to their defaults and holds
 the register port off (``reg_ack`` 0, requests ignored) until the defaults
 have been transferred to the clk side. The transfer of defaults starts
 only once the acknowledge of any interrupted transfer has returned to 0.
-The engine keeps the configuration it last took and takes the defaults at
-its next header. STATUS reads 0 until the clk side next sends its
-snapshot.
+The engine keeps the configuration it last took. A header taken before
+the defaults have crossed takes the configuration held before the reset,
+and every later header takes the defaults. The status counters on the clk
+side are cleared as well, through their own synchronizer, so STATUS reads
+0.
 
 6.5  Configuration and status crossing
 ======================================
@@ -543,6 +550,11 @@ handshake and its path is bounded by a maximum delay of one clk period.
 The status crosses the other way in the same manner. The clk side holds
 a 32-bit snapshot and sends it whenever it changes and no transfer is in
 flight.
+
+The received copy has no reset, so after power-on it is unknown until the
+first transfer of defaults. The host must therefore send the first header
+only after the register port has answered a request, because the port
+answers nothing until the defaults have crossed.
 
 6.6  Modes and scan
 ===================
