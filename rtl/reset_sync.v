@@ -20,6 +20,18 @@ module reset_sync (
     end
 
     // Scan bypass
-    assign rst = scan_mode ? ~rst_n : second_stage;
+    // The multiplexer is a kit cell because synthesis otherwise adds the
+    // consensus term, which leaves the pin a path to every register in
+    // functional mode.
+    wire pin_reset  = ~rst_n;
+    wire functional = ~scan_mode;
+
+    AO22x1_ASAP7_75t_R u_bypass (
+        .A1 (scan_mode),
+        .A2 (pin_reset),
+        .B1 (functional),
+        .B2 (second_stage),
+        .Y  (rst)
+    );
 
 endmodule
