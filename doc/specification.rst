@@ -196,6 +196,8 @@ summary, with every split legal, reads as follows.
    ancestor geometries       312
    bank words used          2041 of 2048
    words per bank          256 255 255 255 255 255 255 255
+   nodes with a split       1473
+   reads, all splits legal  8617 (own 1729, chroma cost 392, children 6496)
 
 The nodes are spread over the nine area levels as given below. Node
 addresses are sorted by level, so each level occupies one address range.
@@ -216,9 +218,10 @@ Level  Area   Nodes  Luma-only  Addresses
 
 An ancestor geometry is a distinct (x, y, w, h) of a non-luma-only node
 that has a flagged candidate. The two ``qa`` variants of a square share
-one chroma-cost word, so 392 nodes read 312 chroma-cost words. With every
-split legal a unit needs 8,617 bank reads (1,729 own words, 392
-chroma-cost words and 6,496 child words) and 1,729 decided-word writes.
+one chroma-cost word, so 392 nodes read 312 chroma-cost words. Every node
+that is not outside is decided and written back, the 256 nodes of level 0
+included, so a unit with every split legal makes 8,617 bank reads and
+1,729 decided-word writes.
 
 2.2  Addresses and banks
 ========================

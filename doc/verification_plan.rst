@@ -24,9 +24,12 @@ own scripts.
 1.1  Checks in every run
 ========================
 
-The testbench compares every tree word and every chroma beat, in order,
-with the case's expected files, including the first-of-unit and
-last-of-unit bits. In addition every run checks the following:
+Every run starts by reading the ID register, which also gives the lane
+count, and sends no record before that read is answered, so the defaults
+have crossed to the clk side. The testbench compares every tree word and
+every chroma beat, in order, with the case's expected files, including
+the first-of-unit and last-of-unit bits. In addition every run checks the
+following:
 
 - ``tree_valid`` and ``chroma_valid`` stay high with their data unchanged
   until the transfer, except through a clk reset;
@@ -126,8 +129,8 @@ fires.
 +------------------------+---------------------+-------------------------------------------------------+
 | Bound                  | Owner               | Assertion                                             |
 +========================+=====================+=======================================================+
-| Child-to-parent loop,  | cost lanes or cost  | From the cycle a lane issues the last child read of a |
-| 10 cycles              | banks               | node to the cycle in which the parent word is         |
+| Child-to-parent loop,  | cost lane           | From the cycle a lane issues the last child read of a |
+| 10 cycles              |                     | node to the cycle in which the parent word is         |
 |                        |                     | readable, at most 10 cycles, unless write arbitration |
 |                        |                     | stalled it.                                           |
 +------------------------+---------------------+-------------------------------------------------------+
