@@ -118,9 +118,9 @@ section 1.2, and check names those of its section 3.
 |     | 120 um core from 50% to about 52%.             |          |                                              |                                |
 +-----+------------------------------------------------+----------+----------------------------------------------+--------------------------------+
 | D2  | Macro pins sit on one long side. In a block of | low      | The staging and chroma groups are mirrored   | floorplan check (orientation,  |
-|     | two abutted columns, 33 um wide, the second    |          | pairs of columns (MY and R0) that share a 10 | keep-outs) and bus plan check  |
-|     | column's pins face away from the logic, toward |          | um pin channel opening to the south, 43.4 um |                                |
-|     | the die edge, and its signal pins (552 in a    |          | wide.                                        |                                |
+|     | two abutted columns, 33 um wide, the second    |          | pairs of columns (MY and R0) that share a    | keep-outs) and bus plan check  |
+|     | column's pins face away from the logic, toward |          | 10.8 um pin channel opening to the south,    |                                |
+|     | the die edge, and its signal pins (552 in a    |          | each 44.2 um wide.                           |                                |
 |     | chroma column of four) need a detour around    |          |                                              |                                |
 |     | the block.                                     |          |                                              |                                |
 +-----+------------------------------------------------+----------+----------------------------------------------+--------------------------------+
@@ -154,6 +154,7 @@ section 1.2, and check names those of its section 3.
 |     | simulation and random in the gate-level runs   |          |                                              |                                |
 |     | from random starts.                            |          |                                              |                                |
 +-----+------------------------------------------------+----------+----------------------------------------------+--------------------------------+
+
 
 Every fix is part of the Sarissa-PDE Specification and the Sarissa-PDE
 Interface. Rows D1 and D2 change the floorplan of the plan, row D3

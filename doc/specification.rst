@@ -621,21 +621,26 @@ that is equal on all sides leaves the core slightly longer than 2:1.
 7.2  Macro placement
 ====================
 
-Data flows from west to east. Every macro group is a mirrored pair of
-columns: the west column in MY has its pins on its east side, the east
-column in R0 has its pins on its west side, and the two share a 10 um
-pin channel that opens to the south. Only R0 and MY are used. The groups
-are listed below.
+Data flows from west to east. Every macro group is built of mirrored
+pairs of columns. The west column of a pair, in MY, has its pins on its
+east side, the east column, in R0, has its pins on its west side, and the
+two share a 10.8 um pin channel that opens to the south. Only R0 and MY
+are used. The groups are listed below.
 
 ===============  ==========================  ================  ==============================================
 Group            Macros                      Block (um)        Place
 ===============  ==========================  ================  ==============================================
-Staging          4 x 256x64, 2 columns of 2  43.4 x 84.0       north-west, set back for the ``cin_*`` wires
-Banks            8 x 256x32, 4 pairs         about 110 x 42.0  middle of the north half, in order B0 to B7
-Chroma store     8 x 128x64, 2 columns of 4  43.4 x 86.4       north-east, set back for the east pin wires
+Staging          4 x 256x64, 2 columns of 2  44.2 x 84.0       north-west, set back for the ``cin_*`` wires
+Banks            8 x 256x32, 4 pairs         110.1 x 42.0      middle of the north half, in order B0 to B7
+Chroma store     8 x 128x64, 2 columns of 4  44.2 x 86.4       north-east, set back for the east pin wires
 ===============  ==========================  ================  ==============================================
 
-The ingress stands east of and below the staging block. The lanes, walker
+The chroma store has the ancestor copy (macros 0 to 3) in its west column
+and the children copy in its east column. The staging and chroma blocks
+are set back 10.8 um from the west and east edges, and the bank row is
+centred between them. On a 246 um core that leaves about 13 um on each
+side of the bank row. The ingress stands east of and below the staging
+block. The lanes, walker
 and legality unit lie directly south of the banks, so that every bank is
 within one station of every lane. The writer lies between the banks and
 the chroma store, with its stations south of the chroma store. The
@@ -652,7 +657,7 @@ register block and the crossing take the middle of the south edge.
     +--------------------------------------------------------------------------+
      west: cin_*          south: reg_*, scan_*, clocks, resets        east: tree_*, chroma_*
 
-Rows narrowed by the 10 um channels get no taps from the stock tap step,
+Rows narrowed by the pin channels get no taps from the stock tap step,
 so the floorplan script places taps in the channels. Each channel leaves
 room for about five hold buffers on each macro input.
 

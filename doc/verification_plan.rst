@@ -40,8 +40,8 @@ following:
 - the register port keeps the four-phase order and answers within the
   bound of the Sarissa-PDE Interface, section 5.2;
 - STATUS counts the completed units and the format errors of the run;
-- a watchdog ends the run with a failure if no output moves for 20,000
-  clk cycles.
+- a watchdog ends the run with a failure if no transfer happens for
+  50,000 clk cycles while traffic is due.
 
 A run passes when its last line is ``BENCH PASS``. The twelve runs
 together take less than 40 seconds in the sign-off simulator.
@@ -57,9 +57,10 @@ back-pressure of a run is drawn from its seed: ``tree_ready`` and
 | Run                                  | Stimulus                                             | Checks beyond section 1.1                            |
 +======================================+======================================================+======================================================+
 | ``+test=workload +case=workload``    | Six units of mixed trees with flagged splits, sent   | Prints ``FIGURE ctu_cycles N``, the mean spacing of  |
-|                                      | back to back, every ready held high.                 | the first tree words of units 2 to 6, and ``FIGURE   |
-|                                      |                                                      | lanes N`` from the ID register. Gives the activity   |
-|                                      |                                                      | for power.                                           |
+|                                      | back to back, every ready held high.                 | the first tree words of units 2 to 6, ``FIGURE lanes |
+|                                      |                                                      | N`` from the ID register, and the steady window      |
+|                                      |                                                      | (``steady_start_ns``, ``steady_end_ns``) that gives  |
+|                                      |                                                      | the activity for power.                              |
 +--------------------------------------+------------------------------------------------------+------------------------------------------------------+
 | ``+test=random +case=random1         | Five units each, random costs, split rules, rates    | Bit-exact output under back-pressure from three      |
 | +seed=1``, ``random2 +seed=2``,      | and positions, edge units of 3840x2160 included.     | seeds.                                               |
@@ -83,24 +84,23 @@ back-pressure of a run is drawn from its seed: ``tree_ready`` and
 |                                      | cut unit is sent after the reset, then a header in   | and counted as format errors, the next unit is       |
 |                                      | the first cycle that ``cin_ready`` is high.          | complete (R7).                                       |
 +--------------------------------------+------------------------------------------------------+------------------------------------------------------+
-| ``+test=reg_reset +case=resets``     | A reset of reg_clk alone in mid-traffic, with a      | Units in flight are unaffected, registers read their |
-|                                      | register write in flight, then a request in the      | defaults, the request after the reset is answered,   |
-|                                      | first reg_clk cycle after the reset. The value       | the next header takes the defaults.                  |
-|                                      | written before the reset changes none of the case's  |                                                      |
-|                                      | units.                                               |                                                      |
+| ``+test=reg_reset +case=resets``     | A reset of reg_clk alone in mid-traffic, after       | Units in flight are unaffected, a request during the |
+|                                      | writes that no unit may use, a request raised during | reset is not answered, registers read their          |
+|                                      | the reset, then a request in the first reg_clk cycle | defaults, the request after the reset is answered,   |
+|                                      | after the reset.                                     | the next header takes the defaults.                  |
 +--------------------------------------+------------------------------------------------------+------------------------------------------------------+
 | ``+test=held_reset +case=resets``    | A reset of clk while ``tree_ready`` and then         | Valid falls during the reset and the held word is    |
 |                                      | ``chroma_ready`` hold a word back, then a header in  | withdrawn, no valid is left high after the reset     |
 |                                      | the first cycle that ``cin_ready`` is high.          | (R4), the next unit is complete.                     |
 +--------------------------------------+------------------------------------------------------+------------------------------------------------------+
-| ``+test=chroma_hold +case=resets``   | ``chroma_ready`` high one cycle in four, and held    | Chroma of every unit is bit-exact, no tree word of   |
-|                                      | low for long stretches, while the next units arrive. | unit N+1 comes before the last chroma beat of unit N |
-|                                      | The source also pauses between the cost and the      | is accepted, and no chroma beat of a unit comes      |
-|                                      | chroma records of one unit.                          | before its end record is sent (S1).                  |
+| ``+test=chroma_hold +case=resets``   | ``chroma_ready`` high one cycle in eight, and held   | Chroma of every unit is bit-exact, no tree word of   |
+|                                      | low for 3,000 cycles in mid-unit, while the next     | unit N+1 comes before the last chroma beat of unit N |
+|                                      | units arrive at full rate. The source also pauses    | is accepted, and no chroma beat of a unit comes      |
+|                                      | between the cost and the chroma records of one unit. | before its end record is sent (S1).                  |
 +--------------------------------------+------------------------------------------------------+------------------------------------------------------+
-| ``+test=idle``                       | Reset, then the clocks run with no input, then       | No valid rises and ``cin_ready`` is high during the  |
-|                                      | register reads.                                      | idle window, STATUS stays 0. Prints the window for   |
-|                                      |                                                      | the idle power check.                                |
+| ``+test=idle``                       | Reset and the default registers, then 20,000 cycles  | No valid rises during the idle window and STATUS     |
+|                                      | with both clocks running and no input.               | stays 0. Prints the window (``idle_start_ns``,       |
+|                                      |                                                      | ``idle_end_ns``) for the idle power check.           |
 +--------------------------------------+------------------------------------------------------+------------------------------------------------------+
 
 The reset runs each make an access in the first cycle after the reset
