@@ -435,8 +435,8 @@ The effect of a reg_clk reset on each interface is given below.
 +------------------------------+----------------------------------------------------------+
 | Configuration                | The engine keeps the configuration it last took. A       |
 |                              | header taken before the defaults have crossed takes the  |
-|                              | configuration held before the reset, and later headers   |
-|                              | take the defaults.                                       |
+|                              | clk side's earlier copy, which may hold a write cut by   |
+|                              | the reset, and later headers take the defaults.          |
 +------------------------------+----------------------------------------------------------+
 | West and east ports          | Unaffected. A unit in progress is decided and sent with  |
 |                              | the configuration taken at its header.                   |

@@ -83,7 +83,8 @@ their parent, so the tree is decided level by level from 0 to 8.
 
 Each node is decided from its own cost record, the decided costs of its
 children, the chroma cost of its geometry and the split-flag rates of its
-level. Costs are 26-bit unsigned and every addition saturates.
+level. Costs are 26-bit unsigned and every addition saturates. The
+terms of the rule are defined below.
 
 =================  ============================================================
 Term               Definition
@@ -343,8 +344,8 @@ earlier unit waits for a later one, so the sequence cannot deadlock. A
 unit's end record is always taken before the next header, because the
 ingress takes records in order. The ingress writes the banks only while
 no unit is being decided and the writer is not walking, and the writer
-reads them only while no unit is being decided, so the three never meet
-on a bank port.
+reads them only while no unit is being decided, so the ingress, the
+lanes and the writer never meet on a bank port.
 
 3.4  Staging FIFO
 =================
@@ -484,7 +485,8 @@ along one long side, the west side in orientation R0.
 ===========
 
 The two clocks are asynchronous to each other. Uncertainty is 30 ps for
-setup and 8 ps for hold, with 5% OCV early and late.
+setup and 8 ps for hold, with 5% OCV early and late. The clocks are
+listed below.
 
 ===========  ==============  ===============  ====================================
 Clock        func period     shift period     Domain

@@ -154,8 +154,8 @@ has been seen to fail once on the bad input given in the table.
 +-------------------------+-----------------------------------------------+------------------------------------+
 | Script                  | Check                                         | Bad input that makes it fail       |
 +=========================+===============================================+====================================+
-| Four-state reset check  | A short four-state simulation of the RTL from | Clock-gate wrapper without the     |
-|                         | unknown state. After each reset no control    | reset in its enable (R4).          |
+| Four-state reset check  | A short four-state simulation of the RTL from | The top with the pin of the core   |
+|                         | unknown state. After each reset no control    | reset synchronizer tied inactive.  |
 |                         | output (``cin_ready``, ``tree_valid``,        |                                    |
 |                         | ``chroma_valid``, ``reg_ack``) is unknown.    |                                    |
 +-------------------------+-----------------------------------------------+------------------------------------+
