@@ -105,20 +105,19 @@ section 2).
 
 A unit is sent as the following records, in order:
 
-1. one header;
+1. one header
 2. a cost record for every node that is inside or crossing the picture,
    and an ancestor chroma cost record for every chroma-cost word whose
-   geometry is inside or crossing, in any order;
-3. 768 chroma records;
-4. one end record.
+   geometry is inside or crossing, in any order
+3. 768 chroma records
+4. one end record
 
 Words that the source does not write are never read by the engine. If a
 word is written twice the last record wins, and within one beat the
 higher slot is the later record. The cost phase closes when the first
 chroma record or the end record is taken. Empty records may stand
-anywhere. A beat must not hold
-records of two units, so the source pads the last beat of a unit with
-empty records.
+anywhere. A beat must not hold records of two units, so the source pads
+the last beat of a unit with empty records.
 
 Chroma record j (0 to 767) of a unit is word j mod 384 of copy j / 384,
 so the ancestor copy (0) comes first and the children copy (1) second.
@@ -155,10 +154,10 @@ At full rate the engine takes one beat a cycle. ``cin_ready`` is low in
 the following cases:
 
 - while records of the accepted beat that share a bank are written in
-  turn, in slot order;
-- while the staging FIFO drains, four records a cycle;
-- while the staging FIFO is full;
-- while the clk reset is in effect.
+  turn, in slot order
+- while the staging FIFO drains, four records a cycle
+- while the staging FIFO is full
+- while the clk reset is in effect
 
 Records behind a header, chroma record or end record that must wait
 (section 6) wait with it, first in the staging FIFO and then at the port.

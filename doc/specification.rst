@@ -537,8 +537,8 @@ the register port off (``reg_ack`` 0, requests ignored) until the defaults
 have been transferred to the clk side. The transfer of defaults starts
 only once the acknowledge of any interrupted transfer has returned to 0.
 The engine keeps the configuration it last took. A header taken before
-the defaults have crossed takes the configuration held before the reset,
-and every later header takes the defaults. The status counters on the clk
+the defaults have crossed takes the clk side's earlier copy, which may
+hold a write cut by the reset, and every later header takes the defaults. The status counters on the clk
 side are cleared as well, through their own synchronizer, so STATUS reads
 0.
 

@@ -32,16 +32,15 @@ the first-of-unit and last-of-unit bits. In addition every run checks the
 following:
 
 - ``tree_valid`` and ``chroma_valid`` stay high with their data unchanged
-  until the transfer, except through a clk reset;
-- no port offers or accepts a transfer while its reset is in effect;
+  until the transfer, except through a clk reset
+- no port offers or accepts a transfer while its reset is in effect
 - every unit sent is answered by its whole tree and exactly 192 chroma
-  beats, and nothing is sent for a unit cut by a clk reset after the
-  reset;
+  beats, and nothing more is sent for a unit cut by a clk reset
 - the register port keeps the four-phase order and answers within the
-  bound of the Sarissa-PDE Interface, section 5.2;
-- STATUS counts the completed units and the format errors of the run;
+  bound of the Sarissa-PDE Interface, section 5.2
+- STATUS counts the completed units and the format errors of the run
 - a watchdog ends the run with a failure if no transfer happens for
-  50,000 clk cycles while traffic is due.
+  50,000 clk cycles while traffic is due
 
 A run passes when its last line is ``BENCH PASS``. The twelve runs
 together take less than 40 seconds in the sign-off simulator.
