@@ -48,9 +48,10 @@ together take less than 40 seconds in the sign-off simulator.
 1.2  Runs
 =========
 
-The runs are listed below by their plusargs, which also name them. The
-back-pressure of a run is drawn from its seed: ``tree_ready`` and
-``chroma_ready`` fall at random, and ``cin_valid`` has random gaps.
+The runs are listed below by their plusargs, which also name them. Where
+a run applies random back-pressure, ``tree_ready`` and ``chroma_ready``
+fall and ``cin_valid`` has gaps at rates drawn from the run's seed, which
+is 1 unless given.
 
 +--------------------------------------+------------------------------------------------------+------------------------------------------------------+
 | Run                                  | Stimulus                                             | Checks beyond section 1.1                            |
