@@ -200,8 +200,10 @@ module output_writer (
 
     assign walk_start = decided & ~walking & ~walk_ended & ~chroma_running;
     wire node_ready  = walking & word_ready & desc_ready;
-    wire tree_free   = ~tree_valid | tree_ready;
-    wire node_step   = node_ready & tree_free;
+    // A node waits for an empty tree register rather than for tree_ready,
+    // which keeps the port input off the walk logic. The next node is not
+    // ready before the word has left, so no cycle is lost.
+    wire node_step   = node_ready & ~tree_valid;
     wire last_node   = is_leaf & (frame_count == 4'd0);
 
     always @(posedge clk) begin
@@ -436,8 +438,10 @@ module output_writer (
         end
     end
 
+    // The data register follows the station whenever it is free or leaving,
+    // so the port ready drives a plain enable, and valid marks a real beat.
     always @(posedge output_clk) begin
-        if (chroma_load) begin
+        if (chroma_free_o) begin
             chroma_data <= {4'b0, station_data[119:60],
                             station_beat == 8'd0, station_beat == CHROMA_BEATS - 8'd1, station_ancestor, 1'b0,
                             station_data[59:0]};

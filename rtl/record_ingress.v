@@ -50,23 +50,22 @@ module record_ingress #(
     // Declarations
     // ------------------------------------------------------------------------
 
+    localparam QUEUE_DEPTH = 3;
+
     reg          port_valid;
     reg  [255:0] port_data;
     reg  [7:0]   port_stamp;
 
-    reg          head_valid;
-    reg  [255:0] head_data;
-    reg  [3:0]   head_pending;
+    reg  [2:0]   queue_valid;
+    reg  [255:0] queue_data   [0:QUEUE_DEPTH-1];
+    reg  [3:0]   queue_pending [0:QUEUE_DEPTH-1];
+    reg  [25:0]  queue_kinds  [0:QUEUE_DEPTH-1];
+    reg  [7:0]   queue_stamp  [0:QUEUE_DEPTH-1];
     reg          head_fresh;
     reg          head_first_cycle;
     reg          head_second_cycle;
-    reg  [7:0]   head_stamp;
 
-    reg          next_valid;
-    reg  [255:0] next_data;
-    reg  [3:0]   next_pending;
-    reg  [7:0]   next_stamp;
-
+    wire         bypass;
     reg          read_in_flight;
     wire [255:0] fifo_read_data;
     wire [8:0]   fifo_count;
@@ -87,12 +86,25 @@ module record_ingress #(
 
     reg  [7:0]   cycle_count;
 
+    integer s;
+    integer r;
+
     // ------------------------------------------------------------------------
-    // Clock gate for the beat datapath
+    // Clock gates
     // ------------------------------------------------------------------------
 
     wire accept = cin_valid & cin_ready;
-    wire datapath_enable = accept | port_valid | head_valid | next_valid | read_in_flight | (fifo_count != 9'd0);
+    wire port_clk;
+
+    clock_gate u_port_gate (
+        .clk         (clk),
+        .enable      (accept),
+        .rst         (rst),
+        .test_enable (scan_en),
+        .gclk        (port_clk)
+    );
+
+    wire datapath_enable = port_valid | (queue_valid != 3'b000) | read_in_flight | (fifo_count != 9'd0);
     wire datapath_clk;
 
     clock_gate u_datapath_gate (
@@ -115,32 +127,77 @@ module record_ingress #(
         end
     end
 
-    always @(posedge datapath_clk) begin
-        if (accept) begin
-            port_data  <= cin_data;
-            port_stamp <= cycle_count;
-        end
+    always @(posedge port_clk) begin
+        port_data  <= cin_data;
+        port_stamp <= cycle_count;
     end
 
     // ------------------------------------------------------------------------
-    // Head beat decode
+    // Beat decode on entry to the queue
     // ------------------------------------------------------------------------
 
-    reg  [3:0]  kind        [0:3];
-    reg  [2:0]  bank        [0:3];
-    reg  [3:0]  first_pending;
-    reg  [3:0]  first_kind;
-    reg         chroma_below_limit [0:3];
+    wire         push       = bypass | read_in_flight;
+    wire [255:0] push_data  = read_in_flight ? fifo_read_data : port_data;
+    wire [7:0]   push_stamp = read_in_flight ? cycle_count : port_stamp;
 
-    integer s;
+    // Kinds are kept one-hot per slot, {reserved, end, chroma, cost, header},
+    // and the last six bits mark cost slots that share a bank with an
+    // earlier cost slot.
+    reg  [3:0]  push_pending;
+    reg  [25:0] push_kinds;
+    reg  [3:0]  push_kind [0:3];
+    reg  [3:0]  push_cost;
 
     always @(*) begin
         for (s = 0; s < 4; s = s + 1) begin
-            kind[s] = head_data[64*s+60 +: 4];
-            bank[s] = head_data[64*s+48 +: 3];
-            chroma_below_limit[s] = (chroma_count + s[9:0]) < CHROMA_RECORDS;
+            push_kind[s]        = push_data[64*s+60 +: 4];
+            push_pending[s]     = (push_kind[s] != KIND_EMPTY);
+            push_cost[s]        = (push_kind[s] == KIND_COST) | (push_kind[s] == KIND_CHROMA_COST);
+            push_kinds[5*s]     = (push_kind[s] == KIND_HEADER);
+            push_kinds[5*s+1]   = push_cost[s];
+            push_kinds[5*s+2]   = (push_kind[s] == KIND_CHROMA);
+            push_kinds[5*s+3]   = (push_kind[s] == KIND_END);
+            push_kinds[5*s+4]   = (push_kind[s] > KIND_END);
         end
+        push_kinds[20] = push_cost[1] & push_cost[0] & (push_data[112 +: 3] == push_data[48 +: 3]);
+        push_kinds[21] = push_cost[2] & push_cost[0] & (push_data[176 +: 3] == push_data[48 +: 3]);
+        push_kinds[22] = push_cost[2] & push_cost[1] & (push_data[176 +: 3] == push_data[112 +: 3]);
+        push_kinds[23] = push_cost[3] & push_cost[0] & (push_data[240 +: 3] == push_data[48 +: 3]);
+        push_kinds[24] = push_cost[3] & push_cost[1] & (push_data[240 +: 3] == push_data[112 +: 3]);
+        push_kinds[25] = push_cost[3] & push_cost[2] & (push_data[240 +: 3] == push_data[176 +: 3]);
     end
+
+    // ------------------------------------------------------------------------
+    // Head beat
+    // ------------------------------------------------------------------------
+
+    wire         head_valid   = queue_valid[0];
+    wire [255:0] head_data    = queue_data[0];
+    wire [3:0]   head_pending = queue_pending[0];
+    wire [25:0]  head_kinds   = queue_kinds[0];
+
+    reg [3:0] is_header;
+    reg [3:0] is_cost;
+    reg [3:0] is_chroma;
+    reg [3:0] is_end;
+    reg [3:0] is_reserved;
+    reg [3:0] same_bank [0:3];
+
+    always @(*) begin
+        for (s = 0; s < 4; s = s + 1) begin
+            is_header[s]   = head_kinds[5*s];
+            is_cost[s]     = head_kinds[5*s+1];
+            is_chroma[s]   = head_kinds[5*s+2];
+            is_end[s]      = head_kinds[5*s+3];
+            is_reserved[s] = head_kinds[5*s+4];
+        end
+        same_bank[0] = 4'b0000;
+        same_bank[1] = {3'b000, head_kinds[20]};
+        same_bank[2] = {2'b00, head_kinds[22], head_kinds[21]};
+        same_bank[3] = {1'b0, head_kinds[25], head_kinds[24], head_kinds[23]};
+    end
+
+    reg [3:0] first_pending;
 
     always @(*) begin
         first_pending = 4'b0000;
@@ -153,64 +210,86 @@ module record_ingress #(
         end else if (head_pending[3]) begin
             first_pending = 4'b1000;
         end
-        first_kind = ({4{first_pending[0]}} & kind[0])
-                   | ({4{first_pending[1]}} & kind[1])
-                   | ({4{first_pending[2]}} & kind[2])
-                   | ({4{first_pending[3]}} & kind[3]);
+    end
+
+    // Room left in the chroma store, and the record index of each chroma
+    // record of the cycle
+    reg [9:0] chroma_next  [0:4];
+    reg [4:0] chroma_room;
+
+    always @(*) begin
+        for (s = 0; s < 5; s = s + 1) begin
+            chroma_next[s] = chroma_count + s[9:0];
+            chroma_room[s] = (chroma_count < CHROMA_RECORDS - s[9:0]);
+        end
     end
 
     // ------------------------------------------------------------------------
     // Record execution
     // ------------------------------------------------------------------------
 
-    // A cycle executes one class of records, a contiguous run of pending slots
-    // from the first one. Header, end and rejected records run alone, so that
-    // each format error gives its own pulse.
-    wire first_is_header = (first_kind == KIND_HEADER);
-    wire first_is_cost   = (first_kind == KIND_COST) | (first_kind == KIND_CHROMA_COST);
-    wire first_is_chroma = (first_kind == KIND_CHROMA);
-    wire first_is_end    = (first_kind == KIND_END);
+    // A cycle executes one class of records, a run of pending slots from the
+    // first one. Header, end and rejected records run alone, so that each
+    // format error gives its own pulse.
+    wire first_is_header   = |(first_pending & is_header);
+    wire first_is_cost     = |(first_pending & is_cost);
+    wire first_is_chroma   = |(first_pending & is_chroma);
+    wire first_is_end      = |(first_pending & is_end);
+    wire first_is_reserved = |(first_pending & is_reserved);
 
     wire take_header     = head_valid & first_is_header & ~unit_open & ~banks_owned;
     wire reject_header   = head_valid & first_is_header & unit_open;
     wire run_costs       = head_valid & first_is_cost & unit_open & cost_phase;
     wire reject_cost     = head_valid & first_is_cost & ~(unit_open & cost_phase);
-    wire run_chroma      = head_valid & first_is_chroma & unit_open & chroma_below_limit[0] & ~store_busy;
-    wire reject_chroma   = head_valid & first_is_chroma & ~(unit_open & chroma_below_limit[0]);
+    wire run_chroma      = head_valid & first_is_chroma & unit_open & chroma_room[0] & ~store_busy;
+    wire reject_chroma   = head_valid & first_is_chroma & ~(unit_open & chroma_room[0]);
     wire take_end        = head_valid & first_is_end & unit_open & ~store_busy;
     wire reject_end      = head_valid & first_is_end & ~unit_open;
-    wire reject_reserved = head_valid & (first_kind > KIND_END);
+    wire reject_reserved = head_valid & first_is_reserved;
 
     wire reject = reject_header | reject_cost | reject_chroma | reject_end | reject_reserved;
     wire single = take_header | take_end | reject;
 
-    reg [3:0] run_mask;
-    reg [3:0] chroma_mask;
-    reg [7:0] banks_used;
-    reg [2:0] chroma_run;
+    reg [3:0]  run_mask;
+    reg [3:0]  chroma_mask;
+    reg [4:0]  chroma_run;
     reg [39:0] chroma_index;
-    reg       run_stopped;
+    reg        run_stopped;
 
+    // chroma_run is one-hot in the number of chroma records taken so far.
     always @(*) begin
         run_mask     = 4'b0000;
         chroma_mask  = 4'b0000;
-        banks_used   = 8'b0;
-        chroma_run   = 3'd0;
+        chroma_run   = 5'b00001;
         chroma_index = 40'b0;
         run_stopped  = 1'b0;
         for (s = 0; s < 4; s = s + 1) begin
             if (head_pending[s] && !run_stopped) begin
-                if (run_costs && (kind[s] == KIND_COST || kind[s] == KIND_CHROMA_COST) && !banks_used[bank[s]]) begin
+                if (run_costs && is_cost[s] && (same_bank[s] & run_mask) == 4'b0000) begin
                     run_mask[s] = 1'b1;
-                    banks_used[bank[s]] = 1'b1;
-                end else if (run_chroma && kind[s] == KIND_CHROMA && chroma_below_limit[chroma_run[1:0]]) begin
+                end else if (run_chroma && is_chroma[s] && (chroma_run & chroma_room) != 5'b00000) begin
                     run_mask[s]    = 1'b1;
                     chroma_mask[s] = 1'b1;
-                    chroma_index[10*s +: 10] = chroma_count + {7'b0, chroma_run};
-                    chroma_run     = chroma_run + 3'd1;
+                    for (r = 0; r < 4; r = r + 1) begin
+                        if (chroma_run[r]) begin
+                            chroma_index[10*s +: 10] = chroma_next[r];
+                        end
+                    end
+                    chroma_run = {chroma_run[3:0], 1'b0};
                 end else begin
                     run_stopped = 1'b1;
                 end
+            end
+        end
+    end
+
+    reg [9:0] chroma_count_after;
+
+    always @(*) begin
+        chroma_count_after = chroma_count;
+        for (r = 1; r < 5; r = r + 1) begin
+            if (chroma_run[r]) begin
+                chroma_count_after = chroma_next[r];
             end
         end
     end
@@ -224,27 +303,15 @@ module record_ingress #(
     // Beat queue and staging FIFO flow
     // ------------------------------------------------------------------------
 
-    // The queue holds the head beat and one more. A FIFO read lands two
-    // cycles after it is issued, so reads are issued only while both landing
-    // beats will find room even if the head does not move.
-    wire [1:0] queue_count = {1'b0, head_valid} + {1'b0, next_valid};
-    wire [2:0] queue_after = {1'b0, queue_count} - {2'b0, head_pop};
+    // A FIFO read lands two cycles after it is issued. Reads, the bypass and
+    // the port ready are decided without the head's progress in the same
+    // cycle, which keeps the record decode off these paths. Three entries
+    // then let the FIFO drain at one beat a cycle.
+    wire [1:0] queue_count = {1'b0, queue_valid[0]} + {1'b0, queue_valid[1]} + {1'b0, queue_valid[2]};
 
-    wire bypass     = port_valid & (fifo_count == 9'd0) & ~read_in_flight & (queue_after <= 3'd1);
+    assign bypass   = port_valid & (fifo_count == 9'd0) & ~read_in_flight & (queue_count != 2'd3);
     wire fifo_write = port_valid & ~bypass;
-    wire fifo_read  = (fifo_count != 9'd0) & ~port_valid & (queue_after + {2'b0, read_in_flight} <= 3'd1);
-
-    wire         push         = bypass | read_in_flight;
-    wire [255:0] push_data    = read_in_flight ? fifo_read_data : port_data;
-    wire [7:0]   push_stamp   = read_in_flight ? cycle_count : port_stamp;
-
-    reg [3:0] push_pending;
-
-    always @(*) begin
-        for (s = 0; s < 4; s = s + 1) begin
-            push_pending[s] = (push_data[64*s+60 +: 4] != KIND_EMPTY);
-        end
-    end
+    wire fifo_read  = (fifo_count != 9'd0) & ~port_valid & ({1'b0, queue_count} + {2'b0, read_in_flight} <= 3'd2);
 
     staging_fifo u_staging_fifo (
         .clk        (datapath_clk),
@@ -264,58 +331,58 @@ module record_ingress #(
         end
     end
 
-    // Queue control
-    wire load_head_from_next = head_pop & next_valid;
-    wire load_head_from_push = push & (~head_valid | (head_pop & ~next_valid));
-    wire load_next_from_push = push & ~load_head_from_push;
+    // Queue shift and fill
+    wire [1:0] queue_kept = queue_count - {1'b0, head_pop};
+    reg  [2:0] push_here;
+    reg  [2:0] shift_here;
+
+    always @(*) begin
+        for (s = 0; s < QUEUE_DEPTH; s = s + 1) begin
+            push_here[s]  = push & (queue_kept == s[1:0]);
+            shift_here[s] = head_pop & (s < QUEUE_DEPTH - 1) & queue_valid[(s + 1) % QUEUE_DEPTH];
+        end
+    end
 
     always @(posedge clk) begin
         if (rst) begin
-            head_valid        <= 1'b0;
-            head_pending      <= 4'b0000;
+            queue_valid       <= 3'b000;
+            queue_pending[0]  <= 4'b0000;
+            queue_pending[1]  <= 4'b0000;
+            queue_pending[2]  <= 4'b0000;
             head_fresh        <= 1'b0;
             head_first_cycle  <= 1'b0;
             head_second_cycle <= 1'b0;
-            next_valid        <= 1'b0;
-            next_pending      <= 4'b0000;
         end else begin
+            for (s = 0; s < QUEUE_DEPTH; s = s + 1) begin
+                if (push_here[s]) begin
+                    queue_valid[s]   <= 1'b1;
+                    queue_pending[s] <= push_pending;
+                end else if (shift_here[s]) begin
+                    queue_valid[s]   <= 1'b1;
+                    queue_pending[s] <= queue_pending[(s + 1) % QUEUE_DEPTH];
+                end else if (head_pop || s >= queue_kept) begin
+                    queue_valid[s]   <= 1'b0;
+                end else if (s == 0) begin
+                    queue_pending[s] <= still_pending;
+                end
+            end
+            head_fresh        <= push_here[0] & bypass;
+            head_first_cycle  <= push_here[0] | shift_here[0];
             head_second_cycle <= head_valid & head_first_cycle & ~head_pop & (done_mask != 4'b0000);
-            if (load_head_from_next) begin
-                head_valid       <= 1'b1;
-                head_pending     <= next_pending;
-                head_fresh       <= 1'b0;
-                head_first_cycle <= 1'b1;
-            end else if (load_head_from_push) begin
-                head_valid       <= 1'b1;
-                head_pending     <= push_pending;
-                head_fresh       <= bypass;
-                head_first_cycle <= 1'b1;
-            end else begin
-                head_valid       <= head_valid & ~head_pop;
-                head_pending     <= still_pending;
-                head_first_cycle <= 1'b0;
-            end
-
-            if (load_next_from_push) begin
-                next_valid   <= 1'b1;
-                next_pending <= push_pending;
-            end else if (load_head_from_next) begin
-                next_valid   <= 1'b0;
-            end
         end
     end
 
     always @(posedge datapath_clk) begin
-        if (load_head_from_next) begin
-            head_data  <= next_data;
-            head_stamp <= next_stamp;
-        end else if (load_head_from_push) begin
-            head_data  <= push_data;
-            head_stamp <= push_stamp;
-        end
-        if (load_next_from_push) begin
-            next_data  <= push_data;
-            next_stamp <= push_stamp;
+        for (s = 0; s < QUEUE_DEPTH; s = s + 1) begin
+            if (push_here[s]) begin
+                queue_data[s]  <= push_data;
+                queue_kinds[s] <= push_kinds;
+                queue_stamp[s] <= push_stamp;
+            end else if (shift_here[s]) begin
+                queue_data[s]  <= queue_data[(s + 1) % QUEUE_DEPTH];
+                queue_kinds[s] <= queue_kinds[(s + 1) % QUEUE_DEPTH];
+                queue_stamp[s] <= queue_stamp[(s + 1) % QUEUE_DEPTH];
+            end
         end
     end
 
@@ -323,13 +390,13 @@ module record_ingress #(
     // so that the FIFO fills behind a waiting head. It drops while the FIFO
     // drains, and early enough that a beat in flight still finds room.
     wire [8:0] fifo_count_after = fifo_count + {8'b0, fifo_write} - {8'b0, fifo_read};
-    wire [1:0] queue_count_after = queue_after[1:0] + {1'b0, push};
+    wire       queue_filling    = ({1'b0, queue_count} + {2'b0, push}) >= 3'd3;
 
     always @(posedge clk) begin
         if (rst) begin
             cin_ready <= 1'b0;
         end else begin
-            cin_ready <= (fifo_count_after <= 9'd253) & ((fifo_count_after == 9'd0) | (queue_count_after == 2'd2));
+            cin_ready <= (fifo_count_after <= 9'd253) & ((fifo_count_after == 9'd0) | queue_filling);
         end
     end
 
@@ -373,7 +440,7 @@ module record_ingress #(
                     cost_phase <= 1'b0;
                 end
                 if (run_chroma) begin
-                    chroma_count <= chroma_count + {7'b0, chroma_run};
+                    chroma_count <= chroma_count_after;
                 end
             end
 
@@ -423,7 +490,7 @@ module record_ingress #(
         if (run_costs | run_chroma) begin
             station_data         <= {head_data[251:192], head_data[187:128], head_data[123:64], head_data[59:0]};
             station_chroma_index <= chroma_index;
-            station_stamp        <= head_stamp;
+            station_stamp        <= queue_stamp[0];
             station_clean        <= head_fresh & (head_first_cycle | head_second_cycle);
         end
     end
