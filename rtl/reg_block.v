@@ -154,65 +154,91 @@ module reg_block #(
     // Configuration registers
     // ------------------------------------------------------------------------
 
-    reg [9:0]   pic_width;
-    reg [9:0]   pic_height;
-    reg [2:0]   min_qt;
-    reg [2:0]   max_bt;
-    reg [2:0]   min_bt;
-    reg [2:0]   max_eqt;
-    reg [2:0]   min_eqt;
-    reg [3:0]   max_depth;
-    reg [647:0] rates;
+    reg  [9:0]   pic_width;
+    reg  [9:0]   pic_height;
+    reg  [2:0]   min_qt;
+    reg  [2:0]   max_bt;
+    reg  [2:0]   min_bt;
+    reg  [2:0]   max_eqt;
+    reg  [2:0]   min_eqt;
+    reg  [3:0]   max_depth;
+    wire [647:0] rates;
 
-    wire config_clk;
+    // One gate for each register, so that a write clocks only its own flops
+    // and the flops need no hold multiplexer.
+    wire pic_size_clk;
+    wire split_clk;
 
-    clock_gate u_config_gate (
+    clock_gate u_pic_size_gate (
         .clk         (reg_clk),
-        .enable      (config_write),
+        .enable      (config_write & hit_pic_size),
         .rst         (reg_rst),
         .test_enable (scan_en),
-        .gclk        (config_clk)
+        .gclk        (pic_size_clk)
     );
 
-    always @(posedge config_clk) begin
+    clock_gate u_split_gate (
+        .clk         (reg_clk),
+        .enable      (config_write & hit_split),
+        .rst         (reg_rst),
+        .test_enable (scan_en),
+        .gclk        (split_clk)
+    );
+
+    always @(posedge pic_size_clk) begin
         if (reg_rst) begin
             pic_width  <= DEFAULT_PIC_WIDTH;
             pic_height <= DEFAULT_PIC_HEIGHT;
-            min_qt     <= DEFAULT_MIN_QT;
-            max_bt     <= DEFAULT_MAX_BT;
-            min_bt     <= DEFAULT_MIN_BT;
-            max_eqt    <= DEFAULT_MAX_EQT;
-            min_eqt    <= DEFAULT_MIN_EQT;
-            max_depth  <= DEFAULT_MAX_DEPTH;
-        end else if (config_write) begin
-            if (hit_pic_size) begin
-                pic_width  <= write_data[12:3];
-                pic_height <= write_data[28:19];
-            end
-            if (hit_split) begin
-                min_qt    <= write_data[2:0];
-                max_bt    <= write_data[6:4];
-                min_bt    <= write_data[10:8];
-                max_eqt   <= write_data[14:12];
-                min_eqt   <= write_data[18:16];
-                max_depth <= write_data[23:20];
-            end
+        end else begin
+            pic_width  <= write_data[12:3];
+            pic_height <= write_data[28:19];
         end
     end
 
-    integer index;
-
-    always @(posedge config_clk) begin
+    always @(posedge split_clk) begin
         if (reg_rst) begin
-            rates <= 648'd0;
-        end else if (config_write && hit_rate) begin
-            for (index = 0; index < RATE_COUNT; index = index + 1) begin
-                if (rate_word == index[5:0]) begin
-                    rates[12*index +: 12] <= write_data[11:0];
+            min_qt    <= DEFAULT_MIN_QT;
+            max_bt    <= DEFAULT_MAX_BT;
+            min_bt    <= DEFAULT_MIN_BT;
+            max_eqt   <= DEFAULT_MAX_EQT;
+            min_eqt   <= DEFAULT_MIN_EQT;
+            max_depth <= DEFAULT_MAX_DEPTH;
+        end else begin
+            min_qt    <= write_data[2:0];
+            max_bt    <= write_data[6:4];
+            min_bt    <= write_data[10:8];
+            max_eqt   <= write_data[14:12];
+            min_eqt   <= write_data[18:16];
+            max_depth <= write_data[23:20];
+        end
+    end
+
+    genvar rate_index;
+
+    generate
+        for (rate_index = 0; rate_index < RATE_COUNT; rate_index = rate_index + 1) begin : rate_register
+            wire       rate_clk;
+            reg [11:0] rate;
+
+            clock_gate u_rate_gate (
+                .clk         (reg_clk),
+                .enable      (config_write & hit_rate & (rate_word == rate_index)),
+                .rst         (reg_rst),
+                .test_enable (scan_en),
+                .gclk        (rate_clk)
+            );
+
+            always @(posedge rate_clk) begin
+                if (reg_rst) begin
+                    rate <= 12'd0;
+                end else begin
+                    rate <= write_data[11:0];
                 end
             end
+
+            assign rates[12*rate_index +: 12] = rate;
         end
-    end
+    endgenerate
 
     wire [23:0] split_rules = {max_depth, 1'b0, min_eqt, 1'b0, max_eqt, 1'b0, min_bt, 1'b0, max_bt, 1'b0, min_qt};
 
@@ -223,6 +249,7 @@ module reg_block #(
     // ------------------------------------------------------------------------
 
     reg [11:0] rate_value;
+    integer    index;
 
     always @(*) begin
         rate_value = 12'd0;
