@@ -1,0 +1,468 @@
+// ----------------------------------------------------------------------------
+// cost_lane.v    Child reads, accumulate, compare-select, parent write
+// ----------------------------------------------------------------------------
+
+module cost_lane #(
+    parameter LANES = 4,
+    parameter LANE  = 0
+) (
+    input                clk,
+    input                rst,
+    input                scan_en,
+
+    input                job_valid,
+    input      [10:0]    job_node,
+    input      [17:0]    job_reads,
+    input      [10:0]    job_chroma_addr,
+    input      [175:0]   job_child_addr,
+    input      [5:0]     job_legal,
+    input      [4:0]     job_flagged,
+    input      [143:0]   level_rates,
+    input      [2:0]     phase,
+    input      [7:0]     write_banks,
+    output     [7:0]     write_bank,
+    output reg           slot_freed,
+    output               busy,
+
+    output reg           rd_valid,
+    output reg [10:0]    rd_addr,
+    input      [31:0]    rd_data,
+    output reg           wr_valid,
+    output reg [10:0]    wr_addr,
+    output reg [31:0]    wr_data
+);
+
+    localparam [25:0] MAX_COST = 26'h3ff_ffff;
+
+    wire gclk;
+
+    // ------------------------------------------------------------------------
+    // Job slots
+    // ------------------------------------------------------------------------
+    // Read k of a slot: 0 own word, 1 chroma-cost word, 2 + j child slot j.
+
+    reg  [17:0]  pend0;
+    reg  [17:0]  pend1;
+    reg  [197:0] addr0;
+    reg  [197:0] addr1;
+    reg  [5:0]   legal0;
+    reg  [5:0]   legal1;
+    reg  [4:0]   flagged0;
+    reg  [4:0]   flagged1;
+    reg          first0;
+    reg          first1;
+    reg          older1;
+
+    wire empty0 = ~|pend0;
+    wire empty1 = ~|pend1;
+    wire load0  = job_valid & empty0;
+    wire load1  = job_valid & ~empty0;
+
+    // ------------------------------------------------------------------------
+    // Bank window
+    // ------------------------------------------------------------------------
+    // Bank b belongs to lane (b + phase) mod LANES in this cycle, so lanes never
+    // meet on a bank. Banks taken by parent writes are left out.
+
+    wire [7:0] window;
+    wire [7:0] avail = window & ~write_banks;
+
+    genvar b;
+    generate
+        for (b = 0; b < 8; b = b + 1) begin : g_window
+            localparam [2:0] OWN_PHASE = (LANE + LANES - (b % LANES)) % LANES;
+            assign window[b] = (phase == OWN_PHASE);
+        end
+    endgenerate
+
+    // ------------------------------------------------------------------------
+    // Read pick
+    // ------------------------------------------------------------------------
+
+    wire [17:0] elig0;
+    wire [17:0] elig1;
+
+    genvar k;
+    generate
+        for (k = 0; k < 18; k = k + 1) begin : g_elig
+            assign elig0[k] = pend0[k] & avail[addr0[11*k +: 3]];
+            assign elig1[k] = pend1[k] & avail[addr1[11*k +: 3]];
+        end
+    endgenerate
+
+    wire [17:0] first_elig0 = elig0 & (~elig0 + 18'd1);
+    wire [17:0] first_elig1 = elig1 & (~elig1 + 18'd1);
+    wire        any0 = |elig0;
+    wire        any1 = |elig1;
+    wire        take1 = any1 & (older1 | ~any0);
+    wire        fire = any0 | any1;
+    wire [17:0] pick0 = take1 ? 18'd0 : first_elig0;
+    wire [17:0] pick1 = take1 ? first_elig1 : 18'd0;
+    wire [17:0] pick = pick0 | pick1;
+
+    reg  [10:0] pick_addr;
+    integer i;
+    always @(*) begin
+        pick_addr = 11'd0;
+        for (i = 0; i < 18; i = i + 1) begin
+            pick_addr = pick_addr | ({11{pick0[i]}} & addr0[11*i +: 11]) | ({11{pick1[i]}} & addr1[11*i +: 11]);
+        end
+    end
+
+    // Read targets
+    wire [4:0] chroma_target = take1 ? (flagged1 & legal1[5:1]) : (flagged0 & legal0[5:1]);
+    wire [5:0] pick_target;
+    assign pick_target[0] = pick[0];
+    assign pick_target[1] = pick[1] & chroma_target[0] | (|pick[5:2]);
+    assign pick_target[2] = pick[1] & chroma_target[1] | (|pick[7:6]);
+    assign pick_target[3] = pick[1] & chroma_target[2] | (|pick[9:8]);
+    assign pick_target[4] = pick[1] & chroma_target[3] | (|pick[13:10]);
+    assign pick_target[5] = pick[1] & chroma_target[4] | (|pick[17:14]);
+
+    wire        pick_first = take1 ? first1 : first0;
+    wire        pick_last = take1 ? ~|(pend1 & ~pick1) : ~|(pend0 & ~pick0);
+    wire [10:0] pick_node = take1 ? addr1[10:0] : addr0[10:0];
+    wire [5:0]  pick_legal = take1 ? legal1 : legal0;
+    wire [4:0]  pick_flagged = take1 ? flagged1 : flagged0;
+
+    // ------------------------------------------------------------------------
+    // Slot update
+    // ------------------------------------------------------------------------
+
+    wire [197:0] job_addr = {job_child_addr, job_chroma_addr, job_node};
+
+    always @(posedge gclk) begin
+        if (rst) begin
+            pend0 <= 18'd0;
+            pend1 <= 18'd0;
+            older1 <= 1'b0;
+            slot_freed <= 1'b0;
+        end else begin
+            if (load0) begin
+                pend0 <= job_reads;
+            end else begin
+                pend0 <= pend0 & ~pick0;
+            end
+            if (load1) begin
+                pend1 <= job_reads;
+            end else begin
+                pend1 <= pend1 & ~pick1;
+            end
+            if (load0) begin
+                older1 <= ~empty1;
+            end else if (load1) begin
+                older1 <= 1'b0;
+            end
+            slot_freed <= fire & pick_last;
+        end
+    end
+
+    always @(posedge gclk) begin
+        if (load0) begin
+            addr0 <= job_addr;
+            legal0 <= job_legal;
+            flagged0 <= job_flagged;
+            first0 <= 1'b1;
+        end else if (fire & ~take1) begin
+            first0 <= 1'b0;
+        end
+        if (load1) begin
+            addr1 <= job_addr;
+            legal1 <= job_legal;
+            flagged1 <= job_flagged;
+            first1 <= 1'b1;
+        end else if (fire & take1) begin
+            first1 <= 1'b0;
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Address station and read tags
+    // ------------------------------------------------------------------------
+    // Read data returns four cycles after the grant, in issue order, so the
+    // tags of a read simply travel four stages behind it.
+
+    reg        tag1_slot;
+    reg        tag1_first;
+    reg        tag1_last;
+    reg [5:0]  tag1_target;
+    reg [21:0] tag1_meta;
+    reg        tag2_valid;
+    reg        tag2_slot;
+    reg        tag2_first;
+    reg        tag2_last;
+    reg [5:0]  tag2_target;
+    reg [21:0] tag2_meta;
+    reg        tag3_valid;
+    reg        tag3_slot;
+    reg        tag3_first;
+    reg        tag3_last;
+    reg [5:0]  tag3_target;
+    reg [21:0] tag3_meta;
+    reg        tag4_valid;
+    reg        tag4_slot;
+    reg        tag4_first;
+    reg        tag4_last;
+    reg [5:0]  tag4_target;
+    reg [21:0] tag4_meta;
+
+    always @(posedge gclk) begin
+        if (rst) begin
+            rd_valid <= 1'b0;
+            tag2_valid <= 1'b0;
+            tag3_valid <= 1'b0;
+            tag4_valid <= 1'b0;
+        end else begin
+            rd_valid <= fire;
+            tag2_valid <= rd_valid;
+            tag3_valid <= tag2_valid;
+            tag4_valid <= tag3_valid;
+        end
+    end
+
+    always @(posedge gclk) begin
+        rd_addr <= pick_addr;
+        tag1_slot <= take1;
+        tag1_first <= pick_first;
+        tag1_last <= pick_last;
+        tag1_target <= pick_target;
+        tag1_meta <= {pick_flagged, pick_legal, pick_node};
+        tag2_slot <= tag1_slot;
+        tag2_first <= tag1_first;
+        tag2_last <= tag1_last;
+        tag2_target <= tag1_target;
+        tag2_meta <= tag1_meta;
+        tag3_slot <= tag2_slot;
+        tag3_first <= tag2_first;
+        tag3_last <= tag2_last;
+        tag3_target <= tag2_target;
+        tag3_meta <= tag2_meta;
+        tag4_slot <= tag3_slot;
+        tag4_first <= tag3_first;
+        tag4_last <= tag3_last;
+        tag4_target <= tag3_target;
+        tag4_meta <= tag3_meta;
+    end
+
+    // ------------------------------------------------------------------------
+    // Accumulate
+    // ------------------------------------------------------------------------
+    // One sum set per slot. The first read of a job restarts its set, which is
+    // safe because the previous job of the slot returned its last read earlier.
+
+    reg  [155:0] acc0;
+    reg  [155:0] acc1;
+    wire [155:0] acc_in = tag4_slot ? acc1 : acc0;
+    wire [25:0]  read_cost = rd_data[25:0];
+    wire [155:0] acc_next;
+
+    genvar c;
+    generate
+        for (c = 0; c < 6; c = c + 1) begin : g_acc
+            wire [25:0] base = tag4_first ? 26'd0 : acc_in[26*c +: 26];
+            wire [25:0] addend = tag4_target[c] ? read_cost : 26'd0;
+            wire [26:0] sum = {1'b0, base} + {1'b0, addend};
+            assign acc_next[26*c +: 26] = sum[26] ? MAX_COST : sum[25:0];
+        end
+    endgenerate
+
+    reg        done_valid;
+    reg        done_slot;
+    reg [21:0] done_meta;
+
+    always @(posedge gclk) begin
+        if (rst) begin
+            done_valid <= 1'b0;
+        end else begin
+            done_valid <= tag4_valid & tag4_last;
+        end
+    end
+
+    always @(posedge gclk) begin
+        if (tag4_valid & ~tag4_slot) begin
+            acc0 <= acc_next;
+        end
+        if (tag4_valid & tag4_slot) begin
+            acc1 <= acc_next;
+        end
+        done_slot <= tag4_slot;
+        done_meta <= tag4_meta;
+    end
+
+    // ------------------------------------------------------------------------
+    // Rate add
+    // ------------------------------------------------------------------------
+
+    wire [155:0] acc_done = done_slot ? acc1 : acc0;
+    wire [5:0]   done_legal = done_meta[16:11];
+    wire [161:0] key_next;
+
+    generate
+        for (c = 0; c < 6; c = c + 1) begin : g_rate
+            wire [26:0] sum = {1'b0, acc_done[26*c +: 26]} + {3'b0, level_rates[24*c +: 24]};
+            wire [25:0] cost = ~done_legal[c] | sum[26] ? MAX_COST : sum[25:0];
+            assign key_next[27*c +: 27] = {~done_legal[c], cost};
+        end
+    endgenerate
+
+    reg         key_valid;
+    reg [161:0] key;
+    reg [15:0]  key_meta;
+
+    always @(posedge gclk) begin
+        if (rst) begin
+            key_valid <= 1'b0;
+        end else begin
+            key_valid <= done_valid;
+        end
+    end
+
+    always @(posedge gclk) begin
+        key <= key_next;
+        key_meta <= {done_meta[21:17], done_meta[10:0]};
+    end
+
+    // ------------------------------------------------------------------------
+    // Compare, pairs
+    // ------------------------------------------------------------------------
+
+    wire [26:0] key_ns   = key[26:0];
+    wire [26:0] key_qt   = key[53:27];
+    wire [26:0] key_bth  = key[80:54];
+    wire [26:0] key_btv  = key[107:81];
+    wire [26:0] key_eqth = key[134:108];
+    wire [26:0] key_eqtv = key[161:135];
+
+    wire pair0_high = key_qt < key_ns;
+    wire pair1_high = key_btv < key_bth;
+    wire pair2_high = key_eqtv < key_eqth;
+
+    reg        pair_valid;
+    reg [26:0] pair0_key;
+    reg [26:0] pair1_key;
+    reg [26:0] pair2_key;
+    reg        pair0_code;
+    reg        pair1_code;
+    reg        pair2_code;
+    reg [15:0] pair_meta;
+
+    always @(posedge gclk) begin
+        if (rst) begin
+            pair_valid <= 1'b0;
+        end else begin
+            pair_valid <= key_valid;
+        end
+    end
+
+    always @(posedge gclk) begin
+        pair0_key <= pair0_high ? key_qt : key_ns;
+        pair1_key <= pair1_high ? key_btv : key_bth;
+        pair2_key <= pair2_high ? key_eqtv : key_eqth;
+        pair0_code <= pair0_high;
+        pair1_code <= pair1_high;
+        pair2_code <= pair2_high;
+        pair_meta <= key_meta;
+    end
+
+    // ------------------------------------------------------------------------
+    // Compare, final
+    // ------------------------------------------------------------------------
+    // Ties go to the lower candidate, and the pairs are already in that order.
+
+    wire pick_pair0 = (pair0_key <= pair1_key) & (pair0_key <= pair2_key);
+    wire pick_pair1 = ~pick_pair0 & (pair1_key <= pair2_key);
+
+    reg [2:0]  best_code;
+    reg [25:0] best_cost;
+    always @(*) begin
+        if (pick_pair0) begin
+            best_code = {2'b00, pair0_code};
+            best_cost = pair0_key[25:0];
+        end else if (pick_pair1) begin
+            best_code = {2'b01, pair1_code};
+            best_cost = pair1_key[25:0];
+        end else begin
+            best_code = {2'b10, pair2_code};
+            best_cost = pair2_key[25:0];
+        end
+    end
+
+    wire [4:0] pair_flagged = pair_meta[15:11];
+    wire       best_flag = (best_code != 3'd0) & pair_flagged[best_code - 3'd1];
+
+    reg        decided_valid;
+    reg [10:0] decided_addr;
+    reg [31:0] decided_word;
+
+    always @(posedge gclk) begin
+        if (rst) begin
+            decided_valid <= 1'b0;
+        end else begin
+            decided_valid <= pair_valid;
+        end
+    end
+
+    always @(posedge gclk) begin
+        decided_addr <= pair_meta[10:0];
+        decided_word <= {2'b00, best_flag, best_code, best_cost};
+    end
+
+    // ------------------------------------------------------------------------
+    // Write station
+    // ------------------------------------------------------------------------
+    // The bank of a decided word is taken away from every lane's reads in the
+    // cycle before it is written.
+
+    assign write_bank = {8{decided_valid}} & (8'd1 << decided_addr[2:0]);
+
+    always @(posedge gclk) begin
+        if (rst) begin
+            wr_valid <= 1'b0;
+        end else begin
+            wr_valid <= decided_valid;
+        end
+    end
+
+    always @(posedge gclk) begin
+        wr_addr <= decided_addr;
+        wr_data <= decided_word;
+    end
+
+    // ------------------------------------------------------------------------
+    // Clock gate
+    // ------------------------------------------------------------------------
+
+    assign busy = ~empty0 | ~empty1 | rd_valid | tag2_valid | tag3_valid | tag4_valid
+                | done_valid | key_valid | pair_valid | decided_valid | wr_valid;
+
+    clock_gate u_clock_gate (
+        .clk         (clk),
+        .enable      (busy | job_valid),
+        .rst         (rst),
+        .test_enable (scan_en),
+        .gclk        (gclk)
+    );
+
+    // ------------------------------------------------------------------------
+    // Assertions
+    // ------------------------------------------------------------------------
+    // A node whose last read was granted in cycle T has its word in the write
+    // station in cycle T + 9 and in the bank for a read granted in that cycle.
+
+    reg [7:0] last_history;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            last_history <= 8'd0;
+        end else begin
+            last_history <= {last_history[6:0], fire & pick_last};
+        end
+    end
+
+    always @(posedge clk) begin
+        if (!rst && (last_history[7] != decided_valid)) $error("cost_lane %0d: parent write is not 9 cycles after the last read", LANE);
+        if (!rst && job_valid && !empty0 && !empty1) $error("cost_lane %0d: job offered with both slots taken", LANE);
+        if (!rst && decided_valid && (decided_addr[2:0] % LANES != LANE)) $error("cost_lane %0d: parent word of another lane's bank", LANE);
+    end
+
+endmodule
