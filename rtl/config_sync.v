@@ -74,6 +74,10 @@ module config_sync (
         cfg_ack <= cfg_req_synced;
     end
 
+    // A reg_clk reset returns the held data to its defaults even while a
+    // request is up. The capture follows the request by at most four clk
+    // periods, well inside the reg_clk period that the reset takes to act,
+    // so it never sees the data change.
     wire cfg_capture = cfg_req_synced & ~cfg_ack;
 
     // ------------------------------------------------------------------------

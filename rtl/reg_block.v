@@ -35,6 +35,7 @@ module reg_block #(
 
     localparam [31:0] ID_VALUE = {16'h5350, 8'h01, LANES[7:0]};
 
+    // Picture sizes are kept in units of 8 luma samples
     localparam [9:0]  DEFAULT_PIC_WIDTH  = 10'd480;
     localparam [9:0]  DEFAULT_PIC_HEIGHT = 10'd270;
     localparam [2:0]  DEFAULT_MIN_QT     = 3'd3;
