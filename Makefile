@@ -1,0 +1,150 @@
+# -----------------------------------------------------------------------------
+# Makefile : build, check and sign-off targets of sarissa
+# -----------------------------------------------------------------------------
+
+SHELL := /bin/bash
+
+BUILD  := build
+STAMPS := $(BUILD)/stamps
+
+# A fresh clone has no build folder, and a link may point at a missing one
+$(shell if [ -L $(BUILD) ]; then mkdir -p "$$(readlink $(BUILD))"; else mkdir -p $(BUILD); fi)
+
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+ifeq ($(strip $(RTL_FILES)),)
+RTL_FILES := $(sort $(wildcard rtl/*.v))
+endif
+SIM_MODELS := $(sort $(wildcard sim/*.v))
+FLOW_FILES := $(sort $(wildcard flow/*.tcl)) flow/config.mk tools/pnr.mk
+TOOL_FILES := tools/tools.mk tools/synth.tcl
+
+comma := ,
+space := $(subst ,, )
+
+.PHONY: all rtl cases test synth place eq eq-synth early resetx check-floorplan ci signoff clean
+.DELETE_ON_ERROR:
+
+all: synth
+
+# =============================================================================
+# Content stamps
+# =============================================================================
+# Each stage depends on a stamp that holds a hash of its inputs. The stamp is
+# rewritten only when the hash changes, so a stage reruns when the content of
+# an input changes and never for a date alone.
+define content_stamp
+$(STAMPS)/$(1).sha: FORCE
+	@mkdir -p $$(@D)
+	@{ echo "$(strip $(2))"; sha256sum $(2); } | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+$(eval $(call content_stamp,node_table,model/node_table.py))
+$(eval $(call content_stamp,cases,$(sort $(wildcard model/*.py))))
+$(eval $(call content_stamp,rtl_files,$(RTL_FILES)))
+$(eval $(call content_stamp,tools,$(TOOL_FILES)))
+$(eval $(call content_stamp,synth,$(RTL_FILES) constraints/func.sdc $(TOOL_FILES)))
+$(eval $(call content_stamp,place,$(FLOW_FILES) constraints/func.sdc constraints/shift.sdc))
+$(eval $(call content_stamp,resetx,$(RTL_FILES) $(SIM_MODELS) scripts/reset_x_check.sv scripts/reset_x_check.py $(TOOL_FILES)))
+$(eval $(call content_stamp,early,$(wildcard signoff/*.toml) design.json constraints/func.sdc constraints/shift.sdc))
+
+# The flow reruns on a change of content in its settings, not of their dates
+PNR_WORK ?= $(BUILD)/flow
+override PNR_SETTINGS = $(STAMPS)/place.sha
+
+include tools/tools.mk
+
+# =============================================================================
+# Sources
+# =============================================================================
+rtl: $(STAMPS)/node_table.done
+
+$(STAMPS)/node_table.done: $(STAMPS)/node_table.sha
+	python3 model/node_table.py --verilog rtl/node_table.v
+	touch $@
+
+cases: $(STAMPS)/cases.done
+
+$(STAMPS)/cases.done: $(STAMPS)/cases.sha
+	python3 model/make_cases.py --out tests/cases
+	touch $@
+
+# =============================================================================
+# Tests
+# =============================================================================
+test:
+	python3 -m pytest -q tests
+	signoff run signoff/sarissa.toml --only lock,design,bench
+
+# =============================================================================
+# Synthesis, placement and equivalence
+# =============================================================================
+synth: $(SYNTH_DIR)/sarissa.v
+
+eq: $(BUILD)/eq/place/pass
+
+eq-synth: $(BUILD)/eq/synth/pass
+
+# =============================================================================
+# Early sign-off and own checks
+# =============================================================================
+early: $(BUILD)/early/pass
+
+$(BUILD)/early/pass: $(PNR_WORK)/placed.def $(STAMPS)/early.sha
+	mkdir -p $(@D)
+	signoff run signoff/sarissa.toml --early $(PNR_WORK)/placed.def
+	touch $@
+
+FLOORPLAN_CHECK := $(firstword $(wildcard scripts/check_floorplan.*))
+
+check-floorplan: $(PNR_WORK)/placed.def
+	@test -n "$(FLOORPLAN_CHECK)" || { echo "no scripts/check_floorplan script"; exit 1; }
+	$(if $(filter %.py,$(FLOORPLAN_CHECK)),python3,openroad -no_init -no_splash -exit) $(FLOORPLAN_CHECK) $(PNR_WORK)/placed.def
+
+resetx: $(RESETX_DIR)/rtl.pass $(RESETX_DIR)/bad.pass $(RESETX_DIR)/netlist.pass
+
+# =============================================================================
+# Continuous integration
+# =============================================================================
+# Independent steps run side by side. Each writes its log to build/ci, and
+# a step that cannot run counts as failed.
+CI_STEPS := pytest bench synth place eq early floorplan resetx
+
+ci:
+	rm -rf $(BUILD)/ci && mkdir -p $(BUILD)/ci
+	-$(MAKE) --no-print-directory -k -j 4 $(addprefix ci-,$(CI_STEPS))
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  if [ -e $(BUILD)/ci/$$step.pass ]; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "failed: $$step (log in $(BUILD)/ci/$$step.log)"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+define ci_step
+ci-$(1): $(addprefix ci-,$(3))
+	@echo "start $(1)"
+	@if $(2) > $(BUILD)/ci/$(1).log 2>&1; then touch $(BUILD)/ci/$(1).pass; echo "pass $(1)"; \
+	 else echo "FAIL $(1)"; tail -15 $(BUILD)/ci/$(1).log; fi
+endef
+
+$(eval $(call ci_step,pytest,python3 -m pytest -q tests,))
+$(eval $(call ci_step,bench,signoff run signoff/sarissa.toml --only lock$(comma)design$(comma)bench,))
+$(eval $(call ci_step,synth,$(MAKE) --no-print-directory synth,))
+$(eval $(call ci_step,place,$(MAKE) --no-print-directory place,synth))
+$(eval $(call ci_step,eq,$(MAKE) --no-print-directory eq,place))
+$(eval $(call ci_step,early,$(MAKE) --no-print-directory early,place))
+$(eval $(call ci_step,floorplan,$(MAKE) --no-print-directory check-floorplan,place))
+$(eval $(call ci_step,resetx,$(MAKE) --no-print-directory resetx,synth))
+
+# =============================================================================
+# Sign-off
+# =============================================================================
+signoff: $(PNR_WORK)/final.def $(PNR_WORK)/final.gds eq resetx check-floorplan
+	signoff run signoff/sarissa.toml
+
+clean:
+	rm -rf $(BUILD)/synth $(BUILD)/eq $(BUILD)/resetx $(BUILD)/ci $(BUILD)/early $(STAMPS)
