@@ -3,7 +3,7 @@
 // ----------------------------------------------------------------------------
 
 module record_ingress #(
-    parameter BANK_WRITE_EDGES = 2
+    parameter BANK_WRITE_EDGES = 1
 ) (
     input              clk,
     input              rst,
