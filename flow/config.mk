@@ -1,0 +1,87 @@
+# ----------------------------------------------------------------------------
+# config.mk : flow settings for the flat sarissa block
+# ----------------------------------------------------------------------------
+
+FLOW_DIR     := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_ROOT := $(abspath $(FLOW_DIR)/..)
+
+# ============================================================================
+# Design and platform
+# ============================================================================
+
+export DESIGN_NAME     = sarissa
+export DESIGN_NICKNAME = sarissa
+export PLATFORM        = asap7
+export SDC_FILE       ?= $(PROJECT_ROOT)/constraints/func.sdc
+
+# The netlist comes from synthesis outside the flow, so VERILOG_FILES only
+# names the top for the flow's own checks.
+export VERILOG_FILES  ?= $(PROJECT_ROOT)/rtl/sarissa.v
+
+export ASAP7_USE_VT   ?= LVT RVT SLVT
+
+MACRO_NAMES = fakeram7_256x32 fakeram7_128x64 fakeram_256x64
+
+export ADDITIONAL_LEFS = $(foreach m,$(MACRO_NAMES),$(FLOW_HOME)/platforms/asap7/lef/$(m).lef)
+export ADDITIONAL_LIBS = $(foreach m,$(MACRO_NAMES),$(FLOW_HOME)/platforms/asap7/lib/NLDM/$(m).lib)
+
+# The platform assigns DONT_USE_CELLS after this file is read.  The override
+# keeps the plain flops with Q out of repair, because they have no scan twin.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
+
+# ============================================================================
+# Corners
+# ============================================================================
+
+export CORNER          = WC
+export CORNERS         = slow fast
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# ============================================================================
+# Floorplan
+# ============================================================================
+
+# Die height in microns.  Empty until the outline is frozen, the outline is
+# then sized from the synthesized cell area at OUTLINE_UTILIZATION.
+export OUTLINE_HEIGHT      ?=
+export OUTLINE_UTILIZATION  = 0.50
+export OUTLINE_ASPECT       = 2.0
+export CORE_MARGIN          = 2.16
+
+export PRE_FLOORPLAN_TCL    = $(FLOW_DIR)/outline.tcl
+export POST_FLOORPLAN_TCL   = $(FLOW_DIR)/scan_replace.tcl
+
+export MACRO_PLACEMENT_TCL  = $(FLOW_DIR)/macros.tcl
+export MACRO_PLACE_HALO     = 2.16 2.16
+export MACRO_ROWS_HALO_X    = 2.16
+export MACRO_ROWS_HALO_Y    = 2.16
+export STAGING_SETBACK      = 10.8
+export CHROMA_SETBACK       = 10.8
+export PIN_CHANNEL          = 10.8
+
+export TAPCELL_TCL          = $(FLOW_DIR)/tapcell.tcl
+export TAP_DISTANCE         = 25
+
+export PDN_TCL              = $(FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL         = $(FLOW_DIR)/floorplan_report.tcl
+
+export MIN_ROUTING_LAYER     = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER     = M7
+
+# ============================================================================
+# Placement
+# ============================================================================
+
+export PLACE_DENSITY                 = 0.60
+export GPL_TIMING_DRIVEN             = 1
+export GPL_ROUTABILITY_DRIVEN        = 1
+export IO_PLACER_H                   = M4
+export IO_PLACER_V                   = M5
+export PRE_IO_PLACEMENT_TCL          = $(FLOW_DIR)/pins.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL         = $(FLOW_DIR)/place_report.tcl
+
+export SCAN_CHAINS           = 32
+export SCAN_CHAIN_MAX_LENGTH = 400

@@ -1,0 +1,20 @@
+# ----------------------------------------------------------------------------
+# picture.tcl : small layout picture of a DEF
+# ----------------------------------------------------------------------------
+
+set platform $::env(FLOW_HOME)/platforms/asap7
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach lef [glob $platform/lef/asap7sc7p5t_28_*_1x_220121a.lef] {
+  read_lef $lef
+}
+foreach macro {fakeram7_256x32 fakeram7_128x64 fakeram_256x64} {
+  read_lef $platform/lef/$macro.lef
+}
+read_def $::env(PICTURE_DEF)
+
+# Cells and macros only, without the grid and the rails
+save_image -resolution 0.25 \
+  -display_option {Nets/Power false} \
+  -display_option {Nets/Ground false} \
+  -display_option {Instances/Physical/* false} \
+  $::env(PICTURE_FILE)
