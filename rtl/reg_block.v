@@ -146,7 +146,7 @@ module reg_block #(
     always @(posedge reg_clk) begin
         if (reg_rst) begin
             reg_rdata <= 32'd0;
-        end else if (start && !write) begin
+        end else if (start) begin
             reg_rdata <= read_value;
         end
     end
