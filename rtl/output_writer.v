@@ -66,10 +66,10 @@ module output_writer (
     reg          chroma_stored;
     reg          chroma_running;
 
-    reg  [29:0]  node_word;
-    reg  [14:0]  node_geometry;
-    reg  [175:0] node_children;
-    reg  [15:0]  node_child_in;
+    reg  [29:0]  held_word;
+    reg  [14:0]  held_geometry;
+    reg  [175:0] held_children;
+    reg  [15:0]  held_child_in;
 
     reg  [43:0]  frame_children [0:STACK_DEPTH-1];
     reg  [3:0]   frame_remaining [0:STACK_DEPTH-1];
@@ -113,14 +113,21 @@ module output_writer (
 
     always @(posedge output_clk) begin
         if (tree_rd_data_valid) begin
-            node_word <= tree_rd_data[29:0];
+            held_word <= tree_rd_data[29:0];
         end
         if (lookup_resp_valid) begin
-            node_geometry <= lookup_desc[14:0];
-            node_children <= lookup_desc[218:43];
-            node_child_in <= lookup_child_in;
+            held_geometry <= lookup_desc[14:0];
+            held_children <= lookup_desc[218:43];
+            held_child_in <= lookup_child_in;
         end
     end
+
+    // A response is used in the cycle it arrives, or later from the held copy
+    // when the other response or the tree register is late.
+    wire [29:0]  node_word     = tree_rd_data_valid ? tree_rd_data[29:0] : held_word;
+    wire [14:0]  node_geometry = lookup_resp_valid ? lookup_desc[14:0] : held_geometry;
+    wire [175:0] node_children = lookup_resp_valid ? lookup_desc[218:43] : held_children;
+    wire [15:0]  node_child_in = lookup_resp_valid ? lookup_child_in : held_child_in;
 
     // ------------------------------------------------------------------------
     // Chosen split and its children
@@ -199,7 +206,7 @@ module output_writer (
     // ------------------------------------------------------------------------
 
     assign walk_start = decided & ~walking & ~walk_ended & ~chroma_running;
-    wire node_ready  = walking & word_ready & desc_ready;
+    wire node_ready  = walking & (word_ready | tree_rd_data_valid) & (desc_ready | lookup_resp_valid);
     // A node waits for an empty tree register rather than for tree_ready,
     // which keeps the port input off the walk logic. The next node is not
     // ready before the word has left, so no cycle is lost.
@@ -242,16 +249,16 @@ module output_writer (
                 walk_first <= 1'b0;
             end
 
-            if (tree_rd_data_valid) begin
-                word_ready <= 1'b1;
-            end else if (node_step) begin
+            if (node_step) begin
                 word_ready <= 1'b0;
+            end else if (tree_rd_data_valid) begin
+                word_ready <= 1'b1;
             end
 
-            if (lookup_resp_valid) begin
-                desc_ready <= 1'b1;
-            end else if (node_step) begin
+            if (node_step) begin
                 desc_ready <= 1'b0;
+            end else if (lookup_resp_valid) begin
+                desc_ready <= 1'b1;
             end
 
             if (node_step) begin
