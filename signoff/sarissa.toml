@@ -44,3 +44,48 @@ model = ["sim/fakeram_256x64.v"]
 
 [power]
 workload = "test=workload,case=workload"
+
+# ----------------------------------------------------------------------------
+# Clock-domain crossings
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_config_sync.cfg_req", "u_config_sync.status_ack"]
+to     = ["u_config_sync.u_cfg_req_sync.first_stage", "u_config_sync.u_status_ack_sync.first_stage"]
+reason = "request and acknowledge of the two four-phase handshakes into clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_config_sync.cfg_ack", "u_config_sync.status_req"]
+to     = ["u_config_sync.u_cfg_ack_sync.first_stage", "u_config_sync.u_status_req_sync.first_stage"]
+reason = "request and acknowledge of the two four-phase handshakes into reg_clk"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_reg_block.pic_width", "u_reg_block.pic_height", "u_reg_block.min_qt", "u_reg_block.max_bt", "u_reg_block.min_bt", "u_reg_block.max_eqt", "u_reg_block.min_eqt", "u_reg_block.max_depth", "u_reg_block.rate_register*"]
+to     = ["u_config_sync.received_*"]
+reason = "configuration held until the acknowledge returns, captured through a gate that the synchronised request enables"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_config_sync.status_snapshot"]
+to     = ["u_config_sync.status_reg"]
+reason = "status snapshot held until the acknowledge returns, captured through a gate that the synchronised request enables"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "reg_rst_n"]
+reason = "pin resets into their two-flop synchronisers"
+
+[[crossing]]
+scheme = "reset"
+from   = ["u_reg_reset_sync.second_stage"]
+to     = ["u_config_sync.u_status_reset_sync.first_stage"]
+reason = "reg_clk reset into the clk-side status counters through a two-flop synchroniser"
+
+[[crossing]]
+scheme = "other"
+modes  = ["shift"]
+from   = ["rst_n", "reg_rst_n"]
+reason = "scan mode takes the pin resets past their synchronisers to every register"
