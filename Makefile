@@ -112,10 +112,11 @@ resetx: $(RESETX_DIR)/rtl.pass $(RESETX_DIR)/bad.pass $(RESETX_DIR)/netlist.pass
 # Independent steps run side by side. Each writes its log to build/ci, and
 # a step that cannot run counts as failed.
 CI_STEPS := pytest bench synth place eq early floorplan resetx
+CI_JOBS  ?= 4
 
 ci:
 	rm -rf $(BUILD)/ci && mkdir -p $(BUILD)/ci
-	-$(MAKE) --no-print-directory -k -j 4 $(addprefix ci-,$(CI_STEPS))
+	-$(MAKE) --no-print-directory -k -j $(CI_JOBS) $(addprefix ci-,$(CI_STEPS))
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
 	  if [ -e $(BUILD)/ci/$$step.pass ]; then passed=$$((passed + 1)); \
