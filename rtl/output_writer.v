@@ -124,10 +124,12 @@ module output_writer (
 
     // A response is used in the cycle it arrives, or later from the held copy
     // when the other response or the tree register is late.
-    wire [29:0]  node_word     = tree_rd_data_valid ? tree_rd_data[29:0] : held_word;
-    wire [14:0]  node_geometry = lookup_resp_valid ? lookup_desc[14:0] : held_geometry;
-    wire [175:0] node_children = lookup_resp_valid ? lookup_desc[218:43] : held_children;
-    wire [15:0]  node_child_in = lookup_resp_valid ? lookup_child_in : held_child_in;
+    // The held flags, not the response valids, select the copy, which keeps
+    // the valids off the wide multiplexers.
+    wire [29:0]  node_word     = word_ready ? held_word : tree_rd_data[29:0];
+    wire [14:0]  node_geometry = desc_ready ? held_geometry : lookup_desc[14:0];
+    wire [175:0] node_children = desc_ready ? held_children : lookup_desc[218:43];
+    wire [15:0]  node_child_in = desc_ready ? held_child_in : lookup_child_in;
 
     // ------------------------------------------------------------------------
     // Chosen split and its children
@@ -334,7 +336,7 @@ module output_writer (
     wire station_match  = station_valid & (station_beat == accept_beat);
     wire chroma_free_o  = ~chroma_valid | chroma_ready;
     wire chroma_load    = chroma_running & station_match & chroma_free_o;
-    wire chroma_rewind  = chroma_running & station_match & ~chroma_free_o;
+    wire chroma_drop    = chroma_running & station_match & ~chroma_free_o;
     wire last_accepted  = chroma_valid & chroma_ready & chroma_data[62];
 
     always @(posedge clk) begin
@@ -367,14 +369,19 @@ module output_writer (
     end
 
     // Beats are read ahead without back-pressure. A beat that arrives while
-    // the output register is held is dropped, and reading restarts from it.
+    // the output register is held is dropped, and reading restarts from it
+    // one cycle later, which keeps chroma_ready off the read counters. Beats
+    // already on their way are dropped too, because they are not the next.
+    reg  chroma_rewind;
     wire issue_more = chroma_running & (issue_beat != CHROMA_BEATS) & ~chroma_rewind;
 
     always @(posedge clk) begin
         if (rst) begin
             chroma_read_valid <= 1'b0;
+            chroma_rewind     <= 1'b0;
         end else begin
             chroma_read_valid <= issue_more;
+            chroma_rewind     <= chroma_drop;
         end
     end
 

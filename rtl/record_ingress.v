@@ -56,7 +56,9 @@ module record_ingress #(
     reg  [255:0] port_data;
     reg  [7:0]   port_stamp;
 
-    reg  [2:0]   queue_valid;
+    reg  [1:0]   queue_count;
+    reg  [1:0]   queue_head;
+    reg  [1:0]   queue_tail;
     reg  [255:0] queue_data   [0:QUEUE_DEPTH-1];
     reg  [3:0]   queue_pending [0:QUEUE_DEPTH-1];
     reg  [25:0]  queue_kinds  [0:QUEUE_DEPTH-1];
@@ -104,7 +106,7 @@ module record_ingress #(
         .gclk        (port_clk)
     );
 
-    wire datapath_enable = port_valid | (queue_valid != 3'b000) | read_in_flight | (fifo_count != 9'd0);
+    wire datapath_enable = port_valid | (queue_count != 2'd0) | read_in_flight | (fifo_count != 9'd0);
     wire datapath_clk;
 
     clock_gate u_datapath_gate (
@@ -171,10 +173,10 @@ module record_ingress #(
     // Head beat
     // ------------------------------------------------------------------------
 
-    wire         head_valid   = queue_valid[0];
-    wire [255:0] head_data    = queue_data[0];
-    wire [3:0]   head_pending = queue_pending[0];
-    wire [25:0]  head_kinds   = queue_kinds[0];
+    wire         head_valid   = (queue_count != 2'd0);
+    wire [255:0] head_data    = queue_data[queue_head];
+    wire [3:0]   head_pending = queue_pending[queue_head];
+    wire [25:0]  head_kinds   = queue_kinds[queue_head];
 
     reg [3:0] is_header;
     reg [3:0] is_cost;
@@ -307,8 +309,6 @@ module record_ingress #(
     // the port ready are decided without the head's progress in the same
     // cycle, which keeps the record decode off these paths. Three entries
     // then let the FIFO drain at one beat a cycle.
-    wire [1:0] queue_count = {1'b0, queue_valid[0]} + {1'b0, queue_valid[1]} + {1'b0, queue_valid[2]};
-
     assign bypass   = port_valid & (fifo_count == 9'd0) & ~read_in_flight & (queue_count != 2'd3);
     wire fifo_write = port_valid & ~bypass;
     wire fifo_read  = (fifo_count != 9'd0) & ~port_valid & ({1'b0, queue_count} + {2'b0, read_in_flight} <= 3'd2);
@@ -331,21 +331,22 @@ module record_ingress #(
         end
     end
 
-    // Queue shift and fill
-    wire [1:0] queue_kept = queue_count - {1'b0, head_pop};
-    reg  [2:0] push_here;
-    reg  [2:0] shift_here;
-
-    always @(*) begin
-        for (s = 0; s < QUEUE_DEPTH; s = s + 1) begin
-            push_here[s]  = push & (queue_kept == s[1:0]);
-            shift_here[s] = head_pop & (s < QUEUE_DEPTH - 1) & queue_valid[(s + 1) % QUEUE_DEPTH];
+    // Queue ring. The head's progress moves only the head pointer, so the
+    // wide entries are written from the tail pointer alone.
+    function [1:0] ring_next;
+        input [1:0] index;
+        begin
+            ring_next = (index == QUEUE_DEPTH - 1) ? 2'd0 : index + 2'd1;
         end
-    end
+    endfunction
+
+    wire becomes_head = (push & (queue_count == 2'd0)) | (head_pop & (queue_count != 2'd1 | push));
 
     always @(posedge clk) begin
         if (rst) begin
-            queue_valid       <= 3'b000;
+            queue_count       <= 2'd0;
+            queue_head        <= 2'd0;
+            queue_tail        <= 2'd0;
             queue_pending[0]  <= 4'b0000;
             queue_pending[1]  <= 4'b0000;
             queue_pending[2]  <= 4'b0000;
@@ -353,36 +354,33 @@ module record_ingress #(
             head_first_cycle  <= 1'b0;
             head_second_cycle <= 1'b0;
         end else begin
-            for (s = 0; s < QUEUE_DEPTH; s = s + 1) begin
-                if (push_here[s]) begin
-                    queue_valid[s]   <= 1'b1;
-                    queue_pending[s] <= push_pending;
-                end else if (shift_here[s]) begin
-                    queue_valid[s]   <= 1'b1;
-                    queue_pending[s] <= queue_pending[(s + 1) % QUEUE_DEPTH];
-                end else if (head_pop || s >= queue_kept) begin
-                    queue_valid[s]   <= 1'b0;
-                end else if (s == 0) begin
-                    queue_pending[s] <= still_pending;
-                end
+            queue_count <= queue_count + {1'b0, push} - {1'b0, head_pop};
+            if (push) begin
+                queue_tail                <= ring_next(queue_tail);
+                queue_pending[queue_tail] <= push_pending;
             end
-            head_fresh        <= push_here[0] & bypass;
-            head_first_cycle  <= push_here[0] | shift_here[0];
+            if (head_pop) begin
+                queue_head <= ring_next(queue_head);
+            end else if (head_valid) begin
+                queue_pending[queue_head] <= still_pending;
+            end
+            head_fresh        <= bypass & ((queue_count == 2'd0) | (head_pop & queue_count == 2'd1));
+            head_first_cycle  <= becomes_head;
             head_second_cycle <= head_valid & head_first_cycle & ~head_pop & (done_mask != 4'b0000);
         end
     end
 
+    always @(posedge clk) begin
+        if (!rst) begin
+            assert (!(push && queue_count == 2'd3)) else $error("record_ingress: beat queue overflow");
+        end
+    end
+
     always @(posedge datapath_clk) begin
-        for (s = 0; s < QUEUE_DEPTH; s = s + 1) begin
-            if (push_here[s]) begin
-                queue_data[s]  <= push_data;
-                queue_kinds[s] <= push_kinds;
-                queue_stamp[s] <= push_stamp;
-            end else if (shift_here[s]) begin
-                queue_data[s]  <= queue_data[(s + 1) % QUEUE_DEPTH];
-                queue_kinds[s] <= queue_kinds[(s + 1) % QUEUE_DEPTH];
-                queue_stamp[s] <= queue_stamp[(s + 1) % QUEUE_DEPTH];
-            end
+        if (push) begin
+            queue_data[queue_tail]  <= push_data;
+            queue_kinds[queue_tail] <= push_kinds;
+            queue_stamp[queue_tail] <= push_stamp;
         end
     end
 
@@ -490,7 +488,7 @@ module record_ingress #(
         if (run_costs | run_chroma) begin
             station_data         <= {head_data[251:192], head_data[187:128], head_data[123:64], head_data[59:0]};
             station_chroma_index <= chroma_index;
-            station_stamp        <= queue_stamp[0];
+            station_stamp        <= queue_stamp[queue_head];
             station_clean        <= head_fresh & (head_first_cycle | head_second_cycle);
         end
     end
