@@ -56,9 +56,11 @@ module chroma_rollback (
     // Clock gate
     // ------------------------------------------------------------------------
 
+    // Every register of the unit, control included, is behind this gate.
+    // It wakes on each input event and holds on while a pulse is pending.
     wire store_enable = (write_valid != 4'b0000) | write_end | (station_valid != 4'b0000) | station_end
                       | commit_clear | commit_valid | commit_clear_q | commit_valid_q
-                      | read_valid | read_pending;
+                      | read_valid | read_pending | read_data_valid | chroma_loaded;
     wire store_clk;
 
     clock_gate u_store_gate (
@@ -73,7 +75,7 @@ module chroma_rollback (
     // Write station
     // ------------------------------------------------------------------------
 
-    always @(posedge clk) begin
+    always @(posedge store_clk) begin
         if (rst) begin
             station_valid <= 4'b0000;
             station_end   <= 1'b0;
@@ -169,7 +171,7 @@ module chroma_rollback (
     // Read data
     // ------------------------------------------------------------------------
 
-    always @(posedge clk) begin
+    always @(posedge store_clk) begin
         if (rst) begin
             read_pending    <= 1'b0;
             read_data_valid <= 1'b0;
@@ -202,7 +204,7 @@ module chroma_rollback (
     // Copy select
     // ------------------------------------------------------------------------
 
-    always @(posedge clk) begin
+    always @(posedge store_clk) begin
         if (rst) begin
             commit_clear_q <= 1'b0;
             commit_valid_q <= 1'b0;

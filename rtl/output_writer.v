@@ -77,6 +77,7 @@ module output_writer (
 
     wire         walk_start;
     wire         chroma_start;
+    reg          chroma_rewind;
 
     reg  [7:0]   issue_beat;
     reg  [5:0]   issue_tile;
@@ -93,6 +94,24 @@ module output_writer (
     // ------------------------------------------------------------------------
     // Clock gate
     // ------------------------------------------------------------------------
+
+    // The control gate wakes on every input event and stays on while any
+    // state or pulse register is set, so the writer clock stops when idle.
+    wire control_enable = decision_done | chroma_loaded | tree_rd_data_valid | lookup_resp_valid
+                        | chroma_read_data_valid
+                        | decided | walking | walk_ended | chroma_stored | chroma_running
+                        | word_ready | desc_ready | tree_valid | chroma_valid | station_valid
+                        | tree_rd_valid | lookup_valid | chroma_read_valid | chroma_rewind
+                        | commit_clear | commit_valid | bank_release | unit_done | chroma_free;
+    wire control_clk;
+
+    clock_gate u_control_gate (
+        .clk         (clk),
+        .enable      (control_enable),
+        .rst         (rst),
+        .test_enable (scan_en),
+        .gclk        (control_clk)
+    );
 
     wire output_enable = walk_start | walking | chroma_start | chroma_running
                        | tree_valid | chroma_valid | station_valid
@@ -215,7 +234,7 @@ module output_writer (
     wire node_step   = node_ready & ~tree_valid;
     wire last_node   = is_leaf & (frame_count == 4'd0);
 
-    always @(posedge clk) begin
+    always @(posedge control_clk) begin
         if (rst) begin
             decided       <= 1'b0;
             walking       <= 1'b0;
@@ -309,7 +328,7 @@ module output_writer (
     // Tree words
     // ------------------------------------------------------------------------
 
-    always @(posedge clk) begin
+    always @(posedge control_clk) begin
         if (rst) begin
             tree_valid <= 1'b0;
         end else if (node_step) begin
@@ -339,7 +358,7 @@ module output_writer (
     wire chroma_drop    = chroma_running & station_match & ~chroma_free_o;
     wire last_accepted  = chroma_valid & chroma_ready & chroma_data[62];
 
-    always @(posedge clk) begin
+    always @(posedge control_clk) begin
         if (rst) begin
             walk_ended     <= 1'b0;
             chroma_stored  <= 1'b0;
@@ -372,10 +391,9 @@ module output_writer (
     // the output register is held is dropped, and reading restarts from it
     // one cycle later, which keeps chroma_ready off the read counters. Beats
     // already on their way are dropped too, because they are not the next.
-    reg  chroma_rewind;
     wire issue_more = chroma_running & (issue_beat != CHROMA_BEATS) & ~chroma_rewind;
 
-    always @(posedge clk) begin
+    always @(posedge control_clk) begin
         if (rst) begin
             chroma_read_valid <= 1'b0;
             chroma_rewind     <= 1'b0;
@@ -425,7 +443,7 @@ module output_writer (
     end
 
     // Station
-    always @(posedge clk) begin
+    always @(posedge control_clk) begin
         if (rst) begin
             station_valid <= 1'b0;
         end else begin
@@ -442,7 +460,7 @@ module output_writer (
     end
 
     // Output register
-    always @(posedge clk) begin
+    always @(posedge control_clk) begin
         if (rst) begin
             chroma_valid <= 1'b0;
         end else if (chroma_load) begin
