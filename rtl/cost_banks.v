@@ -126,7 +126,9 @@ module cost_banks #(
             end
 
             always @(posedge clk) begin
-                if (!rst && (source_count > 5'd1)) $error("cost_banks: %0d accesses to bank %0d in one cycle", source_count, b);
+                if (!rst) begin
+                    assert (source_count <= 5'd1) else $error("cost_banks: %0d accesses to bank %0d in one cycle", source_count, b);
+                end
             end
         end
     endgenerate

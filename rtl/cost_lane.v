@@ -18,9 +18,9 @@ module cost_lane #(
     input      [5:0]     job_legal,
     input      [4:0]     job_flagged,
     input      [143:0]   level_rates,
-    input      [2:0]     phase,
-    input      [7:0]     write_banks,
-    output     [7:0]     write_bank,
+    input      [7:0]     grant,
+    output reg [7:0]     read_banks,
+    output reg [7:0]     write_bank,
     output reg           slot_freed,
     output               busy,
 
@@ -49,8 +49,8 @@ module cost_lane #(
     reg  [5:0]   legal1;
     reg  [4:0]   flagged0;
     reg  [4:0]   flagged1;
-    reg          first0;
-    reg          first1;
+    reg          start0;
+    reg          start1;
     reg          older1;
 
     wire empty0 = ~|pend0;
@@ -59,25 +59,10 @@ module cost_lane #(
     wire load1  = job_valid & ~empty0;
 
     // ------------------------------------------------------------------------
-    // Bank window
-    // ------------------------------------------------------------------------
-    // Bank b belongs to lane (b + phase) mod LANES in this cycle, so lanes never
-    // meet on a bank. Banks taken by parent writes are left out.
-
-    wire [7:0] window;
-    wire [7:0] avail = window & ~write_banks;
-
-    genvar b;
-    generate
-        for (b = 0; b < 8; b = b + 1) begin : g_window
-            localparam [2:0] OWN_PHASE = (LANE + LANES - (b % LANES)) % LANES;
-            assign window[b] = (phase == OWN_PHASE);
-        end
-    endgenerate
-
-    // ------------------------------------------------------------------------
     // Read pick
     // ------------------------------------------------------------------------
+    // Each slot picks its first read in a granted bank, and the older slot
+    // goes first.
 
     wire [17:0] elig0;
     wire [17:0] elig1;
@@ -85,42 +70,55 @@ module cost_lane #(
     genvar k;
     generate
         for (k = 0; k < 18; k = k + 1) begin : g_elig
-            assign elig0[k] = pend0[k] & avail[addr0[11*k +: 3]];
-            assign elig1[k] = pend1[k] & avail[addr1[11*k +: 3]];
+            assign elig0[k] = pend0[k] & grant[addr0[11*k +: 3]];
+            assign elig1[k] = pend1[k] & grant[addr1[11*k +: 3]];
         end
     endgenerate
 
-    wire [17:0] first_elig0 = elig0 & (~elig0 + 18'd1);
-    wire [17:0] first_elig1 = elig1 & (~elig1 + 18'd1);
+    wire [17:0] first0 = elig0 & (~elig0 + 18'd1);
+    wire [17:0] first1 = elig1 & (~elig1 + 18'd1);
     wire        any0 = |elig0;
     wire        any1 = |elig1;
     wire        take1 = any1 & (older1 | ~any0);
     wire        fire = any0 | any1;
-    wire [17:0] pick0 = take1 ? 18'd0 : first_elig0;
-    wire [17:0] pick1 = take1 ? first_elig1 : 18'd0;
-    wire [17:0] pick = pick0 | pick1;
+    wire [17:0] pick0 = {18{~take1}} & first0;
+    wire [17:0] pick1 = {18{take1}} & first1;
 
-    reg  [10:0] pick_addr;
+    reg  [10:0] slot0_addr;
+    reg  [10:0] slot1_addr;
     integer i;
     always @(*) begin
-        pick_addr = 11'd0;
+        slot0_addr = 11'd0;
+        slot1_addr = 11'd0;
         for (i = 0; i < 18; i = i + 1) begin
-            pick_addr = pick_addr | ({11{pick0[i]}} & addr0[11*i +: 11]) | ({11{pick1[i]}} & addr1[11*i +: 11]);
+            slot0_addr = slot0_addr | ({11{first0[i]}} & addr0[11*i +: 11]);
+            slot1_addr = slot1_addr | ({11{first1[i]}} & addr1[11*i +: 11]);
         end
     end
 
     // Read targets
-    wire [4:0] chroma_target = take1 ? (flagged1 & legal1[5:1]) : (flagged0 & legal0[5:1]);
-    wire [5:0] pick_target;
-    assign pick_target[0] = pick[0];
-    assign pick_target[1] = pick[1] & chroma_target[0] | (|pick[5:2]);
-    assign pick_target[2] = pick[1] & chroma_target[1] | (|pick[7:6]);
-    assign pick_target[3] = pick[1] & chroma_target[2] | (|pick[9:8]);
-    assign pick_target[4] = pick[1] & chroma_target[3] | (|pick[13:10]);
-    assign pick_target[5] = pick[1] & chroma_target[4] | (|pick[17:14]);
+    function [5:0] target_of;
+        input [17:0] read;
+        input [4:0]  chroma;
+        begin
+            target_of[0] = read[0];
+            target_of[1] = read[1] & chroma[0] | (|read[5:2]);
+            target_of[2] = read[1] & chroma[1] | (|read[7:6]);
+            target_of[3] = read[1] & chroma[2] | (|read[9:8]);
+            target_of[4] = read[1] & chroma[3] | (|read[13:10]);
+            target_of[5] = read[1] & chroma[4] | (|read[17:14]);
+        end
+    endfunction
 
-    wire        pick_first = take1 ? first1 : first0;
-    wire        pick_last = take1 ? ~|(pend1 & ~pick1) : ~|(pend0 & ~pick0);
+    wire [5:0]  slot0_target = target_of(first0, flagged0 & legal0[5:1]);
+    wire [5:0]  slot1_target = target_of(first1, flagged1 & legal1[5:1]);
+    wire        slot0_last = ~|(pend0 & ~first0);
+    wire        slot1_last = ~|(pend1 & ~first1);
+
+    wire [10:0] pick_addr = take1 ? slot1_addr : slot0_addr;
+    wire [5:0]  pick_target = take1 ? slot1_target : slot0_target;
+    wire        pick_first = take1 ? start1 : start0;
+    wire        pick_last = take1 ? slot1_last : slot0_last;
     wire [10:0] pick_node = take1 ? addr1[10:0] : addr0[10:0];
     wire [5:0]  pick_legal = take1 ? legal1 : legal0;
     wire [4:0]  pick_flagged = take1 ? flagged1 : flagged0;
@@ -128,8 +126,26 @@ module cost_lane #(
     // ------------------------------------------------------------------------
     // Slot update
     // ------------------------------------------------------------------------
+    // The bank requests for the next cycle come from the reads still pending
+    // after this cycle's pick, so the arbiter never sees a read twice.
 
     wire [197:0] job_addr = {job_child_addr, job_chroma_addr, job_node};
+
+    function [7:0] bank_mask;
+        input [17:0]  reads;
+        input [197:0] addrs;
+        integer       r;
+        begin
+            bank_mask = 8'd0;
+            for (r = 0; r < 18; r = r + 1) begin
+                bank_mask = bank_mask | ({8{reads[r]}} & (8'd1 << addrs[11*r +: 3]));
+            end
+        end
+    endfunction
+
+    wire [7:0] banks_next = bank_mask(pend0 & ~pick0, addr0)
+                          | bank_mask(pend1 & ~pick1, addr1)
+                          | ({8{job_valid}} & bank_mask(job_reads, job_addr));
 
     always @(posedge gclk) begin
         if (rst) begin
@@ -137,7 +153,9 @@ module cost_lane #(
             pend1 <= 18'd0;
             older1 <= 1'b0;
             slot_freed <= 1'b0;
+            read_banks <= 8'd0;
         end else begin
+            read_banks <= banks_next;
             if (load0) begin
                 pend0 <= job_reads;
             end else begin
@@ -162,17 +180,17 @@ module cost_lane #(
             addr0 <= job_addr;
             legal0 <= job_legal;
             flagged0 <= job_flagged;
-            first0 <= 1'b1;
+            start0 <= 1'b1;
         end else if (fire & ~take1) begin
-            first0 <= 1'b0;
+            start0 <= 1'b0;
         end
         if (load1) begin
             addr1 <= job_addr;
             legal1 <= job_legal;
             flagged1 <= job_flagged;
-            first1 <= 1'b1;
+            start1 <= 1'b1;
         end else if (fire & take1) begin
-            first1 <= 1'b0;
+            start1 <= 1'b0;
         end
     end
 
@@ -247,28 +265,43 @@ module cost_lane #(
     // ------------------------------------------------------------------------
     // Accumulate
     // ------------------------------------------------------------------------
-    // One sum set per slot. The first read of a job restarts its set, which is
-    // safe because the previous job of the slot returned its last read earlier.
+    // One sum set per slot, each with its own adders, so that the slot select
+    // stays off the carry path. The first read of a job restarts its set,
+    // which is safe because the previous job of the slot returned its last
+    // read earlier. The finished sums of a job are copied out at once.
 
     reg  [155:0] acc0;
     reg  [155:0] acc1;
-    wire [155:0] acc_in = tag4_slot ? acc1 : acc0;
     wire [25:0]  read_cost = rd_data[25:0];
-    wire [155:0] acc_next;
+    wire [155:0] addend;
+    wire [155:0] acc0_next;
+    wire [155:0] acc1_next;
+
+    function [25:0] sat_add;
+        input [25:0] a;
+        input [25:0] b;
+        reg   [26:0] sum;
+        begin
+            sum = {1'b0, a} + {1'b0, b};
+            sat_add = sum[26] ? MAX_COST : sum[25:0];
+        end
+    endfunction
 
     genvar c;
     generate
         for (c = 0; c < 6; c = c + 1) begin : g_acc
-            wire [25:0] base = tag4_first ? 26'd0 : acc_in[26*c +: 26];
-            wire [25:0] addend = tag4_target[c] ? read_cost : 26'd0;
-            wire [26:0] sum = {1'b0, base} + {1'b0, addend};
-            assign acc_next[26*c +: 26] = sum[26] ? MAX_COST : sum[25:0];
+            assign addend[26*c +: 26] = tag4_target[c] ? read_cost : 26'd0;
+            assign acc0_next[26*c +: 26] = sat_add(acc0[26*c +: 26], addend[26*c +: 26]);
+            assign acc1_next[26*c +: 26] = sat_add(acc1[26*c +: 26], addend[26*c +: 26]);
         end
     endgenerate
 
-    reg        done_valid;
-    reg        done_slot;
-    reg [21:0] done_meta;
+    wire [155:0] acc0_load = tag4_first ? addend : acc0_next;
+    wire [155:0] acc1_load = tag4_first ? addend : acc1_next;
+
+    reg         done_valid;
+    reg [155:0] done_sum;
+    reg [21:0]  done_meta;
 
     always @(posedge gclk) begin
         if (rst) begin
@@ -280,12 +313,12 @@ module cost_lane #(
 
     always @(posedge gclk) begin
         if (tag4_valid & ~tag4_slot) begin
-            acc0 <= acc_next;
+            acc0 <= acc0_load;
         end
         if (tag4_valid & tag4_slot) begin
-            acc1 <= acc_next;
+            acc1 <= acc1_load;
         end
-        done_slot <= tag4_slot;
+        done_sum <= tag4_slot ? acc1_load : acc0_load;
         done_meta <= tag4_meta;
     end
 
@@ -293,14 +326,13 @@ module cost_lane #(
     // Rate add
     // ------------------------------------------------------------------------
 
-    wire [155:0] acc_done = done_slot ? acc1 : acc0;
     wire [5:0]   done_legal = done_meta[16:11];
     wire [161:0] key_next;
 
     generate
-        for (c = 0; c < 6; c = c + 1) begin : g_rate
-            wire [26:0] sum = {1'b0, acc_done[26*c +: 26]} + {3'b0, level_rates[24*c +: 24]};
-            wire [25:0] cost = ~done_legal[c] | sum[26] ? MAX_COST : sum[25:0];
+        for (c = 0; c < 6; c = c + 1) begin : g_key
+            wire [25:0] total = sat_add(done_sum[26*c +: 26], {2'b00, level_rates[24*c +: 24]});
+            wire [25:0] cost = done_legal[c] ? total : MAX_COST;
             assign key_next[27*c +: 27] = {~done_legal[c], cost};
         end
     endgenerate
@@ -413,12 +445,12 @@ module cost_lane #(
     // The bank of a decided word is taken away from every lane's reads in the
     // cycle before it is written.
 
-    assign write_bank = {8{decided_valid}} & (8'd1 << decided_addr[2:0]);
-
     always @(posedge gclk) begin
         if (rst) begin
+            write_bank <= 8'd0;
             wr_valid <= 1'b0;
         end else begin
+            write_bank <= {8{pair_valid}} & (8'd1 << pair_meta[2:0]);
             wr_valid <= decided_valid;
         end
     end
@@ -460,9 +492,11 @@ module cost_lane #(
     end
 
     always @(posedge clk) begin
-        if (!rst && (last_history[7] != decided_valid)) $error("cost_lane %0d: parent write is not 9 cycles after the last read", LANE);
-        if (!rst && job_valid && !empty0 && !empty1) $error("cost_lane %0d: job offered with both slots taken", LANE);
-        if (!rst && decided_valid && (decided_addr[2:0] % LANES != LANE)) $error("cost_lane %0d: parent word of another lane's bank", LANE);
+        if (!rst) begin
+            assert (last_history[7] == decided_valid) else $error("cost_lane %0d: parent write is not 9 cycles after the last read", LANE);
+            assert (!job_valid || empty0 || empty1) else $error("cost_lane %0d: job offered with both slots taken", LANE);
+            assert (!decided_valid || (decided_addr[2:0] % LANES == LANE)) else $error("cost_lane %0d: parent word of another lane's bank", LANE);
+        end
     end
 
 endmodule

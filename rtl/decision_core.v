@@ -93,7 +93,9 @@ module decision_core #(
     // Lanes
     // ------------------------------------------------------------------------
 
+    wire [8*LANES-1:0]  lane_read_banks;
     wire [8*LANES-1:0]  lane_write_bank;
+    wire [8*LANES-1:0]  lane_grant;
     wire [LANES-1:0]    rd_valid;
     wire [11*LANES-1:0] rd_addr;
     wire [32*LANES-1:0] rd_data;
@@ -109,6 +111,15 @@ module decision_core #(
             write_banks = write_banks | lane_write_bank[8*n +: 8];
         end
     end
+
+    bank_arbiter #(
+        .LANES (LANES)
+    ) u_bank_arbiter (
+        .phase       (phase),
+        .read_banks  (lane_read_banks),
+        .write_banks (write_banks),
+        .grant       (lane_grant)
+    );
 
     genvar l;
     generate
@@ -128,8 +139,8 @@ module decision_core #(
                 .job_legal       (job_legal),
                 .job_flagged     (job_flagged),
                 .level_rates     (level_rates),
-                .phase           (phase),
-                .write_banks     (write_banks),
+                .grant           (lane_grant[8*l +: 8]),
+                .read_banks      (lane_read_banks[8*l +: 8]),
                 .write_bank      (lane_write_bank[8*l +: 8]),
                 .slot_freed      (lane_slot_freed[l]),
                 .busy            (lane_busy[l]),

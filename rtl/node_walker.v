@@ -152,39 +152,36 @@ module node_walker #(
     // ------------------------------------------------------------------------
     // Descriptor fetch
     // ------------------------------------------------------------------------
-    // The ROM has a registered address and a registered output. The fetch runs
-    // one node ahead of the descriptor register and stops at a level end, so
-    // that the first node of the next level can be held there until the level
-    // barrier opens.
+    // A node always goes to lane (bank mod LANES), so that no two lanes write
+    // one bank in a cycle. Each lane has its own pointer through the node
+    // addresses, and every cycle one lane with a free slot fetches its next
+    // node. A node of the next level comes back unused, and its lane waits
+    // there until the level barrier opens.
 
-    reg  [10:0]  fetch_addr;
-    reg          fetch_valid;
-    reg  [10:0]  look_addr;
-    reg          look_valid;
-    reg          frozen;
-    reg          all_issued;
-    reg  [3:0]   level;
+    reg  [10:0]        fetch_addr;
+    reg                fetch_valid;
+    reg  [2:0]         fetch_lane;
+    reg  [10:0]        look_addr;
+    reg                look_valid;
+    reg  [2:0]         look_lane;
+    reg  [3:0]         level;
+    reg  [11*LANES-1:0] pointers;
+    reg  [LANES-1:0]   level_done;
     reg  [2*LANES-1:0] credits;
+    reg  [2:0]         turn;
 
     wire [218:0] desc;
-    wire         look_last = desc[42];
     wire [3:0]   look_level = desc[41:38];
+    wire         look_early = decision_busy & look_valid & (look_level != level);
+    wire         take = look_valid & ~look_early;
 
     reg          job_held;
     reg  [10:0]  held_addr;
+    reg  [2:0]   held_lane;
     reg  [218:0] held_desc;
     reg  [5:0]   held_legal;
     reg  [15:0]  held_child_in;
     reg          held_outside;
-
-    wire lanes_idle = ~|lane_busy;
-    assign level_start = frozen & look_valid & ~job_held & lanes_idle & rate_ready & decision_busy;
-
-    wire take = look_valid & (~frozen | level_start);
-    wire next_frozen = take ? look_last : frozen;
-
-    wire [10:0] fetch_next = fetch_addr + 11'd1;
-    wire        fetch_more = fetch_addr != ROOT;
 
     function [2:0] lane_of;
         input [10:0] addr;
@@ -193,40 +190,91 @@ module node_walker #(
         end
     endfunction
 
-    wire [1:0] fetch_credit = credits[2*lane_of(fetch_next) +: 2];
-    wire       fetch_room = ~next_frozen | ~fetch_valid & (~look_valid | take);
-    wire       fetch_load = decision_busy & costs_seen & fetch_more & (fetch_credit != 2'd0) & fetch_room;
+    // Distance from a lane's node address to its next one
+    function [3:0] step_of;
+        input integer lane;
+        input [2:0]   offset;
+        integer       i;
+        begin
+            step_of = 4'd8;
+            for (i = 7; i >= 1; i = i - 1) begin
+                if ((({29'd0, offset} + i) % 8) % LANES == lane) begin
+                    step_of = i[3:0];
+                end
+            end
+        end
+    endfunction
+
+    wire             lanes_idle = ~|lane_busy;
+    wire             pipe_empty = ~fetch_valid & ~look_valid & ~job_held;
+    wire [LANES-1:0] lane_more;
+    wire [LANES-1:0] lane_ready;
+    wire [LANES-1:0] fetch_pick;
+
+    assign level_start = decision_busy & costs_seen & rate_ready & (level != 4'd8)
+                       & (&(level_done | ~lane_more)) & pipe_empty & lanes_idle;
+
+    // A slot freed in the last cycle counts at once, one cycle ahead of the
+    // credit register.
+    genvar l;
+    generate
+        for (l = 0; l < LANES; l = l + 1) begin : g_ready
+            assign lane_more[l] = pointers[11*l +: 11] <= ROOT;
+            assign lane_ready[l] = lane_more[l] & ~level_done[l] & ~(look_early & (look_lane == l))
+                                 & ((credits[2*l +: 2] != 2'd0) | lane_slot_freed[l]);
+        end
+    endgenerate
+
+    // Rotating priority among ready lanes
+    reg  [2:0] pick_lane;
+    reg        pick_any;
+    integer    r;
+    integer    candidate;
+    always @(*) begin
+        pick_lane = 3'd0;
+        pick_any = 1'b0;
+        for (r = LANES - 1; r >= 0; r = r - 1) begin
+            candidate = ({29'd0, turn} + r) % LANES;
+            if (lane_ready[candidate]) begin
+                pick_lane = candidate[2:0];
+                pick_any = 1'b1;
+            end
+        end
+    end
+
+    wire fetch_load = decision_busy & costs_seen & (level != NO_LEVEL) & pick_any;
+
+    generate
+        for (l = 0; l < LANES; l = l + 1) begin : g_pick
+            assign fetch_pick[l] = fetch_load & (pick_lane == l);
+        end
+    endgenerate
 
     always @(posedge gclk) begin
         if (rst) begin
             fetch_valid <= 1'b0;
             look_valid <= 1'b0;
-            frozen <= 1'b1;
             job_held <= 1'b0;
-            all_issued <= 1'b0;
             level <= NO_LEVEL;
+            turn <= 3'd0;
         end else if (unit_header) begin
-            fetch_addr <= 11'h7ff;
             fetch_valid <= 1'b0;
             look_valid <= 1'b0;
-            frozen <= 1'b1;
             job_held <= 1'b0;
-            all_issued <= 1'b0;
             level <= NO_LEVEL;
         end else if (decision_busy) begin
-            if (fetch_load) begin
-                fetch_addr <= fetch_next;
-            end
             fetch_valid <= fetch_load;
-            look_valid <= fetch_valid | look_valid & ~take;
+            fetch_addr <= pointers[11*pick_lane +: 11];
+            fetch_lane <= pick_lane;
+            look_valid <= fetch_valid;
             look_addr <= fetch_addr;
-            frozen <= next_frozen;
+            look_lane <= fetch_lane;
             job_held <= take;
-            if (job_held & (held_addr == ROOT)) begin
-                all_issued <= 1'b1;
+            if (fetch_load) begin
+                turn <= (pick_lane == LANES - 1) ? 3'd0 : pick_lane + 3'd1;
             end
             if (level_start) begin
-                level <= look_level;
+                level <= level + 4'd1;
             end
         end else begin
             fetch_addr <= lookup_addr;
@@ -236,6 +284,29 @@ module node_walker #(
             job_held <= look_valid;
         end
     end
+
+    // Lane pointers
+    generate
+        for (l = 0; l < LANES; l = l + 1) begin : g_pointer
+            wire [10:0] pointer = pointers[11*l +: 11];
+
+            always @(posedge gclk) begin
+                if (rst | unit_header) begin
+                    pointers[11*l +: 11] <= l;
+                    level_done[l] <= 1'b1;
+                end else if (level_start) begin
+                    level_done[l] <= 1'b0;
+                end else if (look_early & (look_lane == l)) begin
+                    if (~level_done[l]) begin
+                        pointers[11*l +: 11] <= look_addr;
+                    end
+                    level_done[l] <= 1'b1;
+                end else if (fetch_pick[l]) begin
+                    pointers[11*l +: 11] <= pointer + {7'd0, step_of(l, pointer[2:0])};
+                end
+            end
+        end
+    endgenerate
 
     node_table u_node_table (
         .clk  (gclk),
@@ -269,6 +340,7 @@ module node_walker #(
 
     always @(posedge gclk) begin
         held_addr <= look_addr;
+        held_lane <= look_lane;
         held_desc <= desc;
         held_legal <= look_legal;
         held_child_in <= look_child_in;
@@ -278,15 +350,12 @@ module node_walker #(
     // ------------------------------------------------------------------------
     // Job offer
     // ------------------------------------------------------------------------
-    // A node always goes to lane (bank mod LANES), so that no two lanes write
-    // one bank in a cycle. The fetch took a credit of that lane, so the lane
-    // has a free slot and the offer is taken at once.
+    // The fetch took a credit of the lane, so the lane has a free slot and
+    // takes the offer at once.
 
-    wire       offer = decision_busy & job_held & ~held_outside;
-    wire       drop = decision_busy & job_held & held_outside;
-    wire [2:0] held_lane = lane_of(held_addr);
+    wire offer = decision_busy & job_held & ~held_outside;
+    wire drop = decision_busy & job_held & held_outside;
 
-    genvar l;
     generate
         for (l = 0; l < LANES; l = l + 1) begin : g_offer
             assign job_valid[l] = offer & (held_lane == l);
@@ -315,15 +384,16 @@ module node_walker #(
 
     generate
         for (l = 0; l < LANES; l = l + 1) begin : g_credit
-            wire       spend = fetch_load & (lane_of(fetch_next) == l);
-            wire       refund = drop & (held_lane == l);
+            wire       spend = fetch_pick[l];
+            wire       dropped = drop & (held_lane == l);
+            wire       returned = look_early & (look_lane == l);
             wire [1:0] count = credits[2*l +: 2];
 
             always @(posedge gclk) begin
                 if (rst) begin
                     credits[2*l +: 2] <= 2'd2;
                 end else begin
-                    credits[2*l +: 2] <= count - {1'b0, spend} + {1'b0, lane_slot_freed[l]} + {1'b0, refund};
+                    credits[2*l +: 2] <= count - {1'b0, spend} + {1'b0, lane_slot_freed[l]} + {1'b0, dropped} + {1'b0, returned};
                 end
             end
         end
@@ -347,7 +417,7 @@ module node_walker #(
     // Decision end
     // ------------------------------------------------------------------------
 
-    assign decision_end = decision_busy & all_issued & ~job_held & lanes_idle & ~decision_done;
+    assign decision_end = decision_busy & (level == 4'd8) & ~|lane_more & pipe_empty & lanes_idle & ~decision_done;
 
     // ------------------------------------------------------------------------
     // Look-ups
@@ -385,9 +455,11 @@ module node_walker #(
     // ------------------------------------------------------------------------
 
     always @(posedge clk) begin
-        if (!rst && offer && (held_desc[41:38] != level)) $error("node_walker: node %0d of level %0d offered in level %0d", held_addr, held_desc[41:38], level);
-        if (!rst && level_start && !lanes_idle) $error("node_walker: level %0d started before the previous level was written", look_level);
-        if (!rst && decision_busy && lookup_valid) $error("node_walker: look-up while the decision runs");
+        if (!rst) begin
+            assert (!offer || (held_desc[41:38] == level)) else $error("node_walker: node %0d of level %0d offered in level %0d", held_addr, held_desc[41:38], level);
+            assert (!level_start || lanes_idle) else $error("node_walker: level %0d started before the previous level was written", look_level);
+            assert (!decision_busy || !lookup_valid) else $error("node_walker: look-up while the decision runs");
+        end
     end
 
 endmodule
