@@ -142,9 +142,8 @@ module output_writer (
     end
 
     // A response is used in the cycle it arrives, or later from the held copy
-    // when the other response or the tree register is late.
-    // The held flags, not the response valids, select the copy, which keeps
-    // the valids off the wide multiplexers.
+    // when the other response or the tree register is late. The held flags
+    // select the copy, which keeps the response valids off the wide muxes.
     wire [29:0]  node_word     = word_ready ? held_word : tree_rd_data[29:0];
     wire [14:0]  node_geometry = desc_ready ? held_geometry : lookup_desc[14:0];
     wire [175:0] node_children = desc_ready ? held_children : lookup_desc[218:43];
@@ -226,13 +225,14 @@ module output_writer (
     // Walk control
     // ------------------------------------------------------------------------
 
-    assign walk_start = decided & ~walking & ~walk_ended & ~chroma_running;
-    wire node_ready  = walking & (word_ready | tree_rd_data_valid) & (desc_ready | lookup_resp_valid);
     // A node waits for an empty tree register rather than for tree_ready,
     // which keeps the port input off the walk logic. The next node is not
     // ready before the word has left, so no cycle is lost.
-    wire node_step   = node_ready & ~tree_valid;
-    wire last_node   = is_leaf & (frame_count == 4'd0);
+    assign walk_start = decided & ~walking & ~walk_ended & ~chroma_running;
+
+    wire node_ready = walking & (word_ready | tree_rd_data_valid) & (desc_ready | lookup_resp_valid);
+    wire node_step  = node_ready & ~tree_valid;
+    wire last_node  = is_leaf & (frame_count == 4'd0);
 
     always @(posedge control_clk) begin
         if (rst) begin

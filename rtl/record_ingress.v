@@ -59,10 +59,10 @@ module record_ingress #(
     reg  [1:0]   queue_count;
     reg  [1:0]   queue_head;
     reg  [1:0]   queue_tail;
-    reg  [255:0] queue_data   [0:QUEUE_DEPTH-1];
+    reg  [255:0] queue_data    [0:QUEUE_DEPTH-1];
     reg  [3:0]   queue_pending [0:QUEUE_DEPTH-1];
-    reg  [25:0]  queue_kinds  [0:QUEUE_DEPTH-1];
-    reg  [7:0]   queue_stamp  [0:QUEUE_DEPTH-1];
+    reg  [25:0]  queue_kinds   [0:QUEUE_DEPTH-1];
+    reg  [7:0]   queue_stamp   [0:QUEUE_DEPTH-1];
     reg          head_fresh;
     reg          head_first_cycle;
     reg          head_second_cycle;
@@ -216,7 +216,7 @@ module record_ingress #(
 
     // Room left in the chroma store, and the record index of each chroma
     // record of the cycle
-    reg [9:0] chroma_next  [0:4];
+    reg [9:0] chroma_next [0:4];
     reg [4:0] chroma_room;
 
     always @(*) begin
