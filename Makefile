@@ -125,21 +125,28 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
+# A step whose earlier step failed is counted as failed without a rerun.
+# Steps run make one job at a time, because the flow's own make does not
+# take a shared job server.
 define ci_step
 ci-$(1): $(addprefix ci-,$(3))
 	@echo "start $(1)"
-	@if $(2) > $(BUILD)/ci/$(1).log 2>&1; then touch $(BUILD)/ci/$(1).pass; echo "pass $(1)"; \
-	 else echo "FAIL $(1)"; tail -15 $(BUILD)/ci/$(1).log; fi
+	@if [ -n "$(strip $(3))" ] && ! ( cd $(BUILD)/ci && ls $(addsuffix .pass,$(3)) ) > /dev/null 2>&1; then \
+	  echo "needs $(3), which failed" > $(BUILD)/ci/$(1).log; echo "FAIL $(1): needs $(3)"; \
+	elif $(2) > $(BUILD)/ci/$(1).log 2>&1; then touch $(BUILD)/ci/$(1).pass; echo "pass $(1)"; \
+	else echo "FAIL $(1)"; tail -15 $(BUILD)/ci/$(1).log | cut -c1-300; fi
 endef
+
+STEP_MAKE := $(MAKE) --no-print-directory -j 1
 
 $(eval $(call ci_step,pytest,python3 -m pytest -q tests,))
 $(eval $(call ci_step,bench,signoff run signoff/sarissa.toml --only lock$(comma)design$(comma)bench,))
-$(eval $(call ci_step,synth,$(MAKE) --no-print-directory synth,))
-$(eval $(call ci_step,place,$(MAKE) --no-print-directory place,synth))
-$(eval $(call ci_step,eq,$(MAKE) --no-print-directory eq,place))
-$(eval $(call ci_step,early,$(MAKE) --no-print-directory early,place))
-$(eval $(call ci_step,floorplan,$(MAKE) --no-print-directory check-floorplan,place))
-$(eval $(call ci_step,resetx,$(MAKE) --no-print-directory resetx,synth))
+$(eval $(call ci_step,synth,$(STEP_MAKE) synth,))
+$(eval $(call ci_step,place,$(STEP_MAKE) place,synth))
+$(eval $(call ci_step,eq,$(STEP_MAKE) eq,place))
+$(eval $(call ci_step,early,$(STEP_MAKE) early,place))
+$(eval $(call ci_step,floorplan,$(STEP_MAKE) check-floorplan,place))
+$(eval $(call ci_step,resetx,$(STEP_MAKE) resetx,synth))
 
 # =============================================================================
 # Sign-off
