@@ -49,14 +49,20 @@ module cost_lane #(
     reg  [5:0]   legal1;
     reg  [4:0]   flagged0;
     reg  [4:0]   flagged1;
-    reg          start0;
-    reg          start1;
     reg          older1;
 
+    // A job goes to a slot whose reads have all returned but the last, so
+    // that the slot's sums are free at the load edge. The walker returns a
+    // slot's credit one cycle after its last read and the fetch takes four
+    // cycles, so such a slot always exists.
+    wire slot0_in_flight;
+    wire slot1_in_flight;
     wire empty0 = ~|pend0;
     wire empty1 = ~|pend1;
-    wire load0  = job_valid & empty0;
-    wire load1  = job_valid & ~empty0;
+    wire ready0 = empty0 & ~slot0_in_flight;
+    wire ready1 = empty1 & ~slot1_in_flight;
+    wire load0  = job_valid & ready0;
+    wire load1  = job_valid & ~ready0;
 
     // ------------------------------------------------------------------------
     // Read pick
@@ -117,7 +123,6 @@ module cost_lane #(
 
     wire [10:0] pick_addr = take1 ? slot1_addr : slot0_addr;
     wire [5:0]  pick_target = take1 ? slot1_target : slot0_target;
-    wire        pick_first = take1 ? start1 : start0;
     wire        pick_last = take1 ? slot1_last : slot0_last;
     wire [10:0] pick_node = take1 ? addr1[10:0] : addr0[10:0];
     wire [5:0]  pick_legal = take1 ? legal1 : legal0;
@@ -180,17 +185,11 @@ module cost_lane #(
             addr0 <= job_addr;
             legal0 <= job_legal;
             flagged0 <= job_flagged;
-            start0 <= 1'b1;
-        end else if (fire & ~take1) begin
-            start0 <= 1'b0;
         end
         if (load1) begin
             addr1 <= job_addr;
             legal1 <= job_legal;
             flagged1 <= job_flagged;
-            start1 <= 1'b1;
-        end else if (fire & take1) begin
-            start1 <= 1'b0;
         end
     end
 
@@ -201,28 +200,27 @@ module cost_lane #(
     // tags of a read simply travel four stages behind it.
 
     reg        tag1_slot;
-    reg        tag1_first;
     reg        tag1_last;
     reg [5:0]  tag1_target;
     reg [21:0] tag1_meta;
     reg        tag2_valid;
     reg        tag2_slot;
-    reg        tag2_first;
     reg        tag2_last;
     reg [5:0]  tag2_target;
     reg [21:0] tag2_meta;
     reg        tag3_valid;
     reg        tag3_slot;
-    reg        tag3_first;
     reg        tag3_last;
     reg [5:0]  tag3_target;
     reg [21:0] tag3_meta;
     reg        tag4_valid;
     reg        tag4_slot;
-    reg        tag4_first;
     reg        tag4_last;
     reg [5:0]  tag4_target;
     reg [21:0] tag4_meta;
+
+    assign slot0_in_flight = rd_valid & ~tag1_slot | tag2_valid & ~tag2_slot | tag3_valid & ~tag3_slot;
+    assign slot1_in_flight = rd_valid & tag1_slot | tag2_valid & tag2_slot | tag3_valid & tag3_slot;
 
     always @(posedge gclk) begin
         if (rst) begin
@@ -241,22 +239,18 @@ module cost_lane #(
     always @(posedge gclk) begin
         rd_addr <= pick_addr;
         tag1_slot <= take1;
-        tag1_first <= pick_first;
         tag1_last <= pick_last;
         tag1_target <= pick_target;
         tag1_meta <= {pick_flagged, pick_legal, pick_node};
         tag2_slot <= tag1_slot;
-        tag2_first <= tag1_first;
         tag2_last <= tag1_last;
         tag2_target <= tag1_target;
         tag2_meta <= tag1_meta;
         tag3_slot <= tag2_slot;
-        tag3_first <= tag2_first;
         tag3_last <= tag2_last;
         tag3_target <= tag2_target;
         tag3_meta <= tag2_meta;
         tag4_slot <= tag3_slot;
-        tag4_first <= tag3_first;
         tag4_last <= tag3_last;
         tag4_target <= tag3_target;
         tag4_meta <= tag3_meta;
@@ -265,17 +259,18 @@ module cost_lane #(
     // ------------------------------------------------------------------------
     // Accumulate
     // ------------------------------------------------------------------------
-    // One sum set per slot, each with its own adders, so that the slot select
-    // stays off the carry path. The first read of a job restarts its set,
-    // which is safe because the previous job of the slot returned its last
-    // read earlier. The finished sums of a job are copied out at once.
+    // Each slot has its own sums and adders, so that the slot select stays off
+    // the carry path. A job starts its sums at the weighted rates of its
+    // level. The finished sums are copied out with the last read, because the
+    // slot may take its next job at the same edge: a slot is refilled no
+    // sooner than four cycles after its last read was granted.
 
     reg  [155:0] acc0;
     reg  [155:0] acc1;
     wire [25:0]  read_cost = rd_data[25:0];
-    wire [155:0] addend;
     wire [155:0] acc0_next;
     wire [155:0] acc1_next;
+    wire [155:0] start_sums;
 
     function [25:0] sat_add;
         input [25:0] a;
@@ -290,14 +285,12 @@ module cost_lane #(
     genvar c;
     generate
         for (c = 0; c < 6; c = c + 1) begin : g_acc
-            assign addend[26*c +: 26] = tag4_target[c] ? read_cost : 26'd0;
-            assign acc0_next[26*c +: 26] = sat_add(acc0[26*c +: 26], addend[26*c +: 26]);
-            assign acc1_next[26*c +: 26] = sat_add(acc1[26*c +: 26], addend[26*c +: 26]);
+            wire [25:0] addend = tag4_target[c] ? read_cost : 26'd0;
+            assign acc0_next[26*c +: 26] = sat_add(acc0[26*c +: 26], addend);
+            assign acc1_next[26*c +: 26] = sat_add(acc1[26*c +: 26], addend);
+            assign start_sums[26*c +: 26] = {2'b00, level_rates[24*c +: 24]};
         end
     endgenerate
-
-    wire [155:0] acc0_load = tag4_first ? addend : acc0_next;
-    wire [155:0] acc1_load = tag4_first ? addend : acc1_next;
 
     reg         done_valid;
     reg [155:0] done_sum;
@@ -312,51 +305,35 @@ module cost_lane #(
     end
 
     always @(posedge gclk) begin
-        if (tag4_valid & ~tag4_slot) begin
-            acc0 <= acc0_load;
+        if (load0) begin
+            acc0 <= start_sums;
+        end else if (tag4_valid & ~tag4_slot) begin
+            acc0 <= acc0_next;
         end
-        if (tag4_valid & tag4_slot) begin
-            acc1 <= acc1_load;
+        if (load1) begin
+            acc1 <= start_sums;
+        end else if (tag4_valid & tag4_slot) begin
+            acc1 <= acc1_next;
         end
-        done_sum <= tag4_slot ? acc1_load : acc0_load;
+        done_sum <= tag4_slot ? acc1_next : acc0_next;
         done_meta <= tag4_meta;
-    end
-
-    // ------------------------------------------------------------------------
-    // Rate add
-    // ------------------------------------------------------------------------
-
-    wire [5:0]   done_legal = done_meta[16:11];
-    wire [161:0] key_next;
-
-    generate
-        for (c = 0; c < 6; c = c + 1) begin : g_key
-            wire [25:0] total = sat_add(done_sum[26*c +: 26], {2'b00, level_rates[24*c +: 24]});
-            wire [25:0] cost = done_legal[c] ? total : MAX_COST;
-            assign key_next[27*c +: 27] = {~done_legal[c], cost};
-        end
-    endgenerate
-
-    reg         key_valid;
-    reg [161:0] key;
-    reg [15:0]  key_meta;
-
-    always @(posedge gclk) begin
-        if (rst) begin
-            key_valid <= 1'b0;
-        end else begin
-            key_valid <= done_valid;
-        end
-    end
-
-    always @(posedge gclk) begin
-        key <= key_next;
-        key_meta <= {done_meta[21:17], done_meta[10:0]};
     end
 
     // ------------------------------------------------------------------------
     // Compare, pairs
     // ------------------------------------------------------------------------
+    // The key is a legal bit above the cost, so an illegal candidate never
+    // wins against a saturated legal one.
+
+    wire [5:0]   done_legal = done_meta[16:11];
+    wire [161:0] key;
+
+    generate
+        for (c = 0; c < 6; c = c + 1) begin : g_key
+            wire [25:0] cost = done_legal[c] ? done_sum[26*c +: 26] : MAX_COST;
+            assign key[27*c +: 27] = {~done_legal[c], cost};
+        end
+    endgenerate
 
     wire [26:0] key_ns   = key[26:0];
     wire [26:0] key_qt   = key[53:27];
@@ -382,7 +359,7 @@ module cost_lane #(
         if (rst) begin
             pair_valid <= 1'b0;
         end else begin
-            pair_valid <= key_valid;
+            pair_valid <= done_valid;
         end
     end
 
@@ -393,7 +370,7 @@ module cost_lane #(
         pair0_code <= pair0_high;
         pair1_code <= pair1_high;
         pair2_code <= pair2_high;
-        pair_meta <= key_meta;
+        pair_meta <= {done_meta[21:17], done_meta[10:0]};
     end
 
     // ------------------------------------------------------------------------
@@ -465,7 +442,7 @@ module cost_lane #(
     // ------------------------------------------------------------------------
 
     assign busy = ~empty0 | ~empty1 | rd_valid | tag2_valid | tag3_valid | tag4_valid
-                | done_valid | key_valid | pair_valid | decided_valid | wr_valid;
+                | done_valid | pair_valid | decided_valid | wr_valid;
 
     clock_gate u_clock_gate (
         .clk         (clk),
@@ -479,22 +456,22 @@ module cost_lane #(
     // Assertions
     // ------------------------------------------------------------------------
     // A node whose last read was granted in cycle T has its word in the write
-    // station in cycle T + 9 and in the bank for a read granted in that cycle.
+    // station in cycle T + 8 and in the bank for a read granted in that cycle.
 
-    reg [7:0] last_history;
+    reg [6:0] last_history;
 
     always @(posedge clk) begin
         if (rst) begin
-            last_history <= 8'd0;
+            last_history <= 7'd0;
         end else begin
-            last_history <= {last_history[6:0], fire & pick_last};
+            last_history <= {last_history[5:0], fire & pick_last};
         end
     end
 
     always @(posedge clk) begin
         if (!rst) begin
-            assert (last_history[7] == decided_valid) else $error("cost_lane %0d: parent write is not 9 cycles after the last read", LANE);
-            assert (!job_valid || empty0 || empty1) else $error("cost_lane %0d: job offered with both slots taken", LANE);
+            assert (last_history[6] == decided_valid) else $error("cost_lane %0d: parent write is not 8 cycles after the last read", LANE);
+            assert (!job_valid || ready0 || ready1) else $error("cost_lane %0d: job offered with no free slot", LANE);
             assert (!decided_valid || (decided_addr[2:0] % LANES == LANE)) else $error("cost_lane %0d: parent word of another lane's bank", LANE);
         end
     end

@@ -112,16 +112,43 @@ module decision_core #(
         end
     end
 
-    bank_arbiter #(
-        .LANES (LANES)
-    ) u_bank_arbiter (
-        .phase       (phase),
-        .read_banks  (lane_read_banks),
-        .write_banks (write_banks),
-        .grant       (lane_grant)
-    );
+    // ------------------------------------------------------------------------
+    // Bank grant
+    // ------------------------------------------------------------------------
+    // Bank b starts its priority order at lane (b + phase) mod LANES. A lane
+    // is granted a bank when it has a read for it and no lane ahead of it in
+    // that order has one. Banks taken by parent writes are granted to nobody.
+
+    function ahead;
+        input integer lane;
+        input integer bank;
+        input integer distance;
+        input [2:0]   phase_now;
+        integer       owner;
+        begin
+            owner = (bank + {29'd0, phase_now}) % LANES;
+            ahead = ((lane - owner + LANES) % LANES) >= distance;
+        end
+    endfunction
 
     genvar l;
+    genvar b;
+    generate
+        for (l = 0; l < LANES; l = l + 1) begin : g_grant
+            for (b = 0; b < 8; b = b + 1) begin : g_bank
+                reg blocked;
+                integer d;
+                always @(*) begin
+                    blocked = write_banks[b];
+                    for (d = 1; d < LANES; d = d + 1) begin
+                        blocked = blocked | lane_read_banks[8*((l - d + LANES) % LANES) + b] & ahead(l, b, d, phase);
+                    end
+                end
+                assign lane_grant[8*l + b] = lane_read_banks[8*l + b] & ~blocked;
+            end
+        end
+    endgenerate
+
     generate
         for (l = 0; l < LANES; l = l + 1) begin : g_lane
             cost_lane #(
