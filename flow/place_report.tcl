@@ -12,6 +12,9 @@ report_checks -path_delay max -corner slow -group_path_count 20 -format end \
 report_checks -path_delay max -corner slow -fields {slew capacitance fanout} \
   > $::env(REPORTS_DIR)/3_place_worst_path.rpt
 
+# Constraint gaps
+check_setup -verbose > $::env(REPORTS_DIR)/3_place_constraints.rpt
+
 # Supplies
 foreach net {VDD VSS} {
   check_power_grid -net $net -error_file $::env(REPORTS_DIR)/3_place_grid_$net.rpt
