@@ -56,3 +56,7 @@ if { [llength $no_twin] > 0 } {
   utl::error FLW 903 "Flops without a scan twin: [join [lrange $no_twin 0 9] {, }]"
 }
 utl::info FLW 904 "Swapped $swapped flops for scan flops."
+
+# Timing drops every exception that named a replaced flop, so the
+# constraints are read again now that the scan flops carry those names.
+read_sdc $::env(RESULTS_DIR)/1_synth.sdc
