@@ -37,16 +37,17 @@ set_io_pin_constraint -pin_names $register_ports \
   -region [format "bottom:%.2f-%.2f" [expr { $middle - 60 }] [expr { $middle + 60 }]]
 set_io_pin_constraint -pin_names [ports_matching {scan_*}] -region bottom:*
 
-set unplaced {}
+# Every signal port has a side
+set no_side {}
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
   if { [$bterm getSigType] in {POWER GROUND} } {
     continue
   }
   if { ![regexp {^(cin_|tree_|chroma_|reg_|scan_|clk$|rst_n$)} $name] } {
-    lappend unplaced $name
+    lappend no_side $name
   }
 }
-if { $unplaced ne "" } {
-  utl::error FLW 922 "Ports without a side: $unplaced"
+if { $no_side ne "" } {
+  utl::error FLW 922 "Ports without a side: $no_side"
 }

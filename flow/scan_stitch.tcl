@@ -3,7 +3,6 @@
 # ----------------------------------------------------------------------------
 
 set block [ord::get_db_block]
-set dbu   [$block getDbUnitsPerMicron]
 
 proc is_scan_flop { inst } {
   return [regexp {^SDF[HL]x} [[$inst getMaster] getName]]
@@ -167,7 +166,7 @@ dict for {domain members} $flops {
 }
 set spare [expr { $chain_total - [tcl::mathop::+ {*}[dict values $chains_of]] }]
 if { $spare < 0 } {
-  utl::error FLW 933 "$flop_total scan flops need more than $chain_total chains."
+  utl::error FLW 933 "$flop_total scan flops need more than $chain_total chains of $chain_limit."
 }
 while { $spare > 0 } {
   set longest ""
@@ -228,8 +227,8 @@ dict for {domain members} $flops {
       set order [concat [lreplace $order $i $i] [list $inst]]
     }
 
-    set mean_x [expr { ([lindex $strip 0 1] + [lindex $strip end 1]) / 2 }]
-    lappend chains [list $mean_x $domain $order]
+    set middle_x [expr { ([lindex $strip 0 1] + [lindex $strip end 1]) / 2 }]
+    lappend chains [list $middle_x $domain $order]
   }
 }
 set chains [lsort -integer -index 0 $chains]
@@ -239,7 +238,7 @@ set map [open $::env(RESULTS_DIR)/scan_chains.tsv w]
 puts $map "chain\tposition\tinstance\tclock\tedge"
 set index 0
 foreach chain $chains {
-  lassign $chain mean_x domain order
+  lassign $chain middle_x domain order
   lassign $domain clock edge
 
   set previous [port_net "scan_in\[$index\]"]
