@@ -156,6 +156,7 @@ module cost_banks #(
     reg [2:0]       tree_sel2_bank;
 
     integer l;
+    integer m;
 
     always @(posedge gclk) begin
         if (rst) begin
@@ -183,9 +184,9 @@ module cost_banks #(
     end
 
     always @(posedge gclk) begin
-        for (l = 0; l < LANES; l = l + 1) begin
-            if (lane_sel2_valid[l]) begin
-                rd_data[32*l +: 32] <= bank_data[32*lane_sel2_bank[3*l +: 3] +: 32];
+        for (m = 0; m < LANES; m = m + 1) begin
+            if (lane_sel2_valid[m]) begin
+                rd_data[32*m +: 32] <= bank_data[32*lane_sel2_bank[3*m +: 3] +: 32];
             end
         end
         if (tree_sel2_valid) begin

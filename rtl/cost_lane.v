@@ -131,8 +131,9 @@ module cost_lane #(
     // ------------------------------------------------------------------------
     // Slot update
     // ------------------------------------------------------------------------
-    // The bank requests for the next cycle come from the reads still pending
-    // after this cycle's pick, so the arbiter never sees a read twice.
+    // The bank requests for the next cycle are taken before this cycle's
+    // pick, which keeps the pick off the request path. A bank granted for a
+    // read that has just left is lost for one cycle.
 
     wire [197:0] job_addr = {job_child_addr, job_chroma_addr, job_node};
 
@@ -148,8 +149,8 @@ module cost_lane #(
         end
     endfunction
 
-    wire [7:0] banks_next = bank_mask(pend0 & ~pick0, addr0)
-                          | bank_mask(pend1 & ~pick1, addr1)
+    wire [7:0] banks_next = bank_mask(pend0, addr0)
+                          | bank_mask(pend1, addr1)
                           | ({8{job_valid}} & bank_mask(job_reads, job_addr));
 
     always @(posedge gclk) begin
@@ -272,22 +273,71 @@ module cost_lane #(
     wire [155:0] acc1_next;
     wire [155:0] start_sums;
 
+    // The adders and compares are written as prefix trees so that their
+    // depth stays logarithmic whatever structure synthesis would pick.
     function [25:0] sat_add;
         input [25:0] a;
         input [25:0] b;
-        reg   [26:0] sum;
+        reg   [25:0] generate_bits;
+        reg   [25:0] propagate_bits;
+        reg   [25:0] group_generate;
+        reg   [25:0] group_propagate;
+        reg   [25:0] next_generate;
+        reg   [25:0] next_propagate;
+        reg   [25:0] sum;
+        integer      span;
+        integer      n;
         begin
-            sum = {1'b0, a} + {1'b0, b};
-            sat_add = sum[26] ? MAX_COST : sum[25:0];
+            generate_bits = a & b;
+            propagate_bits = a ^ b;
+            group_generate = generate_bits;
+            group_propagate = propagate_bits;
+            for (span = 1; span < 26; span = span * 2) begin
+                next_generate = group_generate;
+                next_propagate = group_propagate;
+                for (n = span; n < 26; n = n + 1) begin
+                    next_generate[n] = group_generate[n] | group_propagate[n] & group_generate[n - span];
+                    next_propagate[n] = group_propagate[n] & group_propagate[n - span];
+                end
+                group_generate = next_generate;
+                group_propagate = next_propagate;
+            end
+            sum = propagate_bits ^ {group_generate[24:0], 1'b0};
+            sat_add = group_generate[25] ? MAX_COST : sum;
+        end
+    endfunction
+
+    function less_than;
+        input [26:0] a;
+        input [26:0] b;
+        reg   [26:0] lower;
+        reg   [26:0] equal;
+        reg   [26:0] next_lower;
+        reg   [26:0] next_equal;
+        integer      span;
+        integer      n;
+        begin
+            lower = ~a & b;
+            equal = ~(a ^ b);
+            for (span = 1; span < 27; span = span * 2) begin
+                next_lower = lower;
+                next_equal = equal;
+                for (n = 0; n + span < 27; n = n + 1) begin
+                    next_lower[n] = lower[n + span] | equal[n + span] & lower[n];
+                    next_equal[n] = equal[n + span] & equal[n];
+                end
+                lower = next_lower;
+                equal = next_equal;
+            end
+            less_than = lower[0];
         end
     endfunction
 
     genvar c;
     generate
         for (c = 0; c < 6; c = c + 1) begin : g_acc
-            wire [25:0] addend = tag4_target[c] ? read_cost : 26'd0;
-            assign acc0_next[26*c +: 26] = sat_add(acc0[26*c +: 26], addend);
-            assign acc1_next[26*c +: 26] = sat_add(acc1[26*c +: 26], addend);
+            assign acc0_next[26*c +: 26] = sat_add(acc0[26*c +: 26], read_cost);
+            assign acc1_next[26*c +: 26] = sat_add(acc1[26*c +: 26], read_cost);
             assign start_sums[26*c +: 26] = {2'b00, level_rates[24*c +: 24]};
         end
     endgenerate
@@ -304,18 +354,31 @@ module cost_lane #(
         end
     end
 
+    // A read adds to the candidates it targets and leaves the others.
+    generate
+        for (c = 0; c < 6; c = c + 1) begin : g_sum
+            wire add0 = tag4_valid & ~tag4_slot & tag4_target[c];
+            wire add1 = tag4_valid & tag4_slot & tag4_target[c];
+            wire [25:0] slot_sum = tag4_slot ? acc1[26*c +: 26] : acc0[26*c +: 26];
+            wire [25:0] slot_next = tag4_slot ? acc1_next[26*c +: 26] : acc0_next[26*c +: 26];
+
+            always @(posedge gclk) begin
+                if (load0) begin
+                    acc0[26*c +: 26] <= start_sums[26*c +: 26];
+                end else if (add0) begin
+                    acc0[26*c +: 26] <= acc0_next[26*c +: 26];
+                end
+                if (load1) begin
+                    acc1[26*c +: 26] <= start_sums[26*c +: 26];
+                end else if (add1) begin
+                    acc1[26*c +: 26] <= acc1_next[26*c +: 26];
+                end
+                done_sum[26*c +: 26] <= tag4_target[c] ? slot_next : slot_sum;
+            end
+        end
+    endgenerate
+
     always @(posedge gclk) begin
-        if (load0) begin
-            acc0 <= start_sums;
-        end else if (tag4_valid & ~tag4_slot) begin
-            acc0 <= acc0_next;
-        end
-        if (load1) begin
-            acc1 <= start_sums;
-        end else if (tag4_valid & tag4_slot) begin
-            acc1 <= acc1_next;
-        end
-        done_sum <= tag4_slot ? acc1_next : acc0_next;
         done_meta <= tag4_meta;
     end
 
@@ -342,9 +405,9 @@ module cost_lane #(
     wire [26:0] key_eqth = key[134:108];
     wire [26:0] key_eqtv = key[161:135];
 
-    wire pair0_high = key_qt < key_ns;
-    wire pair1_high = key_btv < key_bth;
-    wire pair2_high = key_eqtv < key_eqth;
+    wire pair0_high = less_than(key_qt, key_ns);
+    wire pair1_high = less_than(key_btv, key_bth);
+    wire pair2_high = less_than(key_eqtv, key_eqth);
 
     reg        pair_valid;
     reg [26:0] pair0_key;
@@ -378,8 +441,8 @@ module cost_lane #(
     // ------------------------------------------------------------------------
     // Ties go to the lower candidate, and the pairs are already in that order.
 
-    wire pick_pair0 = (pair0_key <= pair1_key) & (pair0_key <= pair2_key);
-    wire pick_pair1 = ~pick_pair0 & (pair1_key <= pair2_key);
+    wire pick_pair0 = ~less_than(pair1_key, pair0_key) & ~less_than(pair2_key, pair0_key);
+    wire pick_pair1 = ~pick_pair0 & ~less_than(pair2_key, pair1_key);
 
     reg [2:0]  best_code;
     reg [25:0] best_cost;

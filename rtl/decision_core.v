@@ -51,7 +51,7 @@ module decision_core #(
     wire [5:0]          job_legal;
     wire [4:0]          job_flagged;
     wire [143:0]        level_rates;
-    wire [2:0]          phase;
+    wire [8*LANES*LANES-1:0] bank_order;
 
     node_walker #(
         .LANES (LANES)
@@ -80,7 +80,7 @@ module decision_core #(
         .job_legal         (job_legal),
         .job_flagged       (job_flagged),
         .level_rates       (level_rates),
-        .phase             (phase),
+        .bank_order        (bank_order),
         .lookup_valid      (lookup_valid),
         .lookup_addr       (lookup_addr),
         .lookup_resp_valid (lookup_resp_valid),
@@ -115,21 +115,9 @@ module decision_core #(
     // ------------------------------------------------------------------------
     // Bank grant
     // ------------------------------------------------------------------------
-    // Bank b starts its priority order at lane (b + phase) mod LANES. A lane
-    // is granted a bank when it has a read for it and no lane ahead of it in
-    // that order has one. Banks taken by parent writes are granted to nobody.
-
-    function ahead;
-        input integer lane;
-        input integer bank;
-        input integer distance;
-        input [2:0]   phase_now;
-        integer       owner;
-        begin
-            owner = (bank + {29'd0, phase_now}) % LANES;
-            ahead = ((lane - owner + LANES) % LANES) >= distance;
-        end
-    endfunction
+    // A lane is granted a bank when it has a read for it and no lane ahead of
+    // it in the bank's order has one. Banks taken by parent writes are
+    // granted to nobody.
 
     genvar l;
     genvar b;
@@ -141,7 +129,7 @@ module decision_core #(
                 always @(*) begin
                     blocked = write_banks[b];
                     for (d = 1; d < LANES; d = d + 1) begin
-                        blocked = blocked | lane_read_banks[8*((l - d + LANES) % LANES) + b] & ahead(l, b, d, phase);
+                        blocked = blocked | lane_read_banks[8*((l - d + LANES) % LANES) + b] & bank_order[8*(LANES*l + d) + b];
                     end
                 end
                 assign lane_grant[8*l + b] = lane_read_banks[8*l + b] & ~blocked;

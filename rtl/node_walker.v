@@ -31,7 +31,7 @@ module node_walker #(
     output     [5:0]         job_legal,
     output     [4:0]         job_flagged,
     output reg [143:0]       level_rates,
-    output reg [2:0]         phase,
+    output reg [8*LANES*LANES-1:0] bank_order,
 
     input                    lookup_valid,
     input      [10:0]        lookup_addr,
@@ -101,11 +101,59 @@ module node_walker #(
     reg  [11:0]  mul1_rate;
     reg          mul2_valid;
     reg  [2:0]   mul2_cand;
-    reg  [21:0]  mul2_low;
-    reg  [21:0]  mul2_high;
+    reg  [111:0] mul2_parts;
+    reg          mul3_valid;
+    reg  [2:0]   mul3_cand;
+    reg  [27:0]  mul3_low;
+    reg  [27:0]  mul3_high;
+
+    // The sums are written as prefix trees so that their depth stays
+    // logarithmic whatever structure synthesis would pick.
+    function [27:0] prefix_sum;
+        input [27:0] a;
+        input [27:0] b;
+        reg   [27:0] propagate_bits;
+        reg   [27:0] group_generate;
+        reg   [27:0] group_propagate;
+        reg   [27:0] next_generate;
+        reg   [27:0] next_propagate;
+        integer      span;
+        integer      n;
+        begin
+            propagate_bits = a ^ b;
+            group_generate = a & b;
+            group_propagate = propagate_bits;
+            for (span = 1; span < 28; span = span * 2) begin
+                next_generate = group_generate;
+                next_propagate = group_propagate;
+                for (n = span; n < 28; n = n + 1) begin
+                    next_generate[n] = group_generate[n] | group_propagate[n] & group_generate[n - span];
+                    next_propagate[n] = group_propagate[n] & group_propagate[n - span];
+                end
+                group_generate = next_generate;
+                group_propagate = next_propagate;
+            end
+            prefix_sum = propagate_bits ^ {group_generate[26:0], 1'b0};
+        end
+    endfunction
+
+    // lambda times a 3-bit digit of the rate
+    function [27:0] digit_product;
+        input [15:0] factor;
+        input [2:0]  digit;
+        reg   [27:0] row0;
+        reg   [27:0] row1;
+        reg   [27:0] row2;
+        begin
+            row0 = {12'd0, factor & {16{digit[0]}}};
+            row1 = {11'd0, factor & {16{digit[1]}}, 1'b0};
+            row2 = {10'd0, factor & {16{digit[2]}}, 2'b00};
+            digit_product = prefix_sum(prefix_sum(row0, row1), row2);
+        end
+    endfunction
 
     wire         rate_issue = (rate_left != 3'd0) & ~unit_header;
-    wire [27:0]  product = {6'd0, mul2_low} + {mul2_high, 6'd0};
+    wire [27:0]  product = prefix_sum(mul3_low, {mul3_high[21:0], 6'd0});
 
     always @(posedge gclk) begin
         if (rst) begin
@@ -113,9 +161,11 @@ module node_walker #(
             rate_ready <= 1'b0;
             mul1_valid <= 1'b0;
             mul2_valid <= 1'b0;
+            mul3_valid <= 1'b0;
         end else begin
             mul1_valid <= rate_issue;
             mul2_valid <= mul1_valid;
+            mul3_valid <= mul2_valid;
             if (unit_header) begin
                 rate_left <= 3'd6;
                 rate_index <= 6'd0;
@@ -128,21 +178,32 @@ module node_walker #(
                     rate_left <= rate_left - 3'd1;
                     rate_index <= rate_index + 6'd1;
                 end
-                if (mul2_valid & (mul2_cand == 3'd5)) begin
+                if (mul3_valid & (mul3_cand == 3'd5)) begin
                     rate_ready <= 1'b1;
                 end
             end
         end
     end
 
+    // The product is built over three stages from four 16 x 3 parts.
+    genvar p;
+    generate
+        for (p = 0; p < 4; p = p + 1) begin : g_part
+            always @(posedge gclk) begin
+                mul2_parts[28*p +: 28] <= digit_product(lambda, mul1_rate[3*p +: 3]);
+            end
+        end
+    endgenerate
+
     always @(posedge gclk) begin
         mul1_cand <= 3'd6 - rate_left;
         mul1_rate <= rates[12*rate_index +: 12];
         mul2_cand <= mul1_cand;
-        mul2_low <= lambda * mul1_rate[5:0];
-        mul2_high <= lambda * mul1_rate[11:6];
-        if (mul2_valid) begin
-            next_rates[24*mul2_cand +: 24] <= product[27:4];
+        mul3_cand <= mul2_cand;
+        mul3_low <= prefix_sum(mul2_parts[27:0], {mul2_parts[52:28], 3'd0});
+        mul3_high <= prefix_sum(mul2_parts[83:56], {mul2_parts[108:84], 3'd0});
+        if (mul3_valid) begin
+            next_rates[24*mul3_cand +: 24] <= product[27:4];
         end
         if (level_start) begin
             level_rates <= next_rates;
@@ -182,13 +243,6 @@ module node_walker #(
     reg  [5:0]   held_legal;
     reg  [15:0]  held_child_in;
     reg          held_outside;
-
-    function [2:0] lane_of;
-        input [10:0] addr;
-        begin
-            lane_of = addr[2:0] % LANES;
-        end
-    endfunction
 
     // Distance from a lane's node address to its next one
     function [3:0] step_of;
@@ -400,16 +454,44 @@ module node_walker #(
     endgenerate
 
     // ------------------------------------------------------------------------
-    // Bank phase
+    // Bank order
     // ------------------------------------------------------------------------
+    // Bank b starts its priority order at lane (b + phase) mod LANES, and the
+    // order turns every cycle. Bit 8 * (LANES * l + d) + b is set when the lane
+    // d places before lane l comes ahead of it for bank b. The bits are kept
+    // in registers so that the grant is a few gates deep.
 
+    reg  [2:0] phase;
+    wire [2:0] phase_next = (phase == LANES - 1) ? 3'd0 : phase + 3'd1;
+
+    function order_bit;
+        input integer lane;
+        input integer distance;
+        input integer bank;
+        input [2:0]   phase_now;
+        integer       owner;
+        begin
+            owner = (bank + {29'd0, phase_now}) % LANES;
+            order_bit = (distance != 0) && (((lane - owner + LANES) % LANES) >= distance);
+        end
+    endfunction
+
+    integer ol;
+    integer od;
+    integer ob;
     always @(posedge gclk) begin
         if (rst) begin
             phase <= 3'd0;
-        end else if (phase == LANES - 1) begin
-            phase <= 3'd0;
+            bank_order <= {8*LANES*LANES{1'b0}};
         end else begin
-            phase <= phase + 3'd1;
+            phase <= phase_next;
+            for (ol = 0; ol < LANES; ol = ol + 1) begin
+                for (od = 0; od < LANES; od = od + 1) begin
+                    for (ob = 0; ob < 8; ob = ob + 1) begin
+                        bank_order[8*(LANES*ol + od) + ob] <= order_bit(ol, od, ob, phase_next);
+                    end
+                end
+            end
         end
     end
 
