@@ -273,8 +273,8 @@ module cost_lane #(
     wire [155:0] acc1_next;
     wire [155:0] start_sums;
 
-    // The adders and compares are written as prefix trees so that their
-    // depth stays logarithmic whatever structure synthesis would pick.
+    // The adders and compares are written as prefix and binary trees so
+    // that their depth stays logarithmic whatever structure synthesis picks.
     function [25:0] sat_add;
         input [25:0] a;
         input [25:0] b;
@@ -295,9 +295,11 @@ module cost_lane #(
             for (span = 1; span < 26; span = span * 2) begin
                 next_generate = group_generate;
                 next_propagate = group_propagate;
-                for (n = span; n < 26; n = n + 1) begin
-                    next_generate[n] = group_generate[n] | group_propagate[n] & group_generate[n - span];
-                    next_propagate[n] = group_propagate[n] & group_propagate[n - span];
+                for (n = 0; n < 26; n = n + 1) begin
+                    if ((n & span) != 0) begin
+                        next_generate[n] = group_generate[n] | group_propagate[n] & group_generate[(n & ~(2 * span - 1)) + span - 1];
+                        next_propagate[n] = group_propagate[n] & group_propagate[(n & ~(2 * span - 1)) + span - 1];
+                    end
                 end
                 group_generate = next_generate;
                 group_propagate = next_propagate;
@@ -310,24 +312,18 @@ module cost_lane #(
     function less_than;
         input [26:0] a;
         input [26:0] b;
-        reg   [26:0] lower;
-        reg   [26:0] equal;
-        reg   [26:0] next_lower;
-        reg   [26:0] next_equal;
-        integer      span;
+        reg   [31:0] lower;
+        reg   [31:0] equal;
+        integer      width;
         integer      n;
         begin
-            lower = ~a & b;
-            equal = ~(a ^ b);
-            for (span = 1; span < 27; span = span * 2) begin
-                next_lower = lower;
-                next_equal = equal;
-                for (n = 0; n + span < 27; n = n + 1) begin
-                    next_lower[n] = lower[n + span] | equal[n + span] & lower[n];
-                    next_equal[n] = equal[n + span] & equal[n];
+            lower = {5'd0, ~a & b};
+            equal = {5'b11111, ~(a ^ b)};
+            for (width = 16; width >= 1; width = width / 2) begin
+                for (n = 0; n < width; n = n + 1) begin
+                    lower[n] = lower[2 * n + 1] | equal[2 * n + 1] & lower[2 * n];
+                    equal[n] = equal[2 * n + 1] & equal[2 * n];
                 end
-                lower = next_lower;
-                equal = next_equal;
             end
             less_than = lower[0];
         end

@@ -126,9 +126,11 @@ module node_walker #(
             for (span = 1; span < 28; span = span * 2) begin
                 next_generate = group_generate;
                 next_propagate = group_propagate;
-                for (n = span; n < 28; n = n + 1) begin
-                    next_generate[n] = group_generate[n] | group_propagate[n] & group_generate[n - span];
-                    next_propagate[n] = group_propagate[n] & group_propagate[n - span];
+                for (n = 0; n < 28; n = n + 1) begin
+                    if ((n & span) != 0) begin
+                        next_generate[n] = group_generate[n] | group_propagate[n] & group_generate[(n & ~(2 * span - 1)) + span - 1];
+                        next_propagate[n] = group_propagate[n] & group_propagate[(n & ~(2 * span - 1)) + span - 1];
+                    end
                 end
                 group_generate = next_generate;
                 group_propagate = next_propagate;
