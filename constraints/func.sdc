@@ -72,10 +72,21 @@ set_input_delay  {*}$register_clock -min 0    $south_inputs
 set_output_delay {*}$register_clock -max 5000 $south_outputs
 set_output_delay {*}$register_clock -min 0    $south_outputs
 
-# Scan ports carry no functional data. The chains are timed in shift mode.
-set_false_path -from [get_ports {scan_in[*]}]
+# South edge, scan. The budgets are those of shift mode, so that the chain
+# ports stay clocked and the exceptions below have paths to act on.
+set scan_inputs  [get_ports {scan_in[*]}]
+set scan_outputs [get_ports {scan_out[*]}]
+foreach clock [list $core_clock $register_clock] {
+    set_input_delay  {*}$clock -max 5000 -add_delay $scan_inputs
+    set_input_delay  {*}$clock -min 0    -add_delay $scan_inputs
+    set_output_delay {*}$clock -max 5000 -add_delay $scan_outputs
+    set_output_delay {*}$clock -min 0    -add_delay $scan_outputs
+}
+
+# Scan inputs carry no functional data. The chains are timed in shift mode.
+set_false_path -from $scan_inputs
 # Scan outputs follow the last flop of each chain and are not used here
-set_false_path -to [get_ports {scan_out[*]}]
+set_false_path -to $scan_outputs
 
 # =============================================================================
 # Resets
