@@ -519,7 +519,7 @@ module cost_lane #(
 
     reg [6:0] last_history;
 
-    always @(posedge clk) begin
+    always @(posedge gclk) begin
         if (rst) begin
             last_history <= 7'd0;
         end else begin
