@@ -21,7 +21,7 @@ TOOL_FILES := tools/tools.mk tools/synth.tcl
 comma := ,
 space := $(subst ,, )
 
-.PHONY: all rtl cases test synth place eq eq-synth early resetx check-floorplan ci signoff clean
+.PHONY: all rtl cases test synth place eq eq-synth early resetx check-placed check-floorplan ci signoff clean
 .DELETE_ON_ERROR:
 
 all: synth
@@ -98,6 +98,82 @@ $(BUILD)/early/pass: $(PNR_WORK)/placed.def $(STAMPS)/early.sha
 	signoff run signoff/sarissa.toml --early $(PNR_WORK)/placed.def
 	touch $@
 
+# Placed layout: every supply pin joined to its net, and every macro fixed
+# inside the core without overlap. Constraints and endpoints are judged by
+# the early sign-off.
+define placed_check
+foreach lef {$(PLACED_LEFS)} { read_lef $$lef }
+read_def $(PNR_WORK)/placed.def
+set block  [ord::get_db_block]
+set die    [$$block getDieArea]
+set faults {}
+
+# Supply pins
+set expected 0
+foreach inst [$$block getInsts] {
+    set master [$$inst getMaster]
+    set name [$$master getName]
+    if {![info exists supply_pins($$name)]} {
+        set supply_pins($$name) 0
+        foreach mterm [$$master getMTerms] {
+            if {[$$mterm getSigType] in {POWER GROUND}} { incr supply_pins($$name) }
+        }
+    }
+    incr expected $$supply_pins($$name)
+}
+set joined 0
+foreach net [$$block getNets] {
+    if {[$$net getSigType] in {POWER GROUND}} { incr joined [$$net getITermCount] }
+}
+if {$$joined != $$expected} {
+    lappend faults "[expr {$$expected - $$joined}] of $$expected supply pins are joined to no supply net"
+}
+
+# Macros
+set macros {}
+foreach inst [$$block getInsts] {
+    if {[[$$inst getMaster] isBlock]} { lappend macros $$inst }
+}
+foreach inst $$macros {
+    set box [$$inst getBBox]
+    if {[$$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+        lappend faults "macro [$$inst getName] is not fixed"
+    }
+    if {[$$box xMin] < [$$die xMin] || [$$box yMin] < [$$die yMin]
+        || [$$box xMax] > [$$die xMax] || [$$box yMax] > [$$die yMax]} {
+        lappend faults "macro [$$inst getName] lies outside the die"
+    }
+    foreach other $$macros {
+        if {[$$other getName] <= [$$inst getName]} continue
+        set rival [$$other getBBox]
+        if {[$$box xMin] < [$$rival xMax] && [$$rival xMin] < [$$box xMax]
+            && [$$box yMin] < [$$rival yMax] && [$$rival yMin] < [$$box yMax]} {
+            lappend faults "macros [$$inst getName] and [$$other getName] overlap"
+        }
+    }
+}
+
+# Standard cells on macros
+set boxes [lmap inst $$macros { $$inst getBBox }]
+foreach inst [$$block getInsts] {
+    if {[[$$inst getMaster] isBlock]} continue
+    lassign [$$inst getLocation] x y
+    foreach box $$boxes {
+        if {$$x >= [$$box xMin] && $$x < [$$box xMax] && $$y >= [$$box yMin] && $$y < [$$box yMax]} {
+            lappend faults "cell [$$inst getName] lies on a macro"
+        }
+    }
+}
+
+foreach fault [lrange $$faults 0 19] { puts $$fault }
+puts "placed layout: [llength $$macros] macros, [llength $$faults] faults"
+exit [expr {[llength $$faults] > 0}]
+endef
+export placed_check
+
+check-placed: $(PNR_WORK)/placed.def
+	openroad -no_init -no_splash <<< "$$placed_check"
+
 FLOORPLAN_CHECK := $(firstword $(wildcard scripts/check_floorplan.*))
 
 check-floorplan: $(PNR_WORK)/placed.def
@@ -142,7 +218,7 @@ STEP_MAKE := $(MAKE) --no-print-directory -j 1
 $(eval $(call ci_step,pytest,python3 -m pytest -q tests,))
 $(eval $(call ci_step,bench,signoff run signoff/sarissa.toml --only lock$(comma)design$(comma)bench,))
 $(eval $(call ci_step,synth,$(STEP_MAKE) synth,))
-$(eval $(call ci_step,place,$(STEP_MAKE) place,synth))
+$(eval $(call ci_step,place,$(STEP_MAKE) place check-placed,synth))
 $(eval $(call ci_step,eq,$(STEP_MAKE) eq,place))
 $(eval $(call ci_step,early,$(STEP_MAKE) early,place))
 $(eval $(call ci_step,floorplan,$(STEP_MAKE) check-floorplan,place))
