@@ -5,7 +5,8 @@
 SHELL := /bin/bash
 
 BUILD  := build
-STAMPS := $(BUILD)/stamps
+STAMPS := $(BUILD)/ci/stamps
+RESULTS := $(BUILD)/ci/results
 
 # A fresh clone has no build folder, and a link may point at a missing one
 $(shell if [ -L $(BUILD) ]; then mkdir -p "$$(readlink $(BUILD))"; else mkdir -p $(BUILD); fi)
@@ -91,15 +92,15 @@ eq-synth: $(BUILD)/eq/synth/pass
 # =============================================================================
 # Early sign-off and own checks
 # =============================================================================
-early: $(BUILD)/early/pass
+early: $(BUILD)/ci/early/pass
 
-$(BUILD)/early/pass: $(PNR_WORK)/placed.def $(STAMPS)/early.sha
+$(BUILD)/ci/early/pass: $(PNR_WORK)/placed.def $(STAMPS)/early.sha
 	mkdir -p $(@D)
 	signoff run signoff/sarissa.toml --early $(PNR_WORK)/placed.def
 	touch $@
 
-# Placed layout: every supply pin joined to its net, and every macro fixed
-# inside the core without overlap. Constraints and endpoints are judged by
+# Placed layout: every supply pin joined to a supply net, and every macro
+# fixed inside the die without overlap or standard cells on it. Constraints and endpoints are judged by
 # the early sign-off.
 define placed_check
 foreach lef {$(PLACED_LEFS)} { read_lef $$lef }
@@ -185,18 +186,18 @@ resetx: $(RESETX_DIR)/rtl.pass $(RESETX_DIR)/bad.pass $(RESETX_DIR)/netlist.pass
 # =============================================================================
 # Continuous integration
 # =============================================================================
-# Independent steps run side by side. Each writes its log to build/ci, and
-# a step that cannot run counts as failed.
+# Independent steps run side by side. Each writes its log to build/ci/results,
+# and a step that cannot run counts as failed.
 CI_STEPS := pytest bench synth place eq early floorplan resetx
 CI_JOBS  ?= 4
 
 ci:
-	rm -rf $(BUILD)/ci && mkdir -p $(BUILD)/ci
+	rm -rf $(RESULTS) && mkdir -p $(RESULTS)
 	-$(MAKE) --no-print-directory -k -j $(CI_JOBS) $(addprefix ci-,$(CI_STEPS))
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
-	  if [ -e $(BUILD)/ci/$$step.pass ]; then passed=$$((passed + 1)); \
-	  else failed=$$((failed + 1)); echo "failed: $$step (log in $(BUILD)/ci/$$step.log)"; fi; \
+	  if [ -e $(RESULTS)/$$step.pass ]; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "failed: $$step (log in $(RESULTS)/$$step.log)"; fi; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
@@ -207,10 +208,10 @@ ci:
 define ci_step
 ci-$(1): $(addprefix ci-,$(3))
 	@echo "start $(1)"
-	@if [ -n "$(strip $(3))" ] && ! ( cd $(BUILD)/ci && ls $(addsuffix .pass,$(3)) ) > /dev/null 2>&1; then \
-	  echo "needs $(3), which failed" > $(BUILD)/ci/$(1).log; echo "FAIL $(1): needs $(3)"; \
-	elif $(2) > $(BUILD)/ci/$(1).log 2>&1; then touch $(BUILD)/ci/$(1).pass; echo "pass $(1)"; \
-	else echo "FAIL $(1)"; tail -15 $(BUILD)/ci/$(1).log | cut -c1-300; fi
+	@if [ -n "$(strip $(3))" ] && ! ( cd $(RESULTS) && ls $(addsuffix .pass,$(3)) ) > /dev/null 2>&1; then \
+	  echo "needs $(3), which failed" > $(RESULTS)/$(1).log; echo "FAIL $(1): needs $(3)"; \
+	elif $(2) > $(RESULTS)/$(1).log 2>&1; then touch $(RESULTS)/$(1).pass; echo "pass $(1)"; \
+	else echo "FAIL $(1)"; tail -15 $(RESULTS)/$(1).log | cut -c1-300; fi
 endef
 
 STEP_MAKE := $(MAKE) --no-print-directory -j 1
@@ -231,4 +232,4 @@ signoff: $(PNR_WORK)/final.def $(PNR_WORK)/final.gds eq resetx check-floorplan
 	signoff run signoff/sarissa.toml
 
 clean:
-	rm -rf $(BUILD)/synth $(BUILD)/eq $(BUILD)/resetx $(BUILD)/ci $(BUILD)/early $(STAMPS)
+	rm -rf $(BUILD)/synth $(BUILD)/eq $(BUILD)/resetx $(BUILD)/ci
