@@ -455,8 +455,8 @@ module cost_lane #(
         end
     end
 
-    wire [4:0] pair_flagged = pair_meta[15:11];
-    wire       best_flag = (best_code != 3'd0) & pair_flagged[best_code - 3'd1];
+    wire [7:0] flag_by_code = {2'b00, pair_meta[15:11], 1'b0};
+    wire       best_flag = flag_by_code[best_code];
 
     reg        decided_valid;
     reg [10:0] decided_addr;
@@ -531,7 +531,7 @@ module cost_lane #(
         if (!rst) begin
             assert (last_history[6] == decided_valid) else $error("cost_lane %0d: parent write is not 8 cycles after the last read", LANE);
             assert (!job_valid || ready0 || ready1) else $error("cost_lane %0d: job offered with no free slot", LANE);
-            assert (!decided_valid || (decided_addr[2:0] % LANES == LANE)) else $error("cost_lane %0d: parent word of another lane's bank", LANE);
+            assert (!decided_valid || ({29'd0, decided_addr[2:0]} % LANES == LANE)) else $error("cost_lane %0d: parent word of another lane's bank", LANE);
         end
     end
 

@@ -51,7 +51,7 @@ module decision_core #(
     wire [5:0]          job_legal;
     wire [4:0]          job_flagged;
     wire [143:0]        level_rates;
-    wire [8*LANES*LANES-1:0] bank_order;
+    wire [8*LANES*(LANES-1)-1:0] bank_order;
 
     node_walker #(
         .LANES (LANES)
@@ -129,7 +129,7 @@ module decision_core #(
                 always @(*) begin
                     blocked = write_banks[b];
                     for (d = 1; d < LANES; d = d + 1) begin
-                        blocked = blocked | lane_read_banks[8*((l - d + LANES) % LANES) + b] & bank_order[8*(LANES*l + d) + b];
+                        blocked = blocked | lane_read_banks[8*((l - d + LANES) % LANES) + b] & bank_order[8*((LANES-1)*l + d - 1) + b];
                     end
                 end
                 assign lane_grant[8*l + b] = lane_read_banks[8*l + b] & ~blocked;

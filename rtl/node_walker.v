@@ -31,7 +31,7 @@ module node_walker #(
     output     [5:0]         job_legal,
     output     [4:0]         job_flagged,
     output reg [143:0]       level_rates,
-    output reg [8*LANES*LANES-1:0] bank_order,
+    output reg [8*LANES*(LANES-1)-1:0] bank_order,
 
     input                    lookup_valid,
     input      [10:0]        lookup_addr,
@@ -43,6 +43,7 @@ module node_walker #(
 
     localparam [10:0] ROOT = 11'd1728;
     localparam [3:0]  NO_LEVEL = 4'd15;
+    localparam [2:0]  LAST_LANE = LANES[2:0] - 3'd1;
 
     wire gclk;
 
@@ -155,6 +156,7 @@ module node_walker #(
     endfunction
 
     wire         rate_issue = (rate_left != 3'd0) & ~unit_header;
+    wire [767:0] rate_words = {120'd0, rates};
     wire [27:0]  product = prefix_sum(mul3_low, {mul3_high[21:0], 6'd0});
 
     always @(posedge gclk) begin
@@ -199,7 +201,7 @@ module node_walker #(
 
     always @(posedge gclk) begin
         mul1_cand <= 3'd6 - rate_left;
-        mul1_rate <= rates[12*rate_index +: 12];
+        mul1_rate <= rate_words[12*rate_index +: 12];
         mul2_cand <= mul1_cand;
         mul3_cand <= mul2_cand;
         mul3_low <= prefix_sum(mul2_parts[27:0], {mul2_parts[52:28], 3'd0});
@@ -327,7 +329,7 @@ module node_walker #(
             look_lane <= fetch_lane;
             job_held <= take;
             if (fetch_load) begin
-                turn <= (pick_lane == LANES - 1) ? 3'd0 : pick_lane + 3'd1;
+                turn <= (pick_lane == LAST_LANE) ? 3'd0 : pick_lane + 3'd1;
             end
             if (level_start) begin
                 level <= level + 4'd1;
@@ -459,12 +461,12 @@ module node_walker #(
     // Bank order
     // ------------------------------------------------------------------------
     // Bank b starts its priority order at lane (b + phase) mod LANES, and the
-    // order turns every cycle. Bit 8 * (LANES * l + d) + b is set when the lane
-    // d places before lane l comes ahead of it for bank b. The bits are kept
-    // in registers so that the grant is a few gates deep.
+    // order turns every cycle. Bit 8 * ((LANES - 1) * l + d - 1) + b is set
+    // when the lane d places before lane l comes ahead of it for bank b. The
+    // bits are kept in registers so that the grant is a few gates deep.
 
     reg  [2:0] phase;
-    wire [2:0] phase_next = (phase == LANES - 1) ? 3'd0 : phase + 3'd1;
+    wire [2:0] phase_next = (phase == LAST_LANE) ? 3'd0 : phase + 3'd1;
 
     function order_bit;
         input integer lane;
@@ -474,7 +476,7 @@ module node_walker #(
         integer       owner;
         begin
             owner = (bank + {29'd0, phase_now}) % LANES;
-            order_bit = (distance != 0) && (((lane - owner + LANES) % LANES) >= distance);
+            order_bit = ((lane - owner + LANES) % LANES) >= distance;
         end
     endfunction
 
@@ -484,13 +486,13 @@ module node_walker #(
     always @(posedge gclk) begin
         if (rst) begin
             phase <= 3'd0;
-            bank_order <= {8*LANES*LANES{1'b0}};
+            bank_order <= {8*LANES*(LANES-1){1'b0}};
         end else begin
             phase <= phase_next;
             for (ol = 0; ol < LANES; ol = ol + 1) begin
-                for (od = 0; od < LANES; od = od + 1) begin
+                for (od = 1; od < LANES; od = od + 1) begin
                     for (ob = 0; ob < 8; ob = ob + 1) begin
-                        bank_order[8*(LANES*ol + od) + ob] <= order_bit(ol, od, ob, phase_next);
+                        bank_order[8*((LANES-1)*ol + od - 1) + ob] <= order_bit(ol, od, ob, phase_next);
                     end
                 end
             end
