@@ -81,8 +81,22 @@ module cost_lane #(
         end
     endgenerate
 
-    wire [17:0] first0 = elig0 & (~elig0 + 18'd1);
-    wire [17:0] first1 = elig1 & (~elig1 + 18'd1);
+    // Lowest set bit, from a prefix OR of the bits below it
+    function [17:0] lowest;
+        input [17:0] bits;
+        reg   [17:0] below;
+        integer      span;
+        begin
+            below = {bits[16:0], 1'b0};
+            for (span = 1; span < 18; span = span * 2) begin
+                below = below | (below << span);
+            end
+            lowest = bits & ~below;
+        end
+    endfunction
+
+    wire [17:0] first0 = lowest(elig0);
+    wire [17:0] first1 = lowest(elig1);
     wire        any0 = |elig0;
     wire        any1 = |elig1;
     wire        take1 = any1 & (older1 | ~any0);
@@ -263,8 +277,8 @@ module cost_lane #(
     // Each slot has its own sums and adders, so that the slot select stays off
     // the carry path. A job starts its sums at the weighted rates of its
     // level. The finished sums are copied out with the last read, because the
-    // slot may take its next job at the same edge: a slot is refilled no
-    // sooner than four cycles after its last read was granted.
+    // slot may take its next job at the same edge. A slot is refilled four
+    // cycles after its last read was granted at the earliest.
 
     reg  [155:0] acc0;
     reg  [155:0] acc1;

@@ -43,7 +43,7 @@ module node_walker #(
 
     localparam [10:0] ROOT = 11'd1728;
     localparam [3:0]  NO_LEVEL = 4'd15;
-    localparam [2:0]  LAST_LANE = LANES[2:0] - 3'd1;
+    localparam integer LAST_LANE = LANES - 1;
 
     wire gclk;
 
@@ -329,7 +329,7 @@ module node_walker #(
             look_lane <= fetch_lane;
             job_held <= take;
             if (fetch_load) begin
-                turn <= (pick_lane == LAST_LANE) ? 3'd0 : pick_lane + 3'd1;
+                turn <= ({29'd0, pick_lane} == LAST_LANE) ? 3'd0 : pick_lane + 3'd1;
             end
             if (level_start) begin
                 level <= level + 4'd1;
@@ -466,7 +466,7 @@ module node_walker #(
     // bits are kept in registers so that the grant is a few gates deep.
 
     reg  [2:0] phase;
-    wire [2:0] phase_next = (phase == LAST_LANE) ? 3'd0 : phase + 3'd1;
+    wire [2:0] phase_next = ({29'd0, phase} == LAST_LANE) ? 3'd0 : phase + 3'd1;
 
     function order_bit;
         input integer lane;
