@@ -32,12 +32,13 @@ all: synth
 # =============================================================================
 # Each stage depends on a stamp that holds a hash of its inputs. The stamp is
 # rewritten only when the hash changes, so a stage reruns when the content of
-# an input changes and never for a date alone.
+# an input changes and never for a date alone. Steps that run side by side
+# may hash the same inputs, so each writes its own temporary file.
 define content_stamp
 $(STAMPS)/$(1).sha: FORCE
 	@mkdir -p $$(@D)
-	@{ echo "$(strip $(2))"; sha256sum $(2); } | sha256sum > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+	@new=$$@.$$$$$$$$; { echo "$(strip $(2))"; sha256sum $(2); } | sha256sum > $$$$new; \
+	  if cmp -s $$$$new $$@; then rm $$$$new; else mv $$$$new $$@; fi
 endef
 
 .PHONY: FORCE
