@@ -50,11 +50,12 @@ module cost_lane #(
     reg  [4:0]   flagged0;
     reg  [4:0]   flagged1;
     reg          older1;
+    reg  [1:0]   slot_ending;
 
-    // A job goes to a slot whose reads have all returned but the last, so
-    // that the slot's sums are free at the load edge. The walker returns a
-    // slot's credit one cycle after its last read and the fetch takes four
-    // cycles, so such a slot always exists.
+    // A job goes to a slot whose reads have all been added up, and whose sums
+    // are being compared at most. The walker returns a slot's credit three
+    // cycles after its last read and the fetch takes four cycles, so such a
+    // slot always exists.
     wire slot0_in_flight;
     wire slot1_in_flight;
     wire empty0 = ~|pend0;
@@ -172,6 +173,7 @@ module cost_lane #(
             pend0 <= 18'd0;
             pend1 <= 18'd0;
             older1 <= 1'b0;
+            slot_ending <= 2'd0;
             slot_freed <= 1'b0;
             read_banks <= 8'd0;
         end else begin
@@ -191,7 +193,8 @@ module cost_lane #(
             end else if (load1) begin
                 older1 <= 1'b0;
             end
-            slot_freed <= fire & pick_last;
+            slot_ending <= {slot_ending[0], fire & pick_last};
+            slot_freed <= slot_ending[1];
         end
     end
 
@@ -212,7 +215,9 @@ module cost_lane #(
     // Address station and read tags
     // ------------------------------------------------------------------------
     // Read data returns four cycles after the grant, in issue order, so the
-    // tags of a read simply travel four stages behind it.
+    // tags of a read simply travel behind it. The data takes one more
+    // station at the lane, a copy for each slot's adders, which keeps the
+    // wire from the banks off the adder path.
 
     reg        tag1_slot;
     reg        tag1_last;
@@ -233,9 +238,16 @@ module cost_lane #(
     reg        tag4_last;
     reg [5:0]  tag4_target;
     reg [21:0] tag4_meta;
+    reg        tag5_valid;
+    reg        tag5_slot;
+    reg        tag5_last;
+    reg [5:0]  tag5_target;
+    reg [21:0] tag5_meta;
 
-    assign slot0_in_flight = rd_valid & ~tag1_slot | tag2_valid & ~tag2_slot | tag3_valid & ~tag3_slot;
-    assign slot1_in_flight = rd_valid & tag1_slot | tag2_valid & tag2_slot | tag3_valid & tag3_slot;
+    assign slot0_in_flight = rd_valid & ~tag1_slot | tag2_valid & ~tag2_slot | tag3_valid & ~tag3_slot
+                           | tag4_valid & ~tag4_slot | tag5_valid & ~tag5_slot;
+    assign slot1_in_flight = rd_valid & tag1_slot | tag2_valid & tag2_slot | tag3_valid & tag3_slot
+                           | tag4_valid & tag4_slot | tag5_valid & tag5_slot;
 
     always @(posedge gclk) begin
         if (rst) begin
@@ -243,11 +255,13 @@ module cost_lane #(
             tag2_valid <= 1'b0;
             tag3_valid <= 1'b0;
             tag4_valid <= 1'b0;
+            tag5_valid <= 1'b0;
         end else begin
             rd_valid <= fire;
             tag2_valid <= rd_valid;
             tag3_valid <= tag2_valid;
             tag4_valid <= tag3_valid;
+            tag5_valid <= tag4_valid;
         end
     end
 
@@ -269,6 +283,10 @@ module cost_lane #(
         tag4_last <= tag3_last;
         tag4_target <= tag3_target;
         tag4_meta <= tag3_meta;
+        tag5_slot <= tag4_slot;
+        tag5_last <= tag4_last;
+        tag5_target <= tag4_target;
+        tag5_meta <= tag4_meta;
     end
 
     // ------------------------------------------------------------------------
@@ -276,13 +294,18 @@ module cost_lane #(
     // ------------------------------------------------------------------------
     // Each slot has its own sums and adders, so that the slot select stays off
     // the carry path. A job starts its sums at the weighted rates of its
-    // level. The finished sums are copied out with the last read, because the
-    // slot may take its next job at the same edge. A slot is refilled four
-    // cycles after its last read was granted at the earliest.
+    // level. The slot keeps its sums until they have been compared.
 
     reg  [155:0] acc0;
     reg  [155:0] acc1;
-    wire [25:0]  read_cost = rd_data[25:0];
+    reg  [25:0]  read_cost0;
+    reg  [25:0]  read_cost1;
+
+    always @(posedge gclk) begin
+        read_cost0 <= rd_data[25:0];
+        read_cost1 <= rd_data[25:0];
+    end
+
     wire [155:0] acc0_next;
     wire [155:0] acc1_next;
     wire [155:0] start_sums;
@@ -346,31 +369,29 @@ module cost_lane #(
     genvar c;
     generate
         for (c = 0; c < 6; c = c + 1) begin : g_acc
-            assign acc0_next[26*c +: 26] = sat_add(acc0[26*c +: 26], read_cost);
-            assign acc1_next[26*c +: 26] = sat_add(acc1[26*c +: 26], read_cost);
+            assign acc0_next[26*c +: 26] = sat_add(acc0[26*c +: 26], read_cost0);
+            assign acc1_next[26*c +: 26] = sat_add(acc1[26*c +: 26], read_cost1);
             assign start_sums[26*c +: 26] = {2'b00, level_rates[24*c +: 24]};
         end
     endgenerate
 
-    reg         done_valid;
-    reg [155:0] done_sum;
-    reg [21:0]  done_meta;
+    reg        done_valid;
+    reg        done_slot;
+    reg [21:0] done_meta;
 
     always @(posedge gclk) begin
         if (rst) begin
             done_valid <= 1'b0;
         end else begin
-            done_valid <= tag4_valid & tag4_last;
+            done_valid <= tag5_valid & tag5_last;
         end
     end
 
     // A read adds to the candidates it targets and leaves the others.
     generate
         for (c = 0; c < 6; c = c + 1) begin : g_sum
-            wire add0 = tag4_valid & ~tag4_slot & tag4_target[c];
-            wire add1 = tag4_valid & tag4_slot & tag4_target[c];
-            wire [25:0] slot_sum = tag4_slot ? acc1[26*c +: 26] : acc0[26*c +: 26];
-            wire [25:0] slot_next = tag4_slot ? acc1_next[26*c +: 26] : acc0_next[26*c +: 26];
+            wire add0 = tag5_valid & ~tag5_slot & tag5_target[c];
+            wire add1 = tag5_valid & tag5_slot & tag5_target[c];
 
             always @(posedge gclk) begin
                 if (load0) begin
@@ -383,13 +404,13 @@ module cost_lane #(
                 end else if (add1) begin
                     acc1[26*c +: 26] <= acc1_next[26*c +: 26];
                 end
-                done_sum[26*c +: 26] <= tag4_target[c] ? slot_next : slot_sum;
             end
         end
     endgenerate
 
     always @(posedge gclk) begin
-        done_meta <= tag4_meta;
+        done_slot <= tag5_slot;
+        done_meta <= tag5_meta;
     end
 
     // ------------------------------------------------------------------------
@@ -403,7 +424,8 @@ module cost_lane #(
 
     generate
         for (c = 0; c < 6; c = c + 1) begin : g_key
-            wire [25:0] cost = done_legal[c] ? done_sum[26*c +: 26] : MAX_COST;
+            wire [25:0] sum = done_slot ? acc1[26*c +: 26] : acc0[26*c +: 26];
+            wire [25:0] cost = done_legal[c] ? sum : MAX_COST;
             assign key[27*c +: 27] = {~done_legal[c], cost};
         end
     endgenerate
@@ -515,7 +537,7 @@ module cost_lane #(
     // ------------------------------------------------------------------------
 
     assign busy = ~empty0 | ~empty1 | rd_valid | tag2_valid | tag3_valid | tag4_valid
-                | done_valid | pair_valid | decided_valid | wr_valid;
+                | tag5_valid | done_valid | pair_valid | decided_valid | wr_valid;
 
     clock_gate u_clock_gate (
         .clk         (clk),
@@ -529,21 +551,21 @@ module cost_lane #(
     // Assertions
     // ------------------------------------------------------------------------
     // A node whose last read was granted in cycle T has its word in the write
-    // station in cycle T + 8 and in the bank for a read granted in that cycle.
+    // station in cycle T + 9 and in the bank for a read granted in that cycle.
 
-    reg [6:0] last_history;
+    reg [7:0] last_history;
 
     always @(posedge gclk) begin
         if (rst) begin
-            last_history <= 7'd0;
+            last_history <= 8'd0;
         end else begin
-            last_history <= {last_history[5:0], fire & pick_last};
+            last_history <= {last_history[6:0], fire & pick_last};
         end
     end
 
     always @(posedge clk) begin
         if (!rst) begin
-            assert (last_history[6] == decided_valid) else $error("cost_lane %0d: parent write is not 8 cycles after the last read", LANE);
+            assert (last_history[7] == decided_valid) else $error("cost_lane %0d: parent write is not 9 cycles after the last read", LANE);
             assert (!job_valid || ready0 || ready1) else $error("cost_lane %0d: job offered with no free slot", LANE);
             assert (!decided_valid || ({29'd0, decided_addr[2:0]} % LANES == LANE)) else $error("cost_lane %0d: parent word of another lane's bank", LANE);
         end
