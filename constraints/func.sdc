@@ -72,21 +72,15 @@ set_input_delay  {*}$register_clock -min 0    $south_inputs
 set_output_delay {*}$register_clock -max 5000 $south_outputs
 set_output_delay {*}$register_clock -min 0    $south_outputs
 
-# South edge, scan. The budgets are those of shift mode, so that the chain
-# ports stay clocked and the exceptions below have paths to act on.
+# South edge, scan. The ports carry no data in this mode but reach
+# registers of both clocks, so each takes a plain bound of the shift-mode
+# budget in place of a clock, and no hold check.
 set scan_inputs  [get_ports {scan_in[*]}]
 set scan_outputs [get_ports {scan_out[*]}]
-foreach clock [list $core_clock $register_clock] {
-    set_input_delay  {*}$clock -max 5000 -add_delay $scan_inputs
-    set_input_delay  {*}$clock -min 0    -add_delay $scan_inputs
-    set_output_delay {*}$clock -max 5000 -add_delay $scan_outputs
-    set_output_delay {*}$clock -min 0    -add_delay $scan_outputs
-}
-
-# Scan inputs carry no functional data. The chains are timed in shift mode.
-set_false_path -from $scan_inputs
-# Scan outputs follow the last flop of each chain and are not used here
-set_false_path -to $scan_outputs
+set_max_delay 5000 -ignore_clock_latency -from $scan_inputs
+set_false_path -hold -from $scan_inputs
+set_max_delay 5000 -ignore_clock_latency -to $scan_outputs
+set_false_path -hold -to $scan_outputs
 
 # =============================================================================
 # Resets
