@@ -60,6 +60,7 @@ export MACRO_ROWS_HALO_Y    = 2.16
 export STAGING_SETBACK      = 10.8
 export CHROMA_SETBACK       = 10.8
 export PIN_CHANNEL          = 10.8
+export MACRO_STACK_GAP      = 0.54
 
 export TAPCELL_TCL          = $(FLOW_DIR)/tapcell.tcl
 export TAP_DISTANCE         = 25

@@ -40,6 +40,10 @@ set core_x1 [expr { double([$core xMax]) / $dbu }]
 set core_y1 [expr { double([$core yMax]) / $dbu }]
 set channel $::env(PIN_CHANNEL)
 
+# Stacked macros are set apart, because the lowest pin wire of the upper
+# macro broke M4 spacing to the top of the macro below when they abutted.
+set stack_gap $::env(MACRO_STACK_GAP)
+
 # Staging column
 # Two columns of two at the north-west, set back from the west edge so that
 # the cin_* port registers sit between the pins and the macros.
@@ -49,7 +53,7 @@ set east_x [expr { $west_x + $staging_w + $channel }]
 foreach name $staging x [list $west_x $west_x $east_x $east_x] \
   orient {MY MY R0 R0} row {1 2 1 2} {
   place_macro -macro_name $name -orientation $orient \
-    -location [list $x [expr { $core_y1 - $row * $staging_h }]]
+    -location [list $x [expr { $core_y1 - $row * $staging_h - ($row - 1) * $stack_gap }]]
 }
 set staging_x1 [expr { $east_x + $staging_w }]
 
@@ -65,7 +69,7 @@ foreach name $chroma index {0 1 2 3 4 5 6 7} {
   place_macro -macro_name $name \
     -orientation [lindex {MY R0} $column] \
     -location [list [lindex [list $west_x $east_x] $column] \
-      [expr { $core_y1 - $row * $chroma_h }]]
+      [expr { $core_y1 - $row * $chroma_h - ($row - 1) * $stack_gap }]]
 }
 set chroma_x0 $west_x
 
