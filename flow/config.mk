@@ -87,3 +87,39 @@ export POST_DETAIL_PLACE_TCL         = $(FLOW_DIR)/place_report.tcl
 
 export SCAN_CHAINS           = 32
 export SCAN_CHAIN_MAX_LENGTH = 400
+
+# ============================================================================
+# Clock tree
+# ============================================================================
+
+# LVT buffers only, from the plan's LVT or RVT rule for the tree, with the
+# widest at the root where the clock crosses the whole outline.  Leaves of
+# up to 24 registers within 40 um keep the slew at the register pins low.
+CTS_BUFFERS = BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L \
+              BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
+  -buf_list {$(CTS_BUFFERS)} -root_buf BUFx24_ASAP7_75t_L \
+  -sink_clustering_size 24 -sink_clustering_max_diameter 40 -apply_ndr none
+
+export PRE_CTS_TCL            = $(FLOW_DIR)/cts_prepare.tcl
+export POST_CTS_TCL           = $(FLOW_DIR)/cts_finish.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export FUNCTIONAL_SDC         = $(SDC_FILE)
+
+# Margins in ps, at both corners
+export SETUP_SLACK_MARGIN = 0
+export HOLD_SLACK_MARGIN  = 10
+
+# ============================================================================
+# Routing
+# ============================================================================
+
+export SKIP_INCREMENTAL_REPAIR      = 0
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+
+# ============================================================================
+# Finish
+# ============================================================================
+
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_prepare.tcl
