@@ -45,7 +45,7 @@ set_dont_use {SDF*}
 # Registers and latches take one Vt. gatesyn mixes the Vts of all libraries
 # read and has no per-class Vt setting, so the other Vts of the sequential
 # cells are barred here.
-set flop_vt L
+set flop_vt R
 foreach vt $vts {
     if {$vt ne $flop_vt} {
         set_dont_use [list DFF*_ASAP7_75t_$vt DHL*_ASAP7_75t_$vt DLL*_ASAP7_75t_$vt]
