@@ -375,6 +375,12 @@ def check_structure(top, outputs, chains, max_length):
                               f"{describe(source)}, not {describe(previous)}")
             count += stages + 1
 
+            enable, enable_stages = connectivity.trace(pins.get("SE"))
+            if enable != ("port", "scan_en") or enable_stages % 2:
+                faults.append(f"chain {chain} position {position}: SE of {name} comes from "
+                              f"{describe(enable)}{' inverted' if enable_stages % 2 else ''}, "
+                              "not port scan_en")
+
             root, clock_stages = connectivity.trace(pins.get("CLK"), through_gates=True)
             if root[0] != "port" or root[1] != clock:
                 faults.append(f"chain {chain} position {position}: {name} is clocked by "

@@ -120,6 +120,16 @@ def test_missing_simulator_cannot_pass(tmp_path):
     assert "CANNOT RUN" in result.stdout
 
 
+def test_scan_enable_not_from_port_fails(tmp_path):
+    netlist = SMALL_NETLIST.replace(".D(r0), .SE(scan_en)", ".D(r0), .SE(1'b1)")
+    netlist_path, map_path = write_case(tmp_path, netlist=netlist)
+    result = subprocess.run([sys.executable, SCAN_SHIFT, str(netlist_path), "--chains", str(map_path),
+                             "--work", str(tmp_path / "work"), "--structure-only"],
+                            capture_output=True, text=True, timeout=60)
+    assert result.returncode == 1
+    assert "SE of u_regs.held[1]$_DFF_P_ comes from nothing (1'b1), not port scan_en" in result.stdout
+
+
 # ============================================================================
 # SLVT share
 # ============================================================================
@@ -160,3 +170,4 @@ def test_share_over_limit_fails(tmp_path):
 def test_share_without_cells_cannot_pass(tmp_path):
     result = run_share(tmp_path, {"TAPCELL_ASAP7_75t_R": 3})
     assert result.returncode == 2
+
