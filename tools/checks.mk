@@ -2,7 +2,6 @@
 # checks.mk : netlist checks of scan and SLVT share
 # -----------------------------------------------------------------------------
 
-SHELL       ?= /bin/bash
 BUILD       ?= build
 PNR_WORK    ?= $(BUILD)/flow
 CHECKS_DIR  ?= $(BUILD)/checks
@@ -46,6 +45,7 @@ scan-shift: $(CHECK_NETLIST) $(CHECK_CHAINS)
 
 # Both faulty copies must fail in the simulation itself, with exit status 1
 scan-shift-faults: $(CHECK_NETLIST) $(CHECK_CHAINS)
+	mkdir -p $(CHECKS_DIR)
 	for fault in swap skip; do \
 	  SCAN_SIMULATOR='$(SCAN_SIMULATOR)' python3 scripts/scan_shift.py $(CHECK_NETLIST) \
 	    --chains $(CHECK_CHAINS) --work $(CHECKS_DIR)/scan_shift_$$fault --fault $$fault \
@@ -63,6 +63,7 @@ slvt-share: $(CHECK_NETLIST)
 
 # A copy with every RVT cell made SLVT must fail with exit status 1
 slvt-share-fault: $(CHECK_NETLIST)
+	mkdir -p $(CHECKS_DIR)
 	sed 's/_ASAP7_75t_R /_ASAP7_75t_SL /' $(CHECK_NETLIST) > $(CHECKS_DIR)/slvt_fault.v
 	python3 scripts/slvt_share.py $(CHECKS_DIR)/slvt_fault.v > $(CHECKS_DIR)/slvt_fault.log; \
 	  status=$$?; tail -1 $(CHECKS_DIR)/slvt_fault.log; test $$status -eq 1
