@@ -54,12 +54,13 @@ proc drives_registers { net } {
 # Macro clock leaves
 # ============================================================================
 
-# Each macro gets a buffer of its own beside its clock pin.  The buffer is
-# hung on the level of its unit's tree, and given the size, that brings the
-# pin closest to the mean arrival at the clock's registers, late at SS and
-# early at FF.  A plain leaf was 25 to 65 ps late, because the macro pins
-# lie up to 50 um from the registers of their unit.  A second pass settles
-# the choice once every macro adds its load.
+# The macros of a unit get a branch of their own: one buffer at the centre
+# of their clock pins, and a leaf buffer beside each pin.  The branch hangs
+# on the level of the unit's tree, and each leaf takes the size, that brings
+# the pins closest to the mean arrival at the clock's registers, late at SS
+# and early at FF.  Plain leaves were 25 to 65 ps late, because the macro
+# pins lie up to 50 um from the registers of their unit, and a leaf of each
+# macro on the tree's upper nets made the unit's registers late instead.
 proc arrivals { pin } {
   return [list [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise]]
 }
@@ -80,7 +81,18 @@ proc register_means { clock } {
   return [list [expr { $late / $count }] [expr { $early / $count }]]
 }
 
-# Nets from the register leaf nearest to a point up to the root
+# Sum of the pins' distances from the register means
+proc offset_cost { pins } {
+  lassign [register_means clk] target_late target_early
+  set cost 0.0
+  foreach pin $pins {
+    lassign [arrivals $pin] late early
+    set cost [expr { $cost + abs($late - $target_late) + abs($early - $target_early) }]
+  }
+  return $cost
+}
+
+# Nets from the register leaf nearest to a point up to the gate
 proc branch_nets { root x y } {
   set nearest "NULL"
   set nearest_distance 1e18
@@ -100,13 +112,10 @@ proc branch_nets { root x y } {
       set nearest_distance $distance
     }
   }
-  if { $nearest == "NULL" } {
-    return {}
-  }
-
-  # The gate's own output is no candidate, because the ICGx1 slows its whole
-  # subtree under the extra load.
   set nets {}
+  if { $nearest == "NULL" } {
+    return $nets
+  }
   set net [[$nearest findITerm A] getNet]
   while { $net ne $root } {
     set driver [net_driver $net]
@@ -116,78 +125,125 @@ proc branch_nets { root x y } {
     lappend nets $net
     set net [[[$driver getInst] findITerm A] getNet]
   }
+  lappend nets $root
   return $nets
+}
+
+proc new_buffer { name master x y } {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $block "${name}_clock"]
+  $net setSigType CLOCK
+  [$buffer findITerm Y] connect $net
+  return $buffer
+}
+
+proc move_input { buffer net } {
+  [$buffer findITerm A] disconnect
+  [$buffer findITerm A] connect $net
 }
 
 set db [ord::get_db]
 set sizes {BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 
-# Buffers beside the pins
-set leaves {}
-set leaf_index 0
+# Branches and leaves
+set groups {}
 dict for {name source} $::macro_clock_sources {
+  dict lappend groups $source $name
+}
+set branches {}
+set leaves {}
+set index 0
+dict for {source names} $groups {
   lassign $source source_inst source_pin
   set root [[[$block findInst $source_inst] findITerm $source_pin] getNet]
-  set macro [$block findInst $name]
-  set clock_pin [$macro findITerm clk]
-  lassign [$clock_pin getAvgXY] found pin_x pin_y
-  set candidates [branch_nets $root $pin_x $pin_y]
-  if { $candidates eq "" } {
-    utl::error FLW 971 "No register leaf under $source_inst for $name."
+
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach name $names {
+    lassign [[[$block findInst $name] findITerm clk] getAvgXY] found x y
+    set sum_x [expr { $sum_x + $x }]
+    set sum_y [expr { $sum_y + $y }]
   }
+  set centre_x [expr { round($sum_x / [llength $names]) }]
+  set centre_y [expr { round($sum_y / [llength $names]) }]
+  set candidates [branch_nets $root $centre_x $centre_y]
+  if { $candidates eq "" } {
+    utl::error FLW 971 "No buffered level under $source_inst for its macros."
+  }
+  set branch [new_buffer macro_clock_branch_$index BUFx16f_ASAP7_75t_L $centre_x $centre_y]
+  [$branch findITerm A] connect [lindex $candidates 0]
+  set branch_net [[$branch findITerm Y] getNet]
 
-  set buffer [odb::dbInst_create $block [$db findMaster [lindex $sizes 0]] \
-    "macro_clock_leaf_$leaf_index"]
-  set leaf_net [odb::dbNet_create $block "macro_clock_$leaf_index"]
-  $leaf_net setSigType CLOCK
-  [$buffer findITerm Y] connect $leaf_net
-  $clock_pin connect $leaf_net
-  [$buffer findITerm A] connect [lindex $candidates 0]
+  set pins {}
+  foreach name $names {
+    set macro [$block findInst $name]
+    set clock_pin [$macro findITerm clk]
+    lassign [$clock_pin getAvgXY] found pin_x pin_y
 
-  # The pin side of the macro faces its pin channel
-  set box [$macro getBBox]
-  set side [expr { $pin_x <= [$box xMin] ? -1 : 1 }]
-  $buffer setLocation [expr { $pin_x + $side * 2700 }] [expr { $pin_y - 1000 }]
-  $buffer setPlacementStatus PLACED
-
-  set pin [get_pins "[string map {\\ {}} $name]/clk"]
-  lappend leaves [list $name $buffer $pin $candidates]
-  incr leaf_index
+    # The pin side of the macro faces its pin channel
+    set side [expr { $pin_x <= [[$macro getBBox] xMin] ? -1 : 1 }]
+    set leaf [new_buffer macro_clock_leaf_[llength $leaves] [lindex $sizes 0] \
+      [expr { $pin_x + $side * 2700 }] [expr { $pin_y - 1000 }]]
+    [$leaf findITerm A] connect $branch_net
+    $clock_pin connect [[$leaf findITerm Y] getNet]
+    set pin [get_pins "[string map {\\ {}} $name]/clk"]
+    lappend pins $pin
+    lappend leaves [list $name $leaf $pin]
+  }
+  lappend branches [list $source_inst $branch $candidates $pins]
+  incr index
 }
-
-# Level and size
 estimate_parasitics -placement
-lassign [register_means clk] target_late target_early
-foreach pass {1 2} {
-  foreach leaf $leaves {
-    lassign $leaf name buffer pin candidates
-    set best {}
-    foreach net $candidates {
-      [$buffer findITerm A] disconnect
-      [$buffer findITerm A] connect $net
-      foreach size $sizes {
-        $buffer swapMaster [$db findMaster $size]
-        estimate_parasitics -placement
-        lassign [arrivals $pin] late early
-        set late  [expr { $late - $target_late }]
-        set early [expr { $early - $target_early }]
-        set cost  [expr { abs($late) + abs($early) }]
-        if { $best eq "" || $cost < [lindex $best 2] } {
-          set best [list $net $size $cost $late $early]
-        }
+
+# Level and size of each branch
+foreach entry $branches {
+  lassign $entry source_inst branch candidates pins
+  set best {}
+  foreach net $candidates {
+    move_input $branch $net
+    foreach size {BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L} {
+      $branch swapMaster [$db findMaster $size]
+      estimate_parasitics -placement
+      set cost [offset_cost $pins]
+      if { $best eq "" || $cost < [lindex $best 2] } {
+        set best [list $net $size $cost]
       }
     }
-    lassign $best net size cost late early
-    [$buffer findITerm A] disconnect
-    [$buffer findITerm A] connect $net
-    $buffer swapMaster [$db findMaster $size]
-    if { $pass == 2 } {
-      utl::info FLW 972 [format "%s: %s on %s, %+.1f ps late, %+.1f ps early" \
-        $name $size [$net getName] $late $early]
+  }
+  lassign $best net size
+  move_input $branch $net
+  $branch swapMaster [$db findMaster $size]
+  utl::info FLW 972 "Macro branch of $source_inst: $size on [$net getName]."
+}
+
+# Leaf sizes, settled over two passes as each leaf changes its neighbours
+estimate_parasitics -placement
+foreach pass {1 2} {
+  foreach entry $leaves {
+    lassign $entry name leaf pin
+    set best {}
+    foreach size $sizes {
+      $leaf swapMaster [$db findMaster $size]
+      estimate_parasitics -placement
+      set cost [offset_cost [list $pin]]
+      if { $best eq "" || $cost < [lindex $best 1] } {
+        set best [list $size $cost]
+      }
     }
+    $leaf swapMaster [$db findMaster [lindex $best 0]]
   }
 }
 estimate_parasitics -placement
+lassign [register_means clk] target_late target_early
+foreach entry $leaves {
+  lassign $entry name leaf pin
+  lassign [arrivals $pin] late early
+  utl::info FLW 974 [format "%s: %s, %+.1f ps late, %+.1f ps early" $name \
+    [[$leaf getMaster] getName] [expr { $late - $target_late }] [expr { $early - $target_early }]]
+}
 global_connect
 
 # ============================================================================
