@@ -1,0 +1,159 @@
+# ----------------------------------------------------------------------------
+# clock_report.tcl : clock skew and insertion delay at one corner
+# ----------------------------------------------------------------------------
+
+set platform $::env(FLOW_HOME)/platforms/asap7
+set database $::env(CLOCK_REPORT_DB)
+set corner   $::env(CLOCK_REPORT_CORNER)
+set macros   {fakeram7_256x32 fakeram7_128x64 fakeram_256x64}
+
+if { $corner ni {SS FF} } {
+  error "CLOCK_REPORT_CORNER is $corner, not SS or FF."
+}
+foreach file [list $database $::env(CLOCK_REPORT_SDC)] {
+  if { ![file readable $file] } {
+    error "Cannot read $file."
+  }
+}
+
+# ============================================================================
+# Libraries and layout
+# ============================================================================
+
+set lib_dir $platform/lib/NLDM
+foreach vt {L R SL} {
+  foreach {family version} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120 SEQ 220123} {
+    read_liberty [glob $lib_dir/asap7sc7p5t_${family}_${vt}VT_${corner}_nldm_${version}.lib*]
+  }
+}
+foreach macro $macros {
+  read_liberty $lib_dir/$macro.lib
+}
+
+if { [file extension $database] eq ".def" } {
+  read_lef $platform/lef/asap7_tech_1x_201209.lef
+  foreach vt {R L SL} {
+    read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+  }
+  foreach macro $macros {
+    read_lef $platform/lef/$macro.lef
+  }
+  read_def $database
+} else {
+  read_db $database
+}
+
+set ::clock_tree_built 1
+read_sdc $::env(CLOCK_REPORT_SDC)
+set_propagated_clock [all_clocks]
+
+# Routed wires are extracted, placed ones estimated
+source $platform/setRC.tcl
+set routed 0
+foreach net [[ord::get_db_block] getNets] {
+  if { [$net getSigType] eq "CLOCK" && [$net getWire] != "NULL" } {
+    set routed 1
+    break
+  }
+}
+if { $routed } {
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  set spef [file rootname $database]_clock_$corner.spef
+  write_spef $spef
+  read_spef $spef
+  set wires "extracted"
+} else {
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
+  set wires "estimated from placement"
+}
+
+# ============================================================================
+# Latencies
+# ============================================================================
+
+# A pin's latency is the mean of its early and late arrival of the rising
+# edge, so that the derates cancel.
+proc latency { pin } {
+  set early [get_property $pin arrival_min_rise]
+  set late  [get_property $pin arrival_max_rise]
+  if { $early eq "" || $late eq "" || $early > 1e9 || $late > 1e9 } {
+    return ""
+  }
+  return [expr { ($early + $late) / 2.0 }]
+}
+
+puts "Clock report at $corner, wires $wires, times in ps"
+puts ""
+puts [format "%-10s %9s %9s %9s %9s %9s" clock registers min mean max skew]
+
+# A clock port that drives more than a few pins has no tree below it
+set failures 0
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    set bterm [[ord::get_db_block] findBTerm [get_full_name $source]]
+    set loads [llength [[$bterm getNet] getITerms]]
+    if { $loads > 4 } {
+      puts "Clock [get_name $clock] has no tree: its port drives $loads pins."
+      incr failures
+    }
+  }
+}
+
+set macro_rows {}
+set extremes {}
+foreach clock [all_clocks] {
+  set name [get_name $clock]
+  set values {}
+  set named {}
+  foreach pin [all_registers -rise_clock $name -edge_triggered -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    set master [get_property $cell ref_name]
+    if { [string match ICG* $master] } {
+      continue
+    }
+    set value [latency $pin]
+    if { $value eq "" } {
+      continue
+    }
+    if { $master in $macros } {
+      lappend macro_rows [list $name [get_full_name $cell] $value]
+    } else {
+      lappend values $value
+      lappend named [list $value [get_full_name $pin]]
+    }
+  }
+  if { $values eq "" } {
+    puts "Clock $name reaches no register."
+    incr failures
+    continue
+  }
+  set sorted [lsort -real $values]
+  set mean [expr { [tcl::mathop::+ {*}$values] / [llength $values] }]
+  dict set means $name $mean
+  puts [format "%-10s %9d %9.1f %9.1f %9.1f %9.1f" $name [llength $values] \
+    [lindex $sorted 0] $mean [lindex $sorted end] \
+    [expr { [lindex $sorted end] - [lindex $sorted 0] }]]
+  set named [lsort -real -index 0 $named]
+  lappend extremes [format "%-10s earliest %s, latest %s" $name \
+    [lindex $named 0 1] [lindex $named end 1]]
+}
+puts ""
+puts [join $extremes "\n"]
+
+puts ""
+puts "Macro clock pins against the mean of their clock's registers"
+puts ""
+puts [format "%-60s %9s %9s" macro latency offset]
+foreach row [lsort -index 1 $macro_rows] {
+  lassign $row clock name value
+  puts [format "%-60s %9.1f %+9.1f" $name $value [expr { $value - [dict get $means $clock] }]]
+}
+if { $macro_rows eq "" } {
+  puts "No macro clock pin is clocked."
+  incr failures
+}
+
+if { $failures } {
+  error "Clock report found $failures clock faults."
+}
