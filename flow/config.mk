@@ -114,6 +114,7 @@ export HOLD_SLACK_MARGIN  = 10
 # Routing
 # ============================================================================
 
+export FASTROUTE_TCL                = $(FLOW_DIR)/fastroute.tcl
 export SKIP_INCREMENTAL_REPAIR      = 0
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
