@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# pnr.mk : laypnr flow from netlist to placed DEF
+# pnr.mk : laypnr flow from netlist to hand-off layout
 # ----------------------------------------------------------------------------
 
 # ============================================================================
@@ -14,6 +14,8 @@ PNR_THREADS   ?= 8
 PNR_RESULTS    = $(PNR_WORK)/results/asap7/sarissa/base
 PNR_REPORTS    = $(PNR_WORK)/reports/asap7/sarissa/base
 PNR_SETTINGS   = $(wildcard flow/*.tcl) flow/config.mk tools/pnr.mk
+PNR_CTS_HOOKS  = flow/cts_prepare.tcl flow/cts_finish.tcl
+PNR_LOGS       = $(PNR_WORK)/logs/asap7/sarissa/base
 
 # The netlist is copied in as the flow's synthesis result, and -o keeps the
 # flow from synthesizing it again.
@@ -48,12 +50,75 @@ $(PNR_WORK)/placed.def: $(PNR_NETLIST) $(PNR_SDC) $(PNR_SETTINGS)
 	cp $(PNR_RESULTS)/3_place.def $@
 
 # ============================================================================
-# Picture
+# Clock tree, routing and finish
 # ============================================================================
 
-# laypnr draws no pictures, so OpenROAD renders the placed DEF.
+# Each stage starts from the database that the stage before it saved in
+# $(PNR_RESULTS), so a stage can be run again alone.
+.PHONY: cts route final clock-report
+
+cts: $(PNR_RESULTS)/4_cts.odb
+
+$(PNR_RESULTS)/4_cts.odb: $(PNR_WORK)/placed.def $(PNR_CTS_HOOKS) flow/config.mk
+	rm -f $(PNR_RESULTS)/4_* $(PNR_RESULTS)/5_* $(PNR_RESULTS)/6_*
+	$(PNR_FLOW) do-cts
+	grep -A3 "^Timing after the clock tree" $(PNR_LOGS)/4_1_cts.log
+
+route: $(PNR_RESULTS)/5_route.odb
+
+$(PNR_RESULTS)/5_route.odb: $(PNR_RESULTS)/4_cts.odb flow/config.mk
+	rm -f $(PNR_RESULTS)/5_* $(PNR_RESULTS)/6_*
+	$(PNR_FLOW) do-route
+	grep "GRT-9038" $(PNR_LOGS)/5_1_grt.log | tail -1
+	grep "DRT-0199" $(PNR_LOGS)/5_2_route.log | tail -1
+
+# The DEF and netlist are written before extraction, and the GDS is merged
+# from that DEF by the flow's KLayout step.
+final: $(PNR_WORK)/final.def $(PNR_WORK)/final.gds $(PNR_WORK)/final.v
+
+$(PNR_WORK)/final.def: $(PNR_RESULTS)/5_route.odb flow/final_prepare.tcl
+	rm -f $(PNR_RESULTS)/6_*
+	$(PNR_FLOW) do-finish do-gds
+	cp $(PNR_RESULTS)/6_final.def $@
+
+$(PNR_WORK)/final.gds $(PNR_WORK)/final.v: $(PNR_WORK)/final.def
+	cp $(PNR_RESULTS)/6_final.gds $(PNR_WORK)/final.gds
+	cp $(PNR_RESULTS)/6_final.v $(PNR_WORK)/final.v
+
+# ============================================================================
+# Clock report
+# ============================================================================
+
+# Skew and insertion delay at SS and FF, each corner in a session of its
+# own.  It reads the final database unless CLOCK_REPORT_DB names another,
+# such as $(PNR_RESULTS)/4_cts.odb.
+CLOCK_REPORT_DB ?= $(PNR_RESULTS)/6_final.odb
+
+clock-report:
+	@test -n "$(PNR_EXE)" || { echo "laypnr is not on PATH"; exit 1; }
+	for corner in SS FF; do \
+	  CLOCK_REPORT_DB=$(CLOCK_REPORT_DB) CLOCK_REPORT_CORNER=$$corner \
+	  CLOCK_REPORT_SDC=$(PNR_SDC) $(PNR_EXE) -no_init -no_splash -exit \
+	    scripts/clock_report.tcl > $(PNR_WORK)/clock_report_$$corner.log 2>&1 \
+	    || { tail -5 $(PNR_WORK)/clock_report_$$corner.log; exit 1; }; \
+	  sed -n '/^Clock report at/,$$p' $(PNR_WORK)/clock_report_$$corner.log; \
+	done
+
+# ============================================================================
+# Pictures
+# ============================================================================
+
+# laypnr draws no pictures, so OpenROAD renders the DEFs.
+.PHONY: final-picture
+
 place-picture: $(PNR_WORK)/placed.png
 
 $(PNR_WORK)/placed.png: $(PNR_WORK)/placed.def flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_FILE=$@ \
+	  openroad -no_init -no_splash -exit flow/picture.tcl
+
+final-picture: $(PNR_WORK)/final.png
+
+$(PNR_WORK)/final.png: $(PNR_WORK)/final.def flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_FILE=$@ \
 	  openroad -no_init -no_splash -exit flow/picture.tcl
