@@ -206,13 +206,25 @@ module node_walker #(
         mul3_cand <= mul2_cand;
         mul3_low <= prefix_sum(mul2_parts[27:0], {mul2_parts[52:28], 3'd0});
         mul3_high <= prefix_sum(mul2_parts[83:56], {mul2_parts[108:84], 3'd0});
-        if (mul3_valid) begin
-            next_rates[24*mul3_cand +: 24] <= product[27:4];
-        end
         if (level_start) begin
             level_rates <= next_rates;
         end
     end
+
+    // Each candidate's rate is written through its own constant select. A
+    // part-select on the left with a variable start is lowered to a shift by
+    // a negative amount, which Verilator evaluates wrongly in the flattened
+    // netlist that the mutation runs simulate.
+    genvar c;
+    generate
+        for (c = 0; c < 6; c = c + 1) begin : g_next_rate
+            always @(posedge gclk) begin
+                if (mul3_valid & (mul3_cand == c)) begin
+                    next_rates[24*c +: 24] <= product[27:4];
+                end
+            end
+        end
+    endgenerate
 
     // ------------------------------------------------------------------------
     // Descriptor fetch
