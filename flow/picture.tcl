@@ -12,8 +12,12 @@ foreach macro {fakeram7_256x32 fakeram7_128x64 fakeram_256x64} {
 }
 read_def $::env(PICTURE_DEF)
 
-# Cells and macros only, without the grid and the rails
-save_image -resolution 0.25 \
+# Without the supply grid, the rails and the fill cells
+set resolution 0.25
+if { [info exists ::env(PICTURE_RESOLUTION)] } {
+  set resolution $::env(PICTURE_RESOLUTION)
+}
+save_image -resolution $resolution \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \
   -display_option {Instances/Physical/* false} \
