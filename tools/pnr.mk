@@ -120,5 +120,5 @@ $(PNR_WORK)/placed.png: $(PNR_WORK)/placed.def flow/picture.tcl
 final-picture: $(PNR_WORK)/final.png
 
 $(PNR_WORK)/final.png: $(PNR_WORK)/final.def flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_FILE=$@ \
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_FILE=$@ PICTURE_RESOLUTION=0.4 \
 	  openroad -no_init -no_splash -exit flow/picture.tcl
