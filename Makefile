@@ -58,6 +58,7 @@ PNR_WORK ?= $(BUILD)/flow
 override PNR_SETTINGS = $(STAMPS)/place.sha
 
 include tools/tools.mk
+-include tools/checks.mk
 
 # =============================================================================
 # Sources
@@ -229,7 +230,7 @@ $(eval $(call ci_step,resetx,$(STEP_MAKE) resetx,synth))
 # =============================================================================
 # Sign-off
 # =============================================================================
-signoff: $(PNR_WORK)/final.def $(PNR_WORK)/final.gds eq resetx check-floorplan
+signoff: $(PNR_WORK)/final.def $(PNR_WORK)/final.gds eq resetx check-floorplan checks
 	signoff run signoff/sarissa.toml
 
 clean:
