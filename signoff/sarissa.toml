@@ -11,6 +11,45 @@ def   = "build/flow/final.def"
 gds   = "build/flow/final.gds"
 
 # ----------------------------------------------------------------------------
+# Port budgets in shift, drivers and loads
+# ----------------------------------------------------------------------------
+# The functional ports keep their functional budgets in shift mode, so that
+# no port is left without a delay there.
+
+[[timing.port]]
+name      = ["cin_*"]
+modes     = ["shift"]
+input_ns  = [0.0, 0.4]
+output_ns = [0.0, 0.4]
+
+[[timing.port]]
+name      = ["tree_*", "chroma_*"]
+modes     = ["shift"]
+input_ns  = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name      = ["reg_*"]
+modes     = ["shift"]
+input_ns  = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name    = "*"
+driver  = "BUFx2_ASAP7_75t_L"
+load_ff = 5
+
+# ----------------------------------------------------------------------------
+# Scan, added after synthesis
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0, scan_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
+
+# ----------------------------------------------------------------------------
 # Modes
 # ----------------------------------------------------------------------------
 
