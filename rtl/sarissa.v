@@ -3,7 +3,7 @@
 // ----------------------------------------------------------------------------
 
 module sarissa #(
-    parameter LANES = 4
+    parameter LANES = 2
 ) (
     input          clk,
     input          rst_n,
