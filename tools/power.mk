@@ -1,0 +1,58 @@
+# ----------------------------------------------------------------------------
+# power.mk : idle power and bus plan command lines
+# ----------------------------------------------------------------------------
+
+# Included after tools.mk, or run as make -f Makefile -f tools/power.mk TARGET.
+
+POWER_DIR     := $(BUILD)/power
+BUSES_DIR     := $(BUILD)/buses
+POWER_TIMER   := laypnr -no_init -no_splash -exit
+POWER_SIMULATE := poppy sim --top idle_power --seed 1 --threads 4 -nospecify
+
+.PHONY: idle-power idle-power-bad bus-plan bus-plan-bad
+
+# =============================================================================
+# Idle power
+# =============================================================================
+# The synthesized netlist is the default until the routed netlist and its
+# parasitics exist. Kit models exist for RVT alone, so the other Vts take
+# models written from Liberty, and the platform model supplies the clock gate.
+POWER_NETLIST ?= $(SYNTH_DIR)/sarissa.v
+POWER_SPEF    ?=
+
+POWER_RUN = python3 scripts/idle_power.py --netlist $(POWER_NETLIST) $(if $(POWER_SPEF),--spef $(POWER_SPEF)) \
+  --simulate "$(POWER_SIMULATE)" --timer "$(POWER_TIMER)" \
+  --model $(POWER_DIR)/cells.v --model-library $(CELL_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v
+
+$(POWER_DIR)/cells.v: $(STAMPS)/tools.sha
+	mkdir -p $(@D)
+	gatesyn models $(addprefix --lib ,$(filter-out $(foreach macro,$(MACROS),%/$(macro).lib),$(SS_LIBS))) \
+	  -o $@ > $(@D)/models.log 2>&1 || { tail -20 $(@D)/models.log; exit 1; }
+
+idle-power: $(POWER_DIR)/cells.v
+	$(POWER_RUN) --work $(POWER_DIR)/run
+
+# A limit under the measured ratio must fail the check
+idle-power-bad: $(POWER_DIR)/cells.v
+	$(POWER_RUN) --work $(POWER_DIR)/bad --limit-pct 1 > $(POWER_DIR)/bad.log 2>&1; \
+	  status=$$?; tail -3 $(POWER_DIR)/bad.log; test $$status -eq 1
+	grep -q "^FAULT idle power is" $(POWER_DIR)/bad.log
+
+# =============================================================================
+# Bus plan
+# =============================================================================
+BUS_DEF  ?= $(PNR_WORK)/placed.def
+BUS_SPEF ?=
+
+BUS_RUN = python3 scripts/bus_plan_check.py $(BUS_DEF) $(if $(BUS_SPEF),--spef $(BUS_SPEF)) --timer "$(POWER_TIMER)"
+
+bus-plan:
+	$(BUS_RUN) --work $(BUSES_DIR)/run
+
+# A table with one station too few and one bus left out must fail the check
+bus-plan-bad:
+	mkdir -p $(BUSES_DIR)
+	$(BUS_RUN) --plan tests/cases/bus_plan/bad_plan.csv --work $(BUSES_DIR)/bad > $(BUSES_DIR)/bad.log 2>&1; \
+	  status=$$?; grep "^FAULT" $(BUSES_DIR)/bad.log | head -5; test $$status -eq 1
+	grep -q "^FAULT Record bus: the table gives 0 stations, the netlist has 1" $(BUSES_DIR)/bad.log
+	grep -q "^FAULT untabled bus over 100 um: u_chroma_rollback.station_data" $(BUSES_DIR)/bad.log
