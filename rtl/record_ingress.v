@@ -34,7 +34,7 @@ module record_ingress #(
 );
 
     // ------------------------------------------------------------------------
-    // Record kinds
+    // Record kinds and classes
     // ------------------------------------------------------------------------
 
     localparam [3:0] KIND_EMPTY       = 4'd0;
@@ -45,6 +45,69 @@ module record_ingress #(
     localparam [3:0] KIND_END         = 4'd5;
 
     localparam [9:0] CHROMA_RECORDS   = 10'd768;
+
+    // Classes, one-hot {reserved, end, chroma, cost, header}
+    localparam CLASS_HEADER   = 0;
+    localparam CLASS_COST     = 1;
+    localparam CLASS_CHROMA   = 2;
+    localparam CLASS_END      = 3;
+    localparam CLASS_RESERVED = 4;
+
+    function [3:0] first_of;
+        input [3:0] mask;
+        begin
+            first_of = mask & ~{|mask[2:0], |mask[1:0], mask[0], 1'b0};
+        end
+    endfunction
+
+    function [4:0] class_of;
+        input [3:0]  slot;
+        input [25:0] kinds;
+        integer k;
+        begin
+            class_of = 5'b00000;
+            for (k = 0; k < 4; k = k + 1) begin
+                class_of = class_of | ({5{slot[k]}} & kinds[5*k +: 5]);
+            end
+        end
+    endfunction
+
+    // Kinds are kept one-hot per slot, {reserved, end, chroma, cost, header},
+    // and the last six bits mark cost slots that share a bank with an
+    // earlier cost slot.
+    function [25:0] beat_kinds;
+        input [255:0] data;
+        reg   [3:0]   kind;
+        reg   [3:0]   cost;
+        integer k;
+        begin
+            for (k = 0; k < 4; k = k + 1) begin
+                kind                  = data[64*k+60 +: 4];
+                cost[k]               = (kind == KIND_COST) | (kind == KIND_CHROMA_COST);
+                beat_kinds[5*k]       = (kind == KIND_HEADER);
+                beat_kinds[5*k+1]     = cost[k];
+                beat_kinds[5*k+2]     = (kind == KIND_CHROMA);
+                beat_kinds[5*k+3]     = (kind == KIND_END);
+                beat_kinds[5*k+4]     = (kind > KIND_END);
+            end
+            beat_kinds[20] = cost[1] & cost[0] & (data[112 +: 3] == data[48 +: 3]);
+            beat_kinds[21] = cost[2] & cost[0] & (data[176 +: 3] == data[48 +: 3]);
+            beat_kinds[22] = cost[2] & cost[1] & (data[176 +: 3] == data[112 +: 3]);
+            beat_kinds[23] = cost[3] & cost[0] & (data[240 +: 3] == data[48 +: 3]);
+            beat_kinds[24] = cost[3] & cost[1] & (data[240 +: 3] == data[112 +: 3]);
+            beat_kinds[25] = cost[3] & cost[2] & (data[240 +: 3] == data[176 +: 3]);
+        end
+    endfunction
+
+    function [3:0] pending_of;
+        input [25:0] kinds;
+        integer k;
+        begin
+            for (k = 0; k < 4; k = k + 1) begin
+                pending_of[k] = |kinds[5*k +: 5];
+            end
+        end
+    endfunction
 
     // ------------------------------------------------------------------------
     // Declarations
@@ -63,6 +126,10 @@ module record_ingress #(
     reg  [3:0]   queue_pending [0:QUEUE_DEPTH-1];
     reg  [25:0]  queue_kinds   [0:QUEUE_DEPTH-1];
     reg  [7:0]   queue_stamp   [0:QUEUE_DEPTH-1];
+    reg  [3:0]   head_pending;
+    reg  [3:0]   head_first;
+    reg  [4:0]   head_class;
+    reg  [25:0]  head_kinds;
     reg          head_fresh;
     reg          head_first_cycle;
     reg          head_second_cycle;
@@ -77,6 +144,7 @@ module record_ingress #(
     reg          banks_owned;
     reg          store_busy;
     reg  [9:0]   chroma_count;
+    reg  [3:0]   chroma_room;
 
     reg  [3:0]   station_cost_valid;
     reg  [3:0]   station_chroma_valid;
@@ -89,7 +157,6 @@ module record_ingress #(
     reg  [7:0]   cycle_count;
 
     integer s;
-    integer r;
 
     // ------------------------------------------------------------------------
     // Clock gates
@@ -142,56 +209,42 @@ module record_ingress #(
     wire [255:0] push_data  = read_in_flight ? fifo_read_data : port_data;
     wire [7:0]   push_stamp = read_in_flight ? cycle_count : port_stamp;
 
-    // Kinds are kept one-hot per slot, {reserved, end, chroma, cost, header},
-    // and the last six bits mark cost slots that share a bank with an
-    // earlier cost slot.
-    reg  [3:0]  push_pending;
-    reg  [25:0] push_kinds;
-    reg  [3:0]  push_kind [0:3];
-    reg  [3:0]  push_cost;
+    // The port register and the FIFO are decoded apart, so that the source
+    // select sits behind the decode.
+    wire [25:0] port_kinds   = beat_kinds(port_data);
+    wire [3:0]  port_pending = pending_of(port_kinds);
+    wire [3:0]  port_first   = first_of(port_pending);
+    wire [4:0]  port_class   = class_of(port_first, port_kinds);
 
-    always @(*) begin
-        for (s = 0; s < 4; s = s + 1) begin
-            push_kind[s]        = push_data[64*s+60 +: 4];
-            push_pending[s]     = (push_kind[s] != KIND_EMPTY);
-            push_cost[s]        = (push_kind[s] == KIND_COST) | (push_kind[s] == KIND_CHROMA_COST);
-            push_kinds[5*s]     = (push_kind[s] == KIND_HEADER);
-            push_kinds[5*s+1]   = push_cost[s];
-            push_kinds[5*s+2]   = (push_kind[s] == KIND_CHROMA);
-            push_kinds[5*s+3]   = (push_kind[s] == KIND_END);
-            push_kinds[5*s+4]   = (push_kind[s] > KIND_END);
-        end
-        push_kinds[20] = push_cost[1] & push_cost[0] & (push_data[112 +: 3] == push_data[48 +: 3]);
-        push_kinds[21] = push_cost[2] & push_cost[0] & (push_data[176 +: 3] == push_data[48 +: 3]);
-        push_kinds[22] = push_cost[2] & push_cost[1] & (push_data[176 +: 3] == push_data[112 +: 3]);
-        push_kinds[23] = push_cost[3] & push_cost[0] & (push_data[240 +: 3] == push_data[48 +: 3]);
-        push_kinds[24] = push_cost[3] & push_cost[1] & (push_data[240 +: 3] == push_data[112 +: 3]);
-        push_kinds[25] = push_cost[3] & push_cost[2] & (push_data[240 +: 3] == push_data[176 +: 3]);
-    end
+    wire [25:0] fifo_kinds   = beat_kinds(fifo_read_data);
+    wire [3:0]  fifo_pending = pending_of(fifo_kinds);
+    wire [3:0]  fifo_first   = first_of(fifo_pending);
+    wire [4:0]  fifo_class   = class_of(fifo_first, fifo_kinds);
+
+    wire [25:0] push_kinds   = read_in_flight ? fifo_kinds : port_kinds;
+    wire [3:0]  push_pending = read_in_flight ? fifo_pending : port_pending;
+    wire [3:0]  push_first   = read_in_flight ? fifo_first : port_first;
+    wire [4:0]  push_class   = read_in_flight ? fifo_class : port_class;
 
     // ------------------------------------------------------------------------
     // Head beat
     // ------------------------------------------------------------------------
 
-    wire         head_valid   = (queue_count != 2'd0);
-    wire [255:0] head_data    = queue_data[queue_head];
-    wire [3:0]   head_pending = queue_pending[queue_head];
-    wire [25:0]  head_kinds   = queue_kinds[queue_head];
+    // The head's pending slots, kinds, first pending slot and the class of
+    // that slot are registers of their own, so that the outcome of a cycle
+    // comes straight from registers. Only the record data is read from the
+    // ring.
+    wire         head_valid = (queue_count != 2'd0);
+    wire [255:0] head_data  = queue_data[queue_head];
 
-    reg [3:0] is_header;
     reg [3:0] is_cost;
     reg [3:0] is_chroma;
-    reg [3:0] is_end;
-    reg [3:0] is_reserved;
     reg [3:0] same_bank [0:3];
 
     always @(*) begin
         for (s = 0; s < 4; s = s + 1) begin
-            is_header[s]   = head_kinds[5*s];
-            is_cost[s]     = head_kinds[5*s+1];
-            is_chroma[s]   = head_kinds[5*s+2];
-            is_end[s]      = head_kinds[5*s+3];
-            is_reserved[s] = head_kinds[5*s+4];
+            is_cost[s]   = head_kinds[5*s+CLASS_COST];
+            is_chroma[s] = head_kinds[5*s+CLASS_CHROMA];
         end
         same_bank[0] = 4'b0000;
         same_bank[1] = {3'b000, head_kinds[20]};
@@ -199,30 +252,28 @@ module record_ingress #(
         same_bank[3] = {1'b0, head_kinds[25], head_kinds[24], head_kinds[23]};
     end
 
-    reg [3:0] first_pending;
+    // Number of pending slots ahead of each slot
+    reg [1:0] slot_rank [0:3];
 
     always @(*) begin
-        first_pending = 4'b0000;
-        if (head_pending[0]) begin
-            first_pending = 4'b0001;
-        end else if (head_pending[1]) begin
-            first_pending = 4'b0010;
-        end else if (head_pending[2]) begin
-            first_pending = 4'b0100;
-        end else if (head_pending[3]) begin
-            first_pending = 4'b1000;
-        end
+        slot_rank[0] = 2'd0;
+        slot_rank[1] = {1'b0, head_pending[0]};
+        slot_rank[2] = {1'b0, head_pending[0]} + {1'b0, head_pending[1]};
+        slot_rank[3] = {1'b0, head_pending[0]} + {1'b0, head_pending[1]} + {1'b0, head_pending[2]};
     end
 
-    // Room left in the chroma store, and the record index of each chroma
-    // record of the cycle
+    // Chroma store, record index of each slot and room flags. The flags are
+    // registers, set from the count that a run leaves, because a compare of
+    // the count itself would sit behind the run.
     reg [9:0] chroma_next [0:4];
-    reg [4:0] chroma_room;
+    reg [7:0] room_ahead;
 
     always @(*) begin
         for (s = 0; s < 5; s = s + 1) begin
             chroma_next[s] = chroma_count + s[9:0];
-            chroma_room[s] = (chroma_count < CHROMA_RECORDS - s[9:0]);
+        end
+        for (s = 0; s < 8; s = s + 1) begin
+            room_ahead[s] = (chroma_count < CHROMA_RECORDS - s[9:0]);
         end
     end
 
@@ -233,11 +284,11 @@ module record_ingress #(
     // A cycle executes one class of records, a run of pending slots from the
     // first one. Header, end and rejected records run alone, so that each
     // format error gives its own pulse.
-    wire first_is_header   = |(first_pending & is_header);
-    wire first_is_cost     = |(first_pending & is_cost);
-    wire first_is_chroma   = |(first_pending & is_chroma);
-    wire first_is_end      = |(first_pending & is_end);
-    wire first_is_reserved = |(first_pending & is_reserved);
+    wire first_is_header   = head_class[CLASS_HEADER];
+    wire first_is_cost     = head_class[CLASS_COST];
+    wire first_is_chroma   = head_class[CLASS_CHROMA];
+    wire first_is_end      = head_class[CLASS_END];
+    wire first_is_reserved = head_class[CLASS_RESERVED];
 
     wire take_header     = head_valid & first_is_header & ~unit_open & ~banks_owned;
     wire reject_header   = head_valid & first_is_header & unit_open;
@@ -252,54 +303,70 @@ module record_ingress #(
     wire reject = reject_header | reject_cost | reject_chroma | reject_end | reject_reserved;
     wire single = take_header | take_end | reject;
 
-    reg [3:0]  run_mask;
-    reg [3:0]  chroma_mask;
-    reg [4:0]  chroma_run;
-    reg [39:0] chroma_index;
-    reg        run_stopped;
+    // Every pending slot ahead of a run member is in the run too, so each slot
+    // is judged against all pending slots ahead of it, and a run is the prefix
+    // of slots that pass.
+    reg [3:0] cost_fits;
+    reg [3:0] chroma_fits;
 
-    // chroma_run is one-hot in the number of chroma records taken so far.
     always @(*) begin
-        run_mask     = 4'b0000;
-        chroma_mask  = 4'b0000;
-        chroma_run   = 5'b00001;
-        chroma_index = 40'b0;
-        run_stopped  = 1'b0;
         for (s = 0; s < 4; s = s + 1) begin
-            if (head_pending[s] && !run_stopped) begin
-                if (run_costs && is_cost[s] && (same_bank[s] & run_mask) == 4'b0000) begin
-                    run_mask[s] = 1'b1;
-                end else if (run_chroma && is_chroma[s] && (chroma_run & chroma_room) != 5'b00000) begin
-                    run_mask[s]    = 1'b1;
-                    chroma_mask[s] = 1'b1;
-                    for (r = 0; r < 4; r = r + 1) begin
-                        if (chroma_run[r]) begin
-                            chroma_index[10*s +: 10] = chroma_next[r];
-                        end
-                    end
-                    chroma_run = {chroma_run[3:0], 1'b0};
-                end else begin
-                    run_stopped = 1'b1;
-                end
-            end
+            cost_fits[s]   = ~head_pending[s] | (is_cost[s] & ((same_bank[s] & head_pending) == 4'b0000));
+            chroma_fits[s] = ~head_pending[s] | (is_chroma[s] & chroma_room[slot_rank[s]]);
         end
     end
 
-    reg [9:0] chroma_count_after;
+    wire [3:0] cost_run   = head_pending & {&cost_fits[3:0], &cost_fits[2:0], &cost_fits[1:0], cost_fits[0]};
+    wire [3:0] chroma_run = head_pending & {&chroma_fits[3:0], &chroma_fits[2:0], &chroma_fits[1:0], chroma_fits[0]};
+
+    wire [3:0] run_mask    = ({4{run_costs}} & cost_run) | ({4{run_chroma}} & chroma_run);
+    wire [3:0] chroma_mask = {4{run_chroma}} & chroma_run;
+    wire [3:0] done_mask   = single ? head_first : run_mask;
+
+    wire [2:0] chroma_taken = {2'b00, chroma_mask[0]} + {2'b00, chroma_mask[1]}
+                            + {2'b00, chroma_mask[2]} + {2'b00, chroma_mask[3]};
+
+    reg [39:0] chroma_index;
 
     always @(*) begin
-        chroma_count_after = chroma_count;
-        for (r = 1; r < 5; r = r + 1) begin
-            if (chroma_run[r]) begin
-                chroma_count_after = chroma_next[r];
-            end
+        for (s = 0; s < 4; s = s + 1) begin
+            chroma_index[10*s +: 10] = chroma_next[{1'b0, slot_rank[s]}];
         end
     end
 
-    wire [3:0] done_mask     = single ? first_pending : run_mask;
-    wire [3:0] still_pending = head_pending & ~done_mask;
-    wire       head_pop      = head_valid & (still_pending == 4'b0000);
-    wire       close_costs   = cost_phase & (run_chroma | take_end);
+    // What is left of the head after each outcome is worked out beside the
+    // outcome, which then only selects.
+    wire [3:0] left_single = head_pending & ~head_first;
+    wire [3:0] left_costs  = head_pending & ~cost_run;
+    wire [3:0] left_chroma = head_pending & ~chroma_run;
+
+    wire [3:0] first_single = first_of(left_single);
+    wire [3:0] first_costs  = first_of(left_costs);
+    wire [3:0] first_chroma = first_of(left_chroma);
+
+    reg  [3:0] still_pending;
+    reg  [3:0] still_first;
+    reg        head_pop;
+
+    always @(*) begin
+        if (single) begin
+            still_pending = left_single;
+            still_first   = first_single;
+        end else if (run_costs) begin
+            still_pending = left_costs;
+            still_first   = first_costs;
+        end else if (run_chroma) begin
+            still_pending = left_chroma;
+            still_first   = first_chroma;
+        end else begin
+            still_pending = head_pending;
+            still_first   = head_first;
+        end
+        head_pop = head_valid & (still_first == 4'b0000);
+    end
+
+    wire [4:0] still_class = class_of(still_first, head_kinds);
+    wire       close_costs = cost_phase & (run_chroma | take_end);
 
     // ------------------------------------------------------------------------
     // Beat queue and staging FIFO flow
@@ -342,6 +409,18 @@ module record_ingress #(
 
     wire becomes_head = (push & (queue_count == 2'd0)) | (head_pop & (queue_count != 2'd1 | push));
 
+    // Beat that becomes head: the second in the ring, or else the one pushed
+    wire [1:0]  second_index     = ring_next(queue_head);
+    wire        second_queued    = queue_count[1];
+    wire [3:0]  second_pending   = queue_pending[second_index];
+    wire [25:0] second_kinds     = queue_kinds[second_index];
+    wire [3:0]  second_first     = first_of(second_pending);
+    wire [4:0]  second_class     = class_of(second_first, second_kinds);
+    wire [3:0]  arriving_pending = second_queued ? second_pending : push_pending;
+    wire [25:0] arriving_kinds   = second_queued ? second_kinds : push_kinds;
+    wire [3:0]  arriving_first   = second_queued ? second_first : push_first;
+    wire [4:0]  arriving_class   = second_queued ? second_class : push_class;
+
     always @(posedge clk) begin
         if (rst) begin
             queue_count       <= 2'd0;
@@ -350,6 +429,9 @@ module record_ingress #(
             queue_pending[0]  <= 4'b0000;
             queue_pending[1]  <= 4'b0000;
             queue_pending[2]  <= 4'b0000;
+            head_pending      <= 4'b0000;
+            head_first        <= 4'b0000;
+            head_class        <= 5'b00000;
             head_fresh        <= 1'b0;
             head_first_cycle  <= 1'b0;
             head_second_cycle <= 1'b0;
@@ -361,8 +443,15 @@ module record_ingress #(
             end
             if (head_pop) begin
                 queue_head <= ring_next(queue_head);
+            end
+            if (becomes_head) begin
+                head_pending <= arriving_pending;
+                head_first   <= arriving_first;
+                head_class   <= arriving_class;
             end else if (head_valid) begin
-                queue_pending[queue_head] <= still_pending;
+                head_pending <= still_pending;
+                head_first   <= still_first;
+                head_class   <= still_class;
             end
             head_fresh        <= bypass & ((queue_count == 2'd0) | (head_pop & queue_count == 2'd1));
             head_first_cycle  <= becomes_head;
@@ -381,6 +470,9 @@ module record_ingress #(
             queue_data[queue_tail]  <= push_data;
             queue_kinds[queue_tail] <= push_kinds;
             queue_stamp[queue_tail] <= push_stamp;
+        end
+        if (becomes_head) begin
+            head_kinds <= arriving_kinds;
         end
     end
 
@@ -405,10 +497,10 @@ module record_ingress #(
     reg [63:0] first_record;
 
     always @(*) begin
-        first_record = ({64{first_pending[0]}} & head_data[63:0])
-                     | ({64{first_pending[1]}} & head_data[127:64])
-                     | ({64{first_pending[2]}} & head_data[191:128])
-                     | ({64{first_pending[3]}} & head_data[255:192]);
+        first_record = ({64{head_first[0]}} & head_data[63:0])
+                     | ({64{head_first[1]}} & head_data[127:64])
+                     | ({64{head_first[2]}} & head_data[191:128])
+                     | ({64{head_first[3]}} & head_data[255:192]);
     end
 
     always @(posedge clk) begin
@@ -418,6 +510,7 @@ module record_ingress #(
             banks_owned   <= 1'b0;
             store_busy    <= 1'b0;
             chroma_count  <= 10'd0;
+            chroma_room   <= 4'b1111;
             unit_header   <= 1'b0;
             format_error  <= 1'b0;
             chroma_wr_end <= 1'b0;
@@ -430,6 +523,7 @@ module record_ingress #(
                 unit_open    <= 1'b1;
                 cost_phase   <= 1'b1;
                 chroma_count <= 10'd0;
+                chroma_room  <= 4'b1111;
             end else if (take_end) begin
                 unit_open    <= 1'b0;
                 cost_phase   <= 1'b0;
@@ -438,7 +532,8 @@ module record_ingress #(
                     cost_phase <= 1'b0;
                 end
                 if (run_chroma) begin
-                    chroma_count <= chroma_count_after;
+                    chroma_count <= chroma_next[chroma_taken];
+                    chroma_room  <= room_ahead[chroma_taken +: 4];
                 end
             end
 
@@ -484,8 +579,10 @@ module record_ingress #(
         end
     end
 
+    // The station follows the head in every cycle, and the valid bits mark
+    // the slots that ran, which keeps the run decode off the wide enables.
     always @(posedge datapath_clk) begin
-        if (run_costs | run_chroma) begin
+        if (head_valid) begin
             station_data         <= {head_data[251:192], head_data[187:128], head_data[123:64], head_data[59:0]};
             station_chroma_index <= chroma_index;
             station_stamp        <= queue_stamp[queue_head];
