@@ -87,6 +87,10 @@ module output_writer (
     reg  [1:0]   accept_part;
 
     reg          station_valid;
+
+    reg          tree_full;
+    reg          chroma_full;
+    reg          chroma_last;
     reg  [7:0]   station_beat;
     reg          station_ancestor;
     reg  [119:0] station_data;
@@ -100,7 +104,7 @@ module output_writer (
     wire control_enable = decision_done | chroma_loaded | tree_rd_data_valid | lookup_resp_valid
                         | chroma_read_data_valid
                         | decided | walking | walk_ended | chroma_stored | chroma_running
-                        | word_ready | desc_ready | tree_valid | chroma_valid | station_valid
+                        | word_ready | desc_ready | tree_full | chroma_full | station_valid
                         | tree_rd_valid | lookup_valid | chroma_read_valid | chroma_rewind
                         | commit_clear | commit_valid | bank_release | unit_done | chroma_free;
     wire control_clk;
@@ -114,7 +118,7 @@ module output_writer (
     );
 
     wire output_enable = walk_start | walking | chroma_start | chroma_running
-                       | tree_valid | chroma_valid | station_valid
+                       | tree_full | chroma_full | station_valid
                        | chroma_read_data_valid | tree_rd_data_valid | lookup_resp_valid;
     wire output_clk;
 
@@ -231,7 +235,7 @@ module output_writer (
     assign walk_start = decided & ~walking & ~walk_ended & ~chroma_running;
 
     wire node_ready = walking & (word_ready | tree_rd_data_valid) & (desc_ready | lookup_resp_valid);
-    wire node_step  = node_ready & ~tree_valid;
+    wire node_step  = node_ready & ~tree_full;
     wire last_node  = is_leaf & (frame_count == 4'd0);
 
     always @(posedge control_clk) begin
@@ -328,13 +332,18 @@ module output_writer (
     // Tree words
     // ------------------------------------------------------------------------
 
+    // The port valid registers drive the ports alone. The logic inside reads
+    // twins with the same next state, which keeps its load off the port path.
     always @(posedge control_clk) begin
         if (rst) begin
             tree_valid <= 1'b0;
+            tree_full  <= 1'b0;
         end else if (node_step) begin
             tree_valid <= 1'b1;
+            tree_full  <= 1'b1;
         end else if (tree_ready) begin
             tree_valid <= 1'b0;
+            tree_full  <= 1'b0;
         end
     end
 
@@ -353,10 +362,10 @@ module output_writer (
     assign chroma_start = walk_ended & chroma_stored & ~chroma_running;
 
     wire station_match  = station_valid & (station_beat == accept_beat);
-    wire chroma_free_o  = ~chroma_valid | chroma_ready;
+    wire chroma_free_o  = ~chroma_full | chroma_ready;
     wire chroma_load    = chroma_running & station_match & chroma_free_o;
     wire chroma_drop    = chroma_running & station_match & ~chroma_free_o;
-    wire last_accepted  = chroma_valid & chroma_ready & chroma_data[62];
+    wire last_accepted  = chroma_full & chroma_ready & chroma_last;
 
     always @(posedge control_clk) begin
         if (rst) begin
@@ -463,10 +472,13 @@ module output_writer (
     always @(posedge control_clk) begin
         if (rst) begin
             chroma_valid <= 1'b0;
+            chroma_full  <= 1'b0;
         end else if (chroma_load) begin
             chroma_valid <= 1'b1;
+            chroma_full  <= 1'b1;
         end else if (chroma_ready) begin
             chroma_valid <= 1'b0;
+            chroma_full  <= 1'b0;
         end
     end
 
@@ -477,6 +489,7 @@ module output_writer (
             chroma_data <= {4'b0, station_data[119:60],
                             station_beat == 8'd0, station_beat == CHROMA_BEATS - 8'd1, station_ancestor, 1'b0,
                             station_data[59:0]};
+            chroma_last <= (station_beat == CHROMA_BEATS - 8'd1);
         end
     end
 
