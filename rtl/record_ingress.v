@@ -479,14 +479,30 @@ module record_ingress #(
     // The port stays ready while the FIFO is empty, or while the queue is full
     // so that the FIFO fills behind a waiting head. It drops while the FIFO
     // drains, and early enough that a beat in flight still finds room.
-    wire [8:0] fifo_count_after = fifo_count + {8'b0, fifo_write} - {8'b0, fifo_read};
-    wire       queue_filling    = ({1'b0, queue_count} + {2'b0, push}) >= 3'd3;
+    // The count after this cycle's write or read is judged by compares of
+    // the registered count, selected by the write and read.
+    reg        fifo_room_after;
+    reg        fifo_empty_after;
+    wire       queue_filling = ({1'b0, queue_count} + {2'b0, push}) >= 3'd3;
+
+    always @(*) begin
+        if (fifo_write) begin
+            fifo_room_after  = (fifo_count <= 9'd252);
+            fifo_empty_after = 1'b0;
+        end else if (fifo_read) begin
+            fifo_room_after  = (fifo_count <= 9'd254);
+            fifo_empty_after = (fifo_count == 9'd1);
+        end else begin
+            fifo_room_after  = (fifo_count <= 9'd253);
+            fifo_empty_after = (fifo_count == 9'd0);
+        end
+    end
 
     always @(posedge clk) begin
         if (rst) begin
             cin_ready <= 1'b0;
         end else begin
-            cin_ready <= (fifo_count_after <= 9'd253) & ((fifo_count_after == 9'd0) | queue_filling);
+            cin_ready <= fifo_room_after & (fifo_empty_after | queue_filling);
         end
     end
 

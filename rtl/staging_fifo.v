@@ -12,25 +12,30 @@ module staging_fifo (
     output [8:0]   count
 );
 
-    reg [8:0] write_pointer;
-    reg [8:0] read_pointer;
+    reg [7:0] write_pointer;
+    reg [7:0] read_pointer;
+    reg [8:0] fill;
 
-    // Pointers
+    // Pointers and fill. The fill is a register of its own, so that readers
+    // of the count meet a register and not a difference.
     always @(posedge clk) begin
         if (rst) begin
-            write_pointer <= 9'd0;
-            read_pointer  <= 9'd0;
+            write_pointer <= 8'd0;
+            read_pointer  <= 8'd0;
+            fill          <= 9'd0;
         end else begin
             if (write) begin
-                write_pointer <= write_pointer + 9'd1;
+                write_pointer <= write_pointer + 8'd1;
+                fill          <= fill + 9'd1;
             end
             if (read) begin
-                read_pointer <= read_pointer + 9'd1;
+                read_pointer <= read_pointer + 8'd1;
+                fill         <= fill - 9'd1;
             end
         end
     end
 
-    assign count = write_pointer - read_pointer;
+    assign count = fill;
 
     // The macros are single port, so a write and a read never share a cycle.
     always @(posedge clk) begin
@@ -41,7 +46,7 @@ module staging_fifo (
         end
     end
 
-    wire [7:0] address = write ? write_pointer[7:0] : read_pointer[7:0];
+    wire [7:0] address = write ? write_pointer : read_pointer;
 
     // One macro per record slot
     genvar slot;
