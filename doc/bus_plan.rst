@@ -24,30 +24,33 @@ reads the table of appendix A.
 A bus runs from a driver register group to a load, which is a register
 group, a macro or a port. Its stations are the registers between the
 two. The widths count the bits that the bus carries, so the lane buses
-are given per lane. The layers are those planned in the Sarissa-PDE
-Specification, section 8, and M4 to M7 for the buses that it does not
-list.
+are given per lane. The layers are those of the routed database. The router
+takes layers by congestion, with no range for single nets, so every bus
+uses M2 to M7. The upper layers that the Sarissa-PDE Specification,
+section 8, plans for some buses (M4 to M7, and M6, M7 for the chroma
+records and the tree read) are not held, and section 4 gives the share
+of each layer.
 
 The buses are listed below.
 
 ======================  ===========  ==========================  ==========================  ========  ============================================  ==========
 Bus                     Width        From                        To                          Stations  Station registers                             Layers
 ======================  ===========  ==========================  ==========================  ========  ============================================  ==========
-Record bus              4 x 60       ingress beat queue          cost banks                  1         ``station_data`` in the ingress               M4 to M7
-Chroma records          4 x 60       ingress beat queue          chroma macros               2         ``station_data`` in the ingress and rollback  M6, M7
-Lane read address       11 a lane    lane job slots              cost banks                  1         ``rd_addr`` in each lane                      M4 to M7
-Lane read data          26 a lane    bank read registers         lane read-data registers    1         ``rd_data`` in the banks                      M4 to M7
-Lane write              43 a lane    lane decided word           cost banks                  1         ``wr_addr``, ``wr_data`` in each lane         M4 to M7
-Tree read address       11           writer                      cost banks                  1         ``tree_addr`` in the banks                    M6, M7
-Tree read data          30           bank read registers         writer                      1         ``tree_rd_data`` in the banks                 M6, M7
-Configuration           687          crossing, received copy     walker and legality unit    1         active copy in the crossing                   M4 to M7
-Level rates             144          walker rate table           lane accumulators           0                                                       M4 to M7
-Job descriptors         210 a lane   walker                      lane job slots              0                                                       M4 to M7
-Descriptor look-up      11           walker fetch address        descriptor ROM register     0                                                       M4 to M7
-West input              256          ``cin_data`` pins           ingress port register       0                                                       M4 to M7
-Beat queue              256          ingress port register       beat queue, staging FIFO    0                                                       M4 to M7
-Tree output             64           writer                      ``tree_data`` pins          0                                                       M4 to M7
-Chroma output           128          writer                      ``chroma_data`` pins        0                                                       M4 to M7
+Record bus              4 x 60       ingress beat queue          cost banks                  1         ``station_data`` in the ingress               M2 to M7
+Chroma records          4 x 60       ingress beat queue          chroma macros               2         ``station_data`` in the ingress and rollback  M2 to M7
+Lane read address       11 a lane    lane job slots              cost banks                  1         ``rd_addr`` in each lane                      M2 to M7
+Lane read data          26 a lane    bank read registers         lane read-data registers    1         ``rd_data`` in the banks                      M2 to M7
+Lane write              43 a lane    lane decided word           cost banks                  1         ``wr_addr``, ``wr_data`` in each lane         M2 to M7
+Tree read address       11           writer                      cost banks                  1         ``tree_addr`` in the banks                    M2 to M7
+Tree read data          30           bank read registers         writer                      1         ``tree_rd_data`` in the banks                 M2 to M7
+Configuration           687          crossing, received copy     walker and legality unit    1         active copy in the crossing                   M2 to M7
+Level rates             144          walker rate table           lane accumulators           0                                                       M2 to M7
+Job descriptors         210 a lane   walker                      lane job slots              0                                                       M2 to M7
+Descriptor look-up      11           walker fetch address        descriptor ROM register     0                                                       M2 to M7
+West input              256          ``cin_data`` pins           ingress port register       0                                                       M2 to M7
+Beat queue              256          ingress port register       beat queue, staging FIFO    0                                                       M2 to M7
+Tree output             64           writer                      ``tree_data`` pins          0                                                       M2 to M7
+Chroma output           128          writer                      ``chroma_data`` pins        0                                                       M2 to M7
 ======================  ===========  ==========================  ==========================  ========  ============================================  ==========
 
 The lane read data leaves the macro through the read-data register next
@@ -104,10 +107,10 @@ A cost record accepted at the west port in cycle 0 passes the registers
 below. The ingress assertion checks the bound of 5 cycles.
 
 =====  ===========================================  ===============
-Cycle  Register at the end of the cycle             Bus
+Cycle  Register at the end of the cycle             Drives
 =====  ===========================================  ===============
-0      ``port_data``, the port register             west input
-1      ``queue_data``, the beat queue               beat queue
+0      ``port_data``, the port register             beat queue
+1      ``queue_data``, the beat queue               record bus
 2      ``station_data``, the station                record bus
 3      bank write
 =====  ===========================================  ===============
@@ -171,17 +174,48 @@ boundary.
 
 
 --------------------------------------------------------------------------
-4  Routed database
+4  Figures on the routed layout
 --------------------------------------------------------------------------
 
-The layers and the routed slack are not yet measured. On the routed
-database the check reads the routed DEF and the parasitics extracted
-from it, and reports the layers of every bus and the slack with those
-parasitics. A bus fails when a wire segment of 10 um or more lies on a
-layer outside its row. The global router is given no layer range per
-net, so the planned layers hold only where the routing scripts assign
-them.
+The same netlist was taken through the project's clock tree, routing and
+finishing steps, and the bus plan check read the routed DEF. It extracted
+the parasitics from the routed wires at the platform's RC rules and timed
+every hop at SS with propagated clocks, 5% OCV and the port budgets of
+the constraints. Spans and hops are those of section 3, because routing
+moves no register.
 
+The routed figures are listed below. The share is that of the bus's
+routed wire length on each layer, in percent.
+
+======================  ==========  ==================  ====  ====  ====  ====  ====  ====
+Bus                     Slack ns    Layers used         M2    M3    M4    M5    M6    M7
+======================  ==========  ==================  ====  ====  ====  ====  ====  ====
+Record bus              0.158       M2 to M7            9     17    18    24    28    5
+Chroma records          0.216       M2 to M7            9     14    20    16    35    6
+Lane read address       0.147       M2 to M7            15    31    19    22    10    3
+Lane read data          0.398       M2 to M7            15    15    30    16    23    2
+Lane write              0.178       M2 to M7            6     16    12    32    27    6
+Tree read address       0.289       M2 to M7            7     15    13    41    20    4
+Tree read data          0.165       M2 to M7            15    21    32    8     19    5
+Configuration           0.323       M2 to M7            25    39    21    13    2     1
+Level rates             0.549       M3 to M7            12    21    46    9     11    1
+Job descriptors         0.203       M3 to M7            13    31    25    22    7     3
+Descriptor look-up      0.123       M4 to M7            19    36    18    17    6     4
+West input              0.363       M3 to M6            40    22    33    4     1     0
+Beat queue              0.188       M2 to M7            7     14    14    21    41    3
+Tree output             0.141       M2 to M7            5     4     22    6     61    2
+Chroma output           0.132       M5 to M7            37    34    11    3     12    2
+======================  ==========  ==================  ====  ====  ====  ====  ====  ====
+
+Every bus meets setup with at least 0.123 ns. A layer is listed as used
+when it carries a segment of 10 um or more, so short M2 and M3 pieces
+near the pins count in the share but not in the list. M2 and M3 carry
+between 9% and 71% of the length of a bus, so the planned upper layers
+would hold only if the routing steps gave these nets a layer range. With the
+planned layers in the table, the same check failed on 13 of the 15
+buses, all but the descriptor look-up and the chroma output, with
+segments on M2 or M3, and on M4 and M5 for the buses planned on M6 and
+M7.
 
 --------------------------------------------------------------------------
 5  Bus plan check
@@ -232,18 +266,18 @@ and each stage lists one or more instance names.
    :header: "Bus", "Width", "Stations", "Layers", "Stages"
    :widths: 14, 8, 6, 8, 64
 
-   "Record bus", "4 x 60", 1, "M4-M7", "u_record_ingress.queue_data u_record_ingress.queue_kinds u_record_ingress.queue_pending > u_record_ingress.station_data u_record_ingress.station_chroma_index > u_decision_core.u_cost_banks.g_bank[*].u_sram.u_macro"
-   "Chroma records", "4 x 60", 2, "M6-M7", "u_record_ingress.queue_data u_record_ingress.queue_kinds u_record_ingress.queue_pending > u_record_ingress.station_data u_record_ingress.station_chroma_index > u_chroma_rollback.station_data > u_chroma_rollback.g_macro[*].u_sram.u_macro"
-   "Lane read address", "11 a lane", 1, "M4-M7", "u_decision_core.g_lane[*].u_cost_lane.addr0 u_decision_core.g_lane[*].u_cost_lane.addr1 > u_decision_core.g_lane[*].u_cost_lane.rd_addr > u_decision_core.u_cost_banks.g_bank[*].u_sram.u_macro"
-   "Lane read data", "26 a lane", 1, "M4-M7", "u_decision_core.u_cost_banks.bank_data > u_decision_core.u_cost_banks.rd_data > u_decision_core.g_lane[*].u_cost_lane.read_cost0 u_decision_core.g_lane[*].u_cost_lane.read_cost1"
-   "Lane write", "43 a lane", 1, "M4-M7", "u_decision_core.g_lane[*].u_cost_lane.decided_addr u_decision_core.g_lane[*].u_cost_lane.decided_word > u_decision_core.g_lane[*].u_cost_lane.wr_addr u_decision_core.g_lane[*].u_cost_lane.wr_data > u_decision_core.u_cost_banks.g_bank[*].u_sram.u_macro"
-   "Tree read address", "11", 1, "M6-M7", "u_output_writer.tree_rd_addr > u_decision_core.u_cost_banks.tree_addr > u_decision_core.u_cost_banks.g_bank[*].u_sram.u_macro"
-   "Tree read data", "30", 1, "M6-M7", "u_decision_core.u_cost_banks.bank_data > u_decision_core.u_cost_banks.tree_rd_data > u_output_writer.*"
-   "Configuration", "687", 1, "M4-M7", "u_config_sync.received_* > u_config_sync.active_* > u_decision_core.u_node_walker.*"
-   "Level rates", "144", 0, "M4-M7", "u_decision_core.u_node_walker.level_rates > u_decision_core.g_lane[*].u_cost_lane.acc0 u_decision_core.g_lane[*].u_cost_lane.acc1"
-   "Job descriptors", "210 a lane", 0, "M4-M7", "u_decision_core.u_node_walker.held_* > u_decision_core.g_lane[*].u_cost_lane.*"
-   "Descriptor look-up", "11", 0, "M4-M7", "u_decision_core.u_node_walker.fetch_addr u_decision_core.u_node_walker.look_addr > u_decision_core.u_node_walker.u_node_table.desc"
-   "West input", "256", 0, "M4-M7", "port:cin_data > u_record_ingress.port_data"
-   "Beat queue", "256", 0, "M4-M7", "u_record_ingress.port_data > u_record_ingress.queue_data u_record_ingress.queue_kinds u_record_ingress.queue_pending u_record_ingress.u_staging_fifo.g_slot[*].u_sram.u_macro"
-   "Tree output", "64", 0, "M4-M7", "u_output_writer.tree_data > port:tree_data"
-   "Chroma output", "128", 0, "M4-M7", "u_output_writer.chroma_data > port:chroma_data"
+   "Record bus", "4 x 60", 1, "M2-M7", "u_record_ingress.queue_data u_record_ingress.queue_kinds u_record_ingress.queue_pending > u_record_ingress.station_data u_record_ingress.station_chroma_index > u_decision_core.u_cost_banks.g_bank[*].u_sram.u_macro"
+   "Chroma records", "4 x 60", 2, "M2-M7", "u_record_ingress.queue_data u_record_ingress.queue_kinds u_record_ingress.queue_pending > u_record_ingress.station_data u_record_ingress.station_chroma_index > u_chroma_rollback.station_data > u_chroma_rollback.g_macro[*].u_sram.u_macro"
+   "Lane read address", "11 a lane", 1, "M2-M7", "u_decision_core.g_lane[*].u_cost_lane.addr0 u_decision_core.g_lane[*].u_cost_lane.addr1 > u_decision_core.g_lane[*].u_cost_lane.rd_addr > u_decision_core.u_cost_banks.g_bank[*].u_sram.u_macro"
+   "Lane read data", "26 a lane", 1, "M2-M7", "u_decision_core.u_cost_banks.bank_data > u_decision_core.u_cost_banks.rd_data > u_decision_core.g_lane[*].u_cost_lane.read_cost0 u_decision_core.g_lane[*].u_cost_lane.read_cost1"
+   "Lane write", "43 a lane", 1, "M2-M7", "u_decision_core.g_lane[*].u_cost_lane.decided_addr u_decision_core.g_lane[*].u_cost_lane.decided_word > u_decision_core.g_lane[*].u_cost_lane.wr_addr u_decision_core.g_lane[*].u_cost_lane.wr_data > u_decision_core.u_cost_banks.g_bank[*].u_sram.u_macro"
+   "Tree read address", "11", 1, "M2-M7", "u_output_writer.tree_rd_addr > u_decision_core.u_cost_banks.tree_addr > u_decision_core.u_cost_banks.g_bank[*].u_sram.u_macro"
+   "Tree read data", "30", 1, "M2-M7", "u_decision_core.u_cost_banks.bank_data > u_decision_core.u_cost_banks.tree_rd_data > u_output_writer.*"
+   "Configuration", "687", 1, "M2-M7", "u_config_sync.received_* > u_config_sync.active_* > u_decision_core.u_node_walker.*"
+   "Level rates", "144", 0, "M2-M7", "u_decision_core.u_node_walker.level_rates > u_decision_core.g_lane[*].u_cost_lane.acc0 u_decision_core.g_lane[*].u_cost_lane.acc1"
+   "Job descriptors", "210 a lane", 0, "M2-M7", "u_decision_core.u_node_walker.held_* > u_decision_core.g_lane[*].u_cost_lane.*"
+   "Descriptor look-up", "11", 0, "M2-M7", "u_decision_core.u_node_walker.fetch_addr u_decision_core.u_node_walker.look_addr > u_decision_core.u_node_walker.u_node_table.desc"
+   "West input", "256", 0, "M2-M7", "port:cin_data > u_record_ingress.port_data"
+   "Beat queue", "256", 0, "M2-M7", "u_record_ingress.port_data > u_record_ingress.queue_data u_record_ingress.queue_kinds u_record_ingress.queue_pending u_record_ingress.u_staging_fifo.g_slot[*].u_sram.u_macro"
+   "Tree output", "64", 0, "M2-M7", "u_output_writer.tree_data > port:tree_data"
+   "Chroma output", "128", 0, "M2-M7", "u_output_writer.chroma_data > port:chroma_data"

@@ -709,7 +709,8 @@ def stem_names(graph):
 # Timing
 # ============================================================================
 
-def run_timer(args, results, work):
+def run_timer(args, results, work, routed):
+    extract = routed and not args.spef
     hops_file = os.path.join(work, "hops.txt")
     slack_file = os.path.join(work, "slack.tsv")
     with open(hops_file, "w") as handle:
@@ -732,6 +733,9 @@ def run_timer(args, results, work):
         "BUS_LEFS": " ".join(os.path.abspath(path) for path in args.lef),
         "BUS_LIBS": " ".join(os.path.abspath(path) for path in args.lib),
         "BUS_RC": os.path.abspath(args.rc) if args.rc else "",
+        "BUS_EXTRACT": os.path.abspath(os.path.join(work, "layout.spef")) if extract else "",
+        "BUS_RCX_RULES": os.path.abspath(args.rcx_rules),
+        "BUS_ROUTED": "1" if routed else "",
     })
     script = os.path.join(os.path.dirname(os.path.abspath(__file__)), "bus_plan_check.tcl")
     command = shlex.split(args.timer) + [script]
@@ -794,6 +798,8 @@ def main():
     parser.add_argument("--lib", action="append")
     parser.add_argument("--rc", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
                                                      "platforms", "asap7", "setRC.tcl"))
+    parser.add_argument("--rcx-rules", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
+                                                            "platforms", "asap7", "rcx_patterns.rules"))
     parser.add_argument("--work", default="build/buses")
     parser.add_argument("--limit-um", type=float, default=100.0)
     parser.add_argument("--min-bits", type=int, default=8)
@@ -809,6 +815,10 @@ def main():
             fail_run("no file " + path)
     os.makedirs(args.work, exist_ok=True)
     started = time.time()
+
+    report_path = os.path.join(args.work, "bus_plan.rpt")
+    if os.path.exists(report_path):
+        os.remove(report_path)
 
     # The timing run reads the layout again, so both read one copy
     source = args.def_file
@@ -861,7 +871,7 @@ def main():
                           % (result["bus"]["name"], " ".join(outside), result["bus"]["layers_text"]))
 
     # Worst slack of each bus
-    slack_file = args.slack if args.slack else run_timer(args, results, args.work)
+    slack_file = args.slack if args.slack else run_timer(args, results, args.work, layout.routed)
     if not os.path.isfile(slack_file):
         fail_run("no slack table " + slack_file)
     slack = read_slack(slack_file)
@@ -874,7 +884,12 @@ def main():
 
     # Report
     state = "routed" if layout.routed else "placed"
-    timing = "extracted parasitics" if args.spef else "placement estimate, no SPEF given"
+    if args.spef:
+        timing = "parasitics of " + args.spef
+    elif layout.routed:
+        timing = "parasitics extracted from the routed wires"
+    else:
+        timing = "placement estimate"
     if args.slack:
         timing = "slack table " + args.slack
     lines = []
@@ -921,7 +936,7 @@ def main():
     verdict = "BUS PLAN FAIL (%d faults)" % len(faults) if faults else "BUS PLAN PASS"
     lines.append("%s in %.0f s" % (verdict, time.time() - started))
     report = "\n".join(lines)
-    with open(os.path.join(args.work, "bus_plan.rpt"), "w") as handle:
+    with open(report_path, "w") as handle:
         handle.write(report + "\n")
     print(report)
     sys.exit(1 if faults else 0)

@@ -13,15 +13,33 @@ foreach lib $::env(BUS_LIBS) {
     read_liberty $lib
 }
 read_def $::env(BUS_DEF)
-read_sdc $::env(BUS_SDC)
 
 if {$::env(BUS_RC) ne ""} {
     source $::env(BUS_RC)
 }
+
+# A routed layout without parasitics is extracted here, and the result is
+# kept for other checks of the same layout.
 if {$::env(BUS_SPEF) ne ""} {
     read_spef $::env(BUS_SPEF)
+} elseif {$::env(BUS_EXTRACT) ne ""} {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(BUS_RCX_RULES)
+    write_spef $::env(BUS_EXTRACT)
+    read_spef $::env(BUS_EXTRACT)
 } else {
     estimate_parasitics -placement
+}
+
+# The port budgets count from the mean clock arrival at the port registers,
+# which the constraints measure as they are read. On a routed layout they
+# are read behind the wires and with the tree marked as built.
+if {$::env(BUS_ROUTED) ne ""} {
+    set ::clock_tree_built 1
+}
+read_sdc $::env(BUS_SDC)
+if {$::env(BUS_ROUTED) ne ""} {
+    set_propagated_clock [all_clocks]
 }
 
 # ============================================================================

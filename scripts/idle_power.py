@@ -202,6 +202,10 @@ def main():
     os.makedirs(args.work, exist_ok=True)
     started = time.time()
 
+    report_path = os.path.join(args.work, "idle_power.rpt")
+    if os.path.exists(report_path):
+        os.remove(report_path)
+
     # A copy keeps the run on one netlist while the build rewrites its own
     source = args.netlist
     args.netlist = os.path.join(args.work, "netlist.v")
@@ -262,7 +266,7 @@ def main():
         verdict += " (estimate without routed parasitics)"
     lines.append("%s in %.0f s" % (verdict, time.time() - started))
     report = "\n".join(lines)
-    with open(os.path.join(args.work, "idle_power.rpt"), "w") as handle:
+    with open(report_path, "w") as handle:
         handle.write(report + "\n")
     print(report)
     sys.exit(1 if faults else 0)
