@@ -14,11 +14,13 @@ POWER_SIMULATE := poppy sim --top idle_power --seed 1 --threads 4 -nospecify
 # =============================================================================
 # Idle power
 # =============================================================================
-# The synthesized netlist is the default until the routed netlist and its
-# parasitics exist. Kit models exist for RVT alone, so the other Vts take
-# models written from Liberty, and the platform model supplies the clock gate.
-POWER_NETLIST ?= $(SYNTH_DIR)/sarissa.v
-POWER_SPEF    ?=
+# The routed netlist is taken with the parasitics that the bus plan check
+# extracts from the routed DEF, and the synthesized netlist, without them,
+# until routing has run. Kit models exist for RVT alone, so the other Vts
+# take models written from Liberty, and the platform model supplies the
+# clock gate.
+POWER_NETLIST ?= $(firstword $(wildcard $(PNR_WORK)/final.v) $(SYNTH_DIR)/sarissa.v)
+POWER_SPEF    ?= $(if $(wildcard $(PNR_WORK)/final.v),$(BUSES_DIR)/run/layout.spef)
 
 POWER_RUN = python3 scripts/idle_power.py --netlist $(POWER_NETLIST) $(if $(POWER_SPEF),--spef $(POWER_SPEF)) \
   --simulate "$(POWER_SIMULATE)" --timer "$(POWER_TIMER)" \
@@ -29,7 +31,7 @@ $(POWER_DIR)/cells.v: $(STAMPS)/tools.sha
 	gatesyn models $(addprefix --lib ,$(filter-out $(foreach macro,$(MACROS),%/$(macro).lib),$(SS_LIBS))) \
 	  -o $@ > $(@D)/models.log 2>&1 || { tail -20 $(@D)/models.log; exit 1; }
 
-idle-power: $(POWER_DIR)/cells.v
+idle-power: $(POWER_DIR)/cells.v $(POWER_SPEF)
 	$(POWER_RUN) --work $(POWER_DIR)/run
 
 # A limit under the measured ratio must fail the check
@@ -41,13 +43,19 @@ idle-power-bad: $(POWER_DIR)/cells.v
 # =============================================================================
 # Bus plan
 # =============================================================================
-BUS_DEF  ?= $(PNR_WORK)/placed.def
+BUS_DEF  ?= $(firstword $(wildcard $(PNR_WORK)/final.def) $(PNR_WORK)/placed.def)
 BUS_SPEF ?=
 
 BUS_RUN = python3 scripts/bus_plan_check.py $(BUS_DEF) $(if $(BUS_SPEF),--spef $(BUS_SPEF)) --timer "$(POWER_TIMER)"
 
 bus-plan:
 	$(BUS_RUN) --work $(BUSES_DIR)/run
+
+# The check extracts a routed DEF that comes without parasitics and keeps
+# the result, whatever its verdict.
+$(BUSES_DIR)/run/layout.spef: $(PNR_WORK)/final.def
+	-$(BUS_RUN) --work $(BUSES_DIR)/run
+	test -s $@
 
 # A table with one station too few and one bus left out must fail the check
 bus-plan-bad:
