@@ -87,8 +87,17 @@ set_false_path -hold -to $scan_outputs
 # =============================================================================
 # rst_n and reg_rst_n are asynchronous inputs into two-flop synchronizers.
 # The wire to the first stage is bounded by one clk period, and hold does not
-# apply to an asynchronous input.
-set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
+# apply to an asynchronous input. The bound names the first stages only: the
+# scan bypass behind them is off in this mode (scan_mode is 0), and a bound
+# from the ports alone would also cover the bypass into every register, which
+# synthesis, blind to the case analysis, then tries to meet.
+set reset_first_stages {}
+foreach cell [all_registers -cells] {
+    if {[string match {u_*reset_sync[./]first_stage*} [get_full_name $cell]]} {
+        lappend reset_first_stages $cell
+    }
+}
+set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}] -to $reset_first_stages
 set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
 
 # =============================================================================
