@@ -275,9 +275,15 @@ set ::clock_tree_built 1
 source $::env(FUNCTIONAL_SDC)
 set_propagated_clock [all_clocks]
 
-# Scan enable is left free in the flow, so that hold repair also covers the
-# chains that shift mode times.
-unset_case_analysis [get_ports scan_en]
+# Scan enable and scan mode are left free in the flow, and the chain inputs
+# are timed for hold as shift mode times them, against both clocks.  Repair
+# then also covers hold along the chains and from scan_in, and the reset
+# bypass to every register within its 1 ns bound.
+unset_case_analysis [get_ports {scan_en scan_mode}]
+unset_path_exceptions -hold -from [get_ports scan_in*]
+foreach clock {clk reg_clk} {
+  set_input_delay -min 0 -add_delay {*}[at_mean_arrival $clock] [get_ports scan_in*]
+}
 
 # ============================================================================
 # Repair
