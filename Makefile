@@ -219,7 +219,7 @@ endef
 STEP_MAKE := $(MAKE) --no-print-directory -j 1
 
 $(eval $(call ci_step,pytest,python3 -m pytest -q tests,))
-$(eval $(call ci_step,bench,signoff run signoff/sarissa.toml --only lock$(comma)design$(comma)bench,))
+$(eval $(call ci_step,bench,signoff run signoff/sarissa.toml -j 4 --only lock$(comma)design$(comma)bench$(comma)mutants,))
 $(eval $(call ci_step,synth,$(STEP_MAKE) synth,))
 $(eval $(call ci_step,place,$(STEP_MAKE) place check-placed,synth))
 $(eval $(call ci_step,eq,$(STEP_MAKE) eq,place))
