@@ -128,7 +128,7 @@ bank conflict are not bound.
 The figures below come from one run of the bus plan check (make target
 ``bus-plan``) on the layout after global and detailed placement, without
 a clock tree. The netlist was synthesized from the RTL of revision
-``d53ef4a``, with two lanes. Span is the largest distance, in Manhattan
+``a77c8dd``, with two lanes. Span is the largest distance, in Manhattan
 measure, from a driver register to a load that it reaches through the
 stations. The longest hop is the largest such distance between two
 neighbouring stages, and it can exceed the span where a station lies off
@@ -141,36 +141,36 @@ The placed figures are listed below.
 ======================  ========  ============  ==========  ============
 Bus                     Span um   Longest hop   Slack ns    Layers
 ======================  ========  ============  ==========  ============
-Record bus              169       183           0.096       not routed
-Chroma records          248       235           0.096       not routed
-Lane read address       168       153           0.125       not routed
-Lane read data          124       78            0.446       not routed
-Lane write              140       130           0.197       not routed
-Tree read address       162       144           0.266       not routed
-Tree read data          161       93            0.164       not routed
-Configuration           73        72            0.351       not routed
-Level rates             47        47            0.568       not routed
-Job descriptors         109       109           0.190       not routed
-Descriptor look-up      67        67            0.111       not routed
-West input              100       100           0.401       not routed
-Beat queue              129       129           0.271       not routed
-Tree output             199       199           0.130       not routed
-Chroma output           84        84            0.198       not routed
+Record bus              177       152           0.158       not routed
+Chroma records          246       188           0.343       not routed
+Lane read address       169       145           0.131       not routed
+Lane read data          118       93            0.529       not routed
+Lane write              125       111           0.236       not routed
+Tree read address       168       153           0.239       not routed
+Tree read data          173       101           0.133       not routed
+Configuration           81        73            0.140       not routed
+Level rates             57        57            0.549       not routed
+Job descriptors         91        91            0.236       not routed
+Descriptor look-up      69        69            0.083       not routed
+West input              114       114           0.387       not routed
+Beat queue              130       130           0.220       not routed
+Tree output             180       180           0.039       not routed
+Chroma output           115       115           0.179       not routed
 ======================  ========  ============  ==========  ============
 
 Every station count agrees with the netlist, and no register group of
 the placed layout reaches more than 100 um outside the table. The
-configuration, level rates, descriptor look-up and chroma output buses
-are shorter than 100 um on this placement. They stay in the table
-because the floorplan bounds none of them.
+configuration, level rates, job descriptors and descriptor look-up are
+shorter than 100 um on this placement. They stay in the table because
+the floorplan bounds none of them.
 
 Two register groups are placed far from the loads that they drive. The
-chroma station in the rollback unit spreads from x = 71 um to 200 um,
-while the chroma macros stand at x = 222 um to 233 um, so its hop of
-235 um is the longest of the design and leaves 0.096 ns. The
-``tree_data`` output register spreads from x = 83 um to 191 um, up to
-199 um from the east pins, although data ports are registered at the
-boundary.
+chroma station in the rollback unit spreads from x = 93 um to 190 um,
+while the chroma macros stand at x = 222 um and beyond, so its hop is
+up to 188 um long. The ``tree_data`` output register spreads from
+x = 87 um to 177 um, up to 180 um from the east pins, although data
+ports are registered at the boundary, and its slack is the smallest of
+the table.
 
 
 --------------------------------------------------------------------------
@@ -178,44 +178,46 @@ boundary.
 --------------------------------------------------------------------------
 
 The same netlist was taken through the project's clock tree, routing and
-finishing steps, and the bus plan check read the routed DEF. It extracted
-the parasitics from the routed wires at the platform's RC rules and timed
-every hop at SS with propagated clocks, 5% OCV and the port budgets of
-the constraints. Spans and hops are those of section 3, because routing
-moves no register.
+finishing steps, with no routing violation left, and the bus plan check
+read the routed DEF. It extracted the parasitics from the routed wires
+at the platform's RC rules and timed every hop at SS with propagated
+clocks, 5% OCV and the port budgets of the constraints. Timing repair
+moves some registers after placement, so the spans differ slightly from
+section 3.
 
 The routed figures are listed below. The share is that of the bus's
 routed wire length on each layer, in percent.
 
-======================  ==========  ==================  ====  ====  ====  ====  ====  ====
-Bus                     Slack ns    Layers used         M2    M3    M4    M5    M6    M7
-======================  ==========  ==================  ====  ====  ====  ====  ====  ====
-Record bus              0.158       M2 to M7            9     17    18    24    28    5
-Chroma records          0.216       M2 to M7            9     14    20    16    35    6
-Lane read address       0.147       M2 to M7            15    31    19    22    10    3
-Lane read data          0.398       M2 to M7            15    15    30    16    23    2
-Lane write              0.178       M2 to M7            6     16    12    32    27    6
-Tree read address       0.289       M2 to M7            7     15    13    41    20    4
-Tree read data          0.165       M2 to M7            15    21    32    8     19    5
-Configuration           0.323       M2 to M7            25    39    21    13    2     1
-Level rates             0.549       M3 to M7            12    21    46    9     11    1
-Job descriptors         0.203       M3 to M7            13    31    25    22    7     3
-Descriptor look-up      0.123       M4 to M7            19    36    18    17    6     4
-West input              0.363       M3 to M6            40    22    33    4     1     0
-Beat queue              0.188       M2 to M7            7     14    14    21    41    3
-Tree output             0.141       M2 to M7            5     4     22    6     61    2
-Chroma output           0.132       M5 to M7            37    34    11    3     12    2
-======================  ==========  ==================  ====  ====  ====  ====  ====  ====
+======================  ========  ========  ========  ==========  ====  ====  ====  ====  ====  ====
+Bus                     Span um   Hop um    Slack ns  Layers      M2    M3    M4    M5    M6    M7
+======================  ========  ========  ========  ==========  ====  ====  ====  ====  ====  ====
+Record bus              171       143       0.175     M2 to M7    10    13    22    23    26    6
+Chroma records          246       181       0.244     M2 to M7    11    13    27    14    31    4
+Lane read address       167       144       0.136     M2 to M7    15    32    19    18    11    5
+Lane read data          126       104       0.478     M2 to M7    13    17    33    15    21    0
+Lane write              167       133       0.185     M2 to M7    6     16    10    35    26    7
+Tree read address       166       149       0.230     M3 to M7    5     18    10    35    21    11
+Tree read data          166       110       0.134     M2 to M7    15    24    32    13    15    1
+Configuration           85        86        0.244     M2 to M7    24    37    22    13    3     0
+Level rates             49        49        0.564     M3 to M7    9     34    13    43    0     1
+Job descriptors         94        94        0.194     M3 to M7    15    35    26    17    5     1
+Descriptor look-up      73        73        0.090     M3 to M7    19    35    18    17    7     5
+West input              117       117       0.156     M4 to M7    33    27    29    3     5     2
+Beat queue              138       138       0.245     M2 to M7    7     12    15    22    40    5
+Tree output             182       182       0.137     M2 to M7    3     2     12    7     69    7
+Chroma output           78        78        0.148     M2 to M6    46    30    19    1     4     0
+======================  ========  ========  ========  ==========  ====  ====  ====  ====  ====  ====
 
-Every bus meets setup with at least 0.123 ns. A layer is listed as used
-when it carries a segment of 10 um or more, so short M2 and M3 pieces
-near the pins count in the share but not in the list. M2 and M3 carry
-between 9% and 71% of the length of a bus, so the planned upper layers
-would hold only if the routing steps gave these nets a layer range. With the
-planned layers in the table, the same check failed on 13 of the 15
-buses, all but the descriptor look-up and the chroma output, with
-segments on M2 or M3, and on M4 and M5 for the buses planned on M6 and
-M7.
+Every bus meets setup with at least 0.090 ns. The layers column gives
+the lowest and highest layer that carries a segment of 10 um or more, so
+short M2 and M3 pieces near the pins count in the share but may be
+missing from the range. M2 and M3 carry between 5% and 76% of the length
+of a bus, so the planned upper layers would hold only if the routing
+steps gave these nets a layer range. On the routed layout of revision
+``d53ef4a``, with the planned layers in the table, the check failed on
+13 of the 15 buses, with segments on M2 or M3, and on M4 and M5 for the
+buses planned on M6 and M7.
+
 
 --------------------------------------------------------------------------
 5  Bus plan check
