@@ -3,7 +3,6 @@
 # ----------------------------------------------------------------------------
 
 set block [ord::get_db_block]
-set dbu   [$block getDbUnitsPerMicron]
 
 # Clock wire estimate
 # The tree routes on M4 to M7, its upper levels at double width.  M5
@@ -14,7 +13,7 @@ set_wire_rc -clock -layer M5
 
 # Clock slew
 # The limit at register clock pins is 60 ps at the typical corner.  The
-# tree aims at that figure at SS, which leaves about a quarter for routing.
+# tree aims at that figure at SS, where slews are longer.
 set_max_transition -clock_path 60 [all_clocks]
 
 # ============================================================================
