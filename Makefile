@@ -59,6 +59,7 @@ override PNR_SETTINGS = $(STAMPS)/place.sha
 
 include tools/tools.mk
 -include tools/checks.mk
+-include tools/power.mk
 
 # =============================================================================
 # Sources
@@ -230,7 +231,7 @@ $(eval $(call ci_step,resetx,$(STEP_MAKE) resetx,synth))
 # =============================================================================
 # Sign-off
 # =============================================================================
-signoff: $(PNR_WORK)/final.def $(PNR_WORK)/final.gds eq resetx check-floorplan checks
+signoff: $(PNR_WORK)/final.def $(PNR_WORK)/final.gds eq resetx check-floorplan checks bus-plan idle-power
 	signoff run signoff/sarissa.toml
 
 clean:
