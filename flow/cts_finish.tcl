@@ -275,15 +275,17 @@ set ::clock_tree_built 1
 source $::env(FUNCTIONAL_SDC)
 set_propagated_clock [all_clocks]
 
-# Scan enable and scan mode are left free in the flow, and the chain inputs
-# are timed for hold as shift mode times them, against both clocks.  Repair
-# then also covers hold along the chains and from scan_in, and the reset
-# bypass to every register within its 1 ns bound.
+# Shift mode is repaired in the same pass.  Scan enable and scan mode are
+# left free, the chain inputs are timed for hold against both clocks, and
+# the reset ports are bounded by one clk period into every register through
+# the scan bypass, as shift mode times them.
 unset_case_analysis [get_ports {scan_en scan_mode}]
 unset_path_exceptions -hold -from [get_ports scan_in*]
 foreach clock {clk reg_clk} {
   set_input_delay -min 0 -add_delay {*}[at_mean_arrival $clock] [get_ports scan_in*]
 }
+set_max_delay [get_property [get_clocks clk] period] -ignore_clock_latency \
+  -from [get_ports {rst_n reg_rst_n}]
 
 # ============================================================================
 # Repair
