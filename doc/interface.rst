@@ -23,7 +23,7 @@ ports is defined in the Sarissa-PDE Specification.
 ==============
 
 Every port of the top module is listed below. The parameter ``LANES``
-(2 to 6, default 4) changes no port. ``SCAN_CHAINS`` is fixed at 32.
+(2 to 6, default 2) changes no port. ``SCAN_CHAINS`` is fixed at 32.
 
 =================  ====  =====  =========  =====  =================================================
 Port               Dir   Width  Clock      Edge   Function
@@ -207,8 +207,10 @@ tiles in raster order. Beat b carries words 6t + 2(b mod 3) and
 beats of a tile carry Cb0 and Cb1, then Cb2 and Cr0, then Cr1 and Cr2.
 The selected copy is the ancestor copy if the tile lies inside a node of
 the final tree whose chosen split is flagged, and the children copy
-otherwise. Tiles outside the picture are sent from the children copy.
-The beat format is given below.
+otherwise. The rule covers the whole rectangle of the node, so a tile
+outside the picture is sent from the ancestor copy when it lies in a
+crossing node whose chosen split is flagged, and from the children copy
+in every other case. The beat format is given below.
 
 =========  ==========================================
 Bits       Field
@@ -371,15 +373,31 @@ address or resource.
 7.1  Reset timing
 =================
 
-Each reset pin is synchronized to its own clock by two flops. The reset
-takes effect at the second rising edge of its clock after the pin is
-sampled low and ends at the second edge after it is sampled high. It must
-be held low for at least 4 cycles of its clock, with the clock running.
-While a reset is in effect no port of its domain accepts or offers a
-transfer. ``cin_ready``, ``tree_valid`` and ``chroma_valid`` are 0 during
-a clk reset, and ``reg_ack`` is 0 during a reg_clk reset. After either
-reset every control output is known (0 or 1) from the first cycle in which
-the reset is in effect.
+Each reset pin is synchronized to its own clock by two flops. The edges
+below are the rising edges of that clock, counted from the first at which
+the pin is low (edge 1).
+
+- At edges 1 and 2 the ports of the domain work as usual. A tree word,
+  chroma beat or acknowledge that is offered when the pin falls stays
+  offered through both edges.
+- From edge 3 the reset is in effect. No port of the domain takes a
+  transfer at edge 3 or later, and after edge 3 ``cin_ready``,
+  ``tree_valid`` and ``chroma_valid`` (clk) or ``reg_ack`` (reg_clk) are
+  0. A tree word or chroma beat that the receiver takes at edge 3 belongs
+  to the unit that the reset cuts.
+- Counting again from the first edge at which the pin is high (edge 1),
+  the reset is still in effect at edges 1 and 2, and the ports may raise
+  ready and valid again after edge 3.
+
+The pin must be held low for at least 4 cycles of its clock, with the
+clock running. After either reset every control output is known (0 or 1)
+from edge 3 on.
+
+The reset pins are asynchronous to their clocks. In mode ``func`` each
+pin must reach the first flop of its synchronizer within 1 ns, with no
+hold requirement, and its effect then follows the edges above. In mode
+``shift`` the synchronizers are bypassed, so each pin acts directly on
+every register of its domain, within the same 1 ns bound.
 
 7.2  Reset of clk alone
 =======================
@@ -458,5 +476,7 @@ mode ``shift`` both are held at 1, both clocks run at 100 MHz, and
 ``scan_in[n]`` shifts chain n to ``scan_out[n]``. Each chain holds at most
 400 flops of one clock domain and inverts, because the ASAP7 scan flop has
 only an inverted output. With ``scan_mode`` at 1 the reset synchronizers
-are bypassed, so each internal reset follows its pin. The chains are
-stitched after placement, and ``scan_out`` is 0 in the RTL.
+are bypassed, so each internal reset follows its pin (section 7.1). The
+chains are stitched after placement, and ``scan_out`` is 0 in the RTL.
+The chain lengths and domains of the placed layout are given in the
+Sarissa-PDE Specification, section 6.6.

@@ -13,9 +13,19 @@ rate-distortion cost for every candidate block of the unit and two chroma
 reconstructions of the whole unit. The engine weighs six split candidates
 at every node, bottom-up, and returns the best legal tree together with
 the committed chroma reconstruction of each 4x4 chroma tile. It is one
-flat block in ASAP7 with 20 SRAM macros and about 50,000 standard cells
-(estimate), clocked at 1.0 GHz at SS, 0.63 V, 100 C. The encoder carries
-two engines, for 7680x4320 at 30 frames a second.
+flat block in ASAP7 with 20 SRAM macros and two cost lanes, clocked at
+1.0 GHz at SS, 0.63 V, 100 C. The encoder carries two engines, for
+7680x4320 at 30 frames a second.
+
+The plan allowed 2 to 6 lanes and expected about 50,000 standard cells at
+four. Trial synthesis gave 61,991 cells at four lanes and 48,240 at two,
+and one lane synthesizes to about 6,700 cells, so two lanes come nearest to
+the planned size. A later change of the reset constraints brought the
+two-lane netlist to 47,432 cells. These counts are the synthesis tool's own
+at SS, macros excluded, and are given in the run record "Run record: lane
+count", section 1. The measured period at two lanes is 6,558 cycles a unit (section
+4.2), well inside the 16,000 that the requirement allows at that lane
+count.
 
 The ports, record formats and registers are given in the Sarissa-PDE
 Interface document. The names below are used by every file of the
@@ -29,7 +39,7 @@ Core clock, port and SDC       ``clk``
 Register clock, port and SDC   ``reg_clk``
 Resets, active low             ``rst_n`` (clk), ``reg_rst_n`` (reg_clk)
 Modes                          ``func``, ``shift``
-Sizing parameter               ``LANES``, 2 to 6, planned 4
+Sizing parameter               ``LANES``, 2 to 6, set to 2
 Scan chains                    ``SCAN_CHAINS`` = 32
 =============================  ==========================================
 
@@ -171,8 +181,13 @@ coded with the luma blocks. Chroma-coded nodes are aligned to the tile
 grid, so an ancestor always covers whole tiles.
 
 The output chroma of tile t is copy 0 if t lies inside a node of the final
-tree whose chosen split is flagged, and copy 1 otherwise. Tiles outside
-the picture are emitted with copy 1. A decision is final only when the
+tree whose chosen split is flagged, and copy 1 otherwise. The rule holds
+for the whole rectangle of such a node, including any tiles of it that lie
+outside the picture. A crossing node is not masked from flagged splits,
+so it can choose one (a 16x8 node crossing the right edge at rem_w = 8
+can choose the flagged EQTV), and its tiles outside the picture then take
+copy 0. Every other tile outside the picture takes copy 1. A decision is
+final only when the
 node's parent in the final tree has chosen it, because nodes are shared.
 The rollback unit therefore commits tiles as the tree walk reaches each
 emitted node, by one copy-select bit a tile, and never moves sample data.
@@ -375,8 +390,8 @@ cycles a unit. The requirement is 8,000 cycles a unit at four lanes and
 measured period and the lane count (32,000 at most). The testbench reads
 the lane count from the ID register.
 
-4.2  Period estimate
-====================
+4.2  Period
+===========
 
 The serial part of the period is the load of the header and the 2,041
 cost records after the banks are released (511 cycles at four records a
@@ -385,25 +400,27 @@ the deepest tree). The rate table and the 192 chroma beats of input
 overlap the decision, and the 192 chroma beats of output overlap the next
 unit's load.
 
-The decision time follows from the bank traffic of section 2.1. Four
-lanes on eight single-port banks find a free bank for about 3.3 reads a
-cycle, and the 1,729 decided-word writes also take bank cycles. Each of
-the eight level boundaries costs up to one loop time (10 cycles). The
-resulting estimates are given below, with the worst tree walk. They are
-estimates until the workload run measures the period.
+The decision is bounded by the lane reads of section 2.1. Each lane makes
+at most one read a cycle, so at two lanes the 8,617 reads of a unit with
+every split legal take at least 4,309 cycles, and the lanes also wait for
+a free bank, for the 1,729 decided-word writes and for the level
+boundaries. The periods measured by the workload run (six units of mixed
+trees sent back to back, both outputs always ready, ``FIGURE ctu_cycles``)
+are given below against the requirement.
 
-=========================  ========  ========  ========
-Step (cycles)              2 lanes   4 lanes   6 lanes
-=========================  ========  ========  ========
-Record load                511       511       511
-Decision (estimate)        5,500     3,000     2,450
-Tree walk, deepest tree    511       511       511
-Period (estimate)          6,500     4,000     3,450
-Required                   16,000    8,000     5,333
-=========================  ========  ========  ========
+=====  ===============  ==============  ==========  ===============================================
+Lanes  Period (cycles)  Cycles x lanes  Required    Source
+=====  ===============  ==============  ==========  ===============================================
+2      6,558            13,116          16,000      measured, workload run in sign-off, ``LANES`` = 2
+4      4,202            16,808          8,000       measured, workload run during the lane choice
+6      3,450            20,700          5,333       estimate of the plan, not built
+=====  ===============  ==============  ==========  ===============================================
 
-At four lanes the estimate leaves a factor of two against the requirement.
-That margin also covers a slow east receiver. The previous unit's chroma
+At two lanes the product is 41% of the bound of section 4.1. At 6,558
+cycles one
+engine still carries one 3840x2160 stream at 60 frames a second (8,170
+cycles allowed), so two engines cover 7680x4320 at 30 frames a second.
+The margin also covers a slow east receiver. The previous unit's chroma
 output (192 cycles at full rate) runs while the next unit's costs load
 (511 cycles), so at full rate it delays nothing. Output held back by
 ``chroma_ready`` for longer than the load delays the next unit's first
@@ -413,40 +430,47 @@ by the excess (section 3.3, rule 2).
 4.3  Child-to-parent loop
 =========================
 
-From the cycle in which a lane issues the last child read of a node to the
-cycle in which the parent's word is readable in its bank (a read issued
-in that cycle returns it) takes at most 10 cycles, when no write
-arbitration stalls it. The loop must reach the farthest bank and come
-back. It is split as follows.
+From the cycle in which a lane is granted the last child read of a node
+(cycle 0) to the cycle in which the parent's word is readable in its bank
+(a read granted in that cycle returns it) takes at most 10 cycles, when
+no write arbitration stalls it. The loop must reach the farthest bank and
+come back. The registers on the path are listed below, one a cycle, each
+named by the stage that it closes.
 
-=====  ==========================================  ========
-Cycle  Stage                                       Place
-=====  ==========================================  ========
-1      address station                             midway
-2      bank access (macro captures the address)    bank
-3      read-data register behind the macro         bank
-4      read-data station                           midway
-5      accumulate                                  lane
-6      rate add                                    lane
-7      compare, first stage                        lane
-8      compare, second stage                       lane
-9      write station                               midway
-10     bank write                                  bank
-=====  ==========================================  ========
+=====  ==================================================  ==============
+Cycle  Register at the end of the cycle                    Module
+=====  ==================================================  ==============
+0      address station                                     ``cost_lane``
+1      macro read (address captured)                       ``cost_banks``
+2      read-data register next to the macro                ``cost_banks``
+3      read-data station                                   ``cost_banks``
+4      lane read-data register                             ``cost_lane``
+5      accumulate                                          ``cost_lane``
+6      compare, first stage                                ``cost_lane``
+7      compare, second stage, decided word                 ``cost_lane``
+8      write station                                       ``cost_lane``
+9      macro write                                         ``cost_banks``
+=====  ==================================================  ==============
 
-No stage has a spare cycle, so every bank must lie within one station of
-every lane. The macro's access time is about 0.22 ns plus the 10% derate
-of section 5, which leaves most of cycle 3 for the read-data register's
-setup and the wire to it.
+The weighted rates are loaded into the accumulators when a lane takes a
+node, so the loop has no rate-add stage. The lane takes its own read-data
+register in its place, which keeps the wire from the banks off the adder
+path. No stage has a spare cycle, so every bank must lie within one
+station of every lane, and a second station on any of the three lane buses
+would break the bound. The macro's access time is about 0.22 ns plus the
+10% derate of section 5, which leaves most of cycle 2 for the read-data
+register's setup and the wire to it. The Sarissa-PDE Bus Plan, section
+2.1, names the registers and the bus that each one drives.
 
 4.4  Ingress bound
 ==================
 
 A cost record accepted at the west port is written into its bank at most
 5 cycles later, when it does not wait in the FIFO or for a bank conflict.
-The path has four stages: port register, record decode, one station and
-the bank write, which leaves one cycle of margin for the bank-side input
-register.
+The path has the port register (cycle 0), the beat queue (cycle 1), one
+station (cycle 2) and the bank write (cycle 3). A beat whose records take
+a second cycle at the head of the queue reaches the station one cycle
+later, so the write lands in cycle 3 or 4.
 
 Both bounds are checked by assertions in the RTL that owns the path,
 because the testbench cannot see inside the design.
@@ -500,16 +524,25 @@ Clock        func period     shift period     Domain
 
 Each reset pin passes a two-flop synchronizer and is synchronous inside,
 because the ASAP7 scan flop has no asynchronous reset. The synchronized
-reset takes effect two clock edges after the pin falls and ends two edges
-after it rises. It is ORed into the enable of every clock gate, inside the
-gate wrapper, so that registers behind a closed gate are reset too. A
-reset must be held for at least 4 cycles of its clock, with the clock
-running. While a reset is in effect no port of its domain accepts or
-offers a transfer: ``cin_ready``, ``tree_valid`` and ``chroma_valid`` are
-0 during a clk reset and ``reg_ack`` is 0 during a reg_clk reset.
+reset rises two clock edges after the pin is sampled low, so the
+registers are cleared at the third edge, and it falls two edges after the
+pin is sampled high. It is ORed into the enable of every clock gate,
+inside the gate wrapper, so that registers behind a closed gate are reset
+too. A reset must be held for at least 4 cycles of its clock, with the
+clock running. What the ports show during a reset, edge by edge, is given
+in the Sarissa-PDE Interface, section 7.1.
 
 In mode ``shift`` the synchronizer is bypassed and the internal reset
-follows the pin directly.
+follows the pin directly. The bypass is a kit multiplexer cell in the
+synchronizer wrapper, so that synthesis cannot add a term that would leave
+the pin a path to every register in mode ``func``.
+
+The constraints follow the two paths. In mode ``func`` the bypass is off,
+and ``rst_n`` and ``reg_rst_n`` are bounded by a maximum delay of 1 ns
+only into the first stages of their synchronizers, with no hold check. In
+mode ``shift`` the reset pins reach every register through the bypass,
+and that path is bounded by 1 ns from the pins to every register. The
+layout repairs both bounds in one pass after the clock tree.
 
 6.3  Reset of clk alone
 =======================
@@ -569,11 +602,16 @@ holds both at 1 and runs both clocks at 100 MHz. Full scan is stitched
 after placement, with chains of at most 400 flops, each chain in one clock
 domain. ASAP7's scan flop has only an inverted output, so chains invert.
 
-The plan expects about 9,000 flops (estimate). The reg_clk domain holds
-about 850 of them (the 698 configuration bits, the status copy and the
-port), which fills 3 chains. The remaining 8,150 clk flops fill 29
-chains. With 32 chains the average is about 280 flops and a full load
-takes at most 400 shift cycles, 4 us at 100 MHz.
+The chain map of the placed two-lane layout holds 9,135 scan flops in the
+chains listed below. A full load takes 288 shift cycles, 2.9 us at 100 MHz.
+
+=========  ======  ===========  ===============
+Domain     Chains  Flops        Flops a chain
+=========  ======  ===========  ===============
+clk        29      8,325        287 or 288
+reg_clk    3       810          270
+Total      32      9,135        at most 288
+=========  ======  ===========  ===============
 
 6.7  Clock gating and idle power
 ================================
@@ -599,26 +637,28 @@ after routing. TT figures are reported beside the SS ones.
 
 The outline is a 2:1 rectangle with the long side east-west, to fit the
 encoder's column between mode decision and reconstruction. The starting
-utilization is 50%, counted as the standard-cell area plus the macro area
-over the core area. The flops are swapped for scan flops after the
-floorplan (SDFHx1, 0.3645 um2, against 0.2916 um2 for DFFHQNx1), so the
-outline is sized from the synthesized cell area plus that increase. The
-area budget is derived below from the planned figures.
+utilization is 50%, counted as the synthesized standard-cell area plus the
+macro area over the core area. The outline was sized from the first
+synthesis of the full RTL, made at four lanes, and then frozen. Its
+derivation is given below.
 
-==========================================  ===============
-Item                                        Area (um2)
-==========================================  ===============
-Standard cells, 50,000 (estimate)           6,000
-Scan-flop swap, 9,000 x 0.073 (estimate)    660
-Macros (section 5)                          8,507
-Total                                       15,167
-Core at 50% utilization                     30,334
-==========================================  ===============
+==================================================  ===============
+Item                                                Value
+==================================================  ===============
+Standard cells, first synthesis at four lanes       7,790 um2
+Macros (section 5)                                  8,507 um2
+Core at 50% utilization                             32,594 um2
+Core, height rounded up to whole row pairs          258.12 x 126.90 um
+Core area                                           32,755 um2
+Die, with a 2.16 um core margin on every side       262.44 x 131.22 um
+==================================================  ===============
 
-A 2:1 core of 30,334 um2 measures about 246 by 123 um (estimate). The
-outline is fixed from the first synthesis and locked at RTL freeze. The
-die, not the core, is held to 2:1 (ratio 1.99 to 2.01), so a core margin
-that is equal on all sides leaves the core slightly longer than 2:1.
+The core height is a whole number of 0.54 um row pairs, and the die, not
+the core, is held to 2:1 (ratio 1.99 to 2.01). With two lanes the
+synthesized cells take 6,443 um2, so the floorplan check measures 45.6%
+at the synthesized flop area and 47.6% once the flops are swapped for scan
+flops (SDFHx1, 0.3645 um2, against 0.2916 um2 for DFFHQNx1). The outline
+was kept when the lane count was set, because the die was already frozen.
 
 7.2  Macro placement
 ====================
@@ -632,18 +672,20 @@ are used. The groups are listed below.
 ===============  ==========================  ================  ==============================================
 Group            Macros                      Block (um)        Place
 ===============  ==========================  ================  ==============================================
-Staging          4 x 256x64, 2 columns of 2  44.2 x 84.0       north-west, set back for the ``cin_*`` wires
+Staging          4 x 256x64, 2 columns of 2  44.2 x 84.5       north-west, set back for the ``cin_*`` wires
 Banks            8 x 256x32, 4 pairs         110.1 x 42.0      middle of the north half, in order B0 to B7
-Chroma store     8 x 128x64, 2 columns of 4  44.2 x 86.4       north-east, set back for the east pin wires
+Chroma store     8 x 128x64, 2 columns of 4  44.2 x 88.0       north-east, set back for the east pin wires
 ===============  ==========================  ================  ==============================================
 
 The chroma store has the ancestor copy (macros 0 to 3) in its west column
 and the children copy in its east column. The staging and chroma blocks
-are set back 10.8 um from the west and east edges, and the bank row is
-centred between them. On a 246 um core that leaves about 13 um on each
-side of the bank row. The ingress stands east of and below the staging
-block. The lanes, walker
-and legality unit lie directly south of the banks, so that every bank is
+are set back 10.8 um from the west and east core edges, and the bank row
+is centred between them. On the 258.12 um core that leaves 18.98 um on
+each side of the 110.08 um bank row. Macros stacked in a column stand
+0.54 um apart, because the lowest pin wire of the upper macro broke the
+M4 spacing rule to the macro below when they abutted. The ingress stands
+east of and below the staging block. The lanes, walker and legality unit
+lie directly south of the banks, so that every bank is
 within one station of every lane. The writer lies between the banks and
 the chroma store, with its stations south of the chroma store. The
 register block and the crossing take the middle of the south edge.
@@ -679,7 +721,8 @@ South  ``reg_*`` (83), ``scan_*`` (66), clocks and resets    153   M5
 =====  ====================================================  ====  =====
 
 At the M4 pitch of 0.048 um the 258 west pins need 12.4 um of edge
-packed, against 123 um available, so they are spread over the edge.
+packed, against 126.9 um of core height, so they are spread over the
+edge.
 
 7.4  Port timing budgets
 ========================
@@ -704,23 +747,46 @@ to the east pins and their clock arrives close to the mean.
 7.5  Power grid and IR drop
 ===========================
 
-Signals route on M1 to M7, and M8 and M9 carry only power. The grid has
-M1 and M2 rails, M5 and M6 straps, an M7 to M9 mesh, and M5 straps over
-every macro joined to its M4 supply pins.
+Signals route on M1 to M7, and M8 and M9 carry only power. The grid is
+built from the layers below. Both supply nets leave the block on M9.
+
+=====  =============  ==========  ==========  ==================================
+Layer  Use            Width (um)  Pitch (um)  Note
+=====  =============  ==========  ==========  ==================================
+M1     rails          0.018       0.54        along the rows
+M2     rails          0.018       0.54        along the rows
+M5     straps         0.120       2.70        over the standard cells
+M5     macro straps   0.120       2.16        over each macro, to its M4 pins
+M6     straps         0.288       5.40
+M7     mesh           0.544       10.80
+M8     mesh           1.600       8.00        power only
+M9     mesh, pins     1.600       8.00        power only, block supply pins
+=====  =============  ==========  ==========  ==================================
+
+The M5 pitch was halved from 5.4 um to put more rail vias under the busy
+clock gates. It lowered the flow's estimate of the static drop at SS on
+the first full-size floorplan from 3.5% (VDD) and 4.3% (VSS) to 2.5% on
+both rails.
 
 The macros are charged 34 mW (1.5 mW for each 256x32 or 128x64 macro and
 2.5 mW for each 256x64), almost all in the north half, where they load
 the grid with about 2.3 W/mm2. Single feed points on an alternating 40 um
 pitch would drop about 5 to 7%. Each rail therefore has its own 40 um
 bump grid, the two grids offset by half a pitch on the diagonal, and each
-bump feeds the block as the M9 strap segments under a 16 um pad. All of
-them are listed as power sources. On a 246 by 123 um die each rail gets
-about 18 bumps, which share the 54 mA of macro current at about 3 mA a
-bump before the standard cells are added.
+bump feeds the block as the M9 strap segments under a 16 um pad, at
+points every 4 um. All of them are listed as power sources. On the
+262.44 by 131.22 um die each rail has 21 bumps and 156 feed points, and
+the 54 mA of macro current comes to about 2.6 mA a bump before the
+standard cells are added.
 
 The static drop limit is 3% of 0.63 V, 18.9 mV on each rail at SS. The
-block is flat, so the whole limit is its own. The drop is checked at SS on
-the first floorplan, before the outline is locked, and on every full run.
+block is the only level of the hierarchy here and the sources stand on
+its own M9, so the whole limit is its own. The share left to the chip is
+given in the Sarissa-PDE Integration Notes, section 3. The flow's own
+estimate on the placed two-lane layout, with every net toggling once in
+ten cycles, gives a worst drop of 12.9 mV on VDD and 13.3 mV on VSS
+(2.0% and 2.1%, estimates). The sign-off IR check at SS is the measure,
+on the first floorplan and on every full run.
 
 7.6  Clock tree
 ===============
@@ -739,21 +805,19 @@ crossing.
 8  Bus plan
 --------------------------------------------------------------------------
 
-The buses longer than 100 um are planned as given below. The project
-keeps the table and holds it to the routed database, where the routed
-slack of each bus is added. The station counts agree with the latencies
-of section 4.
+The plan listed six long buses: the record bus to the banks (one
+station), the chroma records (two), the lane read address and data (one
+each way), the lane write (one), the tree read (one each way) and the
+configuration (one). The Sarissa-PDE Bus Plan now lists every bus longer
+than 100 um, 15 in all, with the stations read from the RTL, and a check
+holds that table to the routed layout. The station counts agree with the
+latencies of section 4.
 
-==========================  ===============  ===========================  =====================  =========
-Bus                         Width            From, to                     Stations               Layers
-==========================  ===============  ===========================  =====================  =========
-Record bus to banks         4 x 64           ingress, banks               1                      M4 to M7
-Chroma records              4 x 64           ingress, chroma store        2                      M6, M7
-Lane read address, data     11 + 32 a lane   lanes, farthest bank         1 each way             M4 to M7
-Lane write                  11 + 32 a lane   lanes, farthest bank         1                      M4 to M7
-Tree read                   11 + 32          writer, banks                1 each way             M6, M7
-Configuration               698              crossing, lanes, legality    1                      M4 to M7
-==========================  ===============  ===========================  =====================  =========
+The plan put the long buses on M4 to M7, and the chroma records and the
+tree read on M6 and M7. The router takes layers by congestion and has no
+layer range for single nets, so the routed buses use M2 to M7, with a
+large share on M2 and M3. The routed spans, slacks and layer shares are
+given in the Sarissa-PDE Bus Plan, section 4.
 
 
 --------------------------------------------------------------------------
@@ -769,7 +833,7 @@ Target                                      Value
 Core clock                                  1.0 GHz, setup and hold, SS and FF, 5% OCV
 Modes                                       ``func`` and ``shift`` (100 MHz)
 Scan                                        full scan, chains of at most 400 flops
-Throughput                                  8,000 x 4 / ``LANES`` cycles a unit at most
+Throughput                                  8,000 x 4 / ``LANES`` cycles a unit, 16,000 at two lanes
 Child-to-parent loop                        10 cycles at most
 West record to bank                         5 cycles at most
 Outline                                     2:1, long side east-west, 50% starting utilization
