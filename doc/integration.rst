@@ -208,21 +208,15 @@ the defaults only once they have crossed (Sarissa-PDE Interface, section
 
 The block has full scan in 32 chains, each in one clock domain, stitched
 by location after placement. ``scan_in[n]`` feeds chain n and
-``scan_out[n]`` returns it. The chains of the current placed layout are
-listed below.
-
-=========  ======  ======  ===============
-Domain     Chains  Flops   Flops a chain
-=========  ======  ======  ===============
-clk        29      8,325   287 or 288
-reg_clk    3       810     270
-=========  ======  ======  ===============
+``scan_out[n]`` returns it. On the current placed layout 29 chains of 287
+or 288 flops hold the clk domain and 3 chains of 270 the reg_clk domain
+(Sarissa-PDE Specification, section 6.6).
 
 The scan flop of the kit has only an inverted output, and each flop feeds
 the next from it, so the chains invert. The polarity at ``scan_out``
 follows from the chain length and the cells on the chain, and the test
-program must take it from the netlist. A full load takes 288 shift cycles.
-The scan ports are used as follows.
+program must take it from the netlist. The scan ports are used as
+follows.
 
 ==============  ===========  =============  ===================================================
 Port            ``func``     ``shift``      Function
@@ -260,26 +254,15 @@ in the Sarissa-PDE Interface, section 5.
 7  Port timing budgets
 --------------------------------------------------------------------------
 
-The port delays of the constraints are the chip's share of each period.
-They count from the mean clock arrival at the block's port registers.
-Every input is driven by a ``BUFx2_ASAP7_75t_L`` and every output drives
-5 fF. The budgets are given below, with the part of the period left
-inside the block after the setup uncertainty.
-
-=====================================  ========  ======  ==========  ============  ============
-Ports                                  Clock     Mode    Period      Chip, max     Block
-=====================================  ========  ======  ==========  ============  ============
-``cin_*`` inputs and ``cin_ready``     clk       func    1,000 ps    400 ps        570 ps
-``tree_*``, ``chroma_*``               clk       func    1,000 ps    500 ps        470 ps
-``reg_*``                              reg_clk   func    10,000 ps   5,000 ps      4,970 ps
-``scan_in``, ``scan_out``              both      shift   10,000 ps   5,000 ps      4,970 ps
-=====================================  ========  ======  ==========  ============  ============
+The port delays of the constraints are the chip's share of each period,
+counted from the mean clock arrival at the block's port registers. The
+budgets, drivers and loads, and the part of each period left inside the
+block, are given in the Sarissa-PDE Specification, section 7.4.
 
 Every minimum delay is 0. An input may change from the clock edge at the
 port registers on, but not before it, and an output may change from that
-edge on. The
-functional ports keep the same budgets in mode ``shift``. In mode
-``func`` the scan ports are bounded by 5 ns from pin to register and
+edge on. The functional ports keep the same budgets in mode ``shift``. In
+mode ``func`` the scan ports are bounded by 5 ns from pin to register and
 register to pin, without a clock. The reset pins are covered in section
 4.2.
 

@@ -781,12 +781,10 @@ standard cells are added.
 
 The static drop limit is 3% of 0.63 V, 18.9 mV on each rail at SS. The
 block is the only level of the hierarchy here and the sources stand on
-its own M9, so the whole limit is its own. The share left to the chip is
-given in the Sarissa-PDE Integration Notes, section 3.3. The flow's own
-estimate on the placed two-lane layout, with every net toggling once in
-ten cycles, gives a worst drop of 12.9 mV on VDD and 13.3 mV on VSS
-(2.0% and 2.1%, estimates). The sign-off IR check at SS is the measure,
-on the first floorplan and on every full run.
+its own M9, so the whole limit is its own. The block's estimated drop and
+the share left to the chip are given in the Sarissa-PDE Integration
+Notes, section 3.3. The sign-off IR check at SS is the measure, on the
+first floorplan and on every full run.
 
 7.6  Clock tree
 ===============
