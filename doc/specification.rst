@@ -21,11 +21,11 @@ The plan allowed 2 to 6 lanes and expected about 50,000 standard cells at
 four. Trial synthesis gave 61,991 cells at four lanes and 48,240 at two,
 and one lane synthesizes to about 6,700 cells, so two lanes come nearest to
 the planned size. A later change of the reset constraints brought the
-two-lane netlist to 47,432 cells. These counts are the synthesis tool's own
-at SS, macros excluded, and are given in the run record "Run record: lane
-count", section 1. The measured period at two lanes is 6,558 cycles a unit (section
-4.2), well inside the 16,000 that the requirement allows at that lane
-count.
+two-lane netlist to 47,432 cells. These counts are the synthesis tool's
+own at SS, macros excluded, and are given in the run record "Run record:
+lane count", section 1. The measured period at two lanes is 6,558 cycles
+a unit (section 4.2), well inside the 16,000 that the requirement allows
+at that lane count.
 
 The ports, record formats and registers are given in the Sarissa-PDE
 Interface document. The names below are used by every file of the
@@ -571,9 +571,9 @@ have been transferred to the clk side. The transfer of defaults starts
 only once the acknowledge of any interrupted transfer has returned to 0.
 The engine keeps the configuration it last took. A header taken before
 the defaults have crossed takes the clk side's earlier copy, which may
-hold a write cut by the reset, and every later header takes the defaults. The status counters on the clk
-side are cleared as well, through their own synchronizer, so STATUS reads
-0.
+hold a write cut by the reset, and every later header takes the
+defaults. The status counters on the clk side are cleared as well,
+through their own synchronizer, so STATUS reads 0.
 
 6.5  Configuration and status crossing
 ======================================
