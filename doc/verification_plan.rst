@@ -45,8 +45,9 @@ the following:
 - every unit sent is answered by its whole tree and exactly 192 chroma
   beats, and nothing more is sent for a unit cut by a clk reset
 - the register port keeps the four-phase order, ``reg_ack`` rises within
-  16 reg_clk cycles of ``reg_req`` and falls within 64 of its fall, and
-  ``reg_ack`` is never high without a request
+  the 16-cycle bound of the Sarissa-PDE Interface, section 5.2, and falls
+  within 64 reg_clk cycles of the request's fall, and ``reg_ack`` is
+  never high without a request
 - STATUS counts the completed units and the format errors of the run
 - ``tree_valid`` and ``chroma_valid`` are never unknown
 - a watchdog ends the run with a failure if no transfer happens for
