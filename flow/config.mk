@@ -42,10 +42,10 @@ export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 # Floorplan
 # ============================================================================
 
-# Die height in microns, frozen from the first synthesis of the full RTL
-# (7,790 um2 of cells and 8,507 um2 of macros at 50%).  An empty value sizes
-# the outline from the netlist again.
-export OUTLINE_HEIGHT      ?= 131.22
+# Die height in microns, frozen from the first synthesis at two lanes
+# (6,421 um2 of cells and 8,507 um2 of macros at 50%, 49.7% on the core).
+# An empty value sizes the outline from the netlist again.
+export OUTLINE_HEIGHT      ?= 125.82
 export OUTLINE_UTILIZATION  = 0.50
 export OUTLINE_ASPECT       = 2.0
 export CORE_MARGIN          = 2.16
