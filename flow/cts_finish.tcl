@@ -266,6 +266,59 @@ foreach net [$block getNets] {
 utl::info FLW 973 "Gave CLOCK_TRUNK to $trunks trunk nets."
 
 # ============================================================================
+# Port buffers
+# ============================================================================
+
+# Every signal port but the clocks meets a buffer, which no later repair may
+# take out.  Setup repair during placement had removed the one of cin_valid.
+set port_buffer [$db findMaster BUFx4_ASAP7_75t_L]
+set added 0
+set kept 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if { $net == "NULL" || [$bterm getSigType] in {POWER GROUND CLOCK} \
+    || [$bterm getName] in {clk reg_clk} } {
+    continue
+  }
+  set iterms [$net getITerms]
+  if { $iterms eq "" } {
+    continue
+  }
+  if { [llength $iterms] == 1 \
+    && [string match BUF* [[[[lindex $iterms 0] getInst] getMaster] getName]] } {
+    [[lindex $iterms 0] getInst] setDoNotTouch 1
+    incr kept
+    continue
+  }
+
+  set buffer [odb::dbInst_create $block $port_buffer "port_buffer_[$bterm getName]"]
+  set port_net [odb::dbNet_create $block "port_net_[$bterm getName]"]
+  if { [$bterm getIoType] eq "INPUT" } {
+    foreach iterm $iterms {
+      $iterm disconnect
+      $iterm connect $port_net
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $port_net
+  } else {
+    $bterm disconnect
+    $bterm connect $port_net
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $port_net
+  }
+  set box [$bterm getBBox]
+  set core [$block getCoreArea]
+  set x [expr { min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - 2000) }]
+  set y [expr { min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - 1000) }]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  $buffer setDoNotTouch 1
+  incr added
+}
+global_connect
+utl::info FLW 976 "Port buffers: $kept kept, $added added."
+
+# ============================================================================
 # Constraints after the tree
 # ============================================================================
 
