@@ -2,13 +2,16 @@
 # sarissa.toml : sign-off configuration of the flat block
 # ----------------------------------------------------------------------------
 
-include = "signoff/sarissa.limits.toml"
+include = ["signoff/sarissa.limits.toml", "signoff/power_sources.toml"]
 design  = "design.json"
+
+[vars]
+flow = "build/flow"
 
 [files]
 synth = "build/synth/sarissa.v"
-def   = "build/flow/final.def"
-gds   = "build/flow/final.gds"
+def   = "$flow/final.def"
+gds   = "$flow/final.gds"
 
 # ----------------------------------------------------------------------------
 # Port budgets in shift, drivers and loads
