@@ -61,6 +61,8 @@ proc drives_registers { net } {
 # and early at FF.  Plain leaves were 25 to 65 ps late, because the macro
 # pins lie up to 50 um from the registers of their unit, and a leaf of each
 # macro on the tree's upper nets made the unit's registers late instead.
+# The banks still come about 50 ps late at SS, since their pins lie 60 um
+# from a unit tree of only two levels.
 proc arrivals { pin } {
   return [list [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise]]
 }
