@@ -131,3 +131,12 @@ scheme = "other"
 modes  = ["shift"]
 from   = ["rst_n", "reg_rst_n"]
 reason = "scan mode takes the pin resets past their synchronisers to every register"
+
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["reg_addr[0]", "reg_addr[1]", "reg_wdata[15]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "registers are word-addressed, and no register field uses these data bits"
