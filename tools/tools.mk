@@ -151,6 +151,15 @@ $(RESETX_DIR)/netlist.pass: $(SYNTH_DIR)/sarissa.v $(RESETX_DIR)/cells.v $(STAMP
 	grep -q "RESETX PASS" $(@D)/netlist.log
 	touch $@
 
+# The routed netlist holds the scan flops, so the check runs with the scan
+# inputs at the values the bench holds them to in functional mode.
+$(RESETX_DIR)/final.pass: $(PNR_WORK)/final.v $(RESETX_DIR)/cells.v $(STAMPS)/resetx.sha
+	$(SIMULATE) -nospecify $(RESETX_DIR)/cells.v $(RESETX_KIT) $(PNR_WORK)/final.v \
+	  $(SIM_MODELS) $(RESETX_BENCH) > $(@D)/final.log 2>&1; \
+	  status=$$?; grep -m 12 RESETX $(@D)/final.log; test $$status -eq 0
+	grep -q "RESETX PASS" $(@D)/final.log
+	touch $@
+
 # =============================================================================
 # Place and route
 # =============================================================================
