@@ -231,7 +231,7 @@ $(eval $(call ci_step,resetx,$(STEP_MAKE) resetx,synth))
 # =============================================================================
 # Sign-off
 # =============================================================================
-signoff: $(PNR_WORK)/final.def $(PNR_WORK)/final.gds eq resetx check-floorplan checks bus-plan idle-power
+signoff: $(PNR_WORK)/final.def $(PNR_WORK)/final.gds eq resetx $(RESETX_DIR)/final.pass check-floorplan checks bus-plan idle-power
 	signoff run signoff/sarissa.toml
 
 clean:
