@@ -231,6 +231,8 @@ $(eval $(call ci_step,resetx,$(STEP_MAKE) resetx,synth))
 # =============================================================================
 # Sign-off
 # =============================================================================
+# The netlist checks judge the routed netlist here, not the placed one.
+signoff: CHECK_NETLIST = $(PNR_WORK)/final.v
 signoff: $(PNR_WORK)/final.def $(PNR_WORK)/final.gds eq resetx $(RESETX_DIR)/final.pass check-floorplan checks bus-plan idle-power
 	signoff run signoff/sarissa.toml
 
