@@ -1,0 +1,71 @@
+.. ---------------------------------------------------------------------------
+.. runs.rst  Table of implementation runs
+.. ---------------------------------------------------------------------------
+
+==============
+Run table
+==============
+
+1. Runs
+=======
+
+Every run that decided something is listed below, in the order in which it
+was made. Slacks are at the slow corner (SS, 0.63 V, 100 C) in functional
+mode, and hold is at the fast corner once a clock tree exists. The commit
+is the one whose files the run read. Figures marked (est.) come from the
+synthesis tool's own layout estimate, not from a timer on a layout.
+
+.. table:: Runs, stage reached and main figures
+
+   ====  ===============  ========  ==============  =========  ========  ========  ========  =====  ==========================
+   No.   Run              Commit    Stage           WNS (ps)   TNS (ns)  Hold      Overflow  DRC    Cells / area
+   ====  ===============  ========  ==============  =========  ========  ========  ========  =====  ==========================
+   1     synth-4lanes     bee2f4d   synthesis       -120       -12.0     n/a       n/a       n/a    61,991 cells, 8,392 um2
+   2     place-4lanes     998f65b   global place    -133.1     -126.8    -2.7      n/a       n/a    7,934 um2 of cells
+   3     synth-2lanes     8fb6d1b   synthesis       -469 (est) n/a       n/a       n/a       n/a    48,240 cells
+   4     synth-resetcut   e8098d9   synthesis       +11 (est)  n/a       n/a       n/a       n/a    47,432 cells
+   5     place-2lanes     56e7ef2   global place    +71.2      0         -1.9      n/a       n/a    old outline, 45.6 %
+   6     route-oldoutline 781cdfc   sign-off part   +43.5      0         +5.1      0         0      56,983 placed cells
+   7     route-final      6de47eb   full sign-off   +106.8     0         +7.8      0         0      56,166 placed cells
+   ====  ===============  ========  ==============  =========  ========  ========  ========  =====  ==========================
+
+2. Notes on each run
+====================
+
+Run 1 was the first synthesis of the full RTL at the planned four lanes.
+Its worst paths were the cost-lane accumulators, about 30 full-adder cells
+deep, because synthesis built ripple adders. The adders and compares were
+rewritten as explicit prefix and binary trees before run 2.
+
+Run 2 placed the four-lane netlist on a 262.44 by 131.22 um outline. The
+lane adders still missed by 133 ps. Run 3 then moved to two lanes (see the
+lane-count record), and showed a second problem: synthesis reported the
+whole clock out of reach (-469 ps) on an ingress path and relaxed every
+other path with it. The real cause was the reset constraint, which bounded
+``rst_n`` and ``reg_rst_n`` into every register through the scan bypass of
+the reset synchronizer. Synthesis does not apply the case analysis that
+turns the bypass off in functional mode. Run 4 bounds the reset ports only
+into the first synchronizer stages, and the estimate met 1 GHz.
+
+Run 5 was the continuous-integration placement at two lanes, still on the
+four-lane outline, which left the starting utilization at 45.6 %. Run 6
+took that outline through the clock tree, routing and a partial sign-off
+(placement, routing, electrical, slack, clocks, DRC and LVS all passed).
+Its record of tree and routing experiments is in the clock and routing
+record.
+
+Run 7 froze the outline at 251.64 by 125.82 um, sized from the two-lane
+synthesis at 50 % (49.7 % on the core), and ran the whole sign-off. Its
+figures are in the final sign-off record.
+
+.. table:: Before and after the outline change
+
+   ==========================  ================  ================
+   Figure                      Run 6             Run 7
+   ==========================  ================  ================
+   Die (um)                    262.44 x 131.22   251.64 x 125.82
+   Starting utilization        45.6 %            49.7 %
+   Setup WNS, SS (ps)          +43.5             +106.8
+   Hold WNS, FF (ps)           +5.1              +7.8
+   Router violations           0                 0
+   ==========================  ================  ================
