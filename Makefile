@@ -60,6 +60,7 @@ override PNR_SETTINGS = $(STAMPS)/place.sha
 include tools/tools.mk
 -include tools/checks.mk
 -include tools/power.mk
+-include tools/views.mk
 
 # =============================================================================
 # Sources
@@ -233,7 +234,7 @@ $(eval $(call ci_step,resetx,$(STEP_MAKE) resetx,synth))
 # =============================================================================
 # The netlist checks judge the routed netlist here, not the placed one.
 signoff: CHECK_NETLIST = $(PNR_WORK)/final.v
-signoff: $(PNR_WORK)/final.def $(PNR_WORK)/final.gds eq resetx $(RESETX_DIR)/final.pass check-floorplan checks bus-plan idle-power
+signoff: $(PNR_WORK)/final.def $(PNR_WORK)/final.gds views eq resetx $(RESETX_DIR)/final.pass check-floorplan checks bus-plan idle-power
 	signoff run signoff/sarissa.toml
 
 clean:
