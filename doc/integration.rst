@@ -25,32 +25,33 @@ feed, clock, test and time the block.
 
 The views are built by the project's Makefile from a clean checkout. Their
 state at this revision is given below. The routed database is being
-rebuilt at two lanes, so every view taken from it is preliminary until
-that layout is signed off.
+rebuilt at two lanes and signed off as run 7.
 
 =========================  ==================================  ========================================
 View                       Source                              State
 =========================  ==================================  ========================================
-GDS                        ``build/flow/final.gds``            built by ``make final``, preliminary
-Netlist, routed            ``build/flow/final.v``              built by ``make final``, preliminary
-Netlist, synthesized       ``build/synth/sarissa.v``           built by ``make synth``
-Scan chain map             ``build/flow/scan_chains.tsv``      built by ``make place``
-SPEF, per corner           routed database                     written inside the flow for its own
-                                                               reports, no hand-off target yet
-LEF abstract               routed database                     still to be produced
-Liberty model, SS and FF   routed database                     still to be produced
-SDC, ``func`` and          ``constraints/func.sdc``,           in the repository, see below
-``shift``                  ``constraints/shift.sdc``
+GDS                        ``build/views/sarissa.gds``         ``make views``, signed off (run 7)
+Netlist, routed            ``build/views/sarissa.v``           ``make views``, signed off (run 7)
+Netlist, synthesized       ``build/synth/sarissa.v``           ``make synth``
+LEF abstract               ``build/views/sarissa.lef``         ``make views``, from the routed database
+Liberty model per corner   ``build/views/sarissa_SS.lib``,     ``make views``, one session per corner
+                           ``_TT.lib``, ``_FF.lib``
+SPEF per corner            ``build/views/sarissa_SS.spef``,    ``make views``, one RC rule set, so the
+                           ``_TT.spef``, ``_FF.spef``          three files carry the same wires
+SDC, ``func`` and          ``build/views/sarissa_func.sdc``,   ``make views``, written by the timer at
+``shift``                  ``sarissa_shift.sdc``               SS with the port budgets as numbers
+Scan chain map             ``build/flow/scan_chains.tsv``      ``make place``
 Bus plan                   Sarissa-PDE Bus Plan                routed figures at two lanes
-Power figures              idle power ratio check              not yet run on the routed two-lane
-                                                               layout
+Power figures              Sarissa-PDE README, targets table   run 7, SS, routed parasitics
 =========================  ==================================  ========================================
 
-The two SDC files count the port budgets from the mean clock arrival at
+The source SDC files count the port budgets from the mean clock arrival at
 the port registers, which they take from a procedure of the sign-off
-command. A chip team without that command needs copies in which the
-arrival is a number, and those copies are still to be produced with the
-Liberty models. The chain map lists, for each chain, the position,
+command. The written copies give those budgets as numbers against the
+clock pins of the port registers, so they must be read with the routed
+netlist. The timing models leave out exceptions given with -through or
+-to, which can make them tighter than the block. The chain map lists, for
+each chain, the position,
 instance, clock and capture edge of every scan flop.
 
 

@@ -16,7 +16,7 @@ Each row below changed one thing, for the reason given.
 .. table:: Clock tree and routing runs
 
    =====================  ==============  ==============  ==========  ====  ==============================================
-   Run                    Stage reached   WNS / hold (ps) Overflow    DRC   Cause and fix
+   Run                    Stage reached   WNS, hold ps    Overflow    DRC   Cause and fix
    =====================  ==============  ==============  ==========  ====  ==============================================
    stock tree             final           -25 after tree  53          8     Port budgets were not read again after the
                                                                             tree, so the constraints are now sourced in

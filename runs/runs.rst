@@ -17,17 +17,17 @@ synthesis tool's own layout estimate, not from a timer on a layout.
 
 .. table:: Runs, stage reached and main figures
 
-   ====  ===============  ========  ==============  =========  ========  ========  ========  =====  ==========================
-   No.   Run              Commit    Stage           WNS (ps)   TNS (ns)  Hold      Overflow  DRC    Cells / area
-   ====  ===============  ========  ==============  =========  ========  ========  ========  =====  ==========================
-   1     synth-4lanes     bee2f4d   synthesis       -120       -12.0     n/a       n/a       n/a    61,991 cells, 8,392 um2
-   2     place-4lanes     998f65b   global place    -133.1     -126.8    -2.7      n/a       n/a    7,934 um2 of cells
-   3     synth-2lanes     8fb6d1b   synthesis       -469 (est) n/a       n/a       n/a       n/a    48,240 cells
-   4     synth-resetcut   e8098d9   synthesis       +11 (est)  n/a       n/a       n/a       n/a    47,432 cells
-   5     place-2lanes     56e7ef2   global place    +71.2      0         -1.9      n/a       n/a    old outline, 45.6 %
-   6     route-oldoutline 781cdfc   sign-off part   +43.5      0         +5.1      0         0      56,983 placed cells
-   7     route-final      6de47eb   full sign-off   +106.8     0         +7.8      0         0      56,166 placed cells
-   ====  ===============  ========  ==============  =========  ========  ========  ========  =====  ==========================
+   =====  ==================  =========  ===============  =============  ==========  ======  ==========  =====  =========================
+   No.    Run                 Commit     Stage            WNS (ps)       TNS (ns)    Hold    Overflow    DRC    Cells / area
+   =====  ==================  =========  ===============  =============  ==========  ======  ==========  =====  =========================
+   1      synth-4lanes        bee2f4d    synthesis        -120           -12.0       n/a     n/a         n/a    61,991 cells, 8,392 um2
+   2      place-4lanes        998f65b    global place     -133.1         -126.8      -2.7    n/a         n/a    7,934 um2 of cells
+   3      synth-2lanes        8fb6d1b    synthesis        -469 (est.)    n/a         n/a     n/a         n/a    48,240 cells
+   4      synth-resetcut      e8098d9    synthesis        +11 (est.)     n/a         n/a     n/a         n/a    47,432 cells
+   5      place-2lanes        56e7ef2    global place     +71.2          0           -1.9    n/a         n/a    old outline, 45.6 %
+   6      route-oldoutline    781cdfc    sign-off part    +43.5          0           +5.1    0           0      56,983 placed cells
+   7      route-final         6de47eb    full sign-off    +106.8         0           +7.8    0           0      56,166 placed cells
+   =====  ==================  =========  ===============  =============  ==========  ======  ==========  =====  =========================
 
 2. Notes on each run
 ====================
