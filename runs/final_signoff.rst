@@ -13,8 +13,10 @@ The two-lane netlist (47,412 synthesized cells) was taken from the frozen
 251.64 by 125.82 um outline through placement, clock tree, routing and the
 GDS merge at eight threads, then judged by the whole sign-off command with
 ``--record``. The files read were those of commit 6de47eb (RTL of commit
-f008c71). The same flow was run twice, into two build folders, and gave
-byte-identical netlists, DEFs and GDS files.
+f008c71). The same flow was run twice, into two build folders, and gave identical
+netlists and DEFs. The two GDS files differ in 1,524 bytes, starting with
+the time stamps of the file header; the rest of the differences were not
+examined.
 
 The first whole run on this database ended SIGNOFF FAIL on three checks.
 The structure check listed six register-port inputs that the register map
