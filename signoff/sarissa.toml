@@ -140,13 +140,3 @@ reason = "scan mode takes the pin resets past their synchronisers to every regis
 what   = "unread_input"
 names  = ["reg_addr[0]", "reg_addr[1]", "reg_wdata[15]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
 reason = "registers are word-addressed, and no register field uses these data bits"
-
-# ----------------------------------------------------------------------------
-# Outline, frozen with the RTL
-# ----------------------------------------------------------------------------
-# 251.64 x 125.82 um, sized from the two-lane synthesis at 50% starting
-# utilization.
-
-[[goal]]
-figure = "die_area_um2"
-max    = 31662
