@@ -86,12 +86,14 @@ foreach clock [list $core_clock $register_clock] {
 # =============================================================================
 # Resets
 # =============================================================================
-# rst_n and reg_rst_n are asynchronous inputs into two-flop synchronizers.
-# The wire to the first stage is bounded by one clk period, and hold does not
-# apply to an asynchronous input. In shift mode they also reach every
-# register through the scan bypass.
-set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
-set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
+# The synchronizers are bypassed here, so each reset pin is a data input to
+# every register of its own domain. The tester drives it like the other
+# south-edge pins, changing it between 0 and 5 ns after the edge of its own
+# clock, so it gets their budget, with hold checked.
+set_input_delay  {*}$core_clock     -max 5000 [get_ports rst_n]
+set_input_delay  {*}$core_clock     -min 0    [get_ports rst_n]
+set_input_delay  {*}$register_clock -max 5000 [get_ports reg_rst_n]
+set_input_delay  {*}$register_clock -min 0    [get_ports reg_rst_n]
 
 # =============================================================================
 # Configuration and status crossing

@@ -397,7 +397,9 @@ The reset pins are asynchronous to their clocks. In mode ``func`` each
 pin must reach the first flop of its synchronizer within 1 ns, with no
 hold requirement, and its effect then follows the edges above. In mode
 ``shift`` the synchronizers are bypassed, so each pin acts directly on
-every register of its domain, within the same 1 ns bound.
+every register of its domain. The tester then drives it like the other
+south-edge pins, changing it between 0 and 5 ns after a rising edge of its
+own clock.
 
 7.2  Reset of clk alone
 =======================

@@ -331,16 +331,19 @@ source $::env(FUNCTIONAL_SDC)
 set_propagated_clock [all_clocks]
 
 # Shift mode is repaired in the same pass.  Scan enable and scan mode are
-# left free, the chain inputs are timed for hold against both clocks, and
-# the reset ports are bounded by one clk period into every register through
-# the scan bypass, as shift mode times them.
+# left free, and the chain inputs are timed for hold against both clocks.
+# The reset ports reach every register through the scan bypass, and shift
+# mode gives them 5 ns of a 10 ns period with hold checked, so they get
+# the same here.
 unset_case_analysis [get_ports {scan_en scan_mode}]
 unset_path_exceptions -hold -from [get_ports scan_in*]
 foreach clock {clk reg_clk} {
   set_input_delay -min 0 -add_delay {*}[at_mean_arrival $clock] [get_ports scan_in*]
 }
-set_max_delay [get_property [get_clocks clk] period] -ignore_clock_latency \
-  -from [get_ports {rst_n reg_rst_n}]
+unset_path_exceptions -hold -from [get_ports {rst_n reg_rst_n}]
+set_input_delay -min 0 {*}[at_mean_arrival clk] [get_ports rst_n]
+set_input_delay -min 0 {*}[at_mean_arrival reg_clk] [get_ports reg_rst_n]
+set_max_delay 5000 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
 
 # ============================================================================
 # Repair
