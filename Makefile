@@ -58,9 +58,9 @@ PNR_WORK ?= $(BUILD)/flow
 override PNR_SETTINGS = $(STAMPS)/place.sha
 
 include tools/tools.mk
--include tools/checks.mk
--include tools/power.mk
--include tools/views.mk
+include tools/checks.mk
+include tools/power.mk
+include tools/views.mk
 
 # =============================================================================
 # Sources
