@@ -5,7 +5,7 @@
 module config_sync (
     input              reg_clk,
     input              reg_rst,
-    input      [697:0] cfg_bits,
+    input      [698:0] cfg_bits,
     input              cfg_send,
     output reg         cfg_sent,
     output reg [31:0]  status_reg,
@@ -18,6 +18,7 @@ module config_sync (
     output     [12:0]  pic_h,
     output     [23:0]  split_rules,
     output     [647:0] rates,
+    output             enable,
     input              unit_done,
     input              format_error
 );
@@ -155,6 +156,26 @@ module config_sync (
         .d   (reg_rst),
         .q   (status_rst)
     );
+
+    // ------------------------------------------------------------------------
+    // Enable, clk side
+    // ------------------------------------------------------------------------
+
+    // ENABLE is the one bit of the received copy with a reset. It takes the
+    // reg_clk reset through the status synchronizer, so it is 0 from
+    // power-on and, like the rest of the configuration, kept through a clk
+    // reset.
+    reg received_enable;
+
+    always @(posedge clk) begin
+        if (status_rst) begin
+            received_enable <= 1'b0;
+        end else if (cfg_capture) begin
+            received_enable <= cfg_bits[698];
+        end
+    end
+
+    assign enable = received_enable;
 
     // ------------------------------------------------------------------------
     // Status counters

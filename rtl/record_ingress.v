@@ -8,6 +8,7 @@ module record_ingress #(
     input              clk,
     input              rst,
     input              scan_en,
+    input              enable,
 
     input              cin_valid,
     input      [255:0] cin_data,
@@ -145,6 +146,7 @@ module record_ingress #(
     reg          store_busy;
     reg  [9:0]   chroma_count;
     reg  [3:0]   chroma_room;
+    reg          header_enable;
 
     reg  [3:0]   station_cost_valid;
     reg  [3:0]   station_chroma_valid;
@@ -290,7 +292,7 @@ module record_ingress #(
     wire first_is_end      = head_class[CLASS_END];
     wire first_is_reserved = head_class[CLASS_RESERVED];
 
-    wire take_header     = head_valid & first_is_header & ~unit_open & ~banks_owned;
+    wire take_header     = head_valid & first_is_header & ~unit_open & ~banks_owned & header_enable;
     wire reject_header   = head_valid & first_is_header & unit_open;
     wire run_costs       = head_valid & first_is_cost & unit_open & cost_phase;
     wire reject_cost     = head_valid & first_is_cost & ~(unit_open & cost_phase);
@@ -509,6 +511,14 @@ module record_ingress #(
     // ------------------------------------------------------------------------
     // Unit state and ownership
     // ------------------------------------------------------------------------
+
+    // ENABLE comes from the crossing at the south edge and is registered here
+    // before it gates the header. The register has no reset, because ENABLE
+    // must pass a clk reset unchanged. At power-on it is unknown until the
+    // reg_clk reset has crossed, so rst_n must be held low until then.
+    always @(posedge clk) begin
+        header_enable <= enable;
+    end
 
     reg [63:0] first_record;
 

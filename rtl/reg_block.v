@@ -16,7 +16,7 @@ module reg_block #(
     output reg         reg_ack,
     output reg [31:0]  reg_rdata,
 
-    output     [697:0] cfg_bits,
+    output     [698:0] cfg_bits,
     output reg         cfg_send,
     input              cfg_sent,
     input      [31:0]  status
@@ -30,6 +30,7 @@ module reg_block #(
     localparam [13:0] WORD_PIC_SIZE    = 14'h0001;
     localparam [13:0] WORD_SPLIT_RULES = 14'h0002;
     localparam [13:0] WORD_STATUS      = 14'h0003;
+    localparam [13:0] WORD_CONTROL     = 14'h0004;
     localparam [7:0]  RATE_PAGE        = 8'h01;
     localparam        RATE_COUNT       = 54;
 
@@ -77,8 +78,9 @@ module reg_block #(
 
     wire hit_pic_size = (word == WORD_PIC_SIZE);
     wire hit_split    = (word == WORD_SPLIT_RULES);
+    wire hit_control  = (word == WORD_CONTROL);
     wire hit_rate     = (address[15:8] == RATE_PAGE) && (rate_word < RATE_COUNT);
-    wire hit_config   = hit_pic_size | hit_split | hit_rate;
+    wire hit_config   = hit_pic_size | hit_split | hit_control | hit_rate;
 
     // ------------------------------------------------------------------------
     // Access sequencer
@@ -163,6 +165,7 @@ module reg_block #(
     reg  [2:0]   max_eqt;
     reg  [2:0]   min_eqt;
     reg  [3:0]   max_depth;
+    reg          enable;
     wire [647:0] rates;
 
     // One gate for each register, so that a write clocks only its own flops
@@ -214,6 +217,14 @@ module reg_block #(
         end
     end
 
+    always @(posedge reg_clk) begin
+        if (reg_rst) begin
+            enable <= 1'b0;
+        end else if (config_write & hit_control) begin
+            enable <= write_data[0];
+        end
+    end
+
     genvar rate_index;
 
     generate
@@ -243,7 +254,9 @@ module reg_block #(
 
     wire [23:0] split_rules = {max_depth, 1'b0, min_eqt, 1'b0, max_eqt, 1'b0, min_bt, 1'b0, max_bt, 1'b0, min_qt};
 
-    assign cfg_bits = {rates, split_rules, pic_height, 3'b000, pic_width, 3'b000};
+    // ENABLE rides in the same held word, so the write that sets it carries
+    // every earlier write across with it.
+    assign cfg_bits = {enable, rates, split_rules, pic_height, 3'b000, pic_width, 3'b000};
 
     // ------------------------------------------------------------------------
     // Read multiplexer
@@ -274,6 +287,9 @@ module reg_block #(
         end
         if (word == WORD_STATUS) begin
             read_value = status;
+        end
+        if (hit_control) begin
+            read_value = {31'd0, enable};
         end
         if (hit_rate) begin
             read_value = {20'd0, rate_value};

@@ -77,7 +77,8 @@ module sarissa #(
     wire [12:0]  cfg_pic_h;
     wire [23:0]  cfg_split_rules;
     wire [647:0] cfg_rates;
-    wire [697:0] cfg_bits;
+    wire         cfg_enable;
+    wire [698:0] cfg_bits;
     wire         cfg_send;
     wire         cfg_sent;
     wire [31:0]  status_reg;
@@ -131,6 +132,7 @@ module sarissa #(
         .clk             (clk),
         .rst             (rst),
         .scan_en         (scan_en),
+        .enable          (cfg_enable),
         .cin_valid       (cin_valid),
         .cin_data        (cin_data),
         .cin_ready       (cin_ready),
@@ -297,6 +299,7 @@ module sarissa #(
         .pic_h        (cfg_pic_h),
         .split_rules  (cfg_split_rules),
         .rates        (cfg_rates),
+        .enable       (cfg_enable),
         .unit_done    (unit_done),
         .format_error (format_error)
     );
