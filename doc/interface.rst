@@ -243,6 +243,7 @@ Address                   Name         Access  Reset            Fields
 0x0004                    PIC_SIZE     RW      0x0870_0F00      [28:16] height, [12:0] width
 0x0008                    SPLIT_RULES  RW      0x0084_6363      see below
 0x000C                    STATUS       RO      0x0000_0000      [31:24] format errors, [23:0] units completed
+0x0010                    CONTROL      RW      0x0000_0000      [0] ENABLE
 0x0100 + 4 (6 L + c)      RATE_L_c     RW      0x0000_0000      [11:0] split-flag rate of candidate c at level L
 ========================  ===========  ======  ===============  ===============================================
 
@@ -267,6 +268,9 @@ Bits     Field            Reset  Meaning
 [23:20]  max_depth        8      splits need depth below this, 8 and up restrict nothing
 =======  ===============  =====  =======================================================
 
+ENABLE lets the engine take unit headers (section 5.3). The other bits of
+CONTROL read 0.
+
 STATUS is the reg_clk copy of a snapshot that the clk side sends whenever
 it changes. Units completed counts tree walks that have ended, modulo
 2^24. The format error count stops at 255. Both counts and the copy are
@@ -286,28 +290,46 @@ reg_clk:
 4. The engine lowers ``reg_ack``.
 
 A new request may start only once ``reg_ack`` is low. Every access is
-acknowledged, mapped or not. A write to PIC_SIZE, SPLIT_RULES or a rate
-register is acknowledged only after the clk side has captured the new
-configuration. While clk runs, in reset or not, every access is
+acknowledged, mapped or not. A write to PIC_SIZE, SPLIT_RULES, CONTROL or
+a rate register is acknowledged only after the clk side has captured the
+new configuration. While clk runs, in reset or not, every access is
 acknowledged within 16 reg_clk cycles of ``reg_req`` rising.
 
 5.3  When a configuration write takes effect
 ============================================
 
-The engine takes the configuration at each unit header that it takes
-from the record stream. A write therefore applies to every unit whose
-header is taken after the write's ``reg_ack`` has risen, and to no unit
-whose header was taken before ``reg_req`` rose. A header taken between
-those two points may see the write or not. Because a header waits in the
-staging FIFO while the previous unit owns the banks, the host cannot see
-when it is taken. A write that must apply to unit k and not to unit k-1
-is therefore made after the first tree word of unit k-1 has appeared, and
-the header of unit k is sent only after its acknowledge.
+The clk side holds a copy of the whole configuration, ENABLE included.
+Every write to PIC_SIZE, SPLIT_RULES, CONTROL or a rate register replaces
+that copy in one piece with the current values of all these registers.
+The engine takes the configuration at each unit header that it takes from
+the record stream, and it takes a header only while its copy of ENABLE is
+1. While ENABLE is 0 a header waits at the head of the staging FIFO, as it
+does while the banks are owned, and the records behind it fill the FIFO
+and then wait at the port. A unit whose header has been taken is completed
+with the configuration taken at its header, whatever ENABLE or the other
+registers become.
 
-The clk side's copy of the configuration has no reset and is unknown
-after power-on until the defaults have crossed. The port answers no
-request until then, so the host sends the first header only after the
-port has answered one request.
+A write applies to every unit whose header is taken after the write's
+``reg_ack`` has risen, and to no unit whose header was taken before
+``reg_req`` rose. A header taken between those two points may see the
+write or not. Because a header waits in the staging FIFO while the
+previous unit owns the banks, the host cannot see when it is taken. A
+write that must apply to unit k and not to unit k-1 is therefore made
+after the first tree word of unit k-1 has appeared, and the header of
+unit k is sent only after its acknowledge.
+
+After ``reg_rst_n``, at power-on or alone, ENABLE is 0. The host programs
+PIC_SIZE, SPLIT_RULES and the rates first and then writes CONTROL with
+ENABLE = 1. No header is taken before the acknowledge of that write, and
+every header taken after it sees the whole programming. Headers may be
+sent at any time before, and they wait.
+
+While ENABLE is 1, each write takes effect on its own, so a unit whose
+header is taken between two writes of a sequence sees the first and not
+the second. A host that must keep units from seeing a mixed configuration
+writes ENABLE = 0 first and waits for its acknowledge. Headers taken
+before that acknowledge follow the rule above, and no later header is
+taken. The host then programs the registers and writes ENABLE = 1.
 
 
 --------------------------------------------------------------------------
@@ -391,7 +413,10 @@ the pin is low (edge 1).
 
 The pin must be held low for at least 4 cycles of its clock, with the
 clock running. After either reset every control output is known (0 or 1)
-from edge 3 on.
+from edge 3 on. At power-on both pins are low together, and ``rst_n``
+must stay low until the reg_clk reset is in effect (edge 3 of
+``reg_rst_n``), because the clk side's copy of ENABLE is cleared only by
+the reg_clk reset.
 
 The reset pins are asynchronous to their clocks. In mode ``func`` each
 pin must reach the first flop of its synchronizer within 1 ns, with no
@@ -425,8 +450,9 @@ The effect of a clk reset on each interface is given below.
 |                              | clk reset, so a write in flight is captured and          |
 |                              | acknowledged as usual.                                   |
 +------------------------------+----------------------------------------------------------+
-| Configuration                | Kept. The next header takes the configuration held       |
-|                              | before the reset, or a later write.                      |
+| Configuration                | Kept, ENABLE included. The next header is taken with no  |
+|                              | register write, and takes the configuration held before  |
+|                              | the reset, or a later write.                             |
 +------------------------------+----------------------------------------------------------+
 | STATUS                       | Kept. Both counts go on through the reset, and records   |
 |                              | discarded after it add to the format error count.        |
@@ -452,10 +478,12 @@ The effect of a reg_clk reset on each interface is given below.
 | Registers                    | Return to their reset values. An access interrupted by   |
 |                              | the reset has no effect and must be repeated.            |
 +------------------------------+----------------------------------------------------------+
-| Configuration                | The engine keeps the configuration it last took. A       |
-|                              | header taken before the defaults have crossed takes the  |
-|                              | clk side's earlier copy, which may hold a write cut by   |
-|                              | the reset, and later headers take the defaults.          |
+| Configuration                | The clk side's ENABLE returns to 0 within the bound      |
+|                              | given below the table, and no header is taken after that |
+|                              | until the host writes ENABLE = 1 again.                  |
+|                              | The rest of the clk side's copy takes the defaults when  |
+|                              | they cross. A unit whose header was taken before is      |
+|                              | completed with the configuration taken at its header.    |
 +------------------------------+----------------------------------------------------------+
 | West and east ports          | Unaffected. A unit in progress is decided and sent with  |
 |                              | the configuration taken at its header.                   |
@@ -463,10 +491,23 @@ The effect of a reg_clk reset on each interface is given below.
 | STATUS                       | Both counts restart from 0 and STATUS reads 0.           |
 +------------------------------+----------------------------------------------------------+
 
+The bound is counted in rising edges of clk, where edge 1 is the first
+after edge 2 of ``reg_rst_n`` (section 7.1), at which the synchronized
+reg_clk reset rises. A header can be taken up to edge 4, and no header is
+taken from edge 5 on. Where the first synchronizer stage misses the rise,
+each of these edges comes one later (5 and 6). A header accepted at the
+west port is taken two edges later at the earliest, so a header accepted
+at edge 2 (3) or earlier may be taken, and one accepted later waits for
+ENABLE. A header taken within the bound is decided with the clk side's
+copy held before the reset, which may include a write cut by the reset.
+With the clock periods of the Sarissa-PDE Specification, section 6.1,
+edge 6 comes before edge 3 of ``reg_rst_n``, so no header is taken once
+the reg_clk reset is in effect at the register port.
+
 A reset of both clocks returns the engine to its state after power-on,
 except that the clk side keeps its copy of the configuration until the
-defaults cross. The defaults are in effect from the first header sent
-after the register port has answered a request (section 5.3).
+defaults cross. No header is taken until the host has written ENABLE = 1
+(section 5.3).
 
 
 --------------------------------------------------------------------------

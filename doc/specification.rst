@@ -341,7 +341,8 @@ below fix who owns each of them. Together they keep a unit from
 overwriting data that an earlier unit has not finished with.
 
 1. The banks are free at reset. A header is taken only while the banks
-   are free, and from then on they belong to that unit.
+   are free and the clk side's copy of ENABLE is 1, and from then on the
+   banks belong to that unit.
 2. The chroma store belongs to a unit from the moment its end record is
    taken until its last chroma beat is accepted. Chroma records and end
    records are taken only while the store is free, so the next unit's
@@ -557,10 +558,11 @@ end record without a header as a format error. The next complete unit is
 decided normally, and its first tree word and first chroma beat carry
 the first-of-unit flag.
 
-The register block and both clk-side copies of the configuration keep
-their values, so the engine needs no new register writes. The
-configuration handshake and the status counters take no clk reset, so a
-register write in flight completes normally and STATUS keeps its counts.
+The register block and both clk-side copies of the configuration, ENABLE
+included, keep their values, so the next header is taken with no new
+register write. The configuration handshake and the status counters take
+no clk reset, so a register write in flight completes normally and STATUS
+keeps its counts.
 
 6.4  Reset of reg_clk alone
 ===========================
@@ -569,19 +571,23 @@ A reset of reg_clk alone returns the registers to their defaults and holds
 the register port off (``reg_ack`` 0, requests ignored) until the defaults
 have been transferred to the clk side. The transfer of defaults starts
 only once the acknowledge of any interrupted transfer has returned to 0.
-The engine keeps the configuration it last took. A header taken before
-the defaults have crossed takes the clk side's earlier copy, which may
-hold a write cut by the reset, and every later header takes the
-defaults. The status counters on the clk side are cleared as well,
-through their own synchronizer, so STATUS reads 0.
+The clk side's copy of ENABLE is cleared through the synchronizer of the
+status counters, and the ingress registers it once more before it gates
+a header, so a header can still be taken for a few clk cycles after the
+reg_clk reset has been synchronized. Such a header is decided with the
+clk side's earlier copy, which may hold a write cut by the reset. After
+that no header is taken until the host writes ENABLE = 1, and the unit
+in progress is completed with the configuration taken at its header. The
+Sarissa-PDE Interface, section 7.3, gives the edges. The status counters
+on the clk side are cleared as well, so STATUS reads 0.
 
 6.5  Configuration and status crossing
 ======================================
 
-The register block holds the configuration (698 bits) as the data of a
-four-phase request and acknowledge handshake. The request passes a
-two-flop synchronizer into clk and the acknowledge passes one back into
-reg_clk. The clk side captures the configuration into its received copy
+The register block holds the configuration (699 bits, ENABLE included)
+as the data of a four-phase request and acknowledge handshake. The
+request passes a two-flop synchronizer into clk and the acknowledge
+passes one back into reg_clk. The clk side captures the configuration into its received copy
 when it sees the request, and loads its active copy from the received copy
 in the cycle a header is taken. The held data is stable for the whole
 handshake and its path is bounded by a maximum delay of one clk period.
@@ -589,10 +595,14 @@ The status crosses the other way in the same manner. The clk side holds
 a 32-bit snapshot and sends it whenever it changes and no transfer is in
 flight.
 
-The received copy has no reset, so after power-on it is unknown until the
-first transfer of defaults. The host must therefore send the first header
-only after the register port has answered a request, because the port
-answers nothing until the defaults have crossed.
+The received copy has no reset, so that it survives a clk reset, and after
+power-on it is unknown until the first transfer of defaults. Its ENABLE
+bit is the exception. It is cleared by the reg_clk reset through the
+status synchronizer, loaded at every capture and not touched by the clk
+reset. The ingress takes no header while it is 0, so no unit is decided
+with an unknown configuration, and the host's write of ENABLE = 1 carries
+every earlier write across in the same capture. The active copy is loaded
+only when a header is taken, so it too is known before any unit uses it.
 
 6.6  Modes and scan
 ===================
