@@ -626,16 +626,38 @@ Total      32      9,135        at most 288
 6.7  Clock gating and idle power
 ================================
 
-A clock gate sits at the root of each unit's subtree, and station gates
-are nested below it. With no input every gate is closed except those of
-the ingress control, the walker's idle state and the crossing. The
-requirement limits idle standard-cell power (clock running, no input) to
-15% of full load. Both figures are taken at SS, 100 C, where leakage is
-six to fourteen times that at TT. Leakage alone would then be about 10%
-of full load with free use of SLVT, so the leakage budget is part of the
-idle target. Flops and clock buffers are LVT or RVT, SLVT is used only on
-paths that need it (28% of cells at most), and Vt is recovered by slack
-after routing. TT figures are reported beside the SS ones.
+Each unit closes its clock at the root of its own subtree whenever it has
+no work. The gates that were built are listed below, each a kit clock
+gate behind the ``clock_gate`` wrapper. The register block and the
+crossing gate each group of registers on its own load enable.
+
+=====================  ==========  ==================================================
+Module                 Gates       Instances
+=====================  ==========  ==================================================
+``record_ingress``     2           ``u_port_gate``, ``u_datapath_gate``
+``cost_lane``          1 a lane    ``u_clock_gate``
+``node_walker``        1           ``u_clock_gate``
+``legality_unit``      1           ``u_clock_gate``
+``cost_banks``         1           ``u_clock_gate``
+``chroma_rollback``    1           ``u_store_gate``
+``output_writer``      2           ``u_control_gate``, ``u_output_gate``
+``reg_block``          56          ``u_pic_size_gate``, ``u_split_gate``, 54 ``u_rate_gate``
+``config_sync``        5           received, active, counter, snapshot, status copy
+Total                  69 + lanes  71 at two lanes
+=====================  ==========  ==================================================
+
+The plan also nested station gates below the unit gates, for the pipeline
+stations of the long buses. They were not built, because the idle target
+is met without them. The idle target of section 9 limits standard-cell
+power with the clock running and no input to 15% of full load at SS. On
+the routed layout of run 7 (commit 6de47eb), with its parasitics, idle
+power is 6.09% of full load at SS and 3.96% at TT. The split of both
+figures is given in the Sarissa-PDE Power datasheet.
+
+Leakage at SS, 100 C is six to fourteen times that at TT, so the leakage
+budget is part of the idle target. Synthesis and repair choose the Vt of
+each logic cell, the registers are RVT and the clock buffers LVT, and SLVT
+is held to 28% of cells at most (2.05% in run 7).
 
 
 --------------------------------------------------------------------------
@@ -648,27 +670,30 @@ after routing. TT figures are reported beside the SS ones.
 The outline is a 2:1 rectangle with the long side east-west, to fit the
 encoder's column between mode decision and reconstruction. The starting
 utilization is 50%, counted as the synthesized standard-cell area plus the
-macro area over the core area. The outline was sized from the first
-synthesis of the full RTL, made at four lanes, and then frozen. Its
-derivation is given below.
+macro area over the core area. The outline was sized from the two-lane
+synthesis and then frozen. Its derivation is given below.
 
-==================================================  ===============
+==================================================  ====================
 Item                                                Value
-==================================================  ===============
-Standard cells, first synthesis at four lanes       7,790 um2
-Macros (section 5)                                  8,507 um2
-Core at 50% utilization                             32,594 um2
-Core, height rounded up to whole row pairs          258.12 x 126.90 um
-Core area                                           32,755 um2
-Die, with a 2.16 um core margin on every side       262.44 x 131.22 um
-==================================================  ===============
+==================================================  ====================
+Standard cells, two-lane synthesis                  6,420.6 um2
+Macros (section 5)                                  8,507.1 um2
+Core at 50% utilization                             29,855 um2
+Die height for a 2:1 die, 2.16 um core margin       125.42 um
+Core height, rounded up to 225 row pairs            121.50 um
+Die                                                 251.64 x 125.82 um
+Core                                                247.32 x 121.50 um
+Core area                                           30,049 um2
+Starting utilization                                49.7%
+==================================================  ====================
 
 The core height is a whole number of 0.54 um row pairs, and the die, not
-the core, is held to 2:1 (ratio 1.99 to 2.01). With two lanes the
-synthesized cells take 6,443 um2, so the floorplan check measures 45.6%
-at the synthesized flop area and 47.6% once the flops are swapped for scan
-flops (SDFHx1, 0.3645 um2, against 0.2916 um2 for DFFHQNx1). The outline
-was kept when the lane count was set, because the die was already frozen.
+the core, is held to 2:1. The flops are swapped for scan flops after the
+floorplan (SDFHx1, 0.3645 um2, against 0.2916 um2 for DFFHQNx1), which adds
+area that the starting utilization does not count. The die and core of
+the routed layout are given below, as read from its DEF.
+
+.. include:: generated/outline_core.rst
 
 7.2  Macro placement
 ====================
@@ -677,39 +702,46 @@ Data flows from west to east. Every macro group is built of mirrored
 pairs of columns. The west column of a pair, in MY, has its pins on its
 east side, the east column, in R0, has its pins on its west side, and the
 two share a 10.8 um pin channel that opens to the south. Only R0 and MY
-are used. The groups are listed below.
+are used. The groups of the routed layout are given below.
 
-===============  ==========================  ================  ==============================================
-Group            Macros                      Block (um)        Place
-===============  ==========================  ================  ==============================================
-Staging          4 x 256x64, 2 columns of 2  44.2 x 84.5       north-west, set back for the ``cin_*`` wires
-Banks            8 x 256x32, 4 pairs         110.1 x 42.0      middle of the north half, in order B0 to B7
-Chroma store     8 x 128x64, 2 columns of 4  44.2 x 88.0       north-east, set back for the east pin wires
-===============  ==========================  ================  ==============================================
+.. include:: generated/outline_groups.rst
 
-The chroma store has the ancestor copy (macros 0 to 3) in its west column
-and the children copy in its east column. The staging and chroma blocks
-are set back 10.8 um from the west and east core edges, and the bank row
-is centred between them. On the 258.12 um core that leaves 18.98 um on
-each side of the 110.08 um bank row. Macros stacked in a column stand
-0.54 um apart, because the lowest pin wire of the upper macro broke the
-M4 spacing rule to the macro below when they abutted. The ingress stands
-east of and below the staging block. The lanes, walker and legality unit
-lie directly south of the banks, so that every bank is
-within one station of every lane. The writer lies between the banks and
-the chroma store, with its stations south of the chroma store. The
-register block and the crossing take the middle of the south edge.
+The staging block stands at the north-west and the chroma store at the
+north-east, each set back 10.8 um from its core edge to leave room for
+the port registers of the west and east pins. The bank row, B0 to B7 from
+west to east, is centred between them, which leaves 13.58 um on each side
+of the 110.08 um row. The chroma store has the ancestor copy (macros 0 to
+3) in its west column and the children copy in its east column. Macros
+stacked in a column stand about 0.54 um apart, because the lowest pin wire
+of the upper macro broke the M4 spacing rule to the macro below when they
+abutted. The placer snaps each macro to a 0.048 um grid, so the gaps come
+to 0.528 to 0.576 um. Every macro of the routed layout is listed below.
 
-.. code-block:: text
+.. include:: generated/outline_macros.rst
 
-    +--------------------------------------------------------------------------+
-    |   +-------+       [B0|B1]  [B2|B3]  [B4|B5]  [B6|B7]          +-------+   |
-    |   |stage  |        lanes, walker, legality                   |chroma |   |
-    |   |MY | R0| ingress                                          |MY | R0|   |
-    |   +-------+                                        writer    +-------+   |
-    |   ingress stations      register block, crossing             stations   |
-    +--------------------------------------------------------------------------+
-     west: cin_*          south: reg_*, scan_*, clocks, resets        east: tree_*, chroma_*
+Only the macros and the pins are placed by script, and global placement
+places the standard cells. Where it placed each unit in run 7 is given
+below, as the range that holds the middle 80% of the unit's cells.
+Repair and clock buffers are not counted. Cells that synthesis left
+without a unit name take the unit of the cells they share signal nets
+with.
+
+.. include:: generated/outline_units.rst
+
+The ingress lies east of the staging block and under the west half of the
+bank row, the bank logic directly south of the banks, and the two lanes
+under the bank row. The walker, its node table and the legality unit run
+along the south edge, mostly in the east, with the writer between the
+lanes and the chroma store and the rollback logic around the chroma
+store. The lane buses meet 1.0 GHz with the one station of section 4.3 on
+this placement. The plan put the register block and the crossing at the
+middle of the south edge. Placement put them in the south-west corner, as
+far as about 150 um from the register port pins, which stay at the middle
+of the edge, and the register port meets its 5 ns budget with that wire.
+The picture below is drawn from the DEF of run 7 by
+``scripts/unit_picture.py``.
+
+.. image:: images/units.png
 
 Rows narrowed by the pin channels get no taps from the stock tap step,
 so the floorplan script places taps in the channels. Each channel leaves
@@ -778,35 +810,45 @@ clock gates. It lowered the flow's estimate of the static drop at SS on
 the first full-size floorplan from 3.5% (VDD) and 4.3% (VSS) to 2.5% on
 both rails.
 
-The macros are charged 34 mW (1.5 mW for each 256x32 or 128x64 macro and
-2.5 mW for each 256x64), almost all in the north half, where they load
-the grid with about 2.3 W/mm2. Single feed points on an alternating 40 um
-pitch would drop about 5 to 7%. Each rail therefore has its own 40 um
-bump grid, the two grids offset by half a pitch on the diagonal, and each
-bump feeds the block as the M9 strap segments under a 16 um pad, at
-points every 4 um. All of them are listed as power sources. On the
-262.44 by 131.22 um die each rail has 21 bumps and 156 feed points, and
-the 54 mA of macro current comes to about 2.6 mA a bump before the
-standard cells are added.
+The flow's estimate charges the macros 34 mW (1.5 mW for each 256x32 or
+128x64 macro and 2.5 mW for each 256x64), almost all in the north half.
+Single feed points on an alternating 40 um pitch would drop about 5 to 7%.
+Each rail therefore has its own 40 um bump grid, the VDD grid aligned 10
+um south-west of the die centre and the VSS grid 10 um north-east of it,
+so the two are offset by half a pitch on the diagonal. Each bump feeds its
+rail at points every 4 um along the M9 straps of that rail under a 16 um
+pad, and all of them are the power sources of the IR check. On the 251.64
+by 125.82 um die the feed points come out as given below, so the 54 mA of
+macro current comes to about 3.0 mA a bump before the standard cells are
+added.
+
+.. include:: generated/bumps_rails.rst
 
 The static drop limit is 3% of 0.63 V, 18.9 mV on each rail at SS. The
 block is the only level of the hierarchy here and the sources stand on
-its own M9, so the whole limit is its own. The block's estimated drop and
-the share left to the chip are given in the Sarissa-PDE Integration
-Notes, section 3.3. The sign-off IR check at SS is the measure, on the
-first floorplan and on every full run.
+its own M9, so the block is signed off against the whole limit, and the
+chip's share is what the block leaves. The sign-off IR check of run 7
+(commit 6de47eb) gave 7.68 mV (1.22%) on VDD and 6.33 mV (1.00%) on VSS
+with the workload power of that run. The macro part of that power comes
+from typical-only views, so both figures are estimates. The feed point of
+every bump and the chip's share are given in the Sarissa-PDE Integration
+Notes, section 3.
 
 7.6  Clock tree
 ===============
 
 Both clocks enter at the middle of the south edge. The clk tree is built
-below the root clock gates of the units, and the station gates hang below
-those. The macro clock pins are taken off their own branch and hung on
-the branch of the registers that they talk to, so that each macro and its
-registers are balanced. The tree builder's skew bound keeps the port
-registers close to the mean arrival that the port budgets count from.
-The reg_clk tree serves only the register block and its side of the
-crossing.
+below the unit clock gates of section 6.7, with no gates nested below
+them. The macro clock pins are taken off the net before the tree is built.
+The macros of each unit then get a branch of their own, one buffer at the
+centre of their clock pins and a leaf buffer beside each pin, hung on the
+unit's tree and sized to bring the pins nearest the mean register arrival
+at SS and FF. The bank macros remain about 50 ps later than the mean of
+their registers at SS, because their pins lie about 60 um from a unit
+tree of only two levels, and timing passes with it. The tree builder's
+skew bound keeps the port registers close to the mean arrival that the
+port budgets count from. The reg_clk tree serves only the register block
+and its side of the crossing.
 
 
 --------------------------------------------------------------------------
