@@ -8,7 +8,7 @@ Sarissa-PDE Integration Notes
 ===============================
 
 Sarissa-PDE is delivered as one flat hard block, ``sarissa``, in ASAP7.
-The die is 262.44 by 131.22 um, with the long side east-west, and holds 20
+The die is 251.64 by 125.82 um, with the long side east-west, and holds 20
 SRAM macros and two cost lanes. It runs on two asynchronous clocks, the
 core clock ``clk`` at 1.0 GHz and the register clock ``reg_clk`` at
 100 MHz. Signals use M1 to M7, and M8 and M9 carry only power. Mode
@@ -18,65 +18,75 @@ the ports are defined in the Sarissa-PDE Specification and the
 Sarissa-PDE Interface. These notes give what the chip needs to place,
 feed, clock, test and time the block.
 
+The routed database of run 7 (commit 6de47eb) gave SIGNOFF PASS in both
+modes at the slow, typical and fast corners. Every figure below is taken
+from that run unless another is named.
+
 
 --------------------------------------------------------------------------
 1  Hand-off views
 --------------------------------------------------------------------------
 
-The views are built by the project's Makefile from a clean checkout. Their
-state at this revision is given below. The routed database is being
-rebuilt at two lanes and signed off as run 7.
+The views are written by ``make views`` from the routed database into
+``build/views``. They are listed below.
 
-=========================  ==================================  ========================================
-View                       Source                              State
-=========================  ==================================  ========================================
-GDS                        ``build/views/sarissa.gds``         ``make views``, signed off (run 7)
-Netlist, routed            ``build/views/sarissa.v``           ``make views``, signed off (run 7)
-Netlist, synthesized       ``build/synth/sarissa.v``           ``make synth``
-LEF abstract               ``build/views/sarissa.lef``         ``make views``, from the routed database
-Liberty model per corner   ``build/views/sarissa_SS.lib``,     ``make views``, one session per corner
-                           ``_TT.lib``, ``_FF.lib``
-SPEF per corner            ``build/views/sarissa_SS.spef``,    ``make views``, one RC rule set, so the
-                           ``_TT.spef``, ``_FF.spef``          three files carry the same wires
-SDC, ``func`` and          ``build/views/sarissa_func.sdc``,   ``make views``, written by the timer at
-``shift``                  ``sarissa_shift.sdc``               SS with the port budgets as numbers
-Scan chain map             ``build/flow/scan_chains.tsv``      ``make place``
-Bus plan                   Sarissa-PDE Bus Plan                routed figures at two lanes
-Power figures              Sarissa-PDE README, targets table   run 7, SS, routed parasitics
-=========================  ==================================  ========================================
+=======================  ==========================================  ==========================================
+View                     File                                        Note
+=======================  ==========================================  ==========================================
+GDS                      ``sarissa.gds``                             routed layout with the cells merged
+LEF abstract             ``sarissa.lef``                             pins, supply straps and obstructions
+Netlist, routed          ``sarissa.v``                               with scan chains, clock tree and buffers
+Liberty model, SS        ``sarissa_SS.lib``                          timing model of the block at SS
+Liberty model, TT        ``sarissa_TT.lib``                          timing model of the block at TT
+Liberty model, FF        ``sarissa_FF.lib``                          timing model of the block at FF
+SPEF, SS, TT and FF      ``sarissa_SS.spef``, ``sarissa_TT.spef``,   one extraction, see below
+                         ``sarissa_FF.spef``
+SDC, ``func``            ``sarissa_func.sdc``                        functional mode
+SDC, ``shift``           ``sarissa_shift.sdc``                       scan shift mode
+Scan chain map           ``build/flow/scan_chains.tsv``              written at placement (``make place``)
+Bus plan                 Sarissa-PDE Bus Plan                        every bus over 100 um
+Power                    Sarissa-PDE Power                           full load and idle, by unit and corner
+=======================  ==========================================  ==========================================
 
-The source SDC files count the port budgets from the mean clock arrival at
-the port registers, which they take from a procedure of the sign-off
-command. The written copies give those budgets as numbers against the
-clock pins of the port registers, so they must be read with the routed
-netlist. The timing models leave out exceptions given with -through or
--to, which can make them tighter than the block. The chain map lists, for
-each chain, the position,
-instance, clock and capture edge of every scan flop.
+ASAP7 has one set of extraction rules, so the three SPEF files are
+written from the same extraction and carry the same wires. The corners
+differ only in their cell libraries. Each Liberty model is written in its
+own session from the functional SDC without its ``set_driving_cell``
+lines, because the model would otherwise count the driving cell of the
+clock port into every arc. The SDC files are written by the timer at SS
+from the source constraints, which count the port budgets from the mean
+clock arrival at the port registers. The written copies give those
+budgets as numbers against the clock pins of the port registers, so they
+must be read with the routed netlist. The chain map lists, for each chain,
+the position, instance, clock and capture edge of every scan flop.
+
+1.1  View read-back check
+=========================
+
+This check times a top level that holds the block once, from the LEF
+abstract and the Liberty model of each corner, and compares every port's
+setup, hold and clock-to-output figures with the routed block timed flat
+with its SPEF.
 
 
 --------------------------------------------------------------------------
 2  Outline, pins and layers
 --------------------------------------------------------------------------
 
-The core is inset 2.16 um from the die on every side. The macros stand in
-the north half: the staging macros as a column at the west, the eight
-banks in a row in the middle and the chroma macros as two columns at the
-east. No pin is placed on the north edge. The pins are placed by edge as
-given below. The ranges are those of the current placed layout, and the
-LEF abstract will be the reference.
+The die and the core of the routed layout are given below.
 
-=====  ==========================================  ====  =====  =======================================
-Edge   Ports                                       Pins  Layer  Place along the edge
-=====  ==========================================  ====  =====  =======================================
-West   ``cin_valid``, ``cin_data``, ``cin_ready``  258   M4     y = 42.9 to 128.9 um, beside staging
-East   ``tree_*`` (66), ``chroma_*`` (130)         196   M4     y = 2.1 to 116.9 um
-South  ``clk``, ``reg_clk``, ``rst_n``,            4     M5     within 4 um of the centre (x = 131.22)
-       ``reg_rst_n``
-South  ``reg_*`` port (83)                         83    M5     within 60 um of the centre
-South  ``scan_en``, ``scan_mode``, ``scan_in``,    66    M5     the rest of the edge
-       ``scan_out``
-=====  ==========================================  ====  =====  =======================================
+.. include:: generated/outline_core.rst
+
+The macros stand in the north half: the staging macros as two columns at
+the west, the eight banks in a row in the middle and the chroma macros as
+two columns at the east. Their places are listed in the Sarissa-PDE
+Specification, section 7.2. No pin is placed on the north edge. The
+signal pins of the LEF abstract are given below by side, and then by
+port, with the range of their centres along the edge.
+
+.. include:: generated/pins_sides.rst
+
+.. include:: generated/pins_ports.rst
 
 Signals of the block use M1 to M7 over the whole die, and its power mesh
 covers M8 and M9, so no chip signal can be routed across the block. Data
@@ -86,65 +96,73 @@ on it lie between the chip and the first flop.
 
 
 --------------------------------------------------------------------------
-3  Supplies
+3  Supplies and power
 --------------------------------------------------------------------------
 
 3.1  Nets and straps
 ====================
 
 The block has one supply net, ``VDD`` (0.63 V at SS), and one ground net,
-``VSS``. Both leave the block as M9 straps running north-south, 1.6 um
-wide, each net on an 8.0 um pitch with 2.4 um between a ``VDD`` and a
-``VSS`` strap. The grid below M9 is described in the Sarissa-PDE
-Specification, section 7.5.
+``VSS``. Both leave the block as M9 straps running north-south, as given
+below. A ``VDD`` strap and the ``VSS`` strap beside it are 2.4 um apart.
+The grid below M9 is described in the Sarissa-PDE Specification, section
+7.5.
+
+.. include:: generated/pins_supply.rst
 
 3.2  Bump plan
 ==============
 
 The block was analysed with each rail fed from its own 40 um bump grid.
-The ``VDD`` grid is aligned 10 um south-west of the die centre and the
-``VSS`` grid 10 um north-east of it, so the two are offset by half a
-pitch on the diagonal. Each bump feeds the M9 straps of its rail under a 16 um pad,
-at points every 4 um along each strap. The bump centres are listed below.
-The chip's bumps must stand on these grids, or the block's IR drop must
-be checked again with the chip's bump plan.
+The ``VDD`` grid is aligned 10 um south-west of the die centre, with bump
+centres at x = 35.82 + 40 i and y = 12.91 + 40 j um. The ``VSS`` grid is
+aligned 10 um north-east of it, at x = 15.82 + 40 i and y = 32.91 + 40 j
+um. Each bump feeds the M9 straps of its rail that pass under its 16 um
+pad, at points every 4 um along each strap. These feed points are the
+power sources of the sign-off IR check. They are counted below by rail.
 
-=====  ==================================  ======================  =====
-Rail   Bump x (um)                         Bump y (um)             Bumps
-=====  ==================================  ======================  =====
-VDD    1.22 + 40 k, k = 0 to 6             15.61, 55.61, 95.61     21
-VSS    21.22 + 40 k, k = 0 to 6            35.61, 75.61, 115.61    21
-=====  ==================================  ======================  =====
+.. include:: generated/bumps_rails.rst
 
-The feed points of both rails are written at placement as the power
-sources of the sign-off IR check (156 points a rail).
+The feed points of each bump are given below. The chip's bumps must stand
+on these grids, or the block's IR drop must be checked again with the
+chip's bump plan.
+
+.. include:: generated/bumps_points.rst
 
 3.3  IR drop budget
 ===================
 
-The static drop limit is 3% of 0.63 V, 18.9 mV on each rail at SS. The
-block's drop is measured from ideal sources at its feed points, so it
-leaves out the bumps, the package and any chip metal above M9, whose drop
-adds to it. The block is signed off against the whole 3%, and the chip's
-share is what the block leaves. The split on the current figures is
-given below.
+The static drop limit of the specification is 3% of 0.63 V, 18.9 mV on
+each rail at SS. The block's drop is measured from ideal sources at its
+feed points, so it leaves out the bumps, the package and any chip metal
+above M9, whose drop adds to it. The block is signed off against the
+whole 3%, and the chip's share is what the block leaves. The split on the
+sign-off figures is given below.
 
 ==============================================  ========  ========
 Part of the path                                VDD       VSS
 ==============================================  ========  ========
-Block, feed points to cells (estimate)          12.9 mV   13.3 mV
-Chip, supply to feed points, at most            6.0 mV    5.6 mV
-Limit                                           18.9 mV   18.9 mV
+Block, feed points to cells (estimate)          7.68 mV   6.33 mV
+Chip, supply to feed points, at most            11.22 mV  12.57 mV
+Limit                                           18.90 mV  18.90 mV
 ==============================================  ========  ========
 
-The block figures are the flow's estimate on the placed two-lane layout,
-with the macros charged 34 mW in all and every net toggling once in ten
-cycles. They will be replaced by the sign-off IR figures of the routed
-layout, and the chip's share shrinks or grows with them.
+The block figures were taken with the workload power of run 7, whose
+macro part comes from typical-only views, so they are estimates. The
+chip's share shrinks or grows with them.
+
+3.4  Power
+==========
+
+The sign-off measured 71.1 mW on the workload run, of which 62.9 mW is
+macro power (an estimate) and 2.8 mW is leakage. Idle standard-cell power
+is 6.09% of full load at SS and 3.96% at TT, against the specification's
+limit of 15% at SS. Power by unit, by corner and at idle is given in the
+Sarissa-PDE Power datasheet.
 
 
 --------------------------------------------------------------------------
-4  Clocks and resets
+4  Clocks, resets and bring-up
 --------------------------------------------------------------------------
 
 4.1  Clocks
@@ -162,12 +180,11 @@ Clock        ``func``     ``shift``     Uncertainty, setup and hold
 ===========  ===========  ============  =========================================
 
 Each clock has its own tree inside the block, from its pin at the middle
-of the south edge. On the current routed layout the clock report gives a
-mean insertion delay of 264 ps for ``clk`` (skew 20 ps) and 184 ps for
-``reg_clk`` (skew 10 ps) at SS, and 156 ps and 113 ps at FF. These
-figures are preliminary, and the Liberty models will carry the signed-off
-ones. The chip clocks the block's neighbours so that their registers meet
-the port budgets of section 7 against these arrivals.
+of the south edge. The sign-off measured a ``clk`` latency of 260.4 ps
+at SS, a clock skew of 23.9 ps and a skew of 9.4 ps among the port
+registers. The Liberty models carry the arrivals of each corner.
+The chip clocks the block's neighbours so that their registers meet the
+port budgets of section 7 against these arrivals.
 
 4.2  Resets
 ===========
@@ -178,29 +195,50 @@ passes a two-flop synchronizer inside the block. A reset must be held low
 for at least 4 cycles of its own clock with the clock running, because
 the scan flops have no asynchronous reset. In mode ``func`` the wire from
 each pin to its synchronizer is held within 1 ns inside the block, and
-the chip's reset needs no timing to either clock. The edge-by-edge
-behaviour at the ports is given in the Sarissa-PDE Interface, section
-7.1. What a reset of each domain does is summarized below.
+the chip's reset needs no timing to either clock. In mode ``shift`` the
+synchronizers are bypassed, and each reset pin is timed like the other
+south pins. The edge-by-edge behaviour at the ports is given in the
+Sarissa-PDE Interface, section 7. What a reset of each domain does is
+summarized below.
 
 ===========================  ===========================================================
 Reset                        Effect
 ===========================  ===========================================================
 ``rst_n`` alone              clears the engine and drops every ready and valid. The
                              unit in flight is lost on both sides. The registers and
-                             the configuration are kept, and the next complete unit is
-                             decided normally.
-``reg_rst_n`` alone          returns the registers to their defaults and holds the
-                             register port off until the defaults have crossed to the
-                             clk side. Units in flight are decided with the
-                             configuration that they took.
-Both                         the state after power-on
+                             the configuration, ENABLE included, are kept, and the
+                             next complete unit is decided with no register write.
+``reg_rst_n`` alone          returns the registers to their defaults, with ENABLE at
+                             0, and holds the register port off until the defaults
+                             have crossed to the clk side. A unit whose header was
+                             taken is completed. No later header is taken until the
+                             host writes ENABLE = 1 again.
+Both                         the state after power-on, brought up as in section 4.3
 ===========================  ===========================================================
 
-After power-on, or after a reset of both domains, the host must read any
-register and wait for its acknowledge before the first header is sent,
-because the clk side's copy of the configuration has no reset and holds
-the defaults only once they have crossed (Sarissa-PDE Interface, section
-5.3).
+4.3  Bring-up
+=============
+
+After power-on, or after a reset of both domains, the block is brought up
+in the order below (Sarissa-PDE Interface, sections 5.3 and 7.1).
+
+1. Hold ``scan_en`` and ``scan_mode`` at 0 and run both clocks.
+2. Pull ``rst_n`` and ``reg_rst_n`` low together. Hold each low for at
+   least 4 cycles of its own clock, and hold ``rst_n`` low until the
+   ``reg_clk`` reset is in effect (the third ``reg_clk`` edge after
+   ``reg_rst_n`` fell), because the clk side's copy of ENABLE is cleared
+   only by the ``reg_clk`` reset. Then release both.
+3. Program PIC_SIZE, SPLIT_RULES and the rate registers. Every access is
+   acknowledged, and the port answers the first one only after the
+   defaults have crossed to the clk side.
+4. Write CONTROL with ENABLE = 1 and wait for its acknowledge. No header
+   is taken before that acknowledge, and every header taken after it sees
+   the whole configuration. Units may be sent earlier, and they wait in
+   the staging FIFO and then at the port.
+
+To change the configuration between units without a unit seeing part of
+it, the host writes ENABLE = 0, waits for its acknowledge, programs the
+registers and writes ENABLE = 1 again.
 
 
 --------------------------------------------------------------------------
@@ -209,9 +247,10 @@ the defaults only once they have crossed (Sarissa-PDE Interface, section
 
 The block has full scan in 32 chains, each in one clock domain, stitched
 by location after placement. ``scan_in[n]`` feeds chain n and
-``scan_out[n]`` returns it. On the current placed layout 29 chains of 287
-or 288 flops hold the clk domain and 3 chains of 270 the reg_clk domain
-(Sarissa-PDE Specification, section 6.6).
+``scan_out[n]`` returns it. In run 7, 29 chains of 287 or 288 flops hold
+the clk domain and 3 chains of 270 the reg_clk domain (Sarissa-PDE
+Specification, section 6.6), so a full load takes 288 shift cycles, 2.9 us
+at 100 MHz.
 
 The scan flop of the kit has only an inverted output, and each flop feeds
 the next from it, so the chains invert. The polarity at ``scan_out``
@@ -230,9 +269,17 @@ Port            ``func``     ``shift``      Function
 ``scan_out``    don't care   chain outputs  timed at 5 ns against both clocks in ``shift``
 ==============  ===========  =============  ===================================================
 
-Only the two modes are constrained. A capture with ``scan_mode`` at 1 and
-``scan_en`` at 0 has not been timed or simulated, and a test program that
-needs it must have it added.
+Shift runs at 100 MHz on both clocks. Capture (``scan_mode`` at 1 and
+``scan_en`` at 0) is not a mode of the specification's limits, so it has
+no constraints of its own and the sign-off did not time it.
+
+5.1  Scan capture check
+=======================
+
+This check loads seeded values through every chain of the routed netlist,
+pulses one capture edge with ``scan_en`` at 0, unloads the chains and
+compares each sampled flop with the value at its data input before the
+edge.
 
 
 --------------------------------------------------------------------------
@@ -245,10 +292,11 @@ The host raises ``reg_req`` with ``reg_write``, ``reg_addr`` and
 ``reg_wdata`` stable, the block raises ``reg_ack`` with ``reg_rdata``
 valid for a read, the host lowers ``reg_req``, and the block lowers
 ``reg_ack``. While ``clk`` runs, every access is acknowledged within 16
-``reg_clk`` cycles. A configuration write is acknowledged only once the
-clk side has captured it, so it applies to every unit whose header is
-taken after the acknowledge. The register map and the full protocol are
-in the Sarissa-PDE Interface, section 5.
+``reg_clk`` cycles. A write to PIC_SIZE, SPLIT_RULES, CONTROL or a rate
+register is acknowledged only once the clk side has captured it, so it
+applies to every unit whose header is taken after the acknowledge. The
+register map and the full protocol are in the Sarissa-PDE Interface,
+section 5.
 
 
 --------------------------------------------------------------------------
@@ -269,22 +317,27 @@ register to pin, without a clock. The reset pins are covered in section
 
 
 --------------------------------------------------------------------------
-8  Known limits
+8  Estimates and known limits
 --------------------------------------------------------------------------
 
-The limits below apply to this hand-off.
+The SRAM macros have typical-only Liberty views, so the figures below are
+estimates, at every corner:
 
-- The SRAM macros have typical-only Liberty views. Their timing carries a
-  10% derate in both modes, and every SRAM timing and power figure is an
-  estimate.
-- The routed database is being rebuilt at two lanes. The sign-off run,
-  the IR drop and the idle power ratio of that layout are still to be
-  recorded, and the GDS, netlist and clock figures given here are
-  preliminary.
-- The LEF abstract, the Liberty models, the SPEF files and the stand-alone
-  SDC copies have no hand-off target yet.
-- The outline was sized from the four-lane netlist. At two lanes the
-  starting utilization is 45.6%, against the 50% target (Sarissa-PDE
-  Specification, section 7.1).
-- The long buses are routed on M2 to M7, not on the upper layers that the
-  plan named (Sarissa-PDE Bus Plan, section 4).
+- the timing of every path into or out of a macro, which carries the 10%
+  derate that the sign-off applies to the macros in both modes
+- the macro arcs of the Liberty models
+- the macro power (62.9 of the 71.1 mW of section 3.4)
+- the static IR drop of section 3.3, which rests on that power
+
+The other limits of this hand-off are listed below.
+
+- Run 7 was built from the RTL of commit f008c71, which has no CONTROL
+  register. The bring-up of section 4.3 is that of the current RTL. The
+  views and the figures of these notes come from run 7 and must be
+  written again from a database built from the current RTL.
+- The DRC deck of the sign-off ran on a sample of 68 of the die's 338
+  windows. The SRAM macros are black boxes in DRC and LVS.
+- Scan capture is not timed (section 5).
+- The long buses are routed on M2 to M7, not only on the upper layers
+  that the plan named (Sarissa-PDE Bus Plan).
+- Lane counts other than two were simulated but not laid out.
