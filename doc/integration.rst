@@ -45,7 +45,7 @@ SDC, ``func``            ``sarissa_func.sdc``                        functional 
 SDC, ``shift``           ``sarissa_shift.sdc``                       scan shift mode
 Scan chain map           ``build/flow/scan_chains.tsv``              written at placement (``make place``)
 Bus plan                 Sarissa-PDE Bus Plan                        every bus over 100 um
-Power                    Sarissa-PDE Power                           full load and idle, by unit and corner
+Power                    Sarissa-PDE Power Datasheet                 full load and idle, by unit and corner
 =======================  ==========================================  ==========================================
 
 ASAP7 has one set of extraction rules, so the three SPEF files are
@@ -158,7 +158,7 @@ The sign-off measured 71.1 mW on the workload run, of which 62.9 mW is
 macro power (an estimate) and 2.8 mW is leakage. Idle standard-cell power
 is 6.09% of full load at SS and 3.96% at TT, against the specification's
 limit of 15% at SS. Power by unit, by corner and at idle is given in the
-Sarissa-PDE Power datasheet.
+Sarissa-PDE Power Datasheet.
 
 
 --------------------------------------------------------------------------
