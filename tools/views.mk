@@ -70,3 +70,133 @@ $(VIEWS_MODELS): views-model-%: views-prepare
 	VIEWS_OUTPUT=$(VIEWS_DIR)/sarissa_$*.lib \
 	  $(VIEWS_RUN) > $(VIEWS_WORK)/model_$*.log 2>&1 \
 	  || { tail -20 $(VIEWS_WORK)/model_$*.log; exit 1; }
+
+# ============================================================================
+# Read-back checks of the views
+# ============================================================================
+
+# The checks read the views and the routed layout and write only into
+# VIEWS_CHECK_DIR.  Like the views, they never start the flow.
+VIEWS_CHECK_DIR     ?= $(BUILD)/views_check
+VIEWS_CHECK_CORNERS ?= SS TT FF
+VIEWS_CHECK_DEF     ?= $(PNR_WORK)/final.def
+VIEWS_CHECK_TIMING   = $(addprefix views-timing-,$(VIEWS_CHECK_CORNERS))
+VIEWS_PYTHON        ?= $(or $(PYTHON_EXE),python3)
+
+.PHONY: views-check views-timing views-timing-bad views-abstract views-abstract-bad \
+        eq-final $(VIEWS_CHECK_TIMING)
+
+views-check: views-timing views-timing-bad views-abstract views-abstract-bad eq-final
+
+# Under make signoff the checks read the views that it has just written
+ifneq ($(filter signoff,$(MAKECMDGOALS)),)
+views-check $(VIEWS_CHECK_TIMING) views-timing-bad views-abstract views-abstract-bad eq-final: views
+endif
+
+# ============================================================================
+# Port timing, model against flat
+# ============================================================================
+
+# Cell Liberty of one corner: every Vt, then the macros
+views_corner_libs = $(foreach vt,LVT RVT SLVT, \
+  $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib) \
+  $(foreach macro,$(MACROS),$(LIB_DIR)/$(macro).lib)
+
+# The tolerance covers the interpolation of the model's tables between
+# load points, against the exact load of flat timing.
+PORT_TIMING_TOLERANCE ?= 2.0
+PORT_TIMING_WORK       = $(VIEWS_CHECK_DIR)/port_timing
+PORT_TIMING_RUN        = $(PNR_EXE) -no_init -no_splash -threads 4 -exit scripts/views_timing.tcl
+
+# $(1) side, $(2) corner, $(3) netlist, $(4) top, $(5) SDC, $(6) output,
+# $(7) block Liberty for the model side
+define port_timing
+PORT_TIMING_SIDE=$(1) PORT_TIMING_CORNER=$(2) PORT_TIMING_NETLIST=$(3) PORT_TIMING_TOP=$(4) \
+PORT_TIMING_SDC=$(5) PORT_TIMING_OUTPUT=$(6) PORT_TIMING_SPEF=$(VIEWS_DIR)/sarissa_$(2).spef \
+PORT_TIMING_BLOCK_LEF=$(VIEWS_DIR)/sarissa.lef PORT_TIMING_BLOCK_LIB=$(7) \
+PORT_TIMING_LEFS="$(PLACED_LEFS)" PORT_TIMING_LIBS="$(call views_corner_libs,$(2))" \
+  $(PORT_TIMING_RUN) > $(basename $(6)).log 2>&1 \
+  || { tail -20 $(basename $(6)).log; exit 1; }
+endef
+
+views-timing: $(VIEWS_CHECK_TIMING)
+
+$(PORT_TIMING_WORK)/top.v: FORCE
+	@test -n "$(PNR_EXE)" || { echo "laypnr is not on PATH"; exit 1; }
+	@for file in $(VIEWS_DIR)/sarissa.lef $(VIEWS_DIR)/sarissa.v; do \
+	  test -r $$file || { echo "$$file is missing: run make views first"; exit 1; }; \
+	done
+	mkdir -p $(PORT_TIMING_WORK)
+	python3 scripts/views_top.py $(VIEWS_DIR)/sarissa.lef $(PORT_TIMING_WORK)/top.v
+	grep -v "^ *set_driving_cell" constraints/func.sdc > $(PORT_TIMING_WORK)/flat.sdc
+	grep -E "^(create_clock|set_case_analysis|set_load|set_timing_derate) " constraints/func.sdc \
+	  > $(PORT_TIMING_WORK)/top.sdc
+
+$(VIEWS_CHECK_TIMING): views-timing-%: $(PORT_TIMING_WORK)/top.v
+	@for file in $(VIEWS_DIR)/sarissa_$*.lib $(VIEWS_DIR)/sarissa_$*.spef; do \
+	  test -r $$file || { echo "$$file is missing: run make views first"; exit 1; }; \
+	done
+	$(call port_timing,flat,$*,$(VIEWS_DIR)/sarissa.v,sarissa,$(PORT_TIMING_WORK)/flat.sdc,$(PORT_TIMING_WORK)/flat_$*.tsv)
+	$(call port_timing,model,$*,$(PORT_TIMING_WORK)/top.v,sarissa_top,$(PORT_TIMING_WORK)/top.sdc,$(PORT_TIMING_WORK)/model_$*.tsv,$(VIEWS_DIR)/sarissa_$*.lib)
+	python3 scripts/views_compare.py $(PORT_TIMING_WORK)/model_$*.tsv $(PORT_TIMING_WORK)/flat_$*.tsv \
+	  --tolerance $(PORT_TIMING_TOLERANCE) | tee $(PORT_TIMING_WORK)/compare_$*.log; \
+	  exit $${PIPESTATUS[0]}
+
+# A model with one setup arc raised beyond the tolerance must fail
+views-timing-bad: views-timing-SS
+	python3 scripts/views_faults.py shift-arc $(VIEWS_DIR)/sarissa_SS.lib $(PORT_TIMING_WORK)/bad_SS.lib \
+	  --pin "cin_data[0]" --arc setup_rising --ps 10
+	$(call port_timing,model,SS,$(PORT_TIMING_WORK)/top.v,sarissa_top,$(PORT_TIMING_WORK)/top.sdc,$(PORT_TIMING_WORK)/bad_SS.tsv,$(PORT_TIMING_WORK)/bad_SS.lib)
+	python3 scripts/views_compare.py $(PORT_TIMING_WORK)/bad_SS.tsv $(PORT_TIMING_WORK)/flat_SS.tsv \
+	  --tolerance $(PORT_TIMING_TOLERANCE) > $(PORT_TIMING_WORK)/compare_bad.log; \
+	  status=$$?; grep -E "^FAULT|^port timing" $(PORT_TIMING_WORK)/compare_bad.log; test $$status -eq 1
+	grep -q "^FAULT cin_data\[0\] setup requirement on clk" $(PORT_TIMING_WORK)/compare_bad.log
+
+# ============================================================================
+# LEF abstract against the routed DEF
+# ============================================================================
+
+ABSTRACT_CHECK = $(VIEWS_PYTHON) scripts/views_abstract.py
+
+views-abstract:
+	mkdir -p $(VIEWS_CHECK_DIR)
+	$(ABSTRACT_CHECK) $(VIEWS_DIR)/sarissa.lef $(VIEWS_CHECK_DEF) --lefs $(PLACED_LEFS) | tee $(VIEWS_CHECK_DIR)/abstract.log; \
+	  exit $${PIPESTATUS[0]}
+
+# An abstract with one pin moved by 1 um must fail
+views-abstract-bad:
+	mkdir -p $(VIEWS_CHECK_DIR)
+	python3 scripts/views_faults.py move-pin $(VIEWS_DIR)/sarissa.lef $(VIEWS_CHECK_DIR)/bad.lef \
+	  --pin "cin_data[0]" --um 1
+	$(ABSTRACT_CHECK) $(VIEWS_CHECK_DIR)/bad.lef $(VIEWS_CHECK_DEF) --lefs $(PLACED_LEFS) > $(VIEWS_CHECK_DIR)/abstract_bad.log; \
+	  status=$$?; grep -E "^FAULT pin|^abstract check" $(VIEWS_CHECK_DIR)/abstract_bad.log; test $$status -eq 1
+	grep -q "^FAULT pin cin_data\[0\] on M4" $(VIEWS_CHECK_DIR)/abstract_bad.log
+
+# ============================================================================
+# Equivalence of the hand-off netlist
+# ============================================================================
+
+# As the placed netlist: scan is compared in functional mode, with the
+# scan outputs taken off both designs.
+EQ_FINAL_DIR     = $(VIEWS_CHECK_DIR)/eq_final
+EQ_FINAL_NETLIST ?= $(VIEWS_DIR)/sarissa.v
+
+eq-final:
+	@for file in $(EQ_FINAL_NETLIST) $(SYNTH_DIR)/sarissa.v; do \
+	  test -r $$file || { echo "$$file is missing"; exit 1; }; \
+	done
+	rm -rf $(EQ_FINAL_DIR) && mkdir -p $(EQ_FINAL_DIR)/in
+	gatesyn ref --top sarissa $(SS_LIB_FLAGS) --remove-port scan_out --findings $(EQ_FINAL_DIR)/in/ref.found \
+	  -o $(EQ_FINAL_DIR)/in/ref.v $(RTL_FILES) > $(EQ_FINAL_DIR)/ref.log 2>&1 \
+	  || { tail -20 $(EQ_FINAL_DIR)/ref.log; exit 1; }
+	python3 - $(EQ_FINAL_NETLIST) $(EQ_FINAL_DIR)/in/net.v <<< "$$remove_scan_out"
+	cp -r $(SYNTH_DIR)/stages $(EQ_FINAL_DIR)/in/stages
+	{ echo "$$equivalence_job"; echo "golden_x: $(call golden_x,$(EQ_FINAL_DIR)/in/ref.found)"; \
+	  echo "constants: {scan_en: 0}"; } > $(EQ_FINAL_DIR)/job.yaml
+	cd $$(realpath $(EQ_FINAL_DIR)) && eqcheck --config job.yaml > run.log 2>&1; \
+	  status=$$?; tail -5 run.log; test $$status -eq 0
+	touch $(EQ_FINAL_DIR)/pass
