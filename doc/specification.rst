@@ -652,7 +652,7 @@ is met without them. The idle target of section 9 limits standard-cell
 power with the clock running and no input to 15% of full load at SS. On
 the routed layout of run 7 (commit 6de47eb), with its parasitics, idle
 power is 6.09% of full load at SS and 3.96% at TT. The split of both
-figures is given in the Sarissa-PDE Power datasheet.
+figures is given in the Sarissa-PDE Power Datasheet.
 
 Leakage at SS, 100 C is six to fourteen times that at TT, so the leakage
 budget is part of the idle target. Synthesis and repair choose the Vt of
