@@ -230,6 +230,38 @@ $(eval $(call ci_step,floorplan,$(STEP_MAKE) check-floorplan,place))
 $(eval $(call ci_step,resetx,$(STEP_MAKE) resetx,synth))
 
 # =============================================================================
+# Documents from the layout
+# =============================================================================
+# The outline, pin, bump and unit tables and the unit picture are written
+# from the routed database and committed. They only read it, so they never
+# start the flow again.
+DOC_RUN       ?= run 7 (commit 6de47eb)
+DOC_GENERATED ?= doc/generated
+DOC_PICTURE   ?= doc/images/units.png
+DOC_BAD_DIR   := $(BUILD)/doc/layout-bad
+DOC_MACRO_LEFS = $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+DOC_CELL_LEFS  = $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+DOC_TABLES     = python3 scripts/layout_tables.py --def $(PNR_WORK)/final.def \
+                 --abstract $(VIEWS_DIR)/sarissa.lef $(addprefix --macro-lef ,$(DOC_MACRO_LEFS))
+
+.PHONY: doc-layout doc-layout-bad
+
+doc-layout:
+	$(DOC_TABLES) --sources signoff/power_sources.toml --run "$(DOC_RUN)" --out $(DOC_GENERATED)
+	python3 scripts/unit_picture.py --def $(PNR_WORK)/final.def \
+	  $(addprefix --lef ,$(DOC_CELL_LEFS) $(DOC_MACRO_LEFS)) \
+	  --title "sarissa, final.def of $(DOC_RUN), standard cells by unit" --out $(DOC_PICTURE) \
+	  --table $(DOC_GENERATED)/outline_units.rst --run "$(DOC_RUN)"
+
+# Power-source rails swapped: no feed point lies on its own strap
+doc-layout-bad:
+	rm -rf $(DOC_BAD_DIR) && mkdir -p $(DOC_BAD_DIR)
+	sed 's/sources\.VDD/sources.SWAP/; s/sources\.VSS/sources.VDD/; s/sources\.SWAP/sources.VSS/' \
+	  signoff/power_sources.toml > $(DOC_BAD_DIR)/power_sources.toml
+	if $(DOC_TABLES) --sources $(DOC_BAD_DIR)/power_sources.toml --run bad --out $(DOC_BAD_DIR); \
+	  then echo "layout tables passed swapped rails"; exit 1; fi
+
+# =============================================================================
 # Sign-off
 # =============================================================================
 # The netlist checks judge the routed netlist here, not the placed one.
