@@ -147,6 +147,7 @@ module record_ingress #(
     reg  [9:0]   chroma_count;
     reg  [3:0]   chroma_room;
     reg          header_enable;
+    reg          discarding;
 
     reg  [3:0]   station_cost_valid;
     reg  [3:0]   station_chroma_valid;
@@ -304,6 +305,11 @@ module record_ingress #(
 
     wire reject = reject_header | reject_cost | reject_chroma | reject_end | reject_reserved;
     wire single = take_header | take_end | reject;
+
+    // Records dropped while no unit is open form one run up to the next
+    // header, and the run counts as one format error. A clk reset in
+    // mid-unit would otherwise add one for every record of the cut unit.
+    wire reject_orphan = (reject_cost | reject_chroma | reject_end) & ~unit_open;
 
     // Every pending slot ahead of a run member is in the run too, so each slot
     // is judged against all pending slots ahead of it, and a run is the prefix
@@ -539,11 +545,18 @@ module record_ingress #(
             chroma_room   <= 4'b1111;
             unit_header   <= 1'b0;
             format_error  <= 1'b0;
+            discarding    <= 1'b0;
             chroma_wr_end <= 1'b0;
         end else begin
             unit_header   <= take_header;
-            format_error  <= reject;
+            format_error  <= reject & ~(reject_orphan & discarding);
             chroma_wr_end <= take_end;
+
+            if (take_header) begin
+                discarding <= 1'b0;
+            end else if (reject_orphan) begin
+                discarding <= 1'b1;
+            end
 
             if (take_header) begin
                 unit_open    <= 1'b1;
