@@ -130,18 +130,26 @@ carried to the output unchanged.
 2.3  Format errors
 ==================
 
-The records below are format errors. Each one adds 1 to the error count
-in STATUS, which stops at 255, and records around it are unaffected.
+The records below are format errors. Records around them are unaffected.
+The table gives what each adds to the error count in STATUS, which stops
+at 255.
 
-=============================================  ========================================
-Record                                         Outcome
-=============================================  ========================================
-reserved kind (6 to 15)                        ignored
-cost, chroma or end record with no open unit   dropped
-header inside an open unit                     ignored, the open unit goes on
-cost record after the cost phase has closed    dropped
-chroma record beyond the 768th                 dropped
-=============================================  ========================================
+=============================================  ================================  ============================
+Record                                         Outcome                           Count
+=============================================  ================================  ============================
+reserved kind (6 to 15)                        ignored                           1 each
+cost, chroma or end record with no open unit   dropped                           1 for the whole run
+header inside an open unit                     ignored, the open unit goes on    1 each
+cost record after the cost phase has closed    dropped                           1 each
+chroma record beyond the 768th                 dropped                           1 each
+=============================================  ================================  ============================
+
+A run is every cost, chroma and end record taken while no unit is open,
+from the first such record to the next header taken, however many
+records it holds. Reserved records within a run count apart and do not
+end it. A clk reset ends a run, so records of the cut unit after the reset
+start a new one. For example, a clk reset in the middle of a unit whose
+tail the source then sends adds exactly 1.
 
 An end record after fewer than 768 chroma records is not an error. It
 closes the unit, and the chroma words that were not sent keep whatever
@@ -437,9 +445,9 @@ The effect of a clk reset on each interface is given below.
 | West input                   | ``cin_ready`` is 0 while the reset is in effect. Records |
 |                              | already accepted, including those in the staging FIFO,   |
 |                              | are lost. After the reset the ingress discards records   |
-|                              | until a header, and counts an end record without a       |
-|                              | header as a format error. A header offered in the first  |
-|                              | cycle that ``cin_ready`` is high is taken.               |
+|                              | until a header, and counts them as one format error      |
+|                              | (section 2.3). A header offered in the first cycle that  |
+|                              | ``cin_ready`` is high is taken.                          |
 +------------------------------+----------------------------------------------------------+
 | East outputs                 | ``tree_valid`` and ``chroma_valid`` fall, even when a    |
 |                              | word is held by back-pressure. That word is withdrawn    |
@@ -454,8 +462,9 @@ The effect of a clk reset on each interface is given below.
 |                              | register write, and takes the configuration held before  |
 |                              | the reset, or a later write.                             |
 +------------------------------+----------------------------------------------------------+
-| STATUS                       | Kept. Both counts go on through the reset, and records   |
-|                              | discarded after it add to the format error count.        |
+| STATUS                       | Kept. Both counts go on through the reset, and the run   |
+|                              | of records discarded after it adds 1 to the format error |
+|                              | count.                                                   |
 +------------------------------+----------------------------------------------------------+
 
 7.3  Reset of reg_clk alone

@@ -553,10 +553,11 @@ bank and chroma-store ownership, the walker, the lanes, the writer and
 the rollback state. Every ready and valid drops, including a valid held
 by back-pressure, whose word is withdrawn. The unit in flight is lost on
 both sides, together with any records held in the staging FIFO. After the
-reset the ingress discards records until a header arrives, and counts an
-end record without a header as a format error. The next complete unit is
-decided normally, and its first tree word and first chroma beat carry
-the first-of-unit flag.
+reset the ingress discards records until a header arrives, and the
+discarded run counts as one format error, however long it is
+(Sarissa-PDE Interface, section 2.3). The next complete unit is decided
+normally, and its first tree word and first chroma beat carry the
+first-of-unit flag.
 
 The register block and both clk-side copies of the configuration, ENABLE
 included, keep their values, so the next header is taken with no new
