@@ -14,6 +14,8 @@ import subprocess
 import sys
 import time
 
+import doc_tables
+
 DBU_DEFAULT = 1000.0
 SCAN_PINS = {"SE", "SI"}
 SEQUENTIAL = re.compile(r"^(DFF|SDF|DHL|DLL|ICG)")
@@ -527,6 +529,8 @@ def read_plan(path):
         buses.append({
             "name": record["bus"],
             "width": record["width"],
+            "from": record.get("from", ""),
+            "to": record.get("to", ""),
             "stations": int(record["stations"]),
             "layers": layer_set(re.sub(r"\s*\bto\b\s*", "-", layers)),
             "layers_text": layers,
@@ -764,6 +768,76 @@ def read_slack(path):
 
 
 # ============================================================================
+# Document tables
+# ============================================================================
+
+def layer_text(layers):
+    """M2 M3 M4 as 'M2 to M4', and layers with a gap as a list."""
+    numbers = sorted(int(layer[1:]) for layer in layers if re.match(r"^M\d+$", layer))
+    if not numbers:
+        return "none"
+    if numbers == list(range(numbers[0], numbers[-1] + 1)) and len(numbers) > 1:
+        return "M%d to M%d" % (numbers[0], numbers[-1])
+    return ", ".join("M%d" % number for number in numbers)
+
+
+def write_tables(args, source, layout, results, buses, long_hops, faults):
+    label = doc_tables.run_label(args.run_name, source)
+    state = "routed" if layout.routed else "placed"
+    script = "scripts/bus_plan_check.py"
+
+    rows = []
+    for result in results:
+        bus = result["bus"]
+        found = result["found"]
+        if found is None:
+            stations = "not found (table %d)" % bus["stations"]
+        elif found == bus["stations"]:
+            stations = str(found)
+        else:
+            stations = "%d (table %d)" % (found, bus["stations"])
+        span = "-" if result["span"] is None else "%.0f" % result["span"]
+        hop = "-" if not result["hops"] else "%.0f" % max(h["length"] for h in result["hops"])
+        slack = "-" if result.get("slack") is None else "%.3f" % result["slack"]
+        layers = "not routed" if result.get("layers") is None else layer_text(result["layers"])
+        rows.append([bus["name"], bus["width"], bus["from"] or "-", bus["to"] or "-", stations, span, hop,
+                     slack, layers])
+    text = doc_tables.simple_table(
+        "Buses on the %s layout (%s)" % (state, label),
+        ["Bus", "Width", "From", "To", "Stations", "Span um", "Hop um", "Slack ns", "Layers"], rows)
+    if faults:
+        text += "\nThe check failed on this layout with the faults below.\n\n"
+        text += "".join("* ``%s``\n" % fault for fault in faults)
+    else:
+        text += "\nThe check passed on this layout, with slack at SS from %s.\n" % (
+            "the parasitics extracted from the routed wires" if layout.routed else "the placement estimate")
+    doc_tables.write_generated(args.tables, "bus_plan_buses.rst", script, text)
+
+    if layout.routed:
+        metals = sorted({layer for result in results for layer in result.get("share_map", {})},
+                        key=lambda layer: int(layer[1:]) if re.match(r"^M\d+$", layer) else 99)
+        rows = []
+        for result in results:
+            shares = result.get("share_map", {})
+            rows.append([result["bus"]["name"]] + ["%.0f" % shares[layer] if layer in shares else "0"
+                                                   for layer in metals])
+        text = doc_tables.simple_table("Routed length of each bus by layer, in percent (%s)" % label,
+                                       ["Bus"] + metals, rows)
+    else:
+        text = "The layout of %s is not routed, so no bus has a layer share.\n" % label
+    doc_tables.write_generated(args.tables, "bus_plan_layers.rst", script, text)
+
+    rows = []
+    for hop, entry in sorted(long_hops.items(), key=lambda item: -item[1]["length"]):
+        rows.append(["``%s``" % hop[0], "``%s``" % hop[1], "%.0f" % entry["length"], len(entry["bits"]),
+                     entry["wires"], covered(hop, buses) or "not in the table"])
+    text = doc_tables.simple_table(
+        "Register groups that reach over %.0f um (%s)" % (args.limit_um, label),
+        ["Driver", "Load", "Length um", "Bits", "Signals", "Bus"], rows)
+    doc_tables.write_generated(args.tables, "bus_plan_groups.rst", script, text)
+
+
+# ============================================================================
 # Main
 # ============================================================================
 
@@ -806,6 +880,8 @@ def main():
     parser.add_argument("--wire-um", type=float, default=40.0)
     parser.add_argument("--segment-um", type=float, default=10.0)
     parser.add_argument("--timeout", type=int, default=1800)
+    parser.add_argument("--tables", metavar="DIR", help="write the document tables of the result into DIR")
+    parser.add_argument("--run-name", help="name of the run, for the titles of the tables")
     args = parser.parse_args()
     args.lef = args.lef or default_lefs()
     args.lib = args.lib or default_libs()
@@ -864,6 +940,7 @@ def main():
             for layer, length in layout.nets[net]["layers"].items():
                 total[layer] = total.get(layer, 0.0) + length / layout.dbu
         wire = sum(total.values()) or 1.0
+        result["share_map"] = {layer: 100.0 * total[layer] / wire for layer in total}
         result["shares"] = " ".join("%s %.0f%%" % (layer, 100.0 * total[layer] / wire) for layer in sorted(total))
         outside = [layer for layer in result["layers"] if layer not in result["bus"]["layers"]]
         if outside:
@@ -938,6 +1015,8 @@ def main():
     report = "\n".join(lines)
     with open(report_path, "w") as handle:
         handle.write(report + "\n")
+    if args.tables:
+        write_tables(args, source, layout, results, buses, long_hops, faults)
     print(report)
     sys.exit(1 if faults else 0)
 

@@ -5,6 +5,7 @@
 
 import argparse
 import glob
+import json
 import os
 import re
 import shlex
@@ -133,7 +134,13 @@ def power(args, work, windows):
         "POWER_SPEF": os.path.abspath(args.spef) if args.spef else "",
         "POWER_SCOPE": SCOPE,
         "POWER_WINDOWS": " ".join("%s %s" % (name, os.path.abspath(windows[name][2])) for name, *_ in WINDOWS),
+        "POWER_INSTANCES": "",
     })
+    instance_dir = os.path.join(work, "instances")
+    if args.instances:
+        shutil.rmtree(instance_dir, ignore_errors=True)
+        os.makedirs(instance_dir)
+        environment["POWER_INSTANCES"] = os.path.abspath(instance_dir)
     for path in environment["POWER_LIBS_SS"].split() + environment["POWER_LIBS_TT"].split() + lefs():
         if not os.path.isfile(path):
             stop("no file " + path)
@@ -148,6 +155,12 @@ def power(args, work, windows):
     text = open(log_path).read()
     if status != 0 or "==== end" not in text:
         stop("the power run ended with %s, see %s" % (status, log_path))
+    if args.instances:
+        for name, *_ in WINDOWS:
+            for corner in ("SS", "TT"):
+                path = os.path.join(instance_dir, "%s_%s.json" % (name, corner))
+                if not os.path.isfile(path) or os.path.getsize(path) == 0:
+                    stop("no instance report %s, see %s" % (path, log_path))
 
     results = {}
     annotation = {}
@@ -193,6 +206,8 @@ def main():
     parser.add_argument("--limit-pct", type=float, default=15.0)
     parser.add_argument("--min-annotated-pct", type=float, default=95.0)
     parser.add_argument("--timeout", type=int, default=3600)
+    parser.add_argument("--instances", action="store_true",
+                        help="also write the power of every instance, for the tables by unit")
     args = parser.parse_args()
 
     for path in [args.netlist, args.sdc, "tb/sarissa_tb.sv"] + args.model + args.model_library \
@@ -203,8 +218,10 @@ def main():
     started = time.time()
 
     report_path = os.path.join(args.work, "idle_power.rpt")
-    if os.path.exists(report_path):
-        os.remove(report_path)
+    summary_path = os.path.join(args.work, "idle_power.json")
+    for path in (report_path, summary_path):
+        if os.path.exists(path):
+            os.remove(path)
 
     # A copy keeps the run on one netlist while the build rewrites its own
     source = args.netlist
@@ -268,6 +285,24 @@ def main():
     report = "\n".join(lines)
     with open(report_path, "w") as handle:
         handle.write(report + "\n")
+
+    # Figures for the power tables, in watts
+    summary = {
+        "netlist": source,
+        "netlist_copy": args.netlist,
+        "spef": args.spef or "",
+        "windows": {name: {"from_ns": windows[name][0], "to_ns": windows[name][1]} for name, *_ in WINDOWS},
+        "annotation": annotation,
+        "groups": {"%s %s" % key: {group: dict(zip(("internal", "switching", "leakage", "total"), values))
+                                   for group, values in groups.items()}
+                   for key, groups in results.items()},
+        "ratio_pct": ratios,
+        "limit_pct": args.limit_pct,
+        "faults": faults,
+        "verdict": verdict,
+    }
+    with open(summary_path, "w") as handle:
+        json.dump(summary, handle, indent=1)
     print(report)
     sys.exit(1 if faults else 0)
 

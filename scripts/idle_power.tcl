@@ -36,6 +36,10 @@ foreach {window vcd} $::env(POWER_WINDOWS) {
     foreach corner {SS TT} {
         puts "==== power $window $corner"
         report_power -corner $corner -digits 4
+        if {$::env(POWER_INSTANCES) ne ""} {
+            report_power -corner $corner -instances [get_cells *] -digits 4 -format json \
+                > $::env(POWER_INSTANCES)/${window}_${corner}.json
+        }
     }
 }
 puts "==== end"
