@@ -1,15 +1,23 @@
 # ----------------------------------------------------------------------------
-# power.mk : idle power and bus plan command lines
+# power.mk : power, idle power and bus plan command lines
 # ----------------------------------------------------------------------------
 
 # Included after tools.mk, or run as make -f Makefile -f tools/power.mk TARGET.
 
-POWER_DIR     := $(BUILD)/power
-BUSES_DIR     := $(BUILD)/buses
-POWER_TIMER   := laypnr -no_init -no_splash -exit
+POWER_DIR      ?= $(BUILD)/power
+BUSES_DIR      ?= $(BUILD)/buses
+POWER_TIMER    := laypnr -no_init -no_splash -threads 4 -exit
 POWER_SIMULATE := poppy sim --top idle_power --seed 1 --threads 4 -nospecify
 
-.PHONY: idle-power idle-power-bad bus-plan bus-plan-bad
+# Generated document tables, and the run that they are labelled with
+TABLES_DIR  ?= doc/generated
+SIGNOFF_OUT ?= $(BUILD)/signoff/sarissa
+RUN_NAME    ?=
+RUN_LABEL    = $(if $(RUN_NAME),--run-name "$(RUN_NAME)")
+
+.PHONY: idle-power idle-power-bad power-report power-report-bad bus-plan bus-plan-bad bus-plan-report doc-tables
+
+doc-tables: power-report bus-plan-report
 
 # =============================================================================
 # Idle power
@@ -41,6 +49,29 @@ idle-power-bad: $(POWER_DIR)/cells.v
 	grep -q "^FAULT idle power is" $(POWER_DIR)/bad.log
 
 # =============================================================================
+# Power tables
+# =============================================================================
+# The tables are written whatever the idle check finds, and the target then
+# fails with the check.
+POWER_TABLES = python3 scripts/power_tables.py --database $(PNR_WORK)/final.def --signoff $(SIGNOFF_OUT) \
+  --limits signoff/sarissa.limits.toml $(RUN_LABEL)
+
+power-report: $(POWER_DIR)/cells.v $(POWER_SPEF)
+	$(POWER_RUN) --instances --work $(POWER_DIR)/run; status=$$?; \
+	  test $$status -le 1 && $(POWER_TABLES) --work $(POWER_DIR)/run --out $(TABLES_DIR) && test $$status -eq 0
+
+# An instance report cut short must stop the tables
+power-report-bad:
+	rm -rf $(POWER_DIR)/bad_tables && mkdir -p $(POWER_DIR)/bad_tables/instances
+	cp $(POWER_DIR)/run/idle_power.json $(POWER_DIR)/run/netlist.v $(POWER_DIR)/bad_tables/
+	cp $(POWER_DIR)/run/instances/*.json $(POWER_DIR)/bad_tables/instances/
+	head -c 100000 $(POWER_DIR)/run/instances/workload_SS.json > $(POWER_DIR)/bad_tables/instances/workload_SS.json
+	$(POWER_TABLES) --work $(POWER_DIR)/bad_tables --out $(POWER_DIR)/bad_tables/out > $(POWER_DIR)/bad_tables.log 2>&1; \
+	  status=$$?; tail -2 $(POWER_DIR)/bad_tables.log; test $$status -eq 2
+	grep -q "^power tables: cannot run: .*workload_SS.json" $(POWER_DIR)/bad_tables.log
+	test ! -e $(POWER_DIR)/bad_tables/out
+
+# =============================================================================
 # Bus plan
 # =============================================================================
 BUS_DEF  ?= $(firstword $(wildcard $(PNR_WORK)/final.def) $(PNR_WORK)/placed.def)
@@ -50,6 +81,11 @@ BUS_RUN = python3 scripts/bus_plan_check.py $(BUS_DEF) $(if $(BUS_SPEF),--spef $
 
 bus-plan:
 	$(BUS_RUN) --work $(BUSES_DIR)/run
+
+# The report run reads the parasitics that the check run extracted, so that
+# the power run can read them at the same time.
+bus-plan-report: $(POWER_SPEF)
+	$(BUS_RUN) $(if $(POWER_SPEF),--spef $(POWER_SPEF)) --work $(BUSES_DIR)/report --tables $(TABLES_DIR) $(RUN_LABEL)
 
 # The check extracts a routed DEF that comes without parasitics and keeps
 # the result, whatever its verdict.
