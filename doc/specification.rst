@@ -23,9 +23,9 @@ and one lane synthesizes to about 6,700 cells, so two lanes come nearest to
 the planned size. A later change of the reset constraints brought the
 two-lane netlist to 47,432 cells. These counts are the synthesis tool's
 own at SS, macros excluded, and are given in the run record "Run record:
-lane count", section 1. The measured period at two lanes is 6,558 cycles
-a unit (section 4.2), well inside the 16,000 that the requirement allows
-at that lane count.
+lane count", section 1. The period measured on the workload at two lanes
+is 6,558 cycles a unit (section 4.2), well inside the 16,000 that the
+requirement allows at that lane count.
 
 The ports, record formats and registers are given in the Sarissa-PDE
 Interface document. The names below are used by every file of the
@@ -327,8 +327,8 @@ reading only once the last parent write of the previous level is
 readable.
 
 After the root is decided the writer walks the chosen tree from the root
-in depth-first pre-order, reading the children of a node back to back, and
-emits one tree word a node. The rollback unit sets the copy-select bits of
+in depth-first pre-order, reading one node at a time, and emits one tree
+word a node. The rollback unit sets the copy-select bits of
 each emitted node whose chosen split is flagged. After the walk the writer
 sends the 192 chroma beats of the unit from the selected copies.
 
@@ -396,10 +396,14 @@ the lane count from the ID register.
 
 The serial part of the period is the load of the header and the 2,041
 cost records after the banks are released (511 cycles at four records a
-cycle), the decision, and the tree walk (one node a cycle, 511 nodes for
-the deepest tree). The rate table and the 192 chroma beats of input
-overlap the decision, and the 192 chroma beats of output overlap the next
-unit's load.
+cycle), the decision, and the tree walk. The writer issues the read of
+the next node only when the current node's decided word and descriptor
+have returned, because the next address depends on the chosen split. The
+round trip through the bank stations takes five cycles, so the walk steps
+one node every five cycles, about 2,560 cycles for the 511 nodes of the
+deepest tree. The rate table and the 192 chroma beats of input overlap
+the decision, and the 192 chroma beats of output overlap the next unit's
+load.
 
 The decision is bounded by the lane reads of section 2.1. Each lane makes
 at most one read a cycle, so at two lanes the 8,617 reads of a unit with
@@ -417,11 +421,18 @@ Lanes  Period (cycles)  Cycles x lanes  Required    Source
 6      3,450            20,700          5,333       estimate of the plan, not built
 =====  ===============  ==============  ==========  ===============================================
 
-At two lanes the product is 41% of the bound of section 4.1. At 6,558
-cycles one
-engine still carries one 3840x2160 stream at 60 frames a second (8,170
-cycles allowed), so two engines cover 7680x4320 at 30 frames a second.
-The margin also covers a slow east receiver. The previous unit's chroma
+At two lanes the product is 41% of the bound of section 4.1. The
+workload's trees are mixed, and the period grows with the number of nodes
+in the final tree. The deep-tree run of the testbench sends units whose
+best tree has all 511 nodes (binary splits down to 4x4 everywhere) back
+to back, and measures DEEP_TREE_CYCLES cycles a unit at two lanes. That
+is inside the scaled bound of 16,000, but above the 8,170 cycles that one
+engine has for half of 7680x4320 at 30 frames a second. Two engines of
+two lanes therefore cover 7680x4320 at 30 frames a second, and one engine
+a 3840x2160 stream at 60 frames a second, only for trees like those of
+the workload. Pictures whose units are mostly split down to 4x4 exceed
+that budget. At the workload's period the margin also covers a slow east
+receiver. The previous unit's chroma
 output (192 cycles at full rate) runs while the next unit's costs load
 (511 cycles), so at full rate it delays nothing. Output held back by
 ``chroma_ready`` for longer than the load delays the next unit's first
