@@ -467,7 +467,7 @@ def main():
         total += watts
         specified = "%.1f" % charge[kind] if kind in charge else "-"
         each = milliwatts(watts / count) if count else "-"
-        rows.append([kind, "{:,}".format(count), specified, each if kind in MACROS else "-", milliwatts(watts),
+        rows.append([kind.capitalize() if kind not in MACROS else kind, "{:,}".format(count), specified, each if kind in MACROS else "-", milliwatts(watts),
                      "%.1f" % (1e3 * watts / volts)])
     rows.append(["Total", "{:,}".format(sum(entry[0] for entry in groups.values())), "-", "-", milliwatts(total),
                  "%.1f" % (1e3 * total / volts)])
@@ -476,7 +476,7 @@ def main():
         ["Instances", "Count", "Specified mW each", "Charged mW each", "Charged mW", "Current mA"], rows)
     outputs.append(("power_ir.rst", text))
 
-    rows = [[rail, milliwatts(watts), "%.2f" % (1e3 * drop), "%.2f %%" % share, "%g %%" % drop_limit]
+    rows = [[rail, "%.1f" % (1e3 * watts), "%.2f" % (1e3 * drop), "%.2f %%" % share, "%g %%" % drop_limit]
             for rail, watts, drop, share in rails]
     text = doc_tables.simple_table("Static drop of each rail at sign-off (%s)" % label,
                                    ["Rail", "Power mW", "Worst drop mV", "Drop", "Limit"], rows)
