@@ -328,9 +328,11 @@ unit k is sent only after its acknowledge.
 
 After ``reg_rst_n``, at power-on or alone, ENABLE is 0. The host programs
 PIC_SIZE, SPLIT_RULES and the rates first and then writes CONTROL with
-ENABLE = 1. No header is taken before the acknowledge of that write, and
-every header taken after it sees the whole programming. Headers may be
-sent at any time before, and they wait.
+ENABLE = 1. No header is taken before ``reg_req`` of that write rises.
+The clk side captures the write before ``reg_ack`` rises, so a waiting
+header may be taken before the acknowledge, and every header taken sees
+the whole programming. Headers may be sent at any time before, and they
+wait.
 
 While ENABLE is 1, each write takes effect on its own, so a unit whose
 header is taken between two writes of a sequence sees the first and not
