@@ -105,7 +105,7 @@ reason = "request and acknowledge of the two four-phase handshakes into reg_clk"
 
 [[crossing]]
 scheme = "qualified"
-from   = ["u_reg_block.pic_width", "u_reg_block.pic_height", "u_reg_block.min_qt", "u_reg_block.max_bt", "u_reg_block.min_bt", "u_reg_block.max_eqt", "u_reg_block.min_eqt", "u_reg_block.max_depth", "u_reg_block.rate_register*"]
+from   = ["u_reg_block.pic_width", "u_reg_block.pic_height", "u_reg_block.min_qt", "u_reg_block.max_bt", "u_reg_block.min_bt", "u_reg_block.max_eqt", "u_reg_block.min_eqt", "u_reg_block.max_depth", "u_reg_block.enable", "u_reg_block.rate_register*"]
 to     = ["u_config_sync.received_*"]
 reason = "configuration held until the acknowledge returns, captured through a gate that the synchronised request enables"
 
@@ -124,7 +124,7 @@ reason = "pin resets into their two-flop synchronisers"
 scheme = "reset"
 from   = ["u_reg_reset_sync.second_stage"]
 to     = ["u_config_sync.u_status_reset_sync.first_stage"]
-reason = "reg_clk reset into the clk-side status counters through a two-flop synchroniser"
+reason = "reg_clk reset into the clk-side status counters and enable copy through a two-flop synchroniser"
 
 [[crossing]]
 scheme = "other"
