@@ -775,7 +775,7 @@ South  ``reg_*`` (83), ``scan_*`` (66), clocks and resets    153   M5
 =====  ====================================================  ====  =====
 
 At the M4 pitch of 0.048 um the 258 west pins need 12.4 um of edge
-packed, against 126.9 um of core height, so they are spread over the
+packed, against the 125.82 um of the west edge, so they are spread over the
 edge.
 
 7.4  Port timing budgets
