@@ -44,7 +44,7 @@
       "+test=shapes +case=shapes",
       "+test=regs +case=regs",
       "+test=clk_reset +case=resets",
-      "+test=reg_reset +case=resets",
+      "+test=reg_reset +case=reprogram",
       "+test=held_reset +case=resets",
       "+test=chroma_hold +case=resets",
       "+test=idle"

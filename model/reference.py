@@ -355,6 +355,7 @@ class Engine:
         self.format_errors = 0
         self.units_done = 0
         self.results = []
+        self.discarding = False
         self.unit_open = False
         self.cost_phase = False
         self.header = None
@@ -394,13 +395,17 @@ class Engine:
                 self.format_error()
                 return
             self.unit_open = True
+            self.discarding = False
             self.cost_phase = True
             self.chroma_count = 0
             self.config = self.registers.config()
             self.header = ((record >> 40) & 0xFF, (record >> 32) & 0xFF, record & 0xFFFF)
             return
+        # A run of records with no open unit counts once, up to the next header.
         if not self.unit_open:
-            self.format_error()
+            if not self.discarding:
+                self.format_error()
+            self.discarding = True
             return
         if kind in (KIND_COST, KIND_CHROMA_COST):
             if not self.cost_phase:

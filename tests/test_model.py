@@ -338,8 +338,17 @@ def test_register_defaults():
 def test_format_errors(table):
     engine = Engine(table)
     engine.run([ref.cost_record(0, 1) | 7 << 124 | ref.end_record() << 128])
-    assert engine.format_errors == 3
+    assert engine.format_errors == 2
     assert engine.results == []
+
+
+def test_headerless_run_counts_once(table):
+    records, writes = hand_records(table, 500)
+    tail = records[1:]
+    engine = Engine(table)
+    engine.run(ref.pack_beats(tail + tail + records), writes)
+    assert engine.format_errors == 1
+    assert len(engine.results) == 1
 
 
 def test_cost_record_after_cost_phase_is_dropped(table):
@@ -391,3 +400,4 @@ def test_register_checks_reject_unchanged_settings(table):
     values = make_cases.settings()
     units = [make_cases.mixed_unit(table, rng, values, 4, 4, 700, "test") for _ in range(2)]
     assert make_cases.check_regs(table, units, None)
+
