@@ -230,6 +230,69 @@ def deepest_unit(table, rng):
                 "R8 deepest tree")
 
 
+# Right-edge unit with rem_w = 8, so that every 16x8 node at x = 0 crosses
+EDGE_PICTURE = (3784, 2120)
+EDGE_UNIT = (59, 12)
+EDGE_BANDS = range(0, 64, 8)
+
+
+def stale_chroma_units(table, rng, rates):
+    """Two units at the same right-edge position. In the second, lo nodes
+    cost 1,000 a sample, other nodes 4,000, and every chroma-cost word is
+    dear except those of the eight crossing 16x8 nodes at x = 0, so each of
+    these chooses a flagged split (BTH or EQTV) over the forced BTV. The
+    first unit leaves 1,000,000 in those eight words, which would turn each
+    choice to BTV if read in place of the second unit's own cost."""
+    values = settings(EDGE_PICTURE, rates=rates)
+    ctu_x, ctu_y = EDGE_UNIT
+    first = mixed_unit(table, rng, values, ctu_x, ctu_y, rng.randint(256, 2047),
+                       "stale chroma cost, first")
+    costs = {table.address[n]: n.w * n.h * (1000 if n.lo else 4000) for n in table.nodes}
+    chroma_costs = {a: 4000 * g[2] * g[3] for g, a in table.chroma_address.items()}
+    for band in EDGE_BANDS:
+        address = table.chroma_address[(0, band, 16, 8)]
+        chroma_costs[address] = 5000 + rng.randint(0, 999)
+        first.chroma_costs[address] = 1000000
+    second = Unit(values, ctu_x, ctu_y, rng.randint(256, 2047), costs, chroma_costs,
+                  random_chroma(rng), "stale chroma cost, second")
+    return [first, second]
+
+
+def twin_squares(table):
+    """The 84 squares (64 of 8x8, 16 of 16x16, 4 of 32x32) that have two
+    words that are not luma-only, one for each qa."""
+    words = {}
+    for node in table.nodes:
+        if node.w == node.h and not node.lo:
+            words.setdefault((node.x, node.y, node.w, node.h), []).append(node)
+    return {g: nodes for g, nodes in words.items() if len(nodes) == 2}
+
+
+def stale_word_units(table, rng):
+    """Two units with every rate at 0. In the second, a node costs 16 a
+    sample (15 when luma-only) and a chroma-cost word the area of its
+    geometry, so every legal tree of the unit costs 65,536, and nodes over
+    64 samples that are not luma-only cost one more to break the ties. The
+    first unit costs 1 to 1.5 a sample and its chroma-cost words less than
+    their area, so it leaves a lower value in every word. A word that the
+    second unit failed to write would make some tree cheaper and lower the
+    root's cost."""
+    costs = {}
+    first_costs = {}
+    for node in table.nodes:
+        area = node.w * node.h
+        costs[table.address[node]] = area * (15 if node.lo else 16) + (area > 64 and not node.lo)
+        first_costs[table.address[node]] = area + rng.randint(0, area // 2)
+    chroma_costs = {a: g[2] * g[3] for g, a in table.chroma_address.items()}
+    first_chroma = {a: rng.randint(0, g[2] * g[3] - 1) for g, a in table.chroma_address.items()}
+    values = settings()
+    first = Unit(values, 30, 20, rng.getrandbits(16), first_costs, first_chroma,
+                 random_chroma(rng), "stale words, first")
+    second = Unit(values, 31, 20, rng.getrandbits(16), costs, chroma_costs,
+                  random_chroma(rng), "stale words, second")
+    return [first, second]
+
+
 # ---------------------------------------------------------------------------
 # Cases
 # ---------------------------------------------------------------------------
@@ -296,9 +359,10 @@ def case_edges(table, rng):
         ((3784, 2120), LAST_COLUMN, LAST_ROW, "8x8 corner"),
         ((24, 40), 0, 0, "24x40 picture"),
     ]
-    return [mixed_unit(table, rng, settings(picture, rates=rates), x, y, rng.randint(256, 2047),
-                       label)
-            for picture, x, y, label in layout]
+    units = [mixed_unit(table, rng, settings(picture, rates=rates), x, y, rng.randint(256, 2047),
+                        label)
+             for picture, x, y, label in layout]
+    return units + stale_chroma_units(table, rng, rates)
 
 
 def case_shapes(table, rng):
@@ -307,6 +371,7 @@ def case_shapes(table, rng):
         unit, _ = spec_unit(table, rng, spec, 10 + i, 7, "R2 flagged shapes")
         units.append(unit)
     units.append(deepest_unit(table, rng))
+    units += stale_word_units(table, rng)
     return units
 
 
@@ -376,17 +441,20 @@ def register_writes(units):
     return writes
 
 
+def unit_beats(table, unit):
+    records = unit_records(table, config_of(unit.values), unit.ctu_x, unit.ctu_y, unit.lam,
+                           unit.costs, unit.chroma_costs, unit.chroma)
+    return pack_beats(records)
+
+
 def assemble(table, units):
     writes = register_writes(units)
     beats = []
     spans = []
     for unit in units:
-        config = config_of(unit.values)
-        records = unit_records(table, config, unit.ctu_x, unit.ctu_y, unit.lam, unit.costs,
-                               unit.chroma_costs, unit.chroma)
-        unit_beats = pack_beats(records)
-        spans.append((len(beats), len(unit_beats)))
-        beats.extend(unit_beats)
+        own_beats = unit_beats(table, unit)
+        spans.append((len(beats), len(own_beats)))
+        beats.extend(own_beats)
 
     engine = Engine(table)
     results = engine.run(beats, writes)
@@ -446,7 +514,7 @@ def check_shapes(table, units, results):
     if not R2_SHAPES <= seen:
         errors.append("R2: flagged shapes missing: %s" % sorted(R2_SHAPES - seen))
 
-    deepest = results[-1]
+    deepest = results[1 + len(R2_SPECS)]
     if len(deepest.tree) != 511:
         errors.append("R8: %d tree words, expected 511" % len(deepest.tree))
     if any((word >> 26) & 7 not in (NS, BTH, BTV) for _, word in deepest.nodes):
@@ -454,21 +522,93 @@ def check_shapes(table, units, results):
     return errors
 
 
-def decided_banks(table, unit, values=None):
-    """Bank words after deciding one unit alone, under the given settings."""
+def decided_banks(table, unit, values=None, stale=None):
+    """Bank words after deciding one unit alone, under the given settings,
+    with the words in stale left at the values given there."""
     banks = [None] * 2048
     for address, cost in unit.costs.items():
         banks[address] = cost
     for address, cost in unit.chroma_costs.items():
         banks[address] = cost
+    for address, value in (stale or {}).items():
+        banks[address] = value
     decide_unit(table, banks, config_of(values or unit.values), unit.ctu_x, unit.ctu_y, unit.lam)
     return banks
 
 
-def unit_tree(table, unit, values):
-    banks = decided_banks(table, unit, values)
+def unit_tree(table, unit, values, stale=None):
+    banks = decided_banks(table, unit, values, stale)
     rem_w, rem_h = remaining(config_of(values), unit.ctu_x, unit.ctu_y)
     return tree_nodes(table, banks, rem_w, rem_h)
+
+
+def banks_after(table, units):
+    """Bank words that deciding the units in order leaves behind."""
+    engine = Engine(table)
+    beats = [beat for unit in units for beat in unit_beats(table, unit)]
+    engine.run(beats, register_writes(units))
+    return engine.banks
+
+
+def stale_misses(table, units, addresses):
+    """Addresses of the last unit whose write, if missed, would not change
+    its tree: the word left by the units before holds the same value, or
+    the tree does not depend on it."""
+    unit = units[-1]
+    left = banks_after(table, units[:-1])
+    written = dict(unit.costs)
+    written.update(unit.chroma_costs)
+    expected = unit_tree(table, unit, unit.values)
+    misses = []
+    for address in addresses:
+        if left[address] is None or left[address] & MAX_COST == written[address]:
+            misses.append(address)
+        elif unit_tree(table, unit, unit.values, {address: left[address]}) == expected:
+            misses.append(address)
+    return misses
+
+
+def check_stale_words(table, units):
+    """Case 4: the two words of each of the 84 twin squares and their shared
+    chroma-cost word."""
+    errors = []
+    squares = twin_squares(table)
+    if len(squares) != 84:
+        errors.append("stale words: %d twin squares, expected 84" % len(squares))
+    addresses = []
+    for geometry, nodes in sorted(squares.items()):
+        addresses += [table.address[node] for node in nodes]
+        if geometry in table.chroma_address:
+            addresses.append(table.chroma_address[geometry])
+    misses = stale_misses(table, units, addresses)
+    if misses:
+        errors.append("stale words: a missed write of %d words would not show, first %d"
+                      % (len(misses), misses[0]))
+    root = unit_tree(table, units[-1], units[-1].values)[0][1]
+    if root & MAX_COST != 65536:
+        errors.append("stale words: root cost %d, expected 65536" % (root & MAX_COST))
+    return errors
+
+
+def check_edges(table, units, results):
+    """Case 2: each crossing 16x8 node at x = 0 of the last unit chooses a
+    flagged split, and a stale read of its chroma-cost word would show."""
+    errors = []
+    last = results[-1]
+    rem_w, rem_h = remaining(config_of(units[-1].values), units[-1].ctu_x, units[-1].ctu_y)
+    chosen = {(n.x, n.y, n.w, n.h) for n, word in last.nodes
+              if (word >> 29) & 1 and place_of(n, rem_w, rem_h) == "right"}
+    addresses = []
+    for band in EDGE_BANDS:
+        geometry = (0, band, 16, 8)
+        if geometry not in chosen:
+            errors.append("edges: the crossing node %s does not choose a flagged split"
+                          % (geometry,))
+        addresses.append(table.chroma_address[geometry])
+    misses = stale_misses(table, units, addresses)
+    if misses:
+        errors.append("edges: a stale read of chroma-cost words %s would not show" % misses)
+    return errors
 
 
 def differs_from_defaults(table, unit):
@@ -535,6 +675,7 @@ def main(argv=None):
         beats, spans, writes, results = assemble(table, units)
         if name == "shapes":
             errors += check_shapes(table, units, results)
+            errors += check_stale_words(table, units)
         if name == "regs":
             errors += check_regs(table, units, results)
             errors += check_defaults(name, table, units, 0)
@@ -544,6 +685,8 @@ def main(argv=None):
             if units[0].values != settings():
                 errors.append("reprogram: unit 0 is not under the default registers")
             errors += check_defaults(name, table, units, 1)
+        if name == "edges":
+            errors += check_edges(table, units, results)
         errors += check_mixed(name, results)
 
         folder = os.path.join(args.out, name)

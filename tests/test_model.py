@@ -388,7 +388,7 @@ def test_shape_checks_reject_a_shallow_tree(table):
     units = make_cases.case_shapes(table, random.Random(401))
     _, _, _, results = make_cases.assemble(table, units)
     assert make_cases.check_shapes(table, units, results) == []
-    results[-1].tree = results[-1].tree[:-1]
+    results[4].tree = results[4].tree[:-1]
     results[0].nodes = [(n, w) for n, w in results[0].nodes if n.qa or n.w != 32]
     errors = make_cases.check_shapes(table, units, results)
     assert any("R8" in line for line in errors)
@@ -401,3 +401,20 @@ def test_register_checks_reject_unchanged_settings(table):
     units = [make_cases.mixed_unit(table, rng, values, 4, 4, 700, "test") for _ in range(2)]
     assert make_cases.check_regs(table, units, None)
 
+
+def test_edge_checks_reject_an_unchanged_chroma_cost(table):
+    units = make_cases.case_edges(table, random.Random(307))
+    _, _, _, results = make_cases.assemble(table, units)
+    assert make_cases.check_edges(table, units, results) == []
+    units[-2].chroma_costs.update(units[-1].chroma_costs)
+    errors = make_cases.check_edges(table, units, results)
+    assert any("stale read" in line for line in errors)
+
+
+def test_stale_word_checks_reject_an_unchanged_word(table):
+    first, second = make_cases.stale_word_units(table, random.Random(5))
+    assert make_cases.check_stale_words(table, [first, second]) == []
+    address = table.chroma_address[(0, 0, 8, 8)]
+    first.chroma_costs[address] = second.chroma_costs[address]
+    errors = make_cases.check_stale_words(table, [first, second])
+    assert any("1 words" in line for line in errors)
