@@ -19,6 +19,9 @@ FULL_PICTURE = (3840, 2160)
 LAST_COLUMN = 59
 LAST_ROW = 33
 
+# Back-to-back 511-node units at the end of the shapes case
+DEEP_UNITS = 4
+
 # Chance that a node of each level stays unsplit in a random target tree
 STOP_MIXED = (1.0, 0.7, 0.55, 0.45, 0.35, 0.25, 0.15, 0.05, 0.0)
 
@@ -214,7 +217,7 @@ def spec_unit(table, rng, spec, ctu_x, ctu_y, label):
                 random_chroma(rng), label), target
 
 
-def deepest_unit(table, rng):
+def deepest_unit(table, rng, ctu_x=20, ctu_y=10):
     """No split but a binary one can win, and nothing above 4x4 may stay
     unsplit, so the tree holds every binary halving down to 4x4."""
     rates = [[0] * 6 for _ in range(9)]
@@ -226,8 +229,8 @@ def deepest_unit(table, rng):
         cost = rng.randint(100, 4000) if node.w * node.h == 16 else MAX_COST
         costs[table.address[node]] = cost
     chroma_costs = {a: rng.randint(0, 3000) for a in table.chroma_address.values()}
-    return Unit(settings(rates=rates), 20, 10, 0xFFFF, costs, chroma_costs, random_chroma(rng),
-                "R8 deepest tree")
+    return Unit(settings(rates=rates), ctu_x, ctu_y, 0xFFFF, costs, chroma_costs,
+                random_chroma(rng), "R8 deepest tree")
 
 
 # Right-edge unit with rem_w = 8, so that every 16x8 node at x = 0 crosses
@@ -372,6 +375,7 @@ def case_shapes(table, rng):
         units.append(unit)
     units.append(deepest_unit(table, rng))
     units += stale_word_units(table, rng)
+    units += [deepest_unit(table, rng, 40 + i, 12) for i in range(DEEP_UNITS)]
     return units
 
 
@@ -514,11 +518,13 @@ def check_shapes(table, units, results):
     if not R2_SHAPES <= seen:
         errors.append("R2: flagged shapes missing: %s" % sorted(R2_SHAPES - seen))
 
-    deepest = results[1 + len(R2_SPECS)]
-    if len(deepest.tree) != 511:
-        errors.append("R8: %d tree words, expected 511" % len(deepest.tree))
-    if any((word >> 26) & 7 not in (NS, BTH, BTV) for _, word in deepest.nodes):
-        errors.append("R8: a split other than a binary one was chosen")
+    deep = 1 + len(R2_SPECS)
+    for index in [deep] + list(range(len(units) - DEEP_UNITS, len(units))):
+        tree = results[index]
+        if len(tree.tree) != 511:
+            errors.append("R8: unit %d has %d tree words, expected 511" % (index, len(tree.tree)))
+        if any((word >> 26) & 7 not in (NS, BTH, BTV) for _, word in tree.nodes):
+            errors.append("R8: unit %d chose a split other than a binary one" % index)
     return errors
 
 
@@ -675,7 +681,7 @@ def main(argv=None):
         beats, spans, writes, results = assemble(table, units)
         if name == "shapes":
             errors += check_shapes(table, units, results)
-            errors += check_stale_words(table, units)
+            errors += check_stale_words(table, units[:len(units) - DEEP_UNITS])
         if name == "regs":
             errors += check_regs(table, units, results)
             errors += check_defaults(name, table, units, 0)
