@@ -181,7 +181,9 @@ views-abstract-bad:
 # ============================================================================
 
 # As the placed netlist: scan is compared in functional mode, with the
-# scan outputs taken off both designs.
+# scan outputs taken off both designs. The hints must come from the
+# synthesis that the routed netlist was built from: with those of a later
+# RTL the proof ends undecided, which fails the target.
 EQ_FINAL_DIR     = $(VIEWS_CHECK_DIR)/eq_final
 EQ_FINAL_NETLIST ?= $(VIEWS_DIR)/sarissa.v
 
