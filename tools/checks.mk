@@ -18,7 +18,7 @@ CHECK_CHAINS  ?= $(PNR_WORK)/scan_chains.tsv
 
 .PHONY: checks scan-shift scan-shift-faults slvt-share slvt-share-fault scan-simulator
 
-checks: scan-shift scan-shift-faults slvt-share slvt-share-fault
+checks: scan-shift scan-shift-faults scan-capture scan-capture-faults slvt-share slvt-share-fault
 
 scan-simulator:
 	@echo '$(SCAN_SIMULATOR)'
