@@ -16,7 +16,8 @@ ifeq ($(strip $(RTL_FILES)),)
 RTL_FILES := $(sort $(wildcard rtl/*.v))
 endif
 SIM_MODELS := $(sort $(wildcard sim/*.v))
-FLOW_FILES := $(sort $(wildcard flow/*.tcl)) flow/config.mk tools/pnr.mk
+# The view and picture scripts only read the routed layout
+FLOW_FILES := $(filter-out flow/views.tcl flow/picture.tcl,$(sort $(wildcard flow/*.tcl))) flow/config.mk tools/pnr.mk
 TOOL_FILES := tools/tools.mk tools/synth.tcl
 
 comma := ,
@@ -266,7 +267,7 @@ doc-layout-bad:
 # =============================================================================
 # The netlist checks judge the routed netlist here, not the placed one.
 signoff: CHECK_NETLIST = $(PNR_WORK)/final.v
-signoff: $(PNR_WORK)/final.def $(PNR_WORK)/final.gds views eq resetx $(RESETX_DIR)/final.pass check-floorplan checks bus-plan idle-power
+signoff: $(PNR_WORK)/final.def $(PNR_WORK)/final.gds views views-check eq resetx $(RESETX_DIR)/final.pass check-floorplan checks scan-capture-timing bus-plan idle-power
 	signoff run signoff/sarissa.toml
 
 clean:

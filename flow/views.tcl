@@ -45,7 +45,7 @@ read_db $database
 # ============================================================================
 
 if { $view eq "abstract" } {
-  write_abstract_lef $output
+  write_abstract_lef -bloat_occupied_layers $output
   exit
 }
 
