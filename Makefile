@@ -266,9 +266,10 @@ doc-layout-bad:
 # Sign-off
 # =============================================================================
 # The netlist checks judge the routed netlist here, not the placed one.
+# SIGNOFF_ARGS=--record renews runs/signoff.csv after a change of figures.
 signoff: CHECK_NETLIST = $(PNR_WORK)/final.v
 signoff: $(PNR_WORK)/final.def $(PNR_WORK)/final.gds views views-check eq resetx $(RESETX_DIR)/final.pass check-floorplan checks scan-capture-timing bus-plan idle-power
-	signoff run signoff/sarissa.toml
+	signoff run signoff/sarissa.toml $(SIGNOFF_ARGS)
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/eq $(BUILD)/resetx $(BUILD)/ci
