@@ -25,10 +25,10 @@ own scripts.
 ========================
 
 Every run starts by reading the ID register, which also gives the lane
-count, and sends no record before that read is answered, so the defaults
-have crossed to the clk side. The testbench compares every tree word and
-every chroma beat, in order, with the case's expected files, including
-the first-of-unit and last-of-unit bits. Inputs change and outputs are
+count, then writes the case's registers and sets ENABLE in CONTROL
+before it expects any unit to be decided. The testbench compares every
+tree word and every chroma beat, in order, with the case's expected
+files, including the first-of-unit and last-of-unit bits. Inputs change and outputs are
 judged at the falling edge of their clock. In addition every run checks
 the following:
 
@@ -50,6 +50,8 @@ the following:
   never high without a request
 - STATUS counts the completed units and the format errors of the run
 - ``tree_valid`` and ``chroma_valid`` are never unknown
+- no unit whose header was offered while ENABLE was 0 sends a tree word
+  before the request of the write that sets ENABLE again
 - a watchdog ends the run with a failure if no transfer happens for
   50,000 clk cycles while traffic is due, or if the run passes 1,000,000
   cycles
@@ -86,35 +88,45 @@ seed, which is 1 unless given.
 +--------------------------------------+------------------------------------------------------+------------------------------------------------------+
 | ``+test=edges +case=edges``          | Units on the bottom row (``ctu_y`` = 33), the right  | Outside nodes are never emitted, crossing nodes take |
 |                                      | column of a 3832-wide picture, the corner, and a     | their forced split, and tiles outside the picture    |
-|                                      | 16x16 picture. ``tree_ready`` is high 80% of cycles. | follow the output rule (R3). The case holds 17 such  |
-|                                      |                                                      | tiles that take the ancestor copy from a crossing    |
-|                                      |                                                      | node with a flagged split.                           |
+|                                      | 16x16 picture. Then the edges pair of section 1.5,   | follow the output rule (R3). The case holds 17 such  |
+|                                      | at the right edge of a 3784-wide picture.            | tiles that take the ancestor copy from a crossing    |
+|                                      | ``tree_ready`` is high 80% of cycles.                | node with a flagged split. The last unit reads no    |
+|                                      |                                                      | stale chroma-cost word.                              |
 +--------------------------------------+------------------------------------------------------+------------------------------------------------------+
 | ``+test=shapes +case=shapes``        | A unit whose best tree would need QT under a binary  | QT below a binary split stays illegal (R1), chroma   |
 |                                      | split, flagged splits at eight ancestor shapes from  | per tile at every ancestor shape (R2), 511 tree      |
-|                                      | 8x8 to 8x64, and the deepest tree of 511 nodes.      | words in order (R8).                                 |
-|                                      | ``chroma_ready`` is high 70% of cycles.              |                                                      |
+|                                      | 8x8 to 8x64, the deepest tree of 511 nodes, and the  | words in order (R8), and no stale word is read.      |
+|                                      | shapes pair of section 1.5, with ``chroma_ready``    | Prints ``DEEP_TREE_CYCLES N``, the mean spacing of   |
+|                                      | high 70% of cycles. Then four more units of 511      | the first tree words of the last three deep units.   |
+|                                      | nodes back to back, with both outputs always ready.  |                                                      |
 +--------------------------------------+------------------------------------------------------+------------------------------------------------------+
-| ``+test=regs +case=regs``            | Four units, with register writes before units 1, 2   | Each unit is decided with its own configuration.     |
-|                                      | and 3 made during the previous unit (section 1.3).   | Registers read back, ID reads the lane count,        |
-|                                      | The source pauses before 5% of beats.                | unmapped addresses read 0, writes to ID and STATUS   |
-|                                      |                                                      | are ignored, field masks and address bits [1:0]      |
-|                                      |                                                      | hold.                                                |
+| ``+test=regs +case=regs``            | Both resets end together, and unit 0 is offered from | Unit 0 sends nothing before ENABLE and is then       |
+|                                      | the first cycle after them. The registers are        | decided with the programmed configuration, which     |
+|                                      | checked and programmed, and ENABLE is set about 29   | decides it differently from the defaults. Each unit  |
+|                                      | us later. Register writes before units 1, 2 and 3    | is decided with its own configuration. Registers     |
+|                                      | are made during the previous unit (section 1.3). The | read back, ID reads the lane count, unmapped         |
+|                                      | source pauses before 5% of beats.                    | addresses read 0, writes to ID and STATUS are        |
+|                                      |                                                      | ignored, field masks (CONTROL included) and address  |
+|                                      |                                                      | bits [1:0] hold.                                     |
 +--------------------------------------+------------------------------------------------------+------------------------------------------------------+
 | ``+test=clk_reset +case=resets``     | A reset of clk alone, held 6 cycles, while unit 0's  | Held words stay through two edges and ports are      |
-|                                      | tree is half out and unit 1 is being sent, with unit | quiet from the third, registers keep their values,   |
-|                                      | 2 offered in the first cycle after it. Then unit 1   | the malformed unit's output is unchanged and its     |
-|                                      | with format errors (a second header, reserved kinds, | errors are counted, the headerless tail is discarded |
-|                                      | late cost records, chroma beyond the 768th), its     | and counted, and the next unit is complete (R7).     |
-|                                      | header in slot 1 behind an empty record. Then a      |                                                      |
-|                                      | reset a third of the way into unit 3, the rest of    |                                                      |
+|                                      | tree is half out and unit 1 is being sent, with unit | quiet from the third, registers and ENABLE keep      |
+|                                      | 2 offered in the first cycle after it. Then unit 1   | their values, and the units after each reset are     |
+|                                      | with format errors (a second header, reserved kinds, | decided with the kept configuration and no register  |
+|                                      | late cost records, chroma beyond the 768th), its     | write (R7). The malformed unit's output is unchanged |
+|                                      | header in slot 1 behind an empty record. Then a      | and its errors count one each, and the headerless    |
+|                                      | reset a third of the way into unit 3, the rest of    | tail (about 1,500 records) counts exactly one.       |
 |                                      | unit 3 without its header, and unit 0.               |                                                      |
 +--------------------------------------+------------------------------------------------------+------------------------------------------------------+
-| ``+test=reg_reset +case=resets``     | A reset of reg_clk alone, held 8 cycles, while unit  | The held ``reg_ack`` stays through two edges, the    |
-|                                      | 0 is being sent, after writes that no unit may use.  | request during the reset is not answered, the first  |
-|                                      | A read is acknowledged and held when the reset       | read after it returns the PIC_SIZE default, every    |
-|                                      | starts, a request is raised during the reset, and a  | register reads its default, the units in flight are  |
-|                                      | read is raised in the first reg_clk cycle after it.  | unaffected and the next units take the defaults.     |
+| ``+test=reg_reset +case=reprogram``  | Unit 0, under the defaults, is being sent when a     | The held ``reg_ack`` stays through two edges, the    |
+|                                      | reset of reg_clk alone, held 8 cycles, cuts writes   | request during the reset is not answered, the first  |
+|                                      | that no unit may use. A read is acknowledged and     | read after it returns the PIC_SIZE default, and      |
+|                                      | held when the reset starts, and a request is raised  | every register reads its default. Unit 0 is          |
+|                                      | during the reset. A read and the header of unit 1    | unaffected, and unit 1 sends nothing until ENABLE is |
+|                                      | come in the first cycle after it. 5,000 cycles after | set again. Units 1 to 3 follow the new               |
+|                                      | unit 0 is out, the host programs a 7680x4320 picture | configuration, one at (70, 10), outside the default  |
+|                                      | and other rates and sets ENABLE.                     | picture, and one at (59, 33), which crosses its      |
+|                                      |                                                      | bottom edge. STATUS counts 4 units and no error.     |
 +--------------------------------------+------------------------------------------------------+------------------------------------------------------+
 | ``+test=held_reset +case=resets``    | A reset of clk while ``tree_ready`` holds unit 0's   | Held words stay through two edges and are withdrawn  |
 |                                      | last tree word and ``chroma_ready`` its chroma, a    | from the third, no valid is left high after the      |
@@ -130,14 +142,20 @@ seed, which is 1 unless given.
 |                                      | held low for 3,000 cycles once unit 1 has sent 50    | decision, so a decision started early would show its |
 |                                      | chroma beats.                                        | tree inside the pause.                               |
 +--------------------------------------+------------------------------------------------------+------------------------------------------------------+
-| ``+test=idle``                       | Reset and the default registers, then 20,000 cycles  | No valid rises during the idle window and STATUS     |
-|                                      | with both clocks running and no input.               | stays 0. Prints the window (``idle_start_ns``,       |
+| ``+test=idle``                       | Reset, the default registers and ENABLE, then 20,000 | No valid rises during the idle window and STATUS     |
+|                                      | cycles with both clocks running and no input.        | stays 0. Prints the window (``idle_start_ns``,       |
 |                                      |                                                      | ``idle_end_ns``) for the idle power check.           |
 +--------------------------------------+------------------------------------------------------+------------------------------------------------------+
 
+The deep units of the shapes run measure the period of the deepest
+tree, where the tree walk is longest. At commit e9a106a, with two lanes,
+the run printed ``DEEP_TREE_CYCLES 8675``, against 6,558 cycles a unit
+for the workload.
+
 The reset runs each make an access in the first cycle after the reset
-ends. The ``resets`` case holds independent units decided with the
-default registers, so any unit can follow any reset. While a port is in
+ends. The ``resets`` case holds independent units decided with one
+configuration other than the defaults, so any unit can follow any clk
+reset, and a configuration lost in the reset would show. While a port is in
 reset the testbench drives its inputs with random values, which the
 engine must ignore.
 
@@ -158,24 +176,31 @@ made before anything is sent.
 The sign-off command measures line and branch coverage of the RTL over
 the twelve runs, and runs the testbench on mutants of the synthesized
 RTL, each with one net stuck or inverted. Its draw holds 30 mutants of
-the whole design and 20 of the control logic. The figures of the last
-run, with every run of section 1.2 passing, are given below.
+the whole design and 20 of the control logic. The figures below, with
+every run of section 1.2 passing, come from two runs. The mutants were
+run with the bench at commit e9a106a (RTL of commit ed70af8). Coverage
+was last measured in the sign-off of run 7, before the CONTROL register,
+and has not been measured since.
 
-=====================  ====================  =========
-Figure                 Result                Limit
-=====================  ====================  =========
-Line coverage          99.86% (2,876/2,880)  90%
-Branch coverage        99.91% (2,136/2,138)  90%
-Mutants caught         29 of 30 (96.7%)      85%
-Control mutants        18 of 20 (90.0%)      70%
-=====================  ====================  =========
+=====================  ====================  =========  ============
+Figure                 Result                Limit      Run
+=====================  ====================  =========  ============
+Line coverage          99.86% (2,876/2,880)  90%        run 7
+Branch coverage        99.91% (2,136/2,138)  90%        run 7
+Mutants caught         29 of 30 (96.7%)      85%        e9a106a
+Control mutants        18 of 20 (90.0%)      70%        e9a106a
+=====================  ====================  =========  ============
 
 The uncovered lines are lines 45, 46, 52 and 53 of ``legality_unit.v``,
 the branches that clear the remaining width or height when a unit lies
 beyond the picture edge. The source must never send such a unit, so no
 case holds one.
 
-The three surviving mutants change no output, for the reasons below.
+The three surviving mutants are the same as in run 7, and they change no
+output, for the reasons below. No test at the ports can show them. The
+sign-off command runs the testbench on a flattened netlist of each mutant
+and allows it no reference to a signal inside the design, so an assertion
+on a bank enable or on the rate table cannot stand in the testbench.
 
 +-----------------------------+----------------------------------------+----------------------------------------------------+
 | Mutant                      | Change                                 | Reason it cannot be seen                           |
@@ -187,17 +212,60 @@ The three surviving mutants change no output, for the reasons below.
 +-----------------------------+----------------------------------------+----------------------------------------------------+
 | ``cost_banks.v`` line 70    | bank 0 takes every tree read as its    | Bank 0 then also reads during the writer's reads   |
 |                             | own                                    | of other banks. No other source uses a bank while  |
-|                             |                                        | the writer reads, and the read data is selected by |
-|                             |                                        | the real bank, so the extra read is never used.    |
+|                             |                                        | the writer reads, because the banks are released   |
+|                             |                                        | only when the last node steps, after its read data |
+|                             |                                        | has returned. The read data is selected by the     |
+|                             |                                        | real bank, so the extra read is never used.        |
 +-----------------------------+----------------------------------------+----------------------------------------------------+
 | ``node_walker.v`` line 162  | the rate table is always ready         | The six weighted rates of a level are ready 10     |
 |                             |                                        | cycles after the header or the level start. The    |
 |                             |                                        | smallest legal unit (an 8x8 corner) sends 56 cost  |
-|                             |                                        | records, so its cost phase closes 15 cycles after  |
-|                             |                                        | the header at the earliest, and a level takes more |
-|                             |                                        | than the 10-cycle loop. The wait never holds a     |
-|                             |                                        | level back.                                        |
+|                             |                                        | records, which reach the ingress four a cycle from |
+|                             |                                        | the port or from the staging FIFO, also after a    |
+|                             |                                        | wait for ENABLE, so its cost phase closes 14       |
+|                             |                                        | cycles after the header at the earliest. A level   |
+|                             |                                        | takes at least 14 cycles (fetch, descriptor, lane, |
+|                             |                                        | one read and the 9-cycle loop). The wait never     |
+|                             |                                        | holds a level back. Only a unit that breaks the    |
+|                             |                                        | record rules of the Sarissa-PDE Interface, section |
+|                             |                                        | 2.2, could show it.                                |
 +-----------------------------+----------------------------------------+----------------------------------------------------+
+
+
+1.5  Stale bank words
+=====================
+
+The banks keep their words from unit to unit, so a word that the ingress
+failed to write would be read with the value that the previous unit left.
+Two pairs of units make every such read in a chosen set of words show in
+the tree output. They are described below.
+
++----------------+---------------------------------------+---------------------------------------+---------------------------------------+
+| Pair           | Words                                 | First unit                            | Second unit                           |
++================+=======================================+=======================================+=======================================+
+| edges, units 6 | Chroma-cost words of the eight 16x8   | Random costs, and 1,000,000 in each   | Luma-only nodes cost 1,000 a sample,  |
+| and 7          | nodes at x = 0, which cross the right | of the eight words.                   | other nodes 4,000, and the eight      |
+|                | edge at rem_w = 8.                    |                                       | words 5,000 to 5,999, while every     |
+|                |                                       |                                       | other chroma-cost word costs 4,000 a  |
+|                |                                       |                                       | sample. Each crossing node chooses a  |
+|                |                                       |                                       | flagged split (BTH or EQTV), and the  |
+|                |                                       |                                       | forced BTV with the stale cost.       |
++----------------+---------------------------------------+---------------------------------------+---------------------------------------+
+| shapes, units  | Both words (``qa`` 0 and 1) of each   | Costs of 1 to 1.5 a sample, and       | Costs of 16 a sample (15 for          |
+| 5 and 6        | of the 84 squares that have two (64   | chroma-cost words below the area of   | luma-only nodes) and chroma-cost      |
+|                | of 8x8, 16 of 16x16, 4 of 32x32), and | their geometry, so every word is left | words equal to their area, so every   |
+|                | the chroma-cost words of the 80 of    | lower than the second unit writes it. | legal tree costs 65,536. Nodes over   |
+|                | them that have one.                   | All rates are 0.                      | 64 samples that are not luma-only     |
+|                |                                       |                                       | cost 1 more. A stale word makes some  |
+|                |                                       |                                       | tree cheaper and lowers the root.     |
++----------------+---------------------------------------+---------------------------------------+---------------------------------------+
+
+The case generator decides each second unit with the model once for
+every word of its set, with that word left at the first unit's value,
+and stops with an error unless the tree output changes. A copy of the RTL
+whose ingress dropped one write in each pair (chroma-cost word 1808 with
+cost 5,577, node word 1136 with cost 1,024) failed the edges run at unit
+7, tree word 0, and the shapes run at unit 6, tree word 0.
 
 
 --------------------------------------------------------------------------
@@ -239,11 +307,18 @@ has been seen to fail on the bad input given in the table.
 +-------------------------+-----------------------------------------------+------------------------------------+
 | Script                  | Check                                         | Bad input that makes it fail       |
 +=========================+===============================================+====================================+
-| Four-state reset check  | A short four-state simulation of the RTL and  | The top with the pin of the core   |
-|                         | of the synthesized netlist from unknown       | reset synchronizer tied inactive.  |
-|                         | state. After each reset no control output     |                                    |
-|                         | (``cin_ready``, ``tree_valid``,               |                                    |
-|                         | ``chroma_valid``, ``reg_ack``) is unknown.    |                                    |
+| Four-state reset check  | A four-state simulation of the RTL and of the | The top with the pin of the core   |
+|                         | synthesized netlist from unknown state. Both  | reset synchronizer tied inactive.  |
+|                         | resets end together, a whole unit is offered  |                                    |
+|                         | from the first cycle after them, and ENABLE   |                                    |
+|                         | is set 1,000 reg_clk cycles later. No control |                                    |
+|                         | output (``cin_ready``, ``tree_valid``,        |                                    |
+|                         | ``chroma_valid``, ``reg_ack``) is unknown     |                                    |
+|                         | after each reset, no tree word comes before   |                                    |
+|                         | the ENABLE write, tree and chroma data and    |                                    |
+|                         | read data are known while their valid or      |                                    |
+|                         | acknowledge is high, and the unit comes out   |                                    |
+|                         | whole.                                        |                                    |
 +-------------------------+-----------------------------------------------+------------------------------------+
 | Scan shift              | On the netlist of the placed layout and its   | Two chains crossed at one          |
 |                         | chain map: every flop on a chain, at most 400 | position, and one stage taken out  |
@@ -277,6 +352,13 @@ has been seen to fail on the bad input given in the table.
 | SLVT share              | SLVT cells over all cells of the placed       | A copy of the netlist with every   |
 |                         | netlist, 28% at most.                         | RVT cell made SLVT.                |
 +-------------------------+-----------------------------------------------+------------------------------------+
+
+The four-state check passed on the RTL of commit ed70af8 (495 tree words
+and 192 chroma beats) and on a synthesized netlist that holds the ENABLE
+register. On the RTL of commit f008c71, before the ENABLE bit, it failed
+with a tree word at 6.2 us, before the ENABLE write. The tree and chroma
+data registers have no reset, so their outputs are judged only while
+their valid is high.
 
 The floorplan check on the placed two-lane layout gives 45.6% utilization
 at the synthesized flop area and 47.6% with scan flops, of a 32,755 um2
