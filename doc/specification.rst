@@ -422,22 +422,22 @@ Lanes  Period (cycles)  Cycles x lanes  Required    Source
 =====  ===============  ==============  ==========  ===============================================
 
 At two lanes the product is 41% of the bound of section 4.1. The
-workload's trees are mixed, and the period grows with the number of nodes
-in the final tree. The deep-tree run of the testbench sends units whose
-best tree has all 511 nodes (binary splits down to 4x4 everywhere) back
-to back, and measures DEEP_TREE_CYCLES cycles a unit at two lanes. That
-is inside the scaled bound of 16,000, but above the 8,170 cycles that one
-engine has for half of 7680x4320 at 30 frames a second. Two engines of
-two lanes therefore cover 7680x4320 at 30 frames a second, and one engine
-a 3840x2160 stream at 60 frames a second, only for trees like those of
-the workload. Pictures whose units are mostly split down to 4x4 exceed
-that budget. At the workload's period the margin also covers a slow east
-receiver. The previous unit's chroma
-output (192 cycles at full rate) runs while the next unit's costs load
-(511 cycles), so at full rate it delays nothing. Output held back by
-``chroma_ready`` for longer than the load delays the next unit's first
-chroma record, and with it the close of the cost phase and the decision,
-by the excess (section 3.3, rule 2).
+workload's trees are mixed, and the period grows with the number of
+nodes in the final tree. The deep-tree run of the testbench sends units
+whose best tree has all 511 nodes (binary splits down to 4x4 everywhere)
+back to back, and measures 8,675 cycles a unit at two lanes (shapes run,
+commit e9a106a). That is inside the scaled bound of 16,000, but above
+the 8,170 cycles that one engine has for half of 7680x4320 at 30 frames
+a second. Two engines of two lanes therefore cover 7680x4320 at 30
+frames a second, and one engine a 3840x2160 stream at 60 frames a
+second, only for trees like those of the workload. Pictures whose units
+are mostly split down to 4x4 exceed that budget. At the workload's
+period the margin also covers a slow east receiver. The previous unit's
+chroma output (192 cycles at full rate) runs while the next unit's costs
+load (511 cycles), so at full rate it delays nothing. Output held back
+by ``chroma_ready`` for longer than the load delays the next unit's
+first chroma record, and with it the close of the cost phase and the
+decision, by the excess (section 3.3, rule 2).
 
 4.3  Child-to-parent loop
 =========================

@@ -37,6 +37,12 @@ modes     = ["shift"]
 input_ns  = [0.0, 5.0]
 output_ns = [0.0, 5.0]
 
+# The tester drives the clk reset like the other south pins in shift
+[[timing.port]]
+name      = ["rst_n"]
+modes     = ["shift"]
+input_ns  = [0.0, 5.0]
+
 [[timing.port]]
 name    = "*"
 driver  = "BUFx2_ASAP7_75t_L"
