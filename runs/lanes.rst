@@ -42,10 +42,15 @@ always ready) was repeated at two lanes in the simulator.
    2       6,558           13,116              32,000
    ======  ==============  ==================  ==================
 
-At two lanes one unit takes 6,558 cycles, which is still inside the 8,000
-cycles that one engine needs for 3840x2160 at 60 fps, so two engines still
-cover 7680x4320 at 30 fps. The lanes read in any order that finds a free
-bank, which is why the decision is shorter than the plan's estimate.
+At two lanes a unit of the workload takes 6,558 cycles, inside the 8,170
+cycles that one engine has for 3840x2160 at 60 fps, so two engines cover
+7680x4320 at 30 fps for trees like the workload's. Units whose best tree
+has all 511 nodes take 8,675 cycles each (deep-tree part of the shapes run,
+measured later at commit e9a106a), because the tree walk steps one node
+every five cycles. They stay inside the scaled bound of 16,000 cycles but
+not inside 8,170, so the claim does not hold for pictures of deep trees.
+The lanes read in any order that finds a free bank, which is why the
+decision is shorter than the plan's estimate.
 
 3. Decision
 ===========
