@@ -331,14 +331,19 @@ source $::env(FUNCTIONAL_SDC)
 set_propagated_clock [all_clocks]
 
 # Shift mode is repaired in the same pass.  Scan enable and scan mode are
-# left free, and the chain inputs are timed for hold against both clocks.
+# left free, and the chain inputs and outputs are timed for hold against
+# both clocks, as the shift SDC times them: the tester drives both clocks
+# from one edge, so a chain's last flop must hold its output until the
+# strobe of either clock.
 # The reset ports reach every register through the scan bypass, and shift
 # mode gives them 5 ns of a 10 ns period with hold checked, so they get
 # the same here.
 unset_case_analysis [get_ports {scan_en scan_mode}]
 unset_path_exceptions -hold -from [get_ports scan_in*]
+unset_path_exceptions -hold -to [get_ports scan_out*]
 foreach clock {clk reg_clk} {
   set_input_delay -min 0 -add_delay {*}[at_mean_arrival $clock] [get_ports scan_in*]
+  set_output_delay -min 0 -add_delay {*}[at_mean_arrival $clock] [get_ports scan_out*]
 }
 unset_path_exceptions -hold -from [get_ports {rst_n reg_rst_n}]
 set_input_delay -min 0 {*}[at_mean_arrival clk] [get_ports rst_n]
