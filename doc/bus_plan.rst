@@ -35,9 +35,13 @@ starts at the same register. The configuration starts at the copy that
 the crossing receives, and its station is the active copy, which is
 loaded when a unit header is taken.
 
-The configuration, level rates, job descriptors, descriptor look-up and
-chroma output can come out shorter than 100 um on a layout. They stay in
-the plan because the floorplan bounds none of them.
+The configuration, level rates, job descriptors, descriptor look-up,
+chroma output, chroma read address and rate multiply can come out shorter
+than 100 um on a layout. They stay in the plan because the floorplan
+bounds none of them. The last two are the writer's beat address into the
+chroma macros and a stage of the walker's rate multiplier. Both first
+came out over 100 um in the closure run, after the RTL changes of the
+closure review moved the placement, and neither has a station.
 
 
 --------------------------------------------------------------------------
@@ -218,3 +222,5 @@ and each stage lists one or more instance names.
    "Beat queue", "256", "ingress port register", "beat queue, staging FIFO", 0, "M2-M7", "u_record_ingress.port_data > u_record_ingress.queue_data u_record_ingress.queue_kinds u_record_ingress.queue_pending u_record_ingress.u_staging_fifo.g_slot[*].u_sram.u_macro"
    "Tree output", "64", "writer", "``tree_data`` pins", 0, "M2-M7", "u_output_writer.tree_data > port:tree_data"
    "Chroma output", "128", "writer", "``chroma_data`` pins", 0, "M2-M7", "u_output_writer.chroma_data > port:chroma_data"
+   "Chroma read address", "8", "writer", "chroma macros", 0, "M2-M7", "u_output_writer.chroma_read_beat > u_chroma_rollback.g_macro[*].u_sram.u_macro"
+   "Rate multiply", "12", "walker rate word", "walker partial products", 0, "M2-M7", "u_decision_core.u_node_walker.mul1_rate > u_decision_core.u_node_walker.mul2_parts"
