@@ -62,6 +62,7 @@ include tools/tools.mk
 include tools/checks.mk
 include tools/power.mk
 include tools/views.mk
+include tools/mutants.mk
 
 # =============================================================================
 # Sources
