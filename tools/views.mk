@@ -84,13 +84,13 @@ VIEWS_CHECK_TIMING   = $(addprefix views-timing-,$(VIEWS_CHECK_CORNERS))
 VIEWS_PYTHON        ?= $(or $(PYTHON_EXE),python3)
 
 .PHONY: views-check views-timing views-timing-bad views-abstract views-abstract-bad \
-        eq-final $(VIEWS_CHECK_TIMING)
+        eq-final eq-final-bad $(VIEWS_CHECK_TIMING)
 
-views-check: views-timing views-timing-bad views-abstract views-abstract-bad eq-final
+views-check: views-timing views-timing-bad views-abstract views-abstract-bad eq-final eq-final-bad
 
 # Under make signoff the checks read the views that it has just written
 ifneq ($(filter signoff,$(MAKECMDGOALS)),)
-views-check $(VIEWS_CHECK_TIMING) views-timing-bad views-abstract views-abstract-bad eq-final: views
+views-check $(VIEWS_CHECK_TIMING) views-timing-bad views-abstract views-abstract-bad eq-final eq-final-bad: views
 endif
 
 # ============================================================================
@@ -202,3 +202,15 @@ eq-final:
 	cd $$(realpath $(EQ_FINAL_DIR)) && eqcheck --config job.yaml > run.log 2>&1; \
 	  status=$$?; tail -5 run.log; test $$status -eq 0
 	touch $(EQ_FINAL_DIR)/pass
+
+# A copy whose cin_ready buffer is an inverter must be found not equivalent
+EQ_FINAL_BAD_DIR = $(VIEWS_CHECK_DIR)/eq_final_bad
+
+eq-final-bad: eq-final
+	rm -rf $(EQ_FINAL_BAD_DIR) && mkdir -p $(EQ_FINAL_BAD_DIR)
+	cp -r $(EQ_FINAL_DIR)/in $(EQ_FINAL_BAD_DIR)/in
+	cp $(EQ_FINAL_DIR)/job.yaml $(EQ_FINAL_BAD_DIR)/job.yaml
+	python3 scripts/views_faults.py invert-output $(EQ_FINAL_DIR)/in/net.v $(EQ_FINAL_BAD_DIR)/in/net.v \
+	  --port cin_ready
+	cd $$(realpath $(EQ_FINAL_BAD_DIR)) && eqcheck --config job.yaml > run.log 2>&1; \
+	  status=$$?; grep -h -m 1 "Verdict" run.log || tail -5 run.log; test $$status -eq 1
