@@ -67,8 +67,22 @@ def move_pin(args):
     print(f"{args.output}: {moved} shapes of {args.pin} moved by {args.um:g} um")
 
 
+def invert_output(args):
+    """Turns the buffer that drives one output port into an inverter."""
+    text = open(args.source).read()
+    pattern = (r"\bBUFx(\d+)f?_ASAP7_75t_(\w+)(\s+\S+\s*\(\s*\.A\([^)]*\),\s*\.Y\("
+               + re.escape(args.port) + r"\)\);)")
+    text, count = re.subn(pattern, lambda match: f"INVx{match.group(1)}_ASAP7_75t_{match.group(2)}"
+                          + match.group(3), text)
+    if count != 1:
+        sys.exit(f"{count} buffers drive {args.port}, not one")
+    with open(args.output, "w") as out:
+        out.write(text)
+    print(f"{args.output}: the buffer of {args.port} is an inverter")
+
+
 def main():
-    parser = argparse.ArgumentParser(description="Write a faulty copy of a LEF or Liberty view.")
+    parser = argparse.ArgumentParser(description="Write a faulty copy of a LEF, Liberty or netlist view.")
     commands = parser.add_subparsers(dest="command", required=True)
 
     arc = commands.add_parser("shift-arc", help="raise one timing arc of a Liberty model")
@@ -85,6 +99,12 @@ def main():
     pin.add_argument("--pin", required=True)
     pin.add_argument("--um", type=float, default=1.0)
     pin.set_defaults(run=move_pin)
+
+    output = commands.add_parser("invert-output", help="invert one output port of a netlist")
+    output.add_argument("source")
+    output.add_argument("output")
+    output.add_argument("--port", required=True)
+    output.set_defaults(run=invert_output)
 
     args = parser.parse_args()
     args.run(args)
