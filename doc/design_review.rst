@@ -11,11 +11,16 @@ The architecture plan was reviewed before design work by reviewers who
 had no part in it and were given only the requirements and the plan.
 They worked concrete cases through it and reported only faults that they
 could show, each with its failing case. Rows R1 to R9 come from that
-review. Row S1 comes from a second review of the plan. Rows D1 to D6
-were found while the specification was written, by working the area, the
-floorplan, the bank traffic, the ownership rules and the resets through
-concrete cases. Rows D7 and D8 were found when the documents were checked
-against the design as built, and row V1 during verification.
+review. Rows S1 to S4 come from the four cases of a second review of the
+plan. Rows D1 to D6 were found while the specification was written, by
+working the area, the floorplan, the bank traffic, the ownership rules and
+the resets through concrete cases. Rows D7 and D8 were found when the
+documents were checked against the design as built, and row V1 during
+verification. Rows L1 to L5 come from a review of the two-lane change and
+of the design as built, by a reviewer who read the requirements, the
+landed documents and the RTL, and rows C1 to C4 from the same reading of
+the landed design. Both sets were taken up by the closure work before
+release 1.0.
 
 
 --------------------------------------------------------------------------
@@ -90,13 +95,15 @@ section 1.2, and check names those of its section 3.
 |     |                                                |          | both sides.                                  |                                |
 +-----+------------------------------------------------+----------+----------------------------------------------+--------------------------------+
 | R8  | The period left out the 64-bit chroma path     | low      | Chroma records use the 4 x 64-bit record     | run test=workload (ctu_cycles) |
-|     | (768 cycles), the 511-node tree walk, bank     |          | bus, the decision starts at the end of the   | and run test=shapes (511-node  |
-|     | conflicts (about 3.3 free banks a cycle at     |          | cost phase, lanes read in any order that     | tree)                          |
-|     | four lanes) and the single-port staging FIFO.  |          | finds a free bank, the walk is pipelined and |                                |
-|     |                                                |          | the FIFO drains four records a cycle. The    |                                |
-|     |                                                |          | plan estimated about 4,000 cycles at four    |                                |
-|     |                                                |          | lanes. The workload run measured 4,202 at    |                                |
-|     |                                                |          | four lanes and 6,558 at the two lanes built. |                                |
+|     | (768 cycles), the 511-node tree walk, bank     |          | bus, the decision starts at the end of the   | and the deep-tree part of run  |
+|     | conflicts (about 3.3 free banks a cycle at     |          | cost phase, lanes read in any order that     | test=shapes                    |
+|     | four lanes) and the single-port staging FIFO.  |          | finds a free bank and the FIFO drains four   |                                |
+|     |                                                |          | records a cycle. The tree walk was not       |                                |
+|     |                                                |          | pipelined: it steps one node every five      |                                |
+|     |                                                |          | cycles (row L1). The plan estimated about    |                                |
+|     |                                                |          | 4,000 cycles at four lanes. The workload run |                                |
+|     |                                                |          | measured 4,202 at four lanes and 6,558 at    |                                |
+|     |                                                |          | the two lanes built.                         |                                |
 +-----+------------------------------------------------+----------+----------------------------------------------+--------------------------------+
 | R9  | The two-by-two staging block is 84 um tall and | low      | The staging block is a west column, set back | floorplan check and tap rule   |
 |     | did not fit the north half. Rows in the 10 um  |          | for the cin_* pin wires, with the ingress    | of the sign-off early check    |
@@ -115,11 +122,11 @@ section 1.2, and check names those of its section 3.
 |     | had arrived if the west port paused.           |          |                                              |                                |
 +-----+------------------------------------------------+----------+----------------------------------------------+--------------------------------+
 | D1  | The outline was sized from the synthesized     | low      | The outline is sized from the synthesized    | floorplan check and sign-off   |
-|     | cells, but the flops are swapped for scan      |          | area alone, and the floorplan check reports  | goal die_aspect                |
-|     | flops after the floorplan. 9,000 flops at      |          | the figure with scan flops beside it, two    |                                |
-|     | 0.073 um2 more each add about 660 um2, which   |          | points higher. The die was frozen at 262.44  |                                |
-|     | raises the starting utilization of a 241 by    |          | by 131.22 um from the four-lane netlist.     |                                |
-|     | 120 um core from 50% to about 52%.             |          |                                              |                                |
+|     | cells, but the flops are swapped for scan      |          | area alone, and the floorplan check reports  | goals die_aspect and           |
+|     | flops after the floorplan. 9,000 flops at      |          | the figure with scan flops beside it, two    | die_area_um2                   |
+|     | 0.073 um2 more each add about 660 um2, which   |          | points higher. The die was frozen at 251.64  |                                |
+|     | raises the starting utilization of a 241 by    |          | by 125.82 um from the two-lane netlist (row  |                                |
+|     | 120 um core from 50% to about 52%.             |          | D8).                                         |                                |
 +-----+------------------------------------------------+----------+----------------------------------------------+--------------------------------+
 | D2  | Macro pins sit on one long side. In a block of | low      | The staging and chroma groups are mirrored   | floorplan check (orientation,  |
 |     | two abutted columns, 33 um wide, the second    |          | pairs of columns (MY and R0) that share a    | keep-outs) and bus plan check  |
@@ -148,12 +155,12 @@ section 1.2, and check names those of its section 3.
 |     | still reach unit k-1 when unit k-2 is being    |          | of unit k is held until its acknowledge.     |                                |
 |     | decided.                                       |          |                                              |                                |
 +-----+------------------------------------------------+----------+----------------------------------------------+--------------------------------+
-| D6  | The clk side's copy of the configuration has   | medium   | The interface requires the host to send the  | every testbench run, which     |
-|     | no reset, so that it survives a clk reset. At  |          | first header only after the register port    | reads ID before it sends a     |
-|     | power-on a source that sends a header in the   |          | has answered a request, which it does only   | record, on RTL and on netlists |
-|     | first cycles after the resets end, before the  |          | once the defaults have crossed. Holding      | from random starts             |
-|     | defaults have crossed (about eight reg_clk     |          | cin_ready low until the first capture would  |                                |
-|     | cycles), gets a unit decided with an unknown   |          | remove the rule from the host.               |                                |
+| D6  | The clk side's copy of the configuration has   | medium   | First met by a rule on the host, which sent  | run test=regs and the four-    |
+|     | no reset, so that it survives a clk reset. At  |          | the first header only after the register     | state reset check with a       |
+|     | power-on a source that sends a header in the   |          | port had answered. Replaced by the design's  | header from the first cycle    |
+|     | first cycles after the resets end, before the  |          | own enable (row L2), and the rule is gone    |                                |
+|     | defaults have crossed (about eight reg_clk     |          | from the interface.                          |                                |
+|     | cycles), gets a unit decided with an unknown   |          |                                              |                                |
 |     | configuration. It is unknown in a four-state   |          |                                              |                                |
 |     | simulation and random in the gate-level runs   |          |                                              |                                |
 |     | from random starts.                            |          |                                              |                                |
@@ -166,11 +173,11 @@ section 1.2, and check names those of its section 3.
 |     | chooses EQTV, and its rectangle then covers    |          |                                              |                                |
 |     | tiles outside the picture.                     |          |                                              |                                |
 +-----+------------------------------------------------+----------+----------------------------------------------+--------------------------------+
-| D8  | The lane count was set to two after the        | low      | None so far. The outline stays as frozen,    | floorplan check                |
-|     | outline had been frozen from the four-lane     |          | and the floorplan check accepts the figure   |                                |
-|     | netlist. The synthesized cells fell from 7,790 |          | within its five points.                      |                                |
-|     | to 6,443 um2, so the starting utilization of   |          |                                              |                                |
-|     | the 32,755 um2 core is 45.6%, or 47.6% with    |          |                                              |                                |
+| D8  | The lane count was set to two after the        | low      | The outline was sized again from the two-    | floorplan check and sign-off   |
+|     | outline had been frozen from the four-lane     |          | lane netlist and frozen at RTL freeze at     | goal die_area_um2              |
+|     | netlist. The synthesized cells fell from 7,790 |          | 251.64 by 125.82 um, 49.7% starting          |                                |
+|     | to 6,443 um2, so the starting utilization of   |          | utilization, and the locked limits now hold  |                                |
+|     | the 32,755 um2 core was 45.6%, or 47.6% with   |          | it (die_area_um2 at most 31,662).            |                                |
 |     | scan flops, against 50%.                       |          |                                              |                                |
 +-----+------------------------------------------------+----------+----------------------------------------------+--------------------------------+
 | V1  | The mutants check simulates the RTL as Yosys   | high     | Worked around in node_walker.v. The write is | sign-off mutants check, 29 of  |
@@ -184,13 +191,114 @@ section 1.2, and check names those of its section 3.
 |     | a001b000003fe9a6, seen a001b000005029f2), so   |          |                                              |                                |
 |     | the check could not pass.                      |          |                                              |                                |
 +-----+------------------------------------------------+----------+----------------------------------------------+--------------------------------+
+| S2  | Case 2 of the second review of the plan. The   | low      | None needed in the design: the ingress       | run test=edges, units 6 and 7: |
+|     | specification keeps flagged splits legal on    |          | writes every chroma-cost record that a unit  | eight 16x8 crossing nodes      |
+|     | crossing nodes, and the interface asks for an  |          | sends, crossing geometries included. A test  | choose a flagged split, with   |
+|     | ancestor chroma-cost record for every crossing |          | was added (commit 30be45b): the edges pair   | the stale word different       |
+|     | geometry, but no test showed that such a node  |          | of the Sarissa-PDE Verification Plan,        |                                |
+|     | reads its own unit's chroma-cost word and not  |          | section 1.5.                                 |                                |
+|     | the word that the previous unit left.          |          |                                              |                                |
++-----+------------------------------------------------+----------+----------------------------------------------+--------------------------------+
+| S3  | Case 3 of the second review. The clk side's    | medium   | Already handled: the configuration and       | run test=clk_reset (units      |
+|     | copy of the configuration has no reset, so     |          | ENABLE survive a clk reset alone, as the     | after each reset decided with  |
+|     | that it survives a clk reset alone, and the    |          | specification states, so every later unit is | the kept configuration and no  |
+|     | review asked what configuration decides the    |          | decided with the configuration that the host | register write), run           |
+|     | units after such a reset.                      |          | set. Covered by the tests of rows L2 and L3. | test=held_reset                |
++-----+------------------------------------------------+----------+----------------------------------------------+--------------------------------+
+| S4  | Case 4 of the second review. The 84 squares    | low      | None needed in the design: the ingress       | run test=shapes, units 5 and 6 |
+|     | with two node words (64 of 8x8, 16 of 16x16, 4 |          | writes both words of each such square. A     |                                |
+|     | of 32x32, QT allowed and not) need one cost    |          | test was added (commit 30be45b): the shapes  |                                |
+|     | record for each word. A square whose second    |          | pair of the Sarissa-PDE Verification Plan,   |                                |
+|     | word was not written would be decided with the |          | section 1.5, which an RTL copy that dropped  |                                |
+|     | previous unit's cost, and no test showed it.   |          | one node write failed at unit 6, tree word   |                                |
+|     |                                                |          | 0.                                           |                                |
++-----+------------------------------------------------+----------+----------------------------------------------+--------------------------------+
+| L1  | The writer issues the next tree read only when | medium   | The claim is corrected in the specification, | run test=shapes prints         |
+|     | the current node steps, about 5 cycles a node. |          | section 4.2, and in the lane-count record:   | DEEP_TREE_CYCLES 8675 (bench   |
+|     | The workload's trees have 31 to 133 nodes, but |          | it holds for trees like the workload's. The  | commit e9a106a)                |
+|     | back-to-back 511-node units take about 8,700   |          | walk is not overlapped: the next node's      |                                |
+|     | cycles at two lanes, so the claim that two     |          | address depends on the decided word just     |                                |
+|     | engines of two lanes cover 7680x4320 at 30 fps |          | read, so an overlap needs speculative reads  |                                |
+|     | (8,170 cycles a unit) fails for deep trees.    |          | of both children (about 60 to 80 lines),     |                                |
+|     | The scaled bound of 16,000 cycles holds.       |          | which would save about 384 cycles a deep     |                                |
+|     |                                                |          | unit and still leave it above 8,170. Still   |                                |
+|     |                                                |          | open, and listed in the README.              |                                |
++-----+------------------------------------------------+----------+----------------------------------------------+--------------------------------+
+| L2  | Power-on. cin_ready rises about 3 clk edges    | medium   | Fixed at the cause (commit d1e6624): the     | run test=regs (unit 0 offered  |
+|     | after the resets end, but the defaults reach   |          | CONTROL register (0x0010) holds ENABLE,      | from the first cycle after the |
+|     | the clk side's unreset copy about 50 clk       |          | reset to 0 with reg_clk and set by the host  | resets) and the four-state     |
+|     | cycles later, so a header in the first ready   |          | after programming. It crosses with the       | reset check with a whole unit  |
+|     | cycle is decided with an unknown               |          | configuration, its clk-side copy is cleared  | offered from the first cycle   |
+|     | configuration. Only a host rule prevented it.  |          | by the synchronized reg_clk reset, and the   |                                |
+|     |                                                |          | ingress takes no header while it is 0. The   |                                |
+|     |                                                |          | host rule is gone from the interface (commit |                                |
+|     |                                                |          | 29ec4fc).                                    |                                |
++-----+------------------------------------------------+----------+----------------------------------------------+--------------------------------+
+| L3  | A reg_clk reset alone in mid-stream. Headers   | medium   | Fixed by the enable of row L2: the reset     | run test=reg_reset (unit 1     |
+|     | taken while the host rewrites the registers    |          | clears ENABLE and its clk-side copy, so      | waits for ENABLE, unit (70,    |
+|     | are decided with the defaults or a mix of old  |          | later headers wait until the host has        | 10) is decided in a 7680x4320  |
+|     | and new values. Unit (70, 10) gets rem_w = 0   |          | programmed the registers again and set       | picture, STATUS counts 4 units |
+|     | and one no-split root word, with no error      |          | ENABLE.                                      | and no error)                  |
+|     | counted.                                       |          |                                              |                                |
++-----+------------------------------------------------+----------+----------------------------------------------+--------------------------------+
+| L4  | The integration notes, the specification and   | medium   | Fixed (commits 006eaa6, 867b655, 06aa7f1,    | bus plan check and make doc-   |
+|     | the bus plan described the abandoned 262.44 by |          | 8eb8864): the outline, pin and bump tables   | layout and make doc-tables on  |
+|     | 131.22 um outline (west pins above the die, a  |          | are written from the routed DEF, the LEF     | the final database             |
+|     | bump grid that was never analysed, bus spans   |          | abstract and the power sources that sign-off |                                |
+|     | and slacks of an old revision), so the bus     |          | uses, and the bus plan tables from the       |                                |
+|     | plan did not match the routed database of the  |          | routed database, by committed scripts. The   |                                |
+|     | signed-off run.                                |          | station gates that were not built are gone   |                                |
+|     |                                                |          | from the specification.                      |                                |
++-----+------------------------------------------------+----------+----------------------------------------------+--------------------------------+
+| L5  | One clk reset in mid-unit saturated the        | low      | Fixed (commits ed70af8, 6d82b72): the        | run test=clk_reset (a          |
+|     | format-error count at 255, because the ingress |          | ingress counts one format error for each     | headerless tail of about 1,500 |
+|     | counted each discarded record of the cut unit. |          | headerless run that it discards, and the     | records counts exactly one)    |
+|     | The specification (section 6.3) counted only   |          | specification and interface say so.          |                                |
+|     | the headerless end record.                     |          |                                              |                                |
++-----+------------------------------------------------+----------+----------------------------------------------+--------------------------------+
+| C1  | Three mutants of the sign-off draw survived    | low      | No test at the ports can show them under the | make mutant-proofs (fails      |
+|     | with no better test: legality_unit.v line 146, |          | record rules (Sarissa-PDE Verification Plan, | while a survivor is unproved); |
+|     | cost_banks.v line 70 and node_walker.v line    |          | section 1.4), and the sign-off check allows  | sign-off mutants, 29 of 30 and |
+|     | 162.                                           |          | the testbench no internal signal, so no      | 18 of 20 caught                |
+|     |                                                |          | better test was found. Each was given to the |                                |
+|     |                                                |          | equivalence checker against the unmutated    |                                |
+|     |                                                |          | RTL (make mutant-proofs, commit bf85a98):    |                                |
+|     |                                                |          | the unmutated copy was proved in 17 s, and   |                                |
+|     |                                                |          | all three survivors ended with no answer     |                                |
+|     |                                                |          | after the 900 s budget. None is proved, so   |                                |
+|     |                                                |          | all three stay open and listed.              |                                |
++-----+------------------------------------------------+----------+----------------------------------------------+--------------------------------+
+| C2  | In shift mode the reset ports were bounded by  | low      | Fixed (commits e50343e, b0a7fd6): in shift   | sign-off timing in shift mode  |
+|     | 1,000 ps into about 5,500 registers through    |          | the tester drives rst_n and reg_rst_n like   | at both corners                |
+|     | the scan bypass, while the comment gave one    |          | the south pins, an input delay of 0 to 5,000 |                                |
+|     | clk period, the shift clock is 10 ns and the   |          | ps against their own clock with hold         |                                |
+|     | clock tree stage bounded them by the period.   |          | checked, in the mode SDC, the clock tree     |                                |
+|     |                                                |          | stage and the sign-off port budgets alike.   |                                |
++-----+------------------------------------------------+----------+----------------------------------------------+--------------------------------+
+| C3  | The Makefile read tools/checks.mk, power.mk    | low      | Fixed (commit d79660f): a plain include, so  | make on a copy without         |
+|     | and views.mk with -include, so a missing file  |          | a missing file stops make. Seen to stop make | tools/power.mk (stops: No rule |
+|     | was skipped without a word and make signoff    |          | signoff with tools/power.mk removed.         | to make target)                |
+|     | could leave checks out.                        |          |                                              |                                |
++-----+------------------------------------------------+----------+----------------------------------------------+--------------------------------+
+| C4  | The routed picture in the README showed wires  | low      | Fixed (commit 006eaa6):                      | make doc-layout on the final   |
+|     | only, and the floorplan could not be read from |          | scripts/unit_picture.py draws the placed     | database                       |
+|     | it.                                            |          | layout with the standard cells coloured by   |                                |
+|     |                                                |          | unit over the macros and the pin sides,      |                                |
+|     |                                                |          | committed as doc/images/units.png.           |                                |
++-----+------------------------------------------------+----------+----------------------------------------------+--------------------------------+
 
 
 Every fix is part of the Sarissa-PDE Specification and the Sarissa-PDE
 Interface. Rows D1 and D2 change the floorplan of the plan, row D3
-changes only the period estimate, and rows D4, D5 and D6 add rules to the
-interface without changing the design. Row D6 is met by a rule on the
-host, because the design keeps the configuration through a clk reset.
-Row D7 corrects the documents alone, row D8 is left open with its
-figure, and row V1 changes how one register write is coded, not what it
-does.
+changes only the period estimate, and rows D4 and D5 add rules to the
+interface without changing the design. Row D6 was first met by a rule on
+the host and is now met by the design (row L2). Row D7 corrects the
+documents alone, and row V1 changes how one register write is coded, not
+what it does.
+
+Rows L2, L3 and L5 are the only RTL changes after RTL freeze, and each
+takes its reason from the review of the two-lane change. Rows S2 to S4
+and C2 to C4 changed tests, constraints, the build or the documents.
+Row L1 stays open: the deep-tree period of 8,675 cycles is within the
+scaled bound but above what 7680x4320 at 30 fps would need from two
+engines. Row C1 is open as given in its row.
