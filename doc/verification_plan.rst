@@ -177,18 +177,16 @@ The sign-off command measures line and branch coverage of the RTL over
 the twelve runs, and runs the testbench on mutants of the synthesized
 RTL, each with one net stuck or inverted. Its draw holds 30 mutants of
 the whole design and 20 of the control logic. The figures below, with
-every run of section 1.2 passing, come from two runs. The mutants were
-run with the bench at commit e9a106a (RTL of commit ed70af8). Coverage
-was last measured in the sign-off of run 7, before the CONTROL register,
-and has not been measured since.
+every run of section 1.2 passing, come from the sign-off of run 9
+(commit 2468efc).
 
 =====================  ====================  =========  ============
 Figure                 Result                Limit      Run
 =====================  ====================  =========  ============
-Line coverage          99.86% (2,876/2,880)  90%        run 7
-Branch coverage        99.91% (2,136/2,138)  90%        run 7
-Mutants caught         29 of 30 (96.7%)      85%        e9a106a
-Control mutants        18 of 20 (90.0%)      70%        e9a106a
+Line coverage          99.86% (2,895/2,899)  90%        run 9
+Branch coverage        99.91% (2,147/2,149)  90%        run 9
+Mutants caught         29 of 30 (96.7%)      85%        run 9
+Control mutants        18 of 20 (90.0%)      70%        run 9
 =====================  ====================  =========  ============
 
 The uncovered lines are lines 45, 46, 52 and 53 of ``legality_unit.v``,
@@ -197,28 +195,30 @@ beyond the picture edge. The source must never send such a unit, so no
 case holds one.
 
 The three surviving mutants are the same as in run 7, and they change no
-output, for the reasons below. No test at the ports can show them. The
-sign-off command runs the testbench on a flattened netlist of each mutant
-and allows it no reference to a signal inside the design, so an assertion
-on a bank enable or on the rate table cannot stand in the testbench.
+output under the record rules of the Sarissa-PDE Interface, for the
+reasons below. No legal stimulus at the ports can show them. The sign-off
+command runs the testbench on a flattened netlist of each mutant and
+allows it no reference to a signal inside the design, so an assertion on
+a bank enable or on the rate table cannot stand in the testbench. The
+survivors are numbered as the sign-off draw numbers them.
 
 +-----------------------------+----------------------------------------+----------------------------------------------------+
 | Mutant                      | Change                                 | Reason it cannot be seen                           |
 +=============================+========================================+====================================================+
-| ``legality_unit.v`` line    | EQTV exists, stuck at 1 in the         | The child-in bit of a candidate is used only with  |
-| 146                         | child-in bit of EQTV child 2           | that candidate's legal bit, by the walker, or for  |
+| 21: ``legality_unit.v``     | EQTV exists, stuck at 1 in the         | The child-in bit of a candidate is used only with  |
+| line 146                    | child-in bit of EQTV child 2           | that candidate's legal bit, by the walker, or for  |
 |                             |                                        | the chosen split, by the writer. Both need EQTV to |
 |                             |                                        | exist, and then the bit is unchanged.              |
 +-----------------------------+----------------------------------------+----------------------------------------------------+
-| ``cost_banks.v`` line 70    | bank 0 takes every tree read as its    | Bank 0 then also reads during the writer's reads   |
-|                             | own                                    | of other banks. No other source uses a bank while  |
+| 95: ``cost_banks.v`` line   | bank 0 takes every tree read as its    | Bank 0 then also reads during the writer's reads   |
+| 70                          | own                                    | of other banks. No other source uses a bank while  |
 |                             |                                        | the writer reads, because the banks are released   |
 |                             |                                        | only when the last node steps, after its read data |
 |                             |                                        | has returned. The read data is selected by the     |
 |                             |                                        | real bank, so the extra read is never used.        |
 +-----------------------------+----------------------------------------+----------------------------------------------------+
-| ``node_walker.v`` line 162  | the rate table is always ready         | The six weighted rates of a level are ready 10     |
-|                             |                                        | cycles after the header or the level start. The    |
+| 109: ``node_walker.v`` line | the rate table is always ready         | The six weighted rates of a level are ready 10     |
+| 162                         |                                        | cycles after the header or the level start. The    |
 |                             |                                        | smallest legal unit (an 8x8 corner) sends 56 cost  |
 |                             |                                        | records, which reach the ingress four a cycle from |
 |                             |                                        | the port or from the staging FIFO, also after a    |
@@ -230,6 +230,30 @@ on a bank enable or on the rate table cannot stand in the testbench.
 |                             |                                        | record rules of the Sarissa-PDE Interface, section |
 |                             |                                        | 2.2, could show it.                                |
 +-----------------------------+----------------------------------------+----------------------------------------------------+
+
+Since no test can show them, each survivor was given to the equivalence
+checker (``make mutant-proofs``): the synthesized netlist of a copy of the
+RTL with the mutant applied, against the unmutated RTL, from both resets,
+with the scan inputs held off and registers matched freely. The checker
+compares the ports and the macro pins, with the inputs unconstrained. The results on the RTL of commit 2468efc are given below,
+with a budget of 900 s at four threads.
+
+==========================  ==========  ==============
+Copy                        Result      Time
+==========================  ==========  ==============
+unmutated                   equivalent  17 s
+mutant 21                   no answer   900 s (budget)
+mutant 95                   no answer   900 s (budget)
+mutant 109                  no answer   900 s (budget)
+mutant 3 (caught, control)  no answer   900 s (budget)
+==========================  ==========  ==============
+
+No survivor is proved, and the control, mutant 3, which the random3 run
+catches, also ended with no answer, so at this budget the proofs decide
+nothing beyond the unmutated copy. The checker found no run from reset
+that parts the designs, with about 5,600 registers of the golden still
+unknown. The three survivors stay open, and ``make mutant-proofs`` fails
+until each is proved and the control is found not equivalent.
 
 
 1.5  Stale bank words
@@ -352,6 +376,54 @@ has been seen to fail on the bad input given in the table.
 | SLVT share              | SLVT cells over all cells of the placed       | A copy of the netlist with every   |
 |                         | netlist, 28% at most.                         | RVT cell made SLVT.                |
 +-------------------------+-----------------------------------------------+------------------------------------+
+| Scan capture            | On the routed netlist: seeded values loaded   | A copy with one flop's scan enable |
+|                         | through every chain, one capture edge of each | tied high, and a chain map with    |
+|                         | clock with scan_en at 0, and the chains       | two flops swapped.                 |
+|                         | unloaded. Every flop is compared with its     |                                    |
+|                         | next state computed from the netlist, once    |                                    |
+|                         | with the resets released (functional pattern) |                                    |
+|                         | and once with both asserted through the scan  |                                    |
+|                         | bypass (reset pattern).                       |                                    |
++-------------------------+-----------------------------------------------+------------------------------------+
+| Capture timing          | Capture mode (the shift SDC with scan_en at   | The routed layout of the first     |
+|                         | 0) on the routed netlist with the parasitics  | closure run (commit e170772),      |
+|                         | of the views: setup at SS and hold at FF,     | whose flow did not repair hold     |
+|                         | with no failing endpoint.                     | into the scan outputs: -8.86 ps at |
+|                         |                                               | FF into scan_out[23].              |
++-------------------------+-----------------------------------------------+------------------------------------+
+| Port timing of the      | At SS, TT and FF, a small top that            | A model whose setup arc of         |
+| views                   | instantiates the LEF abstract and the         | cin_data[0] is raised by 10 ps.    |
+|                         | corner's Liberty model is timed with the      |                                    |
+|                         | functional SDC, and each port's setup, hold   |                                    |
+|                         | and clock-to-output figures are compared with |                                    |
+|                         | flat timing of the routed netlist on the same |                                    |
+|                         | SPEF. Tolerance 2 ps.                         |                                    |
++-------------------------+-----------------------------------------------+------------------------------------+
+| Abstract against the    | Pins of the LEF abstract (name, side, layer   | An abstract with the pin           |
+| layout                  | and shape) against the routed DEF, every      | cin_data[0] moved by 1 um.         |
+|                         | routed shape of the layout under an           |                                    |
+|                         | obstruction or pin of the abstract, and no    |                                    |
+|                         | signal layer left open to the chip's wires.   |                                    |
++-------------------------+-----------------------------------------------+------------------------------------+
+| Hand-off netlist        | The routed netlist against the RTL in         | A copy whose cin_ready output      |
+| equivalence             | functional mode (scan_en at 0, scan outputs   | buffer is an inverter, which must  |
+|                         | taken off both), with the hints of the        | be found not equivalent.           |
+|                         | synthesis that it was built from.             |                                    |
++-------------------------+-----------------------------------------------+------------------------------------+
+| Mutant proofs           | Each surviving mutant of section 1.4,         | Mutant 3 (a crossing-bottom        |
+|                         | synthesized from a copy of the RTL, against   | compare stuck at 1), which the     |
+|                         | the unmutated RTL from reset, with scan held  | random3 run catches, must end not  |
+|                         | off. A survivor passes only when it is proved | equivalent. It ended with no       |
+|                         | equivalent.                                   | answer (section 1.4), so this      |
+|                         |                                               | check has not yet been seen to     |
+|                         |                                               | tell a mutant apart.               |
++-------------------------+-----------------------------------------------+------------------------------------+
+| Power and layout tables | The power, bus plan, outline, pin and bump    | An instance power report cut       |
+|                         | tables of the documents are written from the  | short, and power sources with VDD  |
+|                         | routed database, the sign-off reports and the | and VSS swapped.                   |
+|                         | power sources. A missing or unparsed report   |                                    |
+|                         | stops them.                                   |                                    |
++-------------------------+-----------------------------------------------+------------------------------------+
 
 The four-state check passed on the RTL of commit ed70af8 (495 tree words
 and 192 chroma beats) and on a synthesized netlist that holds the ENABLE
@@ -360,11 +432,9 @@ with a tree word at 6.2 us, before the ENABLE write. The tree and chroma
 data registers have no reset, so their outputs are judged only while
 their valid is high.
 
-The floorplan check on the placed two-lane layout gives 45.6% utilization
-at the synthesized flop area and 47.6% with scan flops, of a 32,755 um2
-core. The 50% target was met by the four-lane netlist that sized the
-outline, and the lower figure follows from the smaller lane count
-(Sarissa-PDE Specification, section 7.1).
+The floorplan check on the placed layout of run 9 gives 49.9%
+utilization at the synthesized flop area and 52.1% with scan flops, of
+the 30,049 um2 core of the frozen outline.
 
 The generator of the node table has its own tests, run in CI: the counts
 and the bank map of the Sarissa-PDE Specification, section 2, and the
@@ -440,8 +510,13 @@ so the timing and power figures that rest on them are estimates. The
 testbench sees only the ports, and it does not measure the 10-cycle and
 5-cycle bounds itself.
 
-The testbench, coverage, mutants, floorplan check and the bus plan check
-have been run on the two-lane design. The full sign-off run and the idle
-power ratio have not yet been run on a routed two-lane layout, so the
-timing, IR drop and idle power of the design as built are still to be
-recorded.
+Every check of sections 3 and 4 was run on the routed two-lane layout of
+run 9 (commit 2468efc), which gave SIGNOFF PASS, and all of the project's
+checks passed there except the mutant proofs of section 1.4, which are
+not part of ``make signoff``. Capture mode is simulated for one edge of
+each clock and timed by the project's own check only, because it is not
+a mode of the specification's limits. The four-state check judges the
+tree and chroma data only while their valid is high, because those
+registers have no reset. The testbench sends no unit that breaks the
+record rules of the Sarissa-PDE Interface, section 2.2, other than the
+format errors of the clk_reset run, so mutant 109 stays unseen.
