@@ -18,9 +18,12 @@ the ports are defined in the Sarissa-PDE Specification and the
 Sarissa-PDE Interface. These notes give what the chip needs to place,
 feed, clock, test and time the block.
 
-The routed database of run 7 (commit 6de47eb) gave SIGNOFF PASS in both
-modes at the slow, typical and fast corners. Every figure below is taken
-from that run unless another is named.
+Release 1.0 is built from the RTL after the closure review (ENABLE in
+the CONTROL register, one format error for each discarded run). The
+routed database of run 9 (commit 2468efc) gave SIGNOFF PASS in both modes
+at the slow, typical and fast corners, and every figure below is taken
+from that run unless another is named. The release run, run 10, rebuilt
+the same database from a clean checkout.
 
 
 --------------------------------------------------------------------------
@@ -66,7 +69,30 @@ the position, instance, clock and capture edge of every scan flop.
 This check times a top level that holds the block once, from the LEF
 abstract and the Liberty model of each corner, and compares every port's
 setup, hold and clock-to-output figures with the routed block timed flat
-with its SPEF.
+with its SPEF, in mode ``func``. The tolerance of 2 ps covers the
+interpolation of the model's tables between their load points against
+the exact load of flat timing. The results of run 9 are given below.
+
+======  =====  ================  ==================  ==========
+Corner  Ports  Values compared   Largest difference  Result
+======  =====  ================  ==================  ==========
+SS      607    1,160             0.57 ps             pass
+TT      607    1,160             0.42 ps             pass
+FF      607    1,160             0.37 ps             pass
+======  =====  ================  ==================  ==========
+
+The same check compares the abstract with the routed DEF: all 609 pins
+agree in name, side, layer and shape, every routed shape lies under an
+obstruction or a pin, and no signal layer is left open. The routed
+netlist, which is the hand-off netlist, was proved equivalent to the RTL
+in mode ``func`` (``scan_en`` at 0, scan outputs left out), and a copy of
+it with the buffer of ``cin_ready`` turned into an inverter was found not
+equivalent.
+
+The models hold no hold arcs from ``rst_n``, ``reg_rst_n`` or the scan
+inputs, because in mode ``func`` those paths carry hold exceptions, and
+there is no model of mode ``shift``. The model's clock-to-output arcs
+carry no OCV derate, so the chip must apply its own to them.
 
 
 --------------------------------------------------------------------------
@@ -142,21 +168,21 @@ sign-off figures is given below.
 ==============================================  ========  ========
 Part of the path                                VDD       VSS
 ==============================================  ========  ========
-Block, feed points to cells (estimate)          7.68 mV   6.33 mV
-Chip, supply to feed points, at most            11.22 mV  12.57 mV
+Block, feed points to cells (estimate)          7.68 mV   6.32 mV
+Chip, supply to feed points, at most            11.22 mV  12.58 mV
 Limit                                           18.90 mV  18.90 mV
 ==============================================  ========  ========
 
-The block figures were taken with the workload power of run 7, whose
+The block figures were taken with the workload power of run 9, whose
 macro part comes from typical-only views, so they are estimates. The
 chip's share shrinks or grows with them.
 
 3.4  Power
 ==========
 
-The sign-off measured 71.1 mW on the workload run, of which 62.9 mW is
+The sign-off measured 71.1 mW on the workload run, of which 62.8 mW is
 macro power (an estimate) and 2.8 mW is leakage. Idle standard-cell power
-is 6.09% of full load at SS and 3.96% at TT, against the specification's
+is 5.86% of full load at SS and 3.81% at TT, against the specification's
 limit of 15% at SS. Power by unit, by corner and at idle is given in the
 Sarissa-PDE Power Datasheet.
 
@@ -180,9 +206,9 @@ Clock        ``func``     ``shift``     Uncertainty, setup and hold
 ===========  ===========  ============  =========================================
 
 Each clock has its own tree inside the block, from its pin at the middle
-of the south edge. The sign-off measured a ``clk`` latency of 260.4 ps
-at SS, a clock skew of 23.9 ps and a skew of 9.4 ps among the port
-registers. The Liberty models carry the arrivals of each corner.
+of the south edge. The sign-off measured a ``clk`` latency of 245.7 ps
+at SS (``reg_clk`` 173.4 ps), a clock skew of 24.9 ps and a skew of 13.3
+ps among the port registers. The Liberty models carry the arrivals of each corner.
 The chip clocks the block's neighbours so that their registers meet the
 port budgets of section 7 against these arrivals.
 
@@ -247,8 +273,8 @@ registers and writes ENABLE = 1 again.
 
 The block has full scan in 32 chains, each in one clock domain, stitched
 by location after placement. ``scan_in[n]`` feeds chain n and
-``scan_out[n]`` returns it. In run 7, 29 chains of 287 or 288 flops hold
-the clk domain and 3 chains of 270 the reg_clk domain (Sarissa-PDE
+``scan_out[n]`` returns it. In run 9, 29 chains of 287 or 288 flops hold
+the clk domain and 3 chains of 270 or 271 the reg_clk domain (Sarissa-PDE
 Specification, section 6.6), so a full load takes 288 shift cycles, 2.9 us
 at 100 MHz.
 
@@ -270,16 +296,35 @@ Port            ``func``     ``shift``      Function
 ==============  ===========  =============  ===================================================
 
 Shift runs at 100 MHz on both clocks. Capture (``scan_mode`` at 1 and
-``scan_en`` at 0) is not a mode of the specification's limits, so it has
-no constraints of its own and the sign-off did not time it.
+``scan_en`` at 0) is not a mode of the specification's limits, so the
+sign-off command does not time it. The project times it with the shift
+constraints and ``scan_en`` at 0 (both clocks at 10 ns, the reset
+synchronizers bypassed, the clock gates on their functional enables) on
+the routed netlist: run 9 gave +786.9 ps of setup slack at SS and +4.7
+ps of hold slack at FF. The chip's own test timing, its tester skews and
+any capture at a faster clock are not covered.
 
 5.1  Scan capture check
 =======================
 
 This check loads seeded values through every chain of the routed netlist,
-pulses one capture edge with ``scan_en`` at 0, unloads the chains and
-compares each sampled flop with the value at its data input before the
-edge.
+pulses one capture edge of each clock with ``scan_en`` at 0, unloads the
+chains and compares every flop with the value at its data input before
+the edge. It runs twice, with the resets released (functional pattern)
+and with both held low through the scan bypass (reset pattern). The
+results of run 9 are given below.
+
+==========  =======  ======  =====  =======  =====  ======
+Pattern     Clock    Chains  Flops  Clocked  Held   Failed
+==========  =======  ======  =====  =======  =====  ======
+functional  clk      29      8,328  6,698    1,630  0
+functional  reg_clk  3       811    92       719    0
+reset       clk      29      8,328  6,954    1,374  0
+reset       reg_clk  3       811    811      0      0
+==========  =======  ======  =====  =======  =====  ======
+
+A held flop gets no capture edge, because the functional enable of its
+clock gate is off in the loaded state, and it must keep its value.
 
 
 --------------------------------------------------------------------------
@@ -326,18 +371,19 @@ estimates, at every corner:
 - the timing of every path into or out of a macro, which carries the 10%
   derate that the sign-off applies to the macros in both modes
 - the macro arcs of the Liberty models
-- the macro power (62.9 of the 71.1 mW of section 3.4)
+- the macro power (62.8 of the 71.1 mW of section 3.4)
 - the static IR drop of section 3.3, which rests on that power
 
 The other limits of this hand-off are listed below.
 
-- Run 7 was built from the RTL of commit f008c71, which has no CONTROL
-  register. The bring-up of section 4.3 is that of the current RTL. The
-  views and the figures of these notes come from run 7 and must be
-  written again from a database built from the current RTL.
 - The DRC deck of the sign-off ran on a sample of 68 of the die's 338
   windows. The SRAM macros are black boxes in DRC and LVS.
-- Scan capture is not timed (section 5).
+- Capture is timed and simulated by the project's own checks only, for
+  one edge at 10 ns (section 5).
 - The long buses are routed on M2 to M7, not only on the upper layers
   that the plan named (Sarissa-PDE Bus Plan).
 - Lane counts other than two were simulated but not laid out.
+- Back-to-back trees of 511 nodes take 8,675 cycles a unit at two lanes,
+  within the bound of the specification but above the 8,170 cycles that
+  two engines would need for 7680x4320 at 30 fps (Sarissa-PDE
+  Specification, section 4.2). The workload's trees take 6,558.

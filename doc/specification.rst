@@ -662,14 +662,14 @@ The plan also nested station gates below the unit gates, for the pipeline
 stations of the long buses. They were not built, because the idle target
 is met without them. The idle target of section 9 limits standard-cell
 power with the clock running and no input to 15% of full load at SS. On
-the routed layout of run 7 (commit 6de47eb), with its parasitics, idle
-power is 6.09% of full load at SS and 3.96% at TT. The split of both
+the routed layout of run 9 (commit 2468efc), with its parasitics, idle
+power is 5.86% of full load at SS and 3.81% at TT. The split of both
 figures is given in the Sarissa-PDE Power Datasheet.
 
 Leakage at SS, 100 C is six to fourteen times that at TT, so the leakage
 budget is part of the idle target. Synthesis and repair choose the Vt of
 each logic cell, the registers are RVT and the clock buffers LVT, and SLVT
-is held to 28% of cells at most (2.05% in run 7).
+is held to 28% of cells at most (1.73% in run 9).
 
 
 --------------------------------------------------------------------------
@@ -699,8 +699,10 @@ Core area                                           30,049 um2
 Starting utilization                                49.7%
 ==================================================  ====================
 
-The core height is a whole number of 0.54 um row pairs, and the die, not
-the core, is held to 2:1. The flops are swapped for scan flops after the
+The RTL of the closure review synthesizes to slightly more cell area, and
+the floorplan check of run 9 gives a starting utilization of 49.9% on the
+frozen core. The core height is a whole number of 0.54 um row pairs, and
+the die, not the core, is held to 2:1. The flops are swapped for scan flops after the
 floorplan (SDFHx1, 0.3645 um2, against 0.2916 um2 for DFFHQNx1), which adds
 area that the starting utilization does not count. The die and core of
 the routed layout are given below, as read from its DEF.
@@ -732,7 +734,7 @@ to 0.528 to 0.576 um. Every macro of the routed layout is listed below.
 .. include:: generated/outline_macros.rst
 
 Only the macros and the pins are placed by script, and global placement
-places the standard cells. Where it placed each unit in run 7 is given
+places the standard cells. Where it placed each unit in run 9 is given
 below, as the range that holds the middle 80% of the unit's cells.
 Repair and clock buffers are not counted. Cells that synthesis left
 without a unit name take the unit of the cells they share signal nets
@@ -742,15 +744,17 @@ with.
 
 The ingress lies east of the staging block and under the west half of the
 bank row, the bank logic directly south of the banks, and the two lanes
-under the bank row. The walker, its node table and the legality unit run
-along the south edge, mostly in the east, with the writer between the
-lanes and the chroma store and the rollback logic around the chroma
-store. The lane buses meet 1.0 GHz with the one station of section 4.3 on
-this placement. The plan put the register block and the crossing at the
-middle of the south edge. Placement put them in the south-west corner, as
-far as about 150 um from the register port pins, which stay at the middle
-of the edge, and the register port meets its 5 ns budget with that wire.
-The picture below is drawn from the DEF of run 7 by
+under the bank row. The walker and its node table run along the south
+edge in the west and the middle, with the legality unit east of them.
+The writer has its tree-read and descriptor logic beside the walker and
+its output registers at the east edge, and the rollback logic lies around
+the chroma store. The lane buses meet 1.0 GHz with the one station of
+section 4.3 on this placement. The plan put the register block and the
+crossing at the middle of the south edge. Placement put them in the
+south-east corner, up to about 170 um from the register port pins, which
+stay in the middle of the edge (x = 66 to 186 um), and the register port
+meets its 5 ns budget with that wire.
+The picture below is drawn from the DEF of run 9 by
 ``scripts/unit_picture.py``.
 
 .. image:: images/units.png
@@ -839,8 +843,8 @@ added.
 The static drop limit is 3% of 0.63 V, 18.9 mV on each rail at SS. The
 block is the only level of the hierarchy here and the sources stand on
 its own M9, so the block is signed off against the whole limit, and the
-chip's share is what the block leaves. The sign-off IR check of run 7
-(commit 6de47eb) gave 7.68 mV (1.22%) on VDD and 6.33 mV (1.00%) on VSS
+chip's share is what the block leaves. The sign-off IR check of run 9
+(commit 2468efc) gave 7.68 mV (1.22%) on VDD and 6.32 mV (1.00%) on VSS
 with the workload power of that run. The macro part of that power comes
 from typical-only views, so both figures are estimates. The feed point of
 every bump and the chip's share are given in the Sarissa-PDE Integration
