@@ -27,6 +27,8 @@ synthesis tool's own layout estimate, not from a timer on a layout.
    5      place-2lanes        56e7ef2    global place     +71.2          0           -1.9    n/a         n/a    old outline, 45.6 %
    6      route-oldoutline    781cdfc    sign-off part    +43.5          0           +5.1    0           0      56,983 placed cells
    7      route-final         6de47eb    full sign-off    +106.8         0           +7.8    0           0      56,166 placed cells
+   8      route-enable        c686e08    sign-off part    +98.9          0           +5.1    0           n/r    n/r
+   9      route-closure       2468efc    full sign-off    +98.0          0           +5.1    0           0      56,562 placed cells
    =====  ==================  =========  ===============  =============  ==========  ======  ==========  =====  =========================
 
 2. Notes on each run
@@ -69,3 +71,19 @@ figures are in the final sign-off record.
    Hold WNS, FF (ps)           +5.1              +7.8
    Router violations           0                 0
    ==========================  ================  ================
+
+Run 8 was the first layout of the RTL after the closure review (the
+ENABLE bit of CONTROL and one format error for each discarded run). Only
+the timing and electrical groups of the sign-off were run on it. Both
+passed except the SDC check, which found no shift-mode budget for
+``rst_n`` in the sign-off configuration, after the shift constraints had
+begun to time the reset pins like the other south pins. The budget was
+added before run 9. The router and DRC figures of run 8 were not
+recorded (n/r).
+
+Run 9 is the closure run: the whole flow from a clean checkout with an
+empty build folder, the project's checks and the whole sign-off with
+``--record``, which gave SIGNOFF PASS. Two earlier attempts on the same
+design stopped in the project's checks, ahead of the sign-off command.
+Its record is the closure record.
+
