@@ -237,7 +237,7 @@ $(eval $(call ci_step,resetx,$(STEP_MAKE) resetx,synth))
 # The outline, pin, bump and unit tables and the unit picture are written
 # from the routed database and committed. They only read it, so they never
 # start the flow again.
-DOC_RUN       ?= run 7 (commit 6de47eb)
+DOC_RUN       ?= run 9 (commit 2468efc)
 DOC_GENERATED ?= doc/generated
 DOC_PICTURE   ?= doc/images/units.png
 DOC_BAD_DIR   := $(BUILD)/doc/layout-bad
