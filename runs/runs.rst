@@ -29,6 +29,7 @@ synthesis tool's own layout estimate, not from a timer on a layout.
    7      route-final         6de47eb    full sign-off    +106.8         0           +7.8    0           0      56,166 placed cells
    8      route-enable        c686e08    sign-off part    +98.9          0           +5.1    0           n/r    n/r
    9      route-closure       2468efc    full sign-off    +98.0          0           +5.1    0           0      56,562 placed cells
+   10     release-1.0         0408c9d    full sign-off    +98.0          0           +5.1    0           0      56,562 placed cells
    =====  ==================  =========  ===============  =============  ==========  ======  ==========  =====  =========================
 
 2. Notes on each run
@@ -86,4 +87,14 @@ empty build folder, the project's checks and the whole sign-off with
 ``--record``, which gave SIGNOFF PASS. Two earlier attempts on the same
 design stopped in the project's checks, ahead of the sign-off command.
 Its record is the closure record.
+
+A check run of commit 55e2955 from an empty build folder, without
+``--record``, then passed the whole sign-off with the record check (23
+of 23 figures within 2% of run 9), and the sign-off command's release
+bars passed on the run 9 database. Neither changed the design.
+
+Run 10 is the release run of release 1.0: commit 0408c9d from a clean
+checkout with an empty build folder, ``make signoff`` with the release
+bars, SIGNOFF PASS with 29 checks passed. Its routed DEF is that of run 9
+byte for byte. Its record is the release record.
 
