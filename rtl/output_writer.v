@@ -52,6 +52,7 @@ module output_writer (
     localparam [10:0] ROOT_ADDRESS = 11'd1728;
     localparam [7:0]  CHROMA_BEATS = 8'd192;
     localparam        STACK_DEPTH  = 8;
+    localparam        QUEUE_DEPTH  = 8;
 
     // ------------------------------------------------------------------------
     // Declarations
@@ -59,21 +60,30 @@ module output_writer (
 
     reg          decided;
     reg          walking;
-    reg          walk_first;
-    reg          word_ready;
-    reg          desc_ready;
     reg          walk_ended;
     reg          chroma_stored;
     reg          chroma_running;
 
-    reg  [29:0]  held_word;
-    reg  [14:0]  held_geometry;
-    reg  [175:0] held_children;
-    reg  [15:0]  held_child_in;
-
     reg  [43:0]  frame_children [0:STACK_DEPTH-1];
     reg  [3:0]   frame_remaining [0:STACK_DEPTH-1];
     reg  [3:0]   frame_count;
+    reg  [3:0]   ahead_remaining [0:STACK_DEPTH-1];
+    reg  [3:0]   ahead_count;
+
+    reg          live1;
+    reg          live2;
+    reg          live3;
+    reg          live4;
+    reg          restart_held;
+    reg  [10:0]  restart_address;
+
+    reg  [45:0]  queue_entry [0:QUEUE_DEPTH-1];
+    reg  [2:0]   queue_write;
+    reg  [2:0]   queue_read;
+    reg  [3:0]   queue_count;
+    reg          first_pending;
+    reg  [7:0]   walk_ctu_x;
+    reg  [7:0]   walk_ctu_y;
 
     wire         walk_start;
     wire         chroma_start;
@@ -101,10 +111,13 @@ module output_writer (
 
     // The control gate wakes on every input event and stays on while any
     // state or pulse register is set, so the writer clock stops when idle.
+    wire queue_busy = (queue_count != 4'd0);
+
     wire control_enable = decision_done | chroma_loaded | tree_rd_data_valid | lookup_resp_valid
                         | chroma_read_data_valid
                         | decided | walking | walk_ended | chroma_stored | chroma_running
-                        | word_ready | desc_ready | tree_full | chroma_full | station_valid
+                        | live1 | live2 | live3 | live4 | restart_held | queue_busy | tree_full
+                        | chroma_full | station_valid
                         | tree_rd_valid | lookup_valid | chroma_read_valid | chroma_rewind
                         | commit_clear | commit_valid | bank_release | unit_done | chroma_free;
     wire control_clk;
@@ -117,7 +130,7 @@ module output_writer (
         .gclk        (control_clk)
     );
 
-    wire output_enable = walk_start | walking | chroma_start | chroma_running
+    wire output_enable = walk_start | walking | queue_busy | chroma_start | chroma_running
                        | tree_full | chroma_full | station_valid
                        | chroma_read_data_valid | tree_rd_data_valid | lookup_resp_valid;
     wire output_clk;
@@ -134,24 +147,17 @@ module output_writer (
     // Node responses
     // ------------------------------------------------------------------------
 
-    always @(posedge output_clk) begin
-        if (tree_rd_data_valid) begin
-            held_word <= tree_rd_data[29:0];
-        end
-        if (lookup_resp_valid) begin
-            held_geometry <= lookup_desc[14:0];
-            held_children <= lookup_desc[218:43];
-            held_child_in <= lookup_child_in;
-        end
-    end
-
-    // A response is used in the cycle it arrives, or later from the held copy
-    // when the other response or the tree register is late. The held flags
-    // select the copy, which keeps the response valids off the wide muxes.
-    wire [29:0]  node_word     = word_ready ? held_word : tree_rd_data[29:0];
-    wire [14:0]  node_geometry = desc_ready ? held_geometry : lookup_desc[14:0];
-    wire [175:0] node_children = desc_ready ? held_children : lookup_desc[218:43];
-    wire [15:0]  node_child_in = desc_ready ? held_child_in : lookup_child_in;
+    // Reads are issued ahead in pre-order on the guess that every node read
+    // is a leaf. The descriptor look-up follows its read by one cycle, so
+    // the word and the descriptor return together, in order, four cycles
+    // after the read. A node that turns out to have children cancels every
+    // read issued after it, which are still on their way, and the walk goes
+    // on from its first child.
+    wire         resolve       = walking & live4;
+    wire [29:0]  node_word     = tree_rd_data[29:0];
+    wire [14:0]  node_geometry = lookup_desc[14:0];
+    wire [175:0] node_children = lookup_desc[218:43];
+    wire [15:0]  node_child_in = lookup_child_in;
 
     // ------------------------------------------------------------------------
     // Chosen split and its children
@@ -193,9 +199,30 @@ module output_writer (
         endcase
     end
 
+    // First remaining child of a frame
+    function [14:0] take_first;
+        input [43:0] children;
+        input [3:0]  remaining;
+        begin
+            if (remaining[0]) begin
+                take_first = {children[10:0], 4'b0001};
+            end else if (remaining[1]) begin
+                take_first = {children[21:11], 4'b0010};
+            end else if (remaining[2]) begin
+                take_first = {children[32:22], 4'b0100};
+            end else begin
+                take_first = {children[43:33], 4'b1000};
+            end
+        end
+    endfunction
+
     // ------------------------------------------------------------------------
-    // Next node in pre-order
+    // Walk stack
     // ------------------------------------------------------------------------
+    // The frames hold the children not yet read. The resolved count and
+    // remaining bits follow the nodes that have returned. The ahead copies
+    // follow the reads issued, and are loaded from the resolved state when
+    // a node with children cancels the reads behind it.
 
     wire [2:0]  top_index     = frame_count[2:0] - 3'd1;
     wire [43:0] top_children  = frame_children[top_index];
@@ -203,62 +230,89 @@ module output_writer (
 
     wire [43:0] source_children  = is_leaf ? top_children : split_children;
     wire [3:0]  source_remaining = is_leaf ? top_remaining : split_inside;
+    wire [14:0] source_next      = take_first(source_children, source_remaining);
+    wire [10:0] next_address     = source_next[14:4];
+    wire [3:0]  left_over        = source_remaining & ~source_next[3:0];
 
-    reg [3:0]  next_bit;
-    reg [10:0] next_address;
+    wire        last_node = is_leaf & (frame_count == 4'd0);
+    wire        squash    = resolve & ~is_leaf;
+    wire        push      = squash & (left_over != 4'b0000);
+    wire        pop       = resolve & is_leaf & ~last_node & (left_over == 4'b0000);
+
+    wire [3:0]  frame_count_next = push ? frame_count + 4'd1 : (pop ? frame_count - 4'd1 : frame_count);
+
+    wire [2:0]  ahead_index     = ahead_count[2:0] - 3'd1;
+    wire [3:0]  ahead_top       = ahead_remaining[ahead_index];
+    wire [14:0] ahead_next      = take_first(frame_children[ahead_index], ahead_top);
+    wire [3:0]  ahead_left_over = ahead_top & ~ahead_next[3:0];
+
+    // ------------------------------------------------------------------------
+    // Read issue
+    // ------------------------------------------------------------------------
+    // Every read in flight and every queued node holds a queue place. A node
+    // with children is given its first child's read when two places are
+    // free, and otherwise the read waits in the restart register.
+
+    wire [2:0] in_flight  = {2'b0, tree_rd_valid} + {2'b0, live1} + {2'b0, live2} + {2'b0, live3} + {2'b0, live4};
+    wire [4:0] held_places = {1'b0, queue_count} + {2'b0, in_flight};
+    wire       room        = (held_places < QUEUE_DEPTH);
+    wire       room_restart = (queue_count <= QUEUE_DEPTH - 2);
+
+    wire issue_restart = squash & room_restart;
+    wire hold_restart  = squash & ~room_restart;
+    wire issue_held    = ~squash & restart_held & room;
+    wire issue_ahead   = walking & ~squash & ~restart_held & room & (ahead_count != 4'd0);
+    wire issue_any     = walk_start | issue_restart | issue_held | issue_ahead;
+
+    reg [10:0] issue_address;
 
     always @(*) begin
-        if (source_remaining[0]) begin
-            next_bit     = 4'b0001;
-            next_address = source_children[10:0];
-        end else if (source_remaining[1]) begin
-            next_bit     = 4'b0010;
-            next_address = source_children[21:11];
-        end else if (source_remaining[2]) begin
-            next_bit     = 4'b0100;
-            next_address = source_children[32:22];
+        if (walk_start) begin
+            issue_address = ROOT_ADDRESS;
+        end else if (squash) begin
+            issue_address = next_address;
+        end else if (restart_held) begin
+            issue_address = restart_address;
         end else begin
-            next_bit     = 4'b1000;
-            next_address = source_children[43:33];
+            issue_address = ahead_next[14:4];
         end
     end
-
-    wire [3:0] left_over = source_remaining & ~next_bit;
 
     // ------------------------------------------------------------------------
     // Walk control
     // ------------------------------------------------------------------------
 
-    // A node waits for an empty tree register rather than for tree_ready,
-    // which keeps the port input off the walk logic. The next node is not
-    // ready before the word has left, so no cycle is lost.
-    assign walk_start = decided & ~walking & ~walk_ended & ~chroma_running;
+    assign walk_start = decided & ~walking & ~walk_ended & ~chroma_running & ~queue_busy;
 
-    wire node_ready = walking & (word_ready | tree_rd_data_valid) & (desc_ready | lookup_resp_valid);
-    wire node_step  = node_ready & ~tree_full;
-    wire last_node  = is_leaf & (frame_count == 4'd0);
+    integer f;
 
     always @(posedge control_clk) begin
         if (rst) begin
             decided       <= 1'b0;
             walking       <= 1'b0;
-            walk_first    <= 1'b0;
-            word_ready    <= 1'b0;
-            desc_ready    <= 1'b0;
             tree_rd_valid <= 1'b0;
             lookup_valid  <= 1'b0;
+            live1         <= 1'b0;
+            live2         <= 1'b0;
+            live3         <= 1'b0;
+            live4         <= 1'b0;
+            restart_held  <= 1'b0;
             commit_clear  <= 1'b0;
             commit_valid  <= 1'b0;
             bank_release  <= 1'b0;
-            unit_done     <= 1'b0;
             frame_count   <= 4'd0;
+            ahead_count   <= 4'd0;
         end else begin
             commit_clear  <= walk_start;
-            commit_valid  <= node_step & split_flag;
-            bank_release  <= node_step & last_node;
-            unit_done     <= node_step & last_node;
-            tree_rd_valid <= walk_start | (node_step & ~last_node);
-            lookup_valid  <= walk_start | (node_step & ~last_node);
+            commit_valid  <= resolve & split_flag;
+            bank_release  <= resolve & last_node;
+            tree_rd_valid <= issue_any;
+            lookup_valid  <= tree_rd_valid;
+
+            live1 <= tree_rd_valid & ~squash;
+            live2 <= live1 & ~squash;
+            live3 <= live2 & ~squash;
+            live4 <= live3 & ~squash;
 
             if (decision_done) begin
                 decided <= 1'b1;
@@ -267,64 +321,119 @@ module output_writer (
             end
 
             if (walk_start) begin
-                walking    <= 1'b1;
-                walk_first <= 1'b1;
-            end else if (node_step) begin
-                walking    <= ~last_node;
-                walk_first <= 1'b0;
+                walking <= 1'b1;
+            end else if (resolve & last_node) begin
+                walking <= 1'b0;
             end
 
-            if (node_step) begin
-                word_ready <= 1'b0;
-            end else if (tree_rd_data_valid) begin
-                word_ready <= 1'b1;
+            if (hold_restart) begin
+                restart_held <= 1'b1;
+            end else if (issue_held) begin
+                restart_held <= 1'b0;
             end
 
-            if (node_step) begin
-                desc_ready <= 1'b0;
-            end else if (lookup_resp_valid) begin
-                desc_ready <= 1'b1;
-            end
+            frame_count <= frame_count_next;
 
-            if (node_step) begin
-                if (!is_leaf && left_over != 4'b0000) begin
-                    frame_count <= frame_count + 4'd1;
-                end else if (is_leaf && left_over == 4'b0000 && !last_node) begin
-                    frame_count <= frame_count - 4'd1;
-                end
+            if (squash) begin
+                ahead_count <= frame_count_next;
+            end else if (issue_ahead & (ahead_left_over == 4'b0000)) begin
+                ahead_count <= ahead_count - 4'd1;
             end
         end
     end
 
     always @(posedge clk) begin
-        if (!rst && node_step && !is_leaf && left_over != 4'b0000) begin
+        if (!rst && push) begin
             assert (frame_count < STACK_DEPTH) else $error("output_writer: walk stack overflow");
+        end
+        if (!rst && live4) begin
+            assert (tree_rd_data_valid && lookup_resp_valid) else $error("output_writer: node response out of step");
+        end
+        if (!rst && resolve) begin
+            assert (queue_count < QUEUE_DEPTH) else $error("output_writer: tree queue overflow");
         end
     end
 
     always @(posedge output_clk) begin
-        if (walk_start) begin
-            tree_rd_addr <= ROOT_ADDRESS;
-            lookup_addr  <= ROOT_ADDRESS;
-        end else if (node_step) begin
-            tree_rd_addr <= next_address;
-            lookup_addr  <= next_address;
+        if (issue_any) begin
+            tree_rd_addr <= issue_address;
+        end
+        if (tree_rd_valid) begin
+            lookup_addr <= tree_rd_addr;
+        end
+        if (hold_restart) begin
+            restart_address <= next_address;
         end
 
-        if (node_step) begin
-            if (!is_leaf && left_over != 4'b0000) begin
-                frame_children[frame_count[2:0]]  <= split_children;
-                frame_remaining[frame_count[2:0]] <= left_over;
-            end else if (is_leaf && !last_node) begin
-                frame_remaining[top_index] <= left_over;
+        if (push) begin
+            frame_children[frame_count[2:0]] <= split_children;
+        end
+
+        // Resolved remaining bits
+        if (push) begin
+            frame_remaining[frame_count[2:0]] <= left_over;
+        end else if (resolve & is_leaf & ~last_node) begin
+            frame_remaining[top_index] <= left_over;
+        end
+
+        // Issued remaining bits
+        for (f = 0; f < STACK_DEPTH; f = f + 1) begin
+            if (squash) begin
+                if (push && f == frame_count) begin
+                    ahead_remaining[f] <= left_over;
+                end else begin
+                    ahead_remaining[f] <= frame_remaining[f];
+                end
+            end else if (issue_ahead && f == ahead_index) begin
+                ahead_remaining[f] <= ahead_left_over;
             end
         end
 
-        if (node_step && split_flag) begin
+        if (resolve & split_flag) begin
             commit_x      <= node_geometry[3:0];
             commit_y      <= node_geometry[7:4];
             commit_log2_w <= node_geometry[10:8];
             commit_log2_h <= node_geometry[13:11];
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Tree queue
+    // ------------------------------------------------------------------------
+    // Resolved nodes wait here for the port register, so that the walk never
+    // waits for tree_ready.
+
+    wire queue_pop = queue_busy & (~tree_full | tree_ready);
+    wire [45:0] queue_head = queue_entry[queue_read];
+    wire        head_last  = queue_head[45];
+
+    always @(posedge control_clk) begin
+        if (rst) begin
+            queue_write   <= 3'd0;
+            queue_read    <= 3'd0;
+            queue_count   <= 4'd0;
+            first_pending <= 1'b0;
+            unit_done     <= 1'b0;
+        end else begin
+            unit_done <= queue_pop & head_last;
+            if (resolve) begin
+                queue_write <= queue_write + 3'd1;
+            end
+            if (queue_pop) begin
+                queue_read <= queue_read + 3'd1;
+            end
+            queue_count <= queue_count + {3'd0, resolve} - {3'd0, queue_pop};
+            if (walk_start) begin
+                first_pending <= 1'b1;
+            end else if (queue_pop) begin
+                first_pending <= 1'b0;
+            end
+        end
+    end
+
+    always @(posedge output_clk) begin
+        if (resolve) begin
+            queue_entry[queue_write] <= {last_node, split, split_flag, node_geometry, node_word[25:0]};
         end
     end
 
@@ -338,7 +447,7 @@ module output_writer (
         if (rst) begin
             tree_valid <= 1'b0;
             tree_full  <= 1'b0;
-        end else if (node_step) begin
+        end else if (queue_pop) begin
             tree_valid <= 1'b1;
             tree_full  <= 1'b1;
         end else if (tree_ready) begin
@@ -347,11 +456,20 @@ module output_writer (
         end
     end
 
+    // The banks are released when the last node returns, and the next
+    // header may then arrive while words of this unit are still queued.
     always @(posedge output_clk) begin
-        if (node_step) begin
-            tree_data <= {walk_first, last_node, split, split_flag, node_geometry[14],
-                          node_geometry[3:0], node_geometry[7:4], node_geometry[10:8], node_geometry[13:11],
-                          1'b0, hdr_ctu_x, hdr_ctu_y, node_word[25:0]};
+        if (walk_start) begin
+            walk_ctu_x <= hdr_ctu_x;
+            walk_ctu_y <= hdr_ctu_y;
+        end
+    end
+
+    always @(posedge output_clk) begin
+        if (queue_pop) begin
+            tree_data <= {first_pending, queue_head[45:41], queue_head[40],
+                          queue_head[29:26], queue_head[33:30], queue_head[36:34], queue_head[39:37],
+                          1'b0, walk_ctu_x, walk_ctu_y, queue_head[25:0]};
         end
     end
 
@@ -376,7 +494,7 @@ module output_writer (
         end else begin
             chroma_free <= last_accepted;
 
-            if (node_step & last_node) begin
+            if (queue_pop & head_last) begin
                 walk_ended <= 1'b1;
             end else if (chroma_start) begin
                 walk_ended <= 1'b0;
