@@ -223,12 +223,12 @@ endef
 STEP_MAKE := $(MAKE) --no-print-directory -j 1
 
 $(eval $(call ci_step,pytest,python3 -m pytest -q tests,))
-$(eval $(call ci_step,bench,signoff run signoff/sarissa.toml -j 4 --only lock$(comma)design$(comma)bench$(comma)mutants,))
+$(eval $(call ci_step,bench,{ signoff run signoff/sarissa.toml -j 4 --only lock$(comma)design$(comma)bench$(comma)mutants && python3 scripts/deep_tree_check.py 'build/signoff/sarissa/bench/run.test=shapes$(comma)case=shapes.log'; },))
 $(eval $(call ci_step,synth,$(STEP_MAKE) synth,))
 $(eval $(call ci_step,place,$(STEP_MAKE) place check-placed,synth))
 $(eval $(call ci_step,eq,$(STEP_MAKE) eq,place))
 $(eval $(call ci_step,early,$(STEP_MAKE) early,place))
-$(eval $(call ci_step,floorplan,$(STEP_MAKE) check-floorplan,place))
+$(eval $(call ci_step,floorplan,$(STEP_MAKE) check-floorplan floorplan-ceiling-bad,place))
 $(eval $(call ci_step,resetx,$(STEP_MAKE) resetx,synth))
 
 # =============================================================================
@@ -264,13 +264,71 @@ doc-layout-bad:
 	  then echo "layout tables passed swapped rails"; exit 1; fi
 
 # =============================================================================
+# Release 1.1 checks
+# =============================================================================
+# Release 1.1 keeps the pins of release 1.0, whose list was written from a
+# clean rebuild of commit 207bdee. Each check is also run on an input that
+# it must reject, and passes only when it does.
+PINS_LIST     := doc/generated/pins_release_1_0.tsv
+PINS_LEF      ?= $(VIEWS_DIR)/sarissa.lef
+PINS_DIR      := $(BUILD)/pins
+PINS_MOVED    := cin_data[12]
+PINS_TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+PINS_CHECK     = python3 scripts/pin_list.py --check $(PINS_LIST)
+
+DEEP_TREE_DIR := $(BUILD)/deep-tree
+DEEP_TREE_LOG ?= $(BUILD)/signoff/sarissa/bench/run.test=shapes,case=shapes.log
+CEILING_DIR   := $(BUILD)/floorplan-ceiling
+
+.PHONY: pins-check pins-check-bad deep-tree deep-tree-bad floorplan-ceiling-bad
+
+# Under make signoff the pin checks read the abstract that it has just written
+ifneq ($(filter signoff,$(MAKECMDGOALS)),)
+pins-check pins-check-bad: views
+endif
+
+# Pins against release 1.0
+pins-check:
+	$(PINS_CHECK) $(PINS_LEF)
+
+# One signal pin moved by one track of its layer
+pins-check-bad:
+	mkdir -p $(PINS_DIR)
+	python3 scripts/pin_list.py --move '$(PINS_MOVED)' --tech $(PINS_TECH_LEF) \
+	  --out $(PINS_DIR)/moved.lef $(PINS_LEF)
+	$(PINS_CHECK) $(PINS_DIR)/moved.lef > $(PINS_DIR)/moved.log; \
+	  status=$$?; cat $(PINS_DIR)/moved.log; test $$status -eq 1
+	grep -qF 'DIFF $(PINS_MOVED): at' $(PINS_DIR)/moved.log
+
+# Deep-tree period of the shapes run
+deep-tree:
+	python3 scripts/deep_tree_check.py '$(DEEP_TREE_LOG)'
+
+# The period that release 1.0 printed
+deep-tree-bad:
+	mkdir -p $(DEEP_TREE_DIR)
+	echo "DEEP_TREE_CYCLES 8675" > $(DEEP_TREE_DIR)/release_1_0.log
+	python3 scripts/deep_tree_check.py $(DEEP_TREE_DIR)/release_1_0.log; test $$? -eq 1
+
+# Utilization ceiling lowered under the placed figure
+floorplan-ceiling-bad: $(PNR_WORK)/placed.def
+	mkdir -p $(CEILING_DIR)
+	sed 's/^UTILIZATION_CEILING = .*/UTILIZATION_CEILING = 0.40/' scripts/check_floorplan.py \
+	  > $(CEILING_DIR)/check_floorplan.py
+	python3 $(CEILING_DIR)/check_floorplan.py $(PNR_WORK)/placed.def > $(CEILING_DIR)/check.log; \
+	  status=$$?; grep -E "utilization|passed" $(CEILING_DIR)/check.log; test $$status -eq 1
+	grep -q "^FAIL utilization ceiling" $(CEILING_DIR)/check.log
+
+# =============================================================================
 # Sign-off
 # =============================================================================
 # The netlist checks judge the routed netlist here, not the placed one.
 # SIGNOFF_ARGS=--record renews runs/signoff.csv after a change of figures.
 signoff: CHECK_NETLIST = $(PNR_WORK)/final.v
-signoff: $(PNR_WORK)/final.def $(PNR_WORK)/final.gds views views-check eq resetx $(RESETX_DIR)/final.pass check-floorplan checks scan-capture-timing bus-plan idle-power
+signoff: $(PNR_WORK)/final.def $(PNR_WORK)/final.gds views views-check eq resetx $(RESETX_DIR)/final.pass check-floorplan checks scan-capture-timing bus-plan idle-power \
+         pins-check pins-check-bad deep-tree-bad floorplan-ceiling-bad
 	signoff run signoff/sarissa.toml $(SIGNOFF_ARGS)
+	python3 scripts/deep_tree_check.py '$(DEEP_TREE_LOG)'
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/eq $(BUILD)/resetx $(BUILD)/ci

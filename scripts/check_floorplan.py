@@ -17,6 +17,8 @@ PIN_SIDES = [
 ]
 MACRO_ORIENTS = {"N", "FN"}
 TOLERANCE = 0.05
+# The 1.1 netlist must fit the frozen outline of release 1.0
+UTILIZATION_CEILING = 0.51
 
 
 class CheckError(Exception):
@@ -168,10 +170,9 @@ def placed_box(entry, cell, units):
     return entry["x"], entry["y"], entry["x"] + width, entry["y"] + height
 
 
-def check_utilization(floorplan, cells, settings):
+def utilization_figures(floorplan, cells):
     # Scan flops count at the area of the plain flops that synthesis gave,
     # so the figure is the one the outline was sized from.
-    target = float(setting(settings, "OUTLINE_UTILIZATION"))
     units = floorplan["units"]
     x0, y0, x1, y1 = core_box(floorplan)
     core_area = (x1 - x0) * (y1 - y0) / units / units
@@ -187,10 +188,22 @@ def check_utilization(floorplan, cells, settings):
         placed += area
         plain = cells.get(re.sub(r"^SDF([HL])x", r"DFF\1QNx", entry["master"]))
         synthesized += plain["width"] * plain["height"] if plain else area
-    utilization = synthesized / core_area
-    detail = (f"{100 * utilization:.1f}% as synthesized, {100 * placed / core_area:.1f}% "
+    return synthesized / core_area, placed / core_area, core_area
+
+
+def check_utilization(floorplan, cells, settings):
+    target = float(setting(settings, "OUTLINE_UTILIZATION"))
+    utilization, placed, core_area = utilization_figures(floorplan, cells)
+    detail = (f"{100 * utilization:.1f}% as synthesized, {100 * placed:.1f}% "
               f"with scan flops, of {core_area:.0f} um2 (target {100 * target:.0f}%)")
     return abs(utilization - target) <= TOLERANCE, detail
+
+
+def check_utilization_ceiling(floorplan, cells, settings):
+    utilization, _, core_area = utilization_figures(floorplan, cells)
+    detail = (f"{100 * utilization:.1f}% as synthesized, of {core_area:.0f} um2 "
+              f"(ceiling {100 * UTILIZATION_CEILING:.0f}%)")
+    return utilization <= UTILIZATION_CEILING, detail
 
 
 def macros_of(design, cells):
@@ -378,6 +391,7 @@ def main():
         floorplan = read_def(floorplan_path)
 
         results.append(("utilization", *check_utilization(floorplan, cells, settings)))
+        results.append(("utilization ceiling", *check_utilization_ceiling(floorplan, cells, settings)))
         for name, check in (("macro orientation", check_macro_orient),
                             ("macros inside die", check_macro_inside),
                             ("halos", check_halos),
