@@ -101,6 +101,7 @@ foreach clock [all_clocks] {
 }
 
 set macro_rows {}
+set registers {}
 set extremes {}
 foreach clock [all_clocks] {
   set name [get_name $clock]
@@ -117,8 +118,9 @@ foreach clock [all_clocks] {
       continue
     }
     if { $master in $macros } {
-      lappend macro_rows [list $name [get_full_name $cell] $value]
+      lappend macro_rows [list $name [get_full_name $cell] $value $cell]
     } else {
+      dict set registers [get_full_name $cell] [list $name $value]
       lappend values $value
       lappend named [list $value [get_full_name $pin]]
     }
@@ -152,6 +154,91 @@ foreach row [lsort -index 1 $macro_rows] {
 if { $macro_rows eq "" } {
   puts "No macro clock pin is clocked."
   incr failures
+}
+
+# ============================================================================
+# Macros against their launch and capture registers
+# ============================================================================
+
+# Only registers on the macro's clock count in a group. Other macros and
+# clock gates in a cone are not registers and are left out.
+proc register_mean { clock pins } {
+  set values {}
+  if { $pins ne "" } {
+    foreach cell [get_cells -of_objects $pins] {
+      set name [get_full_name $cell]
+      if { [dict exists $::registers $name] } {
+        lassign [dict get $::registers $name] register_clock value
+        if { $register_clock eq $clock } {
+          lappend values $value
+        }
+      }
+    }
+  }
+  if { $values eq "" } {
+    return {0 ""}
+  }
+  return [list [llength $values] [expr { [tcl::mathop::+ {*}$values] / [llength $values] }]]
+}
+
+proc worst_pin_slack { pins property } {
+  set worst ""
+  foreach pin $pins {
+    set slack [get_property $pin $property]
+    if { $slack eq "" || abs($slack) > 1e9 } {
+      continue
+    }
+    if { $worst eq "" || $slack < $worst } {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+proc figure { value pattern } {
+  if { $value eq "" } {
+    return "-"
+  }
+  return [format $pattern $value]
+}
+
+puts ""
+puts "Macro clock pins against the mean of the registers that launch into them"
+puts "and capture from them, with the worst slack of the paths in and out"
+puts ""
+puts [format "%-60s %9s %9s %6s %9s %6s %9s %9s %9s %9s" macro latency launch count \
+  capture count "setup in" "hold in" "setup out" "hold out"]
+set macro_faults {}
+foreach row [lsort -index 1 $macro_rows] {
+  lassign $row clock name value cell
+  set inputs  [get_pins -of_objects $cell -filter "direction == input && is_register_clock == 0"]
+  set outputs [get_pins -of_objects $cell -filter "direction == output"]
+
+  set launch  [register_mean $clock [get_fanin -to $inputs -startpoints_only]]
+  set capture [register_mean $clock [get_fanout -from $outputs -endpoints_only]]
+  lassign $launch  launch_count  launch_mean
+  lassign $capture capture_count capture_mean
+  if { $launch_count == 0 } {
+    lappend macro_faults "Macro $name has no $clock register in its input fan-in."
+  }
+  if { $capture_count == 0 } {
+    lappend macro_faults "Macro $name has no $clock register in its output fan-out."
+  }
+
+  set launch_offset  [expr { $launch_count  ? $value - $launch_mean  : "" }]
+  set capture_offset [expr { $capture_count ? $value - $capture_mean : "" }]
+  puts [format "%-60s %9.1f %9s %6d %9s %6d %9s %9s %9s %9s" $name $value \
+    [figure $launch_offset %+.1f] $launch_count \
+    [figure $capture_offset %+.1f] $capture_count \
+    [figure [worst_pin_slack $inputs slack_max] %.1f] \
+    [figure [worst_pin_slack $inputs slack_min] %.1f] \
+    [figure [worst_pin_slack $outputs slack_max] %.1f] \
+    [figure [worst_pin_slack $outputs slack_min] %.1f]]
+}
+if { $macro_faults ne "" } {
+  puts ""
+  puts [join $macro_faults "\n"]
+  incr failures [llength $macro_faults]
 }
 
 if { $failures } {
