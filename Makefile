@@ -63,6 +63,7 @@ include tools/checks.mk
 include tools/power.mk
 include tools/views.mk
 include tools/mutants.mk
+include tools/trace.mk
 
 # =============================================================================
 # Sources
