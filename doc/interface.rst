@@ -280,8 +280,8 @@ ENABLE lets the engine take unit headers (section 5.3). The other bits of
 CONTROL read 0.
 
 STATUS is the reg_clk copy of a snapshot that the clk side sends whenever
-it changes. Units completed counts tree walks that have ended, modulo
-2^24. The format error count stops at 255. Both counts and the copy are
+it changes. Units completed counts units whose last tree word has been
+offered on ``tree_data``, modulo 2^24. The format error count stops at 255. Both counts and the copy are
 cleared by a reset of reg_clk and kept through a reset of clk.
 
 5.2  Register port protocol
@@ -366,18 +366,21 @@ address or resource.
 | Back-pressure on one east output   | Independent. Each port's valid and data follow its own   |
 | while the other runs               | ready alone, and a stall on one port never holds a word  |
 |                                    | offered on the other. The two ports are coupled only by  |
-|                                    | unit order: the chroma of unit N starts after the tree   |
-|                                    | walk of unit N has ended, and the tree of unit N+1       |
-|                                    | starts after the last chroma beat of unit N has been     |
-|                                    | accepted. Between the last tree words of a unit and its  |
-|                                    | chroma beats the order is free.                          |
+|                                    | unit order: the chroma of unit N starts after the last   |
+|                                    | tree word of unit N has been offered, and the tree of    |
+|                                    | unit N+1 starts after the last chroma beat of unit N has |
+|                                    | been accepted. Between the last tree words of a unit and |
+|                                    | its chroma beats the order is free.                      |
 +------------------------------------+----------------------------------------------------------+
 | Record for a bank that a lane is   | Cannot happen. The banks are written only while no unit  |
 | reading                            | is being decided, so the record waits in the staging     |
 |                                    | FIFO.                                                    |
 +------------------------------------+----------------------------------------------------------+
-| Next unit's header while the       | Waits in the staging FIFO until the tree walk of the     |
-| current unit owns the banks        | current unit ends.                                       |
+| Next unit's header while the       | Waits in the staging FIFO until the last node of the     |
+| current unit owns the banks        | current unit's tree has been read from the banks. Up to  |
+|                                    | nine tree words of the current unit (eight queued and    |
+|                                    | one offered) may then still be unsent, and they carry    |
+|                                    | the current unit's position.                             |
 +------------------------------------+----------------------------------------------------------+
 | Word written twice by the source   | The last record wins. Within one beat the higher slot is |
 |                                    | the later record.                                        |
@@ -390,8 +393,9 @@ address or resource.
 | being sent                         | next unit's cost phase closes, and its decision starts,  |
 |                                    | only when its first chroma record is taken.              |
 +------------------------------------+----------------------------------------------------------+
-| Tree read by the writer and a bank | Cannot happen. The writer reads only after the decision  |
-| write by the ingress               | and the ingress writes only after the walk.              |
+| Tree read by the writer and a bank | Cannot happen. The writer reads only after the decision, |
+| write by the ingress               | and the ingress writes only after the last node of the   |
+|                                    | tree has returned, when no tree read is in flight.       |
 +------------------------------------+----------------------------------------------------------+
 | Copy-select bits set by the walk   | Cannot happen. The next walk starts only after the last  |
 | and read by chroma output          | chroma beat of the previous unit has been accepted.      |

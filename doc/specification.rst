@@ -24,8 +24,9 @@ the planned size. A later change of the reset constraints brought the
 two-lane netlist to 47,432 cells. These counts are the synthesis tool's
 own at SS, macros excluded, and are given in the run record "Run record:
 lane count", section 1. The period measured on the workload at two lanes
-is 6,558 cycles a unit (section 4.2), well inside the 16,000 that the
-requirement allows at that lane count.
+is 6,354 cycles a unit in release 1.1 (6,558 in release 1.0, section
+4.2), well inside the 16,000 that the requirement allows at that lane
+count.
 
 The ports, record formats and registers are given in the Sarissa-PDE
 Interface document. The names below are used by every file of the
@@ -327,10 +328,15 @@ reading only once the last parent write of the previous level is
 readable.
 
 After the root is decided the writer walks the chosen tree from the root
-in depth-first pre-order, reading one node at a time, and emits one tree
-word a node. The rollback unit sets the copy-select bits of
-each emitted node whose chosen split is flagged. After the walk the writer
-sends the 192 chroma beats of the unit from the selected copies.
+in depth-first pre-order and emits one tree word a node. It issues one
+node read a cycle on the guess that each node read is a leaf, so the
+next address is the next child left on its stack. When a node returns
+with a split, the reads issued after it are cancelled, its children are
+pushed, and the walk goes on from its first child. Returned nodes wait in
+an eight-place queue for the tree port, and a read is issued only while
+the queue has a place for it. The rollback unit sets the copy-select bits
+of each returned node whose chosen split is flagged. After the walk the
+writer sends the 192 chroma beats of the unit from the selected copies.
 
 3.3  Ownership
 ==============
@@ -348,11 +354,15 @@ overwriting data that an earlier unit has not finished with.
    records are taken only while the store is free, so the next unit's
    chroma waits, in the staging FIFO, until the previous unit's last beat
    has been accepted.
-3. The tree walk starts when the decision is done and the previous unit's
-   last chroma beat has been accepted. The walk clears the copy-select
-   bits at its start. The banks are released when the walk ends.
-4. Chroma output starts when the walk has ended and the unit's end record
-   has been taken. The chroma store is freed when the unit's last chroma
+3. The tree walk starts when the decision is done, the previous unit's
+   last chroma beat has been accepted and its last tree word has left the
+   queue. The walk clears the copy-select bits at its start. The banks
+   are released when the last node of the tree has returned, which may be
+   before its tree word has left the queue. The unit position of the tree
+   words is latched at the start of the walk, so the next unit's header
+   can be taken while they leave.
+4. Chroma output starts when the last tree word has left the queue and
+   the unit's end record has been taken. The chroma store is freed when the unit's last chroma
    beat is accepted.
 
 Every wait in these rules is for an earlier unit, and no step of an
@@ -395,44 +405,72 @@ the lane count from the ID register.
 ===========
 
 The serial part of the period is the load of the header and the 2,041
-cost records after the banks are released (511 cycles at four records a
-cycle), the decision, and the tree walk. The writer issues the read of
-the next node only when the current node's decided word and descriptor
-have returned, because the next address depends on the chosen split. The
-round trip through the bank stations takes five cycles, so the walk steps
-one node every five cycles, about 2,560 cycles for the 511 nodes of the
-deepest tree. The rate table and the 192 chroma beats of input overlap
-the decision, and the 192 chroma beats of output overlap the next unit's
-load.
+cost records after the banks are released, the decision, and the tree
+walk. The rate table and the 192 chroma beats of input overlap the
+decision, and the 192 chroma beats of output overlap the next unit's
+load. The table below splits the period of back-to-back units whose best
+tree has all 511 nodes (binary splits down to 4x4 everywhere), as traced
+in the shapes run of the testbench (``make period-trace``).
 
-The decision is bounded by the lane reads of section 2.1. Each lane makes
-at most one read a cycle, so at two lanes the 8,617 reads of a unit with
-every split legal take at least 4,309 cycles, and the lanes also wait for
-a free bank, for the 1,729 decided-word writes and for the level
-boundaries. The periods measured by the workload run (six units of mixed
-trees sent back to back, both outputs always ready, ``FIGURE ctu_cycles``)
-are given below against the requirement.
+==========================================  ===========  ===========
+Part of the period (cycles)                 Release 1.0  Release 1.1
+==========================================  ===========  ===========
+Banks released to header taken              2            2
+Load: header to cost phase closed           513          513
+Decision: cost phase closed to root decided 5,603        5,603
+Root decided to first tree word             7            8
+Walk: first tree word to banks released     2,550        1,529
+Period                                      8,675        7,655
+==========================================  ===========  ===========
 
-=====  ===============  ==============  ==========  ===============================================
+The load drains the 1,024 records that waited in the staging FIFO at four
+a cycle while the port waits, and takes the rest from the port at four a
+cycle. The decision is bounded by the lane reads of section 2.1. Each
+lane makes at most one read a cycle, so at two lanes the 8,617 reads of a
+unit with every split legal take at least 4,309 cycles. The rest is lost
+mainly in levels 0 to 2, whose nodes need one to five reads. A lane has
+two job slots, and a slot is held from the job's arrival until its last
+read has returned, about seven cycles for a one-read job, so level 0
+(256 nodes of one read) takes 459 cycles.
+
+The next address of the walk depends on the chosen split of the node just
+read, and a read takes five cycles from issue to use. The writer
+therefore issues the next child left on its stack in every cycle, as if
+each node read were a leaf. A leaf costs one cycle, and a node with
+children costs five, because it cancels the reads behind it and the walk
+restarts at its first child. The deepest tree has 255 nodes with children
+and 256 leaves, so its walk takes about 255 x 5 + 256 = 1,531 cycles,
+where release 1.0 stepped one node every five cycles (2,550). Each read in
+flight and each returned node waiting for the port register holds one
+of the queue's eight places. At full rate five reads are in flight and
+one node waits, so six places are used and the walk is never held while
+``tree_ready`` is high.
+
+The periods measured by the workload run (six units of mixed trees sent
+back to back, both outputs always ready, ``FIGURE ctu_cycles``) are given
+below against the requirement.
+
+=====  ===============  ==============  ==========  ===================================================
 Lanes  Period (cycles)  Cycles x lanes  Required    Source
-=====  ===============  ==============  ==========  ===============================================
-2      6,558            13,116          16,000      measured, workload run in sign-off, ``LANES`` = 2
-4      4,202            16,808          8,000       measured, workload run during the lane choice
+=====  ===============  ==============  ==========  ===================================================
+2      6,354            12,708          16,000      measured, workload run of run 12, ``LANES`` = 2
+4      4,202            16,808          8,000       measured in release 1.0's walk, during the lane choice
 6      3,450            20,700          5,333       estimate of the plan, not built
-=====  ===============  ==============  ==========  ===============================================
+=====  ===============  ==============  ==========  ===================================================
 
-At two lanes the product is 41% of the bound of section 4.1. The
+At two lanes the product is 40% of the bound of section 4.1. The
 workload's trees are mixed, and the period grows with the number of
-nodes in the final tree. The deep-tree run of the testbench sends units
-whose best tree has all 511 nodes (binary splits down to 4x4 everywhere)
-back to back, and measures 8,675 cycles a unit at two lanes (shapes run,
-commit e9a106a). That is inside the scaled bound of 16,000, but above
-the 8,170 cycles that one engine has for half of 7680x4320 at 30 frames
-a second. Two engines of two lanes therefore cover 7680x4320 at 30
-frames a second, and one engine a 3840x2160 stream at 60 frames a
-second, only for trees like those of the workload. Pictures whose units
-are mostly split down to 4x4 exceed that budget. At the workload's
-period the margin also covers a slow east receiver. The previous unit's
+nodes in the final tree, by about one cycle a leaf and five a node with
+children. The deep-tree run of the testbench sends four units of 511
+nodes back to back and measures 7,655 cycles a unit at two lanes
+(``DEEP_TREE_CYCLES``, run 12), 6% under the 8,170 cycles that one engine
+has for half of 7680x4320 at 30 frames a second, and under the release's
+limit of 7,760 (5% under 8,170), which ``make signoff`` and CI hold. Two
+engines of two lanes therefore cover 7680x4320 at 30 frames a second, and
+one engine a 3840x2160 stream at 60 frames a second, for every tree of a
+whole unit, since no tree has more than 255 nodes with children and 256
+leaves and no unit more reads than one with every split legal. At the
+workload's period the margin also covers a slow east receiver. The previous unit's
 chroma output (192 cycles at full rate) runs while the next unit's costs
 load (511 cycles), so at full rate it delays nothing. Output held back
 by ``chroma_ready`` for longer than the load delays the next unit's
