@@ -64,6 +64,7 @@ include tools/power.mk
 include tools/views.mk
 include tools/mutants.mk
 include tools/trace.mk
+include tools/extra.mk
 
 # =============================================================================
 # Sources
@@ -270,7 +271,7 @@ doc-layout-bad:
 # Release 1.1 keeps the pins of release 1.0, whose list was written from a
 # clean rebuild of commit 207bdee. Each check is also run on an input that
 # it must reject, and passes only when it does.
-PINS_LIST     := doc/generated/pins_release_1_0.tsv
+PINS_LIST     := flow/pins_release_1_0.tsv
 PINS_LEF      ?= $(VIEWS_DIR)/sarissa.lef
 PINS_DIR      := $(BUILD)/pins
 PINS_MOVED    := cin_data[12]

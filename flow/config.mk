@@ -82,6 +82,7 @@ export GPL_ROUTABILITY_DRIVEN        = 1
 export IO_PLACER_H                   = M4
 export IO_PLACER_V                   = M5
 export PRE_IO_PLACEMENT_TCL          = $(FLOW_DIR)/pins.tcl
+export RELEASE_PINS                  = $(FLOW_DIR)/pins_release_1_0.tsv
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL         = $(FLOW_DIR)/place_report.tcl
 

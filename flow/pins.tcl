@@ -51,3 +51,36 @@ foreach bterm [$block getBTerms] {
 if { $no_side ne "" } {
   utl::error FLW 922 "Ports without a side: $no_side"
 }
+
+# Positions of release 1.0
+# Every signal pin keeps the position that it had in release 1.0, so that a
+# chip built around 1.0 takes this block unchanged. The sizes are those
+# that the pin placer gave 1.0 on each layer.
+set listed {}
+set handle [open $::env(RELEASE_PINS)]
+while { [gets $handle line] >= 0 } {
+  if { $line eq "" || [string match "#*" $line] || [string match "pin\t*" $line] } {
+    continue
+  }
+  lassign [split $line "\t"] name side layer x y
+  if { [$block findBTerm $name] eq "NULL" } {
+    utl::error FLW 923 "Listed pin $name is not a port."
+  }
+  if { $side in {west east} } {
+    set size {0.084 0.024}
+  } else {
+    set size {0.024 0.084}
+  }
+  place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size $size
+  dict set listed $name 1
+}
+close $handle
+
+foreach bterm [$block getBTerms] {
+  if { [$bterm getSigType] in {POWER GROUND} } {
+    continue
+  }
+  if { ![dict exists $listed [$bterm getName]] } {
+    utl::error FLW 924 "Port [$bterm getName] has no position of release 1.0."
+  }
+}
