@@ -148,9 +148,10 @@ seed, which is 1 unless given.
 +--------------------------------------+------------------------------------------------------+------------------------------------------------------+
 
 The deep units of the shapes run measure the period of the deepest
-tree, where the tree walk is longest. At commit e9a106a, with two lanes,
-the run printed ``DEEP_TREE_CYCLES 8675``, against 6,558 cycles a unit
-for the workload.
+tree, where the tree walk is longest. With two lanes the run printed
+``DEEP_TREE_CYCLES 8675`` in release 1.0 and prints 7,655 in release 1.1
+(run 12), against 6,354 cycles a unit for the workload. The deep-tree
+check (section 3) fails the build above 7,760.
 
 The reset runs each make an access in the first cycle after the reset
 ends. The ``resets`` case holds independent units decided with one
@@ -177,26 +178,31 @@ The sign-off command measures line and branch coverage of the RTL over
 the twelve runs, and runs the testbench on mutants of the synthesized
 RTL, each with one net stuck or inverted. Its draw holds 30 mutants of
 the whole design and 20 of the control logic. The figures below, with
-every run of section 1.2 passing, come from the sign-off of run 9
-(commit 2468efc).
+every run of section 1.2 passing, come from the sign-off of run 12 for
+release 1.1 and of run 9 for release 1.0.
 
-=====================  ====================  =========  ============
-Figure                 Result                Limit      Run
-=====================  ====================  =========  ============
-Line coverage          99.86% (2,895/2,899)  90%        run 9
-Branch coverage        99.91% (2,147/2,149)  90%        run 9
-Mutants caught         29 of 30 (96.7%)      85%        run 9
-Control mutants        18 of 20 (90.0%)      70%        run 9
-=====================  ====================  =========  ============
+=====================  ====================  ====================  =========
+Figure                 Release 1.1, run 12   Release 1.0, run 9    Limit
+=====================  ====================  ====================  =========
+Line coverage          99.59% (2,915/2,927)  99.86% (2,895/2,899)  90%
+Branch coverage        99.72% (2,157/2,163)  99.91% (2,147/2,149)  90%
+Mutants caught         29 of 30 (96.7%)      29 of 30 (96.7%)      85%
+Control mutants        18 of 20 (90.0%)      18 of 20 (90.0%)      70%
+=====================  ====================  ====================  =========
 
 The uncovered lines are lines 45, 46, 52 and 53 of ``legality_unit.v``,
 the branches that clear the remaining width or height when a unit lies
 beyond the picture edge. The source must never send such a unit, so no
-case holds one.
+case holds one. In release 1.1 the writer's restart register (lines 273,
+328 to 331 and 363 of ``output_writer.v``) is also uncovered, because no
+run of the locked bench holds ``tree_ready`` low while the queue fills.
+The extra bench of section 1.6 covers it.
 
-The three surviving mutants are the same as in run 7, and they change no
-output under the record rules of the Sarissa-PDE Interface, for the
-reasons below. No legal stimulus at the ports can show them. The sign-off
+The surviving mutants change no output under the record rules of the
+Sarissa-PDE Interface, for the reasons below. Mutant 21 survived in both
+releases, mutant 96 of release 1.1 is mutant 95 of release 1.0
+renumbered, and mutant 101 is new in release 1.1. Mutant 109 of release
+1.0 was not drawn again. No legal stimulus at the ports can show them. The sign-off
 command runs the testbench on a flattened netlist of each mutant and
 allows it no reference to a signal inside the design, so an assertion on
 a bank enable or on the rate table cannot stand in the testbench. The
@@ -210,25 +216,28 @@ survivors are numbered as the sign-off draw numbers them.
 |                             |                                        | the chosen split, by the writer. Both need EQTV to |
 |                             |                                        | exist, and then the bit is unchanged.              |
 +-----------------------------+----------------------------------------+----------------------------------------------------+
-| 95: ``cost_banks.v`` line   | bank 0 takes every tree read as its    | Bank 0 then also reads during the writer's reads   |
-| 70                          | own                                    | of other banks. No other source uses a bank while  |
+| 96: ``cost_banks.v`` line   | bank 0 takes every tree read as its    | Bank 0 then also reads during the writer's reads   |
+| 70 (95 in release 1.0)      | own                                    | of other banks. No other source uses a bank while  |
 |                             |                                        | the writer reads, because the banks are released   |
-|                             |                                        | only when the last node steps, after its read data |
-|                             |                                        | has returned. The read data is selected by the     |
-|                             |                                        | real bank, so the extra read is never used.        |
+|                             |                                        | only when the last node has returned, and no read, |
+|                             |                                        | cancelled or not, is then in flight. The read data |
+|                             |                                        | is selected by the real bank, so the extra read is |
+|                             |                                        | never used.                                        |
 +-----------------------------+----------------------------------------+----------------------------------------------------+
-| 109: ``node_walker.v`` line | the rate table is always ready         | The six weighted rates of a level are ready 10     |
-| 162                         |                                        | cycles after the header or the level start. The    |
-|                             |                                        | smallest legal unit (an 8x8 corner) sends 56 cost  |
-|                             |                                        | records, which reach the ingress four a cycle from |
-|                             |                                        | the port or from the staging FIFO, also after a    |
-|                             |                                        | wait for ENABLE, so its cost phase closes 14       |
-|                             |                                        | cycles after the header at the earliest. A level   |
-|                             |                                        | takes at least 14 cycles (fetch, descriptor, lane, |
-|                             |                                        | one read and the 9-cycle loop). The wait never     |
-|                             |                                        | holds a level back. Only a unit that breaks the    |
-|                             |                                        | record rules of the Sarissa-PDE Interface, section |
-|                             |                                        | 2.2, could show it.                                |
+| 101: ``node_walker.v`` line | the look-up response valid inverted    | In release 1.1 the writer takes the descriptor by  |
+| 524                         |                                        | its own count of reads in flight, so the valid is  |
+|                             |                                        | read only by the clock-gate enables of the walker  |
+|                             |                                        | and the writer. Inverted, it turns those clocks on |
+|                             |                                        | while idle, which no port shows. The extra bench's |
+|                             |                                        | idle run checks the writer's gates and catches it  |
+|                             |                                        | (section 1.6).                                     |
++-----------------------------+----------------------------------------+----------------------------------------------------+
+| 109 of release 1.0:         | the rate table is always ready         | The six weighted rates of a level are ready 10     |
+| ``node_walker.v`` line 162  |                                        | cycles after the header or the level start, and    |
+|                             |                                        | the cost phase of the smallest legal unit closes   |
+|                             |                                        | 14 cycles after the header at the earliest, so the |
+|                             |                                        | wait never holds a level back. Not drawn in        |
+|                             |                                        | release 1.1.                                       |
 +-----------------------------+----------------------------------------+----------------------------------------------------+
 
 Since no test can show them, each survivor was given to the equivalence
@@ -290,6 +299,40 @@ and stops with an error unless the tree output changes. A copy of the RTL
 whose ingress dropped one write in each pair (chroma-cost word 1808 with
 cost 5,577, node word 1136 with cost 1,024) failed the edges run at unit
 7, tree word 0, and the shapes run at unit 6, tree word 0.
+
+
+1.6  Extra bench of the tree walk
+=================================
+
+The testbench is locked as released in 1.0, and release 1.1 changed the
+tree walk. The runs that the change needs in addition form an extra bench
+(``make extra-bench``): the locked testbench built two-state with
+``tb/extra/walk_pressure.sv`` bound into its top, which adds stimulus and
+checks but replaces no run. With ``+tree_stall`` it sets the bench's own
+tree sink to hold ``tree_ready`` low in bursts of 1 to 60 cycles, so the
+bench and the engine agree on every word taken, and it counts the uses of
+the writer's restart register. With ``+idle_gates`` it checks, in every
+cycle in which no unit is held and no record is offered, that both clock
+gates of the writer are off. A run passes when the bench prints BENCH
+PASS (tree and chroma bit-exact against the model, every RTL assertion
+held) and the extra checks print EXTRA PASS.
+
+==========================================  ==============  ==========================================
+Run                                         Stalls          Seen on commit 0574d5a
+==========================================  ==============  ==========================================
+``+test=shapes +case=shapes``               20% of cycles   234 restarts held and issued
+``+test=edges +case=edges``                 30% of cycles   60 restarts held and issued
+``+test=random +case=random1 +seed=1``      10% of cycles   4 restarts held and issued
+``+test=idle``                              none            20,578 idle cycles with both gates off
+==========================================  ==============  ==========================================
+
+``make extra-bench-faults`` builds three faulty writers that every run of
+the locked bench passes, and passes only when each fails its extra run:
+the restart address lost (tree words wrong in random1), a held restart
+issued without a free place, and a restart always issued at once (both
+stopped by the queue-overflow assertion in shapes and edges). The
+independent review of the walk change found these three (Sarissa-PDE
+Design Review, row T1).
 
 
 --------------------------------------------------------------------------
@@ -418,6 +461,37 @@ has been seen to fail on the bad input given in the table.
 |                         |                                               | check has not yet been seen to     |
 |                         |                                               | tell a mutant apart.               |
 +-------------------------+-----------------------------------------------+------------------------------------+
+| Pins against release    | Every signal pin of the LEF abstract against  | A copy of the abstract with        |
+| 1.0                     | the release 1.0 list                          | cin_data[12] moved by one M4 track |
+|                         | (flow/pins_release_1_0.tsv, written by        | (0.048 um).                        |
+|                         | scripts/pin_list.py from a clean rebuild of   |                                    |
+|                         | commit 207bdee): same name, side, layer and   |                                    |
+|                         | centre within 1 nm, and no pin more or less.  |                                    |
++-------------------------+-----------------------------------------------+------------------------------------+
+| Deep-tree period        | The DEEP_TREE_CYCLES line of the shapes run   | A log with the figure of release   |
+|                         | in the sign-off's bench log, at most 7,760    | 1.0, 8,675.                        |
+|                         | cycles a unit. Run by make signoff after the  |                                    |
+|                         | sign-off command and by the CI bench step.    |                                    |
++-------------------------+-----------------------------------------------+------------------------------------+
+| Utilization ceiling     | Part of the floorplan check: the starting     | A copy of the check with the       |
+|                         | utilization at the synthesized flop area, at  | ceiling at 40%.                    |
+|                         | most 51% in the frozen outline.               |                                    |
++-------------------------+-----------------------------------------------+------------------------------------+
+| Extra bench of the tree | Section 1.6: the locked bench with tree-port  | Three faulty writers that pass     |
+| walk                    | stall bursts in the shapes, edges and random1 | every locked run (restart address  |
+|                         | runs, bit-exact as in the locked runs, with   | lost, held restart issued without  |
+|                         | the restart register used; and the writer's   | a place, restart always taken),    |
+|                         | clock gates off in the idle run.              | and the sign-off's surviving       |
+|                         |                                               | mutant 101.                        |
++-------------------------+-----------------------------------------------+------------------------------------+
+| Clock report            | Each clock's insertion delay and skew at SS   | The routed database of release 1.0 |
+|                         | and FF, and each macro's clock pin against    | with bank 3's inputs cut in        |
+|                         | the registers that launch into it and capture | memory.                            |
+|                         | from it, with the worst setup and hold in and |                                    |
+|                         | out. Fails on a clock without a tree or a     |                                    |
+|                         | macro without either group.                   |                                    |
++-------------------------+-----------------------------------------------+------------------------------------+
+
 | Power and layout tables | The power, bus plan, outline, pin and bump    | An instance power report cut       |
 |                         | tables of the documents are written from the  | short, and power sources with VDD  |
 |                         | routed database, the sign-off reports and the | and VSS swapped.                   |
@@ -432,9 +506,10 @@ with a tree word at 6.2 us, before the ENABLE write. The tree and chroma
 data registers have no reset, so their outputs are judged only while
 their valid is high.
 
-The floorplan check on the placed layout of run 9 gives 49.9%
-utilization at the synthesized flop area and 52.1% with scan flops, of
-the 30,049 um2 core of the frozen outline.
+The floorplan check on the placed layout of run 12 gives 50.1%
+utilization at the synthesized flop area and 52.4% with scan flops, of
+the 30,049 um2 core of the frozen outline (run 9, release 1.0: 49.9% and
+52.1%).
 
 The generator of the node table has its own tests, run in CI: the counts
 and the bank map of the Sarissa-PDE Specification, section 2, and the

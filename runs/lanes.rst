@@ -42,13 +42,26 @@ always ready) was repeated at two lanes in the simulator.
    2       6,558           13,116              32,000
    ======  ==============  ==================  ==================
 
-At two lanes a unit of the workload takes 6,558 cycles, inside the 8,170
-cycles that one engine has for 3840x2160 at 60 fps, so two engines cover
-7680x4320 at 30 fps for trees like the workload's. Units whose best tree
-has all 511 nodes take 8,675 cycles each (deep-tree part of the shapes run,
-measured later at commit e9a106a), because the tree walk steps one node
-every five cycles. They stay inside the scaled bound of 16,000 cycles but
-not inside 8,170, so the claim does not hold for pictures of deep trees.
+At two lanes a unit of the workload took 6,558 cycles in release 1.0,
+inside the 8,170 cycles that one engine has for 3840x2160 at 60 fps.
+Units whose best tree has all 511 nodes took 8,675 cycles each (deep-tree
+part of the shapes run, measured later at commit e9a106a), because the
+tree walk stepped one node every five cycles, so the claim held only for
+trees like the workload's. Release 1.1 reads the walk ahead and cancels
+the reads behind each node with children (run record of the walk), and
+the same runs give 6,354 cycles for the workload and 7,655 for the
+deepest trees (run 12), so two engines of two lanes cover 7680x4320 at
+30 fps for every tree.
+
+.. table:: Period at two lanes, by release
+
+   =======  ==================  ==================  ==================
+   Release  Workload (cycles)   Deepest tree        Run
+   =======  ==================  ==================  ==================
+   1.0      6,558               8,675               runs 9 and 10
+   1.1      6,354               7,655               run 12
+   =======  ==================  ==================  ==================
+
 The lanes read in any order that finds a free bank, which is why the
 decision is shorter than the plan's estimate.
 

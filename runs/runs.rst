@@ -30,6 +30,8 @@ synthesis tool's own layout estimate, not from a timer on a layout.
    8      route-enable        c686e08    sign-off part    +98.9          0           +5.1    0           n/r    n/r
    9      route-closure       2468efc    full sign-off    +98.0          0           +5.1    0           0      56,562 placed cells
    10     release-1.0         0408c9d    full sign-off    +98.0          0           +5.1    0           0      56,562 placed cells
+   11     rebuild-1.0         207bdee    full sign-off    +98.0          0           +5.1    0           0      56,562 placed cells
+   12     walk-1.1            7ba8299    full sign-off    +89.7          0           +6.7    0           0      58,090 placed cells
    =====  ==================  =========  ===============  =============  ==========  ======  ==========  =====  =========================
 
 2. Notes on each run
@@ -97,4 +99,19 @@ Run 10 is the release run of release 1.0: commit 0408c9d from a clean
 checkout with an empty build folder, ``make signoff`` with the release
 bars, SIGNOFF PASS with 29 checks passed. Its routed DEF is that of run 9
 byte for byte. Its record is the release record.
+
+Run 11 is a clean rebuild of release 1.0 (commit 207bdee, a clean
+checkout and an empty build folder) by ``make signoff`` with the release
+bars, under the lock that now also holds the testbench as released in
+1.0: SIGNOFF PASS with 29 checks passed, the record check 23 of 23, in
+26.7 minutes. Its LEF abstract, byte for byte that of run 10, gave the
+release 1.0 pin list, and its routed database the release 1.0 figures of
+the clock report.
+
+Run 12 is the closure run of release 1.1, with the tree walk that reads
+ahead (row P1 of the design review). Its first attempt stopped in the
+project's pin check, because the pin placer had moved 578 of the 607
+signal pins within their sides. The pins are now placed at their release
+1.0 positions. The second attempt gave SIGNOFF PASS with 28 checks and
+renewed the record. Its record is the walk run record.
 
