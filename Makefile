@@ -196,7 +196,7 @@ resetx: $(RESETX_DIR)/rtl.pass $(RESETX_DIR)/bad.pass $(RESETX_DIR)/netlist.pass
 # =============================================================================
 # Independent steps run side by side. Each writes its log to build/ci/results,
 # and a step that cannot run counts as failed.
-CI_STEPS := pytest bench synth place eq early floorplan resetx
+CI_STEPS := pytest bench extra synth place eq early floorplan resetx
 CI_JOBS  ?= 4
 
 ci:
@@ -226,6 +226,7 @@ STEP_MAKE := $(MAKE) --no-print-directory -j 1
 
 $(eval $(call ci_step,pytest,python3 -m pytest -q tests,))
 $(eval $(call ci_step,bench,{ signoff run signoff/sarissa.toml -j 4 --only lock$(comma)design$(comma)bench$(comma)mutants && python3 scripts/deep_tree_check.py 'build/signoff/sarissa/bench/run.test=shapes$(comma)case=shapes.log'; },))
+$(eval $(call ci_step,extra,$(STEP_MAKE) extra-bench extra-bench-faults,))
 $(eval $(call ci_step,synth,$(STEP_MAKE) synth,))
 $(eval $(call ci_step,place,$(STEP_MAKE) place check-placed,synth))
 $(eval $(call ci_step,eq,$(STEP_MAKE) eq,place))
@@ -328,7 +329,7 @@ floorplan-ceiling-bad: $(PNR_WORK)/placed.def
 # SIGNOFF_ARGS=--record renews runs/signoff.csv after a change of figures.
 signoff: CHECK_NETLIST = $(PNR_WORK)/final.v
 signoff: $(PNR_WORK)/final.def $(PNR_WORK)/final.gds views views-check eq resetx $(RESETX_DIR)/final.pass check-floorplan checks scan-capture-timing bus-plan idle-power \
-         pins-check pins-check-bad deep-tree-bad floorplan-ceiling-bad
+         pins-check pins-check-bad deep-tree-bad floorplan-ceiling-bad extra-bench extra-bench-faults
 	signoff run signoff/sarissa.toml $(SIGNOFF_ARGS)
 	python3 scripts/deep_tree_check.py '$(DEEP_TREE_LOG)'
 
