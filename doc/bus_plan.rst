@@ -14,8 +14,10 @@ longer than 100 um is listed here with the pipeline registers (stations)
 that the RTL puts on it. The stations agree with the two fixed latencies
 of the Sarissa-PDE Specification, section 4. Spans, slacks and layers are
 not typed into this document. The bus plan check measures them on the
-routed database and writes the tables of section 4, and each table names
-the run and the database that it was measured on.
+routed database and writes the tables of section 4, and each table gives
+the hash of the DEF and the checkout that measured it. The tables of
+this release were measured on the routed database of run 12 (commit
+7ba8299), the closure run of release 1.1.
 
 
 --------------------------------------------------------------------------
@@ -36,12 +38,15 @@ the crossing receives, and its station is the active copy, which is
 loaded when a unit header is taken.
 
 The configuration, level rates, job descriptors, descriptor look-up,
-chroma output, chroma read address and rate multiply can come out shorter
-than 100 um on a layout. They stay in the plan because the floorplan
-bounds none of them. The last two are the writer's beat address into the
-chroma macros and a stage of the walker's rate multiplier. Both first
-came out over 100 um in the closure run, after the RTL changes of the
-closure review moved the placement, and neither has a station.
+west input, chroma output, chroma read address and rate multiply can come
+out shorter than 100 um on a layout. They stay in the plan because the
+floorplan bounds none of them. In run 12 the level rates, descriptor
+look-up, west input, chroma output and rate multiply came out under
+100 um. The chroma read address is the writer's beat address into the
+chroma macros, and the rate multiply is a stage of the walker's rate
+multiplier. Both first came out over 100 um in run 9, after the RTL
+changes of the closure review moved the placement, and neither has a
+station.
 
 
 --------------------------------------------------------------------------
@@ -103,6 +108,26 @@ A beat whose records take a second cycle at the head of the queue reaches
 the station one cycle later, so the write lands at the end of cycle 3 or
 4, within the 5 cycles. Records that wait in the staging FIFO or for a
 bank conflict are not bound.
+
+2.3  Tree read
+==============
+
+The tree read address and tree read data buses serve the writer's walk,
+which runs only while no unit is decided, so they never meet the lanes
+at a bank. In release 1.1 the writer issues the next node read in every
+cycle in which its queue has a place, ahead in pre-order on the guess
+that the node just issued is a leaf (Sarissa-PDE Specification, section
+3.2). A node that returns with children cancels the reads issued after
+it, and the walk goes on from its first child. The two buses therefore
+carry up to one read a cycle during the walk, where release 1.0 carried
+one read every five cycles.
+
+Each of the two buses holds one station (``tree_addr`` and
+``tree_rd_data``), and a node read takes five cycles from issue to use.
+Each node with children costs those five cycles, so a second station on
+either bus would add about 255 cycles to the walk of the deepest tree. Its
+period of 7,655 cycles a unit in run 12 leaves only 105 cycles to the
+release's limit of 7,760 (Sarissa-PDE Specification, section 4.2).
 
 
 --------------------------------------------------------------------------

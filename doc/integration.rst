@@ -18,12 +18,28 @@ the ports are defined in the Sarissa-PDE Specification and the
 Sarissa-PDE Interface. These notes give what the chip needs to place,
 feed, clock, test and time the block.
 
-Release 1.0 is built from the RTL after the closure review (ENABLE in
-the CONTROL register, one format error for each discarded run). The
-routed database of run 9 (commit 2468efc) gave SIGNOFF PASS in both modes
-at the slow, typical and fast corners, and every figure below is taken
-from that run unless another is named. The release run, run 10, rebuilt
-the same database from a clean checkout.
+Release 1.1 changes only the tree walk of the output writer, which now
+issues its node reads ahead in pre-order (Sarissa-PDE Specification,
+section 3.2). In the testbench of run 12, back-to-back trees of 511 nodes
+take 7,655 cycles a unit at two lanes, under the 8,170 cycles that each
+of two engines has for 7680x4320 at 30 fps, and the workload takes 6,354.
+Release 1.0 took 8,675 and 6,558 (run 9).
+
+Release 1.1 is pin-compatible with release 1.0 and takes its place at the
+chip level unchanged. The outline, the macro placement, every signal and
+supply pin, the power grid, the clocks and the modes are those of 1.0,
+and the LEF abstract is the same file. The netlist, the Liberty models,
+the SPEF, the written SDC and the scan chain map are new, and they must
+be taken from release 1.1 together. The port protocols and the registers
+are unchanged. Two things that the host can see have moved with the walk
+(Sarissa-PDE Interface, sections 5.1 and 6): STATUS counts a unit once
+its last tree word has been offered, and the next unit's header can be
+taken while up to nine tree words of the current unit are still unsent.
+
+The routed database of run 12 (commit 7ba8299) gave SIGNOFF PASS in both
+modes at the slow, typical and fast corners, and every figure below is
+taken from that run unless another is named. Release 1.0 was signed off
+by run 9 (commit 2468efc), and its release run was run 10.
 
 
 --------------------------------------------------------------------------
@@ -31,25 +47,26 @@ the same database from a clean checkout.
 --------------------------------------------------------------------------
 
 The views are written by ``make views`` from the routed database into
-``build/views``. They are listed below.
+``build/views``. They are listed below with their sizes in run 12. The
+LEF abstract is that of release 1.0 byte for byte (sha256 d1128575bc72).
 
-=======================  ==========================================  ==========================================
-View                     File                                        Note
-=======================  ==========================================  ==========================================
-GDS                      ``sarissa.gds``                             routed layout with the cells merged
-LEF abstract             ``sarissa.lef``                             pins, supply straps and obstructions
-Netlist, routed          ``sarissa.v``                               with scan chains, clock tree and buffers
-Liberty model, SS        ``sarissa_SS.lib``                          timing model of the block at SS
-Liberty model, TT        ``sarissa_TT.lib``                          timing model of the block at TT
-Liberty model, FF        ``sarissa_FF.lib``                          timing model of the block at FF
-SPEF, SS, TT and FF      ``sarissa_SS.spef``, ``sarissa_TT.spef``,   one extraction, see below
+=======================  ==========================================  ========  ==========================================
+View                     File                                        Size      Note
+=======================  ==========================================  ========  ==========================================
+GDS                      ``sarissa.gds``                             86.4 MB   routed layout with the cells merged
+LEF abstract             ``sarissa.lef``                             97.1 kB   pins, supply straps and obstructions
+Netlist, routed          ``sarissa.v``                               7.5 MB    with scan chains, clock tree and buffers
+Liberty model, SS        ``sarissa_SS.lib``                          1.5 MB    timing model of the block at SS
+Liberty model, TT        ``sarissa_TT.lib``                          1.6 MB    timing model of the block at TT
+Liberty model, FF        ``sarissa_FF.lib``                          1.6 MB    timing model of the block at FF
+SPEF, SS, TT and FF      ``sarissa_SS.spef``, ``sarissa_TT.spef``,   74.4 MB   each, one extraction, see below
                          ``sarissa_FF.spef``
-SDC, ``func``            ``sarissa_func.sdc``                        functional mode
-SDC, ``shift``           ``sarissa_shift.sdc``                       scan shift mode
-Scan chain map           ``build/flow/scan_chains.tsv``              written at placement (``make place``)
-Bus plan                 Sarissa-PDE Bus Plan                        every bus over 100 um
-Power                    Sarissa-PDE Power Datasheet                 full load and idle, by unit and corner
-=======================  ==========================================  ==========================================
+SDC, ``func``            ``sarissa_func.sdc``                        0.9 MB    functional mode
+SDC, ``shift``           ``sarissa_shift.sdc``                       0.9 MB    scan shift mode
+Scan chain map           ``build/flow/scan_chains.tsv``              0.6 MB    written at placement (``make place``)
+Bus plan                 Sarissa-PDE Bus Plan                                  every bus over 100 um
+Power                    Sarissa-PDE Power Datasheet                           full load and idle, by unit and corner
+=======================  ==========================================  ========  ==========================================
 
 ASAP7 has one set of extraction rules, so the three SPEF files are
 written from the same extraction and carry the same wires. The corners
@@ -71,14 +88,14 @@ abstract and the Liberty model of each corner, and compares every port's
 setup, hold and clock-to-output figures with the routed block timed flat
 with its SPEF, in mode ``func``. The tolerance of 2 ps covers the
 interpolation of the model's tables between their load points against
-the exact load of flat timing. The results of run 9 are given below.
+the exact load of flat timing. The results of run 12 are given below.
 
 ======  =====  ================  ==================  ==========
 Corner  Ports  Values compared   Largest difference  Result
 ======  =====  ================  ==================  ==========
-SS      607    1,160             0.57 ps             pass
-TT      607    1,160             0.42 ps             pass
-FF      607    1,160             0.37 ps             pass
+SS      607    1,160             0.64 ps             pass
+TT      607    1,160             0.44 ps             pass
+FF      607    1,160             0.30 ps             pass
 ======  =====  ================  ==================  ==========
 
 The same check compares the abstract with the routed DEF: all 609 pins
@@ -106,9 +123,10 @@ The die and the core of the routed layout are given below.
 The macros stand in the north half: the staging macros as two columns at
 the west, the eight banks in a row in the middle and the chroma macros as
 two columns at the east. Their places are listed in the Sarissa-PDE
-Specification, section 7.2. No pin is placed on the north edge. The
-signal pins of the LEF abstract are given below by side, and then by
-port, with the range of their centres along the edge.
+Specification, section 7.2. No pin is placed on the north edge, and the
+floorplan places every signal pin at its release 1.0 position. The signal
+pins of the LEF abstract are given below by side, and then by port, with
+the range of their centres along the edge.
 
 .. include:: generated/pins_sides.rst
 
@@ -168,22 +186,25 @@ sign-off figures is given below.
 ==============================================  ========  ========
 Part of the path                                VDD       VSS
 ==============================================  ========  ========
-Block, feed points to cells (estimate)          7.68 mV   6.32 mV
-Chip, supply to feed points, at most            11.22 mV  12.58 mV
+Block, feed points to cells (estimate)          7.66 mV   6.30 mV
+Chip, supply to feed points, at most            11.24 mV  12.60 mV
 Limit                                           18.90 mV  18.90 mV
 ==============================================  ========  ========
 
-The block figures were taken with the workload power of run 9, whose
-macro part comes from typical-only views, so they are estimates. The
-chip's share shrinks or grows with them.
+The block figures were taken in run 12 with the workload power of that
+run, whose macro part comes from typical-only views, so they are
+estimates. The chip's share shrinks or grows with them. Release 1.0 left
+the chip 11.22 mV on VDD and 12.58 mV on VSS (run 9), so a chip that meets
+the share of 1.0 also meets that of 1.1.
 
 3.4  Power
 ==========
 
-The sign-off measured 71.1 mW on the workload run, of which 62.8 mW is
-macro power (an estimate) and 2.8 mW is leakage. Idle standard-cell power
-is 5.86% of full load at SS and 3.81% at TT, against the specification's
-limit of 15% at SS. Power by unit, by corner and at idle is given in the
+The sign-off of run 12 measured 71.2 mW at SS on the workload run, of
+which 62.7 mW is macro power (an estimate) and 2.8 mW is leakage. Idle
+standard-cell power is 6.42% of full load at SS and 4.07% at TT, against
+the specification's limit of 15% at SS (release 1.0, run 9: 71.1 mW,
+5.86% and 3.81%). Power by unit, by corner and at idle is given in the
 Sarissa-PDE Power Datasheet.
 
 
@@ -206,11 +227,24 @@ Clock        ``func``     ``shift``     Uncertainty, setup and hold
 ===========  ===========  ============  =========================================
 
 Each clock has its own tree inside the block, from its pin at the middle
-of the south edge. The sign-off measured a ``clk`` latency of 245.7 ps
-at SS (``reg_clk`` 173.4 ps), a clock skew of 24.9 ps and a skew of 13.3
-ps among the port registers. The Liberty models carry the arrivals of each corner.
-The chip clocks the block's neighbours so that their registers meet the
-port budgets of section 7 against these arrivals.
+of the south edge. The trees are rebuilt on every layout, so the
+arrivals of release 1.1 differ slightly from those of 1.0. The sign-off
+of run 12 measured the figures below at SS, with those of run 9 beside
+them.
+
+==================================  ================  ================
+Figure at SS                        Run 9 (1.0)       Run 12 (1.1)
+==================================  ================  ================
+``clk`` latency                     245.7 ps          243.4 ps
+``reg_clk`` latency                 173.4 ps          188.1 ps
+Clock skew                          24.9 ps           24.2 ps
+Skew among the port registers       13.3 ps           14.6 ps
+==================================  ================  ================
+
+The Liberty models carry the arrivals of each corner, so the chip must
+time the block with the models of release 1.1. The chip clocks the
+block's neighbours so that their registers meet the port budgets of
+section 7 against these arrivals.
 
 4.2  Resets
 ===========
@@ -273,10 +307,12 @@ registers and writes ENABLE = 1 again.
 
 The block has full scan in 32 chains, each in one clock domain, stitched
 by location after placement. ``scan_in[n]`` feeds chain n and
-``scan_out[n]`` returns it. In run 9, 29 chains of 287 or 288 flops hold
+``scan_out[n]`` returns it. In run 12, 29 chains of 294 or 295 flops hold
 the clk domain and 3 chains of 270 or 271 the reg_clk domain (Sarissa-PDE
-Specification, section 6.6), so a full load takes 288 shift cycles, 2.9 us
-at 100 MHz.
+Specification, section 6.6), so a full load takes 295 shift cycles, 2.95
+us at 100 MHz. Release 1.1 has 9,346 scan flops against 9,139 in release
+1.0, and the chains are stitched again on every layout, so the test
+program must be generated again from the chain map of release 1.1.
 
 The scan flop of the kit has only an inverted output, and each flop feeds
 the next from it, so the chains invert. The polarity at ``scan_out``
@@ -300,7 +336,7 @@ Shift runs at 100 MHz on both clocks. Capture (``scan_mode`` at 1 and
 sign-off command does not time it. The project times it with the shift
 constraints and ``scan_en`` at 0 (both clocks at 10 ns, the reset
 synchronizers bypassed, the clock gates on their functional enables) on
-the routed netlist: run 9 gave +786.9 ps of setup slack at SS and +4.7
+the routed netlist: run 12 gave +746.6 ps of setup slack at SS and +6.5
 ps of hold slack at FF. The chip's own test timing, its tester skews and
 any capture at a faster clock are not covered.
 
@@ -312,14 +348,14 @@ pulses one capture edge of each clock with ``scan_en`` at 0, unloads the
 chains and compares every flop with the value at its data input before
 the edge. It runs twice, with the resets released (functional pattern)
 and with both held low through the scan bypass (reset pattern). The
-results of run 9 are given below.
+results of run 12 are given below.
 
 ==========  =======  ======  =====  =======  =====  ======
 Pattern     Clock    Chains  Flops  Clocked  Held   Failed
 ==========  =======  ======  =====  =======  =====  ======
-functional  clk      29      8,328  6,698    1,630  0
+functional  clk      29      8,535  7,559    976    0
 functional  reg_clk  3       811    92       719    0
-reset       clk      29      8,328  6,954    1,374  0
+reset       clk      29      8,535  7,848    687    0
 reset       reg_clk  3       811    811      0      0
 ==========  =======  ======  =====  =======  =====  ======
 
@@ -371,7 +407,7 @@ estimates, at every corner:
 - the timing of every path into or out of a macro, which carries the 10%
   derate that the sign-off applies to the macros in both modes
 - the macro arcs of the Liberty models
-- the macro power (62.8 of the 71.1 mW of section 3.4)
+- the macro power (62.7 of the 71.2 mW of section 3.4)
 - the static IR drop of section 3.3, which rests on that power
 
 The other limits of this hand-off are listed below.
@@ -381,9 +417,9 @@ The other limits of this hand-off are listed below.
 - Capture is timed and simulated by the project's own checks only, for
   one edge at 10 ns (section 5).
 - The long buses are routed on M2 to M7, not only on the upper layers
-  that the plan named (Sarissa-PDE Bus Plan).
+  that the plan named (Sarissa-PDE Bus Plan, section 3).
 - Lane counts other than two were simulated but not laid out.
-- Back-to-back trees of 511 nodes take 8,675 cycles a unit at two lanes,
-  within the bound of the specification but above the 8,170 cycles that
-  two engines would need for 7680x4320 at 30 fps (Sarissa-PDE
-  Specification, section 4.2). The workload's trees take 6,558.
+- The periods of release 1.1 were measured at two lanes only.
+  ``tree_ready`` is held low during a deep walk only in three runs of the
+  walk's extra bench (Run record: deep-tree period and the walk, section
+  3).

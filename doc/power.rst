@@ -13,8 +13,10 @@ encoder wait between frames in a fanless box, so the power with the clock
 running and no input matters as much as the power at full load. Every
 figure below is measured on the routed netlist with the parasitics
 extracted from the routed layout, and every table is written by the power
-report from one routed database. Each table names that run, the hash of
-its DEF and the checkout that measured it.
+report from one routed database. The tables of this release were measured
+on the routed database of run 12 (commit 7ba8299), the closure run of
+release 1.1, and each gives the hash of its DEF (cfe8ff4b4ba4) and the
+checkout that measured it.
 
 
 --------------------------------------------------------------------------
@@ -76,6 +78,11 @@ without fill, decap and tap cells, by the SLVT share script. The results
 are given below.
 
 .. include:: generated/power_targets.rst
+
+Release 1.0 measured 5.86% at SS, 3.81% at TT and an SLVT share of 1.73%
+(978 of 56,562 cells) in run 9. The idle figure at SS rose from 0.581 to
+0.652 mW, mostly in leakage (0.191 to 0.231 mW) and the clock network
+(0.276 to 0.307 mW), while full load rose only from 9.915 to 10.148 mW.
 
 
 --------------------------------------------------------------------------

@@ -412,16 +412,16 @@ load. The table below splits the period of back-to-back units whose best
 tree has all 511 nodes (binary splits down to 4x4 everywhere), as traced
 in the shapes run of the testbench (``make period-trace``).
 
-==========================================  ===========  ===========
-Part of the period (cycles)                 Release 1.0  Release 1.1
-==========================================  ===========  ===========
-Banks released to header taken              2            2
-Load: header to cost phase closed           513          513
-Decision: cost phase closed to root decided 5,603        5,603
-Root decided to first tree word             7            8
-Walk: first tree word to banks released     2,550        1,529
-Period                                      8,675        7,655
-==========================================  ===========  ===========
+============================================  ===========  ===========
+Part of the period (cycles)                   Release 1.0  Release 1.1
+============================================  ===========  ===========
+Banks released to header taken                2            2
+Load, header to cost phase closed             513          513
+Decision, cost phase closed to root decided   5,603        5,603
+Root decided to first tree word               7            8
+Walk, first tree word to banks released       2,550        1,529
+Period                                        8,675        7,655
+============================================  ===========  ===========
 
 The load drains the 1,024 records that waited in the staging FIFO at four
 a cycle while the port waits, and takes the rest from the port at four a
@@ -662,15 +662,16 @@ holds both at 1 and runs both clocks at 100 MHz. Full scan is stitched
 after placement, with chains of at most 400 flops, each chain in one clock
 domain. ASAP7's scan flop has only an inverted output, so chains invert.
 
-The chain map of the placed two-lane layout holds 9,135 scan flops in the
-chains listed below. A full load takes 288 shift cycles, 2.9 us at 100 MHz.
+The chain map of run 12 (commit 7ba8299) holds 9,346 scan flops in the
+chains listed below. A full load takes 295 shift cycles, 2.95 us at
+100 MHz.
 
 =========  ======  ===========  ===============
 Domain     Chains  Flops        Flops a chain
 =========  ======  ===========  ===============
-clk        29      8,325        287 or 288
-reg_clk    3       810          270
-Total      32      9,135        at most 288
+clk        29      8,535        294 or 295
+reg_clk    3       811          270 or 271
+Total      32      9,346        at most 295
 =========  ======  ===========  ===============
 
 6.7  Clock gating and idle power
@@ -700,14 +701,15 @@ The plan also nested station gates below the unit gates, for the pipeline
 stations of the long buses. They were not built, because the idle target
 is met without them. The idle target of section 9 limits standard-cell
 power with the clock running and no input to 15% of full load at SS. On
-the routed layout of run 9 (commit 2468efc), with its parasitics, idle
-power is 5.86% of full load at SS and 3.81% at TT. The split of both
-figures is given in the Sarissa-PDE Power Datasheet.
+the routed layout of run 12 (commit 7ba8299), with its parasitics, idle
+power is 6.42% of full load at SS and 4.07% at TT (release 1.0, run 9:
+5.86% and 3.81%). The split of both figures is given in the Sarissa-PDE
+Power Datasheet.
 
 Leakage at SS, 100 C is six to fourteen times that at TT, so the leakage
 budget is part of the idle target. Synthesis and repair choose the Vt of
 each logic cell, the registers are RVT and the clock buffers LVT, and SLVT
-is held to 28% of cells at most (1.73% in run 9).
+is held to 28% of cells at most (2.81% in run 12, 1.73% in run 9).
 
 
 --------------------------------------------------------------------------
@@ -737,13 +739,16 @@ Core area                                           30,049 um2
 Starting utilization                                49.7%
 ==================================================  ====================
 
-The RTL of the closure review synthesizes to slightly more cell area, and
-the floorplan check of run 9 gives a starting utilization of 49.9% on the
-frozen core. The core height is a whole number of 0.54 um row pairs, and
-the die, not the core, is held to 2:1. The flops are swapped for scan flops after the
-floorplan (SDFHx1, 0.3645 um2, against 0.2916 um2 for DFFHQNx1), which adds
-area that the starting utilization does not count. The die and core of
-the routed layout are given below, as read from its DEF.
+The RTL of both releases synthesizes to slightly more cell area than the
+netlist that sized the outline. On the frozen core the floorplan check of
+run 12 gives a starting utilization of 50.1% for release 1.1 (49.9% for
+release 1.0 in run 9). The core height is a whole number of 0.54 um row
+pairs, and the die, not the core, is held to 2:1. The flops are swapped
+for scan flops after the floorplan (SDFHx1, 0.3645 um2, against 0.2916 um2
+for DFFHQNx1), which adds area that the starting utilization does not
+count. With the scan flops the same check gives 52.4% in run 12 (52.1% in
+run 9). The die and core of the routed layout are given below, as read
+from its DEF.
 
 .. include:: generated/outline_core.rst
 
@@ -772,7 +777,7 @@ to 0.528 to 0.576 um. Every macro of the routed layout is listed below.
 .. include:: generated/outline_macros.rst
 
 Only the macros and the pins are placed by script, and global placement
-places the standard cells. Where it placed each unit in run 9 is given
+places the standard cells. Where it placed each unit in run 12 is given
 below, as the range that holds the middle 80% of the unit's cells.
 Repair and clock buffers are not counted. Cells that synthesis left
 without a unit name take the unit of the cells they share signal nets
@@ -780,19 +785,20 @@ with.
 
 .. include:: generated/outline_units.rst
 
-The ingress lies east of the staging block and under the west half of the
-bank row, the bank logic directly south of the banks, and the two lanes
-under the bank row. The walker and its node table run along the south
-edge in the west and the middle, with the legality unit east of them.
-The writer has its tree-read and descriptor logic beside the walker and
-its output registers at the east edge, and the rollback logic lies around
-the chroma store. The lane buses meet 1.0 GHz with the one station of
-section 4.3 on this placement. The plan put the register block and the
-crossing at the middle of the south edge. Placement put them in the
-south-east corner, up to about 170 um from the register port pins, which
-stay in the middle of the edge (x = 66 to 186 um), and the register port
-meets its 5 ns budget with that wire.
-The picture below is drawn from the DEF of run 9 by
+The ingress lies east of the staging block, beside bank B0 and under the
+west half of the bank row, with its port registers at the west pins. The
+bank logic lies directly south of the banks, and the two lanes under the
+bank row. The walker and its node table run along the south edge in the
+west and the middle, with the legality unit at their east end. The
+writer has its tree-read and descriptor logic beside the walker and east
+of the lanes, and its output registers at the east edge. The rollback
+logic lies around the chroma store. The lane buses meet 1.0 GHz with the
+one station of section 4.3 on this placement. The plan put the register
+block and the crossing at the middle of the south edge. Placement put
+them in the south-east corner, up to about 175 um from the register port
+pins, which stay in the middle of the edge (x = 66 to 186 um), and the
+register port meets its 5 ns budget with that wire.
+The picture below is drawn from the DEF of run 12 (commit 7ba8299) by
 ``scripts/unit_picture.py``.
 
 .. image:: images/units.png
@@ -806,7 +812,9 @@ room for about five hold buffers on each macro input.
 
 Data ports are registered at the boundary, with a flop right behind each
 input pin and right before each output pin. The pins are placed by edge
-as given below. No pin is placed on the north edge.
+as given below. No pin is placed on the north edge. In release 1.1 the
+floorplan places every signal pin at its release 1.0 position, so the
+LEF abstract of the block is unchanged.
 
 =====  ====================================================  ====  =====
 Edge   Ports                                                 Pins  Layer
@@ -881,12 +889,13 @@ added.
 The static drop limit is 3% of 0.63 V, 18.9 mV on each rail at SS. The
 block is the only level of the hierarchy here and the sources stand on
 its own M9, so the block is signed off against the whole limit, and the
-chip's share is what the block leaves. The sign-off IR check of run 9
-(commit 2468efc) gave 7.68 mV (1.22%) on VDD and 6.32 mV (1.00%) on VSS
-with the workload power of that run. The macro part of that power comes
-from typical-only views, so both figures are estimates. The feed point of
-every bump and the chip's share are given in the Sarissa-PDE Integration
-Notes, section 3.
+chip's share is what the block leaves. The sign-off IR check of run 12
+(commit 7ba8299) gave 7.66 mV (1.22%) on VDD and 6.30 mV (1.00%) on VSS
+with the workload power of that run, 71.2 mW (release 1.0, run 9: 7.68
+and 6.32 mV). The macro part of that power comes from typical-only
+views, so both figures are estimates. The feed point of every bump and
+the chip's share are given in the Sarissa-PDE Integration Notes, section
+3.
 
 7.6  Clock tree
 ===============
@@ -897,12 +906,16 @@ them. The macro clock pins are taken off the net before the tree is built.
 The macros of each unit then get a branch of their own, one buffer at the
 centre of their clock pins and a leaf buffer beside each pin, hung on the
 unit's tree and sized to bring the pins nearest the mean register arrival
-at SS and FF. The bank macros remain about 50 ps later than the mean of
-their registers at SS, because their pins lie about 60 um from a unit
-tree of only two levels, and timing passes with it. The tree builder's
-skew bound keeps the port registers close to the mean arrival that the
-port budgets count from. The reg_clk tree serves only the register block
-and its side of the crossing.
+at SS and FF. In the clock report of run 12 the clk registers have a mean
+insertion of 262.5 ps at SS (skew 18.0 ps) and 154.6 ps at FF (skew
+15.9 ps). The bank macros remain 42 to 49 ps later than the registers
+that launch into them at SS, and 25 to 32 ps at FF, because their pins
+lie about 60 um from a unit tree of only two levels. Timing passes with
+it, and the lateness helps the paths into the banks, which are the
+tighter ones at SS. The tree builder's skew bound keeps the port
+registers close to the mean arrival that the port budgets count from.
+The reg_clk tree serves only the register block and its side of the
+crossing.
 
 
 --------------------------------------------------------------------------
@@ -912,10 +925,12 @@ and its side of the crossing.
 The plan listed six long buses: the record bus to the banks (one
 station), the chroma records (two), the lane read address and data (one
 each way), the lane write (one), the tree read (one each way) and the
-configuration (one). The Sarissa-PDE Bus Plan now lists every bus longer
-than 100 um, 15 in all, with the stations read from the RTL, and a check
-holds that table to the routed layout. The station counts agree with the
-latencies of section 4.
+configuration (one). The Sarissa-PDE Bus Plan now lists every bus that
+has come out longer than 100 um on a layout, 17 in all, with the stations
+read from the RTL, and a check holds that table to the routed layout of
+run 12. The station counts agree with the latencies of section 4. In
+release 1.1 the tree read buses carry up to one read a cycle during the
+walk (Sarissa-PDE Bus Plan, section 2.3).
 
 The plan put the long buses on M4 to M7, and the chroma records and the
 tree read on M6 and M7. The router takes layers by congestion and has no

@@ -491,7 +491,6 @@ has been seen to fail on the bad input given in the table.
 |                         | out. Fails on a clock without a tree or a     |                                    |
 |                         | macro without either group.                   |                                    |
 +-------------------------+-----------------------------------------------+------------------------------------+
-
 | Power and layout tables | The power, bus plan, outline, pin and bump    | An instance power report cut       |
 |                         | tables of the documents are written from the  | short, and power sources with VDD  |
 |                         | routed database, the sign-off reports and the | and VSS swapped.                   |
