@@ -4,7 +4,6 @@
 
 EXTRA_DIR     ?= $(BUILD)/extra
 EXTRA_FILES   := $(sort $(wildcard tb/extra/*.sv))
-EXTRA_MUTANT  ?= 101
 EXTRA_RUNS    := shapes edges random idle
 EXTRA_ARGS_shapes := +test=shapes +case=shapes +tree_stall=20
 EXTRA_ARGS_edges  := +test=edges +case=edges +tree_stall=30
@@ -16,7 +15,7 @@ EXTRA_BUILD = poppy verilate --binary --timing --timescale 1ns/1ps -Wno-fatal -W
                 -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -j 4 \
                 --top-module sarissa_tb -Itb -Irtl $(RESETX_KIT) $(SIM_MODELS)
 
-.PHONY: extra-bench extra-bench-mutant
+.PHONY: extra-bench
 
 extra-bench:
 	rm -rf $(EXTRA_DIR)/bench && mkdir -p $(EXTRA_DIR)/bench
@@ -36,14 +35,16 @@ extra-bench:
 # Faulty copies that the locked runs pass and the extra runs must fail: the
 # restart address lost (W1), a held restart issued without a place (W2), a
 # restart always taken at once (W3), and the sign-off's surviving mutant
-# 101, the look-up response valid inverted, which only the idle gates show.
-EXTRA_EDIT_W1  := output_writer.v|            restart_address <= next_address;|            restart_address <= 11'd0;
-EXTRA_EDIT_W2  := output_writer.v|    wire issue_held    = ~squash & restart_held & room;|    wire issue_held    = ~squash & restart_held;
-EXTRA_EDIT_W3  := output_writer.v|    wire       room_restart = (queue_count <= QUEUE_DEPTH - 2);|    wire       room_restart = 1'b1;
-EXTRA_FAULTS   := W1 W2 W3
-EXTRA_FAULT_RUN_W1 := $(EXTRA_ARGS_random)
-EXTRA_FAULT_RUN_W2 := $(EXTRA_ARGS_shapes)
-EXTRA_FAULT_RUN_W3 := $(EXTRA_ARGS_edges)
+# 101, the look-up response valid inverted at its readers, which only the
+# idle gate check shows.
+EXTRA_EDIT_W1   := output_writer.v|            restart_address <= next_address;|            restart_address <= 11'd0;
+EXTRA_EDIT_W2   := output_writer.v|    wire issue_held    = ~squash & restart_held & room;|    wire issue_held    = ~squash & restart_held;
+EXTRA_EDIT_W3   := output_writer.v|    wire       room_restart = (queue_count <= QUEUE_DEPTH - 2);|    wire       room_restart = 1'b1;
+EXTRA_EDIT_M101 := node_walker.v|    output reg               lookup_resp_valid,|    output                   lookup_resp_valid,
+EXTRA_EDIT_M101_RESET := node_walker.v|            lookup_resp_valid <= 1'b0;|            lookup_resp_held <= 1'b0;
+EXTRA_EDIT_M101_NEXT  := node_walker.v|            lookup_resp_valid <= ~decision_busy & look_valid;|            lookup_resp_held <= ~decision_busy & look_valid;
+EXTRA_EDIT_M101_OUT   := node_walker.v|    assign lookup_desc = held_desc;|    assign lookup_desc = held_desc;\n    reg lookup_resp_held;\n    assign lookup_resp_valid = ~lookup_resp_held;
+EXTRA_FAULTS    := W1 W2 W3 M101
 
 .PHONY: extra-bench-faults
 
@@ -52,12 +53,14 @@ extra-bench-faults:
 	failed=0; \
 	for fault in $(EXTRA_FAULTS); do \
 	  case $$fault in \
-	    W1) edit="$(EXTRA_EDIT_W1)"; args='$(EXTRA_FAULT_RUN_W1)';; \
-	    W2) edit="$(EXTRA_EDIT_W2)"; args='$(EXTRA_FAULT_RUN_W2)';; \
-	    W3) edit="$(EXTRA_EDIT_W3)"; args='$(EXTRA_FAULT_RUN_W3)';; \
+	    W1) edits=("$(EXTRA_EDIT_W1)"); args='$(EXTRA_ARGS_random)';; \
+	    W2) edits=("$(EXTRA_EDIT_W2)"); args='$(EXTRA_ARGS_shapes)';; \
+	    W3) edits=("$(EXTRA_EDIT_W3)"); args='$(EXTRA_ARGS_edges)';; \
+	    M101) edits=("$(EXTRA_EDIT_M101)" "$(EXTRA_EDIT_M101_RESET)" "$(EXTRA_EDIT_M101_NEXT)" \
+	                 "$(EXTRA_EDIT_M101_OUT)"); args='$(EXTRA_ARGS_idle)';; \
 	  esac; \
 	  dir=$(EXTRA_DIR)/faults/$$fault; mkdir -p $$dir/rtl; cp $(RTL_FILES) $$dir/rtl/; \
-	  python3 scripts/text_edit.py "$$edit" $$dir/rtl || exit 1; \
+	  python3 scripts/text_edit.py $$dir/rtl "$${edits[@]}" || exit 1; \
 	  $(EXTRA_BUILD) --Mdir $$dir/obj -o bench $(addprefix $$dir/rtl/,$(notdir $(RTL_FILES))) \
 	    $(TRACE_BENCH) $(EXTRA_FILES) > $$dir/build.log 2>&1 || { tail -20 $$dir/build.log; exit 1; }; \
 	  $$dir/obj/bench +verilator+seed+1 $$args +period_ns=1 > $$dir/run.log 2>&1; \
@@ -65,16 +68,3 @@ extra-bench-faults:
 	  then echo "FAIL $$fault passed the extra run"; failed=1; \
 	  else echo "pass $$fault: $$(grep -m 1 -E 'FAIL|Error' $$dir/run.log | cut -c1-120)"; fi; \
 	done; test $$failed -eq 0
-
-# A surviving mutant of the sign-off that only the idle gate check sees
-extra-bench-mutant:
-	rm -rf $(EXTRA_DIR)/mutant && mkdir -p $(EXTRA_DIR)/mutant
-	python3 scripts/mutant_copy.py $(EXTRA_MUTANT) $(EXTRA_DIR)/mutant/rtl
-	$(EXTRA_BUILD) --Mdir $(EXTRA_DIR)/mutant/obj -o bench $$(cat $(EXTRA_DIR)/mutant/rtl/files.f) \
-	  $(TRACE_BENCH) $(EXTRA_FILES) > $(EXTRA_DIR)/mutant/build.log 2>&1 \
-	  || { tail -20 $(EXTRA_DIR)/mutant/build.log; exit 1; }
-	$(EXTRA_DIR)/mutant/obj/bench +verilator+seed+1 $(EXTRA_ARGS_idle) +period_ns=1 \
-	  > $(EXTRA_DIR)/mutant/idle.log 2>&1; true
-	@grep -m 1 "EXTRA FAIL" $(EXTRA_DIR)/mutant/idle.log \
-	  || { echo "mutant $(EXTRA_MUTANT) passed the extra idle run"; exit 1; }
-	@echo "mutant $(EXTRA_MUTANT): caught by the extra idle run, as expected"
