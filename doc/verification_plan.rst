@@ -326,13 +326,14 @@ Run                                         Stalls          Seen on commit 0574d
 ``+test=idle``                              none            20,578 idle cycles with both gates off
 ==========================================  ==============  ==========================================
 
-``make extra-bench-faults`` builds three faulty writers that every run of
+``make extra-bench-faults`` builds four faulty copies that every run of
 the locked bench passes, and passes only when each fails its extra run:
 the restart address lost (tree words wrong in random1), a held restart
 issued without a free place, and a restart always issued at once (both
-stopped by the queue-overflow assertion in shapes and edges). The
-independent review of the walk change found these three (Sarissa-PDE
-Design Review, row T1).
+stopped by the queue-overflow assertion in shapes and edges), which the
+independent review of the walk change found (Sarissa-PDE Design Review,
+row T1), and the sign-off's surviving mutant 101 (section 1.4), which
+turns the writer's clock gates on at cycle 43 of the idle run.
 
 
 --------------------------------------------------------------------------

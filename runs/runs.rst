@@ -32,6 +32,7 @@ synthesis tool's own layout estimate, not from a timer on a layout.
    10     release-1.0         0408c9d    full sign-off    +98.0          0           +5.1    0           0      56,562 placed cells
    11     rebuild-1.0         207bdee    full sign-off    +98.0          0           +5.1    0           0      56,562 placed cells
    12     walk-1.1            7ba8299    full sign-off    +89.7          0           +6.7    0           0      58,090 placed cells
+   13     release-1.1         5deb1f5    full sign-off    +89.7          0           +6.7    0           0      58,090 placed cells
    =====  ==================  =========  ===============  =============  ==========  ======  ==========  =====  =========================
 
 2. Notes on each run
@@ -114,4 +115,10 @@ project's pin check, because the pin placer had moved 578 of the 607
 signal pins within their sides. The pins are now placed at their release
 1.0 positions. The second attempt gave SIGNOFF PASS with 28 checks and
 renewed the record. Its record is the walk run record.
+
+Run 13 is the release run of release 1.1: commit 5deb1f5 from a clean
+checkout with an empty build folder, ``make signoff`` with the release
+bars, SIGNOFF PASS with 29 checks passed and the deep-tree check at
+7,655 cycles. Its routed DEF is that of run 12 byte for byte. Its record
+is the release 1.1 record.
 
