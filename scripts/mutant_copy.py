@@ -10,21 +10,39 @@ import sys
 
 CANNOT_RUN = 2
 
-# Each edit gives the net the value that the mutant forces, at the readers
-# that the mutant names, and nowhere else.
+# Each entry gives the line that the sign-off report names for the mutant
+# and an edit, starting on that line, that gives the net the value the
+# mutant forces at the readers the report names, and nowhere else.
 MUTANTS = {
-    "21": ("rtl/legality_unit.v",
-           "assign child_in[13] = eqtv_exists & ~col_out[1] & ~row_out[0];",
-           "assign child_in[13] = 1'b1 & ~col_out[1] & ~row_out[0];"),
-    "95": ("rtl/cost_banks.v",
+    "21": ("rtl/legality_unit.v", 146,
+           "assign child_in[14] = eqtv_exists & ~col_out[1] & ~row_out[2];",
+           "assign child_in[14] = 1'b1 & ~col_out[1] & ~row_out[2];"),
+    "96": ("rtl/cost_banks.v", 70,
            "wire             tree_hit = tree_valid & (tree_addr[2:0] == b);",
            "wire             tree_hit = tree_valid & ((tree_addr[2:0] == b) | (b == 0));"),
-    "109": ("rtl/node_walker.v",
-            "assign level_start = decision_busy & costs_seen & rate_ready & (level != 4'd8)",
-            "assign level_start = decision_busy & costs_seen & 1'b1 & (level != 4'd8)"),
 
-    # Caught by the random3 run, so the proof must find it not equivalent
-    "3": ("rtl/legality_unit.v",
+    # The register keeps the complement, so that every reader of the net,
+    # its own clock gate included, sees the inverted value
+    "101": ("rtl/node_walker.v", 524,
+            "always @(posedge gclk) begin\n"
+            "        if (rst) begin\n"
+            "            lookup_resp_valid <= 1'b0;\n"
+            "        end else begin\n"
+            "            lookup_resp_valid <= ~decision_busy & look_valid;",
+            "always @(posedge gclk) begin\n"
+            "        if (rst) begin\n"
+            "            lookup_resp_valid <= 1'b1;\n"
+            "        end else begin\n"
+            "            lookup_resp_valid <= ~(~decision_busy & look_valid);"),
+
+    # Controls, caught by the testbench. Mutant 94 (idle run) changes the
+    # register port 14 cycles after reset. Mutant 3 (random3 run) reaches
+    # the ports only through a decided unit, and a unit of a header and an
+    # end record alone took 1,900 cycles to decide in simulation.
+    "94": ("rtl/reg_block.v", 82,
+           "wire hit_rate     = (address[15:8] == RATE_PAGE) && (rate_word < RATE_COUNT);",
+           "wire hit_rate     = 1'b1 && (rate_word < RATE_COUNT);"),
+    "3": ("rtl/legality_unit.v", 118,
           "wire cross_bottom = row4 > {1'b0, rem_h};",
           "wire cross_bottom = 1'b1;"),
 }
@@ -39,7 +57,7 @@ def main():
 
     if args.mutant != "none" and args.mutant not in MUTANTS:
         sys.exit(f"mutant_copy: no mutant {args.mutant}")
-    path, old, new = MUTANTS.get(args.mutant, (None, None, None))
+    path, line, old, new = MUTANTS.get(args.mutant, (None, None, None, None))
 
     try:
         files = json.load(open(args.design))["files"]
@@ -59,8 +77,13 @@ def main():
         if name == path:
             count = text.count(old)
             if count != 1:
-                print(f"mutant_copy: {path} holds the mutated line {count} times, not once",
+                print(f"mutant_copy: {path} holds the mutated text {count} times, not once",
                       file=sys.stderr)
+                return CANNOT_RUN
+            found = text[:text.index(old)].count("\n") + 1
+            if found != line:
+                print(f"mutant_copy: the mutated text starts on line {found} of {path}, "
+                      f"not on line {line}", file=sys.stderr)
                 return CANNOT_RUN
             text = text.replace(old, new)
         copy = os.path.join(args.out, os.path.basename(name))
@@ -73,9 +96,11 @@ def main():
     if path is None:
         print("unmutated copy")
     else:
-        print(f"mutant {args.mutant}: {path}")
-        print(f"  - {old.strip()}")
-        print(f"  + {new.strip()}")
+        print(f"mutant {args.mutant}: {path} line {line}")
+        for text_line in old.strip().splitlines():
+            print(f"  - {text_line.strip()}")
+        for text_line in new.strip().splitlines():
+            print(f"  + {text_line.strip()}")
     return 0
 
 
