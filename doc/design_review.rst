@@ -20,7 +20,11 @@ verification. Rows L1 to L5 come from a review of the two-lane change and
 of the design as built, by a reviewer who read the requirements, the
 landed documents and the RTL, and rows C1 to C4 from the same reading of
 the landed design. Both sets were taken up by the closure work before
-release 1.0.
+release 1.0. Rows P1 to P4 come from a reading of release 1.0 as a block
+handed to a chip team, and rows T1 to T3 from an independent review of
+the walk change that answers row P1, by a reviewer who read the
+requirements, the specification, the interface and the RTL change and
+worked its cases in simulation.
 
 
 --------------------------------------------------------------------------
@@ -286,6 +290,74 @@ section 1.2, and check names those of its section 3.
 |     |                                                |          | unit over the macros and the pin sides,      |                                |
 |     |                                                |          | committed as doc/images/units.png.           |                                |
 +-----+------------------------------------------------+----------+----------------------------------------------+--------------------------------+
+| P1  | Row L1 was still open in release 1.0:          | medium   | Fixed in release 1.1 (commit 4fa63ef), from  | shapes run of the locked       |
+|     | back-to-back units whose best tree has all 511 |          | a cycle trace of the period (walk run        | bench, held to 7,760 by make   |
+|     | nodes took 8,675 cycles at two lanes, above    |          | record): the writer issues a node read every | signoff and CI (deep-tree      |
+|     | the 8,170 that each of the encoder's two       |          | cycle on the guess that each node is a leaf, | check), run 12; extra bench    |
+|     | engines has for 7680x4320 at 30 fps, so        |          | and a node with children cancels the reads   |                                |
+|     | pictures split down to 4x4 dropped real time.  |          | behind it. Leaves cost one cycle and nodes   |                                |
+|     |                                                |          | with children five. Deep-tree period 7,655   |                                |
+|     |                                                |          | cycles, workload 6,354, 219 more cells at    |                                |
+|     |                                                |          | synthesis. Outline, macros, pins, grid and   |                                |
+|     |                                                |          | clocks are those of 1.0.                     |                                |
++-----+------------------------------------------------+----------+----------------------------------------------+--------------------------------+
+| P2  | The bank macros' clock arrival against their   | low      | Measured (commit 92b4ae1): the clock report  | make clock-report on the run   |
+|     | registers was measured on run 7 (about 50 ps   |          | gives each macro against the registers that  | 12 database, at SS and FF      |
+|     | late) and not on the released database.        |          | launch into it and capture from it. On run   | (walk run record, section 5)   |
+|     |                                                |          | 12 the banks are clocked 42 to 49 ps after   |                                |
+|     |                                                |          | their launch registers at SS and 25 to 32 ps |                                |
+|     |                                                |          | at FF. That gives the paths into them more   |                                |
+|     |                                                |          | setup time (worst 144.6 ps at SS) and less   |                                |
+|     |                                                |          | hold (worst 27.1 ps at FF), and the paths    |                                |
+|     |                                                |          | out of them the reverse. Every macro path    |                                |
+|     |                                                |          | keeps at least 130 ps of setup at SS and 22  |                                |
+|     |                                                |          | ps of hold at FF, so the skew was left as    |                                |
+|     |                                                |          | the tree builds it.                          |                                |
++-----+------------------------------------------------+----------+----------------------------------------------+--------------------------------+
+| P3  | The mutant proofs decided nothing: the control | low      | Fixed in setup, survivors still open         | make mutant-bounded (fails on  |
+|     | mutant 3, which the bench catches, was also    |          | (commits e515006, ad0bf48): make             | 101), make mutant-proofs       |
+|     | undecided after 900 s, so the proof setup as   |          | mutant-bounded unrolls the unmutated RTL and | (fails, 21 and 96 unproved);   |
+|     | run could not show a sequential difference.    |          | each mutant copy together from both resets,  | verification plan, section 1.4 |
+|     |                                                |          | every input free but scan, one clk cycle a   |                                |
+|     |                                                |          | frame, as the equivalence checker has no     |                                |
+|     |                                                |          | bounded mode. The new control, mutant 94     |                                |
+|     |                                                |          | (idle run), is found different at cycle 14   |                                |
+|     |                                                |          | (reg_rdata[0]) in 20 s. Mutant 3 needs a     |                                |
+|     |                                                |          | decided unit, about 1,900 cycles, beyond     |                                |
+|     |                                                |          | reach. Survivors 21 and 96 show no           |                                |
+|     |                                                |          | difference up to 40 cycles after the resets, |                                |
+|     |                                                |          | which proves nothing. Survivor 101 differs   |                                |
+|     |                                                |          | at cycle 25 only in chroma_data while        |                                |
+|     |                                                |          | chroma_valid is low, and the extra bench     |                                |
+|     |                                                |          | catches it.                                  |                                |
++-----+------------------------------------------------+----------+----------------------------------------------+--------------------------------+
+| P4  | The layout has no spare cells, so a later fix  | low      | Not in this release, as the review asked.    | none yet                       |
+|     | would need a full base-layer change.           |          | Listed open in the README.                   |                                |
++-----+------------------------------------------------+----------+----------------------------------------------+--------------------------------+
+| T1  | The locked runs never use the writer's restart | medium   | Fixed (commits 9974efd, 0574d5a): the extra  | make extra-bench, make         |
+|     | register or its queue accounting under         |          | bench holds the bench's own tree sink low in | extra-bench-faults             |
+|     | back-pressure. Three faulty writers pass every |          | bursts during deep and edge trees and counts | (verification plan, section    |
+|     | locked run: the restart address lost (random2  |          | the restarts (234 in its shapes run), and    | 1.6)                           |
+|     | with tree_ready high 30% of cycles then gives  |          | make extra-bench-faults shows that all three |                                |
+|     | wrong words), a held restart issued without a  |          | faulty writers fail it.                      |                                |
+|     | free place, and a restart always issued at     |          |                                              |                                |
+|     | once (both overflow the queue with tree_ready  |          |                                              |                                |
+|     | high 5 cycles in 40).                          |          |                                              |                                |
++-----+------------------------------------------------+----------+----------------------------------------------+--------------------------------+
+| T2  | The interface used the end of the tree walk    | low      | Fixed (commit 1ebb069): the interface gives  | documents; extra bench runs    |
+|     | for three events that release 1.1 separates.   |          | the header, chroma-order and STATUS rules by | under stalls                   |
+|     | With tree_ready high 10% of cycles the next    |          | what the ports show.                         |                                |
+|     | unit's header is taken while up to nine tree   |          |                                              |                                |
+|     | words of the unit before are unsent, and       |          |                                              |                                |
+|     | chroma and the STATUS count follow only the    |          |                                              |                                |
+|     | last word.                                     |          |                                              |                                |
++-----+------------------------------------------------+----------+----------------------------------------------+--------------------------------+
+| T3  | The specification's opening paragraph kept the | low      | Fixed (commit 1ebb069 and the walk run       | documents                      |
+|     | 1.0 workload period, section 4.2 cited run 12  |          | record).                                     |                                |
+|     | before its record existed, and the queue's     |          |                                              |                                |
+|     | place count included the port register.        |          |                                              |                                |
++-----+------------------------------------------------+----------+----------------------------------------------+--------------------------------+
+
 
 
 Every fix is part of the Sarissa-PDE Specification and the Sarissa-PDE
@@ -299,6 +371,15 @@ what it does.
 Rows L2, L3 and L5 are the only RTL changes after RTL freeze, and each
 takes its reason from the review of the two-lane change. Rows S2 to S4
 and C2 to C4 changed tests, constraints, the build or the documents.
-Row L1 stays open: the deep-tree period of 8,675 cycles is within the
-scaled bound but above what 7680x4320 at 30 fps would need from two
-engines. Row C1 is open as given in its row.
+Row L1 was left open in release 1.0 and is closed by row P1 in release
+1.1, whose RTL change (the tree walk in ``output_writer.v`` alone) takes
+its reason from that row. The review of the walk change found no
+functional fault. It checked the read pipeline and the cancellation of
+reads, the two copies of the walk stack, the queue accounting under
+tree-port back-pressure of many patterns, nodes at the picture edges and
+pictures smaller than a unit, a tree of one node, the early bank release
+against the next header, clk resets during the walk with a header in the
+first cycle after, the chroma start and the commit pulses, the stack
+depth and the writer's clock gates, and found them sound. Rows C1 and P3
+are open as given in their rows, and row P4 is left for a later
+release.

@@ -240,29 +240,46 @@ survivors are numbered as the sign-off draw numbers them.
 |                             |                                        | release 1.1.                                       |
 +-----------------------------+----------------------------------------+----------------------------------------------------+
 
-Since no test can show them, each survivor was given to the equivalence
-checker (``make mutant-proofs``): the synthesized netlist of a copy of the
-RTL with the mutant applied, against the unmutated RTL, from both resets,
-with the scan inputs held off and registers matched freely. The checker
-compares the ports and the macro pins, with the inputs unconstrained. The results on the RTL of commit 2468efc are given below,
-with a budget of 900 s at four threads.
+Since the locked bench cannot show them, each survivor was given to the
+equivalence checker (``make mutant-proofs``): the synthesized netlist of
+a copy of the RTL with the mutant applied, against the unmutated RTL,
+from both resets, with the scan inputs held off and registers matched
+freely. In release 1.0 every proof, and that of the caught control
+mutant 3, ended with no answer after 900 s, so that setup could not show
+a sequential difference at all.
 
-==========================  ==========  ==============
-Copy                        Result      Time
-==========================  ==========  ==============
-unmutated                   equivalent  17 s
-mutant 21                   no answer   900 s (budget)
-mutant 95                   no answer   900 s (budget)
-mutant 109                  no answer   900 s (budget)
-mutant 3 (caught, control)  no answer   900 s (budget)
-==========================  ==========  ==============
+Release 1.1 adds a bounded check from reset (``make mutant-bounded``),
+since the checker has no bounded mode. A model of the unmutated RTL and
+one of each mutant copy are unrolled together from both resets, one clk
+cycle a frame with ``reg_clk`` running with it, every input free except
+``scan_en`` and ``scan_mode``, to 40 cycles after the resets. Every
+output bit is compared in every cycle, data included while its valid is
+low. The control is mutant 94 (the rate-page decode of the register
+block stuck at 1), which the idle run catches. Mutant 3 needs a decided
+unit, whose first tree word comes about 1,900 cycles after reset, beyond
+any reachable depth. The results on the RTL of release 1.1 are given
+below.
 
-No survivor is proved, and the control, mutant 3, which the random3 run
-catches, also ended with no answer, so at this budget the proofs decide
-nothing beyond the unmutated copy. The checker found no run from reset
-that parts the designs, with about 5,600 registers of the golden still
-unknown. The three survivors stay open, and ``make mutant-proofs`` fails
-until each is proved and the control is found not equivalent.
+=============================  ==========  ===================================  ======
+Copy                           Method      Result                               Time
+=============================  ==========  ===================================  ======
+unmutated                      proof       equivalent                           16 s
+unmutated                      bounded     no difference up to 40 cycles        131 s
+mutant 94 (caught, control)    bounded     different at cycle 14, reg_rdata[0]  20 s
+mutant 21                      bounded     no difference up to 40 cycles        131 s
+mutant 96                      bounded     no difference up to 40 cycles        150 s
+mutant 101                     bounded     different at cycle 25 in             21 s
+                                           chroma_data[63], valid low
+=============================  ==========  ===================================  ======
+
+The bounded check finds the control's difference, so it can tell a
+mutant apart. Mutants 21 and 96 show no difference up to 40 cycles, which
+is not a proof, and they stay open. Mutant 101 differs only in
+``chroma_data`` while ``chroma_valid`` is low, because it turns the
+writer's clock gate on while idle, which no port rule reads. The extra
+bench catches it (section 1.6). ``make mutant-bounded`` therefore fails
+on mutant 101, and ``make mutant-proofs`` fails until every survivor is
+proved.
 
 
 1.5  Stale bank words
