@@ -264,16 +264,23 @@ below.
 Copy                           Method      Result                               Time
 =============================  ==========  ===================================  ======
 unmutated                      proof       equivalent                           16 s
-unmutated                      bounded     no difference up to 40 cycles        131 s
-mutant 94 (caught, control)    bounded     different at cycle 14, reg_rdata[0]  20 s
-mutant 21                      bounded     no difference up to 40 cycles        131 s
-mutant 96                      bounded     no difference up to 40 cycles        150 s
-mutant 101                     bounded     different at cycle 25 in             21 s
+unmutated                      bounded     no difference up to 40 cycles        181 s
+mutant 94 (caught, control)    bounded     different at cycle 14, reg_rdata[0]  15 s
+mutant 21                      bounded     no difference up to 40 cycles        174 s
+mutant 96                      bounded     no difference up to 40 cycles        143 s
+mutant 101                     bounded     different at cycle 25 in             24 s
                                            chroma_data[63], valid low
 =============================  ==========  ===================================  ======
 
-The bounded check finds the control's difference, so it can tell a
-mutant apart. Mutants 21 and 96 show no difference up to 40 cycles, which
+The full proofs were run again on the same copies with the 900 s
+budget: mutant 94 ended not equivalent in 86 s, so the proof setup now
+has a working control too, and mutants 21, 96 and 101 ended with no
+answer (848 s, 864 s and 887 s). The edit that release 1.0 used for
+mutant 21 changed the child-in bit of the line before the one that the
+sign-off report names, so the 1.0 attempts for 21 checked another
+mutant. The copy script now stops when an edit does not start on the
+named line. The bounded check finds the control's difference, so it can
+tell a mutant apart. Mutants 21 and 96 show no difference up to 40 cycles, which
 is not a proof, and they stay open. Mutant 101 differs only in
 ``chroma_data`` while ``chroma_valid`` is low, because it turns the
 writer's clock gate on while idle, which no port rule reads. The extra
