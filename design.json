@@ -17,6 +17,7 @@
     "rtl/record_ingress.v",
     "rtl/chroma_rollback.v",
     "rtl/output_writer.v",
+    "rtl/revision_tie.v",
     "rtl/reg_block.v",
     "rtl/config_sync.v",
     "rtl/sarissa.v"

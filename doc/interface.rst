@@ -247,7 +247,7 @@ The registers are listed below with their reset values after
 ========================  ===========  ======  ===============  ===============================================
 Address                   Name         Access  Reset            Fields
 ========================  ===========  ======  ===============  ===============================================
-0x0000                    ID           RO      0x5350_01nn      [31:16] 0x5350, [15:8] version 0x01, [7:0] ``LANES``
+0x0000                    ID           RO      0x5350_20nn      [31:16] 0x5350, [15:8] version, [7:0] ``LANES``
 0x0004                    PIC_SIZE     RW      0x0870_0F00      [28:16] height, [12:0] width
 0x0008                    SPLIT_RULES  RW      0x0084_6363      see below
 0x000C                    STATUS       RO      0x0000_0000      [31:24] format errors, [23:0] units completed
@@ -278,6 +278,37 @@ Bits     Field            Reset  Meaning
 
 ENABLE lets the engine take unit headers (section 5.3). The other bits of
 CONTROL read 0.
+
+The version field of ID tells the releases apart from release 1.2 on. Its
+upper half is the base-layer revision, which is set in the RTL and changes
+only with a release that makes new masks below M2. Its lower half is the
+metal revision. Each of its four bits is driven by a tie cell of its own
+(``u_reg_block.g_metal_revision[i].u_strap``), so that a change of metal
+and vias alone can move any bit to the other level. The field bits are
+given below.
+
+=======  =================  =====================================================
+Bits     Field              Set by
+=======  =================  =====================================================
+[15:12]  base revision      RTL constant, new base layers
+[11:8]   metal revision     one tie cell a bit, restrapped by a metal-only change
+=======  =================  =====================================================
+
+Each release reads the ID value below with two lanes. Releases 1.0 and
+1.1 had one version byte of 0x01, which no later release reads, because
+every release from 1.2 on has a base revision of 2 or more.
+
+=========================  =========  ===========  =============
+Release                    Version    ID           Base layers
+=========================  =========  ===========  =============
+1.0                        0x01       0x5350_0102  new
+1.1                        0x01       0x5350_0102  new
+1.2                        0x20       0x5350_2002  new
+metal-only change of 1.2   0x2m       0x5350_2m02  those of 1.2
+=========================  =========  ===========  =============
+
+A metal-only change of release 1.2 sets m to its own metal revision,
+starting at 1.
 
 STATUS is the reg_clk copy of a snapshot that the clk side sends whenever
 it changes. Units completed counts units whose last tree word has been

@@ -84,7 +84,7 @@ class Registers:
     def read(self, address, status=0):
         address &= 0xFFFC
         if address == REG_ID:
-            return 0x5350_0100 | (self.lanes & 0xFF)
+            return 0x5350_2000 | (self.lanes & 0xFF)
         if address == REG_PIC_SIZE:
             return self.pic_size
         if address == REG_SPLIT_RULES:

@@ -34,7 +34,9 @@ module reg_block #(
     localparam [7:0]  RATE_PAGE        = 8'h01;
     localparam        RATE_COUNT       = 54;
 
-    localparam [31:0] ID_VALUE = {16'h5350, 8'h01, LANES[7:0]};
+    // Version field: base-layer revision above the metal revision
+    localparam [3:0]  BASE_REVISION  = 4'h2;
+    localparam [3:0]  METAL_REVISION = 4'h0;
 
     // Picture sizes are kept in units of 8 luma samples
     localparam [9:0]  DEFAULT_PIC_WIDTH  = 10'd480;
@@ -259,6 +261,25 @@ module reg_block #(
     assign cfg_bits = {enable, rates, split_rules, pic_height, 3'b000, pic_width, 3'b000};
 
     // ------------------------------------------------------------------------
+    // Metal revision straps
+    // ------------------------------------------------------------------------
+
+    wire [3:0] metal_revision;
+
+    genvar strap;
+    generate
+        for (strap = 0; strap < 4; strap = strap + 1) begin : g_metal_revision
+            revision_tie #(
+                .VALUE (METAL_REVISION[strap])
+            ) u_strap (
+                .level (metal_revision[strap])
+            );
+        end
+    endgenerate
+
+    wire [31:0] id_value = {16'h5350, BASE_REVISION, metal_revision, LANES[7:0]};
+
+    // ------------------------------------------------------------------------
     // Read multiplexer
     // ------------------------------------------------------------------------
 
@@ -277,7 +298,7 @@ module reg_block #(
     always @(*) begin
         read_value = 32'd0;
         if (word == WORD_ID) begin
-            read_value = ID_VALUE;
+            read_value = id_value;
         end
         if (hit_pic_size) begin
             read_value = {3'b000, pic_height, 3'b000, 3'b000, pic_width, 3'b000};

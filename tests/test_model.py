@@ -327,7 +327,7 @@ def test_register_defaults():
     assert (cfg.pic_w, cfg.pic_h) == (3840, 2160)
     assert (cfg.min_qt_log2, cfg.max_bt_log2, cfg.min_bt_log2) == (3, 6, 3)
     assert (cfg.max_eqt_log2, cfg.min_eqt_log2, cfg.max_depth) == (6, 4, 8)
-    assert registers.read(0) == 0x5350_0104
+    assert registers.read(0) == 0x5350_2004
     registers.write(0x0004, 0xFFFF_FFFF)
     assert registers.read(0x0004) == 0x1FF8_1FF8
     registers.write(0x01D4, 0xABC)
