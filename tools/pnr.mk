@@ -105,6 +105,34 @@ clock-report:
 	done
 
 # ============================================================================
+# Hold into the memories
+# ============================================================================
+
+# The clock report of the routed database at FF in each mode gives the worst
+# hold slack into every macro, which must be at least MEMORY_HOLD_BAR ps.
+# The check is also run at a bar above every figure, where it must fail.
+MEMORY_HOLD_BAR     ?= 20
+MEMORY_HOLD_BAD_BAR := 100
+MEMORY_HOLD_MODES   := func shift
+MEMORY_HOLD_LOGS     = $(foreach mode,$(MEMORY_HOLD_MODES),$(PNR_WORK)/memory_hold_$(mode).log)
+
+.PHONY: memory-hold memory-hold-bad
+
+memory-hold: $(MEMORY_HOLD_LOGS)
+	python3 scripts/memory_hold_check.py --bar $(MEMORY_HOLD_BAR) $^
+
+memory-hold-bad: $(MEMORY_HOLD_LOGS)
+	python3 scripts/memory_hold_check.py --bar $(MEMORY_HOLD_BAD_BAR) $^ > $(PNR_WORK)/memory_hold_bad.log; \
+	  status=$$?; tail -3 $(PNR_WORK)/memory_hold_bad.log; test $$status -eq 1
+
+$(PNR_WORK)/memory_hold_%.log: $(PNR_WORK)/final.def scripts/clock_report.tcl constraints/%.sdc
+	@test -n "$(PNR_EXE)" || { echo "laypnr is not on PATH"; exit 1; }
+	CLOCK_REPORT_DB=$(CLOCK_REPORT_DB) CLOCK_REPORT_CORNER=FF CLOCK_REPORT_SDC=constraints/$*.sdc \
+	  $(PNR_EXE) -no_init -no_splash -exit scripts/clock_report.tcl > $@.tmp 2>&1 \
+	  || { tail -5 $@.tmp; exit 1; }
+	mv $@.tmp $@
+
+# ============================================================================
 # Pictures
 # ============================================================================
 

@@ -74,6 +74,15 @@ if {[llength $gates]} {
     set_dont_touch $gates
 }
 
+# The revision straps are tie cells that the RTL instantiates. They stay as
+# cells with their own nets, so that no constant is folded into the read
+# logic, and a change of metal can restrap them.
+set straps [get_cells -hierarchical -filter "ref_name =~ TIE*" *]
+if {[llength $straps] != 4} {
+    error "expected the 4 revision straps, found [llength $straps] tie cells"
+}
+set_dont_touch $straps
+
 # =============================================================================
 # Synthesis
 # =============================================================================
