@@ -66,7 +66,15 @@ export TAPCELL_TCL          = $(FLOW_DIR)/tapcell.tcl
 export TAP_DISTANCE         = 25
 
 export PDN_TCL              = $(FLOW_DIR)/pdn.tcl
-export POST_PDN_TCL         = $(FLOW_DIR)/floorplan_report.tcl
+export POST_PDN_TCL         = $(FLOW_DIR)/spares.tcl
+
+# Spare groups reach every standard cell within 25 um.  The register block,
+# configuration crossing and output writer (x0 y0 x1 y1 in um, their places
+# in the release 1.1 layout) take more, and the revision straps sit at a
+# fixed point beside the register block.
+export SPARE_REACH          = 25
+export SPARE_DENSE_REGIONS  = 183 4 247 32  150 22 186 56
+export REVISION_STRAPS_AT   = 200 12
 
 export MIN_ROUTING_LAYER     = M2
 export MIN_CLK_ROUTING_LAYER = M4

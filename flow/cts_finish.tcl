@@ -351,6 +351,25 @@ set_input_delay -min 0 {*}[at_mean_arrival reg_clk] [get_ports reg_rst_n]
 set_max_delay 5000 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
 
 # ============================================================================
+# SRAM hold margin
+# ============================================================================
+
+# The SRAM hold times come from typical-only models, so every path into a
+# macro is repaired against 20 ps more hold uncertainty than the 8 ps of
+# the registers.  With the repair margin of 10 ps that leaves 30 ps at
+# placement, of which routing took about 3 ps in release 1.1, above the
+# 20 ps that the macro inputs must keep.  The later repairs read the
+# uncertainty from the constraints that this stage saves.
+set macro_clock_pins {}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] isBlock] } {
+    lappend macro_clock_pins [get_pins "[string map {\\ {}} [$inst getName]]/clk"]
+  }
+}
+set_clock_uncertainty -hold 28 $macro_clock_pins
+utl::info FLW 977 "Hold uncertainty of 28 ps on [llength $macro_clock_pins] macro clock pins."
+
+# ============================================================================
 # Repair
 # ============================================================================
 

@@ -135,6 +135,10 @@ proc port_net { name } {
 set flops {}
 set domain_of {}
 foreach inst [$block getInsts] {
+  # Spare flops have their clock and scan pins tied and stay out of chains
+  if { [string match spare_* [$inst getName]] } {
+    continue
+  }
   if { [is_flop $inst] } {
     set clock ""
     set clock_pin [$inst findITerm CLK]

@@ -5,12 +5,14 @@
 set platform $::env(FLOW_HOME)/platforms/asap7
 set database $::env(CLOCK_REPORT_DB)
 set corner   $::env(CLOCK_REPORT_CORNER)
+set sdc      $::env(CLOCK_REPORT_SDC)
+set mode     [file rootname [file tail $sdc]]
 set macros   {fakeram7_256x32 fakeram7_128x64 fakeram_256x64}
 
 if { $corner ni {SS FF} } {
   error "CLOCK_REPORT_CORNER is $corner, not SS or FF."
 }
-foreach file [list $database $::env(CLOCK_REPORT_SDC)] {
+foreach file [list $database $sdc] {
   if { ![file readable $file] } {
     error "Cannot read $file."
   }
@@ -44,7 +46,7 @@ if { [file extension $database] eq ".def" } {
 }
 
 set ::clock_tree_built 1
-read_sdc $::env(CLOCK_REPORT_SDC)
+read_sdc $sdc
 set_propagated_clock [all_clocks]
 
 # Routed wires are extracted, placed ones estimated
@@ -57,8 +59,19 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 if { $routed } {
+  # The technology LEF gives the cuts no resistance, so each via layer takes
+  # the kit's resistance from its RC settings before extraction.  Without
+  # it the vias were shorts, and hold into the staging macros read 3 ps
+  # better than sign-off on the same layout.
+  set settings [open $platform/setRC.tcl]
+  foreach line [split [read $settings] "\n"] {
+    if { [regexp {set_layer_rc\s+-via\s+(\S+)\s+-resistance\s+(\S+)} $line -> via kilohms] } {
+      [[ord::get_db_tech] findLayer $via] setResistance [expr { $kilohms * 1000.0 }]
+    }
+  }
+  close $settings
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  set spef [file rootname $database]_clock_$corner.spef
+  set spef [file rootname $database]_clock_${mode}_$corner.spef
   write_spef $spef
   read_spef $spef
   set wires "extracted"
@@ -83,7 +96,7 @@ proc latency { pin } {
   return [expr { ($early + $late) / 2.0 }]
 }
 
-puts "Clock report at $corner, wires $wires, times in ps"
+puts "Clock report at $corner, mode $mode, wires $wires, times in ps"
 puts ""
 puts [format "%-10s %9s %9s %9s %9s %9s" clock registers min mean max skew]
 
@@ -235,6 +248,41 @@ foreach row [lsort -index 1 $macro_rows] {
     [figure [worst_pin_slack $outputs slack_max] %.1f] \
     [figure [worst_pin_slack $outputs slack_min] %.1f]]
 }
+# ============================================================================
+# Hold into the macros
+# ============================================================================
+
+# The worst hold slack over the inputs of each macro, clock uncertainty and
+# derates of the constraints included
+puts ""
+puts "Hold into the macros at $corner, mode $mode"
+puts ""
+puts [format "%-60s %-14s %9s" macro pin slack]
+set macro_inputs {}
+foreach row [lsort -index 1 $macro_rows] {
+  lassign $row clock name value cell
+  set worst ""
+  set worst_pin ""
+  foreach pin [get_pins -of_objects $cell -filter "direction == input && is_register_clock == 0"] {
+    lappend macro_inputs $pin
+    set slack [get_property $pin slack_min]
+    if { $slack eq "" || abs($slack) > 1e9 } {
+      continue
+    }
+    if { $worst eq "" || $slack < $worst } {
+      set worst $slack
+      set worst_pin [get_name $pin]
+    }
+  }
+  if { $worst eq "" } {
+    lappend macro_faults "Macro $name has no timed input for hold."
+    continue
+  }
+  puts [format "MACRO_HOLD %-60s %-14s %9.1f" $name $worst_pin $worst]
+}
+puts ""
+report_checks -path_delay min -to $macro_inputs -format full_clock_expanded -digits 1
+
 if { $macro_faults ne "" } {
   puts ""
   puts [join $macro_faults "\n"]
