@@ -323,15 +323,108 @@ floorplan-ceiling-bad: $(PNR_WORK)/placed.def
 	grep -q "^FAIL utilization ceiling" $(CEILING_DIR)/check.log
 
 # =============================================================================
+# Release 1.2 checks
+# =============================================================================
+# Spare groups of the routed layout, their ties and their reach. The faulty
+# copies are made from a DEF that passes the check.
+SPARES_DIR    := $(BUILD)/spares
+SPARES_DEF    ?= $(PNR_WORK)/final.def
+SPARES_FAULTS := group open
+SPARES_CHECK   = python3 scripts/spare_check.py $(addprefix --lef ,$(CHECK_LEFS)) --chains $(CHECK_CHAINS)
+
+# The four metal revision straps of the ID register must be tie cells of the
+# release's metal revision, fixed in the routed database, each reaching the
+# D pin of its read data register.
+REVISION_METAL := 0x0
+REVISION_DIR   := $(BUILD)/revision
+REVISION_FAULT := 1
+REVISION_LEFS   = $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+                  $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+REVISION_CHECK  = python3 scripts/revision_check.py $(addprefix --lef ,$(REVISION_LEFS))
+
+.PHONY: spares-check spares-check-bad views-spares revision-check revision-check-bad
+
+ifneq ($(filter signoff,$(MAKECMDGOALS)),)
+spares-check spares-check-bad revision-check revision-check-bad: $(PNR_WORK)/final.def
+endif
+
+spares-check:
+	$(SPARES_CHECK) --def $(SPARES_DEF)
+
+# One whole group removed, and one spare input left open
+spares-check-bad:
+	mkdir -p $(SPARES_DIR)
+	for fault in $(SPARES_FAULTS); do \
+	  $(SPARES_CHECK) --def $(SPARES_DEF) --fault $$fault --out $(SPARES_DIR)/$$fault.def \
+	    > $(SPARES_DIR)/$$fault.fault || { tail -5 $(SPARES_DIR)/$$fault.fault; exit 1; }; \
+	  expected=$$(sed -n 's/^expect: //p' $(SPARES_DIR)/$$fault.fault); \
+	  $(SPARES_CHECK) --def $(SPARES_DIR)/$$fault.def > $(SPARES_DIR)/$$fault.log; \
+	  status=$$?; grep -E "^FAIL|^failures" $(SPARES_DIR)/$$fault.log | head -4; \
+	  test $$status -eq 1 && test -n "$$expected" && grep -qxF -- "$$expected" $(SPARES_DIR)/$$fault.log \
+	    || { echo "the $$fault fault was not caught"; exit 1; }; \
+	done
+
+# The hand-off list is written after views-prepare has emptied the folder
+views-spares: views-prepare
+	$(SPARES_CHECK) --def $(SPARES_DEF) --list $(VIEWS_DIR)/sarissa_spares.tsv
+
+views: views-spares
+
+# Straps of the routed netlist
+revision-check:
+	$(REVISION_CHECK) --metal-revision $(REVISION_METAL) --def $(PNR_WORK)/final.def $(PNR_WORK)/final.v
+
+# One strap moved onto a net of its own, away from the read logic
+revision-check-bad:
+	mkdir -p $(REVISION_DIR)
+	$(REVISION_CHECK) --fault $(REVISION_FAULT) --out $(REVISION_DIR)/open_strap.v $(PNR_WORK)/final.v
+	$(REVISION_CHECK) --metal-revision $(REVISION_METAL) --def $(PNR_WORK)/final.def \
+	  $(REVISION_DIR)/open_strap.v > $(REVISION_DIR)/open_strap.log; \
+	  status=$$?; cat $(REVISION_DIR)/open_strap.log; test $$status -eq 1
+	grep -q '^FAIL bit $(REVISION_FAULT) .*: net revision_fault_open .* not the D pin' $(REVISION_DIR)/open_strap.log
+
+# Metal-only changes on release 1.2 must leave every layer up to M1 as it
+# is. The digest is written from the final GDS of release 1.2, and each
+# later GDS is checked against it.
+BASE_LAYERS_DIGEST := flow/base_layers_release_1_2.tsv
+BASE_LAYERS_DIR    := $(BUILD)/base-layers
+BASE_LAYERS_CELL   ?= u_decision_core.u_node_walker.u_clock_gate.u_icg
+BASE_LAYERS_JOBS   ?= 4
+BASE_LAYERS         = $(or $(PYTHON_EXE),python3) scripts/base_layers.py --jobs $(BASE_LAYERS_JOBS)
+
+.PHONY: base-layers base-layers-bad base-layers-write
+
+ifneq ($(filter signoff,$(MAKECMDGOALS)),)
+base-layers base-layers-bad: $(PNR_WORK)/final.gds
+endif
+
+base-layers:
+	$(BASE_LAYERS) --check $(BASE_LAYERS_DIGEST) $(PNR_WORK)/final.gds
+
+# One standard cell moved by one site
+base-layers-bad:
+	mkdir -p $(BASE_LAYERS_DIR)
+	$(BASE_LAYERS) --move-cell $(BASE_LAYERS_CELL) --by 0.054 --out $(BASE_LAYERS_DIR)/moved.gds \
+	  $(PNR_WORK)/final.gds
+	$(BASE_LAYERS) --check $(BASE_LAYERS_DIGEST) $(BASE_LAYERS_DIR)/moved.gds > $(BASE_LAYERS_DIR)/moved.log; \
+	  status=$$?; cat $(BASE_LAYERS_DIR)/moved.log; test $$status -eq 1
+	grep -qE '^DIFF [A-Z0-9_.]+ [0-9]+/[0-9]+: [0-9]+ shapes with sha256' $(BASE_LAYERS_DIR)/moved.log
+
+base-layers-write:
+	$(BASE_LAYERS) --write $(BASE_LAYERS_DIGEST) $(PNR_WORK)/final.gds
+
+# =============================================================================
 # Sign-off
 # =============================================================================
 # The netlist checks judge the routed netlist here, not the placed one.
 # SIGNOFF_ARGS=--record renews runs/signoff.csv after a change of figures.
 signoff: CHECK_NETLIST = $(PNR_WORK)/final.v
 signoff: $(PNR_WORK)/final.def $(PNR_WORK)/final.gds views views-check eq resetx $(RESETX_DIR)/final.pass check-floorplan checks scan-capture-timing bus-plan idle-power \
-         pins-check pins-check-bad deep-tree-bad floorplan-ceiling-bad extra-bench extra-bench-faults
+         pins-check pins-check-bad deep-tree-bad floorplan-ceiling-bad extra-bench extra-bench-faults \
+         spares-check spares-check-bad revision-check revision-check-bad memory-hold memory-hold-bad \
+         base-layers base-layers-bad
 	signoff run signoff/sarissa.toml $(SIGNOFF_ARGS)
 	python3 scripts/deep_tree_check.py '$(DEEP_TREE_LOG)'
 
 clean:
-	rm -rf $(BUILD)/synth $(BUILD)/eq $(BUILD)/resetx $(BUILD)/ci
+	rm -rf $(BUILD)/synth $(BUILD)/eq $(BUILD)/resetx $(BUILD)/ci $(BUILD)/spares $(BUILD)/revision $(BUILD)/base-layers
