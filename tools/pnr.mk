@@ -90,15 +90,19 @@ $(PNR_WORK)/final.gds $(PNR_WORK)/final.v: $(PNR_WORK)/final.def
 # ============================================================================
 
 # Skew and insertion delay at SS and FF, each corner in a session of its
-# own.  It reads the final database unless CLOCK_REPORT_DB names another,
-# such as $(PNR_RESULTS)/4_cts.odb.
-CLOCK_REPORT_DB ?= $(PNR_RESULTS)/6_final.odb
+# own.  The report runs in OpenROAD on the routed DEF, because laypnr's
+# extraction gave about 7% more wire capacitance than OpenROAD's on the
+# same nets, which read 3 ps better on the thinnest hold path into a
+# staging macro than sign-off did (9.7 against 6.7 ps on release 1.1).
+# CLOCK_REPORT_DB may name a placed DEF, whose wires are estimated.
+REPORT_EXE      ?= $(shell command -v openroad)
+CLOCK_REPORT_DB ?= $(PNR_WORK)/final.def
 
 clock-report:
-	@test -n "$(PNR_EXE)" || { echo "laypnr is not on PATH"; exit 1; }
+	@test -n "$(REPORT_EXE)" || { echo "openroad is not on PATH"; exit 1; }
 	for corner in SS FF; do \
 	  CLOCK_REPORT_DB=$(CLOCK_REPORT_DB) CLOCK_REPORT_CORNER=$$corner \
-	  CLOCK_REPORT_SDC=$(PNR_SDC) $(PNR_EXE) -no_init -no_splash -exit \
+	  CLOCK_REPORT_SDC=$(PNR_SDC) $(REPORT_EXE) -no_init -no_splash -exit \
 	    scripts/clock_report.tcl > $(PNR_WORK)/clock_report_$$corner.log 2>&1 \
 	    || { tail -5 $(PNR_WORK)/clock_report_$$corner.log; exit 1; }; \
 	  sed -n '/^Clock report at/,$$p' $(PNR_WORK)/clock_report_$$corner.log; \
@@ -126,9 +130,9 @@ memory-hold-bad: $(MEMORY_HOLD_LOGS)
 	  status=$$?; tail -3 $(PNR_WORK)/memory_hold_bad.log; test $$status -eq 1
 
 $(PNR_WORK)/memory_hold_%.log: $(PNR_WORK)/final.def scripts/clock_report.tcl constraints/%.sdc
-	@test -n "$(PNR_EXE)" || { echo "laypnr is not on PATH"; exit 1; }
-	CLOCK_REPORT_DB=$(CLOCK_REPORT_DB) CLOCK_REPORT_CORNER=FF CLOCK_REPORT_SDC=constraints/$*.sdc \
-	  $(PNR_EXE) -no_init -no_splash -exit scripts/clock_report.tcl > $@.tmp 2>&1 \
+	@test -n "$(REPORT_EXE)" || { echo "openroad is not on PATH"; exit 1; }
+	CLOCK_REPORT_DB=$(PNR_WORK)/final.def CLOCK_REPORT_CORNER=FF CLOCK_REPORT_SDC=constraints/$*.sdc \
+	  $(REPORT_EXE) -no_init -no_splash -exit scripts/clock_report.tcl > $@.tmp 2>&1 \
 	  || { tail -5 $@.tmp; exit 1; }
 	mv $@.tmp $@
 
