@@ -22,10 +22,27 @@ foreach file [list $database $sdc] {
 # Libraries and layout
 # ============================================================================
 
+# The clock gates' clock arcs carry a condition on enable and scan enable.
+# With scan enable held at 1 in mode shift, the timer stopped the clock at
+# every gate and found only 112 of the 8,535 clk registers, so the report
+# reads the sequential libraries without those conditions.
 set lib_dir $platform/lib/NLDM
+set plain_dir [file dirname $database]/clock_report_liberty_${mode}_$corner
+file mkdir $plain_dir
 foreach vt {L R SL} {
   foreach {family version} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120 SEQ 220123} {
-    read_liberty [glob $lib_dir/asap7sc7p5t_${family}_${vt}VT_${corner}_nldm_${version}.lib*]
+    set library [glob $lib_dir/asap7sc7p5t_${family}_${vt}VT_${corner}_nldm_${version}.lib*]
+    if { $family eq "SEQ" } {
+      set source [open $library]
+      set text [read $source]
+      close $source
+      set plain $plain_dir/[file tail $library]
+      set target [open $plain w]
+      puts -nonewline $target [regsub -all {when : "\(ENA\) \+ \(!ENA \* SE\)";} $text ""]
+      close $target
+      set library $plain
+    }
+    read_liberty $library
   }
 }
 foreach macro $macros {
@@ -60,9 +77,7 @@ foreach net [[ord::get_db_block] getNets] {
 }
 if { $routed } {
   # The technology LEF gives the cuts no resistance, so each via layer takes
-  # the kit's resistance from its RC settings before extraction.  Without
-  # it the vias were shorts, and hold into the staging macros read 3 ps
-  # better than sign-off on the same layout.
+  # the kit's resistance from its RC settings before extraction.
   set settings [open $platform/setRC.tcl]
   foreach line [split [read $settings] "\n"] {
     if { [regexp {set_layer_rc\s+-via\s+(\S+)\s+-resistance\s+(\S+)} $line -> via kilohms] } {

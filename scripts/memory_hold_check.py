@@ -71,7 +71,7 @@ def main():
         macro, pin, slack = min(rows, key=lambda row: row[2])
         print(f"{mode:6s} worst hold into a macro at {args.corner}: {slack:.1f} ps, {macro}/{pin}")
 
-    print(f"{failures} macro inputs under {args.bar:.1f} ps")
+    print(f"{failures} macros with an input under {args.bar:.1f} ps")
     print("PASS" if failures == 0 else "FAIL")
     return 1 if failures else 0
 
