@@ -172,13 +172,15 @@ def placed_box(entry, cell, units):
 
 def utilization_figures(floorplan, cells):
     # Scan flops count at the area of the plain flops that synthesis gave,
-    # so the figure is the one the outline was sized from.
+    # so the figure is the one the outline was sized from. Spare cells,
+    # placed before the scan swap, count at their own area.
     units = floorplan["units"]
     x0, y0, x1, y1 = core_box(floorplan)
     core_area = (x1 - x0) * (y1 - y0) / units / units
     synthesized = 0.0
     placed = 0.0
-    for entry in floorplan["components"].values():
+    spares = 0.0
+    for name, entry in floorplan["components"].items():
         cell = cells.get(entry["master"])
         if cell is None:
             raise CheckError(f"no LEF for {entry['master']}")
@@ -186,22 +188,26 @@ def utilization_figures(floorplan, cells):
             continue
         area = cell["width"] * cell["height"]
         placed += area
+        if name.startswith("spare_"):
+            spares += area
+            synthesized += area
+            continue
         plain = cells.get(re.sub(r"^SDF([HL])x", r"DFF\1QNx", entry["master"]))
         synthesized += plain["width"] * plain["height"] if plain else area
-    return synthesized / core_area, placed / core_area, core_area
+    return synthesized / core_area, placed / core_area, core_area, spares
 
 
 def check_utilization(floorplan, cells, settings):
     target = float(setting(settings, "OUTLINE_UTILIZATION"))
-    utilization, placed, core_area = utilization_figures(floorplan, cells)
-    detail = (f"{100 * utilization:.1f}% as synthesized, {100 * placed:.1f}% "
-              f"with scan flops, of {core_area:.0f} um2 (target {100 * target:.0f}%)")
+    utilization, placed, core_area, spares = utilization_figures(floorplan, cells)
+    detail = (f"{100 * utilization:.1f}% as synthesized with {spares:.1f} um2 of spare cells, "
+              f"{100 * placed:.1f}% with scan flops, of {core_area:.0f} um2 (target {100 * target:.0f}%)")
     return abs(utilization - target) <= TOLERANCE, detail
 
 
 def check_utilization_ceiling(floorplan, cells, settings):
-    utilization, _, core_area = utilization_figures(floorplan, cells)
-    detail = (f"{100 * utilization:.1f}% as synthesized, of {core_area:.0f} um2 "
+    utilization, _, core_area, spares = utilization_figures(floorplan, cells)
+    detail = (f"{100 * utilization:.1f}% as synthesized with {spares:.1f} um2 of spare cells, of {core_area:.0f} um2 "
               f"(ceiling {100 * UTILIZATION_CEILING:.0f}%)")
     return utilization <= UTILIZATION_CEILING, detail
 
