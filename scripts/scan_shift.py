@@ -22,6 +22,7 @@ HELD_INPUTS = {"scan_en": 1, "scan_mode": 1, "rst_n": 1, "reg_rst_n": 1}
 
 TESTBENCH_TOP = "scan_shift_tb"
 DONE_MARK = "SCAN_SHIFT_DONE"
+SPARE_FLOP = re.compile(r"^\\?spare_\d+_flop\d$")
 
 
 class CannotRun(Exception):
@@ -343,9 +344,12 @@ def check_structure(top, outputs, chains, max_length):
     if sorted(chains) != list(range(len(scan_in_bits))):
         faults.append(f"the map lists chains {min(chains)} to {max(chains)} "
                       f"({len(chains)}), the netlist has {len(scan_in_bits)} scan inputs")
+    # Spare flops have clock, data and scan pins tied, and the spare-cell
+    # check holds them to that
     mapped = {row[1] for rows in chains.values() for row in rows}
     unmapped = [name for name, (cell, _) in top.instances.items()
-                if is_flop(cell) and name.replace("\\", "") not in mapped]
+                if is_flop(cell) and name.replace("\\", "") not in mapped
+                and not SPARE_FLOP.match(name)]
     for name in unmapped[:10]:
         faults.append(f"flop {name} ({top.instances[name][0]}) is on no chain")
     if len(unmapped) > 10:
