@@ -30,6 +30,8 @@ UNITS = [
 CLOCK = ("clock", "clock tree", 0x404040)
 BUFFER = ("buffer", "repair and port buffers", 0xa8a8a8)
 LOOSE = ("loose", "logic of no unit", 0xdcdcdc)
+SPARE = ("spare", "spare-cell groups", 0x000000)
+SPARE_NAME = re.compile(r"^spare_")
 
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 CLOCK_NAME = re.compile(r"^(clkbuf|clkload|macro_clock)")
@@ -167,7 +169,9 @@ def assign_units(design, sizes):
             raise PictureError(f"no LEF for cell {master}")
         name = raw_name.replace("\\", "")
         unit = unit_of(name)
-        if unit:
+        if SPARE_NAME.match(name):
+            kinds[raw_name] = SPARE[0]
+        elif unit:
             kinds[raw_name] = unit
             labels[raw_name] = unit
         elif CLOCK_NAME.match(name):
@@ -197,7 +201,7 @@ def assign_units(design, sizes):
             if not held:
                 continue
             for cell in members:
-                if cell not in labels and kinds[cell] != CLOCK[0]:
+                if cell not in labels and kinds[cell] not in (CLOCK[0], SPARE[0]):
                     votes[cell].update(held)
         if not votes:
             break
@@ -291,7 +295,8 @@ def draw(design, sizes, kinds, title, path, width):
     drawing = Drawing(1.0 / units)
 
     colours = {unit: colour for unit, _, _, colour in UNITS}
-    colours.update({CLOCK[0]: CLOCK[2], BUFFER[0]: BUFFER[2], LOOSE[0]: LOOSE[2]})
+    colours.update({CLOCK[0]: CLOCK[2], BUFFER[0]: BUFFER[2], LOOSE[0]: LOOSE[2],
+                    SPARE[0]: SPARE[2]})
 
     # Layers, each drawn over the ones before it
     die_layer = drawing.layer(0xffffff, frame=0x000000, width=2)
@@ -303,6 +308,7 @@ def draw(design, sizes, kinds, title, path, width):
 
     # Standard cells
     counts = collections.Counter()
+    spare_boxes = {}
     for raw_name, (master, x, y, orient) in design["cells"].items():
         kind = kinds.get(raw_name)
         if kind is None or sizes[master][2]:
@@ -313,6 +319,17 @@ def draw(design, sizes, kinds, title, path, width):
         x0, y0 = x / units, y / units
         drawing.box(cell_layers[kind], x0, y0, x0 + cell_w, y0 + cell_h)
         counts[kind] += 1
+        if kind == SPARE[0]:
+            group = raw_name.rsplit("_", 1)[0]
+            low_x, low_y, high_x, high_y = spare_boxes.get(group, (x0, y0, x0 + cell_w, y0 + cell_h))
+            spare_boxes[group] = (min(low_x, x0), min(low_y, y0),
+                                  max(high_x, x0 + cell_w), max(high_y, y0 + cell_h))
+
+    # Spare groups, drawn larger than they are so that they show
+    for low_x, low_y, high_x, high_y in spare_boxes.values():
+        margin = 2 * pixel
+        drawing.box(cell_layers[SPARE[0]], low_x - margin, low_y - margin,
+                    high_x + margin, high_y + margin)
 
     # Macros
     groups = {}
@@ -391,6 +408,8 @@ def draw(design, sizes, kinds, title, path, width):
     entries += [(CLOCK[2], CLOCK[1]), (BUFFER[2], BUFFER[1])]
     if counts[LOOSE[0]]:
         entries.append((LOOSE[2], LOOSE[1]))
+    if counts[SPARE[0]]:
+        entries.append((SPARE[2], SPARE[1]))
     columns = 3
     left = die[0] - LEFT_PX * pixel + 10 * pixel
     column_w = (width - 20) * pixel / columns
