@@ -24,7 +24,8 @@ release 1.0. Rows P1 to P4 come from a reading of release 1.0 as a block
 handed to a chip team, and rows T1 to T3 from an independent review of
 the walk change that answers row P1, by a reviewer who read the
 requirements, the specification, the interface and the RTL change and
-worked its cases in simulation.
+worked its cases in simulation. Rows Q1 to Q3 come from a reading of
+release 1.1 as a block handed to a chip team.
 
 
 --------------------------------------------------------------------------
@@ -331,8 +332,8 @@ section 1.2, and check names those of its section 3.
 |     |                                                |          | chroma_valid is low, and the extra bench     |                                |
 |     |                                                |          | catches it.                                  |                                |
 +-----+------------------------------------------------+----------+----------------------------------------------+--------------------------------+
-| P4  | The layout has no spare cells, so a later fix  | low      | Not in this release, as the review asked.    | none yet                       |
-|     | would need a full base-layer change.           |          | Listed open in the README.                   |                                |
+| P4  | The layout has no spare cells, so a later fix  | low      | Not in release 1.1, as the review asked.     | row Q3                         |
+|     | would need a full base-layer change.           |          | Fixed in release 1.2 by row Q3.              |                                |
 +-----+------------------------------------------------+----------+----------------------------------------------+--------------------------------+
 | T1  | The locked runs never use the writer's restart | medium   | Fixed (commits 9974efd, 0574d5a): the extra  | make extra-bench, make         |
 |     | register or its queue accounting under         |          | bench holds the bench's own tree sink low in | extra-bench-faults             |
@@ -356,6 +357,38 @@ section 1.2, and check names those of its section 3.
 |     | 1.0 workload period, section 4.2 cited run 12  |          | record).                                     |                                |
 |     | before its record existed, and the queue's     |          |                                              |                                |
 |     | place count included the port register.        |          |                                              |                                |
++-----+------------------------------------------------+----------+----------------------------------------------+--------------------------------+
+| Q1  | The ID register read 0x5350_0102 in both 1.0   | medium   | Fixed in release 1.2 (commit dedc385, the    | bench ID check at 0x5350_20 in |
+|     | and 1.1, although 1.1 changed what the tree    |          | only RTL change): the version byte is a base | every run; make revision-check |
+|     | port shows (row T2), so driver software could  |          | revision of 2 set in the RTL above a metal   | and revision-check-bad; runs   |
+|     | not tell which rules apply, and the version    |          | revision of four bits, each driven by a tie  | 14 and 16                      |
+|     | was a constant folded into the read logic that |          | cell that synthesis keeps and the floorplan  |                                |
+|     | no change of metal could set.                  |          | fixes beside the register block, with a      |                                |
+|     |                                                |          | spare tie of the other level next to it.     |                                |
+|     |                                                |          | Release 1.2 reads 0x5350_2002. The interface |                                |
+|     |                                                |          | gives the release table.                     |                                |
++-----+------------------------------------------------+----------+----------------------------------------------+--------------------------------+
+| Q2  | The worst hold at FF, +6.7 ps in both modes,   | medium   | Fixed in release 1.2: the report's figures   | make memory-hold and           |
+|     | ran from a west port register through one      |          | had come from a database that run 12 rebuilt | memory-hold-bad, runs 14 and   |
+|     | inverter into a staging macro, against a 50 ps |          | before it signed off, and its laypnr         | 16                             |
+|     | hold time of a typical-only model, while the   |          | extraction read 3 ps better than sign-off's  |                                |
+|     | clock report gave +22.2 ps as the worst hold   |          | (release 1.2 run record, section 2). The     |                                |
+|     | into any macro and row P2 rested on it.        |          | report now runs in OpenROAD on the routed    |                                |
+|     |                                                |          | DEF in both modes under make signoff, and    |                                |
+|     |                                                |          | the flow repairs paths into the macros       |                                |
+|     |                                                |          | against 20 ps more hold uncertainty. Worst   |                                |
+|     |                                                |          | hold into a macro 27.1 ps at FF in both      |                                |
+|     |                                                |          | modes, by the report and by sign-off. The    |                                |
+|     |                                                |          | figures of row P2 are corrected in the walk  |                                |
+|     |                                                |          | run record.                                  |                                |
++-----+------------------------------------------------+----------+----------------------------------------------+--------------------------------+
+| Q3  | Row P4 stood: no spare cells, so a late fix    | medium   | Fixed in release 1.2: 70 groups of 14 RVT    | make spares-check,             |
+|     | needed every mask again, and no record of the  |          | spares placed fixed before placement, every  | spares-check-bad, base-layers, |
+|     | base layers could show that a later change     |          | cell within 25 um of a full group, 1.56% of  | base-layers-bad; runs 14 and   |
+|     | touched metal alone.                           |          | the cell area; the digest of the 43 layers   | 16                             |
+|     |                                                |          | up to M1 is committed and a clean build must |                                |
+|     |                                                |          | reproduce it. Eleven groups stand in pin     |                                |
+|     |                                                |          | channels that no group outside reaches.      |                                |
 +-----+------------------------------------------------+----------+----------------------------------------------+--------------------------------+
 
 
@@ -381,5 +414,8 @@ pictures smaller than a unit, a tree of one node, the early bank release
 against the next header, clk resets during the walk with a header in the
 first cycle after, the chroma start and the commit pulses, the stack
 depth and the writer's clock gates, and found them sound. Rows C1 and P3
-are open as given in their rows, and row P4 is left for a later
-release.
+are open as given in their rows, and row P4 is closed by row Q3 in
+release 1.2. Row Q1 is the only RTL change of release 1.2 and lifted RTL
+freeze for the version field alone. The figures of row P2 came from the
+database that row Q2 found stale, and the walk run record gives them
+again from the signed-off database.

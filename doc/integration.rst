@@ -36,10 +36,18 @@ are unchanged. Two things that the host can see have moved with the walk
 its last tree word has been offered, and the next unit's header can be
 taken while up to nine tree words of the current unit are still unsent.
 
-The routed database of run 12 (commit 7ba8299) gave SIGNOFF PASS in both
+Release 1.2 keeps the function, outline, macro placement, pins, power
+grid, clocks and modes of release 1.1, and makes the layout a base for
+late fixes by a change of metal alone (section 8). It replaces 1.1 at
+the chip level like 1.1 replaced 1.0, with the same LEF abstract and new
+netlist, Liberty models, SPEF, written SDC and scan chain map. The host
+sees one change: the ID register reads 0x5350_2002 at two lanes, where
+1.0 and 1.1 read 0x5350_0102 (Sarissa-PDE Interface, section 5.1).
+
+The routed database of run 14 (commit 2484783) gave SIGNOFF PASS in both
 modes at the slow, typical and fast corners, and every figure below is
-taken from that run unless another is named. Release 1.0 was signed off
-by run 9 (commit 2468efc), and its release run was run 10.
+taken from that run unless another is named. Release 1.1 was signed off
+by run 12 (commit 7ba8299), and release 1.0 by run 9 (commit 2468efc).
 
 
 --------------------------------------------------------------------------
@@ -47,22 +55,23 @@ by run 9 (commit 2468efc), and its release run was run 10.
 --------------------------------------------------------------------------
 
 The views are written by ``make views`` from the routed database into
-``build/views``. They are listed below with their sizes in run 12. The
+``build/views``. They are listed below with their sizes in run 14. The
 LEF abstract is that of release 1.0 byte for byte (sha256 d1128575bc72).
 
 =======================  ==========================================  ========  ==========================================
 View                     File                                        Size      Note
 =======================  ==========================================  ========  ==========================================
-GDS                      ``sarissa.gds``                             86.4 MB   routed layout with the cells merged
+GDS                      ``sarissa.gds``                             87.2 MB   routed layout with the cells merged
 LEF abstract             ``sarissa.lef``                             97.1 kB   pins, supply straps and obstructions
-Netlist, routed          ``sarissa.v``                               7.5 MB    with scan chains, clock tree and buffers
+Netlist, routed          ``sarissa.v``                               7.6 MB    with scan chains, clock tree and buffers
 Liberty model, SS        ``sarissa_SS.lib``                          1.5 MB    timing model of the block at SS
-Liberty model, TT        ``sarissa_TT.lib``                          1.6 MB    timing model of the block at TT
-Liberty model, FF        ``sarissa_FF.lib``                          1.6 MB    timing model of the block at FF
-SPEF, SS, TT and FF      ``sarissa_SS.spef``, ``sarissa_TT.spef``,   74.4 MB   each, one extraction, see below
+Liberty model, TT        ``sarissa_TT.lib``                          1.5 MB    timing model of the block at TT
+Liberty model, FF        ``sarissa_FF.lib``                          1.5 MB    timing model of the block at FF
+SPEF, SS, TT and FF      ``sarissa_SS.spef``, ``sarissa_TT.spef``,   73.8 MB   each, one extraction, see below
                          ``sarissa_FF.spef``
 SDC, ``func``            ``sarissa_func.sdc``                        0.9 MB    functional mode
 SDC, ``shift``           ``sarissa_shift.sdc``                       0.9 MB    scan shift mode
+Spare-cell list          ``sarissa_spares.tsv``                      73 kB     every spare, its group and place (section 8)
 Scan chain map           ``build/flow/scan_chains.tsv``              0.6 MB    written at placement (``make place``)
 Bus plan                 Sarissa-PDE Bus Plan                                  every bus over 100 um
 Power                    Sarissa-PDE Power Datasheet                           full load and idle, by unit and corner
@@ -88,14 +97,14 @@ abstract and the Liberty model of each corner, and compares every port's
 setup, hold and clock-to-output figures with the routed block timed flat
 with its SPEF, in mode ``func``. The tolerance of 2 ps covers the
 interpolation of the model's tables between their load points against
-the exact load of flat timing. The results of run 12 are given below.
+the exact load of flat timing. The results of run 14 are given below.
 
 ======  =====  ================  ==================  ==========
 Corner  Ports  Values compared   Largest difference  Result
 ======  =====  ================  ==================  ==========
-SS      607    1,160             0.64 ps             pass
-TT      607    1,160             0.44 ps             pass
-FF      607    1,160             0.30 ps             pass
+SS      607    1,160             0.67 ps             pass
+TT      607    1,160             0.47 ps             pass
+FF      607    1,160             0.29 ps             pass
 ======  =====  ================  ==================  ==========
 
 The same check compares the abstract with the routed DEF: all 609 pins
@@ -191,21 +200,22 @@ Chip, supply to feed points, at most            11.24 mV  12.60 mV
 Limit                                           18.90 mV  18.90 mV
 ==============================================  ========  ========
 
-The block figures were taken in run 12 with the workload power of that
+The block figures were taken in run 14 with the workload power of that
 run, whose macro part comes from typical-only views, so they are
-estimates. The chip's share shrinks or grows with them. Release 1.0 left
-the chip 11.22 mV on VDD and 12.58 mV on VSS (run 9), so a chip that meets
-the share of 1.0 also meets that of 1.1.
+estimates. The chip's share shrinks or grows with them. Release 1.1 gave
+the same figures (run 12), and release 1.0 left the chip 11.22 mV on VDD
+and 12.58 mV on VSS (run 9), so a chip that meets the share of 1.0 also
+meets that of 1.2.
 
 3.4  Power
 ==========
 
-The sign-off of run 12 measured 71.2 mW at SS on the workload run, of
-which 62.7 mW is macro power (an estimate) and 2.8 mW is leakage. Idle
-standard-cell power is 6.42% of full load at SS and 4.07% at TT, against
-the specification's limit of 15% at SS (release 1.0, run 9: 71.1 mW,
-5.86% and 3.81%). Power by unit, by corner and at idle is given in the
-Sarissa-PDE Power Datasheet.
+The sign-off of run 14 measured 71.2 mW at SS on the workload run, of
+which 62.7 mW is macro power (an estimate) and 2.8 mW is leakage, the
+leakage of the spare cells included. Idle standard-cell power is 5.83% of
+full load at SS and 3.57% at TT, against the specification's limit of 15%
+at SS (release 1.1, run 12: 71.2 mW, 6.42% and 4.07%). Power by unit, by
+corner and at idle is given in the Sarissa-PDE Power Datasheet.
 
 
 --------------------------------------------------------------------------
@@ -228,21 +238,21 @@ Clock        ``func``     ``shift``     Uncertainty, setup and hold
 
 Each clock has its own tree inside the block, from its pin at the middle
 of the south edge. The trees are rebuilt on every layout, so the
-arrivals of release 1.1 differ slightly from those of 1.0. The sign-off
-of run 12 measured the figures below at SS, with those of run 9 beside
-them.
+arrivals of each release differ slightly from those before it. The
+sign-off of run 14 measured the figures below at SS, with those of run 12
+beside them.
 
 ==================================  ================  ================
-Figure at SS                        Run 9 (1.0)       Run 12 (1.1)
+Figure at SS                        Run 12 (1.1)      Run 14 (1.2)
 ==================================  ================  ================
-``clk`` latency                     245.7 ps          243.4 ps
-``reg_clk`` latency                 173.4 ps          188.1 ps
-Clock skew                          24.9 ps           24.2 ps
-Skew among the port registers       13.3 ps           14.6 ps
+``clk`` latency                     243.4 ps          252.5 ps
+``reg_clk`` latency                 188.1 ps          190.1 ps
+Clock skew                          24.2 ps           28.0 ps
+Skew among the port registers       14.6 ps           14.1 ps
 ==================================  ================  ================
 
 The Liberty models carry the arrivals of each corner, so the chip must
-time the block with the models of release 1.1. The chip clocks the
+time the block with the models of release 1.2. The chip clocks the
 block's neighbours so that their registers meet the port budgets of
 section 7 against these arrivals.
 
@@ -307,12 +317,13 @@ registers and writes ENABLE = 1 again.
 
 The block has full scan in 32 chains, each in one clock domain, stitched
 by location after placement. ``scan_in[n]`` feeds chain n and
-``scan_out[n]`` returns it. In run 12, 29 chains of 294 or 295 flops hold
+``scan_out[n]`` returns it. In run 14, 29 chains of 294 or 295 flops hold
 the clk domain and 3 chains of 270 or 271 the reg_clk domain (Sarissa-PDE
 Specification, section 6.6), so a full load takes 295 shift cycles, 2.95
-us at 100 MHz. Release 1.1 has 9,346 scan flops against 9,139 in release
-1.0, and the chains are stitched again on every layout, so the test
-program must be generated again from the chain map of release 1.1.
+us at 100 MHz. Release 1.2 has 9,346 scan flops, as release 1.1, and
+the 140 spare flops are on no chain. The chains are stitched again on
+every layout, so the test program must be generated again from the
+chain map of release 1.2.
 
 The scan flop of the kit has only an inverted output, and each flop feeds
 the next from it, so the chains invert. The polarity at ``scan_out``
@@ -336,7 +347,7 @@ Shift runs at 100 MHz on both clocks. Capture (``scan_mode`` at 1 and
 sign-off command does not time it. The project times it with the shift
 constraints and ``scan_en`` at 0 (both clocks at 10 ns, the reset
 synchronizers bypassed, the clock gates on their functional enables) on
-the routed netlist: run 12 gave +746.6 ps of setup slack at SS and +6.5
+the routed netlist: run 14 gave +776.2 ps of setup slack at SS and +6.2
 ps of hold slack at FF. The chip's own test timing, its tester skews and
 any capture at a faster clock are not covered.
 
@@ -348,14 +359,14 @@ pulses one capture edge of each clock with ``scan_en`` at 0, unloads the
 chains and compares every flop with the value at its data input before
 the edge. It runs twice, with the resets released (functional pattern)
 and with both held low through the scan bypass (reset pattern). The
-results of run 12 are given below.
+results of run 14 are given below.
 
 ==========  =======  ======  =====  =======  =====  ======
 Pattern     Clock    Chains  Flops  Clocked  Held   Failed
 ==========  =======  ======  =====  =======  =====  ======
-functional  clk      29      8,535  7,559    976    0
+functional  clk      29      8,535  7,161    1,374  0
 functional  reg_clk  3       811    92       719    0
-reset       clk      29      8,535  7,848    687    0
+reset       clk      29      8,535  7,161    1,374  0
 reset       reg_clk  3       811    811      0      0
 ==========  =======  ======  =====  =======  =====  ======
 
@@ -398,7 +409,43 @@ register to pin, without a clock. The reset pins are covered in section
 
 
 --------------------------------------------------------------------------
-8  Estimates and known limits
+8  Spare cells and metal-only changes
+--------------------------------------------------------------------------
+
+From release 1.2 on, a late fix of the block can be made by a change of
+metal and vias alone, so the chip keeps its base masks. The layout holds
+70 groups of 14 spare cells, placed by the plan of the Sarissa-PDE
+Specification, section 7.7, so that every placed cell has a full group
+within 25 um. A group holds a NAND2, a NOR2, an AOI21, an OAI21, an XOR2,
+an AO22 that serves as the 2:1 mux with one of the group's inverters on
+its select, INVx1 and INVx4, BUFx2 and BUFx4, two SDFHx1 scan flops of
+the kind that the design's registers use, and a tie-high and a tie-low
+cell, all RVT. The register block, the configuration crossing and the
+output writer, which hold the logic that a host sees, have groups at
+half the spacing. The spares take 128.8 um2, 1.56% of the placed
+standard-cell area, and every spare is fixed.
+
+The inputs of every spare are tied to its group's tie cells and its
+outputs are open. The spare flops have clock, data, scan enable and scan
+input tied low, so they are on no clock net and in no scan chain, and
+the chain map and the test program do not change when a spare is taken.
+``make views`` writes the list of spares, ``sarissa_spares.tsv``, with
+the instance, kind, cell, group, place and orientation of each, and the
+centre of its group. A change that takes a spare flop must add it to a
+chain, or the chip's scan test will not reach it.
+
+The ID register's metal revision (Sarissa-PDE Interface, section 5.1)
+is set by four tie cells fixed in one row at x = 199.4 to 200.7 um, y =
+11.88 um, each with a spare tie cell of the other level beside it. A
+metal-only release moves the bits that it needs, so that software can
+tell it apart. The layers up to and including M1 of release 1.2 are
+recorded as a digest of their flattened shapes, and a change that keeps
+them reproduces the digest. The way a metal-only change is built and
+checked is given in the release 1.2 run record, section 4.
+
+
+--------------------------------------------------------------------------
+9  Estimates and known limits
 --------------------------------------------------------------------------
 
 The SRAM macros have typical-only Liberty views, so the figures below are
@@ -419,7 +466,9 @@ The other limits of this hand-off are listed below.
 - The long buses are routed on M2 to M7, not only on the upper layers
   that the plan named (Sarissa-PDE Bus Plan, section 3).
 - Lane counts other than two were simulated but not laid out.
-- The periods of release 1.1 were measured at two lanes only.
+- The periods of releases 1.1 and 1.2 were measured at two lanes only.
+- Eleven spare groups stand in macro pin channels (section 8), and no
+  metal-only change has yet been built on release 1.2.
   ``tree_ready`` is held low during a deep walk only in three runs of the
   walk's extra bench (Run record: deep-tree period and the walk, section
   3).

@@ -14,8 +14,8 @@ running and no input matters as much as the power at full load. Every
 figure below is measured on the routed netlist with the parasitics
 extracted from the routed layout, and every table is written by the power
 report from one routed database. The tables of this release were measured
-on the routed database of run 12 (commit 7ba8299), the closure run of
-release 1.1, and each gives the hash of its DEF (cfe8ff4b4ba4) and the
+on the routed database of run 14 (commit 2484783), the sign-off run of
+release 1.2, and each gives the hash of its DEF (dd53d39cb982) and the
 checkout that measured it.
 
 
@@ -79,10 +79,13 @@ are given below.
 
 .. include:: generated/power_targets.rst
 
-Release 1.0 measured 5.86% at SS, 3.81% at TT and an SLVT share of 1.73%
-(978 of 56,562 cells) in run 9. The idle figure at SS rose from 0.581 to
-0.652 mW, mostly in leakage (0.191 to 0.231 mW) and the clock network
-(0.276 to 0.307 mW), while full load rose only from 9.915 to 10.148 mW.
+Release 1.1 measured 6.42% at SS, 4.07% at TT and an SLVT share of 2.81%
+in run 12, and release 1.0 5.86%, 3.81% and 1.73% in run 9. From release
+1.1 to 1.2 the idle figure at SS fell from 0.652 to 0.595 mW, mostly in
+the clock network (0.307 to 0.262 mW) and in leakage (0.231 to 0.219
+mW), while full load rose from 10.148 to 10.202 mW. The 984 spare cells of release 1.2 are counted in
+every figure. They leak 2 uW at SS, and the power by unit lists them as
+logic that reaches no unit.
 
 
 --------------------------------------------------------------------------

@@ -453,7 +453,7 @@ below against the requirement.
 =====  ===============  ==============  ==========  ===================================================
 Lanes  Period (cycles)  Cycles x lanes  Required    Source
 =====  ===============  ==============  ==========  ===================================================
-2      6,354            12,708          16,000      measured, workload run of run 12, ``LANES`` = 2
+2      6,354            12,708          16,000      measured, workload run of run 14, ``LANES`` = 2
 4      4,202            16,808          8,000       measured in release 1.0's walk, during the lane choice
 6      3,450            20,700          5,333       estimate of the plan, not built
 =====  ===============  ==============  ==========  ===================================================
@@ -463,7 +463,7 @@ workload's trees are mixed, and the period grows with the number of
 nodes in the final tree, by about one cycle a leaf and five a node with
 children. The deep-tree run of the testbench sends four units of 511
 nodes back to back and measures 7,655 cycles a unit at two lanes
-(``DEEP_TREE_CYCLES``, run 12), 6% under the 8,170 cycles that one engine
+(``DEEP_TREE_CYCLES``, run 14), 6% under the 8,170 cycles that one engine
 has for half of 7680x4320 at 30 frames a second, and under the release's
 limit of 7,760 (5% under 8,170), which ``make signoff`` and CI hold. Two
 engines of two lanes therefore cover 7680x4320 at 30 frames a second, and
@@ -662,8 +662,8 @@ holds both at 1 and runs both clocks at 100 MHz. Full scan is stitched
 after placement, with chains of at most 400 flops, each chain in one clock
 domain. ASAP7's scan flop has only an inverted output, so chains invert.
 
-The chain map of run 12 (commit 7ba8299) holds 9,346 scan flops in the
-chains listed below. A full load takes 295 shift cycles, 2.95 us at
+The chain map of run 14 (commit 2484783) holds 9,346 scan flops in the
+chains listed below. The 140 spare flops of section 7.7 are on no chain. A full load takes 295 shift cycles, 2.95 us at
 100 MHz.
 
 =========  ======  ===========  ===============
@@ -701,15 +701,15 @@ The plan also nested station gates below the unit gates, for the pipeline
 stations of the long buses. They were not built, because the idle target
 is met without them. The idle target of section 9 limits standard-cell
 power with the clock running and no input to 15% of full load at SS. On
-the routed layout of run 12 (commit 7ba8299), with its parasitics, idle
-power is 6.42% of full load at SS and 4.07% at TT (release 1.0, run 9:
-5.86% and 3.81%). The split of both figures is given in the Sarissa-PDE
-Power Datasheet.
+the routed layout of run 14 (commit 2484783), with its parasitics and the
+leakage of the spare cells, idle power is 5.83% of full load at SS and
+3.57% at TT (release 1.1, run 12: 6.42% and 4.07%). The split of both
+figures is given in the Sarissa-PDE Power Datasheet.
 
 Leakage at SS, 100 C is six to fourteen times that at TT, so the leakage
 budget is part of the idle target. Synthesis and repair choose the Vt of
 each logic cell, the registers are RVT and the clock buffers LVT, and SLVT
-is held to 28% of cells at most (2.81% in run 12, 1.73% in run 9).
+is held to 28% of cells at most (2.37% in run 14, 2.81% in run 12).
 
 
 --------------------------------------------------------------------------
@@ -739,16 +739,17 @@ Core area                                           30,049 um2
 Starting utilization                                49.7%
 ==================================================  ====================
 
-The RTL of both releases synthesizes to slightly more cell area than the
+The RTL of every release synthesizes to slightly more cell area than the
 netlist that sized the outline. On the frozen core the floorplan check of
-run 12 gives a starting utilization of 50.1% for release 1.1 (49.9% for
-release 1.0 in run 9). The core height is a whole number of 0.54 um row
-pairs, and the die, not the core, is held to 2:1. The flops are swapped
-for scan flops after the floorplan (SDFHx1, 0.3645 um2, against 0.2916 um2
-for DFFHQNx1), which adds area that the starting utilization does not
-count. With the scan flops the same check gives 52.4% in run 12 (52.1% in
-run 9). The die and core of the routed layout are given below, as read
-from its DEF.
+run 14 gives a starting utilization of 50.6% for release 1.2, the 128.8
+um2 of spare cells of section 7.7 included (50.1% for release 1.1 in run
+12, 49.9% for release 1.0 in run 9). The core height is a whole number of
+0.54 um row pairs, and the die, not the core, is held to 2:1. The flops
+are swapped for scan flops after the floorplan (SDFHx1, 0.3645 um2,
+against 0.2916 um2 for DFFHQNx1), which adds area that the starting
+utilization does not count. With the scan flops the same check gives 52.8%
+in run 14 (52.4% in run 12). The die and core of the routed layout are
+given below, as read from its DEF.
 
 .. include:: generated/outline_core.rst
 
@@ -776,9 +777,9 @@ to 0.528 to 0.576 um. Every macro of the routed layout is listed below.
 
 .. include:: generated/outline_macros.rst
 
-Only the macros and the pins are placed by script, and global placement
-places the standard cells. Where it placed each unit in run 12 is given
-below, as the range that holds the middle 80% of the unit's cells.
+Only the macros, the pins and the spare cells (section 7.7) are placed by
+script, and global placement places the other standard cells. Where it
+placed each unit in run 14 is given below, as the range that holds the middle 80% of the unit's cells.
 Repair and clock buffers are not counted. Cells that synthesis left
 without a unit name take the unit of the cells they share signal nets
 with.
@@ -798,7 +799,7 @@ block and the crossing at the middle of the south edge. Placement put
 them in the south-east corner, up to about 175 um from the register port
 pins, which stay in the middle of the edge (x = 66 to 186 um), and the
 register port meets its 5 ns budget with that wire.
-The picture below is drawn from the DEF of run 12 (commit 7ba8299) by
+The picture below is drawn from the DEF of run 14 (commit 2484783) by
 ``scripts/unit_picture.py``.
 
 .. image:: images/units.png
@@ -889,10 +890,10 @@ added.
 The static drop limit is 3% of 0.63 V, 18.9 mV on each rail at SS. The
 block is the only level of the hierarchy here and the sources stand on
 its own M9, so the block is signed off against the whole limit, and the
-chip's share is what the block leaves. The sign-off IR check of run 12
-(commit 7ba8299) gave 7.66 mV (1.22%) on VDD and 6.30 mV (1.00%) on VSS
-with the workload power of that run, 71.2 mW (release 1.0, run 9: 7.68
-and 6.32 mV). The macro part of that power comes from typical-only
+chip's share is what the block leaves. The sign-off IR check of run 14
+(commit 2484783) gave 7.66 mV (1.22%) on VDD and 6.30 mV (1.00%) on VSS
+with the workload power of that run, 71.2 mW, the same as run 12 of
+release 1.1. The macro part of that power comes from typical-only
 views, so both figures are estimates. The feed point of every bump and
 the chip's share are given in the Sarissa-PDE Integration Notes, section
 3.
@@ -906,16 +907,119 @@ them. The macro clock pins are taken off the net before the tree is built.
 The macros of each unit then get a branch of their own, one buffer at the
 centre of their clock pins and a leaf buffer beside each pin, hung on the
 unit's tree and sized to bring the pins nearest the mean register arrival
-at SS and FF. In the clock report of run 12 the clk registers have a mean
-insertion of 262.5 ps at SS (skew 18.0 ps) and 154.6 ps at FF (skew
-15.9 ps). The bank macros remain 42 to 49 ps later than the registers
-that launch into them at SS, and 25 to 32 ps at FF, because their pins
-lie about 60 um from a unit tree of only two levels. Timing passes with
-it, and the lateness helps the paths into the banks, which are the
-tighter ones at SS. The tree builder's skew bound keeps the port
-registers close to the mean arrival that the port budgets count from.
-The reg_clk tree serves only the register block and its side of the
-crossing.
+at SS and FF. In the clock report of run 14 the clk registers have a mean
+insertion of 252.5 ps at SS (skew 27.8 ps) and 149.0 ps at FF (skew
+27.5 ps). The bank macros are 16.7 to 25.4 ps later than the registers
+that launch into them at SS, and 11.4 to 20.3 ps at FF, because their
+pins lie about 60 um from a unit tree of only two levels. Timing passes
+with it, and the lateness helps the paths into the banks, which are the
+tighter ones at SS (worst 148.8 ps of setup). The tree builder's skew
+bound keeps the port registers close to the mean arrival that the port
+budgets count from. The reg_clk tree serves only the register block and
+its side of the crossing.
+
+The SRAM models give hold times of up to 50 ps from typical-only views,
+so the clock tree stage repairs every path into a macro against a hold
+uncertainty of 28 ps, 20 ps above that of the registers. Every macro
+input then keeps at least 20 ps of hold slack at FF in both modes, with
+the 8 ps of the constraints: 27.1 ps at worst in run 14, into the write
+data of a staging macro.
+
+
+7.7  Spare cells and revision straps
+===================================
+
+From release 1.2 on, the layout is a base for changes of metal alone.
+Spare cells are placed in groups of a fixed mix, so that a later fix
+can take gates and flops from the group next to the logic it changes,
+and connect them with M2 and above. Every group holds the 14 cells
+below, all of the design's default threshold voltage (RVT). The kit has
+no mux cell, so the AO22 with one of the group's inverters on the select
+is the group's 2:1 mux. The flops are the scan flop that every register
+of the design uses.
+
+=====================  ======  ================  ===================
+Cell                   Count   Width (um)        Inputs tied to
+=====================  ======  ================  ===================
+NAND2x1, NOR2x1        1 each  0.324             tie-low
+AOI21x1, OAI21x1       1 each  0.432             tie-low
+XOR2x1                 1       0.648             tie-low
+AO22x1 (2:1 mux)       1       0.486             tie-low
+INVx1, INVx4           1 each  0.162, 0.324      tie-high
+BUFx2, BUFx4           1 each  0.270, 0.378      tie-high
+SDFHx1                 2       1.350             tie-low (CLK, D, SE, SI)
+TIEHIx1, TIELOx1       1 each  0.162             output to the group
+=====================  ======  ================  ===================
+
+A group stands in two rows, 3.78 um wide and 0.54 um high, and covers
+1.837 um2. Its outputs are left open, and its inputs are tied to its own
+tie cells, so no spare sits on a clock net or in a scan chain, and the
+scan stitching leaves the spare flops out.
+
+Every placed standard cell, fill and tap cells included, must have a
+full group within 25 um (Manhattan distance from the cell's centre to
+the centre of the group). The groups are placed fixed after the power
+grid and before global placement, by ``flow/spares.tcl``, and they and
+their tie nets are marked so that repair, buffering, clock tree and
+detailed placement leave them in place. The placement is derived as
+follows.
+
+* A lattice of every other point of a 19 um square grid puts every point
+  of the core within 19 um of a lattice point. The 6 um kept from the
+  reach allows for the move of a point to the nearest free spot, for
+  the size of a cell and for the 1.5 um grid of sample points by which
+  the script checks the reach.
+* Each sample point of a row that no group reaches gets a group at the
+  free spot that reaches the most such points.
+* The buses of the bus plan meet the macros in the 10.8 um pin channels,
+  where the repair also puts its hold buffers, so the groups are kept
+  out of them. A bank channel is 42 um deep and the staging and chroma
+  channels are about 85 um deep, while a group outside reaches only
+  about 20 um into a channel from its mouth. Where no group outside
+  reaches, a group is placed in the channel.
+* The register block, the configuration crossing and the output writer
+  hold the logic that a host sees, so their places in the release 1.1
+  layout (x = 183 to 247 um, y = 4 to 32 um, and x = 150 to 186 um,
+  y = 22 to 56 um) take a second lattice at half the pitch.
+
+The groups of the routed layout of run 14 are counted below.
+
+==========================================  ============
+Item                                        Run 14
+==========================================  ============
+Groups on the lattice                       27
+Groups in lattice gaps                      21
+Groups in pin channels                      11
+Groups by host-visible logic                12
+Groups in all                               70
+Spare cells, with the 4 strap ties          984
+Spare area                                  128.8 um2
+Share of the placed standard-cell area      1.56%
+Farthest cell from a full group             24.0 um
+Starting utilization with the spares        50.5%
+==========================================  ============
+
+Of the 11 groups in pin channels, the script placed 10 as channel groups
+and one at a lattice point that fell in the 0.58 um gap between two
+stacked chroma macros, which it does not count as channel. Each channel
+group takes 3.78 um of the 6.48 um of row between the macro halos in two
+of the channel's 155 (bank) to 326 (chroma) rows, so the rule that keeps
+spares out of the bus channels is broken in these 11 places for the
+25 um reach.
+
+The metal revision of the ID register (Sarissa-PDE Interface, section
+5.1) is set by four tie cells, one for each bit, which synthesis keeps as
+instantiated. The same script places them fixed in one row at x = 199.4
+to 200.7 um, y = 11.88 um, beside the register block, each with a spare
+tie cell of the other level beside it (``spare_strap0_tiehi`` and so
+on). A metal-only change moves a bit by cutting the wire from its tie
+cell and wiring the neighbour instead.
+
+The layers up to and including M1 of release 1.2 are recorded as a
+digest of the flattened shapes of each layer, written by
+``scripts/base_layers.py`` into ``flow/base_layers_release_1_2.tsv``.
+Every clean build must reproduce it, and a metal-only change must leave
+it as it is.
 
 
 --------------------------------------------------------------------------
@@ -928,7 +1032,7 @@ each way), the lane write (one), the tree read (one each way) and the
 configuration (one). The Sarissa-PDE Bus Plan now lists every bus that
 has come out longer than 100 um on a layout, 17 in all, with the stations
 read from the RTL, and a check holds that table to the routed layout of
-run 12. The station counts agree with the latencies of section 4. In
+run 14. The station counts agree with the latencies of section 4. In
 release 1.1 the tree read buses carry up to one read a cycle during the
 walk (Sarissa-PDE Bus Plan, section 2.3).
 

@@ -25,7 +25,8 @@ own scripts.
 ========================
 
 Every run starts by reading the ID register, which also gives the lane
-count, then writes the case's registers and sets ENABLE in CONTROL
+count, and fails unless its upper 24 bits read 0x5350_20, the version of
+release 1.2 (Sarissa-PDE Interface, section 5.1). It then writes the case's registers and sets ENABLE in CONTROL
 before it expects any unit to be decided. The testbench compares every
 tree word and every chroma beat, in order, with the case's expected
 files, including the first-of-unit and last-of-unit bits. Inputs change and outputs are
@@ -328,7 +329,8 @@ cost 5,577, node word 1136 with cost 1,024) failed the edges run at unit
 1.6  Extra bench of the tree walk
 =================================
 
-The testbench is locked as released in 1.0, and release 1.1 changed the
+The testbench was locked as released in 1.0 until release 1.2, which
+changed it for the exact ID value alone, and release 1.1 changed the
 tree walk. The runs that the change needs in addition form an extra bench
 (``make extra-bench``): the locked testbench built two-state with
 ``tb/extra/walk_pressure.sv`` bound into its top, which adds stimulus and
@@ -515,6 +517,34 @@ has been seen to fail on the bad input given in the table.
 |                         | from it, with the worst setup and hold in and |                                    |
 |                         | out. Fails on a clock without a tree or a     |                                    |
 |                         | macro without either group.                   |                                    |
++-------------------------+-----------------------------------------------+------------------------------------+
+| Spare cells             | On the routed DEF: every placed cell, fill    | A copy with the group that alone   |
+|                         | and taps included, has a full group of the 14 | covers most cells removed (5,535   |
+|                         | kinds within 25 um (cell centre to group      | cells out of reach on the first    |
+|                         | centre), every spare input on its group's own | test layout), and a copy with one  |
+|                         | tie net, every other output open, no spare on | spare input taken off its tie net. |
+|                         | a clock net or in a scan chain, every spare   |                                    |
+|                         | fixed and RVT. Writes the spare list of the   |                                    |
+|                         | views.                                        |                                    |
++-------------------------+-----------------------------------------------+------------------------------------+
+| Revision straps         | In the routed netlist, each of the four       | A copy of the netlist with the tie |
+|                         | metal revision bits has one tie cell of the   | cell of bit 1 moved onto a net of  |
+|                         | release's level, whose net reaches the D pin  | its own.                           |
+|                         | of the read data register of ID bit 8 + i     |                                    |
+|                         | through logic only, and in the routed DEF     |                                    |
+|                         | each is fixed.                                |                                    |
++-------------------------+-----------------------------------------------+------------------------------------+
+| Base-layer digest       | The sha256 of the flattened, sorted shapes of | A copy of the GDS with one clock   |
+|                         | each of the 43 layers up to and including M1  | gate moved by one site (0.054 um), |
+|                         | of the final GDS equals the committed digest  | which differs on 13 layers.        |
+|                         | of release 1.2, and no layer of the GDS is    |                                    |
+|                         | unknown.                                      |                                    |
++-------------------------+-----------------------------------------------+------------------------------------+
+| Hold into the memories  | The clock report of the routed DEF at FF in   | The same reports held to 100 ps,   |
+|                         | modes func and shift (OpenROAD extraction):   | which every macro fails.           |
+|                         | the worst hold slack into the inputs of every |                                    |
+|                         | macro, 8 ps uncertainty and derates           |                                    |
+|                         | included, at least 20 ps.                     |                                    |
 +-------------------------+-----------------------------------------------+------------------------------------+
 | Power and layout tables | The power, bus plan, outline, pin and bump    | An instance power report cut       |
 |                         | tables of the documents are written from the  | short, and power sources with VDD  |
