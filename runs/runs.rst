@@ -33,6 +33,7 @@ synthesis tool's own layout estimate, not from a timer on a layout.
    11     rebuild-1.0         207bdee    full sign-off    +98.0          0           +5.1    0           0      56,562 placed cells
    12     walk-1.1            7ba8299    full sign-off    +89.7          0           +6.7    0           0      58,090 placed cells
    13     release-1.1         5deb1f5    full sign-off    +89.7          0           +6.7    0           0      58,090 placed cells
+   14     eco-base-1.2        2484783    full sign-off    +96.5          0           +5.7    0           0      59,499 placed cells
    =====  ==================  =========  ===============  =============  ==========  ======  ==========  =====  =========================
 
 2. Notes on each run
@@ -121,4 +122,13 @@ checkout with an empty build folder, ``make signoff`` with the release
 bars, SIGNOFF PASS with 29 checks passed and the deep-tree check at
 7,655 cycles. Its routed DEF is that of run 12 byte for byte. Its record
 is the release 1.1 record.
+
+Run 14 is the sign-off run of release 1.2, with 70 spare-cell groups,
+the revision straps of the ID register and 20 ps of hold margin into the
+macros. Its first attempt stopped in the project's scan shift check,
+whose full-scan rule counted the 140 spare flops as flops on no chain.
+The second gave SIGNOFF PASS with 28 checks, every own check passing,
+and renewed the record. Its routed DEF equals that of the first 1.2
+layout, from which the base-layer digest was written. Its record is the
+release 1.2 record.
 

@@ -287,6 +287,29 @@ at least 591 ps at SS. No macro path needs a change, so the skew was
 left as it is. On the release 1.0 rebuild the same report gives +46.7 to
 +52.9 ps for the banks at SS and +30.9 to +37.0 at FF.
 
+Correction, made with release 1.2. The figures above were taken from a
+database that ``make signoff`` of run 12 replaced before it signed off,
+and with laypnr's extraction (release 1.2 run record, section 2.1). The
+report as it now stands, with OpenROAD's extraction on the signed-off
+DEF of run 12 (run 13's, the same byte for byte), gives the figures
+below. Its worst hold into a macro is the 6.7 ps that sign-off gave.
+
+.. table:: Clock insertion and macro offsets, run 12, signed-off database
+
+   ====================================  ==================  ==================
+   Figure                                SS                  FF
+   ====================================  ==================  ==================
+   clk insertion, mean (skew)            243.4 (24.2)        143.8 (22.1)
+   reg_clk insertion, mean (skew)        188.1 (10.6)        112.2 (8.0)
+   Banks against launch registers        +13.7 to +22.2      +8.2 to +16.9
+   Banks against capture registers       +11.9 to +22.5      +10.3 to +20.1
+   Chroma macros against launch          +7.0 to +9.9        +6.8 to +9.6
+   Staging macros against launch         +4.1 to +5.0        +2.9 to +3.8
+   Worst setup into a bank               158.0               557.6
+   Worst hold into a bank                115.6               20.8
+   Worst setup, hold into any macro      156.8, 85.4         547.7, 6.7
+   ====================================  ==================  ==================
+
 7. Not checked
 ==============
 
