@@ -150,8 +150,9 @@ seed, which is 1 unless given.
 
 The deep units of the shapes run measure the period of the deepest
 tree, where the tree walk is longest. With two lanes the run printed
-``DEEP_TREE_CYCLES 8675`` in release 1.0 and prints 7,655 in release 1.1
-(run 12), against 6,354 cycles a unit for the workload. The deep-tree
+``DEEP_TREE_CYCLES 8675`` in release 1.0 and prints 7,655 in releases
+1.1 (run 12) and 1.2 (run 14), against 6,354 cycles a unit for the
+workload. The deep-tree
 check (section 3) fails the build above 7,760.
 
 The reset runs each make an access in the first cycle after the reset
@@ -179,17 +180,18 @@ The sign-off command measures line and branch coverage of the RTL over
 the twelve runs, and runs the testbench on mutants of the synthesized
 RTL, each with one net stuck or inverted. Its draw holds 30 mutants of
 the whole design and 20 of the control logic. The figures below, with
-every run of section 1.2 passing, come from the sign-off of run 12 for
-release 1.1 and of run 9 for release 1.0.
+every run of section 1.2 passing, come from the sign-off of run 14 for
+release 1.2, of run 12 for release 1.1 and of run 9 for release 1.0.
+Release 1.2 gave the figures and the surviving mutants of release 1.1.
 
-=====================  ====================  ====================  =========
-Figure                 Release 1.1, run 12   Release 1.0, run 9    Limit
-=====================  ====================  ====================  =========
-Line coverage          99.59% (2,915/2,927)  99.86% (2,895/2,899)  90%
-Branch coverage        99.72% (2,157/2,163)  99.91% (2,147/2,149)  90%
-Mutants caught         29 of 30 (96.7%)      29 of 30 (96.7%)      85%
-Control mutants        18 of 20 (90.0%)      18 of 20 (90.0%)      70%
-=====================  ====================  ====================  =========
+=====================  ====================  ====================  ====================  =========
+Figure                 Release 1.2, run 14   Release 1.1, run 12   Release 1.0, run 9    Limit
+=====================  ====================  ====================  ====================  =========
+Line coverage          99.59% (2,915/2,927)  99.59% (2,915/2,927)  99.86% (2,895/2,899)  90%
+Branch coverage        99.72% (2,157/2,163)  99.72% (2,157/2,163)  99.91% (2,147/2,149)  90%
+Mutants caught         29 of 30 (96.7%)      29 of 30 (96.7%)      29 of 30 (96.7%)      85%
+Control mutants        18 of 20 (90.0%)      18 of 20 (90.0%)      18 of 20 (90.0%)      70%
+=====================  ====================  ====================  ====================  =========
 
 The uncovered lines are lines 45, 46, 52 and 53 of ``legality_unit.v``,
 the branches that clear the remaining width or height when a unit lies
@@ -415,13 +417,15 @@ has been seen to fail on the bad input given in the table.
 |                         | whole.                                        |                                    |
 +-------------------------+-----------------------------------------------+------------------------------------+
 | Scan shift              | On the netlist of the placed layout and its   | Two chains crossed at one          |
-|                         | chain map: every flop on a chain, at most 400 | position, and one stage taken out  |
-|                         | flops and one clock a chain, SI from the      | of a chain. Both must fail in the  |
-|                         | stage before and SE from ``scan_en``. Then a  | simulation itself.                 |
-|                         | simulation in mode ``shift`` in which a       |                                    |
-|                         | pattern shifted into each of the 32 chains    |                                    |
-|                         | comes out, inverted where the chain inverts,  |                                    |
-|                         | after the chain length.                       |                                    |
+|                         | chain map: every flop on a chain but the      | position, and one stage taken out  |
+|                         | spare flops, whose ties the spare-cell check  | of a chain. Both must fail in the  |
+|                         | holds, at most 400 flops and one clock a      | simulation itself.                 |
+|                         | chain, SI from the stage before and SE from   |                                    |
+|                         | ``scan_en``. Then a simulation in mode        |                                    |
+|                         | ``shift`` in which a pattern shifted into     |                                    |
+|                         | each of the 32 chains comes out, inverted     |                                    |
+|                         | where the chain inverts, after the chain      |                                    |
+|                         | length.                                       |                                    |
 +-------------------------+-----------------------------------------------+------------------------------------+
 | Placed layout check     | Every supply pin joined to a supply net,      | A bank macro left unfixed in a     |
 |                         | every macro fixed inside the die, no macro    | copy of the placed DEF.            |
@@ -512,11 +516,14 @@ has been seen to fail on the bad input given in the table.
 |                         |                                               | mutant 101.                        |
 +-------------------------+-----------------------------------------------+------------------------------------+
 | Clock report            | Each clock's insertion delay and skew at SS   | The routed database of release 1.0 |
-|                         | and FF, and each macro's clock pin against    | with bank 3's inputs cut in        |
-|                         | the registers that launch into it and capture | memory.                            |
+|                         | and FF, each macro's clock pin against the    | with bank 3's inputs cut in        |
+|                         | registers that launch into it and capture     | memory.                            |
 |                         | from it, with the worst setup and hold in and |                                    |
-|                         | out. Fails on a clock without a tree or a     |                                    |
-|                         | macro without either group.                   |                                    |
+|                         | out, and the worst hold into each macro. Run  |                                    |
+|                         | in OpenROAD on the routed DEF, whose          |                                    |
+|                         | extraction sign-off also uses. Fails on a     |                                    |
+|                         | clock without a tree or a macro without       |                                    |
+|                         | either group.                                 |                                    |
 +-------------------------+-----------------------------------------------+------------------------------------+
 | Spare cells             | On the routed DEF: every placed cell, fill    | A copy with the group that alone   |
 |                         | and taps included, has a full group of the 14 | covers most cells removed (5,535   |
@@ -560,10 +567,10 @@ with a tree word at 6.2 us, before the ENABLE write. The tree and chroma
 data registers have no reset, so their outputs are judged only while
 their valid is high.
 
-The floorplan check on the placed layout of run 12 gives 50.1%
-utilization at the synthesized flop area and 52.4% with scan flops, of
-the 30,049 um2 core of the frozen outline (run 9, release 1.0: 49.9% and
-52.1%).
+The floorplan check on the placed layout of run 14 gives 50.6%
+utilization at the synthesized flop area, with the 128.8 um2 of spare
+cells at their own area, and 52.8% with scan flops, of the 30,049 um2
+core of the frozen outline (run 12, release 1.1: 50.1% and 52.4%).
 
 The generator of the node table has its own tests, run in CI: the counts
 and the bank map of the Sarissa-PDE Specification, section 2, and the
