@@ -194,6 +194,13 @@ into the macros cost 648 more hold buffers, and the placement moved with
 the spare groups, which gave 6.8 ps more setup slack and 13,545 um less
 wire.
 
+Run 15 built release 1.1 again from a clean checkout of its last commit,
+de0abf4, with an empty build folder, by ``make signoff
+SIGNOFF_ARGS=--release`` under the present lock, which holds the limits
+alone. It gave SIGNOFF PASS with 29 checks, the record check 23 of 23
+against 1.1's record and the deep-tree check at 7,655 cycles, in 16.8
+minutes, and its routed DEF is that of runs 12 and 13 byte for byte.
+
 4. Building a metal-only change
 ===============================
 

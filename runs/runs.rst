@@ -34,6 +34,7 @@ synthesis tool's own layout estimate, not from a timer on a layout.
    12     walk-1.1            7ba8299    full sign-off    +89.7          0           +6.7    0           0      58,090 placed cells
    13     release-1.1         5deb1f5    full sign-off    +89.7          0           +6.7    0           0      58,090 placed cells
    14     eco-base-1.2        2484783    full sign-off    +96.5          0           +5.7    0           0      59,499 placed cells
+   15     rebuild-1.1         de0abf4    full sign-off    +89.7          0           +6.7    0           0      58,090 placed cells
    =====  ==================  =========  ===============  =============  ==========  ======  ==========  =====  =========================
 
 2. Notes on each run
@@ -132,3 +133,8 @@ and renewed the record. Its routed DEF equals that of the first 1.2
 layout, from which the base-layer digest was written. Its record is the
 release 1.2 record.
 
+Run 15 is a clean rebuild of release 1.1 (commit de0abf4, whose design
+inputs are those of 5deb1f5) under the present lock, which holds the
+limits alone: ``make signoff`` with the release bars, SIGNOFF PASS with
+29 checks and the record check 23 of 23. Its routed DEF is that of runs
+12 and 13 byte for byte.
