@@ -201,6 +201,19 @@ alone. It gave SIGNOFF PASS with 29 checks, the record check 23 of 23
 against 1.1's record and the deep-tree check at 7,655 cycles, in 16.8
 minutes, and its routed DEF is that of runs 12 and 13 byte for byte.
 
+Run 16 is the release run of release 1.2. Commit e016728 was cloned
+into a new folder with an empty build folder, and ``make signoff
+SIGNOFF_ARGS=--release`` built the block from the RTL to GDS at eight
+threads, wrote the views with the spare list, ran every own check and the
+whole sign-off command with its release bars, under which nothing may
+be open. It gave SIGNOFF PASS with 29 checks, the record check 23 of 23
+against run 14, the deep-tree check at 7,655 cycles, and every own check
+passing, the base-layer digest among them (43 layers, 12,732,605 shapes,
+0 differ), in 18.8 minutes on 15 cores. The design inputs of e016728 are
+those of run 14, and its routed DEF is that of run 14 byte for byte.
+The continuous-integration run of ``.ci/run`` on a clean clone of the
+same commit with an empty home folder passed 9 of 9 steps.
+
 4. Building a metal-only change
 ===============================
 
@@ -228,3 +241,16 @@ Two parts of release 1.2 must change with the first metal-only release.
 The revision check looks for the strap cell of each bit by its name, so
 a bit moved onto its neighbouring spare tie would fail it. And the
 testbench's ID version moves to 0x21.
+
+5. Not checked
+==============
+
+No metal-only change was built on this base, so the procedure of section
+4 rests on the checks that it names, each run here on release 1.2
+itself. The spare groups were checked for reach, ties and placement, not
+used in a change. The 2:1 mux of a group needs one of the group's
+inverters on its select. Eleven groups stand in pin channels, against
+the plan's rule for the bus channels. The hold times of the SRAMs come
+from typical-only models, so the 20 ps margin into them is held against
+an estimate. The DRC deck of the sign-off ran on 68 of the die's 338
+windows, as in every release.

@@ -35,6 +35,7 @@ synthesis tool's own layout estimate, not from a timer on a layout.
    13     release-1.1         5deb1f5    full sign-off    +89.7          0           +6.7    0           0      58,090 placed cells
    14     eco-base-1.2        2484783    full sign-off    +96.5          0           +5.7    0           0      59,499 placed cells
    15     rebuild-1.1         de0abf4    full sign-off    +89.7          0           +6.7    0           0      58,090 placed cells
+   16     release-1.2         e016728    full sign-off    +96.5          0           +5.7    0           0      59,499 placed cells
    =====  ==================  =========  ===============  =============  ==========  ======  ==========  =====  =========================
 
 2. Notes on each run
@@ -138,3 +139,10 @@ inputs are those of 5deb1f5) under the present lock, which holds the
 limits alone: ``make signoff`` with the release bars, SIGNOFF PASS with
 29 checks and the record check 23 of 23. Its routed DEF is that of runs
 12 and 13 byte for byte.
+
+Run 16 is the release run of release 1.2: commit e016728 from a clean
+checkout with an empty build folder, ``make signoff`` with the release
+bars, SIGNOFF PASS with 29 checks passed, the record check 23 of 23
+against run 14, every own check passing and the base-layer digest
+reproduced. Its routed DEF is that of run 14 byte for byte. Its record
+is the release 1.2 record.
