@@ -370,7 +370,7 @@ section 1.2, and check names those of its section 3.
 +-----+------------------------------------------------+----------+----------------------------------------------+--------------------------------+
 | Q2  | The worst hold at FF, +6.7 ps in both modes,   | medium   | Fixed in release 1.2: the report's figures   | make memory-hold and           |
 |     | ran from a west port register through one      |          | had come from a database that run 12 rebuilt | memory-hold-bad, runs 14 and   |
-|     | inverter into a staging macro, against a 50 ps |          | before it signed off, and its laypnr         | 16                             |
+|     | inverter into a staging macro, against a 50 ps |          | before it signed off, and the layout tool's  | 16                             |
 |     | hold time of a typical-only model, while the   |          | extraction read 3 ps better than sign-off's  |                                |
 |     | clock report gave +22.2 ps as the worst hold   |          | (release 1.2 run record, section 2). The     |                                |
 |     | into any macro and row P2 rested on it.        |          | report now runs in OpenROAD on the routed    |                                |

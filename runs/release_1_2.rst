@@ -55,9 +55,9 @@ write data of staging macro 3 (``port_data[195]`` through one inverter to
   24.1 ps. The clock report was a separate target that nothing tied to
   the database that sign-off judged.
 * On the same database the report still read 3.0 ps more than sign-off,
-  9.7 against 6.7 ps. The report extracted with laypnr, and sign-off
-  extracts with OpenROAD. laypnr's extraction splits long wires into more
-  pieces and gives about 7% more wire capacitance (``chroma_data[0]``:
+  9.7 against 6.7 ps. The report extracted with the layout tool, and
+  sign-off extracts with OpenROAD. The layout tool's extraction splits
+  long wires into more pieces and gives about 7% more wire capacitance (``chroma_data[0]``:
   2.55 fF against 2.38 fF). On this path the flop's output and the
   inverter each came out 1.6 ps slower, and the capture clock 1 ps
   earlier. With sign-off's own parasitics read in, the same script gives
@@ -92,7 +92,7 @@ at placement, and routing takes a few picoseconds of that.
 .. table:: Worst hold into a macro at FF, report and sign-off
 
    ==========================  ==============  ==============  ==============
-   Database                    Report, laypnr  Report, now     Sign-off
+   Database                    Report, before  Report, now     Sign-off
    ==========================  ==============  ==============  ==============
    Release 1.1 (run 12)        9.7             6.7             6.7
    Release 1.2 (run 14)        n/r             27.1            27.1

@@ -289,10 +289,11 @@ left as it is. On the release 1.0 rebuild the same report gives +46.7 to
 
 Correction, made with release 1.2. The figures above were taken from a
 database that ``make signoff`` of run 12 replaced before it signed off,
-and with laypnr's extraction (release 1.2 run record, section 2.1). The
-report as it now stands, with OpenROAD's extraction on the signed-off
-DEF of run 12 (run 13's, the same byte for byte), gives the figures
-below. Its worst hold into a macro is the 6.7 ps that sign-off gave.
+and with the layout tool's extraction (release 1.2 run record, section
+2.1). The report as it now stands, with OpenROAD's extraction on the
+signed-off DEF of run 12 (run 13's, the same byte for byte), gives the
+figures below. Its worst hold into a macro is the 6.7 ps that sign-off
+gave.
 
 .. table:: Clock insertion and macro offsets, run 12, signed-off database
 
