@@ -342,10 +342,11 @@ REVISION_LEFS   = $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1
                   $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
 REVISION_CHECK  = python3 scripts/revision_check.py $(addprefix --lef ,$(REVISION_LEFS))
 
-.PHONY: spares-check spares-check-bad views-spares revision-check revision-check-bad
+.PHONY: spares-check spares-check-bad views-spares revision-check revision-check-bad \
+        revision-check-restrap
 
 ifneq ($(filter signoff,$(MAKECMDGOALS)),)
-spares-check spares-check-bad revision-check revision-check-bad: $(PNR_WORK)/final.def
+spares-check spares-check-bad revision-check revision-check-bad revision-check-restrap: $(PNR_WORK)/final.def
 endif
 
 spares-check:
@@ -382,6 +383,19 @@ revision-check-bad:
 	  $(REVISION_DIR)/open_strap.v > $(REVISION_DIR)/open_strap.log; \
 	  status=$$?; cat $(REVISION_DIR)/open_strap.log; test $$status -eq 1
 	grep -q '^FAIL bit $(REVISION_FAULT) .*: net revision_fault_open .* not the D pin' $(REVISION_DIR)/open_strap.log
+
+# Bit 1 moved to its spare neighbour, as a metal-only change would wire it:
+# the copy must pass at metal revision 0x2 and fail at the release's own
+REVISION_RESTRAP := 1
+REVISION_MOVED   := 0x2
+
+revision-check-restrap:
+	mkdir -p $(REVISION_DIR)
+	$(REVISION_CHECK) --restrap $(REVISION_RESTRAP) --out $(REVISION_DIR)/restrap.v $(PNR_WORK)/final.v
+	$(REVISION_CHECK) --metal-revision $(REVISION_MOVED) --def $(PNR_WORK)/final.def $(REVISION_DIR)/restrap.v
+	$(REVISION_CHECK) --metal-revision $(REVISION_METAL) $(REVISION_DIR)/restrap.v > $(REVISION_DIR)/restrap.log; \
+	  status=$$?; tail -2 $(REVISION_DIR)/restrap.log; test $$status -eq 1
+	grep -q '^FAIL bit $(REVISION_RESTRAP) .*spare_strap$(REVISION_RESTRAP)_tiehi .*a tie to 1' $(REVISION_DIR)/restrap.log
 
 # Metal-only changes on release 1.2 must leave every layer up to M1 as it
 # is. The digest is written from the final GDS of release 1.2, and each
@@ -421,7 +435,8 @@ base-layers-write:
 signoff: CHECK_NETLIST = $(PNR_WORK)/final.v
 signoff: $(PNR_WORK)/final.def $(PNR_WORK)/final.gds views views-check eq resetx $(RESETX_DIR)/final.pass check-floorplan checks scan-capture-timing bus-plan idle-power \
          pins-check pins-check-bad deep-tree-bad floorplan-ceiling-bad extra-bench extra-bench-faults \
-         spares-check spares-check-bad revision-check revision-check-bad memory-hold memory-hold-bad \
+         spares-check spares-check-bad revision-check revision-check-bad revision-check-restrap \
+         memory-hold memory-hold-bad \
          base-layers base-layers-bad
 	signoff run signoff/sarissa.toml $(SIGNOFF_ARGS)
 	python3 scripts/deep_tree_check.py '$(DEEP_TREE_LOG)'

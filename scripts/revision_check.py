@@ -11,10 +11,12 @@ import sys
 BITS = 4
 FIRST_DATA_BIT = 8
 STRAP = re.compile(r"g_metal_revision\[(\d+)\]")
+NEIGHBOUR = re.compile(r"^spare_strap(\d+)_(tiehi|tielo)$")
 READ_REGISTER = re.compile(r"^u_reg_block\.reg_rdata\[(\d+)\](\$.*)?$")
 STRAP_BRANCH = {0: ".u_strap.g_low.", 1: ".u_strap.g_high."}
 TIE_CLASS = {"TIELOW": 0, "TIEHIGH": 1}
 FAULT_NET = "revision_fault_open"
+RESTRAP_NET = "revision_restrap_open"
 
 
 class InputError(Exception):
@@ -307,7 +309,7 @@ def read_instance(parser, netlist):
     if kind != "name":
         raise InputError(f"expected an instance name on netlist line {parser.line(start)}")
     instance = Instance(name, master)
-    parser.take("(")
+    instance.body = parser.take("(")[3]
     while parser.peek()[1] != ")":
         if parser.take()[1] != ".":
             raise InputError(f"instance {name} connects by position, and only named pins are read")
@@ -436,6 +438,17 @@ def find_straps(netlist):
     return straps, total
 
 
+# The spare tie beside each strap, which a metal-only change wires in to
+# move its bit to the other level
+def find_neighbours(netlist):
+    neighbours = {}
+    for name in netlist.instances:
+        match = NEIGHBOUR.match(name)
+        if match:
+            neighbours.setdefault(int(match.group(1)), []).append(name)
+    return neighbours
+
+
 def find_registers(netlist, masters):
     registers = {}
     for name, instance in netlist.instances.items():
@@ -445,37 +458,60 @@ def find_registers(netlist, masters):
     return registers
 
 
-def check_bit(level, strap, register, netlist, masters, loads, placements):
-    instance = netlist.instances[strap]
-    master = masters[instance.master]
-    found_level = tie_level(master)
-    if found_level is None:
-        return False, f"{strap} is {instance.master}, which is no tie cell"
-    if found_level != level:
-        return False, f"{strap} is {instance.master}, a tie to {found_level}, but the metal revision asks for {level}"
-    if STRAP_BRANCH[level] not in strap:
-        return False, f"{strap} is not named for level {level} ({STRAP_BRANCH[level].strip('.')})"
-
-    outputs = master.outputs()
+def tie_output(name, netlist, masters):
+    instance = netlist.instances[name]
+    outputs = masters[instance.master].outputs()
     nets = [net for pin in outputs for net in instance.pins.get(pin, []) if net is not None]
-    if len(outputs) != 1 or len(nets) != 1:
-        return False, f"{strap} has no single net on its output"
-    net = netlist.net(nets[0])
+    return netlist.net(nets[0]) if len(outputs) == 1 and len(nets) == 1 else None
 
-    endpoints = trace(netlist, masters, loads, net)
-    registers = len({name for name, _ in endpoints if name != "port"})
-    if (register, "D") not in endpoints:
-        reached = f"{registers} register" + ("" if registers == 1 else "s")
-        return False, f"net {net} of {strap} reaches {reached}, and not the D pin of {register}"
-    text = (f"{instance.master} {strap} drives the D pin of {register} "
-            f"through {endpoints[(register, 'D')]} cells")
+
+def check_bit(level, strap, neighbours, register, netlist, masters, loads, placements):
+    """The bit's tie is whichever of the strap and its spare neighbour
+    reaches the D pin of the read data register. Release 1.2 wires the
+    strap, and a metal-only change may wire the neighbour instead."""
+    drivers = []
+    reached = {}
+    for name in [strap] + neighbours:
+        net = tie_output(name, netlist, masters)
+        if net is None:
+            reached[name] = (None, 0)
+            continue
+        endpoints = trace(netlist, masters, loads, net)
+        reached[name] = (net, len({found for found, _ in endpoints if found != "port"}))
+        if (register, "D") in endpoints:
+            drivers.append((name, net, endpoints[(register, "D")]))
+    if not drivers:
+        net, count = reached[strap]
+        if net is None:
+            text = f"{strap} has no single net on its output"
+        else:
+            registers = f"{count} register" + ("" if count == 1 else "s")
+            text = f"net {net} of {strap} reaches {registers}, and not the D pin of {register}"
+        if neighbours:
+            text += f", nor does {' or '.join(neighbours)}"
+        return False, text
+    if len(drivers) > 1:
+        return False, f"{' and '.join(name for name, _, _ in drivers)} both reach the D pin of {register}"
+
+    driver, net, depth = drivers[0]
+    instance = netlist.instances[driver]
+    found_level = tie_level(masters[instance.master])
+    if found_level is None:
+        return False, f"{driver} is {instance.master}, which is no tie cell"
+    if found_level != level:
+        return False, f"{driver} is {instance.master}, a tie to {found_level}, but the metal revision asks for {level}"
+    if driver == strap and STRAP_BRANCH[level] not in strap:
+        return False, f"{strap} is not named for level {level} ({STRAP_BRANCH[level].strip('.')})"
+    text = f"{instance.master} {driver} drives the D pin of {register} through {depth} cells"
 
     if placements is not None:
-        if strap not in placements:
-            return False, f"{strap} is not in the DEF"
-        status, x, y = placements[strap]
-        if status != "FIXED":
-            return False, f"{strap} is {status} in the DEF, not FIXED"
+        for name in [strap] + neighbours:
+            if name not in placements:
+                return False, f"{name} is not in the DEF"
+            status, x, y = placements[name]
+            if status != "FIXED":
+                return False, f"{name} is {status} in the DEF, not FIXED"
+        status, x, y = placements[driver]
         text += f", FIXED at ({x:.3f}, {y:.3f}) um"
     return True, text
 
@@ -488,10 +524,12 @@ def run(arguments):
         raise InputError(f"{len(unknown)} cells are in none of the LEFs, {unknown[0]} the first")
 
     straps, total = find_straps(netlist)
+    neighbours = find_neighbours(netlist)
     registers = find_registers(netlist, masters)
     placements = None
     if arguments.def_file:
         wanted = {name for names in straps.values() for name in names}
+        wanted |= {name for names in neighbours.values() for name in names}
         placements = def_placements(arguments.def_file, wanted)
 
     loads = loads_by_net(netlist, masters)
@@ -511,8 +549,12 @@ def run(arguments):
         elif len(flops) != 1:
             passed, text = False, f"{len(flops)} read data registers of reg_rdata[{data_bit}] in u_reg_block"
             runnable = False
+        elif len(neighbours.get(bit, [])) > 1:
+            passed, text = False, f"{len(neighbours[bit])} spare ties beside the strap of bit {bit}"
+            runnable = False
         else:
-            passed, text = check_bit(level, found[0], flops[0], netlist, masters, loads, placements)
+            passed, text = check_bit(level, found[0], neighbours.get(bit, []), flops[0],
+                                     netlist, masters, loads, placements)
         print(f"{'PASS' if passed else 'FAIL'} bit {bit} (reg_rdata[{data_bit}] = {level}): {text}")
         failed = failed or not passed
 
@@ -551,6 +593,39 @@ def write_fault(arguments):
     print(f"{arguments.out}: {found[0]} drives {FAULT_NET} in place of {text[start:end]}")
 
 
+def write_restrap(arguments):
+    """Writes a copy of the netlist in which one bit is moved to its spare
+    neighbour, as a metal-only change would wire it: the neighbour takes
+    the strap's net and the strap is left on an open net."""
+    masters = read_lefs(arguments.lef)
+    netlist, text = read_netlist(arguments.netlist)
+    straps, _ = find_straps(netlist)
+    neighbours = find_neighbours(netlist).get(arguments.restrap, [])
+    found = straps.get(arguments.restrap, [])
+    if len(found) != 1 or len(neighbours) != 1:
+        raise InputError(f"bit {arguments.restrap} has {len(found)} straps and {len(neighbours)} spare neighbours, where 1 each is needed")
+    strap = netlist.instances[found[0]]
+    neighbour = netlist.instances[neighbours[0]]
+    strap_pins = [pin for pin in masters[strap.master].outputs() if pin in strap.spans]
+    neighbour_pins = masters[neighbour.master].outputs()
+    if len(strap_pins) != 1 or len(neighbour_pins) != 1 or neighbour.pins.get(neighbour_pins[0]):
+        raise InputError(f"{found[0]} or {neighbours[0]} is not a single-output tie as placed")
+    start, end = strap.spans[strap_pins[0]]
+    net = text[start:end]
+    edits = sorted([(start, end, RESTRAP_NET),
+                    (neighbour.body, neighbour.body, f".{neighbour_pins[0]}({net})")], reverse=True)
+    if neighbour_pins[0] in neighbour.pins:
+        raise InputError(f"{neighbours[0]} already lists its output pin")
+    copy = text
+    for begin, finish, value in edits:
+        copy = copy[:begin] + value + copy[finish:]
+    header = netlist.header_end
+    copy = copy[:header] + f"\n  wire {RESTRAP_NET};" + copy[header:]
+    with open(arguments.out, "w") as handle:
+        handle.write(copy)
+    print(f"{arguments.out}: {neighbours[0]} drives {net} in place of {found[0]}")
+
+
 def main():
     parser = argparse.ArgumentParser(description="Checks the metal revision straps of the ID register in a netlist.")
     parser.add_argument("netlist", help="gate-level Verilog netlist")
@@ -559,7 +634,9 @@ def main():
                         help="expected metal revision, 0x0 to 0xF")
     parser.add_argument("--def", dest="def_file", help="placed or routed DEF, to check the straps are FIXED")
     parser.add_argument("--fault", type=int, metavar="BIT", help="write a copy with the strap of BIT disconnected")
-    parser.add_argument("--out", help="output netlist, for --fault")
+    parser.add_argument("--restrap", type=int, metavar="BIT",
+                        help="write a copy with BIT moved to its spare neighbour")
+    parser.add_argument("--out", help="output netlist, for --fault and --restrap")
     arguments = parser.parse_args()
 
     try:
@@ -567,6 +644,11 @@ def main():
             if not arguments.out:
                 raise InputError("--fault needs --out")
             write_fault(arguments)
+            return 0
+        if arguments.restrap is not None:
+            if not arguments.out:
+                raise InputError("--restrap needs --out")
+            write_restrap(arguments)
             return 0
         if arguments.metal_revision is None or not 0 <= arguments.metal_revision < 1 << BITS:
             raise InputError("--metal-revision must be given, from 0x0 to 0xF")
