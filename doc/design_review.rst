@@ -359,11 +359,11 @@ section 1.2, and check names those of its section 3.
 |     | place count included the port register.        |          |                                              |                                |
 +-----+------------------------------------------------+----------+----------------------------------------------+--------------------------------+
 | Q1  | The ID register read 0x5350_0102 in both 1.0   | medium   | Fixed in release 1.2 (commit dedc385, the    | bench ID check at 0x5350_20 in |
-|     | and 1.1, although 1.1 changed what the tree    |          | only RTL change): the version byte is a base | every run; make revision-check |
-|     | port shows (row T2), so driver software could  |          | revision of 2 set in the RTL above a metal   | and revision-check-bad; runs   |
-|     | not tell which rules apply, and the version    |          | revision of four bits, each driven by a tie  | 14 and 16                      |
-|     | was a constant folded into the read logic that |          | cell that synthesis keeps and the floorplan  |                                |
-|     | no change of metal could set.                  |          | fixes beside the register block, with a      |                                |
+|     | and 1.1, although 1.1 changed what the tree    |          | only RTL change): the version byte is a base | every run; make                |
+|     | port shows (row T2), so driver software could  |          | revision of 2 set in the RTL above a metal   | revision-check,                |
+|     | not tell which rules apply, and the version    |          | revision of four bits, each driven by a tie  | revision-check-bad and         |
+|     | was a constant folded into the read logic that |          | cell that synthesis keeps and the floorplan  | revision-check-restrap; runs   |
+|     | no change of metal could set.                  |          | fixes beside the register block, with a      | 14 and 16                      |
 |     |                                                |          | spare tie of the other level next to it.     |                                |
 |     |                                                |          | Release 1.2 reads 0x5350_2002. The interface |                                |
 |     |                                                |          | gives the release table.                     |                                |

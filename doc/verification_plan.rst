@@ -534,12 +534,13 @@ has been seen to fail on the bad input given in the table.
 |                         | fixed and RVT. Writes the spare list of the   |                                    |
 |                         | views.                                        |                                    |
 +-------------------------+-----------------------------------------------+------------------------------------+
-| Revision straps         | In the routed netlist, each of the four       | A copy of the netlist with the tie |
-|                         | metal revision bits has one tie cell of the   | cell of bit 1 moved onto a net of  |
-|                         | release's level, whose net reaches the D pin  | its own.                           |
-|                         | of the read data register of ID bit 8 + i     |                                    |
-|                         | through logic only, and in the routed DEF     |                                    |
-|                         | each is fixed.                                |                                    |
+| Revision straps         | In the routed netlist, each of the four metal | A copy of the netlist with the tie |
+|                         | revision bits has one tie cell of the         | cell of bit 1 moved onto a net of  |
+|                         | release's level, its strap or the spare tie   | its own. A copy with bit 1 wired   |
+|                         | beside it, whose net reaches the D pin of the | to its neighbour must pass at      |
+|                         | read data register of ID bit 8 + i through    | metal revision 0x2 and fail at     |
+|                         | logic only, and in the routed DEF both are    | 0x0.                               |
+|                         | fixed.                                        |                                    |
 +-------------------------+-----------------------------------------------+------------------------------------+
 | Base-layer digest       | The sha256 of the flattened, sorted shapes of | A copy of the GDS with one clock   |
 |                         | each of the 43 layers up to and including M1  | gate moved by one site (0.054 um), |

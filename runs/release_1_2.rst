@@ -237,10 +237,14 @@ and including M1. The GDS file itself cannot be compared byte for byte,
 because the stream writer stamps it with the time of writing, while the
 digest depends only on the shapes.
 
-Two parts of release 1.2 must change with the first metal-only release.
-The revision check looks for the strap cell of each bit by its name, so
-a bit moved onto its neighbouring spare tie would fail it. And the
-testbench's ID version moves to 0x21.
+The revision check takes as a bit's tie whichever of its strap and the
+spare tie beside it reaches the read data register, so it follows a bit
+that the change moves. ``make revision-check-restrap`` shows it on a copy
+of the routed netlist of run 14 in which bit 1 is wired to its
+neighbour, as a change to metal revision 0x2 would wire it: the copy
+passes at 0x2 and fails at 0x0. The change must set the testbench's ID
+version and the make variable of the metal revision to its own value
+(0x21 and 0x1 for a first change that moves bit 0).
 
 5. Not checked
 ==============
