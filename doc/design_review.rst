@@ -363,14 +363,14 @@ section 1.2, and check names those of its section 3.
 |     | port shows (row T2), so driver software could  |          | revision of 2 set in the RTL above a metal   | revision-check,                |
 |     | not tell which rules apply, and the version    |          | revision of four bits, each driven by a tie  | revision-check-bad and         |
 |     | was a constant folded into the read logic that |          | cell that synthesis keeps and the floorplan  | revision-check-restrap; runs   |
-|     | no change of metal could set.                  |          | fixes beside the register block, with a      | 14 and 16                      |
+|     | no change of metal could set.                  |          | fixes beside the register block, with a      | 14 and 17                      |
 |     |                                                |          | spare tie of the other level next to it.     |                                |
 |     |                                                |          | Release 1.2 reads 0x5350_2002. The interface |                                |
 |     |                                                |          | gives the release table.                     |                                |
 +-----+------------------------------------------------+----------+----------------------------------------------+--------------------------------+
 | Q2  | The worst hold at FF, +6.7 ps in both modes,   | medium   | Fixed in release 1.2: the report's figures   | make memory-hold and           |
 |     | ran from a west port register through one      |          | had come from a database that run 12 rebuilt | memory-hold-bad, runs 14 and   |
-|     | inverter into a staging macro, against a 50 ps |          | before it signed off, and the layout tool's  | 16                             |
+|     | inverter into a staging macro, against a 50 ps |          | before it signed off, and the layout tool's  | 17                             |
 |     | hold time of a typical-only model, while the   |          | extraction read 3 ps better than sign-off's  |                                |
 |     | clock report gave +22.2 ps as the worst hold   |          | (release 1.2 run record, section 2). The     |                                |
 |     | into any macro and row P2 rested on it.        |          | report now runs in OpenROAD on the routed    |                                |
@@ -385,7 +385,7 @@ section 1.2, and check names those of its section 3.
 | Q3  | Row P4 stood: no spare cells, so a late fix    | medium   | Fixed in release 1.2: 70 groups of 14 RVT    | make spares-check,             |
 |     | needed every mask again, and no record of the  |          | spares placed fixed before placement, every  | spares-check-bad, base-layers, |
 |     | base layers could show that a later change     |          | cell within 25 um of a full group, 1.56% of  | base-layers-bad; runs 14 and   |
-|     | touched metal alone.                           |          | the cell area; the digest of the 43 layers   | 16                             |
+|     | touched metal alone.                           |          | the cell area; the digest of the 43 layers   | 17                             |
 |     |                                                |          | up to M1 is committed and a clean build must |                                |
 |     |                                                |          | reproduce it. Eleven groups stand in pin     |                                |
 |     |                                                |          | channels that no group outside reaches.      |                                |

@@ -1,9 +1,9 @@
 .. ---------------------------------------------------------------------------
-.. release_1_2.rst  ECO-ready base of Sarissa-PDE 1.2, runs 14 to 16
+.. release_1_2.rst  ECO-ready base of Sarissa-PDE 1.2, runs 14 to 17
 .. ---------------------------------------------------------------------------
 
 ==================================================
-Run record: release 1.2, runs 14 to 16
+Run record: release 1.2, runs 14 to 17
 ==================================================
 
 1. What changed
@@ -33,7 +33,8 @@ clocks and the modes are those of release 1.1. Four things are new.
 
 Run 14 is the whole sign-off of release 1.2 with ``--record`` (commit
 2484783). Run 15 is a clean build of release 1.1 under the present lock,
-and run 16 the release run of release 1.2 from a clean checkout.
+and runs 16 and 17 are release runs of release 1.2 from clean checkouts,
+run 17 on the release commit.
 
 2. Hold into the memories
 =========================
@@ -213,6 +214,15 @@ passing, the base-layer digest among them (43 layers, 12,732,605 shapes,
 those of run 14, and its routed DEF is that of run 14 byte for byte.
 The continuous-integration run of ``.ci/run`` on a clean clone of the
 same commit with an empty home folder passed 9 of 9 steps.
+
+After run 16 the revision check was changed to take as a bit's tie
+whichever of its strap and the spare tie beside it reaches the read data
+register (section 4), and ``make signoff`` gained the restrapped copy of
+``revision-check-restrap``. Run 17 built the commit with that change,
+3a9ed41, from a clean checkout in the same way: SIGNOFF PASS with 29
+checks, the record check 23 of 23 against run 14, every own check
+passing, the digest reproduced and the routed DEF of run 14 byte for
+byte, in 20.6 minutes. It is the release run of release 1.2.
 
 4. Building a metal-only change
 ===============================

@@ -36,6 +36,7 @@ synthesis tool's own layout estimate, not from a timer on a layout.
    14     eco-base-1.2        2484783    full sign-off    +96.5          0           +5.7    0           0      59,499 placed cells
    15     rebuild-1.1         de0abf4    full sign-off    +89.7          0           +6.7    0           0      58,090 placed cells
    16     release-1.2         e016728    full sign-off    +96.5          0           +5.7    0           0      59,499 placed cells
+   17     release-1.2b        3a9ed41    full sign-off    +96.5          0           +5.7    0           0      59,499 placed cells
    =====  ==================  =========  ===============  =============  ==========  ======  ==========  =====  =========================
 
 2. Notes on each run
@@ -146,3 +147,10 @@ bars, SIGNOFF PASS with 29 checks passed, the record check 23 of 23
 against run 14, every own check passing and the base-layer digest
 reproduced. Its routed DEF is that of run 14 byte for byte. Its record
 is the release 1.2 record.
+
+Run 17 is the release run of release 1.2 on commit 3a9ed41, whose
+revision check also follows a bit moved to the spare tie beside its
+strap: a clean checkout with an empty build folder, ``make signoff`` with
+the release bars, SIGNOFF PASS with 29 checks, the record check 23 of 23
+against run 14, every own check passing. Its routed DEF is that of run
+14 byte for byte.
