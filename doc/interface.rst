@@ -132,7 +132,7 @@ carried to the output unchanged.
 
 The records below are format errors. Records around them are unaffected.
 The table gives what each adds to the error count in STATUS, which stops
-at 255.
+at 255 and which the host clears by a write to STATUS (section 5.4).
 
 =============================================  ================================  ============================
 Record                                         Outcome                           Count
@@ -250,7 +250,7 @@ Address                   Name         Access  Reset            Fields
 0x0000                    ID           RO      0x5350_20nn      [31:16] 0x5350, [15:8] version, [7:0] ``LANES``
 0x0004                    PIC_SIZE     RW      0x0870_0F00      [28:16] height, [12:0] width
 0x0008                    SPLIT_RULES  RW      0x0084_6363      see below
-0x000C                    STATUS       RO      0x0000_0000      [31:24] format errors, [23:0] units completed
+0x000C                    STATUS       RC      0x0000_0000      [31:24] format errors, [23:0] units completed
 0x0010                    CONTROL      RW      0x0000_0000      [0] ENABLE
 0x0100 + 4 (6 L + c)      RATE_L_c     RW      0x0000_0000      [11:0] split-flag rate of candidate c at level L
 ========================  ===========  ======  ===============  ===============================================
@@ -259,8 +259,10 @@ The reset of PIC_SIZE is a 3840x2160 picture. Bits [2:0] of the width and
 [18:16] of the height are held at 0, so the picture size is a multiple of
 8. The 54 rate registers run from 0x0100 (L = 0, c = 0) to 0x01D4 (L = 8,
 c = 5), with c in the candidate order NS, QT, BTH, BTV, EQTH, EQTV.
-Addresses that are not mapped read 0 and ignore writes. Writes to ID and
-STATUS are ignored. Bits without a field read 0.
+Addresses that are not mapped read 0 and ignore writes. Writes to ID are
+ignored. STATUS (access RC) is read normally, and a write to it of any
+value clears the format-error count alone (section 5.4). Bits without a
+field read 0.
 
 The SPLIT_RULES fields hold sizes as log2 of the luma side. Their reset
 values allow every split.
@@ -304,16 +306,21 @@ Release                    Version    ID           Base layers
 1.0                        0x01       0x5350_0102  new
 1.1                        0x01       0x5350_0102  new
 1.2                        0x20       0x5350_2002  new
+1.2.1                      0x21       0x5350_2102  those of 1.2
 metal-only change of 1.2   0x2m       0x5350_2m02  those of 1.2
 =========================  =========  ===========  =============
 
-A metal-only change of release 1.2 sets m to its own metal revision,
-starting at 1.
+A metal-only change of release 1.2 sets m to its own metal revision.
+Release 1.2.1, the first, has m = 1 and adds the clear of section 5.4.
+Driver software that reads a version of 0x21 or above may clear the
+format-error count, and one that reads 0x20 must not rely on it.
 
 STATUS is the reg_clk copy of a snapshot that the clk side sends whenever
 it changes. Units completed counts units whose last tree word has been
-offered on ``tree_data``, modulo 2^24. The format error count stops at 255. Both counts and the copy are
-cleared by a reset of reg_clk and kept through a reset of clk.
+offered on ``tree_data``, modulo 2^24. The format error count stops at
+255. Both counts and the copy are cleared by a reset of reg_clk and kept
+through a reset of clk. A write to STATUS clears the format error count
+alone (section 5.4).
 
 5.2  Register port protocol
 ===========================
@@ -372,6 +379,60 @@ writes ENABLE = 0 first and waits for its acknowledge. Headers taken
 before that acknowledge follow the rule above, and no later header is
 taken. The host then programs the registers and writes ENABLE = 1.
 
+5.4  Clearing the format-error count
+====================================
+
+A write to STATUS clears the format-error count, STATUS[31:24]. The
+written data is ignored. The units-completed count, the configuration and
+the rest of the engine are not touched, and ENABLE makes no difference.
+The write is acknowledged at once, like a read, and does not wait for the
+clear to reach the clk side.
+
+The clear crosses to clk as a toggle. Each write flips a register at the
+reg_clk edge that raises ``reg_ack``. The toggle passes a two-flop
+synchronizer, and the clear acts at the third rising edge of clk counted
+from the first edge that samples the new toggle value. That first edge is
+the first clk edge after the reg_clk edge, or the next one where the
+synchronizer's first stage misses the change, so the clear acts 3 to 4
+clk periods after ``reg_ack`` rises. The count after that edge is 0.
+
+The outcome for format errors around the clear is given below. An error
+is counted at the clk edge at which the ingress takes the record that
+makes it.
+
+==============================================  ==============================================
+Error counted                                   Outcome
+==============================================  ==============================================
+before ``reg_ack`` of the write rises           cleared
+while the clear crosses, up to the edge before  cleared
+the clear acts
+at the edge at which the clear acts             cleared, as if counted before the clear
+after that edge                                 counted from 0, and seen in STATUS
+==============================================  ==============================================
+
+A clear at a count of 0 leaves 0. A clear at 255 gives 0, and counting
+starts again. Two writes to STATUS back to back are two clears, since
+each flips the toggle and accesses are at least three reg_clk cycles
+apart, and the second clears the errors counted since the first.
+
+The cleared count reaches the reg_clk copy of STATUS by the status
+snapshot of section 5.1. A snapshot already crossing when the clear acts
+completes first and carries the old count, and the next one carries the
+cleared count. A read of STATUS whose ``reg_req`` rises 12 reg_clk
+cycles or more after ``reg_ack`` of the write rose returns the cleared
+count, with any errors counted after the clear. A read before that may
+return the old count. The bound allows for a snapshot that starts just
+before the clear acts. Its request, the fall of its acknowledge and the
+next snapshot's request each cross in two or three reg_clk edges, and
+each capture or acknowledge takes one more.
+
+A reset of clk alone does not touch the clear. Its register on the clk
+side takes no reset, like the counts, so a clear in flight when the reset
+starts still acts at its edge, and a write during the reset clears as
+usual. A reset of reg_clk clears both counts in any case. It also returns
+the toggle to 0, which the clk side can take as one more clear, and that
+clear acts while the reset still holds the counts at 0. A write cut by
+the reset is not acknowledged and must be repeated.
 
 --------------------------------------------------------------------------
 6  Requests that meet
@@ -393,6 +454,13 @@ address or resource.
 +------------------------------------+----------------------------------------------------------+
 | Read of STATUS while a snapshot is | The read returns either the old or the new snapshot,     |
 | crossing                           | never a mixture.                                         |
++------------------------------------+----------------------------------------------------------+
+| Format error counted at the clk    | The error is cleared with the count (section 5.4).       |
+| edge at which a clear acts         |                                                          |
++------------------------------------+----------------------------------------------------------+
+| Write to STATUS while a snapshot   | The snapshot in flight carries the old count, and a read |
+| is crossing                        | 12 reg_clk cycles after the write's acknowledge returns  |
+|                                    | the cleared one (section 5.4).                           |
 +------------------------------------+----------------------------------------------------------+
 | Back-pressure on one east output   | Independent. Each port's valid and data follow its own   |
 | while the other runs               | ready alone, and a stall on one port never holds a word  |
@@ -501,7 +569,7 @@ The effect of a clk reset on each interface is given below.
 +------------------------------+----------------------------------------------------------+
 | STATUS                       | Kept. Both counts go on through the reset, and the run   |
 |                              | of records discarded after it adds 1 to the format error |
-|                              | count.                                                   |
+|                              | count. A clear in flight acts as usual (section 5.4).    |
 +------------------------------+----------------------------------------------------------+
 
 7.3  Reset of reg_clk alone
@@ -534,7 +602,8 @@ The effect of a reg_clk reset on each interface is given below.
 | West and east ports          | Unaffected. A unit in progress is decided and sent with  |
 |                              | the configuration taken at its header.                   |
 +------------------------------+----------------------------------------------------------+
-| STATUS                       | Both counts restart from 0 and STATUS reads 0.           |
+| STATUS                       | Both counts restart from 0 and STATUS reads 0. A clear   |
+|                              | in flight has no further effect (section 5.4).           |
 +------------------------------+----------------------------------------------------------+
 
 The bound is counted in rising edges of clk, where edge 1 is the first
