@@ -9,6 +9,7 @@ module config_sync (
     input              cfg_send,
     output reg         cfg_sent,
     output reg [31:0]  status_reg,
+    input              status_clear,
 
     input              clk,
     input              rst,
@@ -178,13 +179,52 @@ module config_sync (
     assign enable = received_enable;
 
     // ------------------------------------------------------------------------
+    // Error-count clear, reg_clk side
+    // ------------------------------------------------------------------------
+
+    // Each write to STATUS flips the toggle, so that back-to-back writes
+    // arrive as two clears however slowly reg_clk runs against clk.
+    reg clear_toggle;
+
+    always @(posedge reg_clk) begin
+        if (reg_rst) begin
+            clear_toggle <= 1'b0;
+        end else if (status_clear) begin
+            clear_toggle <= ~clear_toggle;
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Error-count clear, clk side
+    // ------------------------------------------------------------------------
+
+    // No reset, like the configuration acknowledge: a clk reset never drops
+    // a clear in flight, and the toggle that a reg_clk reset clears arrives
+    // while the status reset still holds the counters.
+    wire clear_synced;
+    reg  clear_seen;
+
+    sync_cell u_clear_sync (
+        .clk (clk),
+        .d   (clear_toggle),
+        .q   (clear_synced)
+    );
+
+    always @(posedge clk) begin
+        clear_seen <= clear_synced;
+    end
+
+    wire error_clear = clear_synced ^ clear_seen;
+
+    // ------------------------------------------------------------------------
     // Status counters
     // ------------------------------------------------------------------------
 
+    // A format error counted at the edge that clears is cleared with the rest
     reg  [23:0] units_completed;
     reg  [7:0]  format_errors;
     wire        counter_clk;
-    wire        count_event = unit_done | format_error;
+    wire        count_event = unit_done | format_error | error_clear;
 
     clock_gate u_counter_gate (
         .clk         (clk),
@@ -202,7 +242,9 @@ module config_sync (
             if (unit_done) begin
                 units_completed <= units_completed + 24'd1;
             end
-            if (format_error && format_errors != 8'hFF) begin
+            if (error_clear) begin
+                format_errors <= 8'd0;
+            end else if (format_error && format_errors != 8'hFF) begin
                 format_errors <= format_errors + 8'd1;
             end
         end

@@ -19,7 +19,8 @@ module reg_block #(
     output     [698:0] cfg_bits,
     output reg         cfg_send,
     input              cfg_sent,
-    input      [31:0]  status
+    input      [31:0]  status,
+    output             status_clear
 );
 
     // ------------------------------------------------------------------------
@@ -36,7 +37,7 @@ module reg_block #(
 
     // Version field: base-layer revision above the metal revision
     localparam [3:0]  BASE_REVISION  = 4'h2;
-    localparam [3:0]  METAL_REVISION = 4'h0;
+    localparam [3:0]  METAL_REVISION = 4'h1;
 
     // Picture sizes are kept in units of 8 luma samples
     localparam [9:0]  DEFAULT_PIC_WIDTH  = 10'd480;
@@ -80,6 +81,7 @@ module reg_block #(
 
     wire hit_pic_size = (word == WORD_PIC_SIZE);
     wire hit_split    = (word == WORD_SPLIT_RULES);
+    wire hit_status   = (word == WORD_STATUS);
     wire hit_control  = (word == WORD_CONTROL);
     wire hit_rate     = (address[15:8] == RATE_PAGE) && (rate_word < RATE_COUNT);
     wire hit_config   = hit_pic_size | hit_split | hit_control | hit_rate;
@@ -99,6 +101,10 @@ module reg_block #(
 
     wire start         = (state == STATE_IDLE) && request;
     wire config_write  = start && write && hit_config;
+
+    // A write to STATUS is acknowledged at once. Its data is ignored, and the
+    // crossing clears the format-error count on the clk side.
+    assign status_clear = start && write && hit_status;
 
     always @(posedge reg_clk) begin
         if (reg_rst) begin
@@ -306,7 +312,7 @@ module reg_block #(
         if (hit_split) begin
             read_value = {8'd0, split_rules};
         end
-        if (word == WORD_STATUS) begin
+        if (hit_status) begin
             read_value = status;
         end
         if (hit_control) begin

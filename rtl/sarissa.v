@@ -82,6 +82,7 @@ module sarissa #(
     wire         cfg_send;
     wire         cfg_sent;
     wire [31:0]  status_reg;
+    wire         status_clear;
 
     wire [3:0]   ing_wr_valid;
     wire [43:0]  ing_wr_addr;
@@ -269,19 +270,20 @@ module sarissa #(
     reg_block #(
         .LANES (LANES)
     ) u_reg_block (
-        .reg_clk   (reg_clk),
-        .reg_rst   (reg_rst),
-        .scan_en   (scan_en),
-        .reg_req   (reg_req),
-        .reg_write (reg_write),
-        .reg_addr  (reg_addr),
-        .reg_wdata (reg_wdata),
-        .reg_ack   (reg_ack),
-        .reg_rdata (reg_rdata),
-        .cfg_bits  (cfg_bits),
-        .cfg_send  (cfg_send),
-        .cfg_sent  (cfg_sent),
-        .status    (status_reg)
+        .reg_clk      (reg_clk),
+        .reg_rst      (reg_rst),
+        .scan_en      (scan_en),
+        .reg_req      (reg_req),
+        .reg_write    (reg_write),
+        .reg_addr     (reg_addr),
+        .reg_wdata    (reg_wdata),
+        .reg_ack      (reg_ack),
+        .reg_rdata    (reg_rdata),
+        .cfg_bits     (cfg_bits),
+        .cfg_send     (cfg_send),
+        .cfg_sent     (cfg_sent),
+        .status       (status_reg),
+        .status_clear (status_clear)
     );
 
     config_sync u_config_sync (
@@ -291,6 +293,7 @@ module sarissa #(
         .cfg_send     (cfg_send),
         .cfg_sent     (cfg_sent),
         .status_reg   (status_reg),
+        .status_clear (status_clear),
         .clk          (clk),
         .rst          (rst),
         .scan_en      (scan_en),
