@@ -84,7 +84,7 @@ class Registers:
     def read(self, address, status=0):
         address &= 0xFFFC
         if address == REG_ID:
-            return 0x5350_2000 | (self.lanes & 0xFF)
+            return 0x5350_2100 | (self.lanes & 0xFF)
         if address == REG_PIC_SIZE:
             return self.pic_size
         if address == REG_SPLIT_RULES:
@@ -368,6 +368,13 @@ class Engine:
     def format_error(self):
         self.format_errors += 1
 
+    # A write to STATUS clears the format-error count alone, whatever its data
+    def write(self, address, data):
+        if (address & 0xFFFC) == REG_STATUS:
+            self.format_errors = 0
+        else:
+            self.registers.write(address, data)
+
     def run(self, beats, writes=()):
         pending = {}
         for unit, address, data in writes:
@@ -378,7 +385,7 @@ class Engine:
                 kind = record >> 60
                 if kind == KIND_HEADER and not self.unit_open:
                     for address, data in pending.pop(headers, []):
-                        self.registers.write(address, data)
+                        self.write(address, data)
                     headers += 1
                 self.record(record)
         return self.results

@@ -327,7 +327,7 @@ def test_register_defaults():
     assert (cfg.pic_w, cfg.pic_h) == (3840, 2160)
     assert (cfg.min_qt_log2, cfg.max_bt_log2, cfg.min_bt_log2) == (3, 6, 3)
     assert (cfg.max_eqt_log2, cfg.min_eqt_log2, cfg.max_depth) == (6, 4, 8)
-    assert registers.read(0) == 0x5350_2004
+    assert registers.read(0) == 0x5350_2104
     registers.write(0x0004, 0xFFFF_FFFF)
     assert registers.read(0x0004) == 0x1FF8_1FF8
     registers.write(0x01D4, 0xABC)
@@ -340,6 +340,26 @@ def test_format_errors(table):
     engine.run([ref.cost_record(0, 1) | 7 << 124 | ref.end_record() << 128])
     assert engine.format_errors == 2
     assert engine.results == []
+
+
+def test_status_write_clears_errors_alone(table):
+    records, writes = hand_records(table, 500)
+    reserved = [(ref.KIND_END + 1 + k) << 60 for k in range(10)]
+    engine = Engine(table)
+    engine.run(ref.pack_beats(reserved * 30))
+    assert engine.status() == 255 << 24
+    engine.write(ref.REG_STATUS, 0xFFFF_FFFF)
+    assert engine.status() == 0
+
+    # A clear keyed to the header drops the errors ahead of it, and the
+    # unit then completes under its own settings.
+    cleared = writes + [(0, ref.REG_STATUS | 2, 0)]
+    engine.run(ref.pack_beats(reserved[:3] + records + reserved[:2]), cleared)
+    assert engine.status() == 2 << 24 | 1
+    assert tree_fields(engine.results[0].tree[-1])["cost"] == 503
+    plain = Engine(table)
+    plain.run(ref.pack_beats(records), writes)
+    assert engine.registers.read(ref.REG_PIC_SIZE) == plain.registers.read(ref.REG_PIC_SIZE)
 
 
 def test_headerless_run_counts_once(table):
