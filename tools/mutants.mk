@@ -284,3 +284,68 @@ mutant-bounded: $(foreach mutant,$(MUTANT_CHECKED),$(BOUNDED_DIR)/$(mutant)/boun
 	if [ "$$verdict" = different ]; then echo "mutant $(MUTANT_CAUGHT): different at depth $$depth ($$port), as expected"; \
 	else echo "mutant $(MUTANT_CAUGHT): not found different ($$verdict at depth $$depth)"; failed=1; fi; \
 	exit $$failed
+
+# =============================================================================
+# Faults in the error-count clear
+# =============================================================================
+# Release 1.2.1 added the clear after the sign-off draw was last checked,
+# so each copy below puts one fault of its own into the clear and runs the
+# bench runs of design.json until one fails. Every fault of CLEAR_FAULTS
+# must fail a run, and the unmutated copy must pass them all. The copies
+# of CLEAR_SURVIVORS are run and reported, since no port shows them: a
+# toggle that resets to 1, and an error at the clearing edge counted from
+# 0, which only moves the clearing edge one clk cycle earlier.
+CLEAR_DIR   ?= $(BUILD)/clear_faults
+CLEAR_BENCH := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))' 2>/dev/null)
+CLEAR_RUNS  := $(shell python3 -c 'import json; print("|".join(json.load(open("design.json"))["bench"]["plusargs"]))' 2>/dev/null)
+
+CLEAR_EDIT_T1 := config_sync.v|            clear_toggle <= ~clear_toggle;|            clear_toggle <= clear_toggle;
+CLEAR_EDIT_T2 := config_sync.v|            clear_toggle <= 1'b0;|            clear_toggle <= 1'b1;
+CLEAR_EDIT_S0 := config_sync.v|        clear_seen <= clear_synced;|        clear_seen <= 1'b0;
+CLEAR_EDIT_S1 := config_sync.v|        clear_seen <= clear_synced;|        clear_seen <= 1'b1;
+CLEAR_EDIT_K  := config_sync.v|        clear_seen <= clear_synced;|        clear_seen <= rst ? 1'b0 : clear_synced;
+CLEAR_EDIT_E0 := config_sync.v|    wire error_clear = clear_synced ^ clear_seen;|    wire error_clear = 1'b0;
+CLEAR_EDIT_E1 := config_sync.v|    wire error_clear = clear_synced ^ clear_seen;|    wire error_clear = 1'b1;
+CLEAR_EDIT_EN := config_sync.v|    wire error_clear = clear_synced ^ clear_seen;|    wire error_clear = (clear_synced ^ clear_seen) & received_enable;
+CLEAR_EDIT_G  := config_sync.v|        .enable      (count_event),|        .enable      (count_event & ~error_clear),
+CLEAR_EDIT_P  := config_sync.v|            end else if (format_error && format_errors != 8'hFF) begin|            end\n            if (format_error && format_errors != 8'hFF) begin
+CLEAR_EDIT_A  := config_sync.v|            if (error_clear) begin|            if (error_clear & format_error) begin\n                format_errors <= 8'd1;\n            end else if (error_clear) begin
+CLEAR_EDIT_U  := config_sync.v|            if (unit_done) begin|            if (error_clear) begin\n                units_completed <= 24'd0;\n            end else if (unit_done) begin
+CLEAR_EDIT_R  := reg_block.v|    assign status_clear = start && write && hit_status;|    assign status_clear = start && hit_status;
+CLEAR_EDIT_W  := reg_block.v|    assign status_clear = start && write && hit_status;|    assign status_clear = start && write;
+CLEAR_EDIT_N  := reg_block.v|    assign status_clear = start && write && hit_status;|    assign status_clear = 1'b0;
+CLEAR_EDIT_H  := reg_block.v|    assign status_clear = start && write && hit_status;|    assign status_clear = write && hit_status;
+CLEAR_EDIT_D  := reg_block.v|    wire hit_status   = (word == WORD_STATUS);|    wire hit_status   = (word[1:0] == 2'd3);
+
+CLEAR_FAULTS    := T1 S0 S1 K E0 E1 EN G P U R W N H D
+CLEAR_SURVIVORS := T2 A
+CLEAR_COPIES    := none $(CLEAR_FAULTS) $(CLEAR_SURVIVORS)
+
+.SECONDARY: $(foreach copy,$(CLEAR_COPIES),$(CLEAR_DIR)/$(copy)/verdict)
+.PHONY: clear-faults
+
+# The verdict holds "passed", or "failed" with the run and its first failure
+$(CLEAR_DIR)/%/verdict: $(RTL_FILES) $(CLEAR_BENCH) scripts/text_edit.py
+	rm -rf $(@D) && mkdir -p $(@D)/rtl
+	cp $(RTL_FILES) $(@D)/rtl/
+	$(if $(CLEAR_EDIT_$*),python3 scripts/text_edit.py $(@D)/rtl "$(CLEAR_EDIT_$*)")
+	$(EXTRA_BUILD) --Mdir $(@D)/obj -o bench $(addprefix $(@D)/rtl/,$(notdir $(RTL_FILES))) $(CLEAR_BENCH) \
+	  > $(@D)/build.log 2>&1 || { tail -20 $(@D)/build.log; exit 1; }
+	verdict=passed; runs='$(CLEAR_RUNS)'; IFS='|'; \
+	for args in $$runs; do \
+	  IFS=' '; log=$(@D)/run.$$(echo $$args | tr -d '+' | tr ' =' ',-').log; \
+	  timeout 300 $(@D)/obj/bench +verilator+seed+1 $$args +period_ns=1 > $$log 2>&1; \
+	  if ! grep -q "^BENCH PASS" $$log || grep -q "BENCH FAIL" $$log; then \
+	    verdict="failed $$args: $$(grep -m 1 -E 'FAIL|Error' $$log | cut -c1-140)"; break; \
+	  fi; \
+	done; \
+	echo "$$verdict" > $@
+
+clear-faults: $(foreach copy,$(CLEAR_COPIES),$(CLEAR_DIR)/$(copy)/verdict)
+	@failed=0; \
+	for copy in $(CLEAR_COPIES); do echo "$$copy: $$(cat $(CLEAR_DIR)/$$copy/verdict)"; done; \
+	grep -q "^passed" $(CLEAR_DIR)/none/verdict || { echo "the unmutated copy fails a run"; failed=1; }; \
+	for fault in $(CLEAR_FAULTS); do \
+	  grep -q "^failed" $(CLEAR_DIR)/$$fault/verdict || { echo "fault $$fault: passed every run"; failed=1; }; \
+	done; \
+	exit $$failed
