@@ -25,13 +25,15 @@ own scripts.
 ========================
 
 Every run starts by reading the ID register, which also gives the lane
-count, and fails unless its upper 24 bits read 0x5350_20, the version of
-release 1.2 (Sarissa-PDE Interface, section 5.1). It then writes the case's registers and sets ENABLE in CONTROL
-before it expects any unit to be decided. The testbench compares every
-tree word and every chroma beat, in order, with the case's expected
-files, including the first-of-unit and last-of-unit bits. Inputs change and outputs are
-judged at the falling edge of their clock. In addition every run checks
-the following:
+count, and fails unless its upper 24 bits read 0x5350_21, the version of
+release 1.2.1 (Sarissa-PDE Interface, section 5.1). On the RTL of release
+1.2, which reads 0x5350_2002, all twelve runs fail there. The run then
+writes the case's registers and sets ENABLE in CONTROL before it expects
+any unit to be decided. The testbench compares every tree word and every
+chroma beat, in order, with the case's expected files, including the
+first-of-unit and last-of-unit bits. Inputs change and outputs are judged
+at the falling edge of their clock. In addition every run checks the
+following:
 
 - ``tree_valid`` and ``chroma_valid`` stay high with their data unchanged
   until the transfer, except through a clk reset
@@ -59,8 +61,10 @@ the following:
 
 The unit order checks count records at the edge at which the source sees
 them taken, and they restart after every clk reset. A run passes when its
-last line is ``BENCH PASS``. The sign-off bench check builds and runs all
-twelve in about two minutes.
+last line is ``BENCH PASS``. In the bench run of commit caf96d1
+(2026-12-22) the sign-off bench check took 51 s, of which the twelve runs
+took 5.1 s together (0.9 s for the regs run), against a budget of 40 s for
+the runs.
 
 1.2  Runs
 =========
@@ -106,9 +110,9 @@ seed, which is 1 unless given.
 |                                      | checked and programmed, and ENABLE is set about 29   | decides it differently from the defaults. Each unit  |
 |                                      | us later. Register writes before units 1, 2 and 3    | is decided with its own configuration. Registers     |
 |                                      | are made during the previous unit (section 1.3). The | read back, ID reads the lane count, unmapped         |
-|                                      | source pauses before 5% of beats.                    | addresses read 0, writes to ID and STATUS are        |
-|                                      |                                                      | ignored, field masks (CONTROL included) and address  |
-|                                      |                                                      | bits [1:0] hold.                                     |
+|                                      | source pauses before 5% of beats. Then the clear of  | addresses read 0, writes to ID are ignored, field    |
+|                                      | the format-error count (section 1.7), with its own   | masks (CONTROL included) and address bits [1:0]      |
+|                                      | clk and reg_clk resets.                              | hold. The clear follows section 1.7.                 |
 +--------------------------------------+------------------------------------------------------+------------------------------------------------------+
 | ``+test=clk_reset +case=resets``     | A reset of clk alone, held 6 cycles, while unit 0's  | Held words stay through two edges and ports are      |
 |                                      | tree is half out and unit 1 is being sent, with unit | quiet from the third, registers and ENABLE keep      |
@@ -183,15 +187,19 @@ the whole design and 20 of the control logic. The figures below, with
 every run of section 1.2 passing, come from the sign-off of run 14 for
 release 1.2, of run 12 for release 1.1 and of run 9 for release 1.0.
 Release 1.2 gave the figures and the surviving mutants of release 1.1.
+Those of release 1.2.1 come from the bench run of commit caf96d1 on
+2026-12-22, a sign-off run of the design, testbench, coverage and mutant
+checks alone. Its draw holds the survivors of release 1.2 and no mutant
+in the clear of the format-error count, whose faults section 1.7 covers.
 
-=====================  ====================  ====================  ====================  =========
-Figure                 Release 1.2, run 14   Release 1.1, run 12   Release 1.0, run 9    Limit
-=====================  ====================  ====================  ====================  =========
-Line coverage          99.59% (2,915/2,927)  99.59% (2,915/2,927)  99.86% (2,895/2,899)  90%
-Branch coverage        99.72% (2,157/2,163)  99.72% (2,157/2,163)  99.91% (2,147/2,149)  90%
-Mutants caught         29 of 30 (96.7%)      29 of 30 (96.7%)      29 of 30 (96.7%)      85%
-Control mutants        18 of 20 (90.0%)      18 of 20 (90.0%)      18 of 20 (90.0%)      70%
-=====================  ====================  ====================  ====================  =========
+=====================  ====================  ====================  ====================  ====================  =========
+Figure                 Release 1.2.1         Release 1.2, run 14   Release 1.1, run 12   Release 1.0, run 9    Limit
+=====================  ====================  ====================  ====================  ====================  =========
+Line coverage          99.59% (2,924/2,936)  99.59% (2,915/2,927)  99.59% (2,915/2,927)  99.86% (2,895/2,899)  90%
+Branch coverage        99.72% (2,161/2,167)  99.72% (2,157/2,163)  99.72% (2,157/2,163)  99.91% (2,147/2,149)  90%
+Mutants caught         29 of 30 (96.7%)      29 of 30 (96.7%)      29 of 30 (96.7%)      29 of 30 (96.7%)      85%
+Control mutants        18 of 20 (90.0%)      18 of 20 (90.0%)      18 of 20 (90.0%)      18 of 20 (90.0%)      70%
+=====================  ====================  ====================  ====================  ====================  =========
 
 The uncovered lines are lines 45, 46, 52 and 53 of ``legality_unit.v``,
 the branches that clear the remaining width or height when a unit lies
@@ -289,7 +297,9 @@ is not a proof, and they stay open. Mutant 101 differs only in
 writer's clock gate on while idle, which no port rule reads. The extra
 bench catches it (section 1.6). ``make mutant-bounded`` therefore fails
 on mutant 101, and ``make mutant-proofs`` fails until every survivor is
-proved.
+proved. Neither was run for release 1.2.1. Its register block moved the
+line of control mutant 94 from 82 to 86, and the copy script stops on
+that edit as it stands.
 
 
 1.5  Stale bank words
@@ -332,8 +342,9 @@ cost 5,577, node word 1136 with cost 1,024) failed the edges run at unit
 =================================
 
 The testbench was locked as released in 1.0 until release 1.2, which
-changed it for the exact ID value alone, and release 1.1 changed the
-tree walk. The runs that the change needs in addition form an extra bench
+changed it for the exact ID value alone, and release 1.2.1 changed it for
+its own ID and the clear of section 1.7. Release 1.1 changed the tree
+walk. The runs that the change needs in addition form an extra bench
 (``make extra-bench``): the locked testbench built two-state with
 ``tb/extra/walk_pressure.sv`` bound into its top, which adds stimulus and
 checks but replaces no run. With ``+tree_stall`` it sets the bench's own
@@ -362,6 +373,135 @@ stopped by the queue-overflow assertion in shapes and edges), which the
 independent review of the walk change found (Sarissa-PDE Design Review,
 row T1), and the sign-off's surviving mutant 101 (section 1.4), which
 turns the writer's clock gates on at cycle 43 of the idle run.
+
+
+1.7  Clearing the format-error count
+====================================
+
+Release 1.2.1 clears the format-error count by a write to STATUS
+(Sarissa-PDE Interface, section 5.4). The design check allows twelve
+testbench runs, and all twelve were already in use, so the clear is
+tested at the end of the regs run, after that run's own checks, with the
+configuration of the case's last unit and ENABLE at 1. Format errors are
+made by reserved records (kinds 7, 8, 10, 11 and 13), sent while no unit
+is open, which count 1 each.
+
+The testbench notes the time at which the request of each STATUS write
+rises and the rising reg_clk edge at which its acknowledge rose, half a
+cycle before the testbench sees it high. It also notes the clk edge at
+which each reserved record is taken. A count read after a clear is held
+to two limits:
+
+- it is at most the number of errors taken after the write's request rose
+- once settled, it is at least the number taken more than 4 clk periods
+  after the acknowledge rose, the latest edge at which the clear can act
+
+The upper limit takes an error to be counted less than 7 clk cycles after
+it was taken at the port, which holds while the staging FIFO is empty.
+The interface gives no such latency, and the edge at which the clear
+acts cannot be seen either, so the rule that an error counted at that
+edge is cleared is not checked at the ports. A settled count is one on
+which two reads in a row agree. A clear is read back by a request that
+rises at the first falling edge 12 reg_clk cycles or more after the
+acknowledge rose, and that read must show the clear. Only the first of
+two writes back to back and the writes around a reg_clk reset are not
+read this way. The count before a clear is kept above the upper limit,
+so that an old count cannot pass for a cleared one.
+
+The steps of the sequence are listed below. The write data vary and must
+make no difference, and the address bits [1:0] of the writes are random.
+
++------------------------+------------------------------------------------+------------------------------------------------+
+| Step                   | Stimulus                                       | Checks beyond the limits                       |
++========================+================================================+================================================+
+| Clear at 0 and at 255  | A write at a count of 0, then 280 reserved     | 0, then 255, then 0 at the 12-cycle read, then |
+|                        | records, a write, and 3 more records.          | exactly 3. The units count stays as it was.    |
++------------------------+------------------------------------------------+------------------------------------------------+
+| Other addresses        | Writes to ID, to 0x0014, 0x100C and 0x800F,    | The count is unchanged.                        |
+|                        | and SPLIT_RULES and the last rate register     |                                                |
+|                        | written with the values that they hold.        |                                                |
++------------------------+------------------------------------------------+------------------------------------------------+
+| Streams                | 40 records, one a cycle with the write 0 to 9  | Both limits, at the 12-cycle read and settled. |
+|                        | cycles into the stream, or with gaps before    |                                                |
+|                        | half of the beats, with the write 0 to 15      |                                                |
+|                        | cycles in.                                     |                                                |
++------------------------+------------------------------------------------+------------------------------------------------+
+| Single error           | One record from 20 clk cycles before the       | Both limits. The 11-cycle reads are only       |
+|                        | write's request to 20 after, in steps of one   | counted.                                       |
+|                        | cycle, each offset once with the read at 12    |                                                |
+|                        | cycles and once at 11.                         |                                                |
++------------------------+------------------------------------------------+------------------------------------------------+
+| After a unit           | The case's last unit sent again, and the write | 0 errors, and one more unit, which the         |
+|                        | 0 to 3 reg_clk cycles after its last tree word | 12-cycle read may still miss. The unit is      |
+|                        | is taken, four times.                          | bit-exact under the configuration it had.      |
++------------------------+------------------------------------------------+------------------------------------------------+
+| Back to back           | Two writes, the second raised as the first's   | Both limits, from the second write, with       |
+|                        | acknowledge falls, in a stream of 80 records,  | errors sent between the two clears.            |
+|                        | four times.                                    |                                                |
++------------------------+------------------------------------------------+------------------------------------------------+
+| ENABLE at 0            | ENABLE written 0, a clear, then the last unit  | Cleared both times, no tree word while ENABLE  |
+|                        | sent, its header waiting 5,000 cycles, and a   | is 0, CONTROL reads 0, and the unit is decided |
+|                        | second clear.                                  | once ENABLE is set.                            |
++------------------------+------------------------------------------------+------------------------------------------------+
+| clk reset              | The pin falls 0 to 9 clk cycles after the      | Both limits, exactly 3 after the long reset,   |
+|                        | write's request and is held 6 cycles, with 2   | and the count kept through a reset without a   |
+|                        | records offered in the first cycle after it.   | write.                                         |
+|                        | A write 4 cycles into a reset of 60 cycles,    |                                                |
+|                        | with 3 records after it. Two resets without a  |                                                |
+|                        | write, the toggle at 0 and at 1.               |                                                |
++------------------------+------------------------------------------------+------------------------------------------------+
+| reg_clk reset          | A write raised as the pin falls, and a write   | Both counts 0, every register at its reset     |
+|                        | in the first cycle after the reset. Then a     | value, 5 records count 5. The first read       |
+|                        | reset with the toggle at 1, a read of STATUS   | returns 0, and 4 records count 4.              |
+|                        | in the first cycle after it, and 4 records.    |                                                |
++------------------------+------------------------------------------------+------------------------------------------------+
+
+In the bench run of commit caf96d1 every step passed. One of the 16
+stream counts lay at the lower limit and none at the upper, and none of
+the 40 reads 11 cycles after a clear returned the old count. The write
+raised with the falling reg_rst_n was acknowledged before the reset took
+effect. The testbench cannot show whether a snapshot was crossing when a
+clear acted, because it may not reach inside the design. A probe bound
+into the crossing for one run of the regs test, which is not part of the
+project, counted 130 clears, of which 73 acted while a snapshot request
+was up, and the snapshot with the cleared count was captured at most 9
+reg_clk edges after the acknowledge.
+
+The sign-off draw of release 1.2.1 holds no mutant in the clear, so
+``make clear-faults`` runs the twelve runs on seventeen copies of the RTL
+with one fault each, built by the simulator, until a run fails. It fails
+unless every fault listed as visible fails a run and the unmutated copy
+passes them all. The results on commit caf96d1 are given below. Every
+fault that failed, failed the regs run.
+
+=====  ================================================  ============================================
+Copy   Fault                                             First failure
+=====  ================================================  ============================================
+none   no fault                                          passes all twelve runs
+T1     the toggle never flips                            255 at the 12-cycle read
+T2     the toggle resets to 1                            passes all twelve runs
+S0     the edge register stuck at 0                      3 errors after the clear at 255 read 0
+S1     the edge register stuck at 1                      280 records counted 0
+K      the edge register cleared by the clk reset        count lost in a clk reset without a write
+E0     the clear pulse stuck at 0                        255 at the 12-cycle read
+E1     the clear pulse stuck at 1                        280 records counted 0
+EN     the clear acts only while ENABLE is 1             clear with ENABLE at 0 left 26 errors
+G      the counter's clock gate closed on a clear alone  255 at the 12-cycle read
+P      an error at the clearing edge added to the count  99 errors at the 12-cycle read of a stream
+A      an error at the clearing edge counted from 0      passes all twelve runs
+U      the clear also zeroes the units count             units count 0 after a clear at 0
+R      reads of STATUS clear                             280 records counted 0
+W      every write clears                                writes to other addresses cleared the count
+N      a write to STATUS never clears                    255 at the 12-cycle read
+H      a clear for each cycle of the write's request     settled stream count below the lower limit
+D      STATUS decoded from word bits [1:0] alone         writes to other addresses cleared the count
+=====  ================================================  ============================================
+
+Copies T2 and A cannot be seen at the ports. A toggle that resets to 1
+differs only in its level, and its change at a register reset acts while
+the reset holds the counts. Counting an error at the clearing edge from 0
+gives what a clear one clk cycle earlier would give, which the limits
+allow, since neither that edge nor the ingress latency can be seen.
 
 
 --------------------------------------------------------------------------
@@ -515,6 +655,12 @@ has been seen to fail on the bad input given in the table.
 |                         | clock gates off in the idle run.              | and the sign-off's surviving       |
 |                         |                                               | mutant 101.                        |
 +-------------------------+-----------------------------------------------+------------------------------------+
+| Faults in the clear     | Section 1.7: the twelve runs on seventeen     | Copy T2, which no port shows,      |
+|                         | copies of the RTL with one fault each in the  | listed among the faults that must  |
+|                         | clear of the format-error count. Each fault   | fail.                              |
+|                         | listed as visible must fail a run, and the    |                                    |
+|                         | unmutated copy must pass them all.            |                                    |
++-------------------------+-----------------------------------------------+------------------------------------+
 | Clock report            | Each clock's insertion delay and skew at SS   | The routed database of release 1.0 |
 |                         | and FF, each macro's clock pin against the    | with bank 3's inputs cut in        |
 |                         | registers that launch into it and capture     | memory.                            |
@@ -650,7 +796,8 @@ testbench sees only the ports, and it does not measure the 10-cycle and
 Every check of sections 3 and 4 was run on the routed two-lane layout of
 run 9 (commit 2468efc), which gave SIGNOFF PASS, and all of the project's
 checks passed there except the mutant proofs of section 1.4, which are
-not part of ``make signoff``. Capture mode is simulated for one edge of
+not part of ``make signoff``. The faults in the clear of section 1.7 need
+the RTL alone and were run on commit caf96d1. Capture mode is simulated for one edge of
 each clock and timed by the project's own check only, because it is not
 a mode of the specification's limits. The four-state check judges the
 tree and chroma data only while their valid is high, because those
