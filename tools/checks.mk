@@ -4,6 +4,7 @@
 
 BUILD       ?= build
 PNR_WORK    ?= $(BUILD)/flow
+FINAL_DIR   ?= $(BUILD)/eco
 CHECKS_DIR  ?= $(BUILD)/checks
 CHECK_LEFS  := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
                $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
@@ -13,6 +14,12 @@ CHECK_LEFS  := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
 # The scan script fills in the testbench top and its file list
 SCAN_SIMULATOR := poppy sim -nospecify --seed 1 --threads 4 --top {top} -f {files}
 
+# Under make signoff the checks judge the delivered layout, and otherwise
+# the placed base layout
+ifneq ($(filter signoff,$(MAKECMDGOALS)),)
+CHECK_NETLIST ?= $(FINAL_DIR)/final.v
+CHECK_CHAINS  ?= $(FINAL_DIR)/scan_chains.tsv
+endif
 CHECK_NETLIST ?= $(CHECKS_DIR)/placed.v
 CHECK_CHAINS  ?= $(PNR_WORK)/scan_chains.tsv
 
@@ -74,14 +81,15 @@ slvt-share-fault: $(CHECK_NETLIST)
 # One capture edge of each clock on the routed netlist, after a seeded load,
 # once with the resets released and once with both asserted through the
 # scan bypass. Every flop is compared with its own next state.
-CAPTURE_NETLIST ?= $(PNR_WORK)/final.v
+CAPTURE_NETLIST ?= $(FINAL_DIR)/final.v
+CAPTURE_CHAINS  ?= $(FINAL_DIR)/scan_chains.tsv
 CAPTURE_RUN = SCAN_SIMULATOR='$(SCAN_SIMULATOR)' python3 scripts/scan_capture.py $(CAPTURE_NETLIST) \
-  --chains $(CHECK_CHAINS)
+  --chains $(CAPTURE_CHAINS)
 
 .PHONY: scan-capture scan-capture-faults scan-capture-timing
 
 scan-capture:
-	@for file in $(CAPTURE_NETLIST) $(CHECK_CHAINS); do \
+	@for file in $(CAPTURE_NETLIST) $(CAPTURE_CHAINS); do \
 	  test -r $$file || { echo "$$file is missing"; exit 1; }; \
 	done
 	$(CAPTURE_RUN) --pattern functional --work $(CHECKS_DIR)/scan_capture

@@ -10,6 +10,7 @@ PNR_EXE       ?= $(shell command -v laypnr)
 PNR_NETLIST   ?= build/synth/sarissa.v
 PNR_SDC       ?= constraints/func.sdc
 PNR_WORK      ?= build/flow
+FINAL_DIR     ?= build/eco
 PNR_THREADS   ?= 8
 PNR_RESULTS    = $(PNR_WORK)/results/asap7/sarissa/base
 PNR_REPORTS    = $(PNR_WORK)/reports/asap7/sarissa/base
@@ -94,31 +95,33 @@ $(PNR_WORK)/final.gds $(PNR_WORK)/final.v: $(PNR_WORK)/final.def
 # extraction gave about 7% more wire capacitance than OpenROAD's on the
 # same nets, which read 3 ps better on the thinnest hold path into a
 # staging macro than sign-off did (9.7 against 6.7 ps on release 1.1).
+# The report reads the delivered layout in FINAL_DIR, not the flow's own.
 # CLOCK_REPORT_DB may name a placed DEF, whose wires are estimated.
 REPORT_EXE      ?= $(shell command -v openroad)
-CLOCK_REPORT_DB ?= $(PNR_WORK)/final.def
+CLOCK_REPORT_DB ?= $(FINAL_DIR)/final.def
 
 clock-report:
 	@test -n "$(REPORT_EXE)" || { echo "openroad is not on PATH"; exit 1; }
+	mkdir -p $(FINAL_DIR)
 	for corner in SS FF; do \
 	  CLOCK_REPORT_DB=$(CLOCK_REPORT_DB) CLOCK_REPORT_CORNER=$$corner \
 	  CLOCK_REPORT_SDC=$(PNR_SDC) $(REPORT_EXE) -no_init -no_splash -exit \
-	    scripts/clock_report.tcl > $(PNR_WORK)/clock_report_$$corner.log 2>&1 \
-	    || { tail -5 $(PNR_WORK)/clock_report_$$corner.log; exit 1; }; \
-	  sed -n '/^Clock report at/,$$p' $(PNR_WORK)/clock_report_$$corner.log; \
+	    scripts/clock_report.tcl > $(FINAL_DIR)/clock_report_$$corner.log 2>&1 \
+	    || { tail -5 $(FINAL_DIR)/clock_report_$$corner.log; exit 1; }; \
+	  sed -n '/^Clock report at/,$$p' $(FINAL_DIR)/clock_report_$$corner.log; \
 	done
 
 # ============================================================================
 # Hold into the memories
 # ============================================================================
 
-# The clock report of the routed database at FF in each mode gives the worst
-# hold slack into every macro, which must be at least MEMORY_HOLD_BAR ps.
-# The check is also run at a bar above every figure, where it must fail.
+# The clock report of the delivered layout at FF in each mode gives the
+# worst hold slack into every macro, which must be at least MEMORY_HOLD_BAR
+# ps. The check is also run at a bar above every figure, where it must fail.
 MEMORY_HOLD_BAR     ?= 20
 MEMORY_HOLD_BAD_BAR := 100
 MEMORY_HOLD_MODES   := func shift
-MEMORY_HOLD_LOGS     = $(foreach mode,$(MEMORY_HOLD_MODES),$(PNR_WORK)/memory_hold_$(mode).log)
+MEMORY_HOLD_LOGS     = $(foreach mode,$(MEMORY_HOLD_MODES),$(FINAL_DIR)/memory_hold_$(mode).log)
 
 .PHONY: memory-hold memory-hold-bad
 
@@ -126,12 +129,12 @@ memory-hold: $(MEMORY_HOLD_LOGS)
 	python3 scripts/memory_hold_check.py --bar $(MEMORY_HOLD_BAR) $^
 
 memory-hold-bad: $(MEMORY_HOLD_LOGS)
-	python3 scripts/memory_hold_check.py --bar $(MEMORY_HOLD_BAD_BAR) $^ > $(PNR_WORK)/memory_hold_bad.log; \
-	  status=$$?; tail -3 $(PNR_WORK)/memory_hold_bad.log; test $$status -eq 1
+	python3 scripts/memory_hold_check.py --bar $(MEMORY_HOLD_BAD_BAR) $^ > $(FINAL_DIR)/memory_hold_bad.log; \
+	  status=$$?; tail -3 $(FINAL_DIR)/memory_hold_bad.log; test $$status -eq 1
 
-$(PNR_WORK)/memory_hold_%.log: $(PNR_WORK)/final.def scripts/clock_report.tcl constraints/%.sdc
+$(FINAL_DIR)/memory_hold_%.log: $(FINAL_DIR)/final.def scripts/clock_report.tcl constraints/%.sdc
 	@test -n "$(REPORT_EXE)" || { echo "openroad is not on PATH"; exit 1; }
-	CLOCK_REPORT_DB=$(PNR_WORK)/final.def CLOCK_REPORT_CORNER=FF CLOCK_REPORT_SDC=constraints/$*.sdc \
+	CLOCK_REPORT_DB=$(FINAL_DIR)/final.def CLOCK_REPORT_CORNER=FF CLOCK_REPORT_SDC=constraints/$*.sdc \
 	  $(REPORT_EXE) -no_init -no_splash -exit scripts/clock_report.tcl > $@.tmp 2>&1 \
 	  || { tail -5 $@.tmp; exit 1; }
 	mv $@.tmp $@

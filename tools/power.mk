@@ -5,6 +5,7 @@
 # Included after tools.mk, or run as make -f Makefile -f tools/power.mk TARGET.
 
 POWER_DIR      ?= $(BUILD)/power
+FINAL_DIR      ?= $(BUILD)/eco
 BUSES_DIR      ?= $(BUILD)/buses
 POWER_TIMER    := laypnr -no_init -no_splash -threads 4 -exit
 POWER_SIMULATE := poppy sim --top idle_power --seed 1 --threads 4 -nospecify
@@ -22,13 +23,21 @@ doc-tables: power-report bus-plan-report
 # =============================================================================
 # Idle power
 # =============================================================================
-# The routed netlist is taken with the parasitics that the bus plan check
-# extracts from the routed DEF, and the synthesized netlist, without them,
-# until routing has run. Kit models exist for RVT alone, so the other Vts
-# take models written from Liberty, and the platform model supplies the
-# clock gate.
-POWER_NETLIST ?= $(firstword $(wildcard $(PNR_WORK)/final.v) $(SYNTH_DIR)/sarissa.v)
-POWER_SPEF    ?= $(if $(wildcard $(PNR_WORK)/final.v),$(BUSES_DIR)/run/layout.spef)
+# The delivered netlist is taken with the parasitics that the bus plan
+# check extracts from its DEF, and the synthesized netlist, without them,
+# until the delivered layout exists. Kit models exist for RVT alone, so the
+# other Vts take models written from Liberty, and the platform model
+# supplies the clock gate.
+#
+# Under make signoff the delivered layout is named outright, because on a
+# clean build it does not exist yet when make reads this file.
+ifneq ($(filter signoff,$(MAKECMDGOALS)),)
+POWER_NETLIST ?= $(FINAL_DIR)/final.v
+POWER_SPEF    ?= $(BUSES_DIR)/run/layout.spef
+BUS_DEF       ?= $(FINAL_DIR)/final.def
+endif
+POWER_NETLIST ?= $(firstword $(wildcard $(FINAL_DIR)/final.v) $(SYNTH_DIR)/sarissa.v)
+POWER_SPEF    ?= $(if $(wildcard $(FINAL_DIR)/final.v),$(BUSES_DIR)/run/layout.spef)
 
 POWER_RUN = python3 scripts/idle_power.py --netlist $(POWER_NETLIST) $(if $(POWER_SPEF),--spef $(POWER_SPEF)) \
   --simulate "$(POWER_SIMULATE)" --timer "$(POWER_TIMER)" \
@@ -53,7 +62,7 @@ idle-power-bad: $(POWER_DIR)/cells.v
 # =============================================================================
 # The tables are written whatever the idle check finds, and the target then
 # fails with the check.
-POWER_TABLES = python3 scripts/power_tables.py --database $(PNR_WORK)/final.def --signoff $(SIGNOFF_OUT) \
+POWER_TABLES = python3 scripts/power_tables.py --database $(FINAL_DIR)/final.def --signoff $(SIGNOFF_OUT) \
   --limits signoff/sarissa.limits.toml $(RUN_LABEL)
 
 power-report: $(POWER_DIR)/cells.v $(POWER_SPEF)
@@ -74,7 +83,7 @@ power-report-bad:
 # =============================================================================
 # Bus plan
 # =============================================================================
-BUS_DEF  ?= $(firstword $(wildcard $(PNR_WORK)/final.def) $(PNR_WORK)/placed.def)
+BUS_DEF  ?= $(firstword $(wildcard $(FINAL_DIR)/final.def) $(PNR_WORK)/placed.def)
 BUS_SPEF ?=
 
 BUS_RUN = python3 scripts/bus_plan_check.py $(BUS_DEF) $(if $(BUS_SPEF),--spef $(BUS_SPEF)) --timer "$(POWER_TIMER)"
@@ -89,7 +98,7 @@ bus-plan-report: $(POWER_SPEF)
 
 # The check extracts a routed DEF that comes without parasitics and keeps
 # the result, whatever its verdict.
-$(BUSES_DIR)/run/layout.spef: $(PNR_WORK)/final.def
+$(BUSES_DIR)/run/layout.spef: $(FINAL_DIR)/final.def
 	-$(BUS_RUN) --work $(BUSES_DIR)/run
 	test -s $@
 

@@ -22,12 +22,22 @@ SS_LIB_FLAGS := $(addprefix --lib ,$(SS_LIBS))
 # =============================================================================
 SYNTH_DIR := $(BUILD)/synth
 
+# $(1) output folder, $(2) RTL files
+define synthesize
+rm -rf $(1)/stages $(1)/sarissa.v
+mkdir -p $(1)
+gatesyn tools/synth.tcl $(1) constraints/func.sdc $(2) \
+  > $(1)/synth.log 2>&1 || { tail -30 $(1)/synth.log; exit 1; }
+grep -E "FLOW-04[0-2]|PROOF-001" $(1)/synth.log || true
+endef
+
 $(SYNTH_DIR)/sarissa.v: $(STAMPS)/synth.sha
-	rm -rf $(SYNTH_DIR)/stages $@
-	mkdir -p $(SYNTH_DIR)
-	gatesyn tools/synth.tcl $(SYNTH_DIR) constraints/func.sdc $(RTL_FILES) \
-	  > $(SYNTH_DIR)/synth.log 2>&1 || { tail -30 $(SYNTH_DIR)/synth.log; exit 1; }
-	grep -E "FLOW-04[0-2]|PROOF-001" $(SYNTH_DIR)/synth.log || true
+	$(call synthesize,$(SYNTH_DIR),$(RTL_FILES))
+
+# Release 1.2's RTL, from which the base layout of its metal-only changes
+# is built
+$(BASE_SYNTH_DIR)/sarissa.v: $(STAMPS)/base_synth.sha
+	$(call synthesize,$(BASE_SYNTH_DIR),$(BASE_RTL_FILES))
 
 # =============================================================================
 # Equivalence
@@ -69,7 +79,9 @@ $(BUILD)/eq/synth/pass: $(SYNTH_DIR)/sarissa.v $(STAMPS)/rtl_files.sha
 	touch $@
 
 # Placed netlist against the RTL. Scan is compared in functional mode, with
-# the scan outputs taken off both designs.
+# the scan outputs taken off both designs. The placed layout is the base of
+# release 1.2, so it is compared with that release's RTL, and the hints come
+# from its synthesis.
 PLACED_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
                $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
                $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
@@ -82,12 +94,12 @@ $(BUILD)/eq/place/net.v: $(PNR_WORK)/placed.def
 	  || { tail -20 $(@D)/write_netlist.log; exit 1; }
 	test -s $@
 
-$(BUILD)/eq/place/pass: $(BUILD)/eq/place/net.v $(SYNTH_DIR)/sarissa.v $(STAMPS)/rtl_files.sha
+$(BUILD)/eq/place/pass: $(BUILD)/eq/place/net.v $(BASE_SYNTH_DIR)/sarissa.v $(STAMPS)/base_synth.sha
 	rm -rf $(@D)/in $(@D)/pass && mkdir -p $(@D)/in
 	gatesyn ref --top sarissa $(SS_LIB_FLAGS) --remove-port scan_out --findings $(@D)/in/ref.found \
-	  -o $(@D)/in/ref.v $(RTL_FILES) > $(@D)/ref.log 2>&1 || { tail -20 $(@D)/ref.log; exit 1; }
+	  -o $(@D)/in/ref.v $(BASE_RTL_FILES) > $(@D)/ref.log 2>&1 || { tail -20 $(@D)/ref.log; exit 1; }
 	python3 - $(@D)/net.v $(@D)/in/net.v <<< "$$remove_scan_out"
-	cp -r $(SYNTH_DIR)/stages $(@D)/in/stages
+	cp -r $(BASE_SYNTH_DIR)/stages $(@D)/in/stages
 	{ echo "$$equivalence_job"; echo "golden_x: $(call golden_x,$(@D)/in/ref.found)"; \
 	  echo "constants: {scan_en: 0}"; } > $(@D)/job.yaml
 	cd $$(realpath $(@D)) && eqcheck --config job.yaml > run.log 2>&1; \
@@ -153,8 +165,8 @@ $(RESETX_DIR)/netlist.pass: $(SYNTH_DIR)/sarissa.v $(RESETX_DIR)/cells.v $(STAMP
 
 # The routed netlist holds the scan flops, so the check runs with the scan
 # inputs at the values the bench holds them to in functional mode.
-$(RESETX_DIR)/final.pass: $(PNR_WORK)/final.v $(RESETX_DIR)/cells.v $(STAMPS)/resetx.sha
-	$(SIMULATE) -nospecify $(RESETX_DIR)/cells.v $(RESETX_KIT) $(PNR_WORK)/final.v \
+$(RESETX_DIR)/final.pass: $(FINAL_DIR)/final.v $(RESETX_DIR)/cells.v $(STAMPS)/resetx.sha
+	$(SIMULATE) -nospecify $(RESETX_DIR)/cells.v $(RESETX_KIT) $(FINAL_DIR)/final.v \
 	  $(SIM_MODELS) $(RESETX_BENCH) > $(@D)/final.log 2>&1; \
 	  status=$$?; grep -m 12 RESETX $(@D)/final.log; test $$status -eq 0
 	grep -q "RESETX PASS" $(@D)/final.log

@@ -8,15 +8,17 @@
 
 VIEWS_DIR     ?= $(BUILD)/views
 VIEWS_WORK     = $(VIEWS_DIR)/work
-VIEWS_DB      ?= $(PNR_RESULTS)/6_final.odb
+FINAL_DIR     ?= $(BUILD)/eco
+VIEWS_DB      ?= $(FINAL_DIR)/final.odb
 VIEWS_CORNERS  = SS TT FF
 VIEWS_MODES    = func shift
 VIEWS_MODELS   = $(addprefix views-model-,$(VIEWS_CORNERS))
 VIEWS_RUN      = $(PNR_EXE) -no_init -no_splash -exit flow/views.tcl
 
-# The routed layout is only read here.  The views do not depend on the
-# flow's targets, so that a change of settings never starts the flow again.
-VIEWS_LAYOUT   = $(VIEWS_DB) $(PNR_WORK)/final.v $(PNR_WORK)/final.gds
+# The delivered layout in FINAL_DIR is only read here.  The views do not
+# depend on its targets, so that a change of settings never starts the
+# flow or the change on it again.
+VIEWS_LAYOUT   = $(VIEWS_DB) $(FINAL_DIR)/final.v $(FINAL_DIR)/final.gds
 
 .PHONY: views views-prepare views-layout views-sdc views-models $(VIEWS_MODELS)
 
@@ -36,8 +38,8 @@ views-prepare:
 # ============================================================================
 
 views-layout: views-prepare
-	cp $(PNR_WORK)/final.gds $(VIEWS_DIR)/sarissa.gds
-	cp $(PNR_WORK)/final.v $(VIEWS_DIR)/sarissa.v
+	cp $(FINAL_DIR)/final.gds $(VIEWS_DIR)/sarissa.gds
+	cp $(FINAL_DIR)/final.v $(VIEWS_DIR)/sarissa.v
 	VIEWS_DB=$(VIEWS_DB) VIEWS_KIND=abstract VIEWS_OUTPUT=$(VIEWS_DIR)/sarissa.lef \
 	  $(VIEWS_RUN) > $(VIEWS_WORK)/abstract.log 2>&1 \
 	  || { tail -20 $(VIEWS_WORK)/abstract.log; exit 1; }
@@ -79,7 +81,7 @@ $(VIEWS_MODELS): views-model-%: views-prepare
 # VIEWS_CHECK_DIR.  Like the views, they never start the flow.
 VIEWS_CHECK_DIR     ?= $(BUILD)/views_check
 VIEWS_CHECK_CORNERS ?= SS TT FF
-VIEWS_CHECK_DEF     ?= $(PNR_WORK)/final.def
+VIEWS_CHECK_DEF     ?= $(FINAL_DIR)/final.def
 VIEWS_CHECK_TIMING   = $(addprefix views-timing-,$(VIEWS_CHECK_CORNERS))
 VIEWS_PYTHON        ?= $(or $(PYTHON_EXE),python3)
 
@@ -186,9 +188,10 @@ views-abstract-bad:
 # RTL the proof ends undecided, which fails the target.
 EQ_FINAL_DIR     = $(VIEWS_CHECK_DIR)/eq_final
 EQ_FINAL_NETLIST ?= $(VIEWS_DIR)/sarissa.v
+EQ_FINAL_STAGES  ?= $(SYNTH_DIR)/stages
 
 eq-final:
-	@for file in $(EQ_FINAL_NETLIST) $(SYNTH_DIR)/sarissa.v; do \
+	@for file in $(EQ_FINAL_NETLIST) $(EQ_FINAL_STAGES); do \
 	  test -r $$file || { echo "$$file is missing"; exit 1; }; \
 	done
 	rm -rf $(EQ_FINAL_DIR) && mkdir -p $(EQ_FINAL_DIR)/in
@@ -196,7 +199,7 @@ eq-final:
 	  -o $(EQ_FINAL_DIR)/in/ref.v $(RTL_FILES) > $(EQ_FINAL_DIR)/ref.log 2>&1 \
 	  || { tail -20 $(EQ_FINAL_DIR)/ref.log; exit 1; }
 	python3 - $(EQ_FINAL_NETLIST) $(EQ_FINAL_DIR)/in/net.v <<< "$$remove_scan_out"
-	cp -r $(SYNTH_DIR)/stages $(EQ_FINAL_DIR)/in/stages
+	cp -r $(EQ_FINAL_STAGES) $(EQ_FINAL_DIR)/in/stages
 	{ echo "$$equivalence_job"; echo "golden_x: $(call golden_x,$(EQ_FINAL_DIR)/in/ref.found)"; \
 	  echo "constants: {scan_en: 0}"; } > $(EQ_FINAL_DIR)/job.yaml
 	cd $$(realpath $(EQ_FINAL_DIR)) && eqcheck --config job.yaml > run.log 2>&1; \
