@@ -11,11 +11,32 @@ RESULTS := $(BUILD)/ci/results
 # A fresh clone has no build folder, and a link may point at a missing one
 $(shell if [ -L $(BUILD) ]; then mkdir -p "$$(readlink $(BUILD))"; else mkdir -p $(BUILD); fi)
 
+# Installed flow and PDK, where the environment names none
+export FLOW_HOME := $(or $(FLOW_HOME),/opt/orfs/flow)
+export PDK_ROOT  := $(or $(PDK_ROOT),/opt/pdk)
+
+ifeq ($(wildcard $(FLOW_HOME)/Makefile),)
+$(error FLOW_HOME is $(FLOW_HOME), which holds no Makefile: set it to the flow folder of OpenROAD-flow-scripts)
+endif
+
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
 ifeq ($(strip $(RTL_FILES)),)
 RTL_FILES := $(sort $(wildcard rtl/*.v))
 endif
 SIM_MODELS := $(sort $(wildcard sim/*.v))
+
+# Release 1.2.1 is a change of metal on the layout of release 1.2. The flow
+# builds that base layout from release 1.2's RTL, and the change writes the
+# delivered layout into FINAL_DIR.
+BASE_DIR        := $(BUILD)/base
+BASE_RTL_DIR    := $(BASE_DIR)/rtl
+BASE_RTL_FILES  := $(patsubst rtl/%,$(BASE_RTL_DIR)/%,$(RTL_FILES))
+BASE_RTL_PATCH  := eco/status_clear.patch
+BASE_RTL_DIGEST := eco/base_rtl_release_1_2.sha256
+BASE_SYNTH_DIR  := $(BASE_DIR)/synth
+BASE_DEF_DIGEST := flow/base_def_release_1_2.sha256
+FINAL_DIR       ?= $(BUILD)/eco
+
 # The view and picture scripts only read the routed layout
 FLOW_FILES := $(filter-out flow/views.tcl flow/picture.tcl,$(sort $(wildcard flow/*.tcl))) flow/config.mk tools/pnr.mk
 TOOL_FILES := tools/tools.mk tools/synth.tcl
@@ -50,12 +71,18 @@ $(eval $(call content_stamp,cases,$(sort $(wildcard model/*.py))))
 $(eval $(call content_stamp,rtl_files,$(RTL_FILES)))
 $(eval $(call content_stamp,tools,$(TOOL_FILES)))
 $(eval $(call content_stamp,synth,$(RTL_FILES) constraints/func.sdc $(TOOL_FILES)))
+$(eval $(call content_stamp,base_rtl,$(sort $(wildcard rtl/*.v)) $(BASE_RTL_PATCH) $(BASE_RTL_DIGEST)))
+$(eval $(call content_stamp,base_synth,$(BASE_RTL_FILES) constraints/func.sdc $(TOOL_FILES)))
 $(eval $(call content_stamp,place,$(FLOW_FILES) constraints/func.sdc constraints/shift.sdc))
 $(eval $(call content_stamp,resetx,$(RTL_FILES) $(SIM_MODELS) scripts/reset_x_check.sv scripts/reset_x_check.py $(TOOL_FILES)))
 $(eval $(call content_stamp,early,$(wildcard signoff/*.toml) design.json constraints/func.sdc constraints/shift.sdc))
 
+# The base stamp hashes files that the base RTL rule writes
+$(STAMPS)/base_synth.sha: $(BASE_DIR)/rtl.pass
+
 # The flow reruns on a change of content in its settings, not of their dates
-PNR_WORK ?= $(BUILD)/flow
+PNR_WORK    ?= $(BUILD)/flow
+PNR_NETLIST ?= $(BASE_SYNTH_DIR)/sarissa.v
 override PNR_SETTINGS = $(STAMPS)/place.sha
 
 include tools/tools.mk
@@ -65,6 +92,7 @@ include tools/views.mk
 include tools/mutants.mk
 include tools/trace.mk
 include tools/extra.mk
+include tools/eco.mk
 
 # =============================================================================
 # Sources
@@ -80,6 +108,86 @@ cases: $(STAMPS)/cases.done
 $(STAMPS)/cases.done: $(STAMPS)/cases.sha
 	python3 model/make_cases.py --out tests/cases
 	touch $@
+
+# =============================================================================
+# Base of release 1.2
+# =============================================================================
+# The base RTL is rtl/ with the patch of release 1.2.1 taken out. Every file
+# must then match the digest of release 1.2, and no file may be missing or
+# added.
+.PHONY: base-rtl base-rtl-bad base-synth base-def base-def-bad
+
+# $(1) folder of RTL files
+define base_rtl_check
+diff <(sed -n 's/^[0-9a-f]\{64\}  //p' $(BASE_RTL_DIGEST) | sort) <(ls $(1) | sort) \
+  || { echo "FAIL $(1) does not hold the files of release 1.2"; exit 1; }; \
+sed -n '/^[0-9a-f]\{64\}  /p' $(BASE_RTL_DIGEST) | ( cd $(1) && sha256sum --check --strict ) \
+  || { echo "FAIL $(1) is not the RTL of release 1.2"; exit 1; }
+endef
+
+base-rtl: $(BASE_DIR)/rtl.pass
+
+$(BASE_DIR)/rtl.pass: $(STAMPS)/base_rtl.sha
+	rm -rf $(BASE_RTL_DIR) $@ && mkdir -p $(BASE_RTL_DIR)
+	cp rtl/*.v $(BASE_RTL_DIR)/
+	patch --batch --reverse --strip=2 --fuzz=0 --no-backup-if-mismatch --reject-file=- \
+	  --directory=$(BASE_RTL_DIR) < $(BASE_RTL_PATCH)
+	$(call base_rtl_check,$(BASE_RTL_DIR))
+	touch $@
+
+# One character of the ID constant changed in a copy
+BASE_RTL_BAD_DIR := $(BASE_DIR)/rtl-bad
+
+base-rtl-bad: $(BASE_DIR)/rtl.pass
+	rm -rf $(BASE_RTL_BAD_DIR) && cp -r $(BASE_RTL_DIR) $(BASE_RTL_BAD_DIR)
+	sed -i "s/16'h5350/16'h5351/" $(BASE_RTL_BAD_DIR)/reg_block.v
+	! cmp -s $(BASE_RTL_DIR)/reg_block.v $(BASE_RTL_BAD_DIR)/reg_block.v
+	( $(call base_rtl_check,$(BASE_RTL_BAD_DIR)) ) > $(BASE_DIR)/rtl-bad.log 2>&1; \
+	  status=$$?; cat $(BASE_DIR)/rtl-bad.log; test $$status -eq 1
+	grep -qx "reg_block.v: FAILED" $(BASE_DIR)/rtl-bad.log
+
+base-synth: $(BASE_SYNTH_DIR)/sarissa.v
+
+# The routed DEF of the base must equal that of release 1.2 byte for byte.
+# The flow repeats exactly only at the thread count of release 1.2
+# (PNR_THREADS, 8).
+# $(1) DEF file
+define base_def_check
+expected=$$(sed -n 's/^\([0-9a-f]\{64\}\)  .*/\1/p' $(BASE_DEF_DIGEST)); \
+actual=$$(sha256sum < $(1) | cut -c1-64); \
+test $$(echo $$expected | wc -w) -eq 1 || { echo "FAIL $(BASE_DEF_DIGEST) holds no single digest"; exit 1; }; \
+echo "$(1): sha256 $$actual"; \
+test "$$actual" = "$$expected" || { echo "FAIL $(1) is not the routed DEF of release 1.2 ($$expected)"; exit 1; }; \
+echo "$(1) is the routed DEF of release 1.2"
+endef
+
+BASE_DEF_PASS := $(BASE_DIR)/def.pass
+
+base-def: $(BASE_DEF_PASS)
+
+$(BASE_DEF_PASS): $(PNR_WORK)/final.def $(BASE_DEF_DIGEST)
+	@$(call base_def_check,$<)
+	touch $@
+
+# One placement coordinate moved by one database unit in a copy
+BASE_DEF_BAD := $(BASE_DIR)/moved.def
+
+define move_placement
+import re, sys
+text = open(sys.argv[1]).read()
+moved = re.sub(r"PLACED \( (\d+) ", lambda match: "PLACED ( %d " % (int(match.group(1)) + 1), text, count=1)
+if moved == text:
+    sys.exit("no placed component in " + sys.argv[1])
+open(sys.argv[2], "w").write(moved)
+endef
+export move_placement
+
+base-def-bad: $(PNR_WORK)/final.def
+	mkdir -p $(BASE_DIR)
+	python3 - $< $(BASE_DEF_BAD) <<< "$$move_placement"
+	( $(call base_def_check,$(BASE_DEF_BAD)) ) > $(BASE_DIR)/moved.log 2>&1; \
+	  status=$$?; cat $(BASE_DIR)/moved.log; test $$status -eq 1
+	grep -q "^FAIL $(BASE_DEF_BAD) is not the routed DEF" $(BASE_DIR)/moved.log
 
 # =============================================================================
 # Tests
@@ -196,7 +304,7 @@ resetx: $(RESETX_DIR)/rtl.pass $(RESETX_DIR)/bad.pass $(RESETX_DIR)/netlist.pass
 # =============================================================================
 # Independent steps run side by side. Each writes its log to build/ci/results,
 # and a step that cannot run counts as failed.
-CI_STEPS := pytest bench extra synth place eq early floorplan resetx
+CI_STEPS := pytest bench extra synth eq-synth base place eq early floorplan resetx
 CI_JOBS  ?= 4
 
 ci:
@@ -228,7 +336,9 @@ $(eval $(call ci_step,pytest,python3 -m pytest -q tests,))
 $(eval $(call ci_step,bench,{ signoff run signoff/sarissa.toml -j 4 --only lock$(comma)design$(comma)bench$(comma)mutants && python3 scripts/deep_tree_check.py 'build/signoff/sarissa/bench/run.test=shapes$(comma)case=shapes.log'; },))
 $(eval $(call ci_step,extra,$(STEP_MAKE) extra-bench extra-bench-faults,))
 $(eval $(call ci_step,synth,$(STEP_MAKE) synth,))
-$(eval $(call ci_step,place,$(STEP_MAKE) place check-placed,synth))
+$(eval $(call ci_step,eq-synth,$(STEP_MAKE) eq-synth,synth))
+$(eval $(call ci_step,base,$(STEP_MAKE) base-rtl base-rtl-bad base-synth,))
+$(eval $(call ci_step,place,$(STEP_MAKE) place check-placed,base))
 $(eval $(call ci_step,eq,$(STEP_MAKE) eq,place))
 $(eval $(call ci_step,early,$(STEP_MAKE) early,place))
 $(eval $(call ci_step,floorplan,$(STEP_MAKE) check-floorplan floorplan-ceiling-bad,place))
@@ -246,14 +356,14 @@ DOC_PICTURE   ?= doc/images/units.png
 DOC_BAD_DIR   := $(BUILD)/doc/layout-bad
 DOC_MACRO_LEFS = $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
 DOC_CELL_LEFS  = $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
-DOC_TABLES     = python3 scripts/layout_tables.py --def $(PNR_WORK)/final.def \
+DOC_TABLES     = python3 scripts/layout_tables.py --def $(FINAL_DIR)/final.def \
                  --abstract $(VIEWS_DIR)/sarissa.lef $(addprefix --macro-lef ,$(DOC_MACRO_LEFS))
 
 .PHONY: doc-layout doc-layout-bad
 
 doc-layout:
 	$(DOC_TABLES) --sources signoff/power_sources.toml --run "$(DOC_RUN)" --out $(DOC_GENERATED)
-	python3 scripts/unit_picture.py --def $(PNR_WORK)/final.def \
+	python3 scripts/unit_picture.py --def $(FINAL_DIR)/final.def \
 	  $(addprefix --lef ,$(DOC_CELL_LEFS) $(DOC_MACRO_LEFS)) \
 	  --title "sarissa, final.def of $(DOC_RUN), standard cells by unit" --out $(DOC_PICTURE) \
 	  --table $(DOC_GENERATED)/outline_units.rst --run "$(DOC_RUN)"
@@ -430,10 +540,10 @@ base-layers-write:
 # =============================================================================
 # Sign-off
 # =============================================================================
-# The netlist checks judge the routed netlist here, not the placed one.
+# The own checks judge the delivered layout in FINAL_DIR, which the change
+# of metal writes from the base layout.
 # SIGNOFF_ARGS=--record renews runs/signoff.csv after a change of figures.
-signoff: CHECK_NETLIST = $(PNR_WORK)/final.v
-signoff: $(PNR_WORK)/final.def $(PNR_WORK)/final.gds views views-check eq resetx $(RESETX_DIR)/final.pass check-floorplan checks scan-capture-timing bus-plan idle-power \
+signoff: $(FINAL_DIR)/final.def $(FINAL_DIR)/final.gds views views-check eq resetx $(RESETX_DIR)/final.pass check-floorplan checks scan-capture-timing bus-plan idle-power \
          pins-check pins-check-bad deep-tree-bad floorplan-ceiling-bad extra-bench extra-bench-faults \
          spares-check spares-check-bad revision-check revision-check-bad revision-check-restrap \
          memory-hold memory-hold-bad \
@@ -442,4 +552,5 @@ signoff: $(PNR_WORK)/final.def $(PNR_WORK)/final.gds views views-check eq resetx
 	python3 scripts/deep_tree_check.py '$(DEEP_TREE_LOG)'
 
 clean:
-	rm -rf $(BUILD)/synth $(BUILD)/eq $(BUILD)/resetx $(BUILD)/ci $(BUILD)/spares $(BUILD)/revision $(BUILD)/base-layers
+	rm -rf $(BUILD)/synth $(BUILD)/eq $(BUILD)/resetx $(BUILD)/ci $(BUILD)/spares $(BUILD)/revision $(BUILD)/base-layers \
+	  $(BASE_DIR)
