@@ -41,8 +41,9 @@ PLACED_STATES = {"PLACED", "FIXED", "COVER"}
 TURNED = {"E", "W", "FE", "FW"}
 ORIENTS = {"N", "S", "E", "W", "FN", "FS", "FE", "FW"}
 
-RULES = ["name", "kind", "master", "group", "status", "chain", "tie", "open input",
+RULES = ["name", "kind", "master", "group", "status", "chain", "taken", "tie", "open input",
          "input", "output", "tie net", "clock net", "coverage"]
+TAKEN_COLUMNS = ["instance", "master", "group", "function"]
 SHOWN_CELLS = 5
 LIST_COLUMNS = ["instance", "kind", "master", "group", "x_um", "y_um", "orient",
                 "centre_x_um", "centre_y_um"]
@@ -246,6 +247,24 @@ def read_nets(text, bounds, special):
     return nets
 
 
+def read_ports(text, bounds):
+    ports = {}
+    if bounds is None:
+        return ports
+    for start, stop in statements(text, bounds["start"], bounds["end"]):
+        words = text[start:stop - 1].split()
+        if len(words) < 2 or words[0] != "-":
+            raise InputError(f"unparsed pin: {' '.join(words)[:120]}")
+        direction = "INPUT"
+        for index, word in enumerate(words[:-1]):
+            if word == "DIRECTION":
+                direction = words[index + 1]
+        ports[words[1]] = direction
+    if len(ports) != bounds["count"]:
+        raise InputError(f"PINS announces {bounds['count']} but holds {len(ports)}")
+    return ports
+
+
 def read_def(path):
     if not os.path.isfile(path):
         raise InputError(f"no DEF at {path}")
@@ -258,6 +277,7 @@ def read_def(path):
         "COMPONENTS":  section_bounds(text, "COMPONENTS"),
         "NETS":        section_bounds(text, "NETS"),
         "SPECIALNETS": section_bounds(text, "SPECIALNETS", required=False),
+        "PINS":        section_bounds(text, "PINS", required=False),
     }
     readable = text
     for bounds in sections.values():
@@ -276,6 +296,7 @@ def read_def(path):
         "sections": sections,
         "components": read_components(readable, sections["COMPONENTS"]),
         "nets": nets,
+        "ports": read_ports(readable, sections["PINS"]),
     }
 
 
@@ -303,6 +324,32 @@ def read_chains(path):
 
 
 # ============================================================================
+# Spares taken by a metal-only change
+# ============================================================================
+
+def read_taken(path):
+    if not os.path.isfile(path):
+        raise InputError(f"no list of taken spares at {path}")
+    with open(path) as handle:
+        rows = [line.rstrip("\n").split("\t") for line in handle if line.strip()]
+    if not rows or any(column not in rows[0] for column in TAKEN_COLUMNS):
+        raise InputError(f"{path} has no header with the columns {', '.join(TAKEN_COLUMNS)}")
+    header = rows[0]
+    taken = {}
+    for number, fields in enumerate(rows[1:], 2):
+        if len(fields) != len(header):
+            raise InputError(f"{path} line {number} has {len(fields)} fields, not {len(header)}")
+        row = dict(zip(header, fields))
+        if not all(row[column].strip() for column in TAKEN_COLUMNS):
+            raise InputError(f"{path} line {number} has an empty field")
+        if row["instance"] in taken:
+            raise InputError(f"{path} names {row['instance']} twice")
+        row["line"] = number
+        taken[row["instance"]] = row
+    return {"path": path, "header": header, "rows": taken}
+
+
+# ============================================================================
 # Checks
 # ============================================================================
 
@@ -323,12 +370,19 @@ def coverage_message(count, reach):
     return f"{count} cells lie farther than {reach:g} um from every full group"
 
 
+def unnamed_message(name, wired):
+    pins = ", ".join(f"{pin} on net {net_name}" for pin, net_name in wired)
+    return f"taken spare not named by the change: {name} ({pins})"
+
+
 class Check:
-    def __init__(self, design, masters, chains, reach):
+    def __init__(self, design, masters, chains, reach, taken=None):
         self.design = design
         self.masters = masters
         self.chains = chains
         self.reach = reach
+        self.taken = taken
+        self.taken_names = set(taken["rows"]) if taken else set()
         self.failures = {rule: [] for rule in RULES}
         self.details = []
 
@@ -350,6 +404,7 @@ class Check:
         if not self.spares:
             raise InputError("the DEF holds no spare cell")
         self.sort_spares()
+        self.check_taken_list()
         self.check_status_and_chains()
         self.map_pins()
         self.check_pins()
@@ -398,13 +453,34 @@ class Check:
             if all(components[members[kind]]["master"] == KIND_MASTERS[kind] for kind in members):
                 self.full_groups.append(group)
 
+    # Each named spare must exist as listed. A group with a taken cell no
+    # longer counts for the reach.
+    def check_taken_list(self):
+        components = self.design["components"]
+        self.taken_groups = set()
+        for name, row in sorted(self.taken["rows"].items() if self.taken else ()):
+            where = f"{os.path.basename(self.taken['path'])} line {row['line']}"
+            if name not in self.role:
+                self.fail("taken", f"{name} ({where}) is no spare cell of the DEF")
+                continue
+            kind_of, group, _ = self.role[name]
+            if row["master"] != components[name]["master"]:
+                self.fail("taken", f"{name} is {components[name]['master']}, "
+                                   f"the list says {row['master']} ({where})")
+            label = group if kind_of == "group" else "strap"
+            if row["group"].lstrip("0") != label.lstrip("0"):
+                self.fail("taken", f"{name} belongs to group {label}, the list says {row['group']} ({where})")
+            if kind_of == "group":
+                self.taken_groups.add(group)
+        self.intact_groups = [group for group in self.full_groups if group not in self.taken_groups]
+
     def check_status_and_chains(self):
         components = self.design["components"]
         for name in self.spares:
             status = components[name]["status"]
             if status != "FIXED":
                 self.fail("status", f"{name} is {status}, not FIXED")
-        chained = {unescape(name): name for name in self.spares}
+        chained = {unescape(name): name for name in self.spares if name not in self.taken_names}
         for instance, chain in sorted(self.chains.items()):
             if instance in chained:
                 self.fail("chain", f"{chained[instance]} is in scan chain {chain}")
@@ -436,38 +512,111 @@ class Check:
             label += " (clock net)"
         return label
 
+    def pin_direction(self, instance, pin):
+        if instance == "PIN":
+            return {"INPUT": "OUTPUT", "OUTPUT": "INPUT"}.get(self.design["ports"].get(pin), "INOUT")
+        component = self.design["components"].get(instance)
+        if component is None:
+            raise InputError(f"a net names {instance}, which is no component")
+        entry = self.masters[component["master"]]["pins"].get(pin)
+        if entry is None:
+            raise InputError(f"{instance} ({component['master']}) has no pin {pin}")
+        return entry["direction"]
+
+    # Drivers and loads as seen from inside the block: an input port drives
+    def net_ends(self, net_name, leave_out):
+        drivers, loads = [], []
+        for instance, pin in self.design["nets"][net_name]["pins"]:
+            if instance == "*" or (instance, pin) == leave_out:
+                continue
+            direction = self.pin_direction(instance, pin)
+            if direction in ("OUTPUT", "INOUT"):
+                drivers.append((instance, pin))
+            if direction != "OUTPUT":
+                loads.append((instance, pin))
+        return drivers, loads
+
+    # Pins on a net that is no tie net and holds other pins as well
+    def functional_pins(self, name):
+        wired = []
+        for pin in sorted(self.signal_pins(name)):
+            on = self.pin_nets.get((name, pin), [])
+            for net_name in on:
+                if not TIE_NET.match(net_name) and len(self.design["nets"][net_name]["pins"]) > 1:
+                    wired.append((pin, net_name))
+        return wired
+
     def check_pins(self):
-        nets = self.design["nets"]
         for name in self.spares:
             if name not in self.role:
                 continue
-            kind_of, group, kind = self.role[name]
-            for pin, direction in sorted(self.signal_pins(name).items()):
-                on = self.pin_nets.get((name, pin), [])
-                if len(on) > 1:
-                    self.fail("input" if direction == "INPUT" else "output",
-                              f"{name} {pin} is on {len(on)} nets: "
-                              + ", ".join(self.net_label(net_name) for net_name in sorted(on)))
-                    continue
-                net_name = on[0] if on else None
-                if kind_of == "group" and kind in TIE_SIDES and direction != "INPUT":
-                    wanted = f"spare_{group}_{TIE_SIDES[kind]}"
-                    if net_name != wanted:
-                        where = self.net_label(net_name) if net_name else "no net"
-                        self.fail("tie", f"{name} {pin} is on {where}, not on {wanted}")
-                elif direction == "INPUT":
-                    ties = (f"spare_{group}_high", f"spare_{group}_low")
-                    if kind_of != "group":
-                        self.fail("input", f"{name} {pin} is an input of a strap spare")
-                    elif net_name is None:
-                        self.fail("open input", f"{name} {pin} is on no net")
-                    elif net_name not in ties:
-                        self.fail("input", f"{name} {pin} is on {self.net_label(net_name)}, "
-                                           f"not on a tie net of group {group}")
-                # An output alone on a net of its own drives nothing, so it counts as open
-                elif net_name is not None and len(nets[net_name]["pins"]) > 1:
-                    self.fail("output", f"{name} {pin} drives {self.net_label(net_name)} "
-                                        f"with {len(nets[net_name]['pins']) - 1} other pins")
+            if name in self.taken_names:
+                self.check_taken_pins(name)
+                continue
+            wired = self.functional_pins(name)
+            if self.taken is not None and wired:
+                self.fail("taken", unnamed_message(name, wired))
+                continue
+            self.check_tied_pins(name)
+
+    def check_taken_pins(self, name):
+        if not self.functional_pins(name):
+            state = "unused" if self.role[name][2] in TIE_SIDES else "tied"
+            self.fail("taken", f"{name} is named by the change but still {state}")
+            return
+        for pin, direction in sorted(self.signal_pins(name).items()):
+            on = self.pin_nets.get((name, pin), [])
+            if len(on) > 1:
+                self.fail("input" if direction == "INPUT" else "output",
+                          f"{name} {pin} is on {len(on)} nets: "
+                          + ", ".join(self.net_label(net_name) for net_name in sorted(on)))
+                continue
+            net_name = on[0] if on else None
+            if net_name is None:
+                if direction == "INPUT":
+                    self.fail("open input", f"{name} {pin} is on no net")
+                else:
+                    self.fail("taken", f"taken {name} {pin} drives no load")
+                continue
+            if TIE_NET.match(net_name):
+                self.fail("taken", f"taken {name} {pin} is still on tie net {net_name}")
+                continue
+            drivers, loads = self.net_ends(net_name, (name, pin))
+            if direction == "INPUT" and len(drivers) != 1:
+                count = "nothing drives" if not drivers else f"{len(drivers)} pins drive"
+                self.fail("taken", f"taken {name} {pin} is on {self.net_label(net_name)}, which {count}")
+            elif direction != "INPUT" and not loads:
+                self.fail("taken", f"taken {name} {pin} drives {self.net_label(net_name)} with no load")
+
+    def check_tied_pins(self, name):
+        nets = self.design["nets"]
+        kind_of, group, kind = self.role[name]
+        for pin, direction in sorted(self.signal_pins(name).items()):
+            on = self.pin_nets.get((name, pin), [])
+            if len(on) > 1:
+                self.fail("input" if direction == "INPUT" else "output",
+                          f"{name} {pin} is on {len(on)} nets: "
+                          + ", ".join(self.net_label(net_name) for net_name in sorted(on)))
+                continue
+            net_name = on[0] if on else None
+            if kind_of == "group" and kind in TIE_SIDES and direction != "INPUT":
+                wanted = f"spare_{group}_{TIE_SIDES[kind]}"
+                if net_name != wanted:
+                    where = self.net_label(net_name) if net_name else "no net"
+                    self.fail("tie", f"{name} {pin} is on {where}, not on {wanted}")
+            elif direction == "INPUT":
+                ties = (f"spare_{group}_high", f"spare_{group}_low")
+                if kind_of != "group":
+                    self.fail("input", f"{name} {pin} is an input of a strap spare")
+                elif net_name is None:
+                    self.fail("open input", f"{name} {pin} is on no net")
+                elif net_name not in ties:
+                    self.fail("input", f"{name} {pin} is on {self.net_label(net_name)}, "
+                                       f"not on a tie net of group {group}")
+            # An output alone on a net of its own drives nothing, so it counts as open
+            elif net_name is not None and len(nets[net_name]["pins"]) > 1:
+                self.fail("output", f"{name} {pin} drives {self.net_label(net_name)} "
+                                    f"with {len(nets[net_name]['pins']) - 1} other pins")
 
     def check_tie_nets(self):
         for net_name, net in sorted(self.design["nets"].items()):
@@ -482,6 +631,9 @@ class Check:
                 self.fail("tie net", f"{net_name} belongs to no group")
                 continue
             owner = "tiehi" if side == "high" else "tielo"
+            if members.get(owner) in self.taken_names and \
+                    not any(instance == members[owner] for instance, _ in net["pins"]):
+                self.fail("tie net", f"{net_name} lost its driver, {members[owner]}, to the change")
             for instance, pin in net["pins"]:
                 role = self.role.get(instance)
                 if instance == "PIN":
@@ -503,7 +655,7 @@ class Check:
         components = self.design["components"]
         units = self.design["units"]
         self.centres = {}
-        for group in self.full_groups:
+        for group in self.intact_groups:
             boxes = []
             for name in self.groups[group].values():
                 component = components[name]
@@ -564,7 +716,8 @@ class Check:
             if nearest[0] > self.worst[0]:
                 self.worst = (nearest[0], name, nearest[1])
 
-        if uncovered:
+        # After a change the reach is a figure for the next one, not a bar
+        if uncovered and self.taken is None:
             self.fail("coverage", coverage_message(len(uncovered), reach))
             uncovered.sort(key=lambda entry: (-entry[0], entry[1]))
             for distance, name, cx, cy, group in uncovered[:SHOWN_CELLS]:
@@ -604,16 +757,32 @@ class Check:
             worst = f"no full group, {cell}"
         else:
             worst = f"{distance:.2f} um, {cell} to group {group}"
+        full = f"{len(self.intact_groups)} of {len(self.groups)}"
+        if self.taken is not None:
+            full += f", {len(self.taken_groups)} with taken cells"
         figures = [
-            ("full groups", f"{len(self.full_groups)} of {len(self.groups)}"),
+            ("full groups", full),
             ("spare cells", f"{len(self.spares)} ({grouped} in groups, {len(self.straps)} straps)"),
             ("spare area", f"{self.spare_area:.3f} um2"),
             ("cell area", f"{self.cell_area:.3f} um2 without fill and tap cells"),
             ("spare share", f"{share:.2f} %"),
-            ("worst distance", worst),
-            ("reach limit", f"{self.reach:g} um"),
-            ("failures", f"{self.failure_count()}"),
         ]
+        if self.taken is None:
+            figures += [("worst distance", worst), ("reach limit", f"{self.reach:g} um")]
+        else:
+            named = sorted(self.taken_names)
+            straps = sum(1 for name in named if self.role.get(name, ("",))[0] == "strap")
+            groups = sorted(self.taken_groups)
+            listed = ", ".join(groups[:-1]) + " and " + groups[-1] if len(groups) > 1 else "".join(groups)
+            figures.append(("taken spares", f"{len(named)} named by the change ({len(named) - straps} "
+                                            f"in group{'s' if len(groups) > 1 else ''} {listed or 'none'}, "
+                                            f"{straps} strap tie{'' if straps == 1 else 's'})"))
+            if cell is None or group is None:
+                left = f"no full group is left ({worst})"
+            else:
+                left = f"farthest placed cell {distance:.2f} um from a full group ({cell}, group {group})"
+            figures.append(("reach left", left))
+        figures.append(("failures", f"{self.failure_count()}"))
         for label, value in figures:
             print(f"{label:<16}{value}")
 
@@ -677,6 +846,8 @@ def write_edited(design, path, removals, replacements, counts):
 # Full group that alone covers the most cells
 def fault_group(check, path):
     design = check.design
+    if check.taken is not None:
+        raise InputError("with --taken the reach is a figure, so a removed group fails nothing")
     ranked = sorted(check.alone.items(), key=lambda entry: (-entry[1], entry[0]))
     if not ranked or ranked[0][1] == 0:
         raise InputError("no full group alone covers a cell, so no removal can fail coverage")
@@ -701,7 +872,9 @@ def fault_group(check, path):
 def fault_open(check, path):
     design = check.design
     text = design["text"]
-    group = check.full_groups[0]
+    if not check.intact_groups:
+        raise InputError("no full group is left")
+    group = check.intact_groups[0]
     for kind, _ in SPARE_KINDS:
         if kind in TIE_SIDES:
             continue
@@ -722,6 +895,24 @@ def fault_open(check, path):
     raise InputError(f"group {group} has no input on a tie net")
 
 
+# First spare of the list left out
+def fault_dropped(check, path):
+    if check.taken is None or not check.taken["rows"]:
+        raise InputError("the dropped fault needs a --taken list with at least one spare")
+    rows = sorted(check.taken["rows"].values(), key=lambda row: row["line"])
+    name = rows[0]["instance"]
+    header = check.taken["header"]
+    folder = os.path.dirname(path)
+    if folder:
+        os.makedirs(folder, exist_ok=True)
+    with open(path, "w") as handle:
+        handle.write("\t".join(header) + "\n")
+        for row in rows[1:]:
+            handle.write("\t".join(row[column] for column in header) + "\n")
+    print(f"dropped {name} from {check.taken['path']}")
+    print(f"expect: FAIL taken: {unnamed_message(name, check.functional_pins(name))}")
+
+
 # ============================================================================
 # Main
 # ============================================================================
@@ -731,13 +922,16 @@ def main():
     parser.add_argument("--def", dest="def_path", required=True, help="routed DEF")
     parser.add_argument("--lef", action="append", required=True, help="tech, cell or macro LEF")
     parser.add_argument("--chains", required=True, help="scan chain map of the flow")
+    parser.add_argument("--taken", help="spares taken by a metal-only change (instance, master, "
+                                        "group, function)")
     parser.add_argument("--list", help="spare list to write when the check passes")
     parser.add_argument("--reach", type=float, default=25.0,
                         help="largest distance in um from a cell to a full group")
     parser.add_argument("--limit", type=int, default=20, help="failures shown per rule")
-    parser.add_argument("--fault", choices=["group", "open"],
-                        help="write a faulty copy of a passing DEF instead of checking")
-    parser.add_argument("--out", help="faulty DEF to write")
+    parser.add_argument("--fault", choices=["group", "open", "dropped"],
+                        help="write a faulty copy of a passing DEF, or of its taken list, "
+                             "instead of checking")
+    parser.add_argument("--out", help="faulty DEF or taken list to write")
     arguments = parser.parse_args()
     if arguments.reach <= 0:
         parser.error("--reach must be positive")
@@ -747,8 +941,9 @@ def main():
     try:
         masters = read_lefs(arguments.lef)
         chains = read_chains(arguments.chains)
+        taken = read_taken(arguments.taken) if arguments.taken else None
         design = read_def(arguments.def_path)
-        check = Check(design, masters, chains, arguments.reach)
+        check = Check(design, masters, chains, arguments.reach, taken)
         check.run()
     except (InputError, OSError, UnicodeDecodeError, ValueError, IndexError, KeyError) as error:
         print(f"cannot check: {error}")
@@ -756,6 +951,8 @@ def main():
         return 2
 
     print(f"spare check of {arguments.def_path}")
+    if taken:
+        print(f"taken spares from {arguments.taken}")
     check.report(arguments.limit)
 
     if arguments.fault:
@@ -766,8 +963,10 @@ def main():
         try:
             if arguments.fault == "group":
                 fault_group(check, arguments.out)
-            else:
+            elif arguments.fault == "open":
                 fault_open(check, arguments.out)
+            else:
+                fault_dropped(check, arguments.out)
         except (InputError, OSError) as error:
             print(f"cannot make a fault: {error}")
             print("FAIL")
