@@ -23,6 +23,8 @@ HELD_INPUTS = {"scan_en": 1, "scan_mode": 1, "rst_n": 1, "reg_rst_n": 1}
 TESTBENCH_TOP = "scan_shift_tb"
 DONE_MARK = "SCAN_SHIFT_DONE"
 SPARE_FLOP = re.compile(r"^\\?spare_\d+_flop\d$")
+SPARE_TIE_NET = re.compile(r"^spare_\d+_(high|low)$")
+TAKEN_LIST = "spares_taken.tsv"
 
 
 class CannotRun(Exception):
@@ -326,11 +328,66 @@ def read_chain_map(path):
     return result
 
 
+# ============================================================================
+# Spares taken by a metal-only change
+# ============================================================================
+
+def read_taken(path):
+    with open(path) as source:
+        header = source.readline().rstrip("\n").split("\t")
+        if "instance" not in header:
+            raise CannotRun(f"{path}: expected a header with an instance column")
+        column = header.index("instance")
+        names = set()
+        for line_number, line in enumerate(source, 2):
+            if not line.strip():
+                continue
+            fields = line.rstrip("\n").split("\t")
+            if len(fields) != len(header):
+                raise CannotRun(f"{path} line {line_number} has {len(fields)} fields, not {len(header)}")
+            names.add(fields[column].replace("\\", ""))
+    return names
+
+
+def change_evidence(top, chains):
+    """Names a spare flop that is chained or wired, which marks the netlist
+    and map as those of a metal-only change, or returns None."""
+    for rows in chains.values():
+        for _, name, _, _ in rows:
+            if SPARE_FLOP.match(name):
+                return f"the chain map lists spare flop {name}"
+    for name, (cell, pins) in sorted(top.instances.items()):
+        if SPARE_FLOP.match(name):
+            for pin, net in sorted(pins.items()):
+                if net is not None and not SPARE_TIE_NET.match(net):
+                    return f"spare flop {name} has {pin} on net {net}"
+    return None
+
+
+def drop_taken_flop(chains, taken, target):
+    """Writes a chain map with the first taken spare flop left out of its
+    chain. Returns the changed map, the flop and its chain."""
+    for chain, rows in sorted(chains.items()):
+        for index, dropped in enumerate(rows):
+            if dropped[1] not in taken:
+                continue
+            kept = rows[:index] + rows[index + 1:]
+            changed = dict(chains)
+            changed[chain] = [(position,) + row[1:] for position, row in enumerate(kept)]
+            with open(target, "w") as out:
+                out.write("chain\tposition\tinstance\tclock\tedge\n")
+                for number, map_rows in sorted(changed.items()):
+                    for row in map_rows:
+                        out.write("\t".join(map(str, (number,) + row)) + "\n")
+            return changed, dropped[1], chain
+    raise CannotRun("no taken spare flop is on a chain, so none can be left out")
+
+
 def flop_edge(cell):
     return "L" if base_cell(cell).startswith(("SDFL", "DFFL")) else "H"
 
 
-def check_structure(top, outputs, chains, max_length):
+def check_structure(top, outputs, chains, max_length, taken=frozenset()):
     """Checks the stitched netlist against the chain map.  Returns the faults
     and, for each chain, the inverting stages between scan_in and scan_out."""
     faults = []
@@ -344,14 +401,21 @@ def check_structure(top, outputs, chains, max_length):
     if sorted(chains) != list(range(len(scan_in_bits))):
         faults.append(f"the map lists chains {min(chains)} to {max(chains)} "
                       f"({len(chains)}), the netlist has {len(scan_in_bits)} scan inputs")
-    # Spare flops have clock, data and scan pins tied, and the spare-cell
-    # check holds them to that
+    # Untaken spare flops have clock, data and scan pins tied, and the
+    # spare-cell check holds them to that. A taken one is a register.
     mapped = {row[1] for rows in chains.values() for row in rows}
+    untaken = {name for name in top.instances
+               if SPARE_FLOP.match(name) and name.replace("\\", "") not in taken}
+    for name in sorted(untaken):
+        wired = [f"{pin} on {net}" for pin, net in sorted(top.instances[name][1].items())
+                 if net is not None and not SPARE_TIE_NET.match(net)]
+        if wired:
+            faults.append(f"spare flop {name} is wired ({', '.join(wired)}) but not named as taken")
     unmapped = [name for name, (cell, _) in top.instances.items()
-                if is_flop(cell) and name.replace("\\", "") not in mapped
-                and not SPARE_FLOP.match(name)]
+                if is_flop(cell) and name.replace("\\", "") not in mapped and name not in untaken]
     for name in unmapped[:10]:
-        faults.append(f"flop {name} ({top.instances[name][0]}) is on no chain")
+        label = "taken spare flop" if name.replace("\\", "") in taken else "flop"
+        faults.append(f"{label} {name} ({top.instances[name][0]}) is on no chain")
     if len(unmapped) > 10:
         faults.append(f"{len(unmapped) - 10} more flops are on no chain")
 
@@ -643,9 +707,22 @@ def run(args):
     os.makedirs(work, exist_ok=True)
     chains = read_chain_map(args.chains)
 
+    # The list beside the chain map is read unless another is given
+    beside = os.path.join(os.path.dirname(os.path.abspath(args.chains)), TAKEN_LIST)
+    taken_path = args.taken or (beside if os.path.isfile(beside) else None)
+    taken = read_taken(taken_path) if taken_path else None
+    if taken_path:
+        print(f"taken spares: {len(taken)} named in {taken_path}")
+
     netlist = args.netlist
     broken = []
-    if args.fault:
+    if args.fault == "taken":
+        if taken is None:
+            raise CannotRun(f"the taken fault needs a list of taken spares, and none is at {beside}")
+        target = os.path.join(work, "faulty_chains.tsv")
+        chains, dropped, chain = drop_taken_flop(chains, taken, target)
+        print(f"faulty chain map {target}: taken spare flop {dropped} left out of chain {chain}")
+    elif args.fault:
         netlist = os.path.join(work, f"faulty_{args.fault}.v")
         broken = write_faulty_copy(args.netlist, chains, args.fault, netlist)
         print(f"faulty copy {netlist}: chains {', '.join(map(str, broken))} broken by {args.fault}")
@@ -659,7 +736,11 @@ def run(args):
            if VT_SUFFIX.search(cell)}
     model_files, outputs = cell_models(args.cell_models, vts, work)
 
-    faults, inverting = check_structure(top, outputs, chains, args.max_length)
+    evidence = change_evidence(top, chains)
+    if evidence and taken is None:
+        raise CannotRun(f"{evidence}, so the chains are those of a metal-only change, and no list "
+                        f"of taken spares is at {beside}")
+    faults, inverting = check_structure(top, outputs, chains, args.max_length, taken or frozenset())
     for fault in faults[:40]:
         print(f"structure: {fault}")
     if len(faults) > 40:
@@ -725,8 +806,11 @@ def main():
     parser.add_argument("--period", type=float, default=10.0, help="shift clock period in ns")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--timeout", type=int, default=600, help="simulation limit in seconds")
-    parser.add_argument("--fault", choices=("swap", "skip"),
-                        help="check a copy with two chains crossed or one stage skipped")
+    parser.add_argument("--taken", help="spares taken by a metal-only change; by default "
+                        f"{TAKEN_LIST} beside the chain map, if it is there")
+    parser.add_argument("--fault", choices=("swap", "skip", "taken"),
+                        help="check a copy with two chains crossed or one stage skipped, or a "
+                             "chain map with one taken spare flop left out")
     parser.add_argument("--structure-only", action="store_true")
     args = parser.parse_args()
     try:

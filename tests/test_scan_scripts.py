@@ -69,11 +69,31 @@ def write_case(folder, netlist=SMALL_NETLIST, chains=SMALL_CHAINS):
     return netlist_path, map_path
 
 
-def run_scan(folder, *options):
-    netlist, chains = write_case(folder)
+def run_scan(folder, *options, netlist=SMALL_NETLIST, chains=SMALL_CHAINS):
+    netlist, chains = write_case(folder, netlist, chains)
     command = [sys.executable, SCAN_SHIFT, str(netlist), "--chains", str(chains),
                "--work", str(folder / "work"), "--margin", "40", *options]
     return subprocess.run(command, capture_output=True, text=True, timeout=300)
+
+
+# A metal-only change takes spare flop 0 of group 00 as a reg_clk register
+# between the two flops of chain 1. Spare flop 1 stays tied.
+TAKEN_NETLIST = SMALL_NETLIST.replace(
+    " wire r1;\n", " wire r1;\n wire taken_q;\n wire spare_00_low;\n").replace(
+    ".D(r0), .SE(scan_en), .SI(r0), .QN(r1)", ".D(r0), .SE(scan_en), .SI(taken_q), .QN(r1)").replace(
+    "endmodule", """ SDFHx1_ASAP7_75t_R spare_00_flop0 (.CLK(reg_clk), .D(data), .SE(scan_en), .SI(r0), .QN(taken_q));
+ SDFHx1_ASAP7_75t_R spare_00_flop1 (.CLK(spare_00_low), .D(spare_00_low), .SE(spare_00_low), .SI(spare_00_low));
+ TIELOx1_ASAP7_75t_R spare_00_tielo (.L(spare_00_low));
+endmodule""")
+
+TAKEN_CHAINS = SMALL_CHAINS[:4] + [(1, 1, "spare_00_flop0", "reg_clk"),
+                                   (1, 2, "u_regs.held[1]$_DFF_P_", "reg_clk")]
+
+
+def write_taken(folder, names):
+    rows = ["instance\tmaster\tgroup\tfunction"]
+    rows += [f"{name}\tSDFHx1_ASAP7_75t_R\t00\tstatus_hold" for name in names]
+    (folder / "spares_taken.tsv").write_text("\n".join(rows) + "\n")
 
 
 # ============================================================================
@@ -128,6 +148,39 @@ def test_scan_enable_not_from_port_fails(tmp_path):
                             capture_output=True, text=True, timeout=60)
     assert result.returncode == 1
     assert "SE of u_regs.held[1]$_DFF_P_ comes from nothing (1'b1), not port scan_en" in result.stdout
+
+
+# ============================================================================
+# Spare flops taken by a change
+# ============================================================================
+
+def test_taken_flop_in_chain_passes(tmp_path):
+    write_taken(tmp_path, ["spare_00_flop0"])
+    result = run_scan(tmp_path, netlist=TAKEN_NETLIST, chains=TAKEN_CHAINS)
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert "scan shift PASS: 2 chains (1 on clk, 1 on reg_clk), lengths 3 to 3, 6 flops" in result.stdout
+
+
+def test_taken_flop_left_out_fails(tmp_path):
+    write_taken(tmp_path, ["spare_00_flop0"])
+    result = run_scan(tmp_path, "--fault", "taken", netlist=TAKEN_NETLIST, chains=TAKEN_CHAINS)
+    assert result.returncode == 1, result.stdout + result.stderr
+    assert "taken spare flop spare_00_flop0 (SDFHx1_ASAP7_75t_R) is on no chain" in result.stdout
+    assert "FAIL: follows scan_in after 3 stages, inverted" in result.stdout
+
+
+def test_change_without_taken_list_cannot_run(tmp_path):
+    result = run_scan(tmp_path, "--structure-only", netlist=TAKEN_NETLIST, chains=TAKEN_CHAINS)
+    assert result.returncode == 2, result.stdout
+    assert "the chain map lists spare flop spare_00_flop0" in result.stdout
+
+
+def test_wired_spare_flop_not_named_fails(tmp_path):
+    write_taken(tmp_path, [])
+    result = run_scan(tmp_path, "--structure-only", netlist=TAKEN_NETLIST, chains=SMALL_CHAINS)
+    assert result.returncode == 1, result.stdout
+    assert "spare flop spare_00_flop0 is wired (CLK on reg_clk, D on data, QN on taken_q, " \
+           "SE on scan_en, SI on r0) but not named as taken" in result.stdout
 
 
 # ============================================================================
