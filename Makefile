@@ -433,47 +433,80 @@ floorplan-ceiling-bad: $(PNR_WORK)/placed.def
 	grep -q "^FAIL utilization ceiling" $(CEILING_DIR)/check.log
 
 # =============================================================================
-# Release 1.2 checks
+# Release 1.2 and 1.2.1 checks
 # =============================================================================
-# Spare groups of the routed layout, their ties and their reach. The faulty
-# copies are made from a DEF that passes the check.
-SPARES_DIR    := $(BUILD)/spares
-SPARES_DEF    ?= $(PNR_WORK)/final.def
-SPARES_FAULTS := group open
-SPARES_CHECK   = python3 scripts/spare_check.py $(addprefix --lef ,$(CHECK_LEFS)) --chains $(CHECK_CHAINS)
+# Spare groups of the delivered layout, their ties and their reach. Release
+# 1.2.1 names the spares that its change of metal takes. Those must be wired
+# to driven nets and loads, every other spare must stay tied, and the reach
+# of the groups left whole is reported for a later change rather than held
+# to 25 um. With SPARES_TAKEN empty the check judges release 1.2 as before.
+# The faulty copies are made from a DEF and list that pass the check.
+SPARES_DIR     := $(BUILD)/spares
+SPARES_DEF     ?= $(FINAL_DIR)/final.def
+SPARES_NETLIST ?= $(FINAL_DIR)/final.v
+SPARES_CHAINS  ?= $(FINAL_DIR)/scan_chains.tsv
+SPARES_TAKEN   ?= $(FINAL_DIR)/spares_taken.tsv
+SPARES_FAULTS   = $(if $(SPARES_TAKEN),open dropped,group open)
+SPARES_RUN      = python3 scripts/spare_check.py $(addprefix --lef ,$(CHECK_LEFS)) --chains $(SPARES_CHAINS)
+SPARES_CHECK    = $(SPARES_RUN) $(addprefix --taken ,$(SPARES_TAKEN))
 
-# The four metal revision straps of the ID register must be tie cells of the
-# release's metal revision, fixed in the routed database, each reaching the
-# D pin of its read data register.
-REVISION_METAL := 0x0
-REVISION_DIR   := $(BUILD)/revision
-REVISION_FAULT := 1
-REVISION_LEFS   = $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
-                  $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
-REVISION_CHECK  = python3 scripts/revision_check.py $(addprefix --lef ,$(REVISION_LEFS))
+# The four metal revision straps of the ID register must give the release's
+# metal revision, each bit by a fixed tie cell, its strap or the spare tie
+# beside it, that reaches the D pin of its read data register. Release 1.2.1
+# moves bit 0 to its spare tie and reads 0x1, where release 1.2 read 0x0.
+REVISION_METAL   := 0x1
+REVISION_BASE    := 0x0
+REVISION_DIR     := $(BUILD)/revision
+REVISION_FAULT   := 1
+REVISION_NETLIST ?= $(FINAL_DIR)/final.v
+REVISION_DEF     ?= $(FINAL_DIR)/final.def
+REVISION_LEFS     = $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+                    $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+REVISION_CHECK    = python3 scripts/revision_check.py $(addprefix --lef ,$(REVISION_LEFS))
 
-.PHONY: spares-check spares-check-bad views-spares revision-check revision-check-bad \
-        revision-check-restrap
+.PHONY: spares-check spares-check-bad views-spares scan-shift-taken-bad revision-check \
+        revision-check-bad revision-check-restrap
 
 ifneq ($(filter signoff,$(MAKECMDGOALS)),)
-spares-check spares-check-bad revision-check revision-check-bad revision-check-restrap: $(PNR_WORK)/final.def
+spares-check spares-check-bad scan-shift-taken-bad revision-check revision-check-bad \
+revision-check-restrap: $(FINAL_DIR)/final.def
 endif
+
+signoff: scan-shift-taken-bad
 
 spares-check:
 	$(SPARES_CHECK) --def $(SPARES_DEF)
 
-# One whole group removed, and one spare input left open
+# One spare input left open, and one taken spare dropped from the list (with
+# no list, one whole group removed)
 spares-check-bad:
 	mkdir -p $(SPARES_DIR)
 	for fault in $(SPARES_FAULTS); do \
-	  $(SPARES_CHECK) --def $(SPARES_DEF) --fault $$fault --out $(SPARES_DIR)/$$fault.def \
+	  if [ $$fault = dropped ]; then \
+	    copy=$(SPARES_DIR)/dropped.tsv; inputs="--def $(SPARES_DEF) --taken $$copy"; \
+	  else \
+	    copy=$(SPARES_DIR)/$$fault.def; inputs="--def $$copy $(addprefix --taken ,$(SPARES_TAKEN))"; \
+	  fi; \
+	  $(SPARES_CHECK) --def $(SPARES_DEF) --fault $$fault --out $$copy \
 	    > $(SPARES_DIR)/$$fault.fault || { tail -5 $(SPARES_DIR)/$$fault.fault; exit 1; }; \
 	  expected=$$(sed -n 's/^expect: //p' $(SPARES_DIR)/$$fault.fault); \
-	  $(SPARES_CHECK) --def $(SPARES_DIR)/$$fault.def > $(SPARES_DIR)/$$fault.log; \
+	  $(SPARES_RUN) $$inputs > $(SPARES_DIR)/$$fault.log; \
 	  status=$$?; grep -E "^FAIL|^failures" $(SPARES_DIR)/$$fault.log | head -4; \
 	  test $$status -eq 1 && test -n "$$expected" && grep -qxF -- "$$expected" $(SPARES_DIR)/$$fault.log \
 	    || { echo "the $$fault fault was not caught"; exit 1; }; \
 	done
+
+# A taken spare flop left out of its chain in a copy of the chain map must
+# fail the full-scan rule and the shift simulation
+scan-shift-taken-bad:
+	mkdir -p $(SPARES_DIR)
+	SCAN_SIMULATOR='$(SCAN_SIMULATOR)' python3 scripts/scan_shift.py $(SPARES_NETLIST) \
+	  --chains $(SPARES_CHAINS) $(addprefix --taken ,$(SPARES_TAKEN)) --fault taken \
+	  --work $(SPARES_DIR)/scan_shift_taken > $(SPARES_DIR)/scan_shift_taken.log 2>&1; \
+	  status=$$?; grep -E "^faulty|^structure|FAIL|CANNOT" $(SPARES_DIR)/scan_shift_taken.log | head -6; \
+	  test $$status -eq 1
+	grep -q "^structure: taken spare flop .* is on no chain" $(SPARES_DIR)/scan_shift_taken.log
+	grep -q "^ *[0-9]* .* FAIL: follows" $(SPARES_DIR)/scan_shift_taken.log
 
 # The hand-off list is written after views-prepare has emptied the folder
 views-spares: views-prepare
@@ -483,26 +516,32 @@ views: views-spares
 
 # Straps of the routed netlist
 revision-check:
-	$(REVISION_CHECK) --metal-revision $(REVISION_METAL) --def $(PNR_WORK)/final.def $(PNR_WORK)/final.v
+	$(REVISION_CHECK) --metal-revision $(REVISION_METAL) --def $(REVISION_DEF) $(REVISION_NETLIST)
 
-# One strap moved onto a net of its own, away from the read logic
+# One strap moved onto a net of its own, away from the read logic, and the
+# netlist judged at release 1.2's metal revision, where the moved bit 0 must
+# fail on the spare tie that now drives it
 revision-check-bad:
 	mkdir -p $(REVISION_DIR)
-	$(REVISION_CHECK) --fault $(REVISION_FAULT) --out $(REVISION_DIR)/open_strap.v $(PNR_WORK)/final.v
-	$(REVISION_CHECK) --metal-revision $(REVISION_METAL) --def $(PNR_WORK)/final.def \
+	$(REVISION_CHECK) --fault $(REVISION_FAULT) --out $(REVISION_DIR)/open_strap.v $(REVISION_NETLIST)
+	$(REVISION_CHECK) --metal-revision $(REVISION_METAL) --def $(REVISION_DEF) \
 	  $(REVISION_DIR)/open_strap.v > $(REVISION_DIR)/open_strap.log; \
 	  status=$$?; cat $(REVISION_DIR)/open_strap.log; test $$status -eq 1
 	grep -q '^FAIL bit $(REVISION_FAULT) .*: net revision_fault_open .* not the D pin' $(REVISION_DIR)/open_strap.log
+	$(REVISION_CHECK) --metal-revision $(REVISION_BASE) --def $(REVISION_DEF) \
+	  $(REVISION_NETLIST) > $(REVISION_DIR)/base_revision.log; \
+	  status=$$?; cat $(REVISION_DIR)/base_revision.log; test $$status -eq 1
+	grep -q '^FAIL bit 0 .*spare_strap0_tiehi .*a tie to 1' $(REVISION_DIR)/base_revision.log
 
-# Bit 1 moved to its spare neighbour, as a metal-only change would wire it:
-# the copy must pass at metal revision 0x2 and fail at the release's own
+# Bit 1 moved to its spare neighbour as well, as a second change would wire
+# it: the copy must pass at metal revision 0x3 and fail at the release's own
 REVISION_RESTRAP := 1
-REVISION_MOVED   := 0x2
+REVISION_MOVED   := 0x3
 
 revision-check-restrap:
 	mkdir -p $(REVISION_DIR)
-	$(REVISION_CHECK) --restrap $(REVISION_RESTRAP) --out $(REVISION_DIR)/restrap.v $(PNR_WORK)/final.v
-	$(REVISION_CHECK) --metal-revision $(REVISION_MOVED) --def $(PNR_WORK)/final.def $(REVISION_DIR)/restrap.v
+	$(REVISION_CHECK) --restrap $(REVISION_RESTRAP) --out $(REVISION_DIR)/restrap.v $(REVISION_NETLIST)
+	$(REVISION_CHECK) --metal-revision $(REVISION_MOVED) --def $(REVISION_DEF) $(REVISION_DIR)/restrap.v
 	$(REVISION_CHECK) --metal-revision $(REVISION_METAL) $(REVISION_DIR)/restrap.v > $(REVISION_DIR)/restrap.log; \
 	  status=$$?; tail -2 $(REVISION_DIR)/restrap.log; test $$status -eq 1
 	grep -q '^FAIL bit $(REVISION_RESTRAP) .*spare_strap$(REVISION_RESTRAP)_tiehi .*a tie to 1' $(REVISION_DIR)/restrap.log
@@ -512,6 +551,7 @@ revision-check-restrap:
 # later GDS is checked against it.
 BASE_LAYERS_DIGEST := flow/base_layers_release_1_2.tsv
 BASE_LAYERS_DIR    := $(BUILD)/base-layers
+BASE_LAYERS_GDS    ?= $(FINAL_DIR)/final.gds
 BASE_LAYERS_CELL   ?= u_decision_core.u_node_walker.u_clock_gate.u_icg
 BASE_LAYERS_JOBS   ?= 4
 BASE_LAYERS         = $(or $(PYTHON_EXE),python3) scripts/base_layers.py --jobs $(BASE_LAYERS_JOBS)
@@ -519,17 +559,17 @@ BASE_LAYERS         = $(or $(PYTHON_EXE),python3) scripts/base_layers.py --jobs 
 .PHONY: base-layers base-layers-bad base-layers-write
 
 ifneq ($(filter signoff,$(MAKECMDGOALS)),)
-base-layers base-layers-bad: $(PNR_WORK)/final.gds
+base-layers base-layers-bad: $(BASE_LAYERS_GDS)
 endif
 
 base-layers:
-	$(BASE_LAYERS) --check $(BASE_LAYERS_DIGEST) $(PNR_WORK)/final.gds
+	$(BASE_LAYERS) --check $(BASE_LAYERS_DIGEST) $(BASE_LAYERS_GDS)
 
 # One standard cell moved by one site
 base-layers-bad:
 	mkdir -p $(BASE_LAYERS_DIR)
 	$(BASE_LAYERS) --move-cell $(BASE_LAYERS_CELL) --by 0.054 --out $(BASE_LAYERS_DIR)/moved.gds \
-	  $(PNR_WORK)/final.gds
+	  $(BASE_LAYERS_GDS)
 	$(BASE_LAYERS) --check $(BASE_LAYERS_DIGEST) $(BASE_LAYERS_DIR)/moved.gds > $(BASE_LAYERS_DIR)/moved.log; \
 	  status=$$?; cat $(BASE_LAYERS_DIR)/moved.log; test $$status -eq 1
 	grep -qE '^DIFF [A-Z0-9_.]+ [0-9]+/[0-9]+: [0-9]+ shapes with sha256' $(BASE_LAYERS_DIR)/moved.log
