@@ -247,7 +247,7 @@ The registers are listed below with their reset values after
 ========================  ===========  ======  ===============  ===============================================
 Address                   Name         Access  Reset            Fields
 ========================  ===========  ======  ===============  ===============================================
-0x0000                    ID           RO      0x5350_20nn      [31:16] 0x5350, [15:8] version, [7:0] ``LANES``
+0x0000                    ID           RO      0x5350_21nn      [31:16] 0x5350, [15:8] version, [7:0] ``LANES``
 0x0004                    PIC_SIZE     RW      0x0870_0F00      [28:16] height, [12:0] width
 0x0008                    SPLIT_RULES  RW      0x0084_6363      see below
 0x000C                    STATUS       RC      0x0000_0000      [31:24] format errors, [23:0] units completed
@@ -393,8 +393,9 @@ reg_clk edge that raises ``reg_ack``. The toggle passes a two-flop
 synchronizer, and the clear acts at the third rising edge of clk counted
 from the first edge that samples the new toggle value. That first edge is
 the first clk edge after the reg_clk edge, or the next one where the
-synchronizer's first stage misses the change, so the clear acts 3 to 4
-clk periods after ``reg_ack`` rises. The count after that edge is 0.
+synchronizer's first stage misses the change, so the clear acts 2 to 3
+clk periods after ``reg_ack`` rises, or 3 to 4 after a miss. The count
+after that edge is 0.
 
 The outcome for format errors around the clear is given below. An error
 is counted at the clk edge at which the ingress takes the record that
