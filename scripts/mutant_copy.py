@@ -39,7 +39,7 @@ MUTANTS = {
     # register port 14 cycles after reset. Mutant 3 (random3 run) reaches
     # the ports only through a decided unit, and a unit of a header and an
     # end record alone took 1,900 cycles to decide in simulation.
-    "94": ("rtl/reg_block.v", 82,
+    "94": ("rtl/reg_block.v", 86,
            "wire hit_rate     = (address[15:8] == RATE_PAGE) && (rate_word < RATE_COUNT);",
            "wire hit_rate     = 1'b1 && (rate_word < RATE_COUNT);"),
     "3": ("rtl/legality_unit.v", 118,
