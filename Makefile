@@ -574,7 +574,8 @@ base-layers-bad:
 	  status=$$?; cat $(BASE_LAYERS_DIR)/moved.log; test $$status -eq 1
 	grep -qE '^DIFF [A-Z0-9_.]+ [0-9]+/[0-9]+: [0-9]+ shapes with sha256' $(BASE_LAYERS_DIR)/moved.log
 
-base-layers-write:
+# Written from the base only once its routed DEF is shown equal to run 14's
+base-layers-write: $(BASE_DEF_PASS)
 	$(BASE_LAYERS) --write $(BASE_LAYERS_DIGEST) $(PNR_WORK)/final.gds
 
 # =============================================================================

@@ -161,7 +161,10 @@ def layer_digest(layout, top, number, datatype):
     shapes.shape_flags = db.Shapes.SBoxes | db.Shapes.SPolygons | db.Shapes.SPaths
     region = db.Region(shapes)
 
-    lines = sorted(polygon_text(polygon) for polygon in region.each())
+    # The layer is digested as the mask prints it, merged. A V1 via that a
+    # change lands on an existing M1 pin brings its own M1 enclosure, which
+    # lies inside the pin and prints nothing new, but is a shape of its own.
+    lines = sorted(polygon_text(polygon) for polygon in region.merged().each())
     text = "\n".join(lines) + "\n" if lines else ""
     return len(lines), hashlib.sha256(text.encode()).hexdigest()
 
