@@ -35,6 +35,9 @@ BASE_RTL_PATCH  := eco/status_clear.patch
 BASE_RTL_DIGEST := eco/base_rtl_release_1_2.sha256
 BASE_SYNTH_DIR  := $(BASE_DIR)/synth
 BASE_DEF_DIGEST := flow/base_def_release_1_2.sha256
+BASE_SDC_DIR    := $(BASE_DIR)/constraints
+BASE_SDC_PATCH  := eco/status_clear_constraints.patch
+BASE_SDC_DIGEST := eco/base_constraints_release_1_2.sha256
 FINAL_DIR       ?= $(BUILD)/eco
 
 # The view and picture scripts only read the routed layout
@@ -72,17 +75,20 @@ $(eval $(call content_stamp,rtl_files,$(RTL_FILES)))
 $(eval $(call content_stamp,tools,$(TOOL_FILES)))
 $(eval $(call content_stamp,synth,$(RTL_FILES) constraints/func.sdc $(TOOL_FILES)))
 $(eval $(call content_stamp,base_rtl,$(sort $(wildcard rtl/*.v)) $(BASE_RTL_PATCH) $(BASE_RTL_DIGEST)))
-$(eval $(call content_stamp,base_synth,$(BASE_RTL_FILES) constraints/func.sdc $(TOOL_FILES)))
-$(eval $(call content_stamp,place,$(FLOW_FILES) constraints/func.sdc constraints/shift.sdc))
+$(eval $(call content_stamp,base_sdc,$(sort $(wildcard constraints/*.sdc)) $(BASE_SDC_PATCH) $(BASE_SDC_DIGEST)))
+$(eval $(call content_stamp,base_synth,$(BASE_RTL_FILES) $(BASE_SDC_DIR)/func.sdc $(TOOL_FILES)))
+$(eval $(call content_stamp,place,$(FLOW_FILES) $(BASE_SDC_DIR)/func.sdc $(BASE_SDC_DIR)/shift.sdc))
 $(eval $(call content_stamp,resetx,$(RTL_FILES) $(SIM_MODELS) scripts/reset_x_check.sv scripts/reset_x_check.py $(TOOL_FILES)))
 $(eval $(call content_stamp,early,$(wildcard signoff/*.toml) design.json constraints/func.sdc constraints/shift.sdc))
 
-# The base stamp hashes files that the base RTL rule writes
-$(STAMPS)/base_synth.sha: $(BASE_DIR)/rtl.pass
+# These stamps hash files that the base RTL and constraint rules write
+$(STAMPS)/base_synth.sha: $(BASE_DIR)/rtl.pass $(BASE_DIR)/constraints.pass
+$(STAMPS)/place.sha: $(BASE_DIR)/constraints.pass
 
 # The flow reruns on a change of content in its settings, not of their dates
 PNR_WORK    ?= $(BUILD)/flow
 PNR_NETLIST ?= $(BASE_SYNTH_DIR)/sarissa.v
+PNR_SDC     ?= $(BASE_SDC_DIR)/func.sdc
 override PNR_SETTINGS = $(STAMPS)/place.sha
 
 include tools/tools.mk
@@ -115,14 +121,14 @@ $(STAMPS)/cases.done: $(STAMPS)/cases.sha
 # The base RTL is rtl/ with the patch of release 1.2.1 taken out. Every file
 # must then match the digest of release 1.2, and no file may be missing or
 # added.
-.PHONY: base-rtl base-rtl-bad base-synth base-def base-def-bad
+.PHONY: base-rtl base-rtl-bad base-sdc base-synth base-def base-def-bad
 
-# $(1) folder of RTL files
+# $(1) folder of RTL or constraint files, $(2) digest
 define base_rtl_check
-diff <(sed -n 's/^[0-9a-f]\{64\}  //p' $(BASE_RTL_DIGEST) | sort) <(ls $(1) | sort) \
+diff <(sed -n 's/^[0-9a-f]\{64\}  //p' $(or $(2),$(BASE_RTL_DIGEST)) | sort) <(ls $(1) | sort) \
   || { echo "FAIL $(1) does not hold the files of release 1.2"; exit 1; }; \
-sed -n '/^[0-9a-f]\{64\}  /p' $(BASE_RTL_DIGEST) | ( cd $(1) && sha256sum --check --strict ) \
-  || { echo "FAIL $(1) is not the RTL of release 1.2"; exit 1; }
+sed -n '/^[0-9a-f]\{64\}  /p' $(or $(2),$(BASE_RTL_DIGEST)) | ( cd $(1) && sha256sum --check --strict ) \
+  || { echo "FAIL $(1) is not the $(if $(2),constraints,RTL) of release 1.2"; exit 1; }
 endef
 
 base-rtl: $(BASE_DIR)/rtl.pass
@@ -134,6 +140,19 @@ $(BASE_DIR)/rtl.pass: $(STAMPS)/base_rtl.sha
 	  --directory=$(BASE_RTL_DIR) < $(BASE_RTL_PATCH)
 	$(call base_rtl_check,$(BASE_RTL_DIR))
 	touch $@
+
+# The base constraints are those of release 1.2 in the same way
+base-sdc: $(BASE_DIR)/constraints.pass
+
+$(BASE_DIR)/constraints.pass: $(STAMPS)/base_sdc.sha
+	rm -rf $(BASE_SDC_DIR) $@ && mkdir -p $(BASE_SDC_DIR)
+	cp constraints/*.sdc $(BASE_SDC_DIR)/
+	patch --batch --reverse --strip=2 --fuzz=0 --no-backup-if-mismatch --reject-file=- \
+	  --directory=$(BASE_SDC_DIR) < $(BASE_SDC_PATCH)
+	$(call base_rtl_check,$(BASE_SDC_DIR),$(BASE_SDC_DIGEST))
+	touch $@
+
+$(BASE_SDC_DIR)/func.sdc $(BASE_SDC_DIR)/shift.sdc: $(BASE_DIR)/constraints.pass
 
 # One character of the ID constant changed in a copy
 BASE_RTL_BAD_DIR := $(BASE_DIR)/rtl-bad

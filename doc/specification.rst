@@ -654,6 +654,29 @@ with an unknown configuration, and the host's write of ENABLE = 1 carries
 every earlier write across in the same capture. The active copy is loaded
 only when a header is taken, so it too is known before any unit uses it.
 
+From release 1.2.1 a write to STATUS clears the format-error count
+(Sarissa-PDE Interface, section 5.4). The register block decodes the
+write in the cycle that it acknowledges it and flips a toggle register,
+``clear_toggle``, on the reg_clk side of the crossing. The toggle passes
+a two-flop synchronizer (``u_clear_sync``) into clk, and an edge
+register, ``clear_seen``, follows the synchronizer's output one cycle
+later. Their difference is the clear, one clk cycle long for each write,
+which opens the counter's clock gate and zeroes the error count at that
+edge. A toggle rather than a pulse is used so that writes at any spacing
+arrive as separate clears, whatever the ratio of the two clocks. The
+clk-side registers take no reset, like the configuration acknowledge, so
+a clk reset never drops a clear in flight. The toggle is reset by the
+reg_clk reset, and the clear that this can make on the clk side acts
+while the status reset still holds the counts at 0. The toggle is
+listed as a synchronized crossing for sign-off, and the SDC bounds its
+path to the first stage like the other crossing paths.
+
+The change was built on release 1.2's layout from spare cells, by a
+change of metal and vias alone (section 7.7). In the routed netlist the
+four registers are the spare flops ``spare_21_flop0`` (``clear_toggle``),
+``spare_58_flop0`` and ``spare_58_flop1`` (the synchronizer's stages) and
+``spare_21_flop1`` (``clear_seen``).
+
 6.6  Modes and scan
 ===================
 
