@@ -26,7 +26,7 @@ ECO_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   $(foreach file,1_2_yosys.v 1_2_yosys.sdc 6_1_fill.odb 6_1_fill.sdc 6_final.sdc,-o $(abspath $(ECO_RESULTS))/$(file))
 
 $(eval $(call content_stamp,eco,$(ECO_SCRIPT)))
-$(eval $(call content_stamp,eco_finish,flow/config.mk flow/final_prepare.tcl))
+$(eval $(call content_stamp,eco_finish,flow/config.mk flow/final_prepare.tcl constraints/func.sdc))
 
 .PHONY: change
 
@@ -57,8 +57,8 @@ $(FINAL_DIR)/final.def: $(FINAL_DIR)/route.odb $(STAMPS)/eco_finish.sha
 	rm -rf $(ECO_WORK)
 	mkdir -p $(ECO_RESULTS)
 	cp $(FINAL_DIR)/route.odb $(ECO_RESULTS)/6_1_fill.odb
-	cp $(PNR_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_1_fill.sdc
-	cp $(PNR_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_final.sdc
+	cp constraints/func.sdc $(ECO_RESULTS)/6_1_fill.sdc
+	cp constraints/func.sdc $(ECO_RESULTS)/6_final.sdc
 	cp $(PNR_RESULTS)/1_2_yosys.v $(PNR_RESULTS)/1_2_yosys.sdc $(ECO_RESULTS)/
 	$(ECO_FLOW) do-6_report do-gds > $(FINAL_DIR)/finish.log 2>&1 \
 	  || { tail -20 $(FINAL_DIR)/finish.log; exit 1; }

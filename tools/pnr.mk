@@ -105,7 +105,7 @@ clock-report:
 	mkdir -p $(FINAL_DIR)
 	for corner in SS FF; do \
 	  CLOCK_REPORT_DB=$(CLOCK_REPORT_DB) CLOCK_REPORT_CORNER=$$corner \
-	  CLOCK_REPORT_SDC=$(PNR_SDC) $(REPORT_EXE) -no_init -no_splash -exit \
+	  CLOCK_REPORT_SDC=constraints/func.sdc $(REPORT_EXE) -no_init -no_splash -exit \
 	    scripts/clock_report.tcl > $(FINAL_DIR)/clock_report_$$corner.log 2>&1 \
 	    || { tail -5 $(FINAL_DIR)/clock_report_$$corner.log; exit 1; }; \
 	  sed -n '/^Clock report at/,$$p' $(FINAL_DIR)/clock_report_$$corner.log; \
