@@ -8,7 +8,9 @@
 
 # The change starts from the routed database of the base, once its DEF has
 # been shown equal to release 1.2's. laypnr edits it, and the flow's final
-# report and GDS merge finish it as a variant of its own.
+# report and GDS merge finish it as a variant of its own. The report reads
+# the functional SDC of release 1.2.1 with the port budgets of a built
+# clock tree.
 ECO_SCRIPT   := eco/status_clear.tcl
 ECO_THREADS  ?= 8
 ECO_WORK      = $(FINAL_DIR)/work
@@ -57,8 +59,8 @@ $(FINAL_DIR)/final.def: $(FINAL_DIR)/route.odb $(STAMPS)/eco_finish.sha
 	rm -rf $(ECO_WORK)
 	mkdir -p $(ECO_RESULTS)
 	cp $(FINAL_DIR)/route.odb $(ECO_RESULTS)/6_1_fill.odb
-	cp constraints/func.sdc $(ECO_RESULTS)/6_1_fill.sdc
-	cp constraints/func.sdc $(ECO_RESULTS)/6_final.sdc
+	{ echo "set ::clock_tree_built 1"; echo "source $(abspath constraints/func.sdc)"; } > $(ECO_RESULTS)/6_1_fill.sdc
+	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
 	cp $(PNR_RESULTS)/1_2_yosys.v $(PNR_RESULTS)/1_2_yosys.sdc $(ECO_RESULTS)/
 	$(ECO_FLOW) do-6_report do-gds > $(FINAL_DIR)/finish.log 2>&1 \
 	  || { tail -20 $(FINAL_DIR)/finish.log; exit 1; }
