@@ -44,8 +44,9 @@ proc new_net {function} {
     return $net
 }
 
-# A spare is taken once, under the function that it serves
-proc take {name function} {
+# A spare is taken once, under the function that it serves. Pins that stay
+# on the group's ties as constants are listed with it.
+proc take {name function {tied -}} {
     if {![string match spare_* $name]} { error "$name is not a spare cell" }
     foreach row $::taken {
         if {[lindex $row 0] eq $name} { error "$name is taken twice" }
@@ -54,7 +55,7 @@ proc take {name function} {
     $inst setDoNotTouch 0
     set group [lindex [split $name _] 1]
     if {[string match strap* $group]} { set group strap }
-    lappend ::taken [list $name [[$inst getMaster] getName] $group $function]
+    lappend ::taken [list $name [[$inst getMaster] getName] $group $function $tied]
     return $inst
 }
 
@@ -220,7 +221,7 @@ expect_driver [$reset_n getName] rebuffer1284 Y
 expect_driver [[pin_net $enable_gate Y] getName] _073379_ Y
 
 set gated_reset_n [new_net counter_reset_n]
-set cell [take spare_31_mux2 counter_gate_enable]
+set cell [take spare_31_mux2 counter_gate_enable {B1 B2}]
 wire_pin $cell A1 $reset_n
 wire_pin $cell A2 $clear_n
 wire_pin $cell Y  $gated_reset_n
@@ -238,7 +239,7 @@ proc clear_gate {bit kind cells} {
     set gated [new_net format_errors_d_$bit]
     switch $kind {
         ao22 {
-            set cell [take [lindex $cells 0] format_errors_clear_$bit]
+            set cell [take [lindex $cells 0] format_errors_clear_$bit {B1 B2}]
             wire_pin $cell A1 $next
             wire_pin $cell A2 $::clear_n
             wire_pin $cell Y  $gated
@@ -255,7 +256,7 @@ proc clear_gate {bit kind cells} {
         }
         aoi21 {
             set inverse [new_net format_errors_d_${bit}_n]
-            set cell [take [lindex $cells 0] format_errors_clear_$bit]
+            set cell [take [lindex $cells 0] format_errors_clear_$bit B]
             wire_pin $cell A1 $next
             wire_pin $cell A2 $::clear_n
             wire_pin $cell Y  $inverse
@@ -379,7 +380,7 @@ detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -verbose 0 \
 write_db $out_dir/route.odb
 
 set handle [open $out_dir/spares_taken.tsv w]
-puts $handle "instance\tmaster\tgroup\tfunction"
+puts $handle "instance\tmaster\tgroup\tfunction\ttied"
 foreach row $taken { puts $handle [join $row "\t"] }
 close $handle
 

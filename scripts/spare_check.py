@@ -345,6 +345,9 @@ def read_taken(path):
         if row["instance"] in taken:
             raise InputError(f"{path} names {row['instance']} twice")
         row["line"] = number
+        # Pins that the change keeps on the group's ties as constants
+        tied = row.get("tied", "-").strip()
+        row["tied_pins"] = set() if tied in ("", "-") else set(tied.split())
         taken[row["instance"]] = row
     return {"path": path, "header": header, "rows": taken}
 
@@ -577,6 +580,11 @@ class Check:
                     self.fail("open input", f"{name} {pin} is on no net")
                 else:
                     self.fail("taken", f"taken {name} {pin} drives no load")
+                continue
+            if pin in self.taken["rows"][name]["tied_pins"]:
+                own = (f"spare_{self.role[name][1]}_low", f"spare_{self.role[name][1]}_high")
+                if direction != "INPUT" or net_name not in own:
+                    self.fail("taken", f"taken {name} {pin} is listed as tied, but is on {self.net_label(net_name)}")
                 continue
             if TIE_NET.match(net_name):
                 self.fail("taken", f"taken {name} {pin} is still on tie net {net_name}")
