@@ -183,25 +183,45 @@ views-abstract-bad:
 # ============================================================================
 
 # As the placed netlist: scan is compared in functional mode, with the
-# scan outputs taken off both designs. The hints must come from the
-# synthesis that the routed netlist was built from: with those of a later
-# RTL the proof ends undecided, which fails the target.
+# scan outputs taken off both designs. The routed netlist of release 1.2.1
+# comes from release 1.2's synthesis and the change, so no synthesis stages
+# lead from the RTL to it: with either release's stages as hints the direct
+# proof ended without an answer after 30 minutes. It is proved in two
+# steps instead, the RTL against its own synthesized netlist (eq-synth,
+# with that run's stages) and that netlist against the routed one, gate
+# level on both sides with registers free.
 EQ_FINAL_DIR     = $(VIEWS_CHECK_DIR)/eq_final
 EQ_FINAL_NETLIST ?= $(VIEWS_DIR)/sarissa.v
-EQ_FINAL_STAGES  ?= $(SYNTH_DIR)/stages
+EQ_FINAL_GOLDEN  ?= $(SYNTH_DIR)/sarissa.v
 
-eq-final:
-	@for file in $(EQ_FINAL_NETLIST) $(EQ_FINAL_STAGES); do \
+define netlist_equivalence_job
+input_paths:
+  - ['in/ref.v', 'in/ref.v.boxes']
+  - ['in/net.v', 'in/ref.v.boxes']
+verilog_design1_top: 'sarissa'
+verilog_design2_top: 'sarissa'
+liberty_files: [$(subst $(space),$(comma) ,$(strip $(SS_LIBS)))]
+mode: replace
+clock: ['clk', 'reg_clk']
+control_rule: off
+threads: 4
+budget_wall_s: 1800
+report_json: 'report.json'
+log_file: 'eqcheck.log'
+golden_x: dont_care
+constants: {scan_en: 0}
+endef
+export netlist_equivalence_job
+
+eq-final: $(BUILD)/eq/synth/pass
+	@for file in $(EQ_FINAL_NETLIST) $(EQ_FINAL_GOLDEN); do \
 	  test -r $$file || { echo "$$file is missing"; exit 1; }; \
 	done
 	rm -rf $(EQ_FINAL_DIR) && mkdir -p $(EQ_FINAL_DIR)/in
-	gatesyn ref --top sarissa $(SS_LIB_FLAGS) --remove-port scan_out --findings $(EQ_FINAL_DIR)/in/ref.found \
-	  -o $(EQ_FINAL_DIR)/in/ref.v $(RTL_FILES) > $(EQ_FINAL_DIR)/ref.log 2>&1 \
-	  || { tail -20 $(EQ_FINAL_DIR)/ref.log; exit 1; }
+	cp $(BUILD)/eq/synth/in/ref.v.boxes $(EQ_FINAL_DIR)/in/ref.v.boxes
+	python3 - $(EQ_FINAL_GOLDEN) $(EQ_FINAL_DIR)/in/ref.v <<< "$$remove_scan_out"
 	python3 - $(EQ_FINAL_NETLIST) $(EQ_FINAL_DIR)/in/net.v <<< "$$remove_scan_out"
-	cp -r $(EQ_FINAL_STAGES) $(EQ_FINAL_DIR)/in/stages
-	{ echo "$$equivalence_job"; echo "golden_x: $(call golden_x,$(EQ_FINAL_DIR)/in/ref.found)"; \
-	  echo "constants: {scan_en: 0}"; } > $(EQ_FINAL_DIR)/job.yaml
+	echo "$$netlist_equivalence_job" > $(EQ_FINAL_DIR)/job.yaml
 	cd $$(realpath $(EQ_FINAL_DIR)) && eqcheck --config job.yaml > run.log 2>&1; \
 	  status=$$?; tail -5 run.log; test $$status -eq 0
 	touch $(EQ_FINAL_DIR)/pass
