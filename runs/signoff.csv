@@ -10,13 +10,13 @@ sarissa,core_area_um2,30049.4
 sarissa,ctu_lane_cycles,12708
 sarissa,die_area_um2,31661.3
 sarissa,die_aspect,2
-sarissa,excepted_endpoints,3028
+sarissa,excepted_endpoints,3032
 sarissa,exceptions,18
 sarissa,hold_slack_ns,0.005676
 sarissa,max_delays_ns,6
 sarissa,period_ns,1
-sarissa,power_mw,71.2083
-sarissa,setup_slack_ns,0.096457
-sarissa,synth_cells,48301
-sarissa,timed_endpoints,40362
-sarissa,wire_length_um,468320
+sarissa,power_mw,71.2125
+sarissa,setup_slack_ns,0.09263
+sarissa,synth_cells,48018
+sarissa,timed_endpoints,40378
+sarissa,wire_length_um,468751
