@@ -453,7 +453,7 @@ below against the requirement.
 =====  ===============  ==============  ==========  ===================================================
 Lanes  Period (cycles)  Cycles x lanes  Required    Source
 =====  ===============  ==============  ==========  ===================================================
-2      6,354            12,708          16,000      measured, workload run of run 14, ``LANES`` = 2
+2      6,354            12,708          16,000      measured, workload run of run 18, ``LANES`` = 2
 4      4,202            16,808          8,000       measured in release 1.0's walk, during the lane choice
 6      3,450            20,700          5,333       estimate of the plan, not built
 =====  ===============  ==============  ==========  ===================================================
@@ -463,8 +463,8 @@ workload's trees are mixed, and the period grows with the number of
 nodes in the final tree, by about one cycle a leaf and five a node with
 children. The deep-tree run of the testbench sends four units of 511
 nodes back to back and measures 7,655 cycles a unit at two lanes
-(``DEEP_TREE_CYCLES``, run 14), 6% under the 8,170 cycles that one engine
-has for half of 7680x4320 at 30 frames a second, and under the release's
+(``DEEP_TREE_CYCLES``, runs 14 and 18), 6% under the 8,170 cycles that
+one engine has for half of 7680x4320 at 30 frames a second, and under the release's
 limit of 7,760 (5% under 8,170), which ``make signoff`` and CI hold. Two
 engines of two lanes therefore cover 7680x4320 at 30 frames a second, and
 one engine a 3840x2160 stream at 60 frames a second, for every tree of a
@@ -685,16 +685,20 @@ holds both at 1 and runs both clocks at 100 MHz. Full scan is stitched
 after placement, with chains of at most 400 flops, each chain in one clock
 domain. ASAP7's scan flop has only an inverted output, so chains invert.
 
-The chain map of run 14 (commit 2484783) holds 9,346 scan flops in the
-chains listed below. The 140 spare flops of section 7.7 are on no chain. A full load takes 295 shift cycles, 2.95 us at
-100 MHz.
+The chain map of release 1.2.1 (run 18, commit 37ff818) holds 9,350
+scan flops in the chains listed below. It is the map of release 1.2 with
+the four spare flops of the clear spliced in, ``spare_21_flop0`` into
+chain 22 (reg_clk), the synchronizer's two into chain 23 and
+``spare_21_flop1`` into chain 24. The 136 spare flops
+that are left (section 7.7) are on no chain. A full load takes 297 shift
+cycles, 2.97 us at 100 MHz.
 
 =========  ======  ===========  ===============
 Domain     Chains  Flops        Flops a chain
 =========  ======  ===========  ===============
-clk        29      8,535        294 or 295
-reg_clk    3       811          270 or 271
-Total      32      9,346        at most 295
+clk        29      8,538        294 to 297
+reg_clk    3       812          270 or 271
+Total      32      9,350        at most 297
 =========  ======  ===========  ===============
 
 6.7  Clock gating and idle power
@@ -724,15 +728,16 @@ The plan also nested station gates below the unit gates, for the pipeline
 stations of the long buses. They were not built, because the idle target
 is met without them. The idle target of section 9 limits standard-cell
 power with the clock running and no input to 15% of full load at SS. On
-the routed layout of run 14 (commit 2484783), with its parasitics and the
-leakage of the spare cells, idle power is 5.83% of full load at SS and
-3.57% at TT (release 1.1, run 12: 6.42% and 4.07%). The split of both
-figures is given in the Sarissa-PDE Power Datasheet.
+the routed layout of release 1.2.1 (run 18, commit 37ff818), with its
+parasitics and the leakage of the spare cells, idle power is 5.87% of
+full load at SS and 3.61% at TT (release 1.2, run 14: 5.83% and 3.57%,
+release 1.1, run 12: 6.42% and 4.07%). The split of both figures is given
+in the Sarissa-PDE Power Datasheet.
 
 Leakage at SS, 100 C is six to fourteen times that at TT, so the leakage
 budget is part of the idle target. Synthesis and repair choose the Vt of
 each logic cell, the registers are RVT and the clock buffers LVT, and SLVT
-is held to 28% of cells at most (2.37% in run 14, 2.81% in run 12).
+is held to 28% of cells at most (2.37% in runs 14 and 18, 2.81% in run 12).
 
 
 --------------------------------------------------------------------------
@@ -802,7 +807,9 @@ to 0.528 to 0.576 um. Every macro of the routed layout is listed below.
 
 Only the macros, the pins and the spare cells (section 7.7) are placed by
 script, and global placement places the other standard cells. Where it
-placed each unit in run 14 is given below, as the range that holds the middle 80% of the unit's cells.
+placed each unit is given below, as the range that holds the middle 80%
+of the unit's cells. Release 1.2.1 moves no cell, so the table read from
+the DEF of run 18 is that of run 14.
 Repair and clock buffers are not counted. Cells that synthesis left
 without a unit name take the unit of the cells they share signal nets
 with.
@@ -822,7 +829,7 @@ block and the crossing at the middle of the south edge. Placement put
 them in the south-east corner, up to about 175 um from the register port
 pins, which stay in the middle of the edge (x = 66 to 186 um), and the
 register port meets its 5 ns budget with that wire.
-The picture below is drawn from the DEF of run 14 (commit 2484783) by
+The picture below is drawn from the DEF of run 18 (commit 37ff818) by
 ``scripts/unit_picture.py``.
 
 .. image:: images/units.png
@@ -913,13 +920,13 @@ added.
 The static drop limit is 3% of 0.63 V, 18.9 mV on each rail at SS. The
 block is the only level of the hierarchy here and the sources stand on
 its own M9, so the block is signed off against the whole limit, and the
-chip's share is what the block leaves. The sign-off IR check of run 14
-(commit 2484783) gave 7.66 mV (1.22%) on VDD and 6.30 mV (1.00%) on VSS
-with the workload power of that run, 71.2 mW, the same as run 12 of
-release 1.1. The macro part of that power comes from typical-only
-views, so both figures are estimates. The feed point of every bump and
-the chip's share are given in the Sarissa-PDE Integration Notes, section
-3.
+chip's share is what the block leaves. The sign-off IR check of run 18
+(commit 37ff818), on the layout of release 1.2.1, gave 7.65 mV (1.22%) on
+VDD and 6.30 mV (1.00%) on VSS with the workload power of that run,
+71.2 mW, as in run 14 of release 1.2. The macro part of that power
+comes from typical-only views, so both figures are estimates. The feed
+point of every bump and the chip's share are given in the Sarissa-PDE
+Integration Notes, section 3.
 
 7.6  Clock tree
 ===============
@@ -932,8 +939,10 @@ centre of their clock pins and a leaf buffer beside each pin, hung on the
 unit's tree and sized to bring the pins nearest the mean register arrival
 at SS and FF. In the clock report of run 14 the clk registers have a mean
 insertion of 252.5 ps at SS (skew 27.8 ps) and 149.0 ps at FF (skew
-27.5 ps). The bank macros are 16.7 to 25.4 ps later than the registers
-that launch into them at SS, and 11.4 to 20.3 ps at FF, because their
+27.5 ps). Release 1.2.1 hangs its four flops on two existing leaf nets
+and leaves the tree as it is. Its layout gives the same mean and skew at
+FF and the same sign-off latency at SS (run 18). The bank macros are
+16.7 to 25.4 ps later than the registers that launch into them at SS, and 11.4 to 20.3 ps at FF, because their
 pins lie about 60 um from a unit tree of only two levels. Timing passes
 with it, and the lateness helps the paths into the banks, which are the
 tighter ones at SS (worst 148.8 ps of setup). The tree builder's skew
@@ -945,8 +954,8 @@ The SRAM models give hold times of up to 50 ps from typical-only views,
 so the clock tree stage repairs every path into a macro against a hold
 uncertainty of 28 ps, 20 ps above that of the registers. Every macro
 input then keeps at least 20 ps of hold slack at FF in both modes, with
-the 8 ps of the constraints: 27.1 ps at worst in run 14, into the write
-data of a staging macro.
+the 8 ps of the constraints: 27.1 ps at worst in runs 14 and 18, into
+the write data of a staging macro.
 
 
 7.7  Spare cells and revision straps
@@ -1039,10 +1048,59 @@ on). A metal-only change moves a bit by cutting the wire from its tie
 cell and wiring the neighbour instead.
 
 The layers up to and including M1 of release 1.2 are recorded as a
-digest of the flattened shapes of each layer, written by
-``scripts/base_layers.py`` into ``flow/base_layers_release_1_2.tsv``.
-Every clean build must reproduce it, and a metal-only change must leave
-it as it is.
+digest of each layer merged, which is what its mask prints, written by
+``scripts/base_layers.py`` into ``flow/base_layers_release_1_2.tsv`` (43
+layers, 7,026,098 merged shapes). The layers are merged before they are
+hashed because a V1 via that the router lands on an M1 pin brings an M1
+enclosure that lies inside the pin. It changes the list of shapes but not
+the mask. Every clean build of the base must reproduce the digest, and a
+metal-only change must leave it as it is. The GDS of release 1.2.1
+matches it on all 43 layers.
+
+Release 1.2.1 takes 28 spare cells for the clear of the format-error
+count (section 6.5): 27 from groups 18, 21, 31, 58 and 67, and the strap
+tie ``spare_strap0_tiehi``, which sets metal revision 1. Each group was
+taken as the one nearest to the logic that it serves. The register
+block's write decode lies at x = 187 to 196 um, y = 4 to 12 um, the
+synchronizers of the crossing at x = 187 to 190 um, y = 5 to 10 um, the
+eight format-error flops at x = 181.7 to 184.9 um, y = 10.8 to 16.5 um,
+and the counter's clock gate at x = 180.8 um, y = 13.0 um. The groups and
+their use are given below.
+
+=====  ==============  =====  ==================================================================
+Group  Centre x, y um  Taken  Use
+=====  ==============  =====  ==================================================================
+21     199.9, 11.6     7      STATUS write decode (NOR2), clear toggle (XOR2, AOI21, flop0,
+                              INVx1), edge register ``clear_seen`` (flop1, INVx4)
+58     187.8, 8.6      7      two-flop synchronizer (flop0, INVx1, flop1, INVx4), active-low
+                              clear pulse (XOR2, BUFx4), count bit 5 (AO22)
+31     179.9, 3.2      5      reset input of the counter's clock-gate enable (AO22), count
+                              bits 6 and 7 (AOI21 and INVx4, NAND2 and INVx1)
+18     182.7, 30.8     5      count bits 0 to 2 (AO22, AOI21 and INVx4, NAND2 and INVx1)
+67     173.8, 26.7     3      count bits 3 and 4 (AO22, NAND2 and INVx1)
+strap  199.5, 11.9     1      metal revision bit 0 (TIEHIx1)
+=====  ==============  =====  ==================================================================
+
+Nine AND gates take the active-low clear, one on the next value of each
+count bit and one on the reset input of the counter's clock-gate enable,
+so that the gate opens for the clear. A group holds no AND cell, so an AO22 with B1 and B2 left on the group's tie-low serves as
+one, and so does a NAND2, or an AOI21 with B on tie-low, followed by an
+inverter. The change lists the pins that stay on a tie, and the spare
+check accepts a tied input of a taken spare only where it is listed. The
+toggle flop hangs on ``clknet_leaf_28_reg_clk`` and the other three
+flops on ``clknet_leaf_24_clk``, so no clock buffer is added, and the
+four flops join scan chains as given in section 6.6. The 58 nets that
+the change touches are routed again with M2 as the lowest layer. No cell
+is added, removed, moved or resized.
+
+After the change 65 of the 70 groups are full. The farthest placed cell
+from a full group is ``FILLER_65_3385``, 29.62 um from group 16, against
+24.0 um in release 1.2, so a second change may have to reach beyond the
+25 um of the base plan. The groups that 1.2.1 took keep their other
+cells, which a second change can use where they suffice. Every spare and
+its group are given in the spare list of the views (Sarissa-PDE
+Integration Notes, section 1), and the spares that 1.2.1 took in the
+change's own list, ``spares_taken.tsv``.
 
 
 --------------------------------------------------------------------------
@@ -1055,7 +1113,7 @@ each way), the lane write (one), the tree read (one each way) and the
 configuration (one). The Sarissa-PDE Bus Plan now lists every bus that
 has come out longer than 100 um on a layout, 17 in all, with the stations
 read from the RTL, and a check holds that table to the routed layout of
-run 14. The station counts agree with the latencies of section 4. In
+run 18 (release 1.2.1). The station counts agree with the latencies of section 4. In
 release 1.1 the tree read buses carry up to one read a cycle during the
 walk (Sarissa-PDE Bus Plan, section 2.3).
 
