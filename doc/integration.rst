@@ -44,19 +44,30 @@ netlist, Liberty models, SPEF, written SDC and scan chain map. The host
 sees one change: the ID register reads 0x5350_2002 at two lanes, where
 1.0 and 1.1 read 0x5350_0102 (Sarissa-PDE Interface, section 5.1).
 
-The routed database of run 14 (commit 2484783) gave SIGNOFF PASS in both
+Release 1.2.1 is a change of metal and vias alone on the layout of
+release 1.2 (section 8). A write to STATUS clears the format-error count,
+and the ID register reads 0x5350_2102, metal revision 1 (Sarissa-PDE
+Interface, sections 5.1 and 5.4). The layers up to and including M1,
+the outline, the pins and the LEF abstract are those of release 1.2. The
+netlist, Liberty models, SPEF, written SDC and scan chain map are new,
+and they must be taken from release 1.2.1 together.
+
+The routed database of run 18 (commit 37ff818) gave SIGNOFF PASS in both
 modes at the slow, typical and fast corners, and every figure below is
-taken from that run unless another is named. Release 1.1 was signed off
-by run 12 (commit 7ba8299), and release 1.0 by run 9 (commit 2468efc).
+taken from that run, or from the project's own checks on its layout,
+unless another is named. Release 1.2 was signed off by run 14 (commit
+2484783), release 1.1 by run 12 (commit 7ba8299), and release 1.0 by run
+9 (commit 2468efc).
 
 
 --------------------------------------------------------------------------
 1  Hand-off views
 --------------------------------------------------------------------------
 
-The views are written by ``make views`` from the routed database into
-``build/views``. They are listed below with their sizes in run 14. The
-LEF abstract is that of release 1.0 byte for byte (sha256 d1128575bc72).
+The views are written by ``make views`` from the routed database of the
+change into ``build/views``. They are listed below with their sizes in
+run 18. The LEF abstract is that of release 1.0 byte for byte (sha256
+d1128575bc72).
 
 =======================  ==========================================  ========  ==========================================
 View                     File                                        Size      Note
@@ -71,8 +82,9 @@ SPEF, SS, TT and FF      ``sarissa_SS.spef``, ``sarissa_TT.spef``,   73.8 MB   e
                          ``sarissa_FF.spef``
 SDC, ``func``            ``sarissa_func.sdc``                        0.9 MB    functional mode
 SDC, ``shift``           ``sarissa_shift.sdc``                       0.9 MB    scan shift mode
-Spare-cell list          ``sarissa_spares.tsv``                      73 kB     every spare, its group and place (section 8)
-Scan chain map           ``build/flow/scan_chains.tsv``              0.6 MB    written at placement (``make place``)
+Spare-cell list          ``sarissa_spares.tsv``                      72 kB     every spare, its group and place (section 8)
+Taken spares             ``build/eco/spares_taken.tsv``              1.7 kB    the 28 spares of release 1.2.1 (section 8.1)
+Scan chain map           ``build/eco/scan_chains.tsv``               0.6 MB    written by the change (``make change``)
 Bus plan                 Sarissa-PDE Bus Plan                                  every bus over 100 um
 Power                    Sarissa-PDE Power Datasheet                           full load and idle, by unit and corner
 =======================  ==========================================  ========  ==========================================
@@ -97,13 +109,14 @@ abstract and the Liberty model of each corner, and compares every port's
 setup, hold and clock-to-output figures with the routed block timed flat
 with its SPEF, in mode ``func``. The tolerance of 2 ps covers the
 interpolation of the model's tables between their load points against
-the exact load of flat timing. The results of run 14 are given below.
+the exact load of flat timing. The results on the views of run 18 are
+given below.
 
 ======  =====  ================  ==================  ==========
 Corner  Ports  Values compared   Largest difference  Result
 ======  =====  ================  ==================  ==========
-SS      607    1,160             0.67 ps             pass
-TT      607    1,160             0.47 ps             pass
+SS      607    1,160             0.68 ps             pass
+TT      607    1,160             0.46 ps             pass
 FF      607    1,160             0.29 ps             pass
 ======  =====  ================  ==================  ==========
 
@@ -111,9 +124,12 @@ The same check compares the abstract with the routed DEF: all 609 pins
 agree in name, side, layer and shape, every routed shape lies under an
 obstruction or a pin, and no signal layer is left open. The routed
 netlist, which is the hand-off netlist, was proved equivalent to the RTL
-in mode ``func`` (``scan_en`` at 0, scan outputs left out), and a copy of
-it with the buffer of ``cin_ready`` turned into an inverter was found not
-equivalent.
+of release 1.2.1 in mode ``func`` (``scan_en`` at 0, scan outputs left
+out) by the sign-off. The project's own check proves it in two steps,
+the RTL against its own synthesis and that netlist against the routed
+one, because the routed netlist descends from the synthesis of release
+1.2. A copy with the buffer of ``cin_ready`` turned into an inverter was
+found not equivalent.
 
 The models hold no hold arcs from ``rst_n``, ``reg_rst_n`` or the scan
 inputs, because in mode ``func`` those paths carry hold exceptions, and
@@ -195,26 +211,26 @@ sign-off figures is given below.
 ==============================================  ========  ========
 Part of the path                                VDD       VSS
 ==============================================  ========  ========
-Block, feed points to cells (estimate)          7.66 mV   6.30 mV
-Chip, supply to feed points, at most            11.24 mV  12.60 mV
+Block, feed points to cells (estimate)          7.65 mV   6.30 mV
+Chip, supply to feed points, at most            11.25 mV  12.60 mV
 Limit                                           18.90 mV  18.90 mV
 ==============================================  ========  ========
 
-The block figures were taken in run 14 with the workload power of that
+The block figures were taken in run 18 with the workload power of that
 run, whose macro part comes from typical-only views, so they are
-estimates. The chip's share shrinks or grows with them. Release 1.1 gave
-the same figures (run 12), and release 1.0 left the chip 11.22 mV on VDD
-and 12.58 mV on VSS (run 9), so a chip that meets the share of 1.0 also
-meets that of 1.2.
+estimates. The chip's share shrinks or grows with them. Release 1.2 gave
+7.66 mV and 6.30 mV (run 14), and release 1.0 left the chip 11.22 mV on
+VDD and 12.58 mV on VSS (run 9), so a chip that meets the share of 1.0
+also meets that of 1.2.1.
 
 3.4  Power
 ==========
 
-The sign-off of run 14 measured 71.2 mW at SS on the workload run, of
+The sign-off of run 18 measured 71.2 mW at SS on the workload run, of
 which 62.7 mW is macro power (an estimate) and 2.8 mW is leakage, the
-leakage of the spare cells included. Idle standard-cell power is 5.83% of
-full load at SS and 3.57% at TT, against the specification's limit of 15%
-at SS (release 1.1, run 12: 71.2 mW, 6.42% and 4.07%). Power by unit, by
+leakage of the spare cells included. Idle standard-cell power is 5.87% of
+full load at SS and 3.61% at TT, against the specification's limit of 15%
+at SS (release 1.2, run 14: 71.2 mW, 5.83% and 3.57%). Power by unit, by
 corner and at idle is given in the Sarissa-PDE Power Datasheet.
 
 
@@ -238,21 +254,22 @@ Clock        ``func``     ``shift``     Uncertainty, setup and hold
 
 Each clock has its own tree inside the block, from its pin at the middle
 of the south edge. The trees are rebuilt on every layout, so the
-arrivals of each release differ slightly from those before it. The
-sign-off of run 14 measured the figures below at SS, with those of run 12
-beside them.
+arrivals of each release differ slightly from those before it. Release
+1.2.1 keeps the trees of release 1.2 and hangs its four new flops on
+existing leaf nets. The sign-off of run 18 measured the figures below at
+SS, with those of runs 12 and 14 beside them.
 
-==================================  ================  ================
-Figure at SS                        Run 12 (1.1)      Run 14 (1.2)
-==================================  ================  ================
-``clk`` latency                     243.4 ps          252.5 ps
-``reg_clk`` latency                 188.1 ps          190.1 ps
-Clock skew                          24.2 ps           28.0 ps
-Skew among the port registers       14.6 ps           14.1 ps
-==================================  ================  ================
+==================================  ================  ================  ================
+Figure at SS                        Run 12 (1.1)      Run 14 (1.2)      Run 18 (1.2.1)
+==================================  ================  ================  ================
+``clk`` latency                     243.4 ps          252.5 ps          252.5 ps
+``reg_clk`` latency                 188.1 ps          190.1 ps          190.1 ps
+Clock skew                          24.2 ps           28.0 ps           28.0 ps
+Skew among the port registers       14.6 ps           14.1 ps           14.1 ps
+==================================  ================  ================  ================
 
 The Liberty models carry the arrivals of each corner, so the chip must
-time the block with the models of release 1.2. The chip clocks the
+time the block with the models of release 1.2.1. The chip clocks the
 block's neighbours so that their registers meet the port budgets of
 section 7 against these arrivals.
 
@@ -317,13 +334,14 @@ registers and writes ENABLE = 1 again.
 
 The block has full scan in 32 chains, each in one clock domain, stitched
 by location after placement. ``scan_in[n]`` feeds chain n and
-``scan_out[n]`` returns it. In run 14, 29 chains of 294 or 295 flops hold
-the clk domain and 3 chains of 270 or 271 the reg_clk domain (Sarissa-PDE
-Specification, section 6.6), so a full load takes 295 shift cycles, 2.95
-us at 100 MHz. Release 1.2 has 9,346 scan flops, as release 1.1, and
-the 140 spare flops are on no chain. The chains are stitched again on
-every layout, so the test program must be generated again from the
-chain map of release 1.2.
+``scan_out[n]`` returns it. In release 1.2.1, 29 chains of 294 to 297
+flops hold the clk domain and 3 chains of 270 or 271 the reg_clk domain
+(Sarissa-PDE Specification, section 6.6), so a full load takes 297 shift
+cycles, 2.97 us at 100 MHz. The chains are those of release 1.2 with the
+four spare flops of the change spliced into chains 22, 23 and 24, which
+gives 9,350 scan flops, and the other 136 spare flops are on no chain.
+The test program must be generated again from the chain map of release
+1.2.1.
 
 The scan flop of the kit has only an inverted output, and each flop feeds
 the next from it, so the chains invert. The polarity at ``scan_out``
@@ -347,7 +365,7 @@ Shift runs at 100 MHz on both clocks. Capture (``scan_mode`` at 1 and
 sign-off command does not time it. The project times it with the shift
 constraints and ``scan_en`` at 0 (both clocks at 10 ns, the reset
 synchronizers bypassed, the clock gates on their functional enables) on
-the routed netlist: run 14 gave +776.2 ps of setup slack at SS and +6.2
+the routed netlist: run 18 gave +779.4 ps of setup slack at SS and +6.2
 ps of hold slack at FF. The chip's own test timing, its tester skews and
 any capture at a faster clock are not covered.
 
@@ -359,15 +377,15 @@ pulses one capture edge of each clock with ``scan_en`` at 0, unloads the
 chains and compares every flop with the value at its data input before
 the edge. It runs twice, with the resets released (functional pattern)
 and with both held low through the scan bypass (reset pattern). The
-results of run 14 are given below.
+results on the routed netlist of run 18 are given below.
 
 ==========  =======  ======  =====  =======  =====  ======
 Pattern     Clock    Chains  Flops  Clocked  Held   Failed
 ==========  =======  ======  =====  =======  =====  ======
-functional  clk      29      8,535  7,161    1,374  0
-functional  reg_clk  3       811    92       719    0
-reset       clk      29      8,535  7,161    1,374  0
-reset       reg_clk  3       811    811      0      0
+functional  clk      29      8,538  7,851    687    0
+functional  reg_clk  3       812    93       719    0
+reset       clk      29      8,538  7,164    1,374  0
+reset       reg_clk  3       812    812      0      0
 ==========  =======  ======  =====  =======  =====  ======
 
 A held flop gets no capture edge, because the functional enable of its
@@ -439,9 +457,59 @@ is set by four tie cells fixed in one row at x = 199.4 to 200.7 um, y =
 11.88 um, each with a spare tie cell of the other level beside it. A
 metal-only release moves the bits that it needs, so that software can
 tell it apart. The layers up to and including M1 of release 1.2 are
-recorded as a digest of their flattened shapes, and a change that keeps
-them reproduces the digest. The way a metal-only change is built and
-checked is given in the release 1.2 run record, section 4.
+recorded as a digest of each layer merged, as its mask prints it, and a
+change that keeps them reproduces the digest. The way a metal-only change
+is built and checked is given in the run record of release 1.2, section
+4.
+
+8.1  Release 1.2.1
+==================
+
+Release 1.2.1 is the first metal-only change of release 1.2. It takes 28
+spares: 27 in groups 18, 21, 31, 58 and 67, which stand beside the
+register block and the crossing, and the spare tie beside the strap of
+metal revision bit 0. They make the STATUS write decode, the clear
+toggle and its two-flop synchronizer into clk, the edge register, the
+clear pulse, and nine AND gates on the format-error count and its clock
+gate. No cell is added, removed, moved or resized, and the 58 nets that
+the change touches are routed again on M2 to M7. The taken spares are
+listed by group in the Sarissa-PDE Specification, section 7.7, and the
+behaviour that the host sees is given in the Sarissa-PDE Interface,
+section 5.4.
+
+The masks of release 1.2.1 are given below. The GDS matches the digest
+of release 1.2, taken on each layer merged, on all 43 layers up to and
+including M1 (7,026,098 merged shapes).
+
+==============================================  ==========================
+Layers                                          Masks of release 1.2.1
+==============================================  ==========================
+The 43 layers up to and including M1            those of release 1.2
+V1 and every metal and via layer above it       new
+==============================================  ==========================
+
+The LEF abstract is unchanged, and the pin check finds all 607 signal
+pins at their release 1.0 places. After the change 65 of the 70 groups
+are full, and the farthest placed cell lies 29.62 um from a full group
+(``FILLER_65_3385``, from group 16), where release 1.2 had 24.0 um. A
+second change can still use the cells left in the five groups that 1.2.1
+took. The revision check passes on the routed netlist at metal revision
+1 and fails at metal revision 0, that of release 1.2 (ID 0x5350_2002).
+
+8.2  Building releases 1.2 and 1.2.1
+====================================
+
+Make builds release 1.2.1 from its own checkout in two stages. It first
+builds the base, which is the layout of release 1.2. Release 1.2's RTL
+and constraints are recovered by taking the change's patches
+(``eco/status_clear.patch`` and ``eco/status_clear_constraints.patch``)
+out of copies of ``rtl/`` and ``constraints/``. Each copy is held to a
+committed digest of release 1.2's files, and the base's routed DEF is
+held to that of run 14 (``flow/base_def_release_1_2.sha256``). The
+change, ``eco/status_clear.tcl``, then edits the base's routed database,
+and the flow's final report and GDS merge finish it in ``build/eco``,
+from which the views are written. Release 1.2 itself is built from its
+release commit, 3a9ed41.
 
 
 --------------------------------------------------------------------------
@@ -466,9 +534,13 @@ The other limits of this hand-off are listed below.
 - The long buses are routed on M2 to M7, not only on the upper layers
   that the plan named (Sarissa-PDE Bus Plan, section 3).
 - Lane counts other than two were simulated but not laid out.
-- The periods of releases 1.1 and 1.2 were measured at two lanes only.
-- Eleven spare groups stand in macro pin channels (section 8), and no
-  metal-only change has yet been built on release 1.2.
-  ``tree_ready`` is held low during a deep walk only in three runs of the
+- The periods of releases 1.1 to 1.2.1 were measured at two lanes only.
+- Eleven spare groups stand in macro pin channels (section 8), and after
+  release 1.2.1 a cell can lie up to 29.62 um from a full group, beyond
+  the 25 um of the spare plan (section 8.1).
+- The sign-off's frozen check counts one added cell in release 1.2.1,
+  although the 142,759 components of its DEF equal those of release 1.2
+  in name, cell and place.
+- ``tree_ready`` is held low during a deep walk only in three runs of the
   walk's extra bench (Run record: deep-tree period and the walk, section
   3).
