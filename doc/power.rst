@@ -14,8 +14,8 @@ running and no input matters as much as the power at full load. Every
 figure below is measured on the routed netlist with the parasitics
 extracted from the routed layout, and every table is written by the power
 report from one routed database. The tables of this release were measured
-on the routed database of run 14 (commit 2484783), the sign-off run of
-release 1.2, and each gives the hash of its DEF (dd53d39cb982) and the
+on the routed database of run 18 (commit 37ff818), the sign-off run of
+release 1.2.1, and each gives the hash of its DEF (035667569115) and the
 checkout that measured it.
 
 
@@ -79,13 +79,35 @@ are given below.
 
 .. include:: generated/power_targets.rst
 
+Release 1.2.1 changes metal alone and takes 28 spare cells, so its
+figures stay close to those of release 1.2. Both are given below at SS
+unless TT is named.
+
+========================================  ==============  ==============
+Figure                                    1.2 (run 14)    1.2.1 (run 18)
+========================================  ==============  ==============
+Sign-off power on the workload            71.21 mW        71.21 mW
+Standard cells with clock, full load      10.202 mW       10.206 mW
+Standard cells with clock, idle           0.595 mW        0.599 mW
+Idle over full load                       5.83%           5.87%
+Idle over full load, TT                   3.57%           3.61%
+SLVT share of standard cells              2.37%           2.37%
+========================================  ==============  ==============
+
+The change adds 0.004 mW at SS, at full load and at idle alike. The
+power by unit charges almost all of it to the configuration crossing,
+whose format-error count the new logic feeds.
+
 Release 1.1 measured 6.42% at SS, 4.07% at TT and an SLVT share of 2.81%
 in run 12, and release 1.0 5.86%, 3.81% and 1.73% in run 9. From release
 1.1 to 1.2 the idle figure at SS fell from 0.652 to 0.595 mW, mostly in
 the clock network (0.307 to 0.262 mW) and in leakage (0.231 to 0.219
-mW), while full load rose from 10.148 to 10.202 mW. The 984 spare cells of release 1.2 are counted in
-every figure. They leak 2 uW at SS, and the power by unit lists them as
-logic that reaches no unit.
+mW), while full load rose from 10.148 to 10.202 mW.
+
+The spare cells are counted in every figure. The spares that release
+1.2.1 takes are charged to the units that they feed. The others, with
+their ties, leak 2 uW at SS, and the power by unit lists them as logic
+that reaches no unit.
 
 
 --------------------------------------------------------------------------
