@@ -16,9 +16,11 @@ of the Sarissa-PDE Specification, section 4. Spans, slacks and layers are
 not typed into this document. The bus plan check measures them on the
 routed database and writes the tables of section 4, and each table gives
 the hash of the DEF and the checkout that measured it. The tables of
-this release were measured on the routed database of run 14 (commit
-2484783), the sign-off run of release 1.2, whose spare cells moved the
-placement.
+this release were measured on the routed database of run 18 (commit
+37ff818), the sign-off run of release 1.2.1, where the check passed on
+all 17 buses. The change of release 1.2.1 routed 58 nets around the
+register block and the crossing again, and every figure of the tables
+is the same as in run 14, the sign-off run of release 1.2.
 
 
 --------------------------------------------------------------------------
@@ -41,9 +43,9 @@ loaded when a unit header is taken.
 The configuration, level rates, job descriptors, descriptor look-up,
 west input, chroma output, chroma read address and rate multiply can come
 out shorter than 100 um on a layout. They stay in the plan because the
-floorplan bounds none of them. In run 14 the configuration, level
-rates, descriptor look-up, chroma output and rate multiply came out
-under 100 um. The chroma read address is the writer's beat address into the
+floorplan bounds none of them. In runs 14 and 18 the configuration,
+level rates, descriptor look-up, chroma output and rate multiply came
+out under 100 um. The chroma read address is the writer's beat address into the
 chroma macros, and the rate multiply is a stage of the walker's rate
 multiplier. Both first came out over 100 um in run 9, after the RTL
 changes of the closure review moved the placement, and neither has a
@@ -127,8 +129,8 @@ Each of the two buses holds one station (``tree_addr`` and
 ``tree_rd_data``), and a node read takes five cycles from issue to use.
 Each node with children costs those five cycles, so a second station on
 either bus would add about 255 cycles to the walk of the deepest tree. Its
-period of 7,655 cycles a unit in run 14 leaves only 105 cycles to the
-release's limit of 7,760 (Sarissa-PDE Specification, section 4.2).
+period of 7,655 cycles a unit in runs 14 and 18 leaves only 105 cycles
+to the release's limit of 7,760 (Sarissa-PDE Specification, section 4.2).
 
 
 --------------------------------------------------------------------------
