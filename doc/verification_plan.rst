@@ -191,6 +191,8 @@ Those of release 1.2.1 come from the bench run of commit caf96d1 on
 2026-12-22, a sign-off run of the design, testbench, coverage and mutant
 checks alone. Its draw holds the survivors of release 1.2 and no mutant
 in the clear of the format-error count, whose faults section 1.7 covers.
+The sign-off of run 18 (commit 37ff818) gave the same figures for
+release 1.2.1, with the same survivors (21, 96 and 101).
 
 =====================  ====================  ====================  ====================  ====================  =========
 Figure                 Release 1.2.1         Release 1.2, run 14   Release 1.1, run 12   Release 1.0, run 9    Limit
@@ -556,11 +558,12 @@ has been seen to fail on the bad input given in the table.
 |                         | acknowledge is high, and the unit comes out   |                                    |
 |                         | whole.                                        |                                    |
 +-------------------------+-----------------------------------------------+------------------------------------+
-| Scan shift              | On the netlist of the placed layout and its   | Two chains crossed at one          |
-|                         | chain map: every flop on a chain but the      | position, and one stage taken out  |
-|                         | spare flops, whose ties the spare-cell check  | of a chain. Both must fail in the  |
-|                         | holds, at most 400 flops and one clock a      | simulation itself.                 |
-|                         | chain, SI from the stage before and SE from   |                                    |
+| Scan shift              | On the delivered netlist and its chain map:   | Two chains crossed at one          |
+|                         | every flop on a chain, the spare flops that a | position, one stage taken out of a |
+|                         | change takes included, but the untaken spare  | chain, and the taken spare flop    |
+|                         | flops, whose ties the spare-cell check holds, | spare_21_flop0 left out of chain   |
+|                         | at most 400 flops and one clock a chain, SI   | 22. Each must fail in the          |
+|                         | from the stage before and SE from             | simulation itself.                 |
 |                         | ``scan_en``. Then a simulation in mode        |                                    |
 |                         | ``shift`` in which a pattern shifted into     |                                    |
 |                         | each of the 32 chains comes out, inverted     |                                    |
@@ -621,8 +624,14 @@ has been seen to fail on the bad input given in the table.
 +-------------------------+-----------------------------------------------+------------------------------------+
 | Hand-off netlist        | The routed netlist against the RTL in         | A copy whose cin_ready output      |
 | equivalence             | functional mode (scan_en at 0, scan outputs   | buffer is an inverter, which must  |
-|                         | taken off both), with the hints of the        | be found not equivalent.           |
-|                         | synthesis that it was built from.             |                                    |
+|                         | taken off both), in two steps: the RTL        | be found not equivalent.           |
+|                         | against its own synthesis, with that          |                                    |
+|                         | synthesis's hints, and the synthesized        |                                    |
+|                         | netlist against the routed one at gate level  |                                    |
+|                         | with registers free. The routed netlist of    |                                    |
+|                         | 1.2.1 comes from the synthesis of release 1.2 |                                    |
+|                         | and the change, so no synthesis of 1.2.1      |                                    |
+|                         | leads to it.                                  |                                    |
 +-------------------------+-----------------------------------------------+------------------------------------+
 | Mutant proofs           | Each surviving mutant of section 1.4,         | Mutant 3 (a crossing-bottom        |
 |                         | synthesized from a copy of the RTL, against   | compare stuck at 1), which the     |
@@ -671,28 +680,32 @@ has been seen to fail on the bad input given in the table.
 |                         | clock without a tree or a macro without       |                                    |
 |                         | either group.                                 |                                    |
 +-------------------------+-----------------------------------------------+------------------------------------+
-| Spare cells             | On the routed DEF: every placed cell, fill    | A copy with the group that alone   |
-|                         | and taps included, has a full group of the 14 | covers most cells removed (5,535   |
-|                         | kinds within 25 um (cell centre to group      | cells out of reach on the first    |
-|                         | centre), every spare input on its group's own | test layout), and a copy with one  |
-|                         | tie net, every other output open, no spare on | spare input taken off its tie net. |
-|                         | a clock net or in a scan chain, every spare   |                                    |
-|                         | fixed and RVT. Writes the spare list of the   |                                    |
-|                         | views.                                        |                                    |
+| Spare cells             | On the routed DEF: every spare input on its   | A copy with one spare input taken  |
+|                         | group's own tie net, every other output open, | off its tie net, and a list of     |
+|                         | no spare on a clock net or in a scan chain,   | taken spares without               |
+|                         | every spare fixed and RVT. The spares that    | spare_21_nor2. On the base, a copy |
+|                         | the change lists as taken must instead drive  | with the group that alone covers   |
+|                         | and load nets, and may keep only their listed | most cells removed (5,535 cells    |
+|                         | pins on their own group's ties. On the base   | out of reach on the first test     |
+|                         | every placed cell, fill and taps included,    | layout).                           |
+|                         | must have a full group of the 14 kinds within |                                    |
+|                         | 25 um (cell centre to group centre), and      |                                    |
+|                         | after a change the reach left is reported.    |                                    |
+|                         | Writes the spare list of the views.           |                                    |
 +-------------------------+-----------------------------------------------+------------------------------------+
 | Revision straps         | In the routed netlist, each of the four metal | A copy of the netlist with the tie |
 |                         | revision bits has one tie cell of the         | cell of bit 1 moved onto a net of  |
-|                         | release's level, its strap or the spare tie   | its own. A copy with bit 1 wired   |
-|                         | beside it, whose net reaches the D pin of the | to its neighbour must pass at      |
-|                         | read data register of ID bit 8 + i through    | metal revision 0x2 and fail at     |
-|                         | logic only, and in the routed DEF both are    | 0x0.                               |
-|                         | fixed.                                        |                                    |
+|                         | release's level (metal revision 1 in release  | its own, and the netlist judged at |
+|                         | 1.2.1), its strap or the spare tie beside it, | metal revision 0. A copy with bit  |
+|                         | whose net reaches the D pin of the read data  | 1 also wired to its neighbour must |
+|                         | register of ID bit 8 + i through logic only,  | pass at 0x3 and fail at 0x1.       |
+|                         | and in the routed DEF both are fixed.         |                                    |
 +-------------------------+-----------------------------------------------+------------------------------------+
-| Base-layer digest       | The sha256 of the flattened, sorted shapes of | A copy of the GDS with one clock   |
-|                         | each of the 43 layers up to and including M1  | gate moved by one site (0.054 um), |
-|                         | of the final GDS equals the committed digest  | which differs on 13 layers.        |
-|                         | of release 1.2, and no layer of the GDS is    |                                    |
-|                         | unknown.                                      |                                    |
+| Base-layer digest       | The sha256 of each of the 43 layers up to and | A copy of the GDS with one clock   |
+|                         | including M1 of the final GDS, merged as the  | gate moved by one site (0.054 um), |
+|                         | mask prints it and sorted, equals the         | which differs on 13 layers.        |
+|                         | committed digest of release 1.2, and no layer |                                    |
+|                         | of the GDS is unknown.                        |                                    |
 +-------------------------+-----------------------------------------------+------------------------------------+
 | Hold into the memories  | The clock report of the routed DEF at FF in   | The same reports held to 100 ps,   |
 |                         | modes func and shift (OpenROAD extraction):   | which every macro fails.           |
@@ -714,10 +727,39 @@ with a tree word at 6.2 us, before the ENABLE write. The tree and chroma
 data registers have no reset, so their outputs are judged only while
 their valid is high.
 
-The floorplan check on the placed layout of run 14 gives 50.6%
-utilization at the synthesized flop area, with the 128.8 um2 of spare
-cells at their own area, and 52.8% with scan flops, of the 30,049 um2
-core of the frozen outline (run 12, release 1.1: 50.1% and 52.4%).
+The floorplan check on the placed layout of run 14, which is also the
+base of release 1.2.1, gives 50.6% utilization at the synthesized flop
+area, with the 128.8 um2 of spare cells at their own area, and 52.8%
+with scan flops, of the 30,049 um2 core of the frozen outline (run 12,
+release 1.1: 50.1% and 52.4%).
+
+The layout checks gave the results below on the layout of release 1.2.1
+(run 18, commit 37ff818). ``make signoff`` also ran the bad input of
+each of them, except those of capture timing, the bus plan check and the
+idle power ratio, which it does not run. The hand-off netlist was first
+checked in one step, from the RTL to the routed netlist, which ended
+inconclusive after 30 minutes. It was then proved in the two steps of
+the table above on the same layout.
+
+==========================  ================================================================
+Check                       Result on the layout of run 18
+==========================  ================================================================
+Scan shift                  pass, 32 chains of 270 to 297 flops, 9,350 flops
+Scan capture                pass, functional and reset patterns, 0 flops failed
+Capture timing              +779.4 ps setup at SS, +6.2 ps hold at FF
+Port timing of the views    pass, largest difference 0.68, 0.46 and 0.29 ps at SS, TT, FF
+Abstract against layout     pass, 609 pins
+Pins against release 1.0    pass, 607 of 607
+Hand-off netlist            equivalent in both steps
+Spare cells                 pass, 65 of 70 groups full, 28 taken spares named, reach left
+                            29.62 um (``FILLER_65_3385``, group 16)
+Revision straps             pass at metal revision 1, fail at 0 (ID 0x5350_2002)
+Base-layer digest           43 of 43 layers equal, 7,026,098 merged shapes
+Hold into the memories      27.1 ps at worst at FF, modes func and shift
+Bus plan check              pass, 17 buses
+Idle power ratio            5.87% at SS, 3.61% at TT
+SLVT share                  2.37%
+==========================  ================================================================
 
 The generator of the node table has its own tests, run in CI: the counts
 and the bank map of the Sarissa-PDE Specification, section 2, and the
