@@ -959,7 +959,7 @@ the write data of a staging macro.
 
 
 7.7  Spare cells and revision straps
-===================================
+====================================
 
 From release 1.2 on, the layout is a base for changes of metal alone.
 Spare cells are placed in groups of a fixed mix, so that a later fix
