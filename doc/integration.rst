@@ -446,7 +446,8 @@ standard-cell area, and every spare is fixed.
 The inputs of every spare are tied to its group's tie cells and its
 outputs are open. The spare flops have clock, data, scan enable and scan
 input tied low, so they are on no clock net and in no scan chain, and
-the chain map and the test program do not change when a spare is taken.
+the chain map and the test program do not change when only spare gates
+are taken.
 ``make views`` writes the list of spares, ``sarissa_spares.tsv``, with
 the instance, kind, cell, group, place and orientation of each, and the
 centre of its group. A change that takes a spare flop must add it to a
