@@ -71,3 +71,25 @@ $(FINAL_DIR)/final.def: $(FINAL_DIR)/route.odb $(STAMPS)/eco_finish.sha
 	cp $(ECO_RESULTS)/6_final.def $@
 
 $(FINAL_DIR)/final.gds $(FINAL_DIR)/final.v $(FINAL_DIR)/final.odb: $(FINAL_DIR)/final.def
+
+# ============================================================================
+# Paths through the change
+# ============================================================================
+
+# The worst setup path at SS and hold path at FF through each net that the
+# change made, on the parasitics of the sign-off run in SIGNOFF_OUT.
+CHANGE_PATHS_OUT ?= $(BUILD)/signoff/sarissa
+
+.PHONY: change-paths
+
+change-paths: $(FINAL_DIR)/final.def
+	@test -n "$(REPORT_EXE)" || { echo "openroad is not on PATH"; exit 1; }
+	for corner in SS FF; do \
+	  test -r $(CHANGE_PATHS_OUT)/parasitics/$$corner.spef || { echo "no sign-off SPEF at $$corner"; exit 1; }; \
+	  CHANGE_PATHS_CORNER=$$corner CHANGE_PATHS_DEF=$(FINAL_DIR)/final.def CHANGE_PATHS_SDC=constraints/func.sdc \
+	  CHANGE_PATHS_SPEF=$(CHANGE_PATHS_OUT)/parasitics/$$corner.spef \
+	    $(REPORT_EXE) -no_init -no_splash -exit scripts/change_paths.tcl > $(FINAL_DIR)/change_paths_$$corner.log 2>&1 \
+	    || { tail -5 $(FINAL_DIR)/change_paths_$$corner.log; exit 1; }; \
+	  grep "^change path" $(FINAL_DIR)/change_paths_$$corner.log \
+	    || { echo "no change path in the $$corner log"; exit 1; }; \
+	done
