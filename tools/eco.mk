@@ -38,7 +38,7 @@ change: $(FINAL_DIR)/final.def
 # Edit and routing
 # ============================================================================
 
-$(FINAL_DIR)/route.odb: $(BASE_DEF_PASS) $(STAMPS)/eco.sha
+$(FINAL_DIR)/route.odb: $(BASE_DIR)/def.pass $(STAMPS)/eco.sha
 	@test -n "$(PNR_EXE)" || { echo "laypnr is not on PATH"; exit 1; }
 	rm -rf $(FINAL_DIR)
 	mkdir -p $(FINAL_DIR)
