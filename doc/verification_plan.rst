@@ -835,10 +835,12 @@ so the timing and power figures that rest on them are estimates. The
 testbench sees only the ports, and it does not measure the 10-cycle and
 5-cycle bounds itself.
 
-Every check of sections 3 and 4 was run on the routed two-lane layout of
-run 9 (commit 2468efc), which gave SIGNOFF PASS, and all of the project's
-checks passed there except the mutant proofs of section 1.4, which are
-not part of ``make signoff``. The faults in the clear of section 1.7 need
+Every check of sections 3 and 4 was last run on the routed layout of
+release 1.2.1 in run 18 (commit 37ff818), which gave SIGNOFF PASS, and
+all of the project's checks passed there except the mutant proofs of
+section 1.4, which are not part of ``make signoff``. The equivalence of
+the routed netlist passed on that layout in its two-proof form, after
+run 18's one-step proof had ended without an answer. The faults in the clear of section 1.7 need
 the RTL alone and were run on commit caf96d1. Capture mode is simulated for one edge of
 each clock and timed by the project's own check only, because it is not
 a mode of the specification's limits. The four-state check judges the
