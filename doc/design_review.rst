@@ -25,7 +25,9 @@ handed to a chip team, and rows T1 to T3 from an independent review of
 the walk change that answers row P1, by a reviewer who read the
 requirements, the specification, the interface and the RTL change and
 worked its cases in simulation. Rows Q1 to Q3 come from a reading of
-release 1.1 as a block handed to a chip team.
+release 1.1 as a block handed to a chip team, and rows U1 to U4 from a
+reading of release 1.2 as a base that a chip team would take late fixes
+on.
 
 
 --------------------------------------------------------------------------
@@ -389,6 +391,34 @@ section 1.2, and check names those of its section 3.
 |     |                                                |          | up to M1 is committed and a clean build must |                                |
 |     |                                                |          | reproduce it. Eleven groups stand in pin     |                                |
 |     |                                                |          | channels that no group outside reaches.      |                                |
++-----+------------------------------------------------+----------+----------------------------------------------+--------------------------------+
+| U1  | make signoff from a shell that had not set     | low      | Fixed in release 1.2.1 (commit 623e16e): the | run 19, make signoff from a    |
+|     | FLOW_HOME stopped at synthesis with a Tcl      |          | Makefile takes FLOW_HOME and PDK_ROOT from   | clean clone in a shell without |
+|     | error (env(FLOW_HOME) unread in the synthesis  |          | the environment or defaults them to the      | FLOW_HOME; FLOW_HOME set to a  |
+|     | script), and the README's build section did    |          | installed places, exports them, and stops    | folder without a Makefile      |
+|     | not say that it was needed.                    |          | with a plain message when the flow folder    | stops with the message         |
+|     |                                                |          | holds no Makefile. The README lists what the |                                |
+|     |                                                |          | environment needs.                           |                                |
++-----+------------------------------------------------+----------+----------------------------------------------+--------------------------------+
+| U2  | The spare check judged reach against full      | low      | Fixed in release 1.2.1: with the change's    | make spares-check on the       |
+|     | groups only. A change that takes cells from    |          | list of taken spares, the check reports the  | change: 29.62 um in run 18     |
+|     | the groups by the register block leaves them   |          | farthest placed cell from a group that is    |                                |
+|     | no longer full, and nothing said how far a     |          | still full, as a figure for the next change. |                                |
+|     | second change would have to reach.             |          |                                              |                                |
++-----+------------------------------------------------+----------+----------------------------------------------+--------------------------------+
+| U3  | The procedure for a metal-only change kept an  | medium   | Fixed in release 1.2.1: rtl/ holds the       | make base-def, base-rtl-bad,   |
+|     | RTL change as a patch applied to a copy, so    |          | function of the change; the base is built    | base-def-bad; sign-off equiv   |
+|     | the delivered RTL would not be what the routed |          | from rtl/ and the constraints with the       | and rtl on the change; release |
+|     | netlist of a change implements, and the claim  |          | change's patches taken out, each held to a   | run of 1.2.1, run 19           |
+|     | that a rebuilt routed DEF equals run 14's      |          | committed digest of release 1.2's files, and |                                |
+|     | rested on files outside the repository.        |          | its routed DEF to a committed digest of run  |                                |
+|     |                                                |          | 14's.                                        |                                |
++-----+------------------------------------------------+----------+----------------------------------------------+--------------------------------+
+| U4  | Spare flops were kept out of the scan chains   | medium   | Fixed in release 1.2.1: each flop that the   | scan shift and capture         |
+|     | and the scan shift check left them out of its  |          | change takes joins a leaf net of its clock   | simulations of the change;     |
+|     | full-scan rule by name, so a change that took  |          | and is spliced into a chain of that clock by | a scan shift check that fails  |
+|     | a spare flop as a register would leave it      |          | metal; the full-scan rule leaves out only    | on a taken flop left out of    |
+|     | unscanned, unseen by the rule.                 |          | the untaken spares.                          | its chain; run 18              |
 +-----+------------------------------------------------+----------+----------------------------------------------+--------------------------------+
 
 

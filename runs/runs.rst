@@ -37,6 +37,9 @@ synthesis tool's own layout estimate, not from a timer on a layout.
    15     rebuild-1.1         de0abf4    full sign-off    +89.7          0           +6.7    0           0      58,090 placed cells
    16     release-1.2         e016728    full sign-off    +96.5          0           +5.7    0           0      59,499 placed cells
    17     release-1.2b        3a9ed41    full sign-off    +96.5          0           +5.7    0           0      59,499 placed cells
+   18     eco-1.2.1           37ff818    full sign-off    +92.6          0           +5.7    0           0      59,499 placed cells
+   19     release-1.2.1       dd036dd    full sign-off    +92.6          0           +5.7    0           0      59,499 placed cells
+   20     rebuild-1.2         3a9ed41    full sign-off    +96.5          0           +5.7    0           0      59,499 placed cells
    =====  ==================  =========  ===============  =============  ==========  ======  ==========  =====  =========================
 
 2. Notes on each run
@@ -154,3 +157,23 @@ strap: a clean checkout with an empty build folder, ``make signoff`` with
 the release bars, SIGNOFF PASS with 29 checks, the record check 23 of 23
 against run 14, every own check passing. Its routed DEF is that of run
 14 byte for byte.
+
+Run 18 is the sign-off run of release 1.2.1, the clear of the
+format-error count built as a change of metal on release 1.2's routed
+database from 28 spare cells. The own checks ran by ``make -k signoff``
+and the sign-off command with ``--record`` on the same build: SIGNOFF
+PASS with 29 checks, ``frozen`` among them, the record renewed. The own
+equivalence check of the routed netlist ended without an answer in its
+one-step form and passed in two steps on the same layout. Its record is
+the release 1.2.1 record.
+
+Run 19 is the release run of release 1.2.1 on commit dd036dd: a clean
+checkout with an empty build folder, in a shell without ``FLOW_HOME``,
+``make signoff`` with the release bars, SIGNOFF PASS with 30 checks, the
+record check 23 of 23 against run 18, every own check passing. Its base
+DEF is run 14's and its change's DEF run 18's, byte for byte.
+
+Run 20 is a clean rebuild of release 1.2 (commit 3a9ed41) under the
+present lock, with ``FLOW_HOME`` set: ``make signoff`` with the release
+bars, SIGNOFF PASS with 29 checks and the record check 23 of 23 against
+run 14. Its routed DEF is that of run 14 byte for byte.
