@@ -598,6 +598,56 @@ base-layers-write: $(BASE_DEF_PASS)
 	$(BASE_LAYERS) --write $(BASE_LAYERS_DIGEST) $(PNR_WORK)/final.gds
 
 # =============================================================================
+# Speed-grade study
+# =============================================================================
+# The delivered layout timed by sign-off at another clk period, with each
+# setup endpoint put in a class and the worst path of each class reported.
+# Sign-off's slack check is expected to fail here. The target fails only
+# when the timing was not read.
+GRADE_PERIOD ?= 833
+GRADE_DIR    := $(BUILD)/study
+GRADE_SDC    := $(GRADE_DIR)/sdc
+GRADE_OUT     = $(GRADE_DIR)/timing_$(GRADE_PERIOD)
+GRADE_TSV     = $(GRADE_OUT)/timing/func/SS/sta.tsv
+
+.PHONY: grade-study-sdc grade-study-timing grade-study-paths grade-study-bad
+
+grade-study-sdc: $(GRADE_SDC)/func_$(GRADE_PERIOD).sdc $(GRADE_SDC)/shift_$(GRADE_PERIOD).sdc
+
+$(GRADE_SDC)/func_$(GRADE_PERIOD).sdc $(GRADE_SDC)/shift_$(GRADE_PERIOD).sdc: \
+    $(GRADE_SDC)/%_$(GRADE_PERIOD).sdc: constraints/%.sdc scripts/period_sdc.py
+	mkdir -p $(GRADE_SDC)
+	python3 scripts/period_sdc.py --period $(GRADE_PERIOD) --mode $* $< $@
+
+grade-study-timing: grade-study-sdc $(FINAL_DIR)/final.def
+	signoff run signoff/grade_study.toml --only timing -D period=$(GRADE_PERIOD) -j 4 \
+	  --out $(GRADE_OUT) > $(GRADE_DIR)/timing_$(GRADE_PERIOD).log 2>&1; \
+	  grep -E "^(PASS|FAIL) |^ +fail |^figures" $(GRADE_DIR)/timing_$(GRADE_PERIOD).log
+	python3 -c 'import json, sys; items = {item["name"]: item["status"] for item in json.load(open(sys.argv[1]))["checks"]["slack"]["items"]}; sys.exit(0 if items.get("setup/func/SS") in ("pass", "fail") else 1)' \
+	  $(GRADE_OUT)/report.json || { echo "sign-off did not time func at SS"; exit 1; }
+
+grade-study-paths:
+	test -r $(GRADE_TSV) || { echo "no sign-off timing at $(GRADE_PERIOD) ps: make grade-study-timing"; exit 1; }
+	python3 scripts/grade_classes.py classes --tsv $(GRADE_TSV) --list $(GRADE_DIR)/paths_$(GRADE_PERIOD).list \
+	  > $(GRADE_DIR)/classes_$(GRADE_PERIOD).txt
+	GRADE_PATHS_CORNER=SS GRADE_PATHS_DEF=$(FINAL_DIR)/final.def GRADE_PATHS_SPEF=$(GRADE_OUT)/parasitics/SS.spef \
+	  GRADE_PATHS_SDC=$(GRADE_SDC)/func_$(GRADE_PERIOD).sdc GRADE_PATHS_LIST=$(GRADE_DIR)/paths_$(GRADE_PERIOD).list \
+	  openroad -no_init -no_splash -exit scripts/grade_paths.tcl > $(GRADE_DIR)/paths_$(GRADE_PERIOD).log 2>&1 \
+	  || { tail -5 $(GRADE_DIR)/paths_$(GRADE_PERIOD).log; exit 1; }
+	python3 scripts/grade_classes.py details --log $(GRADE_DIR)/paths_$(GRADE_PERIOD).log --def $(FINAL_DIR)/final.def \
+	  >> $(GRADE_DIR)/classes_$(GRADE_PERIOD).txt
+	cat $(GRADE_DIR)/classes_$(GRADE_PERIOD).txt
+
+# Constraints whose text has moved, and timing with no setup slack
+grade-study-bad:
+	mkdir -p $(GRADE_DIR)/bad
+	python3 scripts/period_sdc.py --period $(GRADE_PERIOD) --mode func constraints/shift.sdc $(GRADE_DIR)/bad/moved.sdc; \
+	  test $$? -eq 2
+	grep -v "^slack" $(GRADE_TSV) > $(GRADE_DIR)/bad/sta.tsv
+	python3 scripts/grade_classes.py classes --tsv $(GRADE_DIR)/bad/sta.tsv --list $(GRADE_DIR)/bad/paths.list; \
+	  test $$? -eq 2
+
+# =============================================================================
 # Sign-off
 # =============================================================================
 # The own checks judge the delivered layout in FINAL_DIR, which the change
