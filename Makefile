@@ -99,6 +99,7 @@ include tools/mutants.mk
 include tools/trace.mk
 include tools/extra.mk
 include tools/eco.mk
+include tools/study.mk
 
 # =============================================================================
 # Sources
