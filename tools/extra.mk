@@ -5,10 +5,11 @@
 EXTRA_DIR     ?= $(BUILD)/extra
 EXTRA_FILES   := $(sort $(wildcard tb/extra/*.sv))
 EXTRA_RUNS    := shapes edges random idle
-EXTRA_ARGS_shapes := +test=shapes +case=shapes +tree_stall=20
-EXTRA_ARGS_edges  := +test=edges +case=edges +tree_stall=30
-EXTRA_ARGS_random := +test=random +case=random1 +seed=1 +tree_stall=10
-EXTRA_ARGS_idle   := +test=idle +idle_gates
+# Each extra run is a run of design.json with the extra plusargs after it
+EXTRA_ARGS_shapes = $(shell python3 scripts/bench_run.py +test=shapes +case=shapes) +tree_stall=20
+EXTRA_ARGS_edges  = $(shell python3 scripts/bench_run.py +test=edges +case=edges) +tree_stall=30
+EXTRA_ARGS_random = $(shell python3 scripts/bench_run.py +test=random +case=random1 +seed=1) +tree_stall=10
+EXTRA_ARGS_idle   = $(shell python3 scripts/bench_run.py +test=idle) +idle_gates
 
 # The locked bench, two-state, with the extra checks bound into its top
 EXTRA_BUILD = poppy verilate --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \

@@ -3,7 +3,7 @@
 # -----------------------------------------------------------------------------
 
 TRACE_DIR   ?= $(BUILD)/trace
-TRACE_RUN   ?= +test=shapes +case=shapes
+TRACE_RUN   ?= $(shell python3 scripts/bench_run.py +test=shapes +case=shapes)
 TRACE_BENCH := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))' 2>/dev/null)
 
 .PHONY: period-trace
