@@ -98,6 +98,7 @@ include tools/views.mk
 include tools/mutants.mk
 include tools/trace.mk
 include tools/extra.mk
+include tools/bench.mk
 include tools/eco.mk
 include tools/study.mk
 
@@ -212,9 +213,12 @@ base-def-bad: $(PNR_WORK)/final.def
 # =============================================================================
 # Tests
 # =============================================================================
+# A sign-off run empties its folder, so these checks keep to their own
+TEST_OUT ?= $(BUILD)/signoff/test
+
 test:
 	python3 -m pytest -q tests
-	signoff run signoff/sarissa.toml --only lock,design,bench
+	signoff run signoff/sarissa.toml --only lock,design,bench --out $(TEST_OUT)
 
 # =============================================================================
 # Synthesis, placement and equivalence
@@ -353,8 +357,8 @@ endef
 STEP_MAKE := $(MAKE) --no-print-directory -j 1
 
 $(eval $(call ci_step,pytest,python3 -m pytest -q tests,))
-$(eval $(call ci_step,bench,{ signoff run signoff/sarissa.toml -j 4 --only lock$(comma)design$(comma)bench$(comma)mutants && python3 scripts/deep_tree_check.py 'build/signoff/sarissa/bench/run.test=shapes$(comma)case=shapes.log'; },))
-$(eval $(call ci_step,extra,$(STEP_MAKE) extra-bench extra-bench-faults,))
+$(eval $(call ci_step,bench,{ signoff run signoff/sarissa.toml -j 4 --only lock$(comma)design$(comma)bench$(comma)mutants && python3 scripts/deep_tree_check.py '$$(DEEP_TREE_LOG)'; },))
+$(eval $(call ci_step,extra,$(STEP_MAKE) extra-bench extra-bench-faults bench-id-bad,))
 $(eval $(call ci_step,synth,$(STEP_MAKE) synth,))
 $(eval $(call ci_step,eq-synth,$(STEP_MAKE) eq-synth,synth))
 $(eval $(call ci_step,base,$(STEP_MAKE) base-rtl base-rtl-bad base-synth,))
@@ -410,7 +414,7 @@ PINS_TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 PINS_CHECK     = python3 scripts/pin_list.py --check $(PINS_LIST)
 
 DEEP_TREE_DIR := $(BUILD)/deep-tree
-DEEP_TREE_LOG ?= $(BUILD)/signoff/sarissa/bench/run.test=shapes,case=shapes.log
+DEEP_TREE_LOG ?= $(BUILD)/signoff/sarissa/bench/run.$(shell python3 scripts/bench_run.py --name +test=shapes).log
 CEILING_DIR   := $(BUILD)/floorplan-ceiling
 
 .PHONY: pins-check pins-check-bad deep-tree deep-tree-bad floorplan-ceiling-bad
@@ -655,7 +659,7 @@ grade-study-bad:
 # of metal writes from the base layout.
 # SIGNOFF_ARGS=--record renews runs/signoff.csv after a change of figures.
 signoff: $(FINAL_DIR)/final.def $(FINAL_DIR)/final.gds views views-check eq resetx $(RESETX_DIR)/final.pass check-floorplan checks scan-capture-timing bus-plan idle-power \
-         pins-check pins-check-bad deep-tree-bad floorplan-ceiling-bad extra-bench extra-bench-faults \
+         pins-check pins-check-bad deep-tree-bad floorplan-ceiling-bad extra-bench extra-bench-faults bench-id-bad \
          spares-check spares-check-bad revision-check revision-check-bad revision-check-restrap \
          memory-hold memory-hold-bad \
          base-layers base-layers-bad

@@ -37,18 +37,18 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload +case=workload",
-      "+test=random +case=random1 +seed=1",
-      "+test=random +case=random2 +seed=2",
-      "+test=random +case=random3 +seed=3",
-      "+test=edges +case=edges",
-      "+test=shapes +case=shapes",
-      "+test=regs +case=regs",
-      "+test=clk_reset +case=resets",
-      "+test=reg_reset +case=reprogram",
-      "+test=held_reset +case=resets",
-      "+test=chroma_hold +case=resets",
-      "+test=idle"
+      "+test=workload +case=workload +expected_id=53502102",
+      "+test=random +case=random1 +seed=1 +expected_id=53502102",
+      "+test=random +case=random2 +seed=2 +expected_id=53502102",
+      "+test=random +case=random3 +seed=3 +expected_id=53502102",
+      "+test=edges +case=edges +expected_id=53502102",
+      "+test=shapes +case=shapes +expected_id=53502102",
+      "+test=regs +case=regs +error_count_cycles=5 +expected_id=53502102",
+      "+test=clk_reset +case=resets +expected_id=53502102",
+      "+test=reg_reset +case=reprogram +expected_id=53502102",
+      "+test=held_reset +case=resets +expected_id=53502102",
+      "+test=chroma_hold +case=resets +expected_id=53502102",
+      "+test=idle +expected_id=53502102"
     ]
   },
   "spec": "doc/specification.rst",

@@ -24,16 +24,16 @@ own scripts.
 1.1  Checks in every run
 ========================
 
-Every run starts by reading the ID register, which also gives the lane
-count, and fails unless its upper 24 bits read 0x5350_21, the version of
-release 1.2.1 (Sarissa-PDE Interface, section 5.1). On the RTL of release
-1.2, which reads 0x5350_2002, all twelve runs fail there. The run then
-writes the case's registers and sets ENABLE in CONTROL before it expects
-any unit to be decided. The testbench compares every tree word and every
-chroma beat, in order, with the case's expected files, including the
-first-of-unit and last-of-unit bits. Inputs change and outputs are judged
-at the falling edge of their clock. In addition every run checks the
-following:
+Every run starts by reading the ID register and fails unless all 32 bits
+equal the expected ID that the run is given (section 1.2). The lane count
+is taken from bits [7:0] of ID and must lie from 2 to 6, and the expected
+ID must start with 0x5350 (Sarissa-PDE Interface, section 5.1). The run
+then writes the case's registers and sets ENABLE in CONTROL before it
+expects any unit to be decided. The testbench compares every tree word
+and every chroma beat, in order, with the case's expected files,
+including the first-of-unit and last-of-unit bits. Inputs change and
+outputs are judged at the falling edge of their clock. In addition every
+run checks the following:
 
 - ``tree_valid`` and ``chroma_valid`` stay high with their data unchanged
   until the transfer, except through a clk reset
@@ -69,10 +69,10 @@ the runs.
 1.2  Runs
 =========
 
-The runs are listed below by their plusargs, which also name them. Where
-a run applies random back-pressure, ``tree_ready`` and ``chroma_ready``
-fall and ``cin_valid`` has gaps at the rates given, drawn from the run's
-seed, which is 1 unless given.
+The runs are listed below by the plusargs that select them. Where a run
+applies random back-pressure, ``tree_ready`` and ``chroma_ready`` fall
+and ``cin_valid`` has gaps at the rates given, drawn from the run's seed,
+which is 1 unless given.
 
 +--------------------------------------+------------------------------------------------------+------------------------------------------------------+
 | Run                                  | Stimulus                                             | Checks beyond section 1.1                            |
@@ -165,6 +165,27 @@ configuration other than the defaults, so any unit can follow any clk
 reset, and a configuration lost in the reset would show. While a port is in
 reset the testbench drives its inputs with random values, which the
 engine must ignore.
+
+Every run also takes release data from its plusargs. These values depend
+on the implementation, not on the function, so they are set in the
+plusargs of the runs in ``design.json`` and not in the testbench or its
+cases, and a new base changes ``design.json`` alone. A run that lacks a
+plusarg that it needs fails at once. The release data of release 1.2.1 is
+given below.
+
+=========================  ========  =====  ===========================================
+Plusarg                    Value     Runs   Use
+=========================  ========  =====  ===========================================
+``+expected_id``           53502102  all    exact value of ID, eight hexadecimal digits
+``+error_count_cycles``    5         regs   lag of the format-error count behind the
+                                            west port, in clk cycles (section 1.7)
+=========================  ========  =====  ===========================================
+
+The make targets that run the testbench outside the sign-off command take
+their runs from ``design.json`` too. ``make bench-id-bad`` passes only
+when all twelve runs fail in each of four cases: an expected ID of
+0x5350_2002 (release 1.2), an expected lane count of 3, no expected ID,
+and a copy of the RTL built with three lanes against 0x5350_2102.
 
 1.3  Timing of register writes
 ==============================
@@ -345,18 +366,20 @@ cost 5,577, node word 1136 with cost 1,024) failed the edges run at unit
 
 The testbench was locked as released in 1.0 until release 1.2, which
 changed it for the exact ID value alone, and release 1.2.1 changed it for
-its own ID and the clear of section 1.7. Release 1.1 changed the tree
-walk. The runs that the change needs in addition form an extra bench
-(``make extra-bench``): the locked testbench built two-state with
-``tb/extra/walk_pressure.sv`` bound into its top, which adds stimulus and
-checks but replaces no run. With ``+tree_stall`` it sets the bench's own
-tree sink to hold ``tree_ready`` low in bursts of 1 to 60 cycles, so the
-bench and the engine agree on every word taken, and it counts the uses of
-the writer's restart register. With ``+idle_gates`` it checks, in every
-cycle in which no unit is held and no record is offered, that both clock
-gates of the writer are off. A run passes when the bench prints BENCH
-PASS (tree and chroma bit-exact against the model, every RTL assertion
-held) and the extra checks print EXTRA PASS.
+its own ID and the clear of section 1.7. The expected ID has since moved
+to the plusargs of ``design.json`` (section 1.2), so a new ID leaves the
+testbench as it is. Release 1.1 changed the tree walk. The runs that the
+change needs in addition form an extra bench (``make extra-bench``): the
+locked testbench built two-state with ``tb/extra/walk_pressure.sv`` bound
+into its top, which adds stimulus and checks but replaces no run. With
+``+tree_stall`` it sets the bench's own tree sink to hold ``tree_ready``
+low in bursts of 1 to 60 cycles, so the bench and the engine agree on
+every word taken, and it counts the uses of the writer's restart
+register. With ``+idle_gates`` it checks, in every cycle in which no unit
+is held and no record is offered, that both clock gates of the writer are
+off. A run passes when the bench prints BENCH PASS (tree and chroma
+bit-exact against the model, every RTL assertion held) and the extra
+checks print EXTRA PASS.
 
 ==========================================  ==============  ==========================================
 Run                                         Stalls          Seen on commit 0574d5a
@@ -394,21 +417,31 @@ cycle before the testbench sees it high. It also notes the clk edge at
 which each reserved record is taken. A count read after a clear is held
 to two limits:
 
-- it is at most the number of errors taken after the write's request rose
+- it is at most the number of errors taken after the write's request
+  rose, or after an earlier time where the count of an error taken then
+  could lag past the earliest edge at which the clear acts
 - once settled, it is at least the number taken more than 4 clk periods
   after the acknowledge rose, the latest edge at which the clear can act
 
-The upper limit takes an error to be counted less than 7 clk cycles after
-it was taken at the port, which holds while the staging FIFO is empty.
-The interface gives no such latency, and the edge at which the clear
-acts cannot be seen either, so the rule that an error counted at that
-edge is cleared is not checked at the ports. A settled count is one on
+The clear acts more than 2 clk periods after the acknowledge rose, and an
+error sent before the write's request is counted at most
+``+error_count_cycles`` clk cycles after it was taken (section 1.2), a
+latency that the interface does not give. The upper limit therefore moves
+before the request only where the acknowledge follows the request by less
+than that count minus 2 clk periods. The acknowledge comes at least half
+a reg_clk cycle (5 ns) after the request, so at 5 cycles the limit stays
+at the request. In the regs run of release 1.2.1 an error sent alone with
+the staging FIFO empty was counted 3 to 5 clk cycles after it was taken,
+and 8 to 10 in the reset steps at the end of the sequence, where every
+error is sent after the write's request. The edge at which the clear acts
+cannot be seen at the ports either, so the rule that an error counted at
+that edge is cleared is not checked there. A settled count is one on
 which two reads in a row agree. A clear is read back by a request that
 rises at the first falling edge 12 reg_clk cycles or more after the
 acknowledge rose, and that read must show the clear. Only the first of
 two writes back to back and the writes around a reg_clk reset are not
-read this way. The count before a clear is kept above the upper limit,
-so that an old count cannot pass for a cleared one.
+read this way. The count before a clear is kept above the upper limit, so
+that an old count cannot pass for a cleared one.
 
 The steps of the sequence are listed below. The write data vary and must
 make no difference, and the address bits [1:0] of the writes are random.

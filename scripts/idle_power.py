@@ -14,6 +14,9 @@ import subprocess
 import sys
 import time
 
+import bench_run
+
+# Each window's run is the bench run of design.json that holds these words
 WINDOWS = [
     ("idle", ["+test=idle"], "idle_start_ns", "idle_end_ns"),
     ("workload", ["+test=workload", "+case=workload"], "steady_start_ns", "steady_end_ns"),
@@ -95,7 +98,8 @@ def simulate(args, work):
     base = shlex.split(args.simulate) + ["-f", file_list]
 
     windows = {}
-    for name, plusargs, start_key, end_key in WINDOWS:
+    for name, words, start_key, end_key in WINDOWS:
+        plusargs = bench_run.matching(words).split()
         log_path = os.path.join(work, name + "_run.log")
         status = run(base + plusargs, log_path, args.timeout)
         values = figures(log_path)

@@ -105,8 +105,8 @@ model = ["sim/fakeram_256x64.v"]
 # Power workload
 # ----------------------------------------------------------------------------
 
-[power]
-workload = "test=workload,case=workload"
+# No run is named here. Power then takes the bench run whose name holds
+# "workload", and that name changes with the plusargs of design.json.
 
 # ----------------------------------------------------------------------------
 # Clock-domain crossings
