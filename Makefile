@@ -615,7 +615,7 @@ GRADE_SDC    := $(GRADE_DIR)/sdc
 GRADE_OUT     = $(GRADE_DIR)/timing_$(GRADE_PERIOD)
 GRADE_TSV     = $(GRADE_OUT)/timing/func/SS/sta.tsv
 
-.PHONY: grade-study-sdc grade-study-timing grade-study-paths grade-study-bad
+.PHONY: grade-study-sdc grade-study-timing grade-study-paths grade-study-spares grade-study-bad
 
 grade-study-sdc: $(GRADE_SDC)/func_$(GRADE_PERIOD).sdc $(GRADE_SDC)/shift_$(GRADE_PERIOD).sdc
 
@@ -643,13 +643,23 @@ grade-study-paths:
 	  >> $(GRADE_DIR)/classes_$(GRADE_PERIOD).txt
 	cat $(GRADE_DIR)/classes_$(GRADE_PERIOD).txt
 
-# Constraints whose text has moved, and timing with no setup slack
+# Reach of the full spare groups with those in the pin channels left out
+grade-study-spares: $(FINAL_DIR)/final.def
+	test -r $(VIEWS_DIR)/sarissa_spares.tsv || { echo "no spare list: make views"; exit 1; }
+	python3 scripts/spare_channel_reach.py --def $(FINAL_DIR)/final.def --spares $(VIEWS_DIR)/sarissa_spares.tsv \
+	  | tee $(GRADE_DIR)/spares.txt
+
+# Constraints whose text has moved, timing with no setup slack, and a
+# layout with no pin channel
 grade-study-bad:
 	mkdir -p $(GRADE_DIR)/bad
 	python3 scripts/period_sdc.py --period $(GRADE_PERIOD) --mode func constraints/shift.sdc $(GRADE_DIR)/bad/moved.sdc; \
 	  test $$? -eq 2
 	grep -v "^slack" $(GRADE_TSV) > $(GRADE_DIR)/bad/sta.tsv
 	python3 scripts/grade_classes.py classes --tsv $(GRADE_DIR)/bad/sta.tsv --list $(GRADE_DIR)/bad/paths.list; \
+	  test $$? -eq 2
+	grep -v "SOFT" $(FINAL_DIR)/final.def > $(GRADE_DIR)/bad/open.def
+	python3 scripts/spare_channel_reach.py --def $(GRADE_DIR)/bad/open.def --spares $(VIEWS_DIR)/sarissa_spares.tsv; \
 	  test $$? -eq 2
 
 # =============================================================================

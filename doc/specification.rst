@@ -1147,3 +1147,225 @@ SLVT share                                  28% of cells at most
 Idle standard-cell power                    15% of full load at most, SS, routed parasitics
 Bus plan                                    agrees with the RTL latencies and the routed database
 ==========================================  ================================================
+
+
+--------------------------------------------------------------------------
+10  Speed grade of 1.2 GHz, plan of release 1.3
+--------------------------------------------------------------------------
+
+Release 1.2.1 is the delivered design. Release 1.3 is planned as a
+faster grade of the same block: the same function, outline, pins and
+macros, signed off with clk at 833 ps (1.2 GHz) at SS, 0.63 V, 100 C,
+with 5% OCV and the uncertainty of section 6.1. Every other target of
+section 9 stays as it is, and the port delays stay absolute (400 ps at
+the west edge, 500 ps at the east edge, 5 ns at the south edge), so the
+west port keeps 433 ps of its cycle and the east port 333 ps. The locked
+limits give the longest period allowed, so 833 ps needs no change of
+them. Nothing of this section is built yet. The figures come from the
+Run record of the study of the 1.2 GHz grade, sections 2 and 3 (runs 21
+to 25).
+
+10.1  Starting point
+====================
+
+Timed at 833 ps by sign-off, the routed layout of release 1.2.1 misses
+setup at SS in func by 74.4 ps, on 307 endpoints (run 21). Every worst
+path is logic, with at most 39 ps of wire delay, because the layout was
+sized for 1,000 ps. The trials synthesize the RTL of release 1.2.1 at
+833 ps and run the flow through global route on the frozen floorplan.
+With the repair's setup margin at 35 ps, the OpenROAD estimate after
+global route, which read 42 ps below sign-off on release 1.2, leaves
+every class met (run 24, worst +2.7 ps). The classes are given below with
+the change that each one calls for.
+
+====================================  ===========  ===========  ================================
+Class                                 Run 21       Run 24       Change
+                                      (delivered)  (trial)
+====================================  ===========  ===========  ================================
+East readies                          -74.4 ps     +2.7 ps      registered readies with a skid
+                                                                (section 10.2, change 1), port
+                                                                register clocks (change 2)
+Walker and node table                 -58.8 ps     +37.9 ps     synthesis and repair at 833 ps
+Child-to-parent loop and stations     -40.5 ps     +24.7 ps     synthesis and repair at 833 ps
+Decision compare-select               -31.6 ps     +53.5 ps     synthesis and repair at 833 ps
+Macro writes                          -18.2 ps     +37.1 ps     synthesis and repair at 833 ps
+Ingress                               -16.3 ps     +65.1 ps     synthesis and repair at 833 ps
+West port                             +1.3 ps      +16.2 ps     none
+Output writer and rollback            +6.2 ps      +54.1 ps     none
+====================================  ===========  ===========  ================================
+
+10.2  Changes
+=============
+
+The changes of release 1.3 are listed below with the path that calls
+for each and its cost in cycles. None adds a cycle to the child-to-parent
+loop (9 of 10 cycles, section 4.3), to the west record (3, or 4 behind a
+header, of 5, section 4.4), to the deepest-tree period (7,655 of 7,760
+cycles a unit) or to the workload (6,354 cycles a unit).
+
+=====  ========================================  ===============================================  ======
+No.    Change                                    Path and report                                  Cycles
+=====  ========================================  ===============================================  ======
+1      ``tree_ready`` and ``chroma_ready`` are   ``tree_ready`` through a hold buffer, an OA21    0
+       registered at the port. The queue count   and four FAx1 into ``queue_count[3]``,
+       and the chroma accept counters take the   -74.4 ps, 94 endpoints (run 21). The ready
+       registered ready, and a one-word skid     arrives 500 ps after the mean clock arrival
+       register at each port takes the word      and the queue count is clocked 42 ps before
+       sent in the cycle in which the ready      it.
+       falls. The ready then drives only the
+       port registers' load enables.
+2      The port registers of the east outputs    ``tree_ready`` into ``tree_data``, the worst     0
+       and the ready registers are clocked at    20 endpoints of run 24 (+2.7 ps), clocked
+       the mean arrival, by a delay buffer on    45 ps before the mean arrival.
+       their leaf nets after the clock tree.
+3      Synthesis at 833 ps.                      Every other class of run 21 (walker, loop,       0
+                                                 compare-select, bank writes, ingress),
+                                                 closed in runs 23 and 24.
+4      Repair against a setup margin of 35 ps    Run 23, repaired to 0 ps by the router's         0
+       (``SETUP_SLACK_MARGIN``), SLVT allowed    own timing, read -23.4 ps by the OpenROAD
+       within the 28% share.                     estimate. Run 24 at 35 ps read +2.7 ps,
+                                                 with 4.29% SLVT and 2.5% more cells.
+=====  ========================================  ===============================================  ======
+
+With change 1 the word that waits in the skid register holds its place
+in the writer's queue for one cycle more. At full rate seven of the
+queue's eight places are then in use, so the walk is still never held
+while ``tree_ready`` is high. The port register still loads in the cycle
+in which the ready allows it, so the ports show the same transfers in
+the same cycles as in release 1.2.1.
+
+Floorplan and placement stay as they are. Wire delay is small on every
+worst path, and the trials met the classes on the frozen outline, pins
+and macros.
+
+The changes below are kept ready, with their costs, in case the layout
+of release 1.3 misses by more than the repair can take. Each was read
+from the worst path of its class in run 21.
+
+====================================  ================================================  ==========================
+Class                                 Change                                            Cycles
+====================================  ================================================  ==========================
+Walker and node table                 address of the descriptor ROM predecoded into     0
+                                      the fetch register (21 cells of decode now)
+Walker and node table                 a fourth stage in the weighted-rate multiplier    0, a level's rates are
+                                                                                        made during the level
+                                                                                        before
+Child-to-parent loop and stations     the write-bank mask that the read pick takes      0, the bank is known from
+                                      registered one cycle ahead                        the decided word
+Macro writes                          the bank arbitration select registered one cycle  0, a write's bank is taken
+                                      ahead, so that the five hold buffers on the       from the reads a cycle
+                                      address path keep their room                      ahead
+Decision compare-select               a third compare stage in the loop's spare cycle   loop 10 of 10, about 9 a
+                                                                                        unit (one a level)
+====================================  ================================================  ==========================
+
+A station on any lane bus is ruled out. It would add a cycle to every
+read, and a lane slot would be held about eight cycles in place of
+seven, which at the 1,051 cycles lost in levels 0 to 2 (section 4.2)
+adds about 150 cycles to the deepest-tree period, past its limit.
+
+10.3  Constraints
+=================
+
+The functional clk period becomes 833 ps, and so do the bounds of one
+clk period on the reset wires and on the configuration and status
+crossing (section 6.5). The port budgets stay those of section 7.4.
+Mode ``shift`` and ``reg_clk`` keep their 10 ns. Uncertainty and OCV
+stay as they are.
+
+Release 1.3 keeps at least +25 ps of setup slack at SS in func at
+sign-off, for a later change of metal. The change of release 1.2.1
+moved the worst endpoint by 3.9 ps (run 14 +96.5 ps, run 18 +92.6 ps)
+through the 58 nets that it routed again, and one spare RVT gate of a
+group takes 16 to 18 ps at SS (NAND2x1 17.8 ps, INVx1 15.6 to 18.5 ps in
+the paths of run 21). The repair margin of 35 ps covers the 25 ps and
+the gap between the flow's timing and the final extraction.
+
+10.4  New base
+==============
+
+Release 1.3 is a new base: base revision 3 and metal revision 0, so the
+ID register reads 0x5350_3002 (Sarissa-PDE Interface, section 5.1), and
+a new digest of the base layers is written from its first layout.
+
+The spare groups are placed anew by ``flow/spares.tcl``. Run 18's layout
+was read with the ten full groups in the pin channels taken out
+(``make grade-study-spares``): 6,971 of the 142,739 placed cells, 5,971 of
+them inside the channels, would then stand beyond 25 um of a full group,
+up to 55.8 um. The channels are closed at one end, 42 um
+deep at the banks, 85 um at the staging macros and 88 um at the chroma
+macros, and a group outside reaches about 20 um into a channel. The groups therefore
+stay in the channels, and the rule that keeps spares out of them stays
+broken in the same places. Taking them out would need rows without cells
+in the inner part of each channel, where the hold buffers of the macro
+inputs stand.
+
+The reach of the full groups must stay within 25 um after a change by
+the register block as well as before it. After release 1.2.1 took five
+groups there, the farthest cell stood 29.62 um from a full group. Release
+1.3 places the groups of the register block's region at a third of the
+lattice pitch in place of half, and the spare check reports the reach
+with the five groups nearest the STATUS write decode taken out, which
+must be at most 25 um.
+
+10.5  Power at 1.2 GHz
+======================
+
+The power of release 1.3 is estimated below from run 18's figures,
+scaled by the clock and by the 1.2% more placed cells of run 24. Leakage
+is taken at 0.3 mW at most for the 1.9 points more SLVT. The macros keep
+the charge that the specification gives them, and their Liberty power
+scales with the clock. All figures are estimates.
+
+==========================================  ==============  ================
+Figure, SS                                  Run 18, 1 GHz   1.2 GHz, est.
+==========================================  ==============  ================
+Standard cells with clock, full load        10.21 mW        12.4 mW
+Standard cells with clock, idle             0.60 mW         0.76 mW at most
+Idle over full load                         5.87%           6.1% at most
+Power charged by the IR check               71.2 mW         78.8 mW
+Static IR drop, VDD                         1.22%           1.35%
+==========================================  ==============  ================
+
+10.6  What stays
+================
+
+The function and the interface stay those of release 1.2.1. The
+testbench and its cases stay as they are, and only the expected ID in
+the plusargs of the bench runs changes (Sarissa-PDE Verification Plan,
+section 1.2). The pins and the LEF stay release 1.0's, and the macros,
+their places, the power grid, the scan chains and the clock structure
+stay as they are.
+
+Release 1.2.1 is built after release 1.3 lands from a checkout of its
+release commit, dd036dd, by ``make signoff``, as release 1.2 is built
+from commit 3a9ed41. Its base inputs, digests and change script stay in
+that commit.
+
+10.7  Runs that close the plan
+==============================
+
+Each change is shown closed by the runs below.
+
+===================================  ====================================================================
+Change                               Run that shows it closed
+===================================  ====================================================================
+Changes 1 and 2                      the 12 bench runs passing unchanged with ``+expected_id=53503002``,
+                                     the deep-tree check at 7,760 at most, sign-off timing of the east
+                                     readies at +25 ps at least
+Changes 3 and 4                      a whole sign-off of release 1.3 with the release bars: setup at least
+                                     +25 ps at SS in func, hold at least 0 at every corner in both modes,
+                                     SLVT under 28%
+Loop and west record                 the RTL assertions: 10 and 5 cycles at most
+New base                             the revision check at metal revision 0, the base-layer digest
+                                     written and reproduced by a clean build, the spare check with the
+                                     reach after a register-block change
+Power                                sign-off power and IR, and the idle check, at 1.2 GHz
+Release 1.2.1                        a clean build of commit dd036dd passing its sign-off and record
+===================================  ====================================================================
+
+At 800 ps (1.25 GHz) the same flow leaves only the port classes and the
+bank writes short in run 25: the east readies by 31.6 ps on 58
+endpoints, the west port by 8.2 ps and the bank writes by 16.6 ps, by the
+estimate. Change 1 removes the worst of these. A faster grade was not
+studied further.
