@@ -25,9 +25,10 @@ handed to a chip team, and rows T1 to T3 from an independent review of
 the walk change that answers row P1, by a reviewer who read the
 requirements, the specification, the interface and the RTL change and
 worked its cases in simulation. Rows Q1 to Q3 come from a reading of
-release 1.1 as a block handed to a chip team, and rows U1 to U4 from a
+release 1.1 as a block handed to a chip team, rows U1 to U4 from a
 reading of release 1.2 as a base that a chip team would take late fixes
-on.
+on, and rows W1 and W2 from a reading of release 1.2.1 as a late fix
+that a chip team would take on a mask set already made.
 
 
 --------------------------------------------------------------------------
@@ -419,6 +420,22 @@ section 1.2, and check names those of its section 3.
 |     | full-scan rule by name, so a change that took  |          | and is spliced into a chain of that clock by | a scan shift check that fails  |
 |     | a spare flop as a register would leave it      |          | metal; the full-scan rule leaves out only    | on a taken flop left out of    |
 |     | unscanned, unseen by the rule.                 |          | the untaken spares.                          | its chain; run 18              |
++-----+------------------------------------------------+----------+----------------------------------------------+--------------------------------+
+| W1  | The frozen check of release 1.2.1 counts one   | low      | Run with -v (run 21): its three items pass   | frozen check of the change     |
+|     | added cell on a change that adds none. The DEF |          | with 0 changes, it gives no note and names   | with -v, run 21; README        |
+|     | component lists agree, and so do the two       |          | no cell. The README states the figure as the |                                |
+|     | netlists that the check writes, so neither     |          | check's count beside both comparisons: its   |                                |
+|     | comparison shows where the count comes from.   |          | own dumps of the 142,759 DEF components are  |                                |
+|     |                                                |          | equal byte for byte, and its start and final |                                |
+|     |                                                |          | netlists hold the same 133,258 instances by  |                                |
+|     |                                                |          | name and master.                             |                                |
++-----+------------------------------------------------+----------+----------------------------------------------+--------------------------------+
+| W2  | The bench compared the ID with a constant in   | medium   | Fixed (commit 0ed542a): every bench run      | bench passing at 0x5350_2102;  |
+|     | its source (version 0x21), so every new base   |          | takes +expected_id from design.json and the  | make bench-id-bad: every run   |
+|     | had to edit the bench, and a bench held fixed  |          | ID must equal it in all 32 bits; a run       | fails at 0x5350_2002, at       |
+|     | for a faster grade would fail on a correct ID. |          | without it fails. The regs run also takes    | 0x5350_2103, without the       |
+|     |                                                |          | the count lag that its clear checks assumed. | plusarg and on a three-lane    |
+|     |                                                |          |                                              | RTL                            |
 +-----+------------------------------------------------+----------+----------------------------------------------+--------------------------------+
 
 

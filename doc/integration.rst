@@ -539,9 +539,10 @@ The other limits of this hand-off are listed below.
 - Eleven spare groups stand in macro pin channels (section 8), and after
   release 1.2.1 a cell can lie up to 29.62 um from a full group, beyond
   the 25 um of the spare plan (section 8.1).
-- The sign-off's frozen check counts one added cell in release 1.2.1,
-  although the 142,759 components of its DEF equal those of release 1.2
-  in name, cell and place.
+- The sign-off's frozen check counts one added cell in release 1.2.1 and
+  names none, even with ``-v`` (run 21), although the 142,759 components
+  of its DEF equal those of release 1.2 in name, cell and place, and the
+  netlists that the check writes hold the same 133,258 instances.
 - ``tree_ready`` is held low during a deep walk only in three runs of the
   walk's extra bench (Run record: deep-tree period and the walk, section
   3).

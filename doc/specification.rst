@@ -1162,24 +1162,24 @@ the west edge, 500 ps at the east edge, 5 ns at the south edge), so the
 west port keeps 433 ps of its cycle and the east port 333 ps. The locked
 limits give the longest period allowed, so 833 ps needs no change of
 them. Nothing of this section is built yet. The figures come from the
-Run record of the study of the 1.2 GHz grade, sections 2 and 3 (runs 21
-to 25).
+Run record of the study of the 1.2 GHz grade, sections 2 and 3 (runs 22
+to 26).
 
 10.1  Starting point
 ====================
 
 Timed at 833 ps by sign-off, the routed layout of release 1.2.1 misses
-setup at SS in func by 74.4 ps, on 307 endpoints (run 21). Every worst
+setup at SS in func by 74.4 ps, on 307 endpoints (run 22). Every worst
 path is logic, with at most 39 ps of wire delay, because the layout was
 sized for 1,000 ps. The trials synthesize the RTL of release 1.2.1 at
 833 ps and run the flow through global route on the frozen floorplan.
 With the repair's setup margin at 35 ps, the OpenROAD estimate after
 global route, which read 42 ps below sign-off on release 1.2, leaves
-every class met (run 24, worst +2.7 ps). The classes are given below with
+every class met (run 25, worst +2.7 ps). The classes are given below with
 the change that each one calls for.
 
 ====================================  ===========  ===========  ================================
-Class                                 Run 21       Run 24       Change
+Class                                 Run 22       Run 25       Change
                                       (delivered)  (trial)
 ====================================  ===========  ===========  ================================
 East readies                          -74.4 ps     +2.7 ps      registered readies with a skid
@@ -1208,22 +1208,22 @@ No.    Change                                    Path and report                
 =====  ========================================  ===============================================  ======
 1      ``tree_ready`` and ``chroma_ready`` are   ``tree_ready`` through a hold buffer, an OA21    0
        registered at the port. The queue count   and four FAx1 into ``queue_count[3]``,
-       and the chroma accept counters take the   -74.4 ps, 94 endpoints (run 21). The ready
+       and the chroma accept counters take the   -74.4 ps, 94 endpoints (run 22). The ready
        registered ready, and a one-word skid     arrives 500 ps after the mean clock arrival
        register at each port takes the word      and the queue count is clocked 42 ps before
        sent in the cycle in which the ready      it.
        falls. The ready then drives only the
        port registers' load enables.
 2      The port registers of the east outputs    ``tree_ready`` into ``tree_data``, the worst     0
-       and the ready registers are clocked at    20 endpoints of run 24 (+2.7 ps), clocked
+       and the ready registers are clocked at    20 endpoints of run 25 (+2.7 ps), clocked
        the mean arrival, by a delay buffer on    45 ps before the mean arrival.
        their leaf nets after the clock tree.
-3      Synthesis at 833 ps.                      Every other class of run 21 (walker, loop,       0
+3      Synthesis at 833 ps.                      Every other class of run 22 (walker, loop,       0
                                                  compare-select, bank writes, ingress),
-                                                 closed in runs 23 and 24.
-4      Repair against a setup margin of 35 ps    Run 23, repaired to 0 ps by the router's         0
+                                                 closed in runs 24 and 25.
+4      Repair against a setup margin of 35 ps    Run 24, repaired to 0 ps by the router's         0
        (``SETUP_SLACK_MARGIN``), SLVT allowed    own timing, read -23.4 ps by the OpenROAD
-       within the 28% share.                     estimate. Run 24 at 35 ps read +2.7 ps,
+       within the 28% share.                     estimate. Run 25 at 35 ps read +2.7 ps,
                                                  with 4.29% SLVT and 2.5% more cells.
 =====  ========================================  ===============================================  ======
 
@@ -1240,7 +1240,7 @@ and macros.
 
 The changes below are kept ready, with their costs, in case the layout
 of release 1.3 misses by more than the repair can take. Each was read
-from the worst path of its class in run 21.
+from the worst path of its class in run 22.
 
 ====================================  ================================================  ==========================
 Class                                 Change                                            Cycles
@@ -1278,7 +1278,7 @@ sign-off, for a later change of metal. The change of release 1.2.1
 moved the worst endpoint by 3.9 ps (run 14 +96.5 ps, run 18 +92.6 ps)
 through the 58 nets that it routed again, and one spare RVT gate of a
 group takes 16 to 18 ps at SS (NAND2x1 17.8 ps, INVx1 15.6 to 18.5 ps in
-the paths of run 21). The repair margin of 35 ps covers the 25 ps and
+the paths of run 22). The repair margin of 35 ps covers the 25 ps and
 the gap between the flow's timing and the final extraction.
 
 10.4  New base
@@ -1312,7 +1312,7 @@ must be at most 25 um.
 ======================
 
 The power of release 1.3 is estimated below from run 18's figures,
-scaled by the clock and by the 1.2% more placed cells of run 24. Leakage
+scaled by the clock and by the 1.2% more placed cells of run 25. Leakage
 is taken at 0.3 mW at most for the 1.9 points more SLVT. The macros keep
 the charge that the specification gives them, and their Liberty power
 scales with the clock. All figures are estimates.
@@ -1365,7 +1365,7 @@ Release 1.2.1                        a clean build of commit dd036dd passing its
 ===================================  ====================================================================
 
 At 800 ps (1.25 GHz) the same flow leaves only the port classes and the
-bank writes short in run 25: the east readies by 31.6 ps on 58
+bank writes short in run 26: the east readies by 31.6 ps on 58
 endpoints, the west port by 8.2 ps and the bank writes by 16.6 ps, by the
 estimate. Change 1 removes the worst of these. A faster grade was not
 studied further.

@@ -140,8 +140,13 @@ The frozen check reports 0 changes of base layers, pins and outline,
 and the figures cells_added 1, cells_removed 0, cells_resized 0,
 cells_moved 0 and nets_rerouted 58. The component lists of the base's
 and the change's DEF (142,759 each) are equal in name, master, place
-and orientation, so the one added cell is the check's own count, which
-the project did not trace. The own checks gave the lines below, and each
+and orientation, so the one added cell is the check's own count. Run 21
+ran the frozen check alone with ``-v`` on the same layout: its three
+items passed with 0 changes, it gave no note and named no cell. Its own
+dumps of the two DEFs list the same 142,759 components byte for byte,
+and the start and final netlists that it writes hold the same 133,258
+instances by name and master, so the figure stands as the check's count
+beside both comparisons. The own checks gave the lines below, and each
 of their bad inputs failed as it must.
 
 ::
@@ -271,7 +276,8 @@ from the west port to the count, are not visible at the ports, so the
 bench bounds them as the interface's table allows rather than checking
 one edge. Two faulty copies of the clear survive the bench, each
 invisible at the ports (Sarissa-PDE Verification Plan, section 1.7).
-The frozen check's one added cell was not traced. The reach of the full
+The frozen check names no cell for its count of one added cell, even
+with ``-v`` (run 21). The reach of the full
 groups rose from 24.0 to 29.62 um, so a second change by the register
 block must reach further than the spare plan's 25 um, or take cells
 from the groups that this change left partly used. The SRAM figures

@@ -40,6 +40,12 @@ synthesis tool's own layout estimate, not from a timer on a layout.
    18     eco-1.2.1           37ff818    full sign-off    +92.6          0           +5.7    0           0      59,499 placed cells
    19     release-1.2.1       dd036dd    full sign-off    +92.6          0           +5.7    0           0      59,499 placed cells
    20     rebuild-1.2         3a9ed41    full sign-off    +96.5          0           +5.7    0           0      59,499 placed cells
+   21     frozen-v-1.2.1      a3f6013    sign-off frozen  n/a            n/a         n/a     n/a         n/a    run 18's layout
+   22     grade-833-timing    4040ce1    sign-off timing  -74.4          -5.397      +5.7    n/a         n/a    run 18's layout at 833 ps
+   23     grade-800-timing    4040ce1    sign-off timing  -107.4         -25.38      +5.7    n/a         n/a    run 18's layout at 800 ps
+   24     trial-833           7fd9b2d    global route     -23.4 (est.)   -0.176      +6.9    1 track     n/a    58,792 cells, 56 %
+   25     trial-833-margin    7fd9b2d    global route     +2.7 (est.)    0           +7.6    1 track     n/a    60,236 cells, 57 %
+   26     trial-800-margin    7fd9b2d    global route     -31.6 (est.)   -0.398      n/r     n/r         n/a    60,331 cells, 57 %
    =====  ==================  =========  ===============  =============  ==========  ======  ==========  =====  =========================
 
 2. Notes on each run
@@ -177,3 +183,20 @@ Run 20 is a clean rebuild of release 1.2 (commit 3a9ed41) under the
 present lock, with ``FLOW_HOME`` set: ``make signoff`` with the release
 bars, SIGNOFF PASS with 29 checks and the record check 23 of 23 against
 run 14. Its routed DEF is that of run 14 byte for byte.
+
+Run 21 is the frozen check of release 1.2.1 alone, with ``-v``, on run
+18's layout in an output folder of its own. Its three items (base
+layers, pins, outline) passed with 0 changes, it gave no note, and its
+figures were those of run 18 (cells added 1, removed, resized and moved
+0, nets rerouted 58). It names no cell. Its own dumps of the start and
+final DEFs list the same 142,759 components byte for byte, and the
+start and final netlists that it writes hold the same 133,258 instances
+by name and master.
+
+Runs 22 and 23 time run 18's layout by sign-off's timing checks alone at
+833 and 800 ps, and runs 24 to 26 lay out the RTL of release 1.2.1 at
+those periods through global route. They plan the 1.2 GHz grade and
+are given in the run record of the study of the 1.2 GHz grade. The
+trial slacks are estimates by OpenROAD after global route, which read
+42 ps below sign-off on release 1.2, and hold is at FF.
+

@@ -1,10 +1,10 @@
 .. ---------------------------------------------------------------------------
-.. speed_grade_study.rst  Study of the 1.2 GHz grade, runs 21 to 25
+.. speed_grade_study.rst  Study of the 1.2 GHz grade, runs 22 to 26
 .. ---------------------------------------------------------------------------
 
-==================================================
-Run record: study of the 1.2 GHz grade, runs 21 to 25
-==================================================
+=====================================================
+Run record: study of the 1.2 GHz grade, runs 22 to 26
+=====================================================
 
 1. Purpose
 ==========
@@ -32,14 +32,14 @@ in OpenROAD on sign-off's parasitics (``scripts/grade_paths.tcl``).
 2. Delivered layout at 833 and 800 ps
 =====================================
 
-Runs 21 and 22 time the routed layout of run 18 (final DEF sha256
+Runs 22 and 23 time the routed layout of run 18 (final DEF sha256
 035667569115) with scripts of commit 4040ce1. The figures of sign-off's
 timing group are given below. Every other check of the group (corners,
 parasitics, clocks, electrical, sdc, constrained, exceptions) passed in
 both runs, and each run took 10.5 minutes.
 
 ==================================  ================  ================
-Figure                              833 ps (run 21)   800 ps (run 22)
+Figure                              833 ps (run 22)   800 ps (run 23)
 ==================================  ================  ================
 Setup, func, SS                     -74.4 ps          -107.4 ps
 Total negative slack, func, SS      -5.397 ns         -25.38 ns
@@ -50,7 +50,7 @@ Hold, func and shift, FF            +5.7 ps           +5.7 ps
 Setup, shift, SS                    +616.4 ps         +616.4 ps
 ==================================  ================  ================
 
-The setup endpoints of run 21 at SS in func are given below by class,
+The setup endpoints of run 22 at SS in func are given below by class,
 with the worst path of each class. A path belongs to the first class
 that it matches: ports by their names, the register block and crossing
 by theirs, then a path from a macro, a path into a macro, and then the
@@ -115,13 +115,13 @@ mostly the hold buffers of the macro inputs.
 3. Trials of the 1.2.1 RTL
 ==========================
 
-Runs 23 to 25 synthesize ``rtl/`` of release 1.2.1 at the study period
+Runs 24 to 26 synthesize ``rtl/`` of release 1.2.1 at the study period
 and run the flow with every setting of ``flow/config.mk`` (outline,
 pins, macros, spares, scan, clock gates, OCV and uncertainty as in the
 release) through placement, clock tree and global route, at eight
-threads, with the scripts of commit 7fd9b2d. Run 23 keeps the flow's
-settings. Runs 24 and 25 set the repair's setup margin to 35 ps, chosen
-from the gap of run 23 between the router's own timing (+11.1 ps) and
+threads, with the scripts of commit 7fd9b2d. Run 24 keeps the flow's
+settings. Runs 25 and 26 set the repair's setup margin to 35 ps, chosen
+from the gap of run 24 between the router's own timing (+11.1 ps) and
 the OpenROAD estimate after global route (-23.4 ps). Slacks below are
 OpenROAD's, on the stage's DEF, with wires estimated from placement
 (clock nets on M5) or from a global route of the same layers. On the
@@ -130,7 +130,7 @@ against the router's +83.6 ps and sign-off's +96.5 ps, so it is a lower
 bound. No trial was routed in detail or signed off.
 
 =====================================  ===========  ============  ============
-Figure                                 Run 23       Run 24        Run 25
+Figure                                 Run 24       Run 25        Run 26
 =====================================  ===========  ============  ============
 Period                                 833 ps       833 ps        800 ps
 Repair setup margin                    0            35 ps         35 ps
@@ -155,7 +155,7 @@ After global route the classes stand as below (OpenROAD estimate, setup
 at SS in func, worst slack in ps and failing endpoints).
 
 ====================================  ==============  ==============  ==============
-Class                                 Run 23          Run 24          Run 25
+Class                                 Run 24          Run 25          Run 26
 ====================================  ==============  ==============  ==============
 West port                             +21.3           +16.2           -8.2 (1)
 East readies                          +26.2           +2.7            -31.6 (58)
@@ -172,12 +172,12 @@ Output writer and rollback            +6.5            +54.1           +65.2
 
 Synthesis at the new period and the repair close every class at 833 ps
 by this estimate once the repair keeps a margin. The global-route repair
-of run 23 resized 5,932 cells, 4,659 of them by threshold voltage alone,
+of run 24 resized 5,932 cells, 4,659 of them by threshold voltage alone,
 down to zero slack by the router's timer, which is why its paths stand
-just below zero by the other estimate. The walker's worst path in run 23
+just below zero by the other estimate. The walker's worst path in run 24
 is the weighted-rate multiplier (``mul2_parts`` to ``mul3_high``), and the
 descriptor ROM reads -8.4 ps there, 50 ps better than in the delivered
-layout. In run 24 the 20 worst endpoints are ``tree_ready`` into the
+layout. In run 25 the 20 worst endpoints are ``tree_ready`` into the
 tree port's data register, whose clock arrives 45 ps before the mean
 arrival that the port budget counts from. At 800 ps the logic of every
 unit still closes, and only the port classes and the writes into the
@@ -190,6 +190,6 @@ No trial was routed in detail, extracted by sign-off or judged by any
 other sign-off check, so every trial slack is an estimate. The estimate
 is calibrated on one layout only. The trials kept the spare groups and
 revision straps of release 1.2 as the flow places them. Hold after the
-clock tree read -4.6 ps on ``cin_data`` inputs in runs 24 and 25 and was
+clock tree read -4.6 ps on ``cin_data`` inputs in runs 25 and 26 and was
 clean after global route; the cause was not traced. Power was not
 measured on any trial.
