@@ -181,6 +181,15 @@ Plusarg                    Value     Runs   Use
                                             west port, in clk cycles (section 1.7)
 =========================  ========  =====  ===========================================
 
+The other fixed values of the testbench are the interface's and stay in
+it: the ID prefix and the lane range, the register defaults and masks,
+the 16-cycle acknowledge bound, the timing of the clear and the edges of
+a reset. The pause of 8,000 cycles in the chroma_hold run and the
+watchdogs were sized on release 1.2.1. A release with a longer decision
+than 8,000 cycles would make the chroma_hold run weaker without failing
+it, and the cycle trace of ``make period-trace`` names lanes 0 and 1, so
+it counts correctly only at two lanes.
+
 The make targets that run the testbench outside the sign-off command take
 their runs from ``design.json`` too. ``make bench-id-bad`` passes only
 when all twelve runs fail in each of four cases: an expected ID of
