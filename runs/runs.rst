@@ -45,7 +45,7 @@ synthesis tool's own layout estimate, not from a timer on a layout.
    23     grade-800-timing    4040ce1    sign-off timing  -107.4         -25.38      +5.7    n/a         n/a    run 18's layout at 800 ps
    24     trial-833           7fd9b2d    global route     -23.4 (est.)   -0.176      +6.9    1 track     n/a    58,792 cells, 56 %
    25     trial-833-margin    7fd9b2d    global route     +2.7 (est.)    0           +7.6    1 track     n/a    60,236 cells, 57 %
-   26     trial-800-margin    7fd9b2d    global route     -31.6 (est.)   -0.398      n/r     n/r         n/a    60,331 cells, 57 %
+   26     trial-800-margin    7fd9b2d    global route     -31.6 (est.)   -0.398      +8.3    1 track     n/a    60,331 cells, 57 %
    =====  ==================  =========  ===============  =============  ==========  ======  ==========  =====  =========================
 
 2. Notes on each run

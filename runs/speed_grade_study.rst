@@ -141,8 +141,8 @@ SLVT share after global route          1.50%        4.29%         5.50%
 Setup after clock tree, SS             +22.4 ps     +30.1 ps      -36.0 ps
 Setup after global route, SS           -23.4 ps     +2.7 ps       -31.6 ps
 Failing endpoints after global route   30           0             62
-Hold after global route, FF            +6.9 ps      +7.6 ps       n/r
-Global route overflow                  1 track      1 track       n/r
+Hold after global route, FF            +6.9 ps      +7.6 ps       +8.3 ps
+Global route overflow                  1 track      1 track       1 track
 =====================================  ===========  ============  ============
 
 .. [#] The count of the synthesis at 800 ps is the one that its log gives.
