@@ -50,6 +50,16 @@ Hold, func and shift, FF            +5.7 ps           +5.7 ps
 Setup, shift, SS                    +616.4 ps         +616.4 ps
 ==================================  ================  ================
 
+The slack check of run 22 reported as below.
+
+::
+
+   FAIL  slack        35 of 36 items passed, 286 s
+           fail setup/func/SS: -0.07437 ns (at least 0), tree_ready to
+           u_output_writer.queue_count[3]$_SDFF_PP0_/D; 307 of 19929
+           endpoints miss, by 5.397 ns in all
+   figures: period_ns=0.833 setup_slack_ns=-0.07437 hold_slack_ns=0.005676
+
 The setup endpoints of run 22 at SS in func are given below by class,
 with the worst path of each class. A path belongs to the first class
 that it matches: ports by their names, the register block and crossing
