@@ -46,6 +46,7 @@ synthesis tool's own layout estimate, not from a timer on a layout.
    24     trial-833           7fd9b2d    global route     -23.4 (est.)   -0.176      +6.9    1 track     n/a    58,792 cells, 56 %
    25     trial-833-margin    7fd9b2d    global route     +2.7 (est.)    0           +7.6    1 track     n/a    60,236 cells, 57 %
    26     trial-800-margin    7fd9b2d    global route     -31.6 (est.)   -0.398      +8.3    1 track     n/a    60,331 cells, 57 %
+   27     rebuild-1.2.1b      0ed542a    full sign-off    +92.6          0           +5.7    0           0      59,499 placed cells
    =====  ==================  =========  ===============  =============  ==========  ======  ==========  =====  =========================
 
 2. Notes on each run
@@ -199,4 +200,14 @@ those periods through global route. They plan the 1.2 GHz grade and
 are given in the run record of the study of the 1.2 GHz grade. The
 trial slacks are estimates by OpenROAD after global route, which read
 42 ps below sign-off on release 1.2, and hold is at FF.
+
+Run 27 is a clean rebuild of release 1.2.1 on commit 0ed542a, whose only
+design-side change is the testbench's release data (row W2): a clean
+checkout with an empty build folder and an empty HOME, in a shell
+without ``FLOW_HOME``, ``make signoff`` with the release bars. It gave
+SIGNOFF PASS with 30 checks, the record check 23 of 23 against run 18,
+the deep-tree check at 7,655 cycles, every own check passing (the
+expected-ID cases of ``make bench-id-bad`` failing all 12 runs each),
+in 25.1 minutes. Its base DEF is run 14's and its change's DEF run 18's,
+byte for byte.
 
