@@ -16,6 +16,7 @@
     "rtl/staging_fifo.v",
     "rtl/record_ingress.v",
     "rtl/chroma_rollback.v",
+    "rtl/output_stage.v",
     "rtl/output_writer.v",
     "rtl/revision_tie.v",
     "rtl/reg_block.v",
@@ -24,7 +25,7 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 1.0, "target_ns": 1.0},
+    {"port": "clk", "period_ns": 0.833, "target_ns": 0.833},
     {"port": "reg_clk", "period_ns": 10.0, "target_ns": 10.0}
   ],
   "reset": {"port": "rst_n", "active": "low", "sync": false},
@@ -37,18 +38,18 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload +case=workload +expected_id=53502102",
-      "+test=random +case=random1 +seed=1 +expected_id=53502102",
-      "+test=random +case=random2 +seed=2 +expected_id=53502102",
-      "+test=random +case=random3 +seed=3 +expected_id=53502102",
-      "+test=edges +case=edges +expected_id=53502102",
-      "+test=shapes +case=shapes +expected_id=53502102",
-      "+test=regs +case=regs +error_count_cycles=5 +expected_id=53502102",
-      "+test=clk_reset +case=resets +expected_id=53502102",
-      "+test=reg_reset +case=reprogram +expected_id=53502102",
-      "+test=held_reset +case=resets +expected_id=53502102",
-      "+test=chroma_hold +case=resets +expected_id=53502102",
-      "+test=idle +expected_id=53502102"
+      "+test=workload +case=workload +period_ns=0.833 +expected_id=53503002",
+      "+test=random +case=random1 +seed=1 +period_ns=0.833 +expected_id=53503002",
+      "+test=random +case=random2 +seed=2 +period_ns=0.833 +expected_id=53503002",
+      "+test=random +case=random3 +seed=3 +period_ns=0.833 +expected_id=53503002",
+      "+test=edges +case=edges +period_ns=0.833 +expected_id=53503002",
+      "+test=shapes +case=shapes +period_ns=0.833 +expected_id=53503002",
+      "+test=regs +case=regs +error_count_cycles=5 +period_ns=0.833 +expected_id=53503002",
+      "+test=clk_reset +case=resets +period_ns=0.833 +expected_id=53503002",
+      "+test=reg_reset +case=reprogram +period_ns=0.833 +expected_id=53503002",
+      "+test=held_reset +case=resets +period_ns=0.833 +expected_id=53503002",
+      "+test=chroma_hold +case=resets +period_ns=0.833 +expected_id=53503002",
+      "+test=idle +period_ns=0.833 +expected_id=53503002"
     ]
   },
   "spec": "doc/specification.rst",

@@ -41,8 +41,8 @@ module output_writer (
     output reg         chroma_free,
     output reg         unit_done,
 
-    output reg         tree_valid,
-    output reg [63:0]  tree_data,
+    output             tree_valid,
+    output     [63:0]  tree_data,
     input              tree_ready,
     output reg         chroma_valid,
     output reg [127:0] chroma_data,
@@ -98,7 +98,8 @@ module output_writer (
 
     reg          station_valid;
 
-    reg          tree_full;
+    wire         tree_full;
+    wire         skid_full;
     reg          chroma_full;
     reg          chroma_last;
     reg  [7:0]   station_beat;
@@ -111,7 +112,7 @@ module output_writer (
 
     // The control gate wakes on every input event and stays on while any
     // state or pulse register is set, so the writer clock stops when idle.
-    wire queue_busy = (queue_count != 4'd0);
+    wire queue_busy = (queue_count != 4'd0) | skid_full;
 
     wire control_enable = decision_done | chroma_loaded | tree_rd_data_valid | lookup_resp_valid
                         | chroma_read_data_valid
@@ -253,10 +254,12 @@ module output_writer (
     // with children is given its first child's read when two places are
     // free, and otherwise the read waits in the restart register.
 
-    wire [2:0] in_flight  = {2'b0, tree_rd_valid} + {2'b0, live1} + {2'b0, live2} + {2'b0, live3} + {2'b0, live4};
+    // A word in the port's skid still holds its queue place.
+    wire [2:0] in_flight  = {2'b0, tree_rd_valid} + {2'b0, live1} + {2'b0, live2} + {2'b0, live3} + {2'b0, live4}
+                          + {2'b0, skid_full};
     wire [4:0] held_places = {1'b0, queue_count} + {2'b0, in_flight};
     wire       room        = (held_places < QUEUE_DEPTH);
-    wire       room_restart = (queue_count <= QUEUE_DEPTH - 2);
+    wire       room_restart = (queue_count < QUEUE_DEPTH - 2) | ((queue_count == QUEUE_DEPTH - 2) & ~skid_full);
 
     wire issue_restart = squash & room_restart;
     wire hold_restart  = squash & ~room_restart;
@@ -350,7 +353,7 @@ module output_writer (
             assert (tree_rd_data_valid && lookup_resp_valid) else $error("output_writer: node response out of step");
         end
         if (!rst && resolve) begin
-            assert (queue_count < QUEUE_DEPTH) else $error("output_writer: tree queue overflow");
+            assert (queue_count + {3'd0, skid_full} < QUEUE_DEPTH) else $error("output_writer: tree queue overflow");
         end
     end
 
@@ -400,12 +403,16 @@ module output_writer (
     // ------------------------------------------------------------------------
     // Tree queue
     // ------------------------------------------------------------------------
-    // Resolved nodes wait here for the port register, so that the walk never
-    // waits for tree_ready.
+    // Resolved nodes wait here for the port stage, so that the walk never
+    // waits for tree_ready. The queue gives its head to the stage from
+    // registers alone, and the port ready acts only inside the stage.
 
-    wire queue_pop = queue_busy & (~tree_full | tree_ready);
+    wire        queue_take;
+    wire        tree_load;
+    wire [63:0] tree_load_word;
     wire [45:0] queue_head = queue_entry[queue_read];
-    wire        head_last  = queue_head[45];
+    wire        queue_valid = (queue_count != 4'd0);
+    wire        load_last   = tree_load & tree_load_word[62];
 
     always @(posedge control_clk) begin
         if (rst) begin
@@ -415,17 +422,17 @@ module output_writer (
             first_pending <= 1'b0;
             unit_done     <= 1'b0;
         end else begin
-            unit_done <= queue_pop & head_last;
+            unit_done <= load_last;
             if (resolve) begin
                 queue_write <= queue_write + 3'd1;
             end
-            if (queue_pop) begin
+            if (queue_take) begin
                 queue_read <= queue_read + 3'd1;
             end
-            queue_count <= queue_count + {3'd0, resolve} - {3'd0, queue_pop};
+            queue_count <= queue_count + {3'd0, resolve} - {3'd0, queue_take};
             if (walk_start) begin
                 first_pending <= 1'b1;
-            end else if (queue_pop) begin
+            end else if (queue_take) begin
                 first_pending <= 1'b0;
             end
         end
@@ -434,25 +441,6 @@ module output_writer (
     always @(posedge output_clk) begin
         if (resolve) begin
             queue_entry[queue_write] <= {last_node, split, split_flag, node_geometry, node_word[25:0]};
-        end
-    end
-
-    // ------------------------------------------------------------------------
-    // Tree words
-    // ------------------------------------------------------------------------
-
-    // The port valid registers drive the ports alone. The logic inside reads
-    // twins with the same next state, which keeps its load off the port path.
-    always @(posedge control_clk) begin
-        if (rst) begin
-            tree_valid <= 1'b0;
-            tree_full  <= 1'b0;
-        end else if (queue_pop) begin
-            tree_valid <= 1'b1;
-            tree_full  <= 1'b1;
-        end else if (tree_ready) begin
-            tree_valid <= 1'b0;
-            tree_full  <= 1'b0;
         end
     end
 
@@ -465,13 +453,34 @@ module output_writer (
         end
     end
 
-    always @(posedge output_clk) begin
-        if (queue_pop) begin
-            tree_data <= {first_pending, queue_head[45:41], queue_head[40],
-                          queue_head[29:26], queue_head[33:30], queue_head[36:34], queue_head[39:37],
-                          1'b0, walk_ctu_x, walk_ctu_y, queue_head[25:0]};
-        end
-    end
+    // ------------------------------------------------------------------------
+    // Tree words
+    // ------------------------------------------------------------------------
+
+    // A word is formatted as it leaves the queue. A new walk starts only with
+    // the queue and the skid empty, so the unit position cannot change under
+    // a word in the skid.
+    wire [63:0] queue_word = {first_pending, queue_head[45:41], queue_head[40],
+                              queue_head[29:26], queue_head[33:30], queue_head[36:34], queue_head[39:37],
+                              1'b0, walk_ctu_x, walk_ctu_y, queue_head[25:0]};
+
+    output_stage #(
+        .WIDTH (64)
+    ) u_tree_stage (
+        .control_clk  (control_clk),
+        .data_clk     (output_clk),
+        .rst          (rst),
+        .source_valid (queue_valid),
+        .source_word  (queue_word),
+        .source_take  (queue_take),
+        .port_load    (tree_load),
+        .load_word    (tree_load_word),
+        .skid_full    (skid_full),
+        .port_busy    (tree_full),
+        .port_valid   (tree_valid),
+        .port_data    (tree_data),
+        .port_ready   (tree_ready)
+    );
 
     // ------------------------------------------------------------------------
     // Chroma sequencing
@@ -494,7 +503,7 @@ module output_writer (
         end else begin
             chroma_free <= last_accepted;
 
-            if (queue_pop & head_last) begin
+            if (load_last) begin
                 walk_ended <= 1'b1;
             end else if (chroma_start) begin
                 walk_ended <= 1'b0;

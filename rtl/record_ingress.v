@@ -165,12 +165,16 @@ module record_ingress #(
     // Clock gates
     // ------------------------------------------------------------------------
 
+    // The port gate opens on the registered ready, and cin_valid is a plain
+    // load enable. A gate enabled by cin_valid sat at the root of the 264
+    // port registers, early in the clock tree, and left cin_valid too little
+    // of its budget at 833 ps.
     wire accept = cin_valid & cin_ready;
     wire port_clk;
 
     clock_gate u_port_gate (
         .clk         (clk),
-        .enable      (accept),
+        .enable      (cin_ready),
         .rst         (rst),
         .test_enable (scan_en),
         .gclk        (port_clk)
@@ -200,8 +204,10 @@ module record_ingress #(
     end
 
     always @(posedge port_clk) begin
-        port_data  <= cin_data;
-        port_stamp <= cycle_count;
+        if (accept) begin
+            port_data  <= cin_data;
+            port_stamp <= cycle_count;
+        end
     end
 
     // ------------------------------------------------------------------------

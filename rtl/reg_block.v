@@ -36,8 +36,8 @@ module reg_block #(
     localparam        RATE_COUNT       = 54;
 
     // Version field: base-layer revision above the metal revision
-    localparam [3:0]  BASE_REVISION  = 4'h2;
-    localparam [3:0]  METAL_REVISION = 4'h1;
+    localparam [3:0]  BASE_REVISION  = 4'h3;
+    localparam [3:0]  METAL_REVISION = 4'h0;
 
     // Picture sizes are kept in units of 8 luma samples
     localparam [9:0]  DEFAULT_PIC_WIDTH  = 10'd480;
