@@ -6,7 +6,7 @@
 # =============================================================================
 # Clocks
 # =============================================================================
-create_clock -name clk     -period 1000  [get_ports clk]
+create_clock -name clk     -period 833   [get_ports clk]
 create_clock -name reg_clk -period 10000 [get_ports reg_clk]
 
 set_clock_uncertainty -setup 30 [all_clocks]
@@ -97,7 +97,7 @@ foreach cell [all_registers -cells] {
         lappend reset_first_stages $cell
     }
 }
-set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}] -to $reset_first_stages
+set_max_delay 833 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}] -to $reset_first_stages
 set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
 
 # =============================================================================
@@ -120,14 +120,12 @@ proc crossing_registers {clock patterns} {
     }
     return $found
 }
-# Release 1.2.1 builds the clear of the error count on spare flops: its
-# toggle on reg_clk and its synchronizer and edge register on clk
-set register_side [crossing_registers reg_clk {u_reg_block[./]* u_config_sync[./]* spare_*}]
-set core_side     [crossing_registers clk {u_config_sync[./]* spare_*}]
+set register_side [crossing_registers reg_clk {u_reg_block[./]* u_config_sync[./]*}]
+set core_side     [crossing_registers clk {u_config_sync[./]*}]
 
 # Configuration and handshake request, reg_clk to clk
-set_max_delay 1000 -ignore_clock_latency -from $register_side -to $core_side
+set_max_delay 833 -ignore_clock_latency -from $register_side -to $core_side
 set_false_path -hold -from $register_side -to $core_side
 # Status and handshake acknowledge, clk to reg_clk
-set_max_delay 1000 -ignore_clock_latency -from $core_side -to $register_side
+set_max_delay 833 -ignore_clock_latency -from $core_side -to $register_side
 set_false_path -hold -from $core_side -to $register_side
