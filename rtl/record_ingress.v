@@ -165,10 +165,12 @@ module record_ingress #(
     // Clock gates
     // ------------------------------------------------------------------------
 
-    // The port gate opens on the registered ready, and cin_valid is a plain
-    // load enable. A gate enabled by cin_valid sat at the root of the 264
-    // port registers, early in the clock tree, and left cin_valid too little
-    // of its budget at 833 ps.
+    // The port gate opens on the registered ready, and the port registers
+    // take cin_data at every edge that it lets through. Only port_valid
+    // reads cin_valid, and the data is used only with it. A gate enabled by
+    // cin_valid sat at the root of the 264 port registers, early in the
+    // clock tree, and an enable mux put cin_valid behind the hold buffers of
+    // cin_data, so neither left cin_valid its budget at 833 ps.
     wire accept = cin_valid & cin_ready;
     wire port_clk;
 
@@ -204,10 +206,8 @@ module record_ingress #(
     end
 
     always @(posedge port_clk) begin
-        if (accept) begin
-            port_data  <= cin_data;
-            port_stamp <= cycle_count;
-        end
+        port_data  <= cin_data;
+        port_stamp <= cycle_count;
     end
 
     // ------------------------------------------------------------------------
