@@ -24,7 +24,7 @@ bench-runs:
 	while read -r args; do \
 	  count=$$((count + 1)); log=$(BENCH_ID_DIR)/runs/run$$count.log; \
 	  start=$$EPOCHREALTIME; \
-	  timeout 300 $(BENCH_ID_DIR)/runs/obj/bench +verilator+seed+1 $$args +period_ns=1 > $$log 2>&1; \
+	  timeout 300 $(BENCH_ID_DIR)/runs/obj/bench +verilator+seed+1 $$args +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
 	  seconds=$$(awk -v from=$$start -v to=$$EPOCHREALTIME 'BEGIN { printf "%.2f", to - from }'); \
 	  total=$$(awk -v sum=$$total -v more=$$seconds 'BEGIN { printf "%.2f", sum + more }'); \
 	  if grep -q "^BENCH PASS" $$log && ! grep -q "BENCH FAIL" $$log; then verdict=pass; \
@@ -41,7 +41,7 @@ bench-runs:
 # =============================================================================
 # Every run of design.json must fail on the ID in each case below: bit 8 of
 # the expected ID inverted (the lowest metal revision bit, which turns the ID
-# of release 1.2.1 into that of release 1.2), the lane byte one higher, the
+# of a base into that of its first metal change), the lane byte one higher, the
 # expected ID left out, and the RTL built with one lane more than the ID
 # gives.
 BENCH_BAD_DIR := $(BENCH_ID_DIR)/bad
@@ -54,7 +54,7 @@ while read -r args; do \
   count=$$((count + 1)); log=$$dir/run$$count.log; \
   args=$$(echo "$$args" | sed -e "$(3)"); \
   echo "# $$args" > $$log; \
-  timeout 300 $(2)/obj/bench +verilator+seed+1 $$args +period_ns=1 >> $$log 2>&1; \
+  timeout 300 $(2)/obj/bench +verilator+seed+1 $$args +period_ns=$(BENCH_PERIOD) >> $$log 2>&1; \
   if grep -q "BENCH FAIL" $$log && ! grep -q "^BENCH PASS" $$log && grep -qF -- "$(4)" $$log; then \
     caught=$$((caught + 1)); else echo "$(1): not caught: $$args"; fi; \
 done < $(2)/runs.txt; \

@@ -4,7 +4,7 @@
 
 BUILD       ?= build
 PNR_WORK    ?= $(BUILD)/flow
-FINAL_DIR   ?= $(BUILD)/eco
+FINAL_DIR   ?= $(BUILD)/final
 CHECKS_DIR  ?= $(BUILD)/checks
 CHECK_LEFS  := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
                $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
@@ -15,7 +15,7 @@ CHECK_LEFS  := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
 SCAN_SIMULATOR := poppy sim -nospecify --seed 1 --threads 4 --top {top} -f {files}
 
 # Under make signoff the checks judge the delivered layout, and otherwise
-# the placed base layout
+# the placed layout
 ifneq ($(filter signoff,$(MAKECMDGOALS)),)
 CHECK_NETLIST ?= $(FINAL_DIR)/final.v
 CHECK_CHAINS  ?= $(FINAL_DIR)/scan_chains.tsv

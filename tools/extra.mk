@@ -27,7 +27,7 @@ extra-bench:
 	  case $$run in shapes) args="$(EXTRA_ARGS_shapes)";; edges) args="$(EXTRA_ARGS_edges)";; \
 	    random) args="$(EXTRA_ARGS_random)";; idle) args="$(EXTRA_ARGS_idle)";; esac; \
 	  log=$(EXTRA_DIR)/bench/$$run.log; \
-	  $(EXTRA_DIR)/bench/obj/bench +verilator+seed+1 $$args +period_ns=1 > $$log 2>&1; \
+	  $(EXTRA_DIR)/bench/obj/bench +verilator+seed+1 $$args +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
 	  if grep -q "^BENCH PASS" $$log && grep -q "^EXTRA PASS" $$log && ! grep -q "FAIL" $$log; \
 	  then echo "pass $$run: $$(grep '^EXTRA stall' $$log)"; \
 	  else echo "FAIL $$run:"; grep -m 3 "FAIL" $$log; failed=1; fi; \
@@ -64,7 +64,7 @@ extra-bench-faults:
 	  python3 scripts/text_edit.py $$dir/rtl "$${edits[@]}" || exit 1; \
 	  $(EXTRA_BUILD) --Mdir $$dir/obj -o bench $(addprefix $$dir/rtl/,$(notdir $(RTL_FILES))) \
 	    $(TRACE_BENCH) $(EXTRA_FILES) > $$dir/build.log 2>&1 || { tail -20 $$dir/build.log; exit 1; }; \
-	  $$dir/obj/bench +verilator+seed+1 $$args +period_ns=1 > $$dir/run.log 2>&1; \
+	  $$dir/obj/bench +verilator+seed+1 $$args +period_ns=$(BENCH_PERIOD) > $$dir/run.log 2>&1; \
 	  if grep -q "^BENCH PASS" $$dir/run.log && grep -q "^EXTRA PASS" $$dir/run.log; \
 	  then echo "FAIL $$fault passed the extra run"; failed=1; \
 	  else echo "pass $$fault: $$(grep -m 1 -E 'FAIL|Error' $$dir/run.log | cut -c1-120)"; fi; \

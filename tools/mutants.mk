@@ -334,7 +334,7 @@ $(CLEAR_DIR)/%/verdict: $(RTL_FILES) $(CLEAR_BENCH) scripts/text_edit.py
 	verdict=passed; runs='$(CLEAR_RUNS)'; IFS='|'; \
 	for args in $$runs; do \
 	  IFS=' '; log=$(@D)/run.$$(echo $$args | tr -d '+' | tr ' =' ',-').log; \
-	  timeout 300 $(@D)/obj/bench +verilator+seed+1 $$args +period_ns=1 > $$log 2>&1; \
+	  timeout 300 $(@D)/obj/bench +verilator+seed+1 $$args +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
 	  if ! grep -q "^BENCH PASS" $$log || grep -q "BENCH FAIL" $$log; then \
 	    verdict="failed $$args: $$(grep -m 1 -E 'FAIL|Error' $$log | cut -c1-140)"; break; \
 	  fi; \

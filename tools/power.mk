@@ -5,7 +5,7 @@
 # Included after tools.mk, or run as make -f Makefile -f tools/power.mk TARGET.
 
 POWER_DIR      ?= $(BUILD)/power
-FINAL_DIR      ?= $(BUILD)/eco
+FINAL_DIR      ?= $(BUILD)/final
 BUSES_DIR      ?= $(BUILD)/buses
 POWER_TIMER    := laypnr -no_init -no_splash -threads 4 -exit
 POWER_SIMULATE := poppy sim --top idle_power --seed 1 --threads 4 -nospecify

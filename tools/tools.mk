@@ -34,11 +34,6 @@ endef
 $(SYNTH_DIR)/sarissa.v: $(STAMPS)/synth.sha
 	$(call synthesize,$(SYNTH_DIR),$(RTL_FILES))
 
-# Release 1.2's RTL, from which the base layout of its metal-only changes
-# is built
-$(BASE_SYNTH_DIR)/sarissa.v: $(STAMPS)/base_synth.sha
-	$(call synthesize,$(BASE_SYNTH_DIR),$(BASE_RTL_FILES),$(BASE_SDC_DIR)/func.sdc)
-
 # =============================================================================
 # Equivalence
 # =============================================================================
@@ -79,9 +74,8 @@ $(BUILD)/eq/synth/pass: $(SYNTH_DIR)/sarissa.v $(STAMPS)/rtl_files.sha
 	touch $@
 
 # Placed netlist against the RTL. Scan is compared in functional mode, with
-# the scan outputs taken off both designs. The placed layout is the base of
-# release 1.2, so it is compared with that release's RTL, and the hints come
-# from its synthesis.
+# the scan outputs taken off both designs, and the hints come from the
+# synthesis that the flow placed.
 PLACED_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
                $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
                $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
@@ -94,12 +88,12 @@ $(BUILD)/eq/place/net.v: $(PNR_WORK)/placed.def
 	  || { tail -20 $(@D)/write_netlist.log; exit 1; }
 	test -s $@
 
-$(BUILD)/eq/place/pass: $(BUILD)/eq/place/net.v $(BASE_SYNTH_DIR)/sarissa.v $(STAMPS)/base_synth.sha
+$(BUILD)/eq/place/pass: $(BUILD)/eq/place/net.v $(SYNTH_DIR)/sarissa.v $(STAMPS)/rtl_files.sha
 	rm -rf $(@D)/in $(@D)/pass && mkdir -p $(@D)/in
 	gatesyn ref --top sarissa $(SS_LIB_FLAGS) --remove-port scan_out --findings $(@D)/in/ref.found \
-	  -o $(@D)/in/ref.v $(BASE_RTL_FILES) > $(@D)/ref.log 2>&1 || { tail -20 $(@D)/ref.log; exit 1; }
+	  -o $(@D)/in/ref.v $(RTL_FILES) > $(@D)/ref.log 2>&1 || { tail -20 $(@D)/ref.log; exit 1; }
 	python3 - $(@D)/net.v $(@D)/in/net.v <<< "$$remove_scan_out"
-	cp -r $(BASE_SYNTH_DIR)/stages $(@D)/in/stages
+	cp -r $(SYNTH_DIR)/stages $(@D)/in/stages
 	{ echo "$$equivalence_job"; echo "golden_x: $(call golden_x,$(@D)/in/ref.found)"; \
 	  echo "constants: {scan_en: 0}"; } > $(@D)/job.yaml
 	cd $$(realpath $(@D)) && eqcheck --config job.yaml > run.log 2>&1; \

@@ -17,7 +17,7 @@ period-trace:
 	  --top-module sarissa_tb --Mdir $(TRACE_DIR)/obj -o bench -Itb -Irtl \
 	  $(RESETX_KIT) $(SIM_MODELS) $(RTL_FILES) $(TRACE_BENCH) scripts/period_trace.sv \
 	  > $(TRACE_DIR)/build.log 2>&1 || { tail -20 $(TRACE_DIR)/build.log; exit 1; }
-	$(TRACE_DIR)/obj/bench +verilator+seed+1 $(TRACE_RUN) +period_ns=1 > $(TRACE_DIR)/run.log 2>&1; \
+	$(TRACE_DIR)/obj/bench +verilator+seed+1 $(TRACE_RUN) +period_ns=$(BENCH_PERIOD) > $(TRACE_DIR)/run.log 2>&1; \
 	  status=$$?; tail -3 $(TRACE_DIR)/run.log; test $$status -eq 0
 	grep -q "^BENCH PASS" $(TRACE_DIR)/run.log
 	grep -E "^(TRACE|LEVEL|DEEP_TREE_CYCLES|FIGURE)" $(TRACE_DIR)/run.log > $(TRACE_DIR)/trace.txt

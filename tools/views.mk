@@ -8,7 +8,7 @@
 
 VIEWS_DIR     ?= $(BUILD)/views
 VIEWS_WORK     = $(VIEWS_DIR)/work
-FINAL_DIR     ?= $(BUILD)/eco
+FINAL_DIR     ?= $(BUILD)/final
 VIEWS_DB      ?= $(FINAL_DIR)/final.odb
 VIEWS_CORNERS  = SS TT FF
 VIEWS_MODES    = func shift
@@ -183,13 +183,12 @@ views-abstract-bad:
 # ============================================================================
 
 # As the placed netlist: scan is compared in functional mode, with the
-# scan outputs taken off both designs. The routed netlist of release 1.2.1
-# comes from release 1.2's synthesis and the change, so no synthesis stages
-# lead from the RTL to it: with either release's stages as hints the direct
-# proof ended without an answer after 30 minutes. It is proved in two
-# steps instead, the RTL against its own synthesized netlist (eq-synth,
-# with that run's stages) and that netlist against the routed one, gate
-# level on both sides with registers free.
+# scan outputs taken off both designs. The proof runs in two steps, the RTL
+# against its own synthesized netlist (eq-synth, with that run's stages)
+# and that netlist against the routed one, gate level on both sides with
+# registers free. The direct proof of release 1.2.1's routed netlist, which
+# came from release 1.2's synthesis and a metal change, ended without an
+# answer after 30 minutes.
 EQ_FINAL_DIR     = $(VIEWS_CHECK_DIR)/eq_final
 EQ_FINAL_NETLIST ?= $(VIEWS_DIR)/sarissa.v
 EQ_FINAL_GOLDEN  ?= $(SYNTH_DIR)/sarissa.v
