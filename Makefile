@@ -25,20 +25,13 @@ RTL_FILES := $(sort $(wildcard rtl/*.v))
 endif
 SIM_MODELS := $(sort $(wildcard sim/*.v))
 
-# Release 1.2.1 is a change of metal on the layout of release 1.2. The flow
-# builds that base layout from release 1.2's RTL, and the change writes the
-# delivered layout into FINAL_DIR.
-BASE_DIR        := $(BUILD)/base
-BASE_RTL_DIR    := $(BASE_DIR)/rtl
-BASE_RTL_FILES  := $(patsubst rtl/%,$(BASE_RTL_DIR)/%,$(RTL_FILES))
-BASE_RTL_PATCH  := eco/status_clear.patch
-BASE_RTL_DIGEST := eco/base_rtl_release_1_2.sha256
-BASE_SYNTH_DIR  := $(BASE_DIR)/synth
-BASE_DEF_DIGEST := flow/base_def_release_1_2.sha256
-BASE_SDC_DIR    := $(BASE_DIR)/constraints
-BASE_SDC_PATCH  := eco/status_clear_constraints.patch
-BASE_SDC_DIGEST := eco/base_constraints_release_1_2.sha256
-FINAL_DIR       ?= $(BUILD)/eco
+# Own bench runs append the clk period of design.json, as sign-off does
+BENCH_PERIOD := $(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])' 2>/dev/null)
+
+# The flow writes the routed layout, and the closing stage of eco/ writes
+# the delivered one into FINAL_DIR.
+FINAL_DIR ?= $(BUILD)/final
+CLOSING_WORK := $(BUILD)/closing
 
 # The view and picture scripts only read the routed layout
 FLOW_FILES := $(filter-out flow/views.tcl flow/picture.tcl,$(sort $(wildcard flow/*.tcl))) flow/config.mk tools/pnr.mk
@@ -74,21 +67,14 @@ $(eval $(call content_stamp,cases,$(sort $(wildcard model/*.py))))
 $(eval $(call content_stamp,rtl_files,$(RTL_FILES)))
 $(eval $(call content_stamp,tools,$(TOOL_FILES)))
 $(eval $(call content_stamp,synth,$(RTL_FILES) constraints/func.sdc $(TOOL_FILES)))
-$(eval $(call content_stamp,base_rtl,$(sort $(wildcard rtl/*.v)) $(BASE_RTL_PATCH) $(BASE_RTL_DIGEST)))
-$(eval $(call content_stamp,base_sdc,$(sort $(wildcard constraints/*.sdc)) $(BASE_SDC_PATCH) $(BASE_SDC_DIGEST)))
-$(eval $(call content_stamp,base_synth,$(BASE_RTL_FILES) $(BASE_SDC_DIR)/func.sdc $(TOOL_FILES)))
-$(eval $(call content_stamp,place,$(FLOW_FILES) $(BASE_SDC_DIR)/func.sdc $(BASE_SDC_DIR)/shift.sdc))
+$(eval $(call content_stamp,place,$(FLOW_FILES) constraints/func.sdc constraints/shift.sdc))
 $(eval $(call content_stamp,resetx,$(RTL_FILES) $(SIM_MODELS) scripts/reset_x_check.sv scripts/reset_x_check.py $(TOOL_FILES)))
 $(eval $(call content_stamp,early,$(wildcard signoff/*.toml) design.json constraints/func.sdc constraints/shift.sdc))
 
-# These stamps hash files that the base RTL and constraint rules write
-$(STAMPS)/base_synth.sha: $(BASE_DIR)/rtl.pass $(BASE_DIR)/constraints.pass
-$(STAMPS)/place.sha: $(BASE_DIR)/constraints.pass
-
 # The flow reruns on a change of content in its settings, not of their dates
 PNR_WORK    ?= $(BUILD)/flow
-PNR_NETLIST ?= $(BASE_SYNTH_DIR)/sarissa.v
-PNR_SDC     ?= $(BASE_SDC_DIR)/func.sdc
+PNR_NETLIST ?= $(SYNTH_DIR)/sarissa.v
+PNR_SDC     ?= constraints/func.sdc
 override PNR_SETTINGS = $(STAMPS)/place.sha
 
 include tools/tools.mk
@@ -99,7 +85,9 @@ include tools/mutants.mk
 include tools/trace.mk
 include tools/extra.mk
 include tools/bench.mk
-include tools/eco.mk
+include tools/stage.mk
+include tools/compare.mk
+include tools/closing.mk
 include tools/study.mk
 
 # =============================================================================
@@ -116,99 +104,6 @@ cases: $(STAMPS)/cases.done
 $(STAMPS)/cases.done: $(STAMPS)/cases.sha
 	python3 model/make_cases.py --out tests/cases
 	touch $@
-
-# =============================================================================
-# Base of release 1.2
-# =============================================================================
-# The base RTL is rtl/ with the patch of release 1.2.1 taken out. Every file
-# must then match the digest of release 1.2, and no file may be missing or
-# added.
-.PHONY: base-rtl base-rtl-bad base-sdc base-synth base-def base-def-bad
-
-# $(1) folder of RTL or constraint files, $(2) digest
-define base_rtl_check
-diff <(sed -n 's/^[0-9a-f]\{64\}  //p' $(or $(2),$(BASE_RTL_DIGEST)) | sort) <(ls $(1) | sort) \
-  || { echo "FAIL $(1) does not hold the files of release 1.2"; exit 1; }; \
-sed -n '/^[0-9a-f]\{64\}  /p' $(or $(2),$(BASE_RTL_DIGEST)) | ( cd $(1) && sha256sum --check --strict ) \
-  || { echo "FAIL $(1) is not the $(if $(2),constraints,RTL) of release 1.2"; exit 1; }
-endef
-
-base-rtl: $(BASE_DIR)/rtl.pass
-
-$(BASE_DIR)/rtl.pass: $(STAMPS)/base_rtl.sha
-	rm -rf $(BASE_RTL_DIR) $@ && mkdir -p $(BASE_RTL_DIR)
-	cp rtl/*.v $(BASE_RTL_DIR)/
-	patch --batch --reverse --strip=2 --fuzz=0 --no-backup-if-mismatch --reject-file=- \
-	  --directory=$(BASE_RTL_DIR) < $(BASE_RTL_PATCH)
-	$(call base_rtl_check,$(BASE_RTL_DIR))
-	touch $@
-
-# The base constraints are those of release 1.2 in the same way
-base-sdc: $(BASE_DIR)/constraints.pass
-
-$(BASE_DIR)/constraints.pass: $(STAMPS)/base_sdc.sha
-	rm -rf $(BASE_SDC_DIR) $@ && mkdir -p $(BASE_SDC_DIR)
-	cp constraints/*.sdc $(BASE_SDC_DIR)/
-	patch --batch --reverse --strip=2 --fuzz=0 --no-backup-if-mismatch --reject-file=- \
-	  --directory=$(BASE_SDC_DIR) < $(BASE_SDC_PATCH)
-	$(call base_rtl_check,$(BASE_SDC_DIR),$(BASE_SDC_DIGEST))
-	touch $@
-
-$(BASE_SDC_DIR)/func.sdc $(BASE_SDC_DIR)/shift.sdc: $(BASE_DIR)/constraints.pass
-
-# One character of the ID constant changed in a copy
-BASE_RTL_BAD_DIR := $(BASE_DIR)/rtl-bad
-
-base-rtl-bad: $(BASE_DIR)/rtl.pass
-	rm -rf $(BASE_RTL_BAD_DIR) && cp -r $(BASE_RTL_DIR) $(BASE_RTL_BAD_DIR)
-	sed -i "s/16'h5350/16'h5351/" $(BASE_RTL_BAD_DIR)/reg_block.v
-	! cmp -s $(BASE_RTL_DIR)/reg_block.v $(BASE_RTL_BAD_DIR)/reg_block.v
-	( $(call base_rtl_check,$(BASE_RTL_BAD_DIR)) ) > $(BASE_DIR)/rtl-bad.log 2>&1; \
-	  status=$$?; cat $(BASE_DIR)/rtl-bad.log; test $$status -eq 1
-	grep -qx "reg_block.v: FAILED" $(BASE_DIR)/rtl-bad.log
-
-base-synth: $(BASE_SYNTH_DIR)/sarissa.v
-
-# The routed DEF of the base must equal that of release 1.2 byte for byte.
-# The flow repeats exactly only at the thread count of release 1.2
-# (PNR_THREADS, 8).
-# $(1) DEF file
-define base_def_check
-expected=$$(sed -n 's/^\([0-9a-f]\{64\}\)  .*/\1/p' $(BASE_DEF_DIGEST)); \
-actual=$$(sha256sum < $(1) | cut -c1-64); \
-test $$(echo $$expected | wc -w) -eq 1 || { echo "FAIL $(BASE_DEF_DIGEST) holds no single digest"; exit 1; }; \
-echo "$(1): sha256 $$actual"; \
-test "$$actual" = "$$expected" || { echo "FAIL $(1) is not the routed DEF of release 1.2 ($$expected)"; exit 1; }; \
-echo "$(1) is the routed DEF of release 1.2"
-endef
-
-BASE_DEF_PASS := $(BASE_DIR)/def.pass
-
-base-def: $(BASE_DEF_PASS)
-
-$(BASE_DEF_PASS): $(PNR_WORK)/final.def $(BASE_DEF_DIGEST)
-	@$(call base_def_check,$<)
-	touch $@
-
-# One placement coordinate moved by one database unit in a copy
-BASE_DEF_BAD := $(BASE_DIR)/moved.def
-
-define move_placement
-import re, sys
-text = open(sys.argv[1]).read()
-moved = re.sub(r"PLACED \( (\d+) ", lambda match: "PLACED ( %d " % (int(match.group(1)) + 1), text, count=1)
-if moved == text:
-    sys.exit("no placed component in " + sys.argv[1])
-open(sys.argv[2], "w").write(moved)
-endef
-export move_placement
-
-base-def-bad: $(PNR_WORK)/final.def
-	mkdir -p $(BASE_DIR)
-	python3 - $< $(BASE_DEF_BAD) <<< "$$move_placement"
-	( $(call base_def_check,$(BASE_DEF_BAD)) ) > $(BASE_DIR)/moved.log 2>&1; \
-	  status=$$?; cat $(BASE_DIR)/moved.log; test $$status -eq 1
-	grep -q "^FAIL $(BASE_DEF_BAD) is not the routed DEF" $(BASE_DIR)/moved.log
 
 # =============================================================================
 # Tests
@@ -328,7 +223,7 @@ resetx: $(RESETX_DIR)/rtl.pass $(RESETX_DIR)/bad.pass $(RESETX_DIR)/netlist.pass
 # =============================================================================
 # Independent steps run side by side. Each writes its log to build/ci/results,
 # and a step that cannot run counts as failed.
-CI_STEPS := pytest bench extra synth eq-synth base place eq early floorplan resetx
+CI_STEPS := pytest bench extra compare synth eq-synth place eq early floorplan resetx
 CI_JOBS  ?= 4
 
 ci:
@@ -358,11 +253,11 @@ STEP_MAKE := $(MAKE) --no-print-directory -j 1
 
 $(eval $(call ci_step,pytest,python3 -m pytest -q tests,))
 $(eval $(call ci_step,bench,{ signoff run signoff/sarissa.toml -j 4 --only lock$(comma)design$(comma)bench$(comma)mutants && python3 scripts/deep_tree_check.py '$$(DEEP_TREE_LOG)'; },))
-$(eval $(call ci_step,extra,$(STEP_MAKE) extra-bench extra-bench-faults bench-id-bad,))
+$(eval $(call ci_step,extra,$(STEP_MAKE) extra-bench extra-bench-faults bench-id-bad output-stage-bench output-stage-bench-bad,))
+$(eval $(call ci_step,compare,$(STEP_MAKE) port-compare port-compare-bad,))
 $(eval $(call ci_step,synth,$(STEP_MAKE) synth,))
 $(eval $(call ci_step,eq-synth,$(STEP_MAKE) eq-synth,synth))
-$(eval $(call ci_step,base,$(STEP_MAKE) base-rtl base-rtl-bad base-synth,))
-$(eval $(call ci_step,place,$(STEP_MAKE) place check-placed,base))
+$(eval $(call ci_step,place,$(STEP_MAKE) place check-placed,synth))
 $(eval $(call ci_step,eq,$(STEP_MAKE) eq,place))
 $(eval $(call ci_step,early,$(STEP_MAKE) early,place))
 $(eval $(call ci_step,floorplan,$(STEP_MAKE) check-floorplan floorplan-ceiling-bad,place))
@@ -457,29 +352,32 @@ floorplan-ceiling-bad: $(PNR_WORK)/placed.def
 	grep -q "^FAIL utilization ceiling" $(CEILING_DIR)/check.log
 
 # =============================================================================
-# Release 1.2 and 1.2.1 checks
+# Spare cells and revision straps
 # =============================================================================
-# Spare groups of the delivered layout, their ties and their reach. Release
-# 1.2.1 names the spares that its change of metal takes. Those must be wired
-# to driven nets and loads, every other spare must stay tied, and the reach
-# of the groups left whole is reported for a later change rather than held
-# to 25 um. With SPARES_TAKEN empty the check judges release 1.2 as before.
-# The faulty copies are made from a DEF and list that pass the check.
+# Spare groups of the delivered layout, their ties and their reach. Every
+# placed cell must lie within 25 um of a full group, and again once a
+# change of the STATUS write decode has taken the five full groups nearest
+# its toggle register. A change of metal names the spares that it takes in
+# SPARES_TAKEN. Those must then be wired, every other spare must stay tied,
+# and the reach is reported rather than held to 25 um. The faulty copies
+# are made from a DEF and list that pass the check.
 SPARES_DIR     := $(BUILD)/spares
 SPARES_DEF     ?= $(FINAL_DIR)/final.def
 SPARES_NETLIST ?= $(FINAL_DIR)/final.v
 SPARES_CHAINS  ?= $(FINAL_DIR)/scan_chains.tsv
-SPARES_TAKEN   ?= $(FINAL_DIR)/spares_taken.tsv
+SPARES_TAKEN   ?=
+SPARES_NEAR    ?= u_config_sync.clear_toggle
 SPARES_FAULTS   = $(if $(SPARES_TAKEN),open dropped,group open)
-SPARES_RUN      = python3 scripts/spare_check.py $(addprefix --lef ,$(CHECK_LEFS)) --chains $(SPARES_CHAINS)
+SPARES_RUN      = python3 scripts/spare_check.py $(addprefix --lef ,$(CHECK_LEFS)) --chains $(SPARES_CHAINS) \
+                  $(addprefix --near ,$(SPARES_NEAR))
 SPARES_CHECK    = $(SPARES_RUN) $(addprefix --taken ,$(SPARES_TAKEN))
 
 # The four metal revision straps of the ID register must give the release's
 # metal revision, each bit by a fixed tie cell, its strap or the spare tie
-# beside it, that reaches the D pin of its read data register. Release 1.2.1
-# moves bit 0 to its spare tie and reads 0x1, where release 1.2 read 0x0.
-REVISION_METAL   := 0x1
-REVISION_BASE    := 0x0
+# beside it, that reaches the D pin of its read data register. Release 1.3
+# is a new base at metal revision 0x0.
+REVISION_METAL   := 0x0
+REVISION_WRONG   := 0x1
 REVISION_DIR     := $(BUILD)/revision
 REVISION_FAULT   := 1
 REVISION_NETLIST ?= $(FINAL_DIR)/final.v
@@ -488,15 +386,13 @@ REVISION_LEFS     = $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)
                     $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
 REVISION_CHECK    = python3 scripts/revision_check.py $(addprefix --lef ,$(REVISION_LEFS))
 
-.PHONY: spares-check spares-check-bad views-spares scan-shift-taken-bad revision-check \
+.PHONY: spares-check spares-check-bad spares-reach-bad views-spares revision-check \
         revision-check-bad revision-check-restrap
 
 ifneq ($(filter signoff,$(MAKECMDGOALS)),)
-spares-check spares-check-bad scan-shift-taken-bad revision-check revision-check-bad \
+spares-check spares-check-bad spares-reach-bad revision-check revision-check-bad \
 revision-check-restrap: $(FINAL_DIR)/final.def
 endif
-
-signoff: scan-shift-taken-bad
 
 spares-check:
 	$(SPARES_CHECK) --def $(SPARES_DEF)
@@ -520,17 +416,15 @@ spares-check-bad:
 	    || { echo "the $$fault fault was not caught"; exit 1; }; \
 	done
 
-# A taken spare flop left out of its chain in a copy of the chain map must
-# fail the full-scan rule and the shift simulation
-scan-shift-taken-bad:
+# A change that takes more groups than the plan allows for must leave cells
+# out of reach
+SPARES_TAKE_TOO_MANY := 12
+
+spares-reach-bad:
 	mkdir -p $(SPARES_DIR)
-	SCAN_SIMULATOR='$(SCAN_SIMULATOR)' python3 scripts/scan_shift.py $(SPARES_NETLIST) \
-	  --chains $(SPARES_CHAINS) $(addprefix --taken ,$(SPARES_TAKEN)) --fault taken \
-	  --work $(SPARES_DIR)/scan_shift_taken > $(SPARES_DIR)/scan_shift_taken.log 2>&1; \
-	  status=$$?; grep -E "^faulty|^structure|FAIL|CANNOT" $(SPARES_DIR)/scan_shift_taken.log | head -6; \
-	  test $$status -eq 1
-	grep -q "^structure: taken spare flop .* is on no chain" $(SPARES_DIR)/scan_shift_taken.log
-	grep -q "^ *[0-9]* .* FAIL: follows" $(SPARES_DIR)/scan_shift_taken.log
+	$(SPARES_CHECK) --def $(SPARES_DEF) --take-out $(SPARES_TAKE_TOO_MANY) > $(SPARES_DIR)/reach.log; \
+	  status=$$?; grep -E "^FAIL|^after" $(SPARES_DIR)/reach.log; test $$status -eq 1
+	grep -q "^FAIL coverage after a change: [0-9]* cells lie farther" $(SPARES_DIR)/reach.log
 
 # The hand-off list is written after views-prepare has emptied the folder
 views-spares: views-prepare
@@ -543,8 +437,8 @@ revision-check:
 	$(REVISION_CHECK) --metal-revision $(REVISION_METAL) --def $(REVISION_DEF) $(REVISION_NETLIST)
 
 # One strap moved onto a net of its own, away from the read logic, and the
-# netlist judged at release 1.2's metal revision, where the moved bit 0 must
-# fail on the spare tie that now drives it
+# netlist judged at another metal revision, where bit 0 must fail on its
+# tie to 0
 revision-check-bad:
 	mkdir -p $(REVISION_DIR)
 	$(REVISION_CHECK) --fault $(REVISION_FAULT) --out $(REVISION_DIR)/open_strap.v $(REVISION_NETLIST)
@@ -552,15 +446,15 @@ revision-check-bad:
 	  $(REVISION_DIR)/open_strap.v > $(REVISION_DIR)/open_strap.log; \
 	  status=$$?; cat $(REVISION_DIR)/open_strap.log; test $$status -eq 1
 	grep -q '^FAIL bit $(REVISION_FAULT) .*: net revision_fault_open .* not the D pin' $(REVISION_DIR)/open_strap.log
-	$(REVISION_CHECK) --metal-revision $(REVISION_BASE) --def $(REVISION_DEF) \
-	  $(REVISION_NETLIST) > $(REVISION_DIR)/base_revision.log; \
-	  status=$$?; cat $(REVISION_DIR)/base_revision.log; test $$status -eq 1
-	grep -q '^FAIL bit 0 .*spare_strap0_tiehi .*a tie to 1' $(REVISION_DIR)/base_revision.log
+	$(REVISION_CHECK) --metal-revision $(REVISION_WRONG) --def $(REVISION_DEF) \
+	  $(REVISION_NETLIST) > $(REVISION_DIR)/wrong_revision.log; \
+	  status=$$?; cat $(REVISION_DIR)/wrong_revision.log; test $$status -eq 1
+	grep -q '^FAIL bit 0 .*a tie to 0, but the metal revision asks for 1' $(REVISION_DIR)/wrong_revision.log
 
-# Bit 1 moved to its spare neighbour as well, as a second change would wire
-# it: the copy must pass at metal revision 0x3 and fail at the release's own
+# Bit 1 moved to its spare neighbour, as a first change of metal would wire
+# it: the copy must pass at metal revision 0x2 and fail at the release's own
 REVISION_RESTRAP := 1
-REVISION_MOVED   := 0x3
+REVISION_MOVED   := 0x2
 
 revision-check-restrap:
 	mkdir -p $(REVISION_DIR)
@@ -570,10 +464,11 @@ revision-check-restrap:
 	  status=$$?; tail -2 $(REVISION_DIR)/restrap.log; test $$status -eq 1
 	grep -q '^FAIL bit $(REVISION_RESTRAP) .*spare_strap$(REVISION_RESTRAP)_tiehi .*a tie to 1' $(REVISION_DIR)/restrap.log
 
-# Metal-only changes on release 1.2 must leave every layer up to M1 as it
-# is. The digest is written from the final GDS of release 1.2, and each
-# later GDS is checked against it.
-BASE_LAYERS_DIGEST := flow/base_layers_release_1_2.tsv
+# Metal-only changes on release 1.3 must leave every layer up to M1 as it
+# is. The digest is written from the final GDS of release 1.3, and each
+# later GDS, a clean rebuild of the release among them, is checked against
+# it.
+BASE_LAYERS_DIGEST := flow/base_layers_release_1_3.tsv
 BASE_LAYERS_DIR    := $(BUILD)/base-layers
 BASE_LAYERS_GDS    ?= $(FINAL_DIR)/final.gds
 BASE_LAYERS_CELL   ?= u_decision_core.u_node_walker.u_clock_gate.u_icg
@@ -598,9 +493,9 @@ base-layers-bad:
 	  status=$$?; cat $(BASE_LAYERS_DIR)/moved.log; test $$status -eq 1
 	grep -qE '^DIFF [A-Z0-9_.]+ [0-9]+/[0-9]+: [0-9]+ shapes with sha256' $(BASE_LAYERS_DIR)/moved.log
 
-# Written from the base only once its routed DEF is shown equal to run 14's
-base-layers-write: $(BASE_DEF_PASS)
-	$(BASE_LAYERS) --write $(BASE_LAYERS_DIGEST) $(PNR_WORK)/final.gds
+# Written from the release layout
+base-layers-write: $(BASE_LAYERS_GDS)
+	$(BASE_LAYERS) --write $(BASE_LAYERS_DIGEST) $(BASE_LAYERS_GDS)
 
 # =============================================================================
 # Speed-grade study
@@ -663,19 +558,65 @@ grade-study-bad:
 	  test $$? -eq 2
 
 # =============================================================================
+# Closing stage
+# =============================================================================
+# The flow's hold repair leaves buffers on some setup paths that the hold
+# check at FF does not need (the east readies of run 32 carried four, 145 ps
+# at SS, with 45.8 ps of hold left at FF). Endpoints under the setup target
+# at SS, and the hold buffers on their worst paths, are found on the routed
+# DEF with the extraction that sign-off uses, and each buffer's hold slack
+# at FF is read in a session of its own. The buffers that keep the hold
+# guard are removed by eco/closing.tcl (tools/closing.mk), which routes the
+# joined nets again.
+CLOSING_SETUP_TARGET := 55
+CLOSING_HOLD_GUARD   := 15
+CLOSING_PATHS         = $(REPORT_EXE) -no_init -no_splash -exit eco/closing_paths.tcl
+
+$(eval $(call content_stamp,closing,eco/closing_paths.tcl eco/closing_pick.py eco/closing.tcl tools/closing.mk constraints/func.sdc))
+
+# $(1) corner, $(2) DEF, $(3) folder
+define closing_paths
+CLOSING_CORNER=$(1) CLOSING_DEF=$(2) CLOSING_OUT=$(3) CLOSING_SDC=constraints/func.sdc \
+CLOSING_SETUP_BAR=$(CLOSING_SETUP_TARGET) CLOSING_BUFFERS=$(3)/buffers.txt \
+  $(CLOSING_PATHS) > $(3)/paths_$(1).log 2>&1 || { tail -10 $(3)/paths_$(1).log; exit 1; }
+grep "^closing:" $(3)/paths_$(1).log
+endef
+
+$(CLOSING_WORK)/remove.txt: $(PNR_WORK)/final.def $(STAMPS)/closing.sha
+	@test -n "$(REPORT_EXE)" || { echo "openroad is not on PATH"; exit 1; }
+	rm -rf $(CLOSING_WORK) && mkdir -p $(CLOSING_WORK)
+	$(call closing_paths,SS,$(PNR_WORK)/final.def,$(CLOSING_WORK))
+	awk -F '\t' 'NR > 1 && $$3 != "-" { print $$3 }' $(CLOSING_WORK)/closing_setup.tsv | sort -u > $(CLOSING_WORK)/buffers.txt
+	$(call closing_paths,FF,$(PNR_WORK)/final.def,$(CLOSING_WORK))
+	python3 eco/closing_pick.py --setup $(CLOSING_WORK)/closing_setup.tsv --hold $(CLOSING_WORK)/closing_hold.tsv \
+	  --target $(CLOSING_SETUP_TARGET) --guard $(CLOSING_HOLD_GUARD) --out $@.tmp
+	mv $@.tmp $@
+
+# The same estimate on the delivered layout: the endpoints still under the
+# target at SS, and the hold slack at FF through the buffers that stayed
+.PHONY: closing-report
+
+closing-report: $(FINAL_DIR)/final.def
+	rm -rf $(CLOSING_WORK)/after && mkdir -p $(CLOSING_WORK)/after
+	$(call closing_paths,SS,$(FINAL_DIR)/final.def,$(CLOSING_WORK)/after)
+	awk -F '\t' 'NR > 1 && $$3 != "-" { print $$3 }' $(CLOSING_WORK)/after/closing_setup.tsv | sort -u > $(CLOSING_WORK)/after/buffers.txt
+	$(call closing_paths,FF,$(FINAL_DIR)/final.def,$(CLOSING_WORK)/after)
+	awk -F '\t' 'NR > 1 && $$3 == "-"' $(CLOSING_WORK)/after/closing_setup.tsv | sort -t $$'\t' -k 2 -g | head -5
+
+# =============================================================================
 # Sign-off
 # =============================================================================
-# The own checks judge the delivered layout in FINAL_DIR, which the change
-# of metal writes from the base layout.
+# The own checks judge the delivered layout in FINAL_DIR, which the closing
+# stage writes from the flow's routed layout.
 # SIGNOFF_ARGS=--record renews runs/signoff.csv after a change of figures.
-signoff: $(FINAL_DIR)/final.def $(FINAL_DIR)/final.gds views views-check eq resetx $(RESETX_DIR)/final.pass check-floorplan checks scan-capture-timing bus-plan idle-power \
+signoff: $(FINAL_DIR)/final.def $(FINAL_DIR)/final.gds closing-report views views-check eq resetx $(RESETX_DIR)/final.pass check-floorplan checks scan-capture-timing bus-plan idle-power \
          pins-check pins-check-bad deep-tree-bad floorplan-ceiling-bad extra-bench extra-bench-faults bench-id-bad \
-         spares-check spares-check-bad revision-check revision-check-bad revision-check-restrap \
+         output-stage-bench output-stage-bench-bad port-compare port-compare-bad \
+         spares-check spares-check-bad spares-reach-bad revision-check revision-check-bad revision-check-restrap \
          memory-hold memory-hold-bad \
          base-layers base-layers-bad
 	signoff run signoff/sarissa.toml $(SIGNOFF_ARGS)
 	python3 scripts/deep_tree_check.py '$(DEEP_TREE_LOG)'
 
 clean:
-	rm -rf $(BUILD)/synth $(BUILD)/eq $(BUILD)/resetx $(BUILD)/ci $(BUILD)/spares $(BUILD)/revision $(BUILD)/base-layers \
-	  $(BASE_DIR)
+	rm -rf $(BUILD)/synth $(BUILD)/eq $(BUILD)/resetx $(BUILD)/ci $(BUILD)/spares $(BUILD)/revision $(BUILD)/base-layers

@@ -70,10 +70,11 @@ export POST_PDN_TCL         = $(FLOW_DIR)/spares.tcl
 
 # Spare groups reach every standard cell within 25 um.  The register block,
 # configuration crossing and output writer (x0 y0 x1 y1 in um, their places
-# in the release 1.1 layout) take more, and the revision straps sit at a
-# fixed point beside the register block.
+# in the release 1.1 layout, and the fraction of the lattice pitch) take
+# more, and the revision straps sit at a fixed point beside the register
+# block.
 export SPARE_REACH          = 25
-export SPARE_DENSE_REGIONS  = 183 4 247 32  150 22 186 56
+export SPARE_DENSE_REGIONS  = 183 4 247 32 3  150 22 186 56 2
 export REVISION_STRAPS_AT   = 200 12
 
 export MIN_ROUTING_LAYER     = M2
@@ -91,6 +92,8 @@ export IO_PLACER_H                   = M4
 export IO_PLACER_V                   = M5
 export PRE_IO_PLACEMENT_TCL          = $(FLOW_DIR)/pins.tcl
 export RELEASE_PINS                  = $(FLOW_DIR)/pins_release_1_0.tsv
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL  = $(FLOW_DIR)/regions.tcl
+export REGISTER_BLOCK_REGION         = 183 4 247 32
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL         = $(FLOW_DIR)/place_report.tcl
 
@@ -110,13 +113,17 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
   -buf_list {$(CTS_BUFFERS)} -root_buf BUFx24_ASAP7_75t_L \
   -sink_clustering_size 24 -sink_clustering_max_diameter 40 -apply_ndr none
 
+# One buffer between a leaf net and the registers that take the east port
+# readies (cts_finish.tcl)
+export EAST_CLOCK_DELAY_CELL  = BUFx2_ASAP7_75t_R
+
 export PRE_CTS_TCL            = $(FLOW_DIR)/cts_prepare.tcl
 export POST_CTS_TCL           = $(FLOW_DIR)/cts_finish.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export FUNCTIONAL_SDC         = $(SDC_FILE)
 
 # Margins in ps, at both corners
-export SETUP_SLACK_MARGIN = 0
+export SETUP_SLACK_MARGIN = 35
 export HOLD_SLACK_MARGIN  = 10
 
 # ============================================================================

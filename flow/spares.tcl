@@ -380,29 +380,30 @@ foreach channel_allowed {0 1} {
 
 # Host-visible logic
 # The register block, the configuration crossing and the output writer
-# take a second lattice at half the pitch, because fixes of what a host
-# sees are the likeliest.
+# take a second lattice at a fraction of the pitch, because fixes of what a
+# host sees are the likeliest.  The register block takes a third, so that
+# a change there leaves full groups within reach of its cells.
 set dense_groups 0
-foreach {x0 y0 x1 y1} $::env(SPARE_DENSE_REGIONS) {
+foreach {x0 y0 x1 y1 divisor} $::env(SPARE_DENSE_REGIONS) {
   set x0 [expr { round($x0 * $dbu) }]
   set y0 [expr { round($y0 * $dbu) }]
   set x1 [expr { round($x1 * $dbu) }]
   set y1 [expr { round($y1 * $dbu) }]
-  set half_pitch [expr { $pitch / 2 }]
+  set dense_pitch [expr { $pitch / $divisor }]
   set column 0
-  for { set x [expr { $x0 + $half_pitch / 2 }] } { $x < $x1 } { incr x $half_pitch } {
+  for { set x [expr { $x0 + $dense_pitch / 2 }] } { $x < $x1 } { incr x $dense_pitch } {
     set line 0
-    for { set y [expr { $y0 + $half_pitch / 2 }] } { $y < $y1 } { incr y $half_pitch } {
+    for { set y [expr { $y0 + $dense_pitch / 2 }] } { $y < $y1 } { incr y $dense_pitch } {
       set near 0
       foreach centre $centres {
         lassign $centre cx cy
-        if { abs($cx - $x) + abs($cy - $y) < $half_pitch } {
+        if { abs($cx - $x) + abs($cy - $y) < $dense_pitch } {
           set near 1
           break
         }
       }
       if { ($column + $line) % 2 == 0 && !$near } {
-        set spot [free_spot $x $y $group_width 2 [expr { $half_pitch / 3 }] 0]
+        set spot [free_spot $x $y $group_width 2 [expr { $dense_pitch / 3 }] 0]
         if { $spot ne "" } {
           add_group {*}$spot
           incr dense_groups

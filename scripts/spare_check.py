@@ -42,7 +42,7 @@ TURNED = {"E", "W", "FE", "FW"}
 ORIENTS = {"N", "S", "E", "W", "FN", "FS", "FE", "FW"}
 
 RULES = ["name", "kind", "master", "group", "status", "chain", "taken", "tie", "open input",
-         "input", "output", "tie net", "clock net", "coverage"]
+         "input", "output", "tie net", "clock net", "coverage", "coverage after a change"]
 TAKEN_COLUMNS = ["instance", "master", "group", "function"]
 SHOWN_CELLS = 5
 LIST_COLUMNS = ["instance", "kind", "master", "group", "x_um", "y_um", "orient",
@@ -379,7 +379,9 @@ def unnamed_message(name, wired):
 
 
 class Check:
-    def __init__(self, design, masters, chains, reach, taken=None):
+    def __init__(self, design, masters, chains, reach, taken=None, near=None, take_out=0):
+        self.near = near
+        self.take_out = take_out
         self.design = design
         self.masters = masters
         self.chains = chains
@@ -413,6 +415,8 @@ class Check:
         self.check_pins()
         self.check_tie_nets()
         self.check_coverage()
+        if self.near:
+            self.check_coverage_after_change()
         self.count_area()
 
     # Naming, kinds and masters
@@ -732,6 +736,60 @@ class Check:
                 to = f"{distance:.2f} um from group {group}" if group else "no full group at all"
                 self.details.append(f"  {name} at ({cx:.3f}, {cy:.3f}) um, {to}")
 
+    # Reach once a change by one cell has taken the full groups nearest it
+    def check_coverage_after_change(self):
+        components = self.design["components"]
+        units = self.design["units"]
+        found = sorted(name for name in components if name.startswith(self.near))
+        if not found:
+            raise InputError(f"no component of the DEF starts with {self.near}")
+        anchor = found[0]
+        component = components[anchor]
+        box = cell_box(component, self.masters[component["master"]], units)
+        ax = (box[0] + box[2]) / 2
+        ay = (box[1] + box[3]) / 2
+        ranked = sorted(self.centres.items(), key=lambda item: (abs(item[1][0] - ax) + abs(item[1][1] - ay), item[0]))
+        if len(ranked) <= self.take_out:
+            raise InputError(f"only {len(ranked)} full groups, {self.take_out} to take out")
+        self.removed = [group for group, _ in ranked[:self.take_out]]
+        left = [(group, x, y) for group, (x, y) in ranked[self.take_out:]]
+        reach = self.reach
+        limit = reach + 1e-9
+        bins = {}
+        for group, x, y in left:
+            bins.setdefault((math.floor(x / reach), math.floor(y / reach)), []).append((group, x, y))
+        uncovered = []
+        self.worst_after = (-1.0, None, None)
+        for name, master in self.cells:
+            box = cell_box(components[name], master, units)
+            cx = (box[0] + box[2]) / 2
+            cy = (box[1] + box[3]) / 2
+            column = math.floor(cx / reach)
+            row = math.floor(cy / reach)
+            nearest = (math.inf, None)
+            for step_x in (-1, 0, 1):
+                for step_y in (-1, 0, 1):
+                    for group, gx, gy in bins.get((column + step_x, row + step_y), ()):
+                        distance = abs(cx - gx) + abs(cy - gy)
+                        if distance < nearest[0]:
+                            nearest = (distance, group)
+            if nearest[0] > limit:
+                for group, gx, gy in left:
+                    distance = abs(cx - gx) + abs(cy - gy)
+                    if distance < nearest[0]:
+                        nearest = (distance, group)
+                uncovered.append((nearest[0], name, nearest[1]))
+            if nearest[0] > self.worst_after[0]:
+                self.worst_after = (nearest[0], name, nearest[1])
+        self.anchor = (anchor, ax, ay)
+        if uncovered:
+            uncovered.sort(key=lambda entry: (-entry[0], entry[1]))
+            distance, name, group = uncovered[0]
+            self.fail("coverage after a change",
+                      f"{len(uncovered)} cells lie farther than {reach:g} um from every full group once the "
+                      f"{self.take_out} groups nearest {anchor} are taken ({', '.join(self.removed)}); "
+                      f"worst {name}, {distance:.2f} um from group {group}")
+
     def count_area(self):
         components = self.design["components"]
         self.spare_area = 0.0
@@ -790,6 +848,12 @@ class Check:
             else:
                 left = f"farthest placed cell {distance:.2f} um from a full group ({cell}, group {group})"
             figures.append(("reach left", left))
+        if self.near:
+            anchor, ax, ay = self.anchor
+            distance, cell, group = self.worst_after
+            figures.append(("after a change", f"{self.take_out} groups nearest {anchor} at ({ax:.2f}, {ay:.2f}) um "
+                                              f"taken ({', '.join(self.removed)}): farthest placed cell "
+                                              f"{distance:.2f} um from a full group ({cell}, group {group})"))
         figures.append(("failures", f"{self.failure_count()}"))
         for label, value in figures:
             print(f"{label:<16}{value}")
@@ -935,6 +999,9 @@ def main():
     parser.add_argument("--list", help="spare list to write when the check passes")
     parser.add_argument("--reach", type=float, default=25.0,
                         help="largest distance in um from a cell to a full group")
+    parser.add_argument("--near", help="name prefix of the cell whose nearest full groups a change takes")
+    parser.add_argument("--take-out", type=int, default=5,
+                        help="full groups taken by that change, which must leave every cell in reach")
     parser.add_argument("--limit", type=int, default=20, help="failures shown per rule")
     parser.add_argument("--fault", choices=["group", "open", "dropped"],
                         help="write a faulty copy of a passing DEF, or of its taken list, "
@@ -951,7 +1018,7 @@ def main():
         chains = read_chains(arguments.chains)
         taken = read_taken(arguments.taken) if arguments.taken else None
         design = read_def(arguments.def_path)
-        check = Check(design, masters, chains, arguments.reach, taken)
+        check = Check(design, masters, chains, arguments.reach, taken, arguments.near, arguments.take_out)
         check.run()
     except (InputError, OSError, UnicodeDecodeError, ValueError, IndexError, KeyError) as error:
         print(f"cannot check: {error}")

@@ -5,28 +5,15 @@
 include = ["signoff/sarissa.limits.toml", "signoff/power_sources.toml"]
 design  = "design.json"
 
-# Release 1.2.1 is a change of metal on the routed layout of release 1.2.
-# The flow rebuilds that base in build/flow, and the change writes the
-# delivered layout into build/eco.
+# The flow routes the layout in build/flow, and its closing stage writes
+# the delivered layout into build/final.
 [vars]
-base  = "build/flow"
-final = "build/eco"
+final = "build/final"
 
 [files]
 synth = "build/synth/sarissa.v"
 def   = "$final/final.def"
 gds   = "$final/final.gds"
-
-# ----------------------------------------------------------------------------
-# Metal-only change
-# ----------------------------------------------------------------------------
-# The base's routed DEF is checked equal to release 1.2's before the change
-# starts. The change takes spare cells in their places and rewires them.
-
-[frozen]
-start  = "$base/final.def"
-keep   = ["base_layers", "pins", "outline"]
-reason = "release 1.2.1 changes metal and vias alone: spare cells are rewired where they stand, and the pins and outline of release 1.2 are kept"
 
 # ----------------------------------------------------------------------------
 # Port budgets in shift, drivers and loads
@@ -126,9 +113,9 @@ reason = "request and acknowledge of the two four-phase handshakes into reg_clk"
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["spare_21_flop0"]
-to     = ["spare_58_flop0"]
-reason = "toggle of the STATUS clear (u_config_sync.clear_toggle of the RTL, a spare flop of the change) into its two-flop synchronizer u_clear_sync"
+from   = ["u_config_sync.clear_toggle"]
+to     = ["u_config_sync.u_clear_sync.first_stage"]
+reason = "toggle of the STATUS clear into its two-flop synchronizer"
 
 [[crossing]]
 scheme = "qualified"
