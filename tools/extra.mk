@@ -40,7 +40,7 @@ extra-bench:
 # idle gate check shows.
 EXTRA_EDIT_W1   := output_writer.v|            restart_address <= next_address;|            restart_address <= 11'd0;
 EXTRA_EDIT_W2   := output_writer.v|    wire issue_held    = ~squash & restart_held & room;|    wire issue_held    = ~squash & restart_held;
-EXTRA_EDIT_W3   := output_writer.v|    wire       room_restart = (queue_count <= QUEUE_DEPTH - 2);|    wire       room_restart = 1'b1;
+EXTRA_EDIT_W3   := output_writer.v|    wire       room_restart = (queue_count < QUEUE_DEPTH - 2)|    wire       room_restart = 1'b1;\n    wire       room_unused  = (queue_count < QUEUE_DEPTH - 2)
 EXTRA_EDIT_M101 := node_walker.v|    output reg               lookup_resp_valid,|    output                   lookup_resp_valid,
 EXTRA_EDIT_M101_RESET := node_walker.v|            lookup_resp_valid <= 1'b0;|            lookup_resp_held <= 1'b0;
 EXTRA_EDIT_M101_NEXT  := node_walker.v|            lookup_resp_valid <= ~decision_busy & look_valid;|            lookup_resp_held <= ~decision_busy & look_valid;
