@@ -62,6 +62,9 @@ BASE_LAYERS = [
     # The technology names the DEF's placement blockages PLACEMENT_BLK but
     # maps no number for them. The flow's GDS carries them on 31/0.
     ("PLACEMENT_BLK", 31,  0),
+    # The DEF's placement regions (the register block's) come out on 32/0
+    # in the same way.
+    ("REGION",        32,  0),
     ("SDT",           88,  0),
     ("SDT.BLOCKAGE",  88,  4),
     ("SLVT",          97,  0),
