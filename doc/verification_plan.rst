@@ -169,14 +169,16 @@ engine must ignore.
 Every run also takes release data from its plusargs. These values depend
 on the implementation, not on the function, so they are set in the
 plusargs of the runs in ``design.json`` and not in the testbench or its
-cases, and a new base changes ``design.json`` alone. A run that lacks a
-plusarg that it needs fails at once. The release data of release 1.2.1 is
-given below.
+cases, and a new base changes ``design.json`` alone. A run without
+``+expected_id``, or a regs run without ``+error_count_cycles``, fails at
+once. A run without ``+period_ns`` runs clk at 1.0 ns. The release data of
+release 1.3 is given below.
 
 =========================  ========  =====  ===========================================
 Plusarg                    Value     Runs   Use
 =========================  ========  =====  ===========================================
-``+expected_id``           53502102  all    exact value of ID, eight hexadecimal digits
+``+period_ns``             0.833     all    clk period in ns, that of the design's clk
+``+expected_id``           53503002  all    exact value of ID, eight hexadecimal digits
 ``+error_count_cycles``    5         regs   lag of the format-error count behind the
                                             west port, in clk cycles (section 1.7)
 =========================  ========  =====  ===========================================
@@ -193,8 +195,8 @@ it counts correctly only at two lanes.
 The make targets that run the testbench outside the sign-off command take
 their runs from ``design.json`` too. ``make bench-id-bad`` passes only
 when all twelve runs fail in each of four cases: an expected ID of
-0x5350_2002 (release 1.2), an expected lane count of 3, no expected ID,
-and a copy of the RTL built with three lanes against 0x5350_2102.
+0x5350_3102 (bit 8 inverted), an expected lane count of 3, no expected
+ID, and a copy of the RTL built with three lanes against 0x5350_3002.
 
 1.3  Timing of register writes
 ==============================
@@ -548,6 +550,206 @@ gives what a clear one clk cycle earlier would give, which the limits
 allow, since neither that edge nor the ingress latency can be seen.
 
 
+1.8  Output stage bench
+=======================
+
+Release 1.3 registers ``tree_ready`` at the port (Sarissa-PDE
+Specification, section 10.2, change 1). The tree port register and a
+one-word skid form the output stage (``output_stage.v``) between the
+writer's queue and the port. The queue offers its head whenever the skid
+is empty, and the ready only decides where a taken word goes. The word is
+loaded into the port register when that register is empty or its word
+transfers, and into the skid otherwise. While the skid is full the queue
+is not read, and the skid's word is the next to load.
+
+The stage has a testbench of its own, ``tb/output_stage_tb.sv``, which
+``make output-stage-bench`` runs in a four-state simulation. One
+free-running clock drives both clock inputs of the stage. The bench
+offers words from a source queue of up to four, each word marked with its
+phase and a serial number. It keeps a cycle model of the port register,
+which loads whenever a word waits in the skid or at the source and the
+register is empty or its word transfers. At each rising edge the bench
+checks the following:
+
+- ``port_valid`` and ``port_data`` equal the model's, so a cycle in which
+  a word waits and the register does not load fails as a bubble
+- a transferred word is the next word sent, so a word sent twice, lost or
+  out of order fails
+- the number of words behind the port register, in the skid and the
+  source queue, equals the model's, and a loaded word is the model's next
+- ``source_take`` follows ``source_valid`` while the skid is empty and is
+  low while it is full, and the skid is full only behind a full port
+  register
+- no control output is unknown, and a word offered in the first cycle
+  after a reset is loaded in that cycle
+
+At the end of each phase the words transferred must equal the words sent
+less those that a reset dropped, and the stage must be empty within 1,000
+cycles of the last word. A watchdog fails the bench at 40,000 cycles.
+
+The phases are listed below with the words, cycles and loads from the
+skid counted in the CI run of commit 3fc32c1. The source is kept full
+except in stall-arrival and the two gaps phases.
+
+=============  ===================================================  =====  ======  ==========
+Phase          Ready and source                                     Words  Cycles  Skid loads
+=============  ===================================================  =====  ======  ==========
+wait-one       ready low for one cycle in front of each word        400    802     399
+toggle         ready toggling every cycle                           400    802     399
+random-25      ready high in 25% of cycles, at random               300    1,179   214
+random-50      ready high in 50% of cycles                          300    667     163
+random-85      ready high in 85% of cycles                          300    353     49
+stall-arrival  one word reaching the empty port register while      1      9       0
+               ready is low, where it must wait alone, then ready
+               high
+gaps-40        a word arriving in 40% of cycles, ready low in       400    1,075   64
+               bursts of 1 to 8 cycles, a burst starting in 15% of
+               the cycles outside one
+gaps-75        arrivals in 75% of cycles, bursts starting in 25%    400    1,065   112
+reset          ready high in 60% of cycles, five resets             199    341     67
+=============  ===================================================  =====  ======  ==========
+
+The reset phase resets the stage five times: for one cycle with the skid
+full and ready low, for two cycles with one word alone in the port
+register, the source empty and ready low, for three cycles at a random
+point, for one cycle from the first cycle after that reset, and for two
+cycles with the stage empty. Each phase except stall-arrival and gaps-40
+must take words into the skid and load from it. Stall-arrival must load
+the empty register once while ready is low, gaps-40 five times and
+gaps-75 once. The reset phase must meet a full skid, a word alone in the
+port register and an empty stage.
+
+In the CI run of commit 3fc32c1 the bench ended with ``BENCH PASS 2700
+words in 6293 cycles``. The reset phase sent 199 words, of which 183 were
+transferred and 16 were dropped by the resets. Its resets met a full skid
+twice, a word alone in the port register twice and an empty stage once.
+
+``make output-stage-bench-bad`` builds the faulty copies of
+``output_stage.v`` below by text edits, and passes only when each copy
+ends with BENCH FAIL, copy S1 at the watchdog. The bench empties its
+source when a reset starts, so R2 shows only in a reset of one cycle with
+the skid full, which is the first reset of the reset phase. The first
+failure of each copy in the CI run of commit 3fc32c1 is given.
+
+====  =============================================  =========  ======  ===============================
+Copy  Fault                                          Phase      Cycle   First failure
+====  =============================================  =========  ======  ===============================
+B1    the port register waits one cycle before it    wait-one   7       no load with the skid full and
+      loads from a full skid (a bubble)                                 ready high
+D1    a full skid stays full when its word leaves    wait-one   804     one word more behind the port
+      during a source gap, so the word is sent                          register than in the model
+      twice
+D2    the skid's data follows the source while the   random-25  1,614   the loaded word is not the
+      skid is full                                                      model's next
+D3    a word taken during a stall goes into both     wait-one   6       5 words behind the port
+      the port register and the skid                                    register, 4 in the model
+R1    the skid flag has no reset                     first      2       ``skid_full`` unknown
+                                                     reset
+R2    the reset clears the skid flag only while the  reset      5,991   the skid full behind an empty
+      source is empty                                                   port register
+S1    the port register never loads                  wait-one   5       no load with a word offered to
+                                                                        the empty register, then no
+                                                                        word transferred and the
+                                                                        watchdog at cycle 40,001
+====  =============================================  =========  ======  ===============================
+
+
+1.9  Port comparison with release 1.2.1
+=======================================
+
+The output stage must leave the ports as they were. The port register
+still loads in the cycle in which the ready allows it, so the ports show
+the same transfers in the same cycles as in release 1.2.1 (Sarissa-PDE
+Specification, section 10.2). The testbench checks the data and order of
+the output but not the cycle of each transfer, so ``make port-compare``
+runs both versions of the RTL through the twelve runs and compares their
+ports cycle by cycle.
+
+The RTL of release 1.2.1 is taken from git at its release commit,
+0e26562. The files that the ``design.json`` of that commit lists are read
+with ``git show`` into a folder of the build. Both versions are built
+two-state with the present testbench and memory models, and with
+``scripts/port_trace.sv`` bound into ``sarissa``, so neither the
+testbench nor the RTL is changed. The simulator also looks for missing
+modules in the working tree's ``rtl/``, so the build of release 1.2.1
+fails when it has read a file from there. Both versions make the twelve
+runs of ``design.json``, with ``+period_ns=0.833``, seed 1 and a limit of
+300 s a run, and the runs of release 1.2.1 expect the ID 0x5350_2102.
+Those runs are made again only when the base commit, its ID, the
+testbench, the trace, the memory models, ``design.json`` or the make
+rules change.
+
+The trace counts the rising edges of each clock from time 0, the first
+being edge 1, and records the events below.
+
+======  ========================================================  ========================================
+Stream  Event                                                     Recorded
+======  ========================================================  ========================================
+west    ``cin_valid`` and ``cin_ready`` high at a clk edge        edge, 256-bit beat
+tree    ``tree_valid`` and ``tree_ready`` high at a clk edge      edge, 64-bit word
+chroma  ``chroma_valid`` and ``chroma_ready`` high at a clk edge  edge, 128-bit beat
+reg     ``reg_ack`` rising at a reg_clk edge                      edge, request, write, address, write
+                                                                  data and read data
+reset   ``rst_n`` or ``reg_rst_n`` changed at an edge of its      clock, edge, level
+        clock
+end     end of the simulation                                     edge count of each clock
+======  ========================================================  ========================================
+
+``scripts/port_compare.py`` compares the two traces of each run. A run
+passes when both bench runs end with BENCH PASS, both traces are whole
+and hold a transfer, each stream holds the same entries (edge and data)
+in the same order and number on both versions, and both runs end at the
+same edges. Two differences are allowed. A read of ID (address 0x0000,
+bits [1:0] ignored) must return 0x5350_2102 on release 1.2.1 and
+0x5350_3002 on release 1.3. The read data during a write is not compared,
+and the script prints it as a note. The script ends with status 1 when a
+run differs, and with status 2 when it cannot run, for example when the
+two lists of runs differ in more than their release data.
+
+In the CI run of commit 3fc32c1 the twelve runs took 6.2 s on release
+1.2.1 and 6.5 s on release 1.3, and all twelve passed. The transfers
+compared are given below.
+
+=================  ===================
+Stream             Compared
+=================  ===================
+west beats         44,490
+tree words         5,437
+chroma beats       11,905
+register accesses  2,410 (22 ID reads)
+reset changes      88
+=================  ===================
+
+The regs run printed two notes, for the writes to 0x0000 at reg_clk edges
+371 and 5,792, whose read data was the ID of each release.
+
+``make port-compare-bad`` builds two copies of the RTL of release 1.3,
+each with a fault in the output stage that acts once a run, at its first
+chance. It passes only when the comparison ends each copy with status 1
+and a tree transfer that differs. In the bubble copy, the first time a
+queued word would follow a leaving word back to back, its load and the
+queue read wait one cycle. The skid is empty then, so the copy still
+keeps the handshake of the port. In the repeat copy, the first word
+loaded into an empty port register stays in the queue and is sent twice.
+The results of the CI run of commit 3fc32c1 are given below.
+
+======  ===========  ==============  ===============================================
+Copy    Runs failed  Testbench runs  First difference, in the workload run
+                     failed
+======  ===========  ==============  ===============================================
+bubble  10 of 12     0 of 12         tree word 3 at clk edge 12,948 instead of
+                                     12,947
+repeat  11 of 12     11 of 12        tree word 1 again at clk edge 12,942, where
+                                     release 1.2.1 sent word 2 at 12,946
+======  ===========  ==============  ===============================================
+
+The testbench passed all twelve runs of the bubble copy, so a bubble at
+the tree port is seen by the comparison alone (section 6). The idle run
+sends no tree word, and in the random3 run the delayed word moved no
+transfer, so both passed on that copy. On the repeat copy only the idle
+run passed.
+
+
 --------------------------------------------------------------------------
 2  RTL assertions
 --------------------------------------------------------------------------
@@ -712,6 +914,21 @@ has been seen to fail on the bad input given in the table.
 |                         | listed as visible must fail a run, and the    |                                    |
 |                         | unmutated copy must pass them all.            |                                    |
 +-------------------------+-----------------------------------------------+------------------------------------+
+| Output stage bench      | Section 1.8: the tree output stage alone in a | Seven faulty copies of the stage:  |
+|                         | four-state simulation, with ready low for one | a bubble (B1), a word sent twice   |
+|                         | cycle before each word, ready toggling every  | (D1, D3), wrong skid data (D2), a  |
+|                         | cycle, random ready, source gaps under stall  | skid flag without a full reset     |
+|                         | bursts and five resets. Each cycle is held to | (R1, R2) and a port register that  |
+|                         | a model of the port register: no bubble, no   | never loads (S1), which must end   |
+|                         | word sent twice or lost, and words in order.  | at the watchdog.                   |
++-------------------------+-----------------------------------------------+------------------------------------+
+| Port comparison with    | Section 1.9: each transfer at the west, tree, | Two copies of release 1.3, one     |
+| release 1.2.1           | chroma and register ports in the twelve runs, | with a one-cycle bubble and one    |
+|                         | by edge and data, between the RTL of release  | with a word sent twice at the tree |
+|                         | 1.2.1 (commit 0e26562) and the present RTL.   | port, each of which must fail on a |
+|                         | Only the read data of ID and that during a    | tree transfer.                     |
+|                         | write may differ.                             |                                    |
++-------------------------+-----------------------------------------------+------------------------------------+
 | Clock report            | Each clock's insertion delay and skew at SS   | The routed database of release 1.0 |
 |                         | and FF, each macro's clock pin against the    | with bank 3's inputs cut in        |
 |                         | registers that launch into it and capture     | memory.                            |
@@ -872,10 +1089,11 @@ No unknown control output           four-state reset check
 --------------------------------------------------------------------------
 
 The sign-off simulator runs in two states, so unknown values after reset
-are seen only by the four-state script. The SRAM models are typical-only,
-so the timing and power figures that rest on them are estimates. The
-testbench sees only the ports, and it does not measure the 10-cycle and
-5-cycle bounds itself.
+are seen only by the four-state script and, in the output stage alone, by
+its bench (section 1.8). The SRAM models are typical-only, so the timing
+and power figures that rest on them are estimates. The testbench sees
+only the ports, and it does not measure the 10-cycle and 5-cycle bounds
+itself.
 
 Every check of sections 3 and 4 was last run on the routed layout of
 release 1.2.1 in run 18 (commit 37ff818), which gave SIGNOFF PASS, and
@@ -890,3 +1108,29 @@ tree and chroma data only while their valid is high, because those
 registers have no reset. The testbench sends no unit that breaks the
 record rules of the Sarissa-PDE Interface, section 2.2, other than the
 format errors of the clk_reset run, so mutant 109 stays unseen.
+
+The testbench does not see a one-cycle bubble at the tree port. In the CI
+run of commit 3fc32c1 it passed all twelve runs of the bubble copy of section
+1.9, which only the port comparison failed. The comparison holds the
+cycles of the ports to those of release 1.2.1 in the twelve runs alone.
+
+The port comparison sees transfers only. A valid or ready that changes
+without a transfer, data while its valid is low, the fall of ``reg_ack``
+and the read data during a write are not compared, except where they
+move a later transfer.
+
+The output stage bench drives both clock inputs of the stage from one
+free-running clock. In the design they come from the writer's two clock
+gates, so the gate enables that keep the stage clocked are left to the
+testbench and the port comparison. The stage is used at the tree port
+only, and the chroma port has no bench of its own.
+
+The testbench makes clk from half periods of ``+period_ns`` rounded to the
+1 ps precision of its timescale, so the runs at 0.833 ns run at 0.834 ns.
+In the CI run of commit 3fc32c1 the workload run of the repeat copy
+(section 1.9) failed at cycle 12,941 and 10,793,000 ps. Cycle counts and
+the port comparison are not affected. The steady window of the workload
+run is printed as its cycle numbers times 0.833 ns, so the activity
+window for power lies earlier than the cycles that it names, by 1 ps for
+each cycle from time 0. A run without ``+period_ns`` runs at 1.0 ns and
+does not fail.
