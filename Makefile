@@ -570,6 +570,14 @@ grade-study-bad:
 # joined nets again.
 CLOSING_SETUP_TARGET := 55
 CLOSING_HOLD_GUARD   := 15
+
+# Macro inputs under 25 ps of hold at FF (the memory hold target of 20 ps
+# and 5 ps for routing the new nets) get one hold buffer of the flow's own
+# kind, when their setup slack at SS leaves 25 ps above the target for it.
+# Run 35 left one input of the staging macros at 19.5 ps.
+CLOSING_MACRO_HOLD_BAR  := 25
+CLOSING_INSERT_FLOOR    := 80
+export CLOSING_HOLD_CELL := BUFx2_ASAP7_75t_R
 CLOSING_PATHS         = $(REPORT_EXE) -no_init -no_splash -exit eco/closing_paths.tcl
 
 $(eval $(call content_stamp,closing,eco/closing_paths.tcl eco/closing_pick.py eco/closing.tcl tools/closing.mk constraints/func.sdc))
@@ -577,7 +585,7 @@ $(eval $(call content_stamp,closing,eco/closing_paths.tcl eco/closing_pick.py ec
 # $(1) corner, $(2) DEF, $(3) folder
 define closing_paths
 CLOSING_CORNER=$(1) CLOSING_DEF=$(2) CLOSING_OUT=$(3) CLOSING_SDC=constraints/func.sdc \
-CLOSING_SETUP_BAR=$(CLOSING_SETUP_TARGET) CLOSING_BUFFERS=$(3)/buffers.txt \
+CLOSING_SETUP_BAR=$(CLOSING_SETUP_TARGET) CLOSING_BUFFERS=$(3)/buffers.txt CLOSING_MACRO_HOLD_BAR=$(CLOSING_MACRO_HOLD_BAR) \
   $(CLOSING_PATHS) > $(3)/paths_$(1).log 2>&1 || { tail -10 $(3)/paths_$(1).log; exit 1; }
 grep "^closing:" $(3)/paths_$(1).log
 endef
@@ -589,7 +597,9 @@ $(CLOSING_WORK)/remove.txt: $(PNR_WORK)/final.def $(STAMPS)/closing.sha
 	awk -F '\t' 'NR > 1 && $$3 != "-" { print $$3 }' $(CLOSING_WORK)/closing_setup.tsv | sort -u > $(CLOSING_WORK)/buffers.txt
 	$(call closing_paths,FF,$(PNR_WORK)/final.def,$(CLOSING_WORK))
 	python3 eco/closing_pick.py --setup $(CLOSING_WORK)/closing_setup.tsv --hold $(CLOSING_WORK)/closing_hold.tsv \
-	  --target $(CLOSING_SETUP_TARGET) --guard $(CLOSING_HOLD_GUARD) --out $@.tmp
+	  --target $(CLOSING_SETUP_TARGET) --guard $(CLOSING_HOLD_GUARD) --out $@.tmp \
+	  --macro-setup $(CLOSING_WORK)/closing_macro_setup.tsv --macro-hold $(CLOSING_WORK)/closing_macro_hold.tsv \
+	  --setup-floor $(CLOSING_INSERT_FLOOR) --insert-out $(CLOSING_WORK)/insert.txt
 	mv $@.tmp $@
 
 # The same estimate on the delivered layout: the endpoints still under the
@@ -602,6 +612,7 @@ closing-report: $(FINAL_DIR)/final.def
 	awk -F '\t' 'NR > 1 && $$3 != "-" { print $$3 }' $(CLOSING_WORK)/after/closing_setup.tsv | sort -u > $(CLOSING_WORK)/after/buffers.txt
 	$(call closing_paths,FF,$(FINAL_DIR)/final.def,$(CLOSING_WORK)/after)
 	awk -F '\t' 'NR > 1 && $$3 == "-"' $(CLOSING_WORK)/after/closing_setup.tsv | sort -t $$'\t' -k 2 -g | head -5
+	sort -t $$'\t' -k 2 -g $(CLOSING_WORK)/after/closing_macro_hold.tsv | head -5
 
 # =============================================================================
 # Sign-off

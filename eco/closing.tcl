@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# closing.tcl : hold buffers off setup paths on the routed layout
+# closing.tcl : hold buffers moved on the routed layout
 # ----------------------------------------------------------------------------
 
 set out_dir $::env(CLOSING_OUT)
@@ -22,19 +22,22 @@ set block [ord::get_db_block]
 # Buffers to remove
 # ============================================================================
 
-set names {}
-set listed [open $::env(CLOSING_BUFFERS)]
-foreach line [split [read $listed] "\n"] {
-  if { $line ne "" } {
-    lappend names $line
+proc read_list { path } {
+  set names {}
+  set listed [open $path]
+  foreach line [split [read $listed] "\n"] {
+    if { $line ne "" } {
+      lappend names $line
+    }
   }
+  close $listed
+  return $names
 }
-close $listed
 
-# remove_buffers without an argument strips every buffer, the clock tree
-# too, so an empty list stops here.
-if { [llength $names] == 0 } {
-  error "The list of buffers to remove is empty."
+set names   [read_list $::env(CLOSING_BUFFERS)]
+set inserts [read_list $::env(CLOSING_INSERTS)]
+if { [llength $names] == 0 && [llength $inserts] == 0 } {
+  error "The lists of buffers to remove and to insert are both empty."
 }
 
 set buffers {}
@@ -66,17 +69,78 @@ foreach inst [$block getInsts] {
 }
 set fill_masters [lsort -unique $fill_masters]
 
+remove_fillers
+
 set_global_routing_layer_adjustment M2-M3 0.25
 set_global_routing_layer_adjustment M4-M7 0.10
 set_routing_layers -clock M4-M7
 set_routing_layers -signal M2-M7
 global_route -start_incremental
 
-set before [llength [$block getInsts]]
-remove_buffers [get_cells $names]
-set removed [expr { $before - [llength [$block getInsts]] }]
-if { $removed != [llength $names] } {
-  error "remove_buffers took $removed instances, not [llength $names]."
+# remove_buffers without an argument strips every buffer, the clock tree
+# too, so it runs only on a list that holds names.
+set removed 0
+if { [llength $names] > 0 } {
+  set before [llength [$block getInsts]]
+  remove_buffers [get_cells $names]
+  set removed [expr { $before - [llength [$block getInsts]] }]
+  if { $removed != [llength $names] } {
+    error "remove_buffers took $removed instances, not [llength $names]."
+  }
+}
+
+# Hold buffers in front of macro inputs, placed by their driver
+set dbu [$block getDbUnitsPerMicron]
+foreach name $inserts {
+  set pin [get_pins $name]
+  if { [llength $pin] != 1 } {
+    error "$name is not one pin of the layout."
+  }
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  set driver [$net getFirstOutput]
+  if { $driver eq "NULL" } {
+    error "$name has no driver."
+  }
+  lassign [[$driver getInst] getLocation] x y
+  lappend touched [$net getName]
+  insert_buffer -buffer_cell $::env(CLOSING_HOLD_CELL) -load_pins $pin \
+    -location [list [expr { double($x) / $dbu }] [expr { double($y) / $dbu }]] \
+    -buffer_name closing_hold -net_name closing_hold_net
+}
+
+set inserted {}
+foreach inst [$block getInsts] {
+  if { [string match closing_hold* [$inst getName]] } {
+    lappend inserted $inst
+  }
+}
+if { [llength $inserted] != [llength $inserts] } {
+  error "[llength $inserted] hold buffers were inserted for [llength $inserts] macro inputs."
+}
+
+# Only the new buffers move into legal sites
+if { [llength $inserted] > 0 } {
+  set held {}
+  foreach inst [$block getInsts] {
+    if { [$inst getPlacementStatus] eq "PLACED" && $inst ni $inserted } {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+  detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+  foreach inst $inserted {
+    lassign [$inst getLocation] x y
+    utl::info FLW 960 [format "Hold buffer %s at (%.3f, %.3f) um." [$inst getName] \
+      [expr { double($x) / $dbu }] [expr { double($y) / $dbu }]]
+    foreach iterm [$inst getITerms] {
+      if { [$iterm getNet] ne "NULL" && [$iterm getSigType] eq "SIGNAL" } {
+        lappend touched [[$iterm getNet] getName]
+      }
+    }
+  }
 }
 
 # Wires of the joined nets are routed again
@@ -121,5 +185,5 @@ if { $loose > 0 } {
   error "$loose supply pins of the new fillers are unconnected."
 }
 
-puts "closing: removed $removed hold buffers, routed $rerouted nets again, placed $filled fillers"
+puts "closing: removed $removed hold buffers, inserted [llength $inserted] at macro inputs, routed $rerouted nets again, placed $filled fillers"
 write_db $out_dir/route.odb

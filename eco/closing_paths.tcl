@@ -51,6 +51,17 @@ extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $out/closing_$corner.spef
 read_spef $out/closing_$corner.spef
 
+# Data inputs of the macros, for their hold margin
+set macro_inputs {}
+foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ fake*" *]] {
+  if { [get_property $pin direction] eq "input" && ![string match */clk [get_full_name $pin]] } {
+    lappend macro_inputs $pin
+  }
+}
+if { [llength $macro_inputs] == 0 } {
+  error "No macro input pins found."
+}
+
 proc is_hold_buffer { inst } {
   return [regexp {^hold[0-9]+$} [get_full_name $inst]]
 }
@@ -82,6 +93,18 @@ if { $corner eq "SS" } {
   }
   close $report
   puts "closing: $count setup endpoints under $bar ps at SS"
+
+  # Setup slack at every macro input, for the hold buffers that may go in
+  set report [open $out/closing_macro_setup.tsv w]
+  puts $report "pin\tslack_ps"
+  set count 0
+  foreach path [find_timing_paths -path_delay max -to $macro_inputs -group_path_count 100000 \
+                  -endpoint_path_count 1] {
+    puts $report [format "%s\t%.1f" [get_full_name [get_property $path endpoint]] [get_property $path slack]]
+    incr count
+  }
+  close $report
+  puts "closing: $count macro inputs timed at SS"
 }
 
 # ============================================================================
@@ -122,4 +145,17 @@ if { $corner eq "FF" } {
   }
   close $report
   puts "closing: [llength $wanted] hold buffers timed at FF"
+
+  # Macro inputs under the hold bar
+  set macro_bar $::env(CLOSING_MACRO_HOLD_BAR)
+  set report [open $out/closing_macro_hold.tsv w]
+  puts $report "pin\tslack_ps"
+  set count 0
+  foreach path [find_timing_paths -path_delay min -to $macro_inputs -group_path_count 100000 \
+                  -endpoint_path_count 1 -slack_max $macro_bar] {
+    puts $report [format "%s\t%.1f" [get_full_name [get_property $path endpoint]] [get_property $path slack]]
+    incr count
+  }
+  close $report
+  puts "closing: $count macro inputs under $macro_bar ps of hold at FF"
 }
