@@ -8,7 +8,7 @@
 
 # The stage edits the flow's routed database, and the flow's final report
 # and GDS merge finish it as a variant of its own. With nothing to remove
-# the flow's own results are delivered as they are.
+# or insert the flow's own results are delivered as they are.
 CLOSING_THREADS ?= 8
 CLOSING_FINISH   = $(CLOSING_WORK)/finish
 CLOSING_RESULTS  = $(CLOSING_FINISH)/results/asap7/sarissa/closing
@@ -36,15 +36,15 @@ $(FINAL_DIR)/final.def: $(CLOSING_WORK)/remove.txt $(PNR_WORK)/final.def $(PNR_W
 	rm -rf $(FINAL_DIR) $(CLOSING_FINISH)
 	mkdir -p $(FINAL_DIR)
 	cp $(PNR_WORK)/scan_chains.tsv $(FINAL_DIR)/scan_chains.tsv
-	@if [ ! -s $(CLOSING_WORK)/remove.txt ]; then \
-	  echo "closing: no hold buffer to remove, the flow's layout is delivered"; \
+	@if [ ! -s $(CLOSING_WORK)/remove.txt ] && [ ! -s $(CLOSING_WORK)/insert.txt ]; then \
+	  echo "closing: no hold buffer to remove or insert, the flow's layout is delivered"; \
 	  cp $(PNR_RESULTS)/6_final.odb $(FINAL_DIR)/final.odb; \
 	  cp $(PNR_RESULTS)/6_final.sdc $(FINAL_DIR)/final.sdc; \
 	  cp $(PNR_WORK)/final.gds $(PNR_WORK)/final.v $(FINAL_DIR)/; \
 	  cp $(PNR_WORK)/final.def $@; \
 	  exit 0; \
 	fi; \
-	CLOSING_DB=$(PNR_RESULTS)/6_final.odb CLOSING_BUFFERS=$(CLOSING_WORK)/remove.txt \
+	CLOSING_DB=$(PNR_RESULTS)/6_final.odb CLOSING_BUFFERS=$(CLOSING_WORK)/remove.txt CLOSING_INSERTS=$(CLOSING_WORK)/insert.txt \
 	CLOSING_OUT=$(CLOSING_WORK) CLOSING_THREADS=$(CLOSING_THREADS) \
 	  $(PNR_EXE) -no_init -no_splash -exit eco/closing.tcl > $(CLOSING_WORK)/closing.log 2>&1 \
 	  || { tail -20 $(CLOSING_WORK)/closing.log; exit 1; }; \
