@@ -62,31 +62,46 @@ proc clock_root { iterm } {
 
 # A flop whose D input comes from another domain's flop or from a reset
 # port, directly or through buffers and inverters, is a synchronizer's
-# first stage.
+# first stage.  The scan bypass of a reset synchronizer (an AO22 named
+# u_bypass) is followed on every input, because a reset that crosses into
+# another domain's synchronizer comes through it: run 36 ended a chain on
+# such a stage, and the crossing check failed it.
 proc first_stage { inst domain domain_of } {
-  set iterm [$inst findITerm D]
-  for { set depth 0 } { $depth < 4 } { incr depth } {
-    set net [$iterm getNet]
-    if { $net == "NULL" } {
-      return 0
+  set nets [list [[$inst findITerm D] getNet]]
+  for { set depth 0 } { $depth < 5 } { incr depth } {
+    set next {}
+    foreach net $nets {
+      if { $net == "NULL" } {
+        continue
+      }
+      foreach bterm [$net getBTerms] {
+        if { [string match *rst_n [$bterm getName]] } {
+          return 1
+        }
+      }
+      set driver [net_driver $net]
+      if { $driver == "NULL" } {
+        continue
+      }
+      set source [$driver getInst]
+      if { [is_flop $source] } {
+        set name [$source getName]
+        if { [dict exists $domain_of $name] } {
+          set source_domain [dict get $domain_of $name]
+          if { $source_domain ne "" && $source_domain ne $domain } {
+            return 1
+          }
+        }
+        continue
+      }
+      set inputs [input_iterms $source]
+      if { [llength $inputs] == 1 || [string match *u_bypass [$source getName]] } {
+        foreach input $inputs {
+          lappend next [$input getNet]
+        }
+      }
     }
-    foreach bterm [$net getBTerms] {
-      return [string match *rst_n [$bterm getName]]
-    }
-    set driver [net_driver $net]
-    if { $driver == "NULL" } {
-      return 0
-    }
-    set source [$driver getInst]
-    if { [is_flop $source] } {
-      set source_domain [dict get $domain_of [$source getName]]
-      return [expr { $source_domain ne "" && $source_domain ne $domain }]
-    }
-    set inputs [input_iterms $source]
-    if { [llength $inputs] != 1 } {
-      return 0
-    }
-    set iterm [lindex $inputs 0]
+    set nets $next
   }
   return 0
 }
