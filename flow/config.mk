@@ -72,14 +72,16 @@ export POST_PDN_TCL         = $(FLOW_DIR)/spares.tcl
 # configuration crossing and output writer (x0 y0 x1 y1 in um, their places
 # in the release 1.1 layout, and the fraction of the lattice pitch) take
 # more, and the revision straps sit at a fixed point beside the register
-# block.  The register block's lattice takes a quarter of the pitch and
-# reaches 8 um west of its region and 2 um past it north and south, so
-# that the five groups nearest any cell of the region can be taken and
-# every cell still has a full group within 25 um.  At a third of the pitch
-# that held only for some places of the STATUS decode: 24.60 um in run
-# 36, 30.89 um in run 38.
+# block.  The south band of the register block's region, where the
+# register port and the crossing sit, takes a quarter of the pitch from
+# 8 um west of the region to the core's edge, so that the five groups
+# nearest the STATUS decode can be taken and every cell still has a full
+# group within 25 um.  At a third of the pitch that held only for some
+# places of the decode (24.60 um in run 36, 30.89 um in run 38).  A
+# quarter over the whole region put the spares past the utilization
+# ceiling (202.3 um2, 51.05%).
 export SPARE_REACH          = 25
-export SPARE_DENSE_REGIONS  = 175 2 247 34 4  150 22 186 56 2
+export SPARE_DENSE_REGIONS  = 175 2 251 22 4  183 4 247 32 3  150 22 186 56 2
 export REVISION_STRAPS_AT   = 200 12
 
 export MIN_ROUTING_LAYER     = M2

@@ -326,18 +326,19 @@ def check_scan_chains(design, settings, chain_path):
     for net, pins in design["nets"].items():
         for instance, pin in pins:
             master = masters.get(unescape(instance), "")
-            if pin == "Y" and master.startswith(("BUF", "INV")):
+            if pin == "Y" and master.startswith(("BUF", "INV", "CKINV")):
                 repeater_output[net] = unescape(instance)
 
     def source(net):
         # Repair may put buffers or pairs of inverters on a chain, so the
-        # signal is followed back through them and its polarity kept.
+        # signal is followed back through them and its polarity kept. Repair
+        # at placement also takes clock inverters (CKINVDC) for data.
         inverted = False
         for _ in range(64):
             if net not in repeater_output:
                 break
             instance = repeater_output[net]
-            inverted ^= masters[instance].startswith("INV")
+            inverted ^= masters[instance].startswith(("INV", "CKINV"))
             net = net_of.get((instance, "A"))
         return None if inverted else net
 
