@@ -417,8 +417,9 @@ spares-check-bad:
 	done
 
 # A change that takes more groups than the plan allows for must leave cells
-# out of reach
-SPARES_TAKE_TOO_MANY := 12
+# out of reach. With the register port's band at a quarter of the pitch,
+# 12 groups taken still left every cell within reach in run 39.
+SPARES_TAKE_TOO_MANY := 30
 
 spares-reach-bad:
 	mkdir -p $(SPARES_DIR)
