@@ -27,8 +27,10 @@ requirements, the specification, the interface and the RTL change and
 worked its cases in simulation. Rows Q1 to Q3 come from a reading of
 release 1.1 as a block handed to a chip team, rows U1 to U4 from a
 reading of release 1.2 as a base that a chip team would take late fixes
-on, and rows W1 and W2 from a reading of release 1.2.1 as a late fix
-that a chip team would take on a mask set already made.
+on, rows W1 and W2 from a reading of release 1.2.1 as a late fix
+that a chip team would take on a mask set already made, and rows X1 to
+X7 from a reading of the study of the 1.2 GHz grade and the plan of
+release 1.3 for faults at limits, mode changes and budgets.
 
 
 --------------------------------------------------------------------------
@@ -437,6 +439,66 @@ section 1.2, and check names those of its section 3.
 |     |                                                |          | the count lag that its clear checks assumed. | plusarg and on a three-lane    |
 |     |                                                |          |                                              | RTL                            |
 +-----+------------------------------------------------+----------+----------------------------------------------+--------------------------------+
+| X1  | The plan's change 1 timed the tree queue by    | high     | Fixed in release 1.3: the tree port takes    | port comparison with 1.2.1, 12 |
+|     | the registered ready. When a word reaches the  |          | its words from an output stage (port         | runs, failing on one inserted  |
+|     | empty east port during a stall and the ready   |          | register and skid) that the queue refills    | bubble and one repeated word;  |
+|     | then rises, the port sends that word on the    |          | from the stage's own registered occupancy;   | output stage bench, 7 faulty   |
+|     | raw ready while the queue still sees a         |          | tree_ready drives only the stage's load      | copies failing; run 39         |
+|     | registered 0: either a bubble that 1.2.1 does  |          | enables and the queue count follows the      |                                |
+|     | not show, or the queue head loaded again and a |          | occupancy. The chroma port keeps the logic   |                                |
+|     | word sent twice.                               |          | of 1.2.1, whose ready reaches no adder.      |                                |
++-----+------------------------------------------------+----------+----------------------------------------------+--------------------------------+
+| X2  | The plan's change 2 clocks the east port       | medium   | Built in release 1.3, still open: one BUFx2  | sign-off timing of run 39 by   |
+|     | registers about 45 ps later. The same          |          | of RVT between their leaf nets and clock     | class                          |
+|     | registers launch the east outputs, which keep  |          | pins, chosen from both budgets and the FF    |                                |
+|     | their 333 ps budget (+35.6 ps at 833 ps on     |          | hold. Run 39: east readies +51.3 ps, east    |                                |
+|     | 1.2.1's layout, run 22, about -9 ps after the  |          | outputs +79.8 ps at SS, hold +6.9 ps at FF   |                                |
+|     | move), and the short paths into them lose hold |          | in both modes. The 16 chroma accept counters |                                |
+|     | margin at FF (+5.7 ps at worst).               |          | behind one buffer stand 44.7 ps after the    |                                |
+|     |                                                |          | mean arrival of the port registers, over     |                                |
+|     |                                                |          | sign-off's 41.65 ps bound, so the clock      |                                |
+|     |                                                |          | check fails in run 39: still open (README,   |                                |
+|     |                                                |          | closed and open).                            |                                |
++-----+------------------------------------------------+----------+----------------------------------------------+--------------------------------+
+| X3  | cin_valid into the west port's clock-gate      | medium   | Fixed in release 1.3: the gate opens on the  | sign-off timing of the west    |
+|     | enable reads +1.3 ps at 833 ps (run 22) and    |          | registered cin_ready, the port registers     | class, run 39; idle power      |
+|     | +16.2 ps in trial 25, because the gate's clock |          | take cin_data at every edge it passes, and   | check                          |
+|     | pin sits early in the tree while the input     |          | only port_valid reads cin_valid. An enable   |                                |
+|     | budget counts from the mean arrival.           |          | mux put cin_valid behind the hold buffers of |                                |
+|     |                                                |          | cin_data (+26.5 ps, run 29), so it was taken |                                |
+|     |                                                |          | out (+54.4 ps, run 30). Run 39: west class   |                                |
+|     |                                                |          | +83.4 ps; idle 11.83 % of full load, with    |                                |
+|     |                                                |          | the 264 port registers clocked while         |                                |
+|     |                                                |          | cin_ready is high.                           |                                |
++-----+------------------------------------------------+----------+----------------------------------------------+--------------------------------+
+| X4  | Section 10.3 of the plan halved the room kept  | medium   | Fixed in the specification, section 10.3:    | whole sign-off of run 39       |
+|     | for a metal change to +25 ps, which carries    |          | setup at least +45 ps at SS in func. Run 39: |                                |
+|     | one spare gate (16 to 18.5 ps at SS); a two-   |          | +51.3 ps at SS. None of the standby changes  |                                |
+|     | gate fix with its reroute and the wire to a    |          | was needed.                                  |                                |
+|     | group 25 um away needs about 45 ps.            |          |                                              |                                |
++-----+------------------------------------------------+----------+----------------------------------------------+--------------------------------+
+| X5  | The repair margin rested on one calibration    | medium   | Fixed: run 32 was routed in detail at 833 ps | run 32 (sign-off timing        |
+|     | point from release 1.2 at 1,000 ps (the        |          | and timed by sign-off's timing group: +30.2  | group), run 39                 |
+|     | estimate 42 ps below sign-off), and no 833 ps  |          | ps against +28.3 ps by the flow's final      |                                |
+|     | trial was routed in detail.                    |          | report, and the own estimate on sign-off's   |                                |
+|     |                                                |          | extraction within 0.6 ps by class. The       |                                |
+|     |                                                |          | margin stayed 35 ps, and the closing stage   |                                |
+|     |                                                |          | takes the remaining classes to the bar.      |                                |
++-----+------------------------------------------------+----------+----------------------------------------------+--------------------------------+
+| X6  | The bench runs clk at 1.0 ns unless a run      | medium   | Fixed: every bench run of release 1.3        | 12 bench runs at 0.833 ns,     |
+|     | passes +period_ns, so the crossings would see  |          | carries +period_ns=0.833 and                 | power and idle from that       |
+|     | a clk to reg_clk ratio of 10, not 12, and the  |          | +expected_id=53503002. The bench rounds the  | workload, run 39               |
+|     | workload's activity for power would be read    |          | half period to 1 ps, so the runs run at      |                                |
+|     | over a 1 ns clock.                             |          | 0.834 ns (listed in the verification plan,   |                                |
+|     |                                                |          | section 6).                                  |                                |
++-----+------------------------------------------------+----------+----------------------------------------------+--------------------------------+
+| X7  | While the bench is locked, the release commits | low      | Fixed in the README and the specification,   | lock check of each release     |
+|     | of 1.2.1 (dd036dd), 1.2, 1.1 and 1.0 fail the  |          | section 10.6: release 1.2.1 is built from    | commit, run 37; clean build of |
+|     | lock check on the bench file, since their      |          | commit 0e26562, and the README says how each | 0e26562, run 40                |
+|     | bench holds the ID in its source; the plan     |          | earlier release is built and that its lock   |                                |
+|     | named dd036dd as the way to build 1.2.1.       |          | check fails.                                 |                                |
++-----+------------------------------------------------+----------+----------------------------------------------+--------------------------------+
+
 
 
 

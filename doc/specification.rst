@@ -1150,20 +1150,21 @@ Bus plan                                    agrees with the RTL latencies and th
 
 
 --------------------------------------------------------------------------
-10  Speed grade of 1.2 GHz, plan of release 1.3
+10  Speed grade of 1.2 GHz, release 1.3
 --------------------------------------------------------------------------
 
-Release 1.2.1 is the delivered design. Release 1.3 is planned as a
-faster grade of the same block: the same function, outline, pins and
-macros, signed off with clk at 833 ps (1.2 GHz) at SS, 0.63 V, 100 C,
-with 5% OCV and the uncertainty of section 6.1. Every other target of
-section 9 stays as it is, and the port delays stay absolute (400 ps at
-the west edge, 500 ps at the east edge, 5 ns at the south edge), so the
-west port keeps 433 ps of its cycle and the east port 333 ps. The locked
-limits give the longest period allowed, so 833 ps needs no change of
-them. Nothing of this section is built yet. The figures come from the
-Run record of the study of the 1.2 GHz grade, sections 2 and 3 (runs 22
-to 26).
+Release 1.3 is the same block as release 1.2.1 on a new base, signed off
+with clk at 833 ps (1.2 GHz) at SS, 0.63 V, 100 C, with 5% OCV and the
+uncertainty of section 6.1. The function, outline, pins, LEF abstract
+and macros are those of release 1.2.1, and the port delays stay absolute
+(400 ps at the west edge, 500 ps at the east edge, 5 ns at the south
+edge), so the west port keeps 433 ps of its cycle and the east port
+333 ps. The locked limits give the longest period allowed, so 833 ps
+needs no change of them. This section gives the plan as it was read
+from the study of the 1.2 GHz grade (runs 22 to 26), the corrections
+that its review called for (Sarissa-PDE Design Review, rows X1 to X7),
+and what was built. The figures of the built layout are those of run 39
+(commit 67afb37), given in the run record of release 1.3.
 
 10.1  Starting point
 ====================
@@ -1171,201 +1172,228 @@ to 26).
 Timed at 833 ps by sign-off, the routed layout of release 1.2.1 misses
 setup at SS in func by 74.4 ps, on 307 endpoints (run 22). Every worst
 path is logic, with at most 39 ps of wire delay, because the layout was
-sized for 1,000 ps. The trials synthesize the RTL of release 1.2.1 at
-833 ps and run the flow through global route on the frozen floorplan.
-With the repair's setup margin at 35 ps, the OpenROAD estimate after
-global route, which read 42 ps below sign-off on release 1.2, leaves
-every class met (run 25, worst +2.7 ps). The classes are given below with
-the change that each one calls for.
+sized for 1,000 ps. The trials synthesized the RTL of release 1.2.1 at
+833 ps and ran the flow through global route on the frozen floorplan
+(runs 24 to 26). The classes are given below with their slack in run
+22, in trial 25 by the OpenROAD estimate, and in run 39 by sign-off.
 
-====================================  ===========  ===========  ================================
-Class                                 Run 22       Run 25       Change
-                                      (delivered)  (trial)
-====================================  ===========  ===========  ================================
-East readies                          -74.4 ps     +2.7 ps      registered readies with a skid
-                                                                (section 10.2, change 1), port
-                                                                register clocks (change 2)
-Walker and node table                 -58.8 ps     +37.9 ps     synthesis and repair at 833 ps
-Child-to-parent loop and stations     -40.5 ps     +24.7 ps     synthesis and repair at 833 ps
-Decision compare-select               -31.6 ps     +53.5 ps     synthesis and repair at 833 ps
-Macro writes                          -18.2 ps     +37.1 ps     synthesis and repair at 833 ps
-Ingress                               -16.3 ps     +65.1 ps     synthesis and repair at 833 ps
-West port                             +1.3 ps      +16.2 ps     none
-Output writer and rollback            +6.2 ps      +54.1 ps     none
-====================================  ===========  ===========  ================================
+====================================  ===========  ===========  ===========
+Class                                 Run 22       Run 25       Run 39
+                                      (1.2.1)      (trial)      (1.3)
+====================================  ===========  ===========  ===========
+East readies                          -74.4 ps     +2.7 ps      +51.3 ps
+East outputs                          +35.6 ps     n/r          +79.8 ps
+Walker and node table                 -58.8 ps     +37.9 ps     +96.8 ps
+Child-to-parent loop and stations     -40.5 ps     +24.7 ps     +92.7 ps
+Decision compare-select               -31.6 ps     +53.5 ps     +118.0 ps
+Macro writes                          -18.2 ps     +37.1 ps     +112.0 ps
+Ingress                               -16.3 ps     +65.1 ps     +122.0 ps
+West port                             +1.3 ps      +16.2 ps     +83.4 ps
+Output writer and rollback            +6.2 ps      +54.1 ps     +110.0 ps
+====================================  ===========  ===========  ===========
 
 10.2  Changes
 =============
 
-The changes of release 1.3 are listed below with the path that calls
-for each and its cost in cycles. None adds a cycle to the child-to-parent
-loop (9 of 10 cycles, section 4.3), to the west record (3, or 4 behind a
-header, of 5, section 4.4), to the deepest-tree period (7,655 of 7,760
-cycles a unit) or to the workload (6,354 cycles a unit).
+The plan and what was built are set side by side below. None of the
+changes adds a cycle to the child-to-parent loop (9 of 10 cycles,
+section 4.3), to the west record (3, or 4 behind a header, of 5,
+section 4.4), to the deepest-tree period (7,655 of 7,760 cycles a unit,
+run 39) or to the workload (6,354 cycles a unit, run 39).
 
-=====  ========================================  ===============================================  ======
-No.    Change                                    Path and report                                  Cycles
-=====  ========================================  ===============================================  ======
-1      ``tree_ready`` and ``chroma_ready`` are   ``tree_ready`` through a hold buffer, an OA21    0
-       registered at the port. The queue count   and four FAx1 into ``queue_count[3]``,
-       and the chroma accept counters take the   -74.4 ps, 94 endpoints (run 22). The ready
-       registered ready, and a one-word skid     arrives 500 ps after the mean clock arrival
-       register at each port takes the word      and the queue count is clocked 42 ps before
-       sent in the cycle in which the ready      it.
-       falls. The ready then drives only the
-       port registers' load enables.
-2      The port registers of the east outputs    ``tree_ready`` into ``tree_data``, the worst     0
-       and the ready registers are clocked at    20 endpoints of run 25 (+2.7 ps), clocked
-       the mean arrival, by a delay buffer on    45 ps before the mean arrival.
-       their leaf nets after the clock tree.
-3      Synthesis at 833 ps.                      Every other class of run 22 (walker, loop,       0
-                                                 compare-select, bank writes, ingress),
-                                                 closed in runs 24 and 25.
-4      Repair against a setup margin of 35 ps    Run 24, repaired to 0 ps by the router's         0
-       (``SETUP_SLACK_MARGIN``), SLVT allowed    own timing, read -23.4 ps by the OpenROAD
-       within the 28% share.                     estimate. Run 25 at 35 ps read +2.7 ps,
-                                                 with 4.29% SLVT and 2.5% more cells.
-=====  ========================================  ===============================================  ======
+=====  ===================================  ===========================================  =====================================
+No.    Planned                              Built                                        Path and run
+=====  ===================================  ===========================================  =====================================
+1      Registered readies at both east      The tree port takes its word from an         ``tree_ready`` through the queue
+       ports, with a one-word skid that     output stage (``output_stage.v``): the       count's adder, -74.4 ps (run 22).
+       takes the word sent in the cycle in  port register and a one-word skid, refilled  Run 39: +51.3 ps for the class.
+       which the ready falls.               from the stage's own registered occupancy.
+                                            ``tree_ready`` drives only the stage's load
+                                            enables, and the queue count follows the
+                                            occupancy (row X1). The chroma port keeps
+                                            the logic of release 1.2.1, where the ready
+                                            drives the port register, the accept
+                                            counters and the sequencing flags through
+                                            one or two gates and no adder.
+2      The east port registers clocked at   One BUFx2 (RVT) between their leaf nets      Ready budget against the east
+       the mean arrival by a delay buffer   and the clock pins of every register that    outputs' budget and FF hold
+       on their leaf nets after the tree.   takes ``tree_ready`` or ``chroma_ready``     (row X2). Run 39: east outputs
+                                            (``EAST_CLOCK_DELAY_CELL``), chosen from     +79.8 ps, hold at FF +6.9 ps.
+                                            both 333 ps budgets and the FF hold.
+3      No change at the west port.          The port's clock gate opens on the           ``cin_valid`` into the old gate's
+                                            registered ``cin_ready``, and the port       enable, +1.3 ps (run 22), then
+                                            registers take ``cin_data`` at every edge    behind the hold buffers of
+                                            that it lets through. Only ``port_valid``    ``cin_data`` through an enable mux,
+                                            reads ``cin_valid`` (row X3).                +26.5 ps (run 29), +54.4 ps (run 30).
+                                                                                         Idle cost in section 10.5.
+4      Synthesis at 833 ps, repair with a   Synthesis at 833 ps and a repair margin of   Run 32, routed in detail: sign-off
+       setup margin of 35 ps, SLVT within   35 ps, set after run 32 was routed in        +30.2 ps, the flow's final report
+       the 28% share.                       detail and timed by sign-off (row X5).       +28.3 ps, the own estimate on
+                                            A closing stage then takes off the hold      sign-off's extraction within 0.6 ps
+                                            buffers that repair left on setup paths      by class. Run 39: 14 buffers taken
+                                            under +55 ps at SS, where FF hold keeps      off, SLVT 11.30 %.
+                                            15 ps without them.
+5      Spare groups placed anew.            The register block and its reg_clk           Reach of the full groups, run 39:
+                                            registers are held in a region beside        24.00 um, also with the five
+                                            their south pins, and the groups by the      groups nearest the STATUS write
+                                            host-visible logic stand at a quarter to     decode taken out.
+                                            a half of the lattice pitch.
+=====  ===================================  ===========================================  =====================================
 
-With change 1 the word that waits in the skid register holds its place
-in the writer's queue for one cycle more. At full rate seven of the
-queue's eight places are then in use, so the walk is still never held
-while ``tree_ready`` is high. The port register still loads in the cycle
-in which the ready allows it, so the ports show the same transfers in
-the same cycles as in release 1.2.1.
+With change 1 the word that waits in the skid holds its place in the
+writer's queue, so at full rate seven of the queue's eight places are in
+use and the walk is still never held while ``tree_ready`` is high. The
+port register loads in the cycle in which the ready allows it, from the
+skid first, so the ports show the same transfers in the same cycles as
+in release 1.2.1. The port comparison of the Sarissa-PDE Verification
+Plan, section 1.9, shows this on all 12 bench runs, and the output stage
+has a bench of its own (section 1.8 of that plan).
 
-Floorplan and placement stay as they are. Wire delay is small on every
-worst path, and the trials met the classes on the frozen outline, pins
-and macros.
+The plan had only the readies in view for change 2. The same registers
+launch the east outputs, which keep their 333 ps, and the short paths
+into them lose hold margin at FF as the clock moves later. In run 29
+these registers were clocked about 48 ps before the mean arrival at SS,
+while the east outputs had 91 ps to spare and the ready paths 24 ps of
+hold at FF. One RVT BUFx2 moves them later by its own delay, which
+leaves both budgets at the setup bar, with hold at FF at +6.9 ps in
+run 39. The same move takes these registers away from the mean arrival
+of the port registers, which sign-off holds within 5 % of the period
+(41.65 ps). In run 39 the 16 chroma accept counters behind one buffer
+stand 44.7 ps after the mean, so the clock check fails, and the next
+buffer's registers stand at 41.3 ps. This is open.
 
-The changes below are kept ready, with their costs, in case the layout
-of release 1.3 misses by more than the repair can take. Each was read
-from the worst path of its class in run 22.
+Floorplan, macros, pins and power grid stay as they are. The standby
+changes below were kept ready in case a class missed the setup bar of
+section 10.3. None was needed in run 39, so none was built.
 
 ====================================  ================================================  ==========================
 Class                                 Change                                            Cycles
 ====================================  ================================================  ==========================
 Walker and node table                 address of the descriptor ROM predecoded into     0
-                                      the fetch register (21 cells of decode now)
+                                      the fetch register
 Walker and node table                 a fourth stage in the weighted-rate multiplier    0, a level's rates are
                                                                                         made during the level
                                                                                         before
-Child-to-parent loop and stations     the write-bank mask that the read pick takes      0, the bank is known from
-                                      registered one cycle ahead                        the decided word
-Macro writes                          the bank arbitration select registered one cycle  0, a write's bank is taken
-                                      ahead, so that the five hold buffers on the       from the reads a cycle
-                                      address path keep their room                      ahead
-Decision compare-select               a third compare stage in the loop's spare cycle   loop 10 of 10, about 9 a
-                                                                                        unit (one a level)
+Child-to-parent loop and stations     the write-bank mask that the read pick takes      0
+                                      registered one cycle ahead
+Macro writes                          the bank arbitration select registered one cycle  0
+                                      ahead
 ====================================  ================================================  ==========================
 
-A station on any lane bus is ruled out. It would add a cycle to every
+A station on any lane bus stays ruled out. It would add a cycle to every
 read, and a lane slot would be held about eight cycles in place of
 seven, which at the 1,051 cycles lost in levels 0 to 2 (section 4.2)
 adds about 150 cycles to the deepest-tree period, past its limit.
 
-10.3  Constraints
-=================
+10.3  Constraints and setup room
+================================
 
-The functional clk period becomes 833 ps, and so do the bounds of one
-clk period on the reset wires and on the configuration and status
-crossing (section 6.5). The port budgets stay those of section 7.4.
-Mode ``shift`` and ``reg_clk`` keep their 10 ns. Uncertainty and OCV
-stay as they are.
+The functional clk period is 833 ps, and so are the bounds of one clk
+period on the reset wires and on the configuration and status crossing
+(section 6.5). The port budgets stay those of section 7.4, counted as in
+release 1.2.1. Mode ``shift`` and ``reg_clk`` keep their 10 ns.
+Uncertainty and OCV stay as they are.
 
-Release 1.3 keeps at least +25 ps of setup slack at SS in func at
-sign-off, for a later change of metal. The change of release 1.2.1
-moved the worst endpoint by 3.9 ps (run 14 +96.5 ps, run 18 +92.6 ps)
-through the 58 nets that it routed again, and one spare RVT gate of a
-group takes 16 to 18 ps at SS (NAND2x1 17.8 ps, INVx1 15.6 to 18.5 ps in
-the paths of run 22). The repair margin of 35 ps covers the 25 ps and
-the gap between the flow's timing and the final extraction.
+Release 1.3 keeps at least +45 ps of setup slack at SS in func, for a
+later change of metal of two spare gates with their rerouted wire (row
+X4). The change of release 1.2.1 moved the worst endpoint by 3.9 ps
+through the 58 nets that it routed again, and one spare RVT gate takes
+16 to 18.5 ps at SS (NAND2x1 17.8 ps, INVx1 15.6 to 18.5 ps in the paths
+of run 22). A NAND2 and an INV with the reroute and the wire to a group
+25 um away need about 45 ps. The plan's +25 ps carried one gate.
 
 10.4  New base
 ==============
 
 Release 1.3 is a new base: base revision 3 and metal revision 0, so the
-ID register reads 0x5350_3002 (Sarissa-PDE Interface, section 5.1), and
-a new digest of the base layers is written from its first layout.
+ID register reads 0x5350_3002 (Sarissa-PDE Interface, section 5.1). The
+revision straps stand at metal revision 0, and the digest of the base
+layers, ``flow/base_layers_release_1_3.tsv`` (44 layers, 7,047,610
+merged shapes), was written from the layout of commit 3fc32c1's flow and
+closing stage and is reproduced by every clean build.
 
-The spare groups are placed anew by ``flow/spares.tcl``. Run 18's layout
-was read with the ten full groups in the pin channels taken out
-(``make grade-study-spares``): 6,971 of the 142,739 placed cells, 5,971 of
-them inside the channels, would then stand beyond 25 um of a full group,
-up to 55.8 um. The channels are closed at one end, 42 um
-deep at the banks, 85 um at the staging macros and 88 um at the chroma
-macros, and a group outside reaches about 20 um into a channel. The groups therefore
-stay in the channels, and the rule that keeps spares out of them stays
-broken in the same places. Taking them out would need rows without cells
-in the inner part of each channel, where the hold buffers of the macro
-inputs stand.
+``flow/spares.tcl`` places the spare groups anew: 96 groups of 14
+cells, 27 on the lattice, 21 in gaps, 10 in pin channels and 38 by the
+host-visible logic, 1,348 cells and 176.5 um2 in all (run 39). The
+register block and the reg_clk registers of the crossing are held in a
+region beside the register port's pins. Its south band, where the port
+and the crossing sit, takes groups at a quarter of the lattice pitch
+from 8 um west of the region to the core's edge, and the rest of the
+region a third, so that the five groups nearest the STATUS write decode
+can be taken and every cell still has a full group within 25 um. A
+quarter over the whole region would have put the spares past the
+51% ceiling that the floorplan check holds the starting utilization to (section 7.1), at 202.3 um2 and 51.05%, and a third alone
+held only for some places of the decode (30.89 um in run 38). In run 39
+the farthest placed cell stands 24.00 um from a full group, and 24.00 um
+once the five groups nearest the STATUS write decode are taken out
+(release 1.2.1 left 29.62 um).
 
-The reach of the full groups must stay within 25 um after a change by
-the register block as well as before it. After release 1.2.1 took five
-groups there, the farthest cell stood 29.62 um from a full group. Release
-1.3 places the groups of the register block's region at a third of the
-lattice pitch in place of half, and the spare check reports the reach
-with the five groups nearest the STATUS write decode taken out, which
-must be at most 25 um.
+The ten groups in the pin channels stay there for the reason of section
+7.7. The channels are closed at one end, 42 um deep at the banks, 85 um
+at the staging macros and 88 um at the chroma macros, and a group
+outside reaches about 20 um into a channel. Without them 6,971 placed
+cells of run 18's layout would stand beyond 25 um of a full group, up
+to 55.8 um, and taking them out would need rows without cells in the
+inner part of each channel, where the hold buffers of the macro inputs
+stand. No metal change is made on release 1.3.
 
 10.5  Power at 1.2 GHz
 ======================
 
-The power of release 1.3 is estimated below from run 18's figures,
-scaled by the clock and by the 1.2% more placed cells of run 25. Leakage
-is taken at 0.3 mW at most for the 1.9 points more SLVT. The macros keep
-the charge that the specification gives them, and their Liberty power
-scales with the clock. All figures are estimates.
+The power of release 1.3 was measured on the routed layout of run 39
+with the activity of the bench runs at 0.833 ns. The plan's estimates,
+scaled from run 18, are given beside the measured figures. Idle is well
+above the plan's estimate because the 264 west port registers are now
+clocked in every cycle in which ``cin_ready`` is high, which the idle
+run holds, where release 1.2.1 clocked them only with ``cin_valid``
+(change 3).
 
-==========================================  ==============  ================
-Figure, SS                                  Run 18, 1 GHz   1.2 GHz, est.
-==========================================  ==============  ================
-Standard cells with clock, full load        10.21 mW        12.4 mW
-Standard cells with clock, idle             0.60 mW         0.76 mW at most
-Idle over full load                         5.87%           6.1% at most
-Power charged by the IR check               71.2 mW         78.8 mW
-Static IR drop, VDD                         1.22%           1.35%
-==========================================  ==============  ================
+==========================================  ==============  ================  ================
+Figure, SS                                  Run 18, 1 GHz   1.2 GHz, est.     Run 39, 1.2 GHz
+==========================================  ==============  ================  ================
+Standard cells with clock, full load        10.21 mW        12.4 mW           13.45 mW
+Standard cells with clock, idle             0.60 mW         0.76 mW at most   1.59 mW
+Idle over full load                         5.87%           6.1% at most      11.83%
+Power charged by the IR check               71.2 mW         78.8 mW           78.43
+Static IR drop, VDD                         1.22%           1.35%             1.33 %
+==========================================  ==============  ================  ================
 
 10.6  What stays
 ================
 
 The function and the interface stay those of release 1.2.1. The
-testbench and its cases stay as they are, and only the expected ID in
-the plusargs of the bench runs changes (Sarissa-PDE Verification Plan,
-section 1.2). The pins and the LEF stay release 1.0's, and the macros,
-their places, the power grid, the scan chains and the clock structure
-stay as they are.
+testbench and its cases stay as they are, and only the plusargs of the
+bench runs change: every run carries ``+period_ns=0.833`` and
+``+expected_id=53503002``, so that the crossings see the grade's ratio
+of clk to reg_clk and the workload gives the grade's activity for power
+(row X6). The pins and the LEF stay release 1.0's, and the macros, their
+places, the power grid and the clock structure stay as they are.
 
-Release 1.2.1 is built after release 1.3 lands from a checkout of its
-release commit, dd036dd, by ``make signoff``, as release 1.2 is built
-from commit 3a9ed41. Its base inputs, digests and change script stay in
-that commit.
+Release 1.2.1 is built from commit 0e26562, whose testbench equals the
+present one, by ``make signoff SIGNOFF_ARGS=--release`` in a clean
+checkout. The release commits of 1.2.1 (dd036dd), 1.2, 1.1 and 1.0 hold
+the expected ID in their testbench source, so their lock check fails on
+that file while the testbench is held fixed (row X7).
 
 10.7  Runs that close the plan
 ==============================
 
-Each change is shown closed by the runs below.
+Each part of the plan is shown closed by the runs below.
 
 ===================================  ====================================================================
-Change                               Run that shows it closed
+Part                                 Run that shows it closed
 ===================================  ====================================================================
-Changes 1 and 2                      the 12 bench runs passing unchanged with ``+expected_id=53503002``,
-                                     the deep-tree check at 7,760 at most, sign-off timing of the east
-                                     readies at +25 ps at least
-Changes 3 and 4                      a whole sign-off of release 1.3 with the release bars: setup at least
-                                     +25 ps at SS in func, hold at least 0 at every corner in both modes,
-                                     SLVT under 28%
+Changes 1 and 2                      the 12 bench runs at 0.833 ns with ``+expected_id=53503002``, the
+                                     port comparison and the output stage bench, the deep-tree check at
+                                     7,655 cycles, sign-off timing of the east readies and outputs at
+                                     +45 ps at least and hold at FF in both modes (run 39)
+Change 3                             sign-off timing of the west port class (run 39), idle power
+Changes 4 and 5                      the whole sign-off of release 1.3 (run 39), with setup at least
+                                     +45 ps at SS in func, hold at least 0 at every corner in both modes,
+                                     hold into every SRAM input at least 20 ps at FF, SLVT under 28%
 Loop and west record                 the RTL assertions: 10 and 5 cycles at most
 New base                             the revision check at metal revision 0, the base-layer digest
-                                     written and reproduced by a clean build, the spare check with the
-                                     reach after a register-block change
-Power                                sign-off power and IR, and the idle check, at 1.2 GHz
-Release 1.2.1                        a clean build of commit dd036dd passing its sign-off and record
+                                     reproduced by the release run's clean build, the spare check with
+                                     the reach after a register-block change
+Release 1.2.1                        a clean build of commit 0e26562 under the present lock
 ===================================  ====================================================================
-
-At 800 ps (1.25 GHz) the same flow leaves only the port classes and the
-bank writes short in run 26: the east readies by 31.6 ps on 58
-endpoints, the west port by 8.2 ps and the bank writes by 16.6 ps, by the
-estimate. Change 1 removes the worst of these. A faster grade was not
-studied further.

@@ -47,6 +47,19 @@ synthesis tool's own layout estimate, not from a timer on a layout.
    25     trial-833-margin    7fd9b2d    global route     +2.7 (est.)    0           +7.6    1 track     n/a    60,236 cells, 57 %
    26     trial-800-margin    7fd9b2d    global route     -31.6 (est.)   -0.398      +8.3    1 track     n/a    60,331 cells, 57 %
    27     rebuild-1.2.1b      0ed542a    full sign-off    +92.6          0           +5.7    0           0      59,499 placed cells
+   28     rebuild-1.2.1c      0e26562    full sign-off    +92.6          0           +5.7    0           0      59,499 placed cells
+   29     flow-833-a          1cf0250    sign-off timing  n/r            n/r         n/r     n/r         n/r    west port +26.5 ps
+   30     flow-833-b          cc4c6f4    sign-off timing  n/r            n/r         n/r     n/r         n/r    east readies +40.2 ps
+   31     flow-833-region     cc4c6f4    spare check      n/a            n/a         n/a     n/a         n/a    reach 24.00 / 24.60 um
+   32     flow-833-routed     f551616    sign-off timing  +30.2          0           +8.1    0           0      before the closing stage
+   33     rebuild-1.2.1d      0e26562    full sign-off    +92.6          0           +5.7    0           0      59,499 placed cells
+   34     signoff-1.3a        ded25ea    own checks       n/a            n/a         n/a     n/a         n/a    stopped at the bus plan
+   35     signoff-1.3b        e43294b    own checks       n/a            n/a         n/a     0           0      memory hold 19.5 ps
+   36     signoff-1.3c        f5c47c2    full sign-off    +46.9          0           +8.1    0           0      60,659 placed cells
+   37     lock-releases       f5c47c2    sign-off lock    n/a            n/a         n/a     n/a         n/a    release commits
+   38     signoff-1.3d        f6d328c    own checks       n/a            n/a         n/a     0           0      spare reach 30.89 um
+   39     signoff-1.3         67afb37    full sign-off    +51.3          0           +6.9        0           0      60,806 placed cells
+   40     rebuild-1.2.1e      0e26562    full sign-off    +92.6          0           +5.7    0           0      59,499 placed cells
    =====  ==================  =========  ===============  =============  ==========  ======  ==========  =====  =========================
 
 2. Notes on each run
@@ -211,3 +224,72 @@ expected-ID cases of ``make bench-id-bad`` failing all 12 runs each),
 in 25.1 minutes. Its base DEF is run 14's and its change's DEF run 18's,
 byte for byte.
 
+Run 28 is a clean rebuild of release 1.2.1 on commit 0e26562, the
+commit whose testbench equals the locked one, made before release 1.3
+was built: SIGNOFF PASS with 30 checks and the record check 23 of 23
+against run 18. Its log was lost with the machine that ran it, so only
+its verdict is recorded here.
+
+Runs 29 to 31 are flow runs of the RTL of release 1.3 at 833 ps, timed
+by sign-off's timing group alone. Run 29 read the west port class at
++26.5 ps at SS, with ``cin_valid`` behind the hold buffers of
+``cin_data`` through an enable mux, and run 30, with only
+``port_valid`` reading ``cin_valid``, at +54.4 ps (commit cc4c6f4). Run
+30 read the east readies at +40.2 ps and placed the register block
+140 um west of its pins, and run 31, with the register block's region,
+left the full spare groups within 24.00 um of every placed cell, and
+within 24.60 um with the five groups nearest the STATUS write decode
+taken out. Their logs were lost with the machine that ran them, and
+their figures are those noted in the commit messages and the run record
+of release 1.3.
+
+Run 32 is the flow of commit f551616 at 833 ps through detailed routing
+(0 violations, flow estimate +28.3 ps), timed by sign-off's timing and
+parasitics groups: +30.2 ps at SS and +8.1 ps of hold at FF in func.
+Every class stood at +45 ps or more except the east readies, whose
+worst path carried four hold buffers (145 ps at SS) with 45.8 ps of hold
+left at FF. The closing stage was built from it.
+
+Run 33 is a clean rebuild of release 1.2.1 on commit 0e26562 with an
+empty build folder and an empty HOME, in a shell without ``FLOW_HOME``:
+SIGNOFF PASS with 30 checks, the record check 23 of 23, the deep-tree
+check at 7,655 cycles, its DEF hash 035667569115, in 24.0 minutes.
+
+Run 34 was the first ``make signoff`` of release 1.3 and stopped at the
+bus plan check, whose list still named the tree port register by its
+1.2.1 name (fixed in commit 3fc32c1).
+
+Run 35 is ``make -k signoff SIGNOFF_ARGS=--record`` on commit e43294b.
+Every own check passed except the memory hold check: one input of
+staging macro 3 held 19.5 ps at FF in both modes, under the 20 ps
+target, so the sign-off command did not run. The closing stage then
+learned to put a hold buffer in front of such an input (commit a7610f9).
+
+Run 36 is ``make -k signoff SIGNOFF_ARGS=--record`` on commit f5c47c2.
+Every own check passed, and the sign-off command gave SIGNOFF FAIL with
+27 checks passed: the crossing check failed on a scan chain that ended
+on a synchronizer's first stage (fixed in commit a304983). Setup was
++46.9 ps at SS.
+
+Run 37 is the lock check of each earlier release commit under the lock
+of release 1.3: 0e26562 passes, and dd036dd, 3a9ed41, 5deb1f5 and
+0408c9d fail on ``tb/sarissa_tb.sv`` alone.
+
+Run 38 is ``make -k signoff SIGNOFF_ARGS=--record`` on commit f6d328c.
+It stopped at the spare check: with the five groups nearest the STATUS
+decode taken out, a cell stood 30.89 um from a full group (fixed in
+commits e9ceb75 and 4752b3e).
+
+Run 39 is ``make -k signoff SIGNOFF_ARGS=--record`` on commit 67afb37,
+and the sign-off command run on the same build with ``--record``: every
+own check passed but the bad input of the spare reach check, and the
+sign-off command gave SIGNOFF FAIL with 27 checks passed, the clock
+check failing on the skew of the east port registers (44.7 ps against
+41.65 ps). It is given in the run record of release 1.3.
+
+Run 40 is a clean rebuild of release 1.2.1 on commit 0e26562 in the
+session of the release run of 1.3, with an empty build folder and an
+empty HOME, in a shell without ``FLOW_HOME``: SIGNOFF PASS with 30
+checks, the record check 23 of 23 against run 18, the deep-tree check at
+7,655 cycles, its DEF hash 035667569115, every own check passing. It
+took 51.6 minutes, beside a flow run of release 1.3 on the same cores.
