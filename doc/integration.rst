@@ -10,13 +10,29 @@ Sarissa-PDE Integration Notes
 Sarissa-PDE is delivered as one flat hard block, ``sarissa``, in ASAP7.
 The die is 251.64 by 125.82 um, with the long side east-west, and holds 20
 SRAM macros and two cost lanes. It runs on two asynchronous clocks, the
-core clock ``clk`` at 1.0 GHz and the register clock ``reg_clk`` at
-100 MHz. Signals use M1 to M7, and M8 and M9 carry only power. Mode
+core clock ``clk`` at 1.2 GHz (833 ps) and the register clock ``reg_clk``
+at 100 MHz. Signals use M1 to M7, and M8 and M9 carry only power. Mode
 decision drives the west edge, reconstruction takes the east edge, and the
 host, scan, clocks and resets enter at the south edge. The function and
 the ports are defined in the Sarissa-PDE Specification and the
 Sarissa-PDE Interface. These notes give what the chip needs to place,
 feed, clock, test and time the block.
+
+Release 1.3 is the 1.2 GHz grade of the block (Sarissa-PDE
+Specification, section 10). Its function, outline, macros, pins and LEF
+abstract are those of release 1.2.1, and the abstract is still the file
+of release 1.0. It is built as a new base, base revision 3 at metal
+revision 0, so the ID register reads 0x5350_3002 (Sarissa-PDE Interface,
+section 5.1). Every mask is new and no layer is kept from release 1.2.1,
+so the chip must take all of them from release 1.3. The netlist, the
+Liberty models, the SPEF, the written SDC, the scan chain map and the
+spare list are new as well, and they must be taken from release 1.3
+together. Inside the block, the tree port now takes its word from an
+output stage with a port register and a one-word skid, and the clock
+gate of the west port registers opens on the registered ``cin_ready``.
+The protocol at the pins is unchanged. In run 39 the port comparison
+found the same transfers in the same cycles as release 1.2.1 in all 12
+bench runs, ID reads apart (Sarissa-PDE Verification Plan, section 1.9).
 
 Release 1.1 changes only the tree walk of the output writer, which now
 issues its node reads ahead in pre-order (Sarissa-PDE Specification,
@@ -28,34 +44,36 @@ Release 1.0 took 8,675 and 6,558 (run 9).
 Release 1.1 is pin-compatible with release 1.0 and takes its place at the
 chip level unchanged. The outline, the macro placement, every signal and
 supply pin, the power grid, the clocks and the modes are those of 1.0,
-and the LEF abstract is the same file. The netlist, the Liberty models,
-the SPEF, the written SDC and the scan chain map are new, and they must
-be taken from release 1.1 together. The port protocols and the registers
-are unchanged. Two things that the host can see have moved with the walk
-(Sarissa-PDE Interface, sections 5.1 and 6): STATUS counts a unit once
-its last tree word has been offered, and the next unit's header can be
-taken while up to nine tree words of the current unit are still unsent.
+and the LEF abstract is the same file. The port protocols and the
+registers are unchanged. Two things that the host can see have moved with
+the walk (Sarissa-PDE Interface, sections 5.1 and 6): STATUS counts a
+unit once its last tree word has been offered, and the next unit's header
+can be taken while up to nine tree words of the current unit are still
+unsent.
 
 Release 1.2 keeps the function, outline, macro placement, pins, power
 grid, clocks and modes of release 1.1, and makes the layout a base for
-late fixes by a change of metal alone (section 8). It replaces 1.1 at
-the chip level like 1.1 replaced 1.0, with the same LEF abstract and new
-netlist, Liberty models, SPEF, written SDC and scan chain map. The host
-sees one change: the ID register reads 0x5350_2002 at two lanes, where
-1.0 and 1.1 read 0x5350_0102 (Sarissa-PDE Interface, section 5.1).
+late fixes by a change of metal alone. The host sees one change: the ID
+register reads 0x5350_2002 at two lanes, where 1.0 and 1.1 read
+0x5350_0102 (Sarissa-PDE Interface, section 5.1). Release 1.2.1 is a
+change of metal and vias alone on the layout of release 1.2 (Run record:
+release 1.2.1, runs 18 to 20). A write to STATUS clears the format-error
+count, and the ID register reads 0x5350_2102, metal revision 1
+(Sarissa-PDE Interface, sections 5.1 and 5.4). Release 1.3 keeps this
+function.
 
-Release 1.2.1 is a change of metal and vias alone on the layout of
-release 1.2 (section 8). A write to STATUS clears the format-error count,
-and the ID register reads 0x5350_2102, metal revision 1 (Sarissa-PDE
-Interface, sections 5.1 and 5.4). The layers up to and including M1,
-the outline, the pins and the LEF abstract are those of release 1.2. The
-netlist, Liberty models, SPEF, written SDC and scan chain map are new,
-and they must be taken from release 1.2.1 together.
-
-The routed database of run 18 (commit 37ff818) gave SIGNOFF PASS in both
-modes at the slow, typical and fast corners, and every figure below is
-taken from that run, or from the project's own checks on its layout,
-unless another is named. Release 1.2 was signed off by run 14 (commit
+Every figure below is taken from run 39 (commit 67afb37), the sign-off
+run of release 1.3 at 833 ps, or from the project's own checks in that
+run, unless another run is named. Run 39 did not sign the release off.
+``make signoff`` stopped ahead of the sign-off command because one
+of its own checks failed, the fault case of the spare reach check
+(section 8), and every other own check passed. The sign-off command was
+then run by itself on the same build. It passed 27 checks and failed
+one, the clock check, on the skew among the ``clk`` port registers at SS
+(section 4.1), so its verdict was SIGNOFF FAIL. Release 1.3 is signed
+off only by a run of ``make signoff`` in which every own check and the
+command pass, followed by a release run. Release 1.2.1 was
+signed off by run 18 (commit 37ff818), release 1.2 by run 14 (commit
 2484783), release 1.1 by run 12 (commit 7ba8299), and release 1.0 by run
 9 (commit 2468efc).
 
@@ -64,27 +82,27 @@ unless another is named. Release 1.2 was signed off by run 14 (commit
 1  Hand-off views
 --------------------------------------------------------------------------
 
-The views are written by ``make views`` from the routed database of the
-change into ``build/views``. They are listed below with their sizes in
-run 18. The LEF abstract is that of release 1.0 byte for byte (sha256
-d1128575bc72).
+The views are written by ``make views`` into ``build/views`` from the
+delivered layout in ``build/final``, which the closing stage makes from
+the flow's routed layout (section 8.1). They are listed below with their
+sizes in run 39. The LEF abstract is that of release 1.0 byte for byte
+(sha256 d1128575bc72).
 
 =======================  ==========================================  ========  ==========================================
 View                     File                                        Size      Note
 =======================  ==========================================  ========  ==========================================
-GDS                      ``sarissa.gds``                             87.2 MB   routed layout with the cells merged
+GDS                      ``sarissa.gds``                             88.8 MB   routed layout with the cells merged
 LEF abstract             ``sarissa.lef``                             97.1 kB   pins, supply straps and obstructions
-Netlist, routed          ``sarissa.v``                               7.6 MB    with scan chains, clock tree and buffers
+Netlist, routed          ``sarissa.v``                               7.7 MB    with scan chains, clock tree and buffers
 Liberty model, SS        ``sarissa_SS.lib``                          1.5 MB    timing model of the block at SS
 Liberty model, TT        ``sarissa_TT.lib``                          1.5 MB    timing model of the block at TT
 Liberty model, FF        ``sarissa_FF.lib``                          1.5 MB    timing model of the block at FF
-SPEF, SS, TT and FF      ``sarissa_SS.spef``, ``sarissa_TT.spef``,   73.8 MB   each, one extraction, see below
+SPEF, SS, TT and FF      ``sarissa_SS.spef``, ``sarissa_TT.spef``,   77.9 MB   each, one extraction, see below
                          ``sarissa_FF.spef``
-SDC, ``func``            ``sarissa_func.sdc``                        0.9 MB    functional mode
+SDC, ``func``            ``sarissa_func.sdc``                        0.9 MB    functional mode, ``clk`` at 833 ps
 SDC, ``shift``           ``sarissa_shift.sdc``                       0.9 MB    scan shift mode
-Spare-cell list          ``sarissa_spares.tsv``                      72 kB     every spare, its group and place (section 8)
-Taken spares             ``build/eco/spares_taken.tsv``              1.7 kB    the 28 spares of release 1.2.1 (section 8.1)
-Scan chain map           ``build/eco/scan_chains.tsv``               0.6 MB    written by the change (``make change``)
+Spare-cell list          ``sarissa_spares.tsv``                      99.6 kB   every spare, its group and place (section 8)
+Scan chain map           ``build/final/scan_chains.tsv``             0.6 MB    written by the flow's scan stitching
 Bus plan                 Sarissa-PDE Bus Plan                                  every bus over 100 um
 Power                    Sarissa-PDE Power Datasheet                           full load and idle, by unit and corner
 =======================  ==========================================  ========  ==========================================
@@ -92,14 +110,15 @@ Power                    Sarissa-PDE Power Datasheet                           f
 ASAP7 has one set of extraction rules, so the three SPEF files are
 written from the same extraction and carry the same wires. The corners
 differ only in their cell libraries. Each Liberty model is written in its
-own session from the functional SDC without its ``set_driving_cell``
-lines, because the model would otherwise count the driving cell of the
-clock port into every arc. The SDC files are written by the timer at SS
-from the source constraints, which count the port budgets from the mean
-clock arrival at the port registers. The written copies give those
-budgets as numbers against the clock pins of the port registers, so they
-must be read with the routed netlist. The chain map lists, for each chain,
-the position, instance, clock and capture edge of every scan flop.
+own session from the functional SDC, with ``clk`` at 833 ps, without its
+``set_driving_cell`` lines, because the model would otherwise count the
+driving cell of the clock port into every arc. The SDC files are written
+by the timer at SS from the source constraints, which count the port
+budgets from the mean clock arrival at the port registers. The written
+copies give those budgets as numbers against the clock pins of the port
+registers, so they must be read with the routed netlist. The chain map
+lists, for each chain, the position, instance, clock and capture edge of
+every scan flop.
 
 1.1  View read-back check
 =========================
@@ -109,27 +128,27 @@ abstract and the Liberty model of each corner, and compares every port's
 setup, hold and clock-to-output figures with the routed block timed flat
 with its SPEF, in mode ``func``. The tolerance of 2 ps covers the
 interpolation of the model's tables between their load points against
-the exact load of flat timing. The results on the views of run 18 are
+the exact load of flat timing. The results on the views of run 39 are
 given below.
 
 ======  =====  ================  ==================  ==========
 Corner  Ports  Values compared   Largest difference  Result
 ======  =====  ================  ==================  ==========
-SS      607    1,160             0.68 ps             pass
+SS      607    1,160             0.53 ps             pass
 TT      607    1,160             0.46 ps             pass
-FF      607    1,160             0.29 ps             pass
+FF      607    1,160             0.31 ps             pass
 ======  =====  ================  ==================  ==========
 
 The same check compares the abstract with the routed DEF: all 609 pins
 agree in name, side, layer and shape, every routed shape lies under an
 obstruction or a pin, and no signal layer is left open. The routed
 netlist, which is the hand-off netlist, was proved equivalent to the RTL
-of release 1.2.1 in mode ``func`` (``scan_en`` at 0, scan outputs left
-out) by the sign-off. The project's own check proves it in two steps,
-the RTL against its own synthesis and that netlist against the routed
-one, because the routed netlist descends from the synthesis of release
-1.2. A copy with the buffer of ``cin_ready`` turned into an inverter was
-found not equivalent.
+of release 1.3 in mode ``func`` (``scan_en`` at 0, scan outputs left
+out) by the sign-off, on all 228 compared outputs and the next states of
+all 9,418 registers. The project's own checks prove it equivalent to the
+netlist of synthesis, and the placed netlist equivalent to the RTL. A
+copy with the buffer of ``cin_ready`` turned into an inverter was found
+not equivalent.
 
 The models hold no hold arcs from ``rst_n``, ``reg_rst_n`` or the scan
 inputs, because in mode ``func`` those paths carry hold exceptions, and
@@ -211,27 +230,30 @@ sign-off figures is given below.
 ==============================================  ========  ========
 Part of the path                                VDD       VSS
 ==============================================  ========  ========
-Block, feed points to cells (estimate)          7.65 mV   6.30 mV
-Chip, supply to feed points, at most            11.25 mV  12.60 mV
+Block, feed points to cells (estimate)          8.40 mV   6.91 mV
+Chip, supply to feed points, at most            10.50 mV  11.99 mV
 Limit                                           18.90 mV  18.90 mV
 ==============================================  ========  ========
 
-The block figures were taken in run 18 with the workload power of that
+The block figures were taken in run 39 with the workload power of that
 run, whose macro part comes from typical-only views, so they are
-estimates. The chip's share shrinks or grows with them. Release 1.2 gave
-7.66 mV and 6.30 mV (run 14), and release 1.0 left the chip 11.22 mV on
-VDD and 12.58 mV on VSS (run 9), so a chip that meets the share of 1.0
-also meets that of 1.2.1.
+estimates. The chip's share shrinks or grows with them. Release 1.2.1
+gave 7.65 mV and 6.30 mV (run 18), so the chip's share of release 1.3 is
+0.75 mV smaller on VDD and 0.61 mV smaller on VSS. A chip that was
+checked against the share of release 1.2.1, or of release 1.0, must be
+checked again against these figures.
 
 3.4  Power
 ==========
 
-The sign-off of run 18 measured 71.2 mW at SS on the workload run, of
-which 62.7 mW is macro power (an estimate) and 2.8 mW is leakage, the
-leakage of the spare cells included. Idle standard-cell power is 5.87% of
-full load at SS and 3.61% at TT, against the specification's limit of 15%
-at SS (release 1.2, run 14: 71.2 mW, 5.83% and 3.57%). Power by unit, by
-corner and at idle is given in the Sarissa-PDE Power Datasheet.
+The sign-off of run 39 measured 78.4 mW at SS on the workload run, of
+which 67.2 mW is macro power (an estimate) and 3.2 mW is leakage, the
+leakage of the spare cells included. The project's own idle check, with
+routed parasitics, puts idle standard-cell power at 11.83% of full load
+at SS and 7.80% at TT, against the specification's limit of 15% at SS
+(release 1.2.1, run 18: 71.2 mW, 5.87% and 3.61%). The tables of the
+Sarissa-PDE Power Datasheet, by unit, by corner and at idle, are still
+those of release 1.2.1 (run 18).
 
 
 --------------------------------------------------------------------------
@@ -248,30 +270,41 @@ below.
 ===========  ===========  ============  =========================================
 Clock        ``func``     ``shift``     Uncertainty, setup and hold
 ===========  ===========  ============  =========================================
-``clk``      1.0 ns       10 ns         30 ps and 8 ps, with 5% OCV
+``clk``      833 ps       10 ns         30 ps and 8 ps, with 5% OCV
 ``reg_clk``  10 ns        10 ns         30 ps and 8 ps, with 5% OCV
 ===========  ===========  ============  =========================================
 
 Each clock has its own tree inside the block, from its pin at the middle
-of the south edge. The trees are rebuilt on every layout, so the
-arrivals of each release differ slightly from those before it. Release
-1.2.1 keeps the trees of release 1.2 and hangs its four new flops on
-existing leaf nets. The sign-off of run 18 measured the figures below at
-SS, with those of runs 12 and 14 beside them.
+of the south edge. The trees are built anew on every base, so the
+arrivals of release 1.3 differ from those of release 1.2.1. The registers
+that take ``tree_ready`` or ``chroma_ready`` (the tree port register and
+its skid, the chroma port register and the chroma accept counters) are
+clocked through one BUFx2 (RVT) after their leaf net. The buffer moves
+them later than the rest of the tree, because the budget of the readies
+counts from the mean arrival and these registers would otherwise be
+clocked well before it. The sign-off of run 39 measured the figures below
+at SS, with those of runs 12, 14 and 18 beside them.
 
-==================================  ================  ================  ================
-Figure at SS                        Run 12 (1.1)      Run 14 (1.2)      Run 18 (1.2.1)
-==================================  ================  ================  ================
-``clk`` latency                     243.4 ps          252.5 ps          252.5 ps
-``reg_clk`` latency                 188.1 ps          190.1 ps          190.1 ps
-Clock skew                          24.2 ps           28.0 ps           28.0 ps
-Skew among the port registers       14.6 ps           14.1 ps           14.1 ps
-==================================  ================  ================  ================
+==================================  ================  ================  ================  ================
+Figure at SS                        Run 12 (1.1)      Run 14 (1.2)      Run 18 (1.2.1)    Run 39 (1.3)
+==================================  ================  ================  ================  ================
+``clk`` latency                     243.4 ps          252.5 ps          252.5 ps          248.7 ps
+``reg_clk`` latency                 188.1 ps          190.1 ps          190.1 ps          194.6 ps
+Clock skew                          24.2 ps           28.0 ps           28.0 ps           57.1 ps
+Skew among the port registers       14.6 ps           14.1 ps           14.1 ps           44.7 ps
+==================================  ================  ================  ================  ================
 
-The Liberty models carry the arrivals of each corner, so the chip must
-time the block with the models of release 1.2.1. The chip clocks the
-block's neighbours so that their registers meet the port budgets of
-section 7 against these arrivals.
+The sign-off bounds the skew among the ``clk`` port registers at 5% of
+the period, 41.65 ps. At every corner the latest of them is
+``u_output_writer.accept_tile[1]``, one of the chroma accept counters.
+At SS it is clocked at 293.4 ps against a mean of 248.7 ps. The skew is
+therefore 44.7 ps, and 16 of the 477 port registers stand beyond the
+bound. This is the item that failed the sign-off of run 39. At TT and FF
+the skew is 29.7 ps and 21.5 ps, within the bound. The Liberty models
+carry the arrivals of each corner, so the chip must time the block with
+the models of release 1.3. The chip clocks the block's neighbours so
+that their registers meet the port budgets of section 7 against these
+arrivals.
 
 4.2  Resets
 ===========
@@ -281,7 +314,8 @@ domain. Both are active low and asynchronous to their clocks, and each
 passes a two-flop synchronizer inside the block. A reset must be held low
 for at least 4 cycles of its own clock with the clock running, because
 the scan flops have no asynchronous reset. In mode ``func`` the wire from
-each pin to its synchronizer is held within 1 ns inside the block, and
+each pin to its synchronizer is held within one ``clk`` period (833 ps)
+inside the block, and
 the chip's reset needs no timing to either clock. In mode ``shift`` the
 synchronizers are bypassed, and each reset pin is timed like the other
 south pins. The edge-by-edge behaviour at the ports is given in the
@@ -334,14 +368,20 @@ registers and writes ENABLE = 1 again.
 
 The block has full scan in 32 chains, each in one clock domain, stitched
 by location after placement. ``scan_in[n]`` feeds chain n and
-``scan_out[n]`` returns it. In release 1.2.1, 29 chains of 294 to 297
+``scan_out[n]`` returns it. In release 1.3, 29 chains of 296 or 297
 flops hold the clk domain and 3 chains of 270 or 271 the reg_clk domain
 (Sarissa-PDE Specification, section 6.6), so a full load takes 297 shift
-cycles, 2.97 us at 100 MHz. The chains are those of release 1.2 with the
-four spare flops of the change spliced into chains 22, 23 and 24, which
-gives 9,350 scan flops, and the other 136 spare flops are on no chain.
-The test program must be generated again from the chain map of release
-1.2.1.
+cycles, 2.97 us at 100 MHz. The chains are stitched anew on the layout of
+release 1.3 and hold 9,415 scan flops, and the shift simulation of run
+39 passed through all 32 of them. The spare flops are on no chain. The
+test program must be generated again from the chain map of release 1.3.
+
+The first stage of a synchronizer is kept inside its chain, because the
+sign-off's crossing check requires such a stage to feed one flop of its
+own clock and nothing else. Run 36 ended chain 21 on the first stage of
+the status reset synchronizer and failed that item, and the stitching
+was changed for it (commit a304983). The crossing check of run 39 passed
+all ten of its items.
 
 The scan flop of the kit has only an inverted output, and each flop feeds
 the next from it, so the chains invert. The polarity at ``scan_out``
@@ -365,7 +405,7 @@ Shift runs at 100 MHz on both clocks. Capture (``scan_mode`` at 1 and
 sign-off command does not time it. The project times it with the shift
 constraints and ``scan_en`` at 0 (both clocks at 10 ns, the reset
 synchronizers bypassed, the clock gates on their functional enables) on
-the routed netlist: run 18 gave +779.4 ps of setup slack at SS and +6.2
+the routed netlist: run 39 gave +543.0 ps of setup slack at SS and +6.2
 ps of hold slack at FF. The chip's own test timing, its tester skews and
 any capture at a faster clock are not covered.
 
@@ -377,14 +417,14 @@ pulses one capture edge of each clock with ``scan_en`` at 0, unloads the
 chains and compares every flop with the value at its data input before
 the edge. It runs twice, with the resets released (functional pattern)
 and with both held low through the scan bypass (reset pattern). The
-results on the routed netlist of run 18 are given below.
+results on the routed netlist of run 39 are given below.
 
 ==========  =======  ======  =====  =======  =====  ======
 Pattern     Clock    Chains  Flops  Clocked  Held   Failed
 ==========  =======  ======  =====  =======  =====  ======
-functional  clk      29      8,538  7,851    687    0
+functional  clk      29      8,603  8,570    33     0
 functional  reg_clk  3       812    93       719    0
-reset       clk      29      8,538  7,164    1,374  0
+reset       clk      29      8,603  7,916    687    0
 reset       reg_clk  3       812    812      0      0
 ==========  =======  ======  =====  =======  =====  ======
 
@@ -430,87 +470,135 @@ register to pin, without a clock. The reset pins are covered in section
 8  Spare cells and metal-only changes
 --------------------------------------------------------------------------
 
-From release 1.2 on, a late fix of the block can be made by a change of
-metal and vias alone, so the chip keeps its base masks. The layout holds
-70 groups of 14 spare cells, placed by the plan of the Sarissa-PDE
-Specification, section 7.7, so that every placed cell has a full group
-within 25 um. A group holds a NAND2, a NOR2, an AOI21, an OAI21, an XOR2,
-an AO22 that serves as the 2:1 mux with one of the group's inverters on
-its select, INVx1 and INVx4, BUFx2 and BUFx4, two SDFHx1 scan flops of
-the kind that the design's registers use, and a tie-high and a tie-low
-cell, all RVT. The register block, the configuration crossing and the
-output writer, which hold the logic that a host sees, have groups at
-half the spacing. The spares take 128.8 um2, 1.56% of the placed
-standard-cell area, and every spare is fixed.
+Release 1.3 is a new base, and every layer of its layout is new. A late
+fix of it can be made by a change of metal and vias alone, so that the
+chip keeps the base masks of release 1.3. The layout holds 96 groups of
+14 spare cells, placed anew by the plan of the Sarissa-PDE
+Specification, sections 7.7 and 10.4, so that every placed cell has a
+full group within 25 um. A group holds a NAND2, a NOR2, an AOI21, an
+OAI21, an XOR2, an AO22 that serves as the 2:1 mux with one of the
+group's inverters on its select, INVx1 and INVx4, BUFx2 and BUFx4, two
+SDFHx1 scan flops of the kind that the design's registers use, and a
+tie-high and a tie-low cell, all RVT. The groups are counted below by
+the rule that placed them.
+
+==========================================  =====
+Groups                                      Count
+==========================================  =====
+On the lattice                              27
+In lattice gaps                             21
+In macro pin channels                       10
+By the logic that the host sees             38
+In all                                      96
+==========================================  =====
+
+The register block and the reg_clk registers of the crossing are held in
+a placement region beside their south pins. In the south band of that
+region, from y = 2 to 22 um and from x = 175 um to the edge of the core,
+where the register port and the crossing sit, the groups stand at a
+quarter of the lattice pitch. They stand at a third of the pitch in the
+rest of the region, and at half the pitch in the region of the output
+writer. The spares are 1,348 cells with the four strap ties, 176.5 um2
+or 2.10% of the standard-cell area without fill and tap cells, and every
+spare is fixed.
+
+The spare check of run 39 finds all 96 groups full and the farthest
+placed cell 24.00 um from a full group. With the five groups nearest the
+clear toggle of the STATUS write taken out (groups 32, 68, 70, 72 and
+75), as a change of the host-visible logic like that of release 1.2.1
+would take them, the farthest placed cell still lies 24.00 um from a
+full group, within the 25 um of the plan. The quarter-pitch band was
+added for this case (commits e9ceb75 and 4752b3e), because run 38 (commit
+f6d328c), with the whole region at a third of the pitch, left a cell
+30.89 um from a full group once those five groups were taken.
+
+The spare check also runs a fault case, which takes the 12 groups
+nearest the toggle and must then find cells beyond 25 um. In run 39 the
+farthest placed cell stayed 24.00 um from a full group with those 12
+groups taken, so the fault case found nothing and failed. This is the
+own check that stopped ``make signoff`` in run 39. The layout meets the
+plan, but the fault case no longer suits the finer lattice.
+
+Ten groups stand in macro pin channels, where the buses meet the macros
+and the repair puts the hold buffers of the macro inputs. The plan keeps
+spares out of these channels, but a channel is closed at one end and
+deeper than a group outside it can reach. Without these groups the inner
+cells of each channel would lie beyond 25 um of a full group
+(Sarissa-PDE Specification, section 10.4).
 
 The inputs of every spare are tied to its group's tie cells and its
 outputs are open. The spare flops have clock, data, scan enable and scan
 input tied low, so they are on no clock net and in no scan chain, and
 the chain map and the test program do not change when only spare gates
-are taken.
-``make views`` writes the list of spares, ``sarissa_spares.tsv``, with
-the instance, kind, cell, group, place and orientation of each, and the
-centre of its group. A change that takes a spare flop must add it to a
-chain, or the chip's scan test will not reach it.
+are taken. ``make views`` writes the list of spares,
+``sarissa_spares.tsv``, with the instance, kind, cell, group, place and
+orientation of each, and the centre of its group. A change that takes a
+spare flop must add it to a chain, or the chip's scan test will not
+reach it.
 
-The ID register's metal revision (Sarissa-PDE Interface, section 5.1)
-is set by four tie cells fixed in one row at x = 199.4 to 200.7 um, y =
-11.88 um, each with a spare tie cell of the other level beside it. A
-metal-only release moves the bits that it needs, so that software can
-tell it apart. The layers up to and including M1 of release 1.2 are
-recorded as a digest of each layer merged, as its mask prints it, and a
-change that keeps them reproduces the digest. The way a metal-only change
-is built and checked is given in the run record of release 1.2, section
-4.
+The ID register's metal revision (Sarissa-PDE Interface, section 5.1) is
+set by four tie-low cells fixed in one row at y = 11.88 um, from x =
+199.37 to 200.34 um, each with a spare tie-high cell beside it
+(``spare_strap0_tiehi`` and so on). Release 1.3 stands at metal revision
+0, and the revision check of run 39 finds each bit tied to 0 and
+reaching the D pin of its read data register. A metal-only change of
+release 1.3 moves the bits that it needs, so that software can tell it
+apart.
 
-8.1  Release 1.2.1
-==================
+The 44 base layers of release 1.3, every layer up to and including M1
+with the marker layers that the GDS carries, are recorded as a digest of
+each layer merged, as its mask prints it, in
+``flow/base_layers_release_1_3.tsv``. A clean build of the release and
+every metal-only change of it must reproduce the digest. The digest was
+written from the layout of commit 4752b3e, which is also the layout of
+run 39, because commit 67afb37 changes only the digest. The GDS of run
+39 matched it on all 44 layers (7,056,318 merged shapes).
 
-Release 1.2.1 is the first metal-only change of release 1.2. It takes 28
-spares: 27 in groups 18, 21, 31, 58 and 67, which stand beside the
-register block and the crossing, and the spare tie beside the strap of
-metal revision bit 0. They make the STATUS write decode, the clear
-toggle and its two-flop synchronizer into clk, the edge register, the
-clear pulse, and nine AND gates on the format-error count and its clock
-gate. No cell is added, removed, moved or resized, and the 58 nets that
-the change touches are routed again on M2 to M7. The taken spares are
-listed by group in the Sarissa-PDE Specification, section 7.7, and the
-behaviour that the host sees is given in the Sarissa-PDE Interface,
-section 5.4.
+8.1  Building the releases
+==========================
 
-The masks of release 1.2.1 are given below. The GDS matches the digest
-of release 1.2, taken on each layer merged, on all 43 layers up to and
-including M1 (7,026,098 merged shapes).
+Release 1.3 is built from this checkout by ``make signoff``. Synthesis
+at 833 ps feeds the flow, which routes the layout in ``build/flow``. The
+closing stage (``eco/closing.tcl``) then edits that routed layout into
+the delivered one in ``build/final``. It removes the hold buffers that
+the flow's repair left on setup paths under +55 ps at SS where FF hold
+keeps at least 15 ps without them, puts one hold buffer in front of each
+macro input under 25 ps of hold at FF whose setup at SS allows it, and
+routes the changed nets again. In run 39 it removed 3 hold buffers,
+inserted none, and routed the 3 changed nets again with no violation.
+The worst hold into a macro input was then 30.6 ps at FF in both modes
+(``wd_in[63]`` of staging macro 3). The views, the project's own checks
+and the sign-off all read ``build/final``.
 
-==============================================  ==========================
-Layers                                          Masks of release 1.2.1
-==============================================  ==========================
-The 43 layers up to and including M1            those of release 1.2
-V1 and every metal and via layer above it       new
-==============================================  ==========================
+The earlier releases are built from the commits below, each from a clean
+checkout with an empty build folder by ``make signoff
+SIGNOFF_ARGS=--release``. The lock check compares the checkout with the
+locked limits and testbench of the present lock. Its results in run 37
+are given below.
 
-The LEF abstract is unchanged, and the pin check finds all 607 signal
-pins at their release 1.0 places. After the change 65 of the 70 groups
-are full, and the farthest placed cell lies 29.62 um from a full group
-(``FILLER_65_3385``, from group 16), where release 1.2 had 24.0 um. A
-second change can still use the cells left in the five groups that 1.2.1
-took. The revision check passes on the routed netlist at metal revision
-1 and fails at metal revision 0, that of release 1.2 (ID 0x5350_2002).
+=======  =======  ==================================================
+Release  Commit   Lock check under the present lock
+=======  =======  ==================================================
+1.2.1    0e26562  passes
+1.2.1    dd036dd  fails on the testbench (release commit)
+1.2      3a9ed41  fails on the testbench (release commit)
+1.1      5deb1f5  fails on the testbench (release commit)
+1.0      0408c9d  fails on the testbench (release commit)
+=======  =======  ==================================================
 
-8.2  Building releases 1.2 and 1.2.1
-====================================
-
-Make builds release 1.2.1 from its own checkout in two stages. It first
-builds the base, which is the layout of release 1.2. Release 1.2's RTL
-and constraints are recovered by taking the change's patches
-(``eco/status_clear.patch`` and ``eco/status_clear_constraints.patch``)
-out of copies of ``rtl/`` and ``constraints/``. Each copy is held to a
-committed digest of release 1.2's files, and the base's routed DEF is
-held to that of run 14 (``flow/base_def_release_1_2.sha256``). The
-change, ``eco/status_clear.tcl``, then edits the base's routed database,
-and the flow's final report and GDS merge finish it in ``build/eco``,
-from which the views are written. Release 1.2 itself is built from its
-release commit, 3a9ed41.
+Commit 0e26562 holds the RTL, constraints and layout scripts of release
+1.2.1's release commit, dd036dd, with the testbench that takes the
+expected ID from the design's settings, which is the locked one. Run 40
+rebuilt release 1.2.1 from a clean checkout of commit 0e26562, with an
+empty ``HOME`` and no ``FLOW_HOME``. It gave SIGNOFF PASS with 30 checks
+and the record check 23 of 23 against run 18, the deep tree took 7,655
+cycles a unit, the routed DEF hash was 035667569115, and every own check
+passed. The release commits hold the expected ID in their
+testbench source, so their testbench differs from the locked one and
+their lock check fails while the testbench is held fixed. Each passed
+its own sign-off under the lock of its time (runs 19, 17, 13 and 10).
+This checkout holds no base build of release 1.2 and no change script
+of release 1.2.1.
 
 
 --------------------------------------------------------------------------
@@ -523,26 +611,39 @@ estimates, at every corner:
 - the timing of every path into or out of a macro, which carries the 10%
   derate that the sign-off applies to the macros in both modes
 - the macro arcs of the Liberty models
-- the macro power (62.7 of the 71.2 mW of section 3.4)
+- the macro power (67.2 of the 78.4 mW of section 3.4)
 - the static IR drop of section 3.3, which rests on that power
 
 The other limits of this hand-off are listed below.
 
+- Release 1.3 is not signed off. In run 39 ``make signoff`` stopped
+  ahead of the sign-off command on the fault case of the spare reach
+  check (section 8). The command, run by itself on the same build,
+  failed on the skew among the ``clk`` port registers at SS, 44.7 ps
+  against a bound of 41.65 ps (section 4.1), so no release run of 1.3
+  has been made.
+- The deep-tree period check, run by hand on the sign-off's bench log of
+  run 39 since make stopped before it, passed at 7,655 cycles a unit
+  against its limit of 7,760. Every bench run passed, and the workload
+  took 6,354 cycles a unit.
+- Setup slack at SS in func is +51.3 ps (``chroma_ready`` into
+  ``accept_beat[1]`` of the output writer), and hold slack at FF is
+  +6.9 ps (``reg_wdata[6]`` into the register block).
+- The bench runs ``clk`` at 0.834 ns where the sign-off times 0.833 ns,
+  so the workload's activity for power is that of 0.834 ns. The activity
+  comes from a simulation without cell delays, which leaves glitch power
+  out.
 - The DRC deck of the sign-off ran on a sample of 68 of the die's 338
-  windows. The SRAM macros are black boxes in DRC and LVS.
+  windows. ASAP7 has no LVS deck, so the sign-off traced the metal and
+  vias of the GDS to the cells' pins and extracted no device. The SRAM
+  macros are black boxes in DRC and LVS.
 - Capture is timed and simulated by the project's own checks only, for
   one edge at 10 ns (section 5).
 - The long buses are routed on M2 to M7, not only on the upper layers
   that the plan named (Sarissa-PDE Bus Plan, section 3).
 - Lane counts other than two were simulated but not laid out.
-- The periods of releases 1.1 to 1.2.1 were measured at two lanes only.
-- Eleven spare groups stand in macro pin channels (section 8), and after
-  release 1.2.1 a cell can lie up to 29.62 um from a full group, beyond
-  the 25 um of the spare plan (section 8.1).
-- The sign-off's frozen check counts one added cell in release 1.2.1 and
-  names none, even with ``-v`` (run 21), although the 142,759 components
-  of its DEF equal those of release 1.2 in name, cell and place, and the
-  netlists that the check writes hold the same 133,258 instances.
+- The periods of releases 1.1 to 1.3 were measured at two lanes only.
+- Ten spare groups stand in macro pin channels (section 8).
 - ``tree_ready`` is held low during a deep walk only in three runs of the
   walk's extra bench (Run record: deep-tree period and the walk, section
   3).

@@ -14,9 +14,11 @@ running and no input matters as much as the power at full load. Every
 figure below is measured on the routed netlist with the parasitics
 extracted from the routed layout, and every table is written by the power
 report from one routed database. The tables of this release were measured
-on the routed database of run 18 (commit 37ff818), the sign-off run of
-release 1.2.1, and each gives the hash of its DEF (035667569115) and the
-checkout that measured it.
+on the routed database of run 39 (commit 67afb37) of release 1.3, with
+clk at 833 ps and the activity of the bench runs at 0.833 ns, and each
+gives the hash of its DEF (1ef9ae193720) and the checkout that measured
+it. Run 39 did not pass sign-off (clock check, port register skew), and
+its power and IR checks passed.
 
 
 --------------------------------------------------------------------------
@@ -79,24 +81,25 @@ are given below.
 
 .. include:: generated/power_targets.rst
 
-Release 1.2.1 changes metal alone and takes 28 spare cells, so its
-figures stay close to those of release 1.2. Both are given below at SS
-unless TT is named.
+Release 1.3 runs clk at 1.2 GHz, and its west port registers are clocked
+while ``cin_ready`` is high, which the idle run holds (Sarissa-PDE
+Specification, section 10.5). Its figures are set against those of
+releases 1.2 and 1.2.1 below, at SS unless TT is named.
 
-========================================  ==============  ==============
-Figure                                    1.2 (run 14)    1.2.1 (run 18)
-========================================  ==============  ==============
-Sign-off power on the workload            71.21 mW        71.21 mW
-Standard cells with clock, full load      10.202 mW       10.206 mW
-Standard cells with clock, idle           0.595 mW        0.599 mW
-Idle over full load                       5.83%           5.87%
-Idle over full load, TT                   3.57%           3.61%
-SLVT share of standard cells              2.37%           2.37%
-========================================  ==============  ==============
+========================================  ==============  ==============  ==============
+Figure                                    1.2 (run 14)    1.2.1 (run 18)  1.3 (run 39)
+========================================  ==============  ==============  ==============
+Sign-off power on the workload            71.21 mW        71.21 mW        78.43 mW
+Standard cells with clock, full load      10.202 mW       10.206 mW       13.445 mW
+Standard cells with clock, idle           0.595 mW        0.599 mW        1.590 mW
+Idle over full load                       5.83%           5.87%           11.83%
+Idle over full load, TT                   3.57%           3.61%           7.80%
+SLVT share of standard cells              2.37%           2.37%           11.30%
+========================================  ==============  ==============  ==============
 
-The change adds 0.004 mW at SS, at full load and at idle alike. The
-power by unit charges almost all of it to the configuration crossing,
-whose format-error count the new logic feeds.
+The change of release 1.2.1 added 0.004 mW at SS, at full load and at
+idle alike.
+
 
 Release 1.1 measured 6.42% at SS, 4.07% at TT and an SLVT share of 2.81%
 in run 12, and release 1.0 5.86%, 3.81% and 1.73% in run 9. From release
@@ -104,9 +107,8 @@ in run 12, and release 1.0 5.86%, 3.81% and 1.73% in run 9. From release
 the clock network (0.307 to 0.262 mW) and in leakage (0.231 to 0.219
 mW), while full load rose from 10.148 to 10.202 mW.
 
-The spare cells are counted in every figure. The spares that release
-1.2.1 takes are charged to the units that they feed. The others, with
-their ties, leak 2 uW at SS, and the power by unit lists them as logic
+The spare cells are counted in every figure. No spare is taken in
+release 1.3, and the power by unit lists them, with their ties, as logic
 that reaches no unit.
 
 
