@@ -443,42 +443,43 @@ section 1.2, and check names those of its section 3.
 |     | the registered ready. When a word reaches the  |          | its words from an output stage (port         | runs, failing on one inserted  |
 |     | empty east port during a stall and the ready   |          | register and skid) that the queue refills    | bubble and one repeated word;  |
 |     | then rises, the port sends that word on the    |          | from the stage's own registered occupancy;   | output stage bench, 7 faulty   |
-|     | raw ready while the queue still sees a         |          | tree_ready drives only the stage's load      | copies failing; run 39         |
+|     | raw ready while the queue still sees a         |          | tree_ready drives only the stage's load      | copies failing; run 41         |
 |     | registered 0: either a bubble that 1.2.1 does  |          | enables and the queue count follows the      |                                |
 |     | not show, or the queue head loaded again and a |          | occupancy. The chroma port keeps the logic   |                                |
 |     | word sent twice.                               |          | of 1.2.1, whose ready reaches no adder.      |                                |
 +-----+------------------------------------------------+----------+----------------------------------------------+--------------------------------+
-| X2  | The plan's change 2 clocks the east port       | medium   | Built in release 1.3, still open: one BUFx2  | sign-off timing of run 39 by   |
-|     | registers about 45 ps later. The same          |          | of RVT between their leaf nets and clock     | class                          |
-|     | registers launch the east outputs, which keep  |          | pins, chosen from both budgets and the FF    |                                |
-|     | their 333 ps budget (+35.6 ps at 833 ps on     |          | hold. Run 39: east readies +51.3 ps, east    |                                |
-|     | 1.2.1's layout, run 22, about -9 ps after the  |          | outputs +79.8 ps at SS, hold +6.9 ps at FF   |                                |
-|     | move), and the short paths into them lose hold |          | in both modes. The 16 chroma accept counters |                                |
-|     | margin at FF (+5.7 ps at worst).               |          | behind one buffer stand 44.7 ps after the    |                                |
-|     |                                                |          | mean arrival of the port registers, over     |                                |
-|     |                                                |          | sign-off's 41.65 ps bound, so the clock      |                                |
-|     |                                                |          | check fails in run 39: still open (README,   |                                |
-|     |                                                |          | closed and open).                            |                                |
+| X2  | The plan's change 2 clocks the east port       | medium   | Fixed in release 1.3: one BUFx2 of RVT       | sign-off timing and clock      |
+|     | registers about 45 ps later. The same          |          | between their leaf nets and clock pins,      | checks of runs 39 and 41       |
+|     | registers launch the east outputs, which keep  |          | chosen from both budgets and the FF hold; in |                                |
+|     | their 333 ps budget (+35.6 ps at 833 ps on     |          | run 39 the 16 chroma accept counters behind  |                                |
+|     | 1.2.1's layout, run 22, about -9 ps after the  |          | one buffer broke sign-off's port skew bound  |                                |
+|     | move), and the short paths into them lose hold |          | (44.7 ps against 41.65 ps), so the closing   |                                |
+|     | margin at FF (+5.7 ps at worst).               |          | stage gives the buffer of a leaf with 15 or  |                                |
+|     |                                                |          | more clock pins a BUFx4. Run 41: east        |                                |
+|     |                                                |          | readies +44.9 ps, east outputs +79.6 ps at   |                                |
+|     |                                                |          | SS, port skew 41.3 ps, hold +6.9 ps at FF in |                                |
+|     |                                                |          | both modes.                                  |                                |
 +-----+------------------------------------------------+----------+----------------------------------------------+--------------------------------+
 | X3  | cin_valid into the west port's clock-gate      | medium   | Fixed in release 1.3: the gate opens on the  | sign-off timing of the west    |
-|     | enable reads +1.3 ps at 833 ps (run 22) and    |          | registered cin_ready, the port registers     | class, run 39; idle power      |
+|     | enable reads +1.3 ps at 833 ps (run 22) and    |          | registered cin_ready, the port registers     | class, run 41; idle power      |
 |     | +16.2 ps in trial 25, because the gate's clock |          | take cin_data at every edge it passes, and   | check                          |
 |     | pin sits early in the tree while the input     |          | only port_valid reads cin_valid. An enable   |                                |
 |     | budget counts from the mean arrival.           |          | mux put cin_valid behind the hold buffers of |                                |
 |     |                                                |          | cin_data (+26.5 ps, run 29), so it was taken |                                |
-|     |                                                |          | out (+54.4 ps, run 30). Run 39: west class   |                                |
-|     |                                                |          | +83.4 ps; idle 11.83 % of full load, with    |                                |
+|     |                                                |          | out (+54.4 ps, run 30). Run 41: west class   |                                |
+|     |                                                |          | +83.6 ps; idle 11.83 % of full load, with    |                                |
 |     |                                                |          | the 264 port registers clocked while         |                                |
 |     |                                                |          | cin_ready is high.                           |                                |
 +-----+------------------------------------------------+----------+----------------------------------------------+--------------------------------+
-| X4  | Section 10.3 of the plan halved the room kept  | medium   | Fixed in the specification, section 10.3:    | whole sign-off of run 39       |
-|     | for a metal change to +25 ps, which carries    |          | setup at least +45 ps at SS in func. Run 39: |                                |
-|     | one spare gate (16 to 18.5 ps at SS); a two-   |          | +51.3 ps at SS. None of the standby changes  |                                |
-|     | gate fix with its reroute and the wire to a    |          | was needed.                                  |                                |
-|     | group 25 um away needs about 45 ps.            |          |                                              |                                |
+| X4  | Section 10.3 of the plan halved the room kept  | medium   | Fixed in the specification, section 10.3:    | whole sign-off of runs 39 and  |
+|     | for a metal change to +25 ps, which carries    |          | setup at least +45 ps at SS in func. Run 41  | 41                             |
+|     | one spare gate (16 to 18.5 ps at SS); a two-   |          | gives +44.9 ps, 0.1 ps short in the east     |                                |
+|     | gate fix with its reroute and the wire to a    |          | readies after three attempts (README, still  |                                |
+|     | group 25 um away needs about 45 ps.            |          | open); every other class is at +79.6 ps or   |                                |
+|     |                                                |          | more. None of the standby changes was taken. |                                |
 +-----+------------------------------------------------+----------+----------------------------------------------+--------------------------------+
 | X5  | The repair margin rested on one calibration    | medium   | Fixed: run 32 was routed in detail at 833 ps | run 32 (sign-off timing        |
-|     | point from release 1.2 at 1,000 ps (the        |          | and timed by sign-off's timing group: +30.2  | group), run 39                 |
+|     | point from release 1.2 at 1,000 ps (the        |          | and timed by sign-off's timing group: +30.2  | group), run 41                 |
 |     | estimate 42 ps below sign-off), and no 833 ps  |          | ps against +28.3 ps by the flow's final      |                                |
 |     | trial was routed in detail.                    |          | report, and the own estimate on sign-off's   |                                |
 |     |                                                |          | extraction within 0.6 ps by class. The       |                                |
@@ -487,7 +488,7 @@ section 1.2, and check names those of its section 3.
 +-----+------------------------------------------------+----------+----------------------------------------------+--------------------------------+
 | X6  | The bench runs clk at 1.0 ns unless a run      | medium   | Fixed: every bench run of release 1.3        | 12 bench runs at 0.833 ns,     |
 |     | passes +period_ns, so the crossings would see  |          | carries +period_ns=0.833 and                 | power and idle from that       |
-|     | a clk to reg_clk ratio of 10, not 12, and the  |          | +expected_id=53503002. The bench rounds the  | workload, run 39               |
+|     | a clk to reg_clk ratio of 10, not 12, and the  |          | +expected_id=53503002. The bench rounds the  | workload, run 41               |
 |     | workload's activity for power would be read    |          | half period to 1 ps, so the runs run at      |                                |
 |     | over a 1 ns clock.                             |          | 0.834 ns (listed in the verification plan,   |                                |
 |     |                                                |          | section 6).                                  |                                |

@@ -1096,11 +1096,14 @@ only the ports, and it does not measure the 10-cycle and 5-cycle bounds
 itself.
 
 Every check of sections 3 and 4 was last run on the routed layout of
-release 1.2.1 in run 18 (commit 37ff818), which gave SIGNOFF PASS, and
-all of the project's checks passed there except the mutant proofs of
-section 1.4, which are not part of ``make signoff``. The equivalence of
-the routed netlist passed on that layout in its two-proof form, after
-run 18's one-step proof had ended without an answer. The faults in the clear of section 1.7 need
+release 1.3 in run 41 (commit 74df3be), which gave SIGNOFF PASS, and all
+of the project's checks passed there except the mutant proofs of section
+1.4, which are not part of ``make signoff``. The equivalence of the
+routed netlist passed on that layout in its two-proof form. The sign-off
+of run 41 gave the coverage and mutant figures of release 1.2.1 in
+section 1.4 again (99.59 % of lines, 99.72 % of branches, 29 of 30 and
+18 of 20 mutants caught), with the survivors 21 and 101 of release 1.2.1
+drawn as 22 and 102 from the changed RTL, and 96 as before. The faults in the clear of section 1.7 need
 the RTL alone and were run on commit caf96d1. Capture mode is simulated for one edge of
 each clock and timed by the project's own check only, because it is not
 a mode of the specification's limits. The four-state check judges the

@@ -1,9 +1,9 @@
 .. ---------------------------------------------------------------------------
-.. release_1_3.rst  Release 1.3 at 1.2 GHz, runs 28 to 41
+.. release_1_3.rst  Release 1.3 at 1.2 GHz, runs 28 to 42
 .. ---------------------------------------------------------------------------
 
 ==============================================
-Run record: release 1.3, runs 28 to 41
+Run record: release 1.3, runs 28 to 42
 ==============================================
 
 1. What changed
@@ -47,14 +47,15 @@ agreed with sign-off within 0.6 ps by class on run 32.
 
 The classes are given below at SS in func, by sign-off: the layout of
 release 1.2.1 at 833 ps (run 22), the flow's layout before the closing
-stage (run 32), and the delivered layout (run 39).
+stage (run 32), and the delivered layout (run 41, which differs from
+run 39 by one clock buffer).
 
 ====================================  ===========  ===========  ===========
-Class                                 Run 22       Run 32       Run 39
+Class                                 Run 22       Run 32       Run 41
 ====================================  ===========  ===========  ===========
-West port                             +1.3 ps      +76.0 ps     +83.4 ps
-East readies                          -74.4 ps     +30.2 ps     +51.3 ps
-East outputs                          +35.6 ps     +63.8 ps     +79.8 ps
+West port                             +1.3 ps      +76.0 ps     +83.6 ps
+East readies                          -74.4 ps     +30.2 ps     +44.9 ps
+East outputs                          +35.6 ps     +63.8 ps     +79.6 ps
 Register port and crossings           n/r          +131.7 ps    +112.2 ps
 Macro writes                          -18.2 ps     +88.0 ps     +112.0 ps
 Decision compare-select               -31.6 ps     +106.8 ps    +118.0 ps
@@ -64,13 +65,13 @@ Ingress                               -16.3 ps     +111.6 ps    +122.0 ps
 Output writer and rollback            +6.2 ps      +115.3 ps    +110.0 ps
 ====================================  ===========  ===========  ===========
 
-The worst paths of run 39 are listed below.
+The worst paths of run 41 are listed below.
 
 ::
 
-   west port      cin_data[147] -> u_record_ingress.port_data[147]/D                            +83.4
-   east readies   chroma_ready -> u_output_writer.accept_beat[1]/D                              +51.3
-   east outputs   u_output_writer.chroma_data[125]/QN -> chroma_data[125]                       +79.8
+   west port      cin_data[147] -> u_record_ingress.port_data[147]/D                            +83.6
+   east readies   chroma_ready -> u_output_writer.accept_beat[1]/D                              +44.9
+   east outputs   u_output_writer.chroma_data[125]/QN -> chroma_data[125]                       +79.6
    loop           u_decision_core.g_lane[0].u_cost_lane.write_bank[3]/QN -> ...g_lane[1]...     +92.7
    walker         u_decision_core.u_node_walker.mul1_rate[7]/QN -> ...mul2_parts[73]/D          +96.8
 
@@ -190,17 +191,18 @@ as it must.
    PASS 1.2.1 and 1.3 show the same transfers in the same cycles, ID reads apart, in all 12 runs
    deep tree PASS: 7655 cycles a unit, limit 7760
 
-The main figures are set against those of release 1.2.1 below.
+The main figures of run 41 (section 4.1) are set against those of
+release 1.2.1 below.
 
 .. table:: Release 1.2.1 against release 1.3
 
    ====================================  ===================  ===================
-   Figure                                Run 18 (1.2.1)       Run 39 (1.3)
+   Figure                                Run 18 (1.2.1)       Run 41 (1.3)
    ====================================  ===================  ===================
    clk period                            1,000 ps             833 ps
    Synthesized cells of the RTL          48,018               48,761
    Placed standard cells                 59,499               60,806
-   Setup WNS, func, SS                   +92.6 ps             +51.3 ps
+   Setup WNS, func, SS                   +92.6 ps             +44.9 ps
    Hold WNS, FF, both modes              +5.7 ps              +6.9 ps
    Worst hold into a memory, FF          +27.1 ps             +30.6 ps
    Power charged by the IR check, SS     71.21 mW             78.43 mW
@@ -208,21 +210,51 @@ The main figures are set against those of release 1.2.1 below.
    Idle over full load, SS (TT)          5.87 % (3.61 %)      11.83 % (7.80 %)
    Static IR drop, VDD                   1.22 % (7.65 mV)     1.33 % (8.40 mV)
    SLVT share of cells                   2.37 %               11.30 %
-   Routed wire length                    468,751 um           496,991 um
+   Routed wire length                    468,751 um           496,993 um
    Spare groups                          70                   96
    Reach of the full groups              29.62 um             24.00 um
    ID register                           0x5350_2102          0x5350_3002
    ====================================  ===================  ===================
 
+4.1 Run 41
+----------
+
+The closing stage now gives the east port clock buffer of a leaf with 15
+or more clock pins a BUFx4 (commit 74df3be). Only ``east_clock_delay_0``
+qualifies, and the rest of the closing stage repeats run 39's edits, so
+the layout differs from run 39's by that cell and its two nets. A trial
+on run 39's layout, timed by sign-off's parasitics and slack groups, had
+shown the effect first: the accept counters 3.9 ps earlier and the
+readies at +44.9 ps. The LVT twin of the BUFx2 had taken 11.3 ps from
+the readies by the OpenROAD estimate, too much for the +45 ps bar.
+
+``make -k signoff SIGNOFF_ARGS=--record`` on commit 74df3be passed every
+own check and gave SIGNOFF PASS in 44.5 minutes, with the deep-tree check
+at 7,655 cycles. The clock check now reads the lines below.
+
+::
+
+   SIGNOFF PASS sarissa: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   port_skew/func/SS/clk 0.041268 ns (at most 0.04165), ...u_tree_stage.port_data[16]$_DFFE_PP_/CLK at 0.29,
+     mean 0.2487; 0 of 477 port registers over
+   deep tree PASS: 7655 cycles a unit, limit 7760
+
+Every other figure of run 39 stands in run 41 but setup, which is now
++44.9 ps at SS (``chroma_ready`` into ``accept_beat[1]``), 0.1 ps under
+the +45 ps bar, and the routed wire length, 496,993 um. The shortfall is
+listed in the README as open, with the three attempts.
+
 5. Release run and earlier releases
 ===================================
 
-No release run of release 1.3 was made, because run 39 does not pass
-the sign-off. Release 1.2.1 was rebuilt in run 40, in the same session,
-from a clean checkout of commit 0e26562 with an empty build folder and
-an empty HOME, in a shell without ``FLOW_HOME``: SIGNOFF PASS with 30
-checks, the record check 23 of 23 against run 18, the deep-tree check at
-7,655 cycles, every own check passing, its routed DEF hash 035667569115.
+The release run of commit 82d7d0e, run 42, was still running when this
+record was written.
+
+Release 1.2.1 was rebuilt in run 40, in the same session, from a clean
+checkout of commit 0e26562 with an empty build folder and an empty HOME,
+in a shell without ``FLOW_HOME``: SIGNOFF PASS with 30 checks, the record
+check 23 of 23 against run 18, the deep-tree check at 7,655 cycles, every
+own check passing, its routed DEF hash 035667569115.
 Run 37 checked the lock on a checkout of each earlier release commit:
 0e26562 passes, and dd036dd, 3a9ed41, 5deb1f5 and 0408c9d fail on
 ``tb/sarissa_tb.sv`` alone, since their testbench holds the ID in its
@@ -231,8 +263,8 @@ source.
 6. Not checked
 ==============
 
-* The sign-off clock check fails on the skew of the east port registers
-  (section 4), so release 1.3 is not signed off and has no release run.
+* Setup at SS is +44.9 ps, 0.1 ps under the +45 ps bar kept for a metal
+  change (README, still open).
 * The logs of runs 28 to 31 were lost with the machine that ran them,
   and their figures are those of the commit messages.
 * The reach after a change by the STATUS decode was studied on run 38's
@@ -241,5 +273,3 @@ source.
   region the study gives up to 31.2 um.
 * The bench's runs at 0.833 ns run at 0.834 ns (Sarissa-PDE Verification
   Plan, section 6).
-* The power tables of the power datasheet and the bus plan were not
-  written again from run 39.

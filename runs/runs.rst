@@ -60,6 +60,7 @@ synthesis tool's own layout estimate, not from a timer on a layout.
    38     signoff-1.3d        f6d328c    own checks       n/a            n/a         n/a     0           0      spare reach 30.89 um
    39     signoff-1.3         67afb37    full sign-off    +51.3          0           +6.9        0           0      60,806 placed cells
    40     rebuild-1.2.1e      0e26562    full sign-off    +92.6          0           +5.7    0           0      59,499 placed cells
+   41     signoff-1.3e        74df3be    full sign-off    +44.9          0           +6.9    0           0      60,806 placed cells
    =====  ==================  =========  ===============  =============  ==========  ======  ==========  =====  =========================
 
 2. Notes on each run
@@ -293,3 +294,9 @@ empty HOME, in a shell without ``FLOW_HOME``: SIGNOFF PASS with 30
 checks, the record check 23 of 23 against run 18, the deep-tree check at
 7,655 cycles, its DEF hash 035667569115, every own check passing. It
 took 51.6 minutes, beside a flow run of release 1.3 on the same cores.
+
+Run 41 is ``make -k signoff SIGNOFF_ARGS=--record`` on commit 74df3be, in
+which the closing stage gives the east port clock buffer with 16 clock
+pins a BUFx4: SIGNOFF PASS with 28 checks, every own check passing, the
+port skew at 41.3 ps against 41.65 ps and setup at +44.9 ps. It is given
+in the run record of release 1.3, with run 42, the release run.
