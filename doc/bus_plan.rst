@@ -16,9 +16,9 @@ of the Sarissa-PDE Specification, section 4. Spans, slacks and layers are
 not typed into this document. The bus plan check measures them on the
 routed database and writes the tables of section 4, and each table gives
 the hash of the DEF and the checkout that measured it. The tables of
-this release were measured on the routed database of run 39 (commit
-67afb37) of release 1.3, with clk at 833 ps, where the check passed on
-all 17 buses. The tree output now starts at the output stage's port
+this release were measured on the routed database of run 41 (commit
+74df3be), the sign-off run of release 1.3, with clk at 833 ps, where the
+check passed on all 17 buses. The tree output now starts at the output stage's port
 register (``u_output_writer.u_tree_stage.port_data``).
 
 

@@ -14,11 +14,10 @@ running and no input matters as much as the power at full load. Every
 figure below is measured on the routed netlist with the parasitics
 extracted from the routed layout, and every table is written by the power
 report from one routed database. The tables of this release were measured
-on the routed database of run 39 (commit 67afb37) of release 1.3, with
-clk at 833 ps and the activity of the bench runs at 0.833 ns, and each
-gives the hash of its DEF (1ef9ae193720) and the checkout that measured
-it. Run 39 did not pass sign-off (clock check, port register skew), and
-its power and IR checks passed.
+on the routed database of run 41 (commit 74df3be), the sign-off run of
+release 1.3, with clk at 833 ps and the activity of the bench runs at
+0.833 ns, and each gives the hash of its DEF (28e03e447e6f) and the checkout
+that measured it.
 
 
 --------------------------------------------------------------------------
@@ -87,7 +86,7 @@ Specification, section 10.5). Its figures are set against those of
 releases 1.2 and 1.2.1 below, at SS unless TT is named.
 
 ========================================  ==============  ==============  ==============
-Figure                                    1.2 (run 14)    1.2.1 (run 18)  1.3 (run 39)
+Figure                                    1.2 (run 14)    1.2.1 (run 18)  1.3 (run 41)
 ========================================  ==============  ==============  ==============
 Sign-off power on the workload            71.21 mW        71.21 mW        78.43 mW
 Standard cells with clock, full load      10.202 mW       10.206 mW       13.445 mW
