@@ -64,7 +64,9 @@ function.
 
 Release 1.3 was signed off by run 41 (commit 74df3be): ``make signoff``
 passed every own check and the sign-off command gave SIGNOFF PASS in
-both modes at the slow, typical and fast corners. Its layout is that of
+both modes at the slow, typical and fast corners. Its release run, run
+42 on commit 82d7d0e, rebuilt the same routed layout from a clean
+checkout and gave SIGNOFF PASS with the record check 23 of 23. Its layout is that of
 run 39 (commit 67afb37) with one east port clock buffer, the BUFx2 of
 the chroma accept counters' leaf, made a BUFx4 by the closing stage
 (section 4.1). Every figure below is taken from run 39, or from the

@@ -247,8 +247,18 @@ listed in the README as open, with the three attempts.
 5. Release run and earlier releases
 ===================================
 
-The release run of commit 82d7d0e, run 42, was still running when this
-record was written.
+Run 42 is the release run of release 1.3 on commit 82d7d0e: a clean
+checkout with an empty build folder and an empty HOME, in a shell
+without ``FLOW_HOME`` or ``PDK_ROOT``, ``make signoff
+SIGNOFF_ARGS=--release``. Its flow and closing stage reproduced run 41's
+routed DEF byte for byte (sha256 28e03e447e6f), the base-layer check
+passed on all 44 layers against the committed digest, every own check
+passed, and the sign-off command gave the line below, with the
+deep-tree check at 7,655 cycles, in 51.7 minutes.
+
+::
+
+   SIGNOFF PASS sarissa: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
 Release 1.2.1 was rebuilt in run 40, in the same session, from a clean
 checkout of commit 0e26562 with an empty build folder and an empty HOME,

@@ -61,6 +61,7 @@ synthesis tool's own layout estimate, not from a timer on a layout.
    39     signoff-1.3         67afb37    full sign-off    +51.3          0           +6.9        0           0      60,806 placed cells
    40     rebuild-1.2.1e      0e26562    full sign-off    +92.6          0           +5.7    0           0      59,499 placed cells
    41     signoff-1.3e        74df3be    full sign-off    +44.9          0           +6.9    0           0      60,806 placed cells
+   42     release-1.3         82d7d0e    full sign-off    +44.9          0           +6.9    0           0      60,806 placed cells
    =====  ==================  =========  ===============  =============  ==========  ======  ==========  =====  =========================
 
 2. Notes on each run
@@ -300,3 +301,9 @@ which the closing stage gives the east port clock buffer with 16 clock
 pins a BUFx4: SIGNOFF PASS with 28 checks, every own check passing, the
 port skew at 41.3 ps against 41.65 ps and setup at +44.9 ps. It is given
 in the run record of release 1.3, with run 42, the release run.
+
+Run 42 is the release run of release 1.3 on commit 82d7d0e, from a
+clean checkout with an empty build folder and an empty HOME, in a shell
+without ``FLOW_HOME`` or ``PDK_ROOT``: SIGNOFF PASS with 29 checks, the
+record check 23 of 23 against run 41, every own check passing, its
+routed DEF run 41's byte for byte, in 51.7 minutes.
