@@ -1399,3 +1399,239 @@ New base                             the revision check at metal revision 0, the
                                      the reach after a register-block change
 Release 1.2.1                        a clean build of commit 0e26562 under the present lock
 ===================================  ====================================================================
+
+
+--------------------------------------------------------------------------
+11  Power recovery, release 1.4
+--------------------------------------------------------------------------
+
+Release 1.4 is the block of release 1.3 on a new base, with the
+standard-cell power recovered at idle and at full load. Function,
+outline, pins, LEF abstract, macros, power grid and the clk period of
+833 ps stay those of release 1.3, and the testbench and its cases stay
+as they are. This section gives the plan with the gain expected from
+each change, derived from trials on the routed layout of run 41 (commit
+74df3be) before the RTL and the flow were changed, and then what was
+built, with the measured gain beside the expected one.
+
+11.1  Starting point
+====================
+
+Idle power of release 1.3 is 1.590 mW at SS, against 0.599 mW in
+release 1.2.1 (run 18). The rise of 0.991 mW is split below by
+component. Part of it is the clock itself, since 1.2 GHz alone scales
+the dynamic part of 0.380 mW to 0.456 mW.
+
+==========================  =============  =============  ========  ==============================================
+Idle at SS                  Run 18, 1 GHz  Run 41, 1.2    Rise      Cause
+                                           GHz
+==========================  =============  =============  ========  ==============================================
+Standard cells, internal    0.117 mW       0.452 mW       +0.335    264 west port registers clocked while
+                                                                    ``cin_ready`` is high (section 10.2, change 3)
+Clock network               0.263 mW       0.509 mW       +0.246    the port gate's subtree running with it, and
+                                                                    the clock
+Standard cells, leakage     0.219 mW       0.629 mW       +0.410    SLVT from 2.37 % to 11.30 % of cells
+Standard cells with clock   0.599 mW       1.590 mW       +0.991
+==========================  =============  =============  ========  ==============================================
+
+Leakage is 41 % of the rise. In run 41, 70 % of the standard-cell
+leakage at SS lies in the 6,874 SLVT cells, 16 % in the 8,111 LVT cells
+and 14 % in the RVT cells, and an SLVT cell leaks about five times as
+much as an LVT cell and about 35 times as much as an RVT cell. At full
+load the standard cells with clock take 13.445 mW, of which 3.123 mW is
+the clock network.
+
+11.2  Targets
+=============
+
+The figures of release 1.4 are measured as those of release 1.3: the
+same bench runs at ``+period_ns=0.833`` for activity, routed parasitics
+and the same power script, at SS, 0.63 V, 100 C. The estimates of
+section 10.5 (0.76 mW at idle and 12.4 mW at full load) stay the
+figures that the results are set against. The targets below are set
+where the changes of section 11.3 can reach.
+
+==========================================  ======================================================
+Target                                      Value
+==========================================  ======================================================
+Standard cells with clock, idle, SS         0.90 mW at most (release 1.3: 1.590 mW)
+Standard cells with clock, full load, SS    12.8 mW at most (release 1.3: 13.445 mW)
+Idle over full load                         15 % at most at SS, stated at TT too
+Setup in func at SS                         +45 ps at least in every class, east readies included
+Hold                                        0 at least at every corner in both modes, and 20 ps at
+                                            least into every SRAM input at FF in both modes
+Port register skew                          5 ps at least inside sign-off's bound (41.65 ps) at
+                                            every corner
+Deepest-tree period                         7,760 cycles a unit at most (7,655 in release 1.3)
+Workload                                    6,354 cycles a unit
+Loop and west record                        10 and 5 cycles at most, by the RTL assertions
+Port transfers                              those of release 1.3 (commit 82d7d0e) in the same
+                                            cycles on all 12 bench runs, ID reads apart
+Scan                                        full scan, chains of 400 flops at most, every new gate
+                                            transparent in shift
+SLVT share                                  28 % of cells at most
+Static IR drop                              3 % per rail
+==========================================  ======================================================
+
+11.3  Changes
+=============
+
+Four changes recover the power. Each is set below with the trial that
+gives its expected gain.
+
+=====  =============================================  ===============================================
+No.    Change                                         Expected gain and its source
+=====  =============================================  ===============================================
+a      Vt recovery: a stage after the closing stage   Leakage at SS from 0.552 to 0.211 mW
+                                                      by report_power on run 41's closed layout
+                                                      (-62 %), so about -0.35 mW of sign-off's
+                                                      0.629 mW at idle and 0.570 mW at full load.
+                                                      SLVT from 11.30 % to 1.52 % (12,234 cells
+                                                      swapped, run 45).
+       moves each logic cell one Vt step up (SLVT to
+       LVT to RVT) wherever every path through it
+       keeps +55 ps of setup at SS by the estimate
+       on sign-off's extraction, the closing stage's
+       target. Registers stay RVT and the clock tree
+       LVT. A master swap keeps footprint, pins and
+       wires, so no net is routed again.
+b      West port: the 256 data registers are clocked  Idle: the 256 data registers take 0.306 mW at
+       only in a cycle that accepts a record, by 16   idle in run 41, so about -0.31 mW. Full load:
+       gates of 16 registers and one of the 8 stamp   about -0.07 mW (the registers load in 22 % of
+       registers, at the leaves of the tree. Each     the cycles in which they are clocked now).
+       gate's enable is ``cin_valid & cin_ready``.    Trial of run 41's placement with 16 gates:
+                                                      ``cin_valid`` into the gate enables +60.1 ps
+                                                      (estimate), the gated registers within 15.0 ps
+                                                      of the mean arrival.
+c      Station gates under the unit gates, where the  Full load: about -1.4 mW, from the activity of
+       workload clocks register groups without new    the workload run of run 41 (each entry of the
+       data: one gate for each of the three entries   queue loads in 4.3 % of its clocked cycles, a
+       of the ingress beat queue (on ``push`` into    slot in 7.8 %). Idle: -0.03 mW, from the header
+       the entry), one for each of the two job slots  registers, which run 41 clocks in every cycle.
+       of each lane (on the slot's load) and one for  Cell area about -210 um2, since each gate takes
+       the header registers of the ingress (on        the place of an enable mux on every bit.
+       ``take_header``).
+d      East readies at their cause: the 128-bit       Run 41's worst ready path spends 179 ps from
+       chroma port register and the 64-bit tree port  the port to the last gate, through a buffer
+       register are clocked in groups of 16 bits by   tree to about 145 loads, and 57 ps in two hold
+       gates that open on the port register's load,   buffers. With the loads cut to the gate enables
+       so each ready reaches a few gate enables and   and about 25 control registers, and the east
+       the control registers. The chroma port keeps   clock delay taken off so that the ready paths
+       its drop and re-read, and the ready selects    need no hold buffers, the readies are expected
+       between loads prepared from registers. The     at about +70 ps (run 46, the first flow of
+       east clock delay of section 10.2, change 2,    the new RTL: the capture 40.5 ps earlier,
+       is taken off.                                  83 ps of hold buffers gone).
+=====  =============================================  ===============================================
+
+Change a was tried on the closed layout of run 41, and the trial was
+timed by sign-off's timing group (run 45). Every class but the east
+readies came to +55.1 ps or more, the readies lost 0.1 ps (+44.8 ps)
+through the slew of a side input, and hold at FF stayed +6.9 ps in both
+modes. The stage's own hold check failed, because an RVT input loads its
+net less than an SLVT one, so the driver of a hold path gets faster: 42
+scan inputs already under the 15 ps guard lost up to 1.64 ps. The stage
+therefore keeps every cell on the nets of the hold paths under the guard
+at FF, and of the worst setup path to each endpoint under the bar.
+
+Synthesis keeps reading all three Vts and the flow's repair keeps using
+them, with a setup margin of 35 ps, because the recovery stage takes
+back the cells that the repair did not need. A synthesis that left SLVT to repair alone would
+change every path of the release and was not tried.
+
+Changes b, c and d add no cycle to any path, and the station gates and
+port gates open in exactly the cycles in which their registers load,
+so every register holds the values of release 1.3 wherever they are
+used. Every new gate is a kit clock gate behind the ``clock_gate``
+wrapper, with the synchronized reset ORed into its enable and
+``scan_en`` on its test enable, so it is transparent in shift.
+
+11.4  Clock arrangement and port budgets
+========================================
+
+Sign-off counts the port budgets from the mean clock arrival of all
+8,603 rising-edge registers of clk, not of the port registers alone.
+The 256 west registers therefore move the mean by about 3 % of their
+own shift, and the trial of run 41's placement with the 16 leaf gates
+moved it by -4.6 ps at SS, through the tree builder's new balance rather
+than the gates. The gates stand where the tree builder puts them, at
+the leaves, so the registers come one gate later (+9.4 ps on the mean of
+the 256 registers at SS in the trial) and each gate's clock pin stands
+at the arrival of the other leaves, which leaves ``cin_valid`` its
+budget. Gates moved one level up, so that the registers keep their
+arrival, left the enable 10 ps less and gained nothing.
+
+The east clock delay held the registers that take the readies about
+41 ps after the mean, 0.35 ps inside sign-off's bound, and the input
+hold of the readies then needed hold buffers of about 57 to 83 ps at SS
+on the ready paths. Without it, those registers stand near the mean, the
+readies need no hold buffers, and the east outputs gain the 41 ps that
+the registers launched late.
+
+11.5  Area
+==========
+
+The floorplan check holds the starting utilization to 51 % of the
+30,049 um2 core. Release 1.3 stood at 50.96 % with 176.5 um2 of spare
+cells. Each change is counted below at the check's areas, on the
+synthesis of the RTL.
+
+=============================================  ==============  ==================================
+Change                                         Area (um2)      Source
+=============================================  ==============  ==================================
+17 west port gates for one root gate           +4.2            ICGx1, 0.262 um2 each
+Chroma and tree port gates (12), enable muxes  -35.5           synthesis of the RTL with and
+removed                                                        without them
+Station gates (8), enable muxes removed        -247.8          synthesis of the RTL with and
+                                                               without them
+Spare cells (section 11.6)                     +14.7           104 groups, 191.2 um2
+Total                                          -264.4          50.1 % with the spares, floorplan
+                                                               check on the placed layout of
+                                                               run 47
+=============================================  ==============  ==================================
+
+Synthesis of release 1.3 took 14,871.6 um2 with the macros, and of the
+new RTL 14,592.5 um2 (45,516 cells against 48,781). The gates that take
+the place of enable muxes save far more than all the new cells cost, so
+the ceiling leaves room for the denser spare lattice of section 11.6.
+The starting utilization stays within the 5 % tolerance of the 50 %
+target.
+
+11.6  New base
+==============
+
+Release 1.4 is base revision 4 at metal revision 0, so the ID register
+reads 0x5350_4002, and every bench run carries ``+period_ns=0.833`` and
+``+expected_id=53504002``. The revision straps stand at metal revision
+0, and a new base-layer digest is written from the release layout.
+
+A change of the STATUS write decode takes the five full spare groups
+nearest it, and the decode can land anywhere in the register block's
+region. The spare check therefore takes the five groups nearest every
+point of that region in turn, at a step of 1 um, and every placed cell
+must still have a full group within 25 um. On run 41's layout that
+sweep finds 31.02 um, with the decode in the north-east corner of the
+region. The region's whole area takes groups at a quarter of the
+lattice pitch, 104 groups and 191.2 um2, which gives 24.00 um on run
+41's placed cells for every place of the decode, the reach of the
+lattice itself. The ten groups in the macro pin channels stay, for the
+reason of section 10.4. No metal change is made on release 1.4.
+
+11.7  Runs that close the plan
+==============================
+
+Each part of the plan is shown closed by the runs below.
+
+===================================  ====================================================================
+Part                                 Run that shows it closed
+===================================  ====================================================================
+Changes a to d, power                power tables of the release layout at SS and TT, idle and full load
+Change a                             the recovery stage's own hold check at FF, SLVT share, sign-off
+                                     timing of every class
+Changes b to d                       the 12 bench runs, the port comparison with release 1.3, the output
+                                     stage bench, scan shift and capture of the routed netlist, sign-off
+                                     timing of the west, readies and east output classes, the clocks
+                                     check's port skew
+New base                             the revision check at metal revision 0, the base-layer digest
+                                     reproduced by the release run, the spare check's region sweep
+Release 1.3                          a clean build of commit 82d7d0e under the present lock
+===================================  ====================================================================
