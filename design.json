@@ -38,18 +38,18 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload +case=workload +period_ns=0.833 +expected_id=53503002",
-      "+test=random +case=random1 +seed=1 +period_ns=0.833 +expected_id=53503002",
-      "+test=random +case=random2 +seed=2 +period_ns=0.833 +expected_id=53503002",
-      "+test=random +case=random3 +seed=3 +period_ns=0.833 +expected_id=53503002",
-      "+test=edges +case=edges +period_ns=0.833 +expected_id=53503002",
-      "+test=shapes +case=shapes +period_ns=0.833 +expected_id=53503002",
-      "+test=regs +case=regs +error_count_cycles=5 +period_ns=0.833 +expected_id=53503002",
-      "+test=clk_reset +case=resets +period_ns=0.833 +expected_id=53503002",
-      "+test=reg_reset +case=reprogram +period_ns=0.833 +expected_id=53503002",
-      "+test=held_reset +case=resets +period_ns=0.833 +expected_id=53503002",
-      "+test=chroma_hold +case=resets +period_ns=0.833 +expected_id=53503002",
-      "+test=idle +period_ns=0.833 +expected_id=53503002"
+      "+test=workload +case=workload +period_ns=0.833 +expected_id=53504002",
+      "+test=random +case=random1 +seed=1 +period_ns=0.833 +expected_id=53504002",
+      "+test=random +case=random2 +seed=2 +period_ns=0.833 +expected_id=53504002",
+      "+test=random +case=random3 +seed=3 +period_ns=0.833 +expected_id=53504002",
+      "+test=edges +case=edges +period_ns=0.833 +expected_id=53504002",
+      "+test=shapes +case=shapes +period_ns=0.833 +expected_id=53504002",
+      "+test=regs +case=regs +error_count_cycles=5 +period_ns=0.833 +expected_id=53504002",
+      "+test=clk_reset +case=resets +period_ns=0.833 +expected_id=53504002",
+      "+test=reg_reset +case=reprogram +period_ns=0.833 +expected_id=53504002",
+      "+test=held_reset +case=resets +period_ns=0.833 +expected_id=53504002",
+      "+test=chroma_hold +case=resets +period_ns=0.833 +expected_id=53504002",
+      "+test=idle +period_ns=0.833 +expected_id=53504002"
     ]
   },
   "spec": "doc/specification.rst",

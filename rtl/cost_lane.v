@@ -198,17 +198,36 @@ module cost_lane #(
         end
     end
 
-    always @(posedge gclk) begin
-        if (load0) begin
-            addr0 <= job_addr;
-            legal0 <= job_legal;
-            flagged0 <= job_flagged;
-        end
-        if (load1) begin
-            addr1 <= job_addr;
-            legal1 <= job_legal;
-            flagged1 <= job_flagged;
-        end
+    // Station gates of the two slots
+    wire slot0_clk;
+    wire slot1_clk;
+
+    clock_gate u_slot0_gate (
+        .clk         (gclk),
+        .enable      (load0),
+        .rst         (rst),
+        .test_enable (scan_en),
+        .gclk        (slot0_clk)
+    );
+
+    clock_gate u_slot1_gate (
+        .clk         (gclk),
+        .enable      (load1),
+        .rst         (rst),
+        .test_enable (scan_en),
+        .gclk        (slot1_clk)
+    );
+
+    always @(posedge slot0_clk) begin
+        addr0 <= job_addr;
+        legal0 <= job_legal;
+        flagged0 <= job_flagged;
+    end
+
+    always @(posedge slot1_clk) begin
+        addr1 <= job_addr;
+        legal1 <= job_legal;
+        flagged1 <= job_flagged;
     end
 
     // ------------------------------------------------------------------------

@@ -117,8 +117,8 @@ module record_ingress #(
     localparam QUEUE_DEPTH = 3;
 
     reg          port_valid;
-    reg  [255:0] port_data;
-    reg  [7:0]   port_stamp;
+    wire [255:0] port_data;
+    wire [7:0]   port_stamp;
 
     reg  [1:0]   queue_count;
     reg  [1:0]   queue_head;
@@ -165,22 +165,13 @@ module record_ingress #(
     // Clock gates
     // ------------------------------------------------------------------------
 
-    // The port gate opens on the registered ready, and the port registers
-    // take cin_data at every edge that it lets through. Only port_valid
-    // reads cin_valid, and the data is used only with it. A gate enabled by
-    // cin_valid sat at the root of the 264 port registers, early in the
-    // clock tree, and an enable mux put cin_valid behind the hold buffers of
-    // cin_data, so neither left cin_valid its budget at 833 ps.
-    wire accept = cin_valid & cin_ready;
-    wire port_clk;
+    // The port registers are clocked only in a cycle that accepts a record,
+    // by one gate for each group of 16 bits at the leaves of the clock tree.
+    // A single gate at the root of all 264 registers sat early in the tree,
+    // where cin_valid missed its enable setup.
+    localparam PORT_GROUPS = 16;
 
-    clock_gate u_port_gate (
-        .clk         (clk),
-        .enable      (cin_ready),
-        .rst         (rst),
-        .test_enable (scan_en),
-        .gclk        (port_clk)
-    );
+    wire accept = cin_valid & cin_ready;
 
     wire datapath_enable = port_valid | (queue_count != 2'd0) | read_in_flight | (fifo_count != 9'd0);
     wire datapath_clk;
@@ -205,10 +196,46 @@ module record_ingress #(
         end
     end
 
-    always @(posedge port_clk) begin
-        port_data  <= cin_data;
-        port_stamp <= cycle_count;
+    genvar group;
+    generate
+        for (group = 0; group < PORT_GROUPS; group = group + 1) begin : g_port
+            wire        group_clk;
+            reg  [15:0] data;
+
+            clock_gate u_port_gate (
+                .clk         (clk),
+                .enable      (accept),
+                .rst         (rst),
+                .test_enable (scan_en),
+                .gclk        (group_clk)
+            );
+
+            always @(posedge group_clk) begin
+                data <= cin_data[16*group +: 16];
+            end
+
+            assign port_data[16*group +: 16] = data;
+        end
+    endgenerate
+
+    // Stamp of the accepted record
+    wire stamp_clk;
+
+    clock_gate u_stamp_gate (
+        .clk         (clk),
+        .enable      (accept),
+        .rst         (rst),
+        .test_enable (scan_en),
+        .gclk        (stamp_clk)
+    );
+
+    reg [7:0] stamp;
+
+    always @(posedge stamp_clk) begin
+        stamp <= cycle_count;
     end
+
+    assign port_stamp = stamp;
 
     // ------------------------------------------------------------------------
     // Beat decode on entry to the queue
@@ -479,12 +506,29 @@ module record_ingress #(
         end
     end
 
-    always @(posedge datapath_clk) begin
-        if (push) begin
-            queue_data[queue_tail]  <= push_data;
-            queue_kinds[queue_tail] <= push_kinds;
-            queue_stamp[queue_tail] <= push_stamp;
+    // Station gates of the queue entries, one opening on each push into it
+    genvar entry;
+    generate
+        for (entry = 0; entry < QUEUE_DEPTH; entry = entry + 1) begin : g_entry
+            wire entry_clk;
+
+            clock_gate u_entry_gate (
+                .clk         (datapath_clk),
+                .enable      (push & (queue_tail == entry)),
+                .rst         (rst),
+                .test_enable (scan_en),
+                .gclk        (entry_clk)
+            );
+
+            always @(posedge entry_clk) begin
+                queue_data[entry]  <= push_data;
+                queue_kinds[entry] <= push_kinds;
+                queue_stamp[entry] <= push_stamp;
+            end
         end
+    endgenerate
+
+    always @(posedge datapath_clk) begin
         if (becomes_head) begin
             head_kinds <= arriving_kinds;
         end
@@ -596,12 +640,22 @@ module record_ingress #(
         end
     end
 
-    always @(posedge clk) begin
-        if (take_header) begin
-            hdr_ctu_x  <= first_record[47:40];
-            hdr_ctu_y  <= first_record[39:32];
-            hdr_lambda <= first_record[15:0];
-        end
+    // The header registers sit on the free-running clock, so a gate of their
+    // own stops them between headers, at idle too.
+    wire header_clk;
+
+    clock_gate u_header_gate (
+        .clk         (clk),
+        .enable      (take_header),
+        .rst         (rst),
+        .test_enable (scan_en),
+        .gclk        (header_clk)
+    );
+
+    always @(posedge header_clk) begin
+        hdr_ctu_x  <= first_record[47:40];
+        hdr_ctu_y  <= first_record[39:32];
+        hdr_lambda <= first_record[15:0];
     end
 
     // ------------------------------------------------------------------------

@@ -36,7 +36,7 @@ module reg_block #(
     localparam        RATE_COUNT       = 54;
 
     // Version field: base-layer revision above the metal revision
-    localparam [3:0]  BASE_REVISION  = 4'h3;
+    localparam [3:0]  BASE_REVISION  = 4'h4;
     localparam [3:0]  METAL_REVISION = 4'h0;
 
     // Picture sizes are kept in units of 8 luma samples
