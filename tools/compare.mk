@@ -1,5 +1,5 @@
 # -----------------------------------------------------------------------------
-# compare.mk : port transfers of release 1.3 against release 1.2.1
+# compare.mk : port transfers of release 1.4 against release 1.3
 # -----------------------------------------------------------------------------
 
 COMPARE_DIR      := $(BUILD)/compare
@@ -7,14 +7,14 @@ COMPARE_TRACE    := scripts/port_trace.sv
 COMPARE_JOBS     := 4
 COMPARE_INPUTS    = $(TRACE_BENCH) $(COMPARE_TRACE) $(SIM_MODELS) design.json tools/compare.mk tools/extra.mk
 
-# Release 1.2.1 is the RTL of its release commit, with that commit's file list
-COMPARE_BASE      := 0e26562
-COMPARE_BASE_ID   := 53502102
-COMPARE_BASE_NAME := 1.2.1
-COMPARE_BASE_RTL  := $(COMPARE_DIR)/rtl_1_2_1
-COMPARE_BASE_RUNS := $(COMPARE_DIR)/runs_1_2_1
-COMPARE_NEW_NAME  := 1.3
-COMPARE_NEW_RUNS  := $(COMPARE_DIR)/runs_1_3
+# Release 1.3 is the RTL of its release commit, with that commit's file list
+COMPARE_BASE      := 82d7d0e
+COMPARE_BASE_ID   := 53503002
+COMPARE_BASE_NAME := 1.3
+COMPARE_BASE_RTL  := $(COMPARE_DIR)/rtl_1_3
+COMPARE_BASE_RUNS := $(COMPARE_DIR)/runs_1_3
+COMPARE_NEW_NAME  := 1.4
+COMPARE_NEW_RUNS  := $(COMPARE_DIR)/runs_1_4
 
 COMPARE = python3 scripts/port_compare.py --base-id $(COMPARE_BASE_ID) --base-name $(COMPARE_BASE_NAME)
 
@@ -89,7 +89,7 @@ port-compare: $(COMPARE_BASE_RUNS)/done $(COMPARE_NEW_RUNS)/done
 # =============================================================================
 # Faulty copies
 # =============================================================================
-# Copies of release 1.3 that must fail the comparison on a tree transfer.
+# Copies of the present RTL that must fail the comparison on a tree transfer.
 # Bubble: the first time a queued word would follow a word leaving the
 # port register back to back, its load and the queue pop are held off for
 # one cycle, so the word comes one cycle late. The skid is empty then, so
