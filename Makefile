@@ -386,16 +386,20 @@ REVISION_LEFS     = $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)
                     $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
 REVISION_CHECK    = python3 scripts/revision_check.py $(addprefix --lef ,$(REVISION_LEFS))
 
-.PHONY: spares-check spares-check-bad spares-reach-bad views-spares revision-check \
+.PHONY: spares-check spares-check-bad spares-reach-bad spares-sweep-bad views-spares revision-check \
         revision-check-bad revision-check-restrap
 
 ifneq ($(filter signoff,$(MAKECMDGOALS)),)
-spares-check spares-check-bad spares-reach-bad revision-check revision-check-bad \
+spares-check spares-check-bad spares-reach-bad spares-sweep-bad revision-check revision-check-bad \
 revision-check-restrap: $(FINAL_DIR)/final.def
 endif
 
+# The STATUS decode can land anywhere in the register block's region, so the
+# five groups nearest every point of it are taken in turn.
+SPARES_REGION := $(shell sed -n 's/^export REGISTER_BLOCK_REGION *= *//p' flow/config.mk)
+
 spares-check:
-	$(SPARES_CHECK) --def $(SPARES_DEF)
+	$(SPARES_CHECK) --def $(SPARES_DEF) --near-region $(SPARES_REGION)
 
 # One spare input left open, and one taken spare dropped from the list (with
 # no list, one whole group removed)
@@ -426,6 +430,16 @@ spares-reach-bad:
 	$(SPARES_CHECK) --def $(SPARES_DEF) --take-out $(SPARES_TAKE_TOO_MANY) > $(SPARES_DIR)/reach.log; \
 	  status=$$?; grep -E "^FAIL|^after" $(SPARES_DIR)/reach.log; test $$status -eq 1
 	grep -q "^FAIL coverage after a change: [0-9]* cells lie farther" $(SPARES_DIR)/reach.log
+
+# The five groups nearest a box of the region's size north of the dense
+# bands must leave cells out of reach
+SPARES_REGION_NORTH := 183 36 247 64
+
+spares-sweep-bad:
+	mkdir -p $(SPARES_DIR)
+	$(SPARES_CHECK) --def $(SPARES_DEF) --near-region $(SPARES_REGION_NORTH) > $(SPARES_DIR)/sweep_north.log; \
+	  status=$$?; grep -E "^FAIL|^worst anchor" $(SPARES_DIR)/sweep_north.log; test $$status -eq 1
+	grep -q "^FAIL coverage over a region: [0-9]* cells lie farther" $(SPARES_DIR)/sweep_north.log
 
 # The hand-off list is written after views-prepare has emptied the folder
 views-spares: views-prepare
@@ -630,7 +644,7 @@ closing-report: $(FINAL_DIR)/final.def
 signoff: $(FINAL_DIR)/final.def $(FINAL_DIR)/final.gds closing-report views views-check eq resetx $(RESETX_DIR)/final.pass check-floorplan checks scan-capture-timing bus-plan idle-power \
          pins-check pins-check-bad deep-tree-bad floorplan-ceiling-bad extra-bench extra-bench-faults bench-id-bad \
          output-stage-bench output-stage-bench-bad port-compare port-compare-bad \
-         spares-check spares-check-bad spares-reach-bad revision-check revision-check-bad revision-check-restrap \
+         spares-check spares-check-bad spares-reach-bad spares-sweep-bad revision-check revision-check-bad revision-check-restrap \
          memory-hold memory-hold-bad \
          base-layers base-layers-bad
 	signoff run signoff/sarissa.toml $(SIGNOFF_ARGS)

@@ -69,19 +69,19 @@ export PDN_TCL              = $(FLOW_DIR)/pdn.tcl
 export POST_PDN_TCL         = $(FLOW_DIR)/spares.tcl
 
 # Spare groups reach every standard cell within 25 um.  The register block,
-# configuration crossing and output writer (x0 y0 x1 y1 in um, their places
-# in the release 1.1 layout, and the fraction of the lattice pitch) take
-# more, and the revision straps sit at a fixed point beside the register
-# block.  The south band of the register block's region, where the
-# register port and the crossing sit, takes a quarter of the pitch from
-# 8 um west of the region to the core's edge, so that the five groups
-# nearest the STATUS decode can be taken and every cell still has a full
-# group within 25 um.  At a third of the pitch that held only for some
-# places of the decode (24.60 um in run 36, 30.89 um in run 38).  A
-# quarter over the whole region put the spares past the utilization
-# ceiling (202.3 um2, 51.05%).
+# configuration crossing and output writer (x0 y0 x1 y1 in um, and the
+# divisor of the lattice pitch) take denser lattices, and the revision
+# straps sit at a fixed point beside the register block.  A change of the
+# STATUS decode takes the five full groups nearest it, and the decode can
+# land anywhere in REGISTER_BLOCK_REGION, so the whole region takes a
+# quarter of the pitch.  With run 41's placed cells these bands give 104
+# groups (191.2 um2) and 24.00 um for every place of the decode, the reach
+# of the lattice itself.  The bands of release 1.3 left 31.02 um with the
+# decode in the north-east corner of the region, and the smallest bands
+# that passed (95 groups, 174.7 um2, 24.19 um) lost their margin when an
+# edge moved by 1 um.
 export SPARE_REACH          = 25
-export SPARE_DENSE_REGIONS  = 175 2 251 22 4  183 4 247 32 3  150 22 186 56 2
+export SPARE_DENSE_REGIONS  = 175 2 251 32 4  183 4 247 32 3  150 22 186 56 2
 export REVISION_STRAPS_AT   = 200 12
 
 export MIN_ROUTING_LAYER     = M2

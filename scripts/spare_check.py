@@ -9,6 +9,8 @@ import os
 import re
 import sys
 
+import numpy
+
 SPARE_KINDS = [
     ("nand2", "NAND2x1_ASAP7_75t_R"),
     ("nor2",  "NOR2x1_ASAP7_75t_R"),
@@ -42,9 +44,12 @@ TURNED = {"E", "W", "FE", "FW"}
 ORIENTS = {"N", "S", "E", "W", "FN", "FS", "FE", "FW"}
 
 RULES = ["name", "kind", "master", "group", "status", "chain", "taken", "tie", "open input",
-         "input", "output", "tie net", "clock net", "coverage", "coverage after a change"]
+         "input", "output", "tie net", "clock net", "coverage", "coverage after a change",
+         "coverage over a region"]
 TAKEN_COLUMNS = ["instance", "master", "group", "function"]
 SHOWN_CELLS = 5
+# Nearest groups kept per cell beyond those a change takes
+SPARE_NEIGHBOURS = 4
 LIST_COLUMNS = ["instance", "kind", "master", "group", "x_um", "y_um", "orient",
                 "centre_x_um", "centre_y_um"]
 
@@ -378,8 +383,98 @@ def unnamed_message(name, wired):
     return f"taken spare not named by the change: {name} ({pins})"
 
 
+# ============================================================================
+# Reach over a region of anchors
+# ============================================================================
+
+def sweep_points(low, high, step):
+    count = int(math.floor((high - low) / step + 1e-9))
+    points = [low + index * step for index in range(count + 1)]
+    if high - points[-1] > 1e-9:
+        points.append(high)
+    return points
+
+
+# For every anchor point of the box the take_out full groups nearest it are
+# taken, and the farthest cell from the groups left is found. Anchors that
+# take the same groups share one evaluation.
+def region_sweep(cells, centres, take_out, box, step, reach):
+    groups = sorted(centres)
+    if len(groups) <= take_out:
+        raise InputError(f"only {len(groups)} full groups, {take_out} to take out")
+    names = [name for name, _, _ in cells]
+    cell_x = numpy.array([x for _, x, _ in cells])
+    cell_y = numpy.array([y for _, _, y in cells])
+    group_x = numpy.array([centres[group][0] for group in groups])
+    group_y = numpy.array([centres[group][1] for group in groups])
+
+    # Nearest groups of every cell, in chunks to bound the memory
+    kept = min(take_out + SPARE_NEIGHBOURS, len(groups))
+    near_index = numpy.empty((len(cells), kept), dtype=numpy.int64)
+    near_distance = numpy.empty((len(cells), kept))
+    chunk = 8192
+    for start in range(0, len(cells), chunk):
+        stop = min(start + chunk, len(cells))
+        distance = (numpy.abs(cell_x[start:stop, None] - group_x[None, :])
+                    + numpy.abs(cell_y[start:stop, None] - group_y[None, :]))
+        if kept < len(groups):
+            part = numpy.argpartition(distance, kept - 1, axis=1)[:, :kept]
+        else:
+            part = numpy.tile(numpy.arange(len(groups)), (stop - start, 1))
+        part_distance = numpy.take_along_axis(distance, part, axis=1)
+        order = numpy.argsort(part_distance, axis=1, kind="stable")
+        near_index[start:stop] = numpy.take_along_axis(part, order, axis=1)
+        near_distance[start:stop] = numpy.take_along_axis(part_distance, order, axis=1)
+
+    limit = reach + 1e-9
+    rows = numpy.arange(len(cells))
+    outcomes = {}
+
+    def evaluate(removed):
+        taken = numpy.isin(near_index, removed)
+        first = numpy.argmin(taken, axis=1)
+        distance = near_distance[rows, first]
+        nearest = near_index[rows, first]
+        # Cells whose kept groups are all taken fall back to a full scan
+        crowded = numpy.flatnonzero(taken.all(axis=1))
+        if crowded.size:
+            left = numpy.setdiff1d(numpy.arange(len(groups)), removed)
+            full = (numpy.abs(cell_x[crowded, None] - group_x[None, left])
+                    + numpy.abs(cell_y[crowded, None] - group_y[None, left]))
+            best = numpy.argmin(full, axis=1)
+            distance[crowded] = full[numpy.arange(crowded.size), best]
+            nearest[crowded] = left[best]
+        worst = int(numpy.argmax(distance))
+        return {"distance": float(distance[worst]), "cell": names[worst],
+                "group": groups[int(nearest[worst])],
+                "uncovered": int(numpy.count_nonzero(distance > limit))}
+
+    x0, y0, x1, y1 = box
+    worst = None
+    failing = 0
+    anchors = 0
+    for y in sweep_points(y0, y1, step):
+        for x in sweep_points(x0, x1, step):
+            anchors += 1
+            to_anchor = numpy.abs(group_x - x) + numpy.abs(group_y - y)
+            ranked = sorted(range(len(groups)), key=lambda index: (to_anchor[index], groups[index]))
+            removed = tuple(sorted(ranked[:take_out]))
+            if removed not in outcomes:
+                outcomes[removed] = evaluate(numpy.array(removed, dtype=numpy.int64))
+            outcome = outcomes[removed]
+            if outcome["uncovered"]:
+                failing += 1
+            if worst is None or outcome["distance"] > worst["distance"] + 1e-9:
+                worst = dict(outcome, x=x, y=y, removed=[groups[index] for index in removed])
+    worst.update(anchors=anchors, failing=failing, sets=len(outcomes))
+    return worst
+
+
 class Check:
-    def __init__(self, design, masters, chains, reach, taken=None, near=None, take_out=0):
+    def __init__(self, design, masters, chains, reach, taken=None, near=None, take_out=0,
+                 region=None, step=1.0):
+        self.region = region
+        self.step = step
         self.near = near
         self.take_out = take_out
         self.design = design
@@ -417,6 +512,8 @@ class Check:
         self.check_coverage()
         if self.near:
             self.check_coverage_after_change()
+        if self.region:
+            self.check_coverage_over_region()
         self.count_area()
 
     # Naming, kinds and masters
@@ -790,6 +887,25 @@ class Check:
                       f"{self.take_out} groups nearest {anchor} are taken ({', '.join(self.removed)}); "
                       f"worst {name}, {distance:.2f} um from group {group}")
 
+    # Reach once a change anywhere in the region has taken the full groups
+    # nearest its place
+    def check_coverage_over_region(self):
+        components = self.design["components"]
+        units = self.design["units"]
+        cells = []
+        for name, master in self.cells:
+            box = cell_box(components[name], master, units)
+            cells.append((name, (box[0] + box[2]) / 2, (box[1] + box[3]) / 2))
+        self.sweep = region_sweep(cells, self.centres, self.take_out, self.region, self.step, self.reach)
+        sweep = self.sweep
+        if sweep["uncovered"]:
+            self.fail("coverage over a region",
+                      f"{sweep['uncovered']} cells lie farther than {self.reach:g} um from every full group "
+                      f"once the {self.take_out} groups nearest ({sweep['x']:.2f}, {sweep['y']:.2f}) um are "
+                      f"taken ({', '.join(sweep['removed'])}); worst {sweep['cell']}, "
+                      f"{sweep['distance']:.2f} um from group {sweep['group']}; "
+                      f"{sweep['failing']} of {sweep['anchors']} anchor points fail")
+
     def count_area(self):
         components = self.design["components"]
         self.spare_area = 0.0
@@ -854,6 +970,16 @@ class Check:
             figures.append(("after a change", f"{self.take_out} groups nearest {anchor} at ({ax:.2f}, {ay:.2f}) um "
                                               f"taken ({', '.join(self.removed)}): farthest placed cell "
                                               f"{distance:.2f} um from a full group ({cell}, group {group})"))
+        if self.region:
+            sweep = self.sweep
+            x0, y0, x1, y1 = self.region
+            figures.append(("region sweep", f"{self.take_out} groups taken nearest each of {sweep['anchors']} "
+                                            f"points of ({x0:g}, {y0:g})-({x1:g}, {y1:g}) um, step {self.step:g} um, "
+                                            f"{sweep['sets']} distinct sets"))
+            figures.append(("worst anchor", f"({sweep['x']:.2f}, {sweep['y']:.2f}) um taking "
+                                            f"{', '.join(sweep['removed']) or 'none'}: farthest placed cell "
+                                            f"{sweep['distance']:.2f} um from a full group ({sweep['cell']}, "
+                                            f"group {sweep['group']})"))
         figures.append(("failures", f"{self.failure_count()}"))
         for label, value in figures:
             print(f"{label:<16}{value}")
@@ -1002,6 +1128,11 @@ def main():
     parser.add_argument("--near", help="name prefix of the cell whose nearest full groups a change takes")
     parser.add_argument("--take-out", type=int, default=5,
                         help="full groups taken by that change, which must leave every cell in reach")
+    parser.add_argument("--near-region", type=float, nargs=4, metavar=("X0", "Y0", "X1", "Y1"),
+                        help="box in um over which the cell of --near can land: the reach must hold "
+                             "with the --take-out groups nearest every point of it taken")
+    parser.add_argument("--near-step", type=float, default=1.0,
+                        help="pitch in um of the points swept over --near-region")
     parser.add_argument("--limit", type=int, default=20, help="failures shown per rule")
     parser.add_argument("--fault", choices=["group", "open", "dropped"],
                         help="write a faulty copy of a passing DEF, or of its taken list, "
@@ -1012,13 +1143,22 @@ def main():
         parser.error("--reach must be positive")
     if arguments.fault and not arguments.out:
         parser.error("--fault needs --out")
+    if arguments.near_step <= 0:
+        parser.error("--near-step must be positive")
+    if arguments.near_region:
+        x0, y0, x1, y1 = arguments.near_region
+        if x1 < x0 or y1 < y0:
+            parser.error("--near-region needs X0 <= X1 and Y0 <= Y1")
+    if arguments.take_out < 0:
+        parser.error("--take-out must not be negative")
 
     try:
         masters = read_lefs(arguments.lef)
         chains = read_chains(arguments.chains)
         taken = read_taken(arguments.taken) if arguments.taken else None
         design = read_def(arguments.def_path)
-        check = Check(design, masters, chains, arguments.reach, taken, arguments.near, arguments.take_out)
+        check = Check(design, masters, chains, arguments.reach, taken, arguments.near, arguments.take_out,
+                      arguments.near_region, arguments.near_step)
         check.run()
     except (InputError, OSError, UnicodeDecodeError, ValueError, IndexError, KeyError) as error:
         print(f"cannot check: {error}")

@@ -54,13 +54,14 @@ def write_lef(path):
     path.write_text("\n".join(lines) + "\n")
 
 
-def base_layout(far_x=60.0):
-    """Groups 00 and 01 at x = 10 and 40 um, a buffer driving two inverters,
-    and one buffer at far_x that only group 01 reaches."""
+def base_layout(far_x=60.0, lefts=(10.0, 40.0)):
+    """Groups 00 and 01 at x = 10 and 40 um (more with lefts), a buffer
+    driving two inverters, and one buffer at far_x that only group 01
+    reaches."""
     components = []
     nets = {"in_a": [("PIN", "in_a"), ("u_drv", "A")],
             "func_a": [("u_drv", "Y"), ("u_load", "A"), ("u_load2", "A")]}
-    for group, left in (("00", 10.0), ("01", 40.0)):
+    for group, left in ((f"{index:02d}", left) for index, left in enumerate(lefts)):
         x = left
         high = []
         low = []
@@ -221,3 +222,38 @@ def test_taken_tie_leaves_its_net_undriven(tmp_path):
     assert result.returncode == 1, result.stdout
     assert "FAIL tie net: spare_01_high lost its driver, spare_01_tiehi, to the change" in result.stdout
     assert "FAIL taken: taken spare not named by the change: spare_01_nand2" in result.stdout
+
+
+# ============================================================================
+# Reach wherever the changed cell lands
+# ============================================================================
+
+# Group centres lie 3.40 um east of each left edge. With one group taken
+# near x = 43 um, u_load2 is 30.68 um from group 00 unless group 02 sits
+# at 33 um.
+SWEEP_OPTIONS = ("--near-region", "38", "8", "48", "12", "--take-out", "1")
+
+
+def test_sweep_leaves_cell_out_of_reach(tmp_path):
+    result = run_check(tmp_path, base_layout(lefts=(10.0, 40.0, 70.0)), None, *SWEEP_OPTIONS)
+    assert result.returncode == 1, result.stdout
+    assert ("FAIL coverage over a region: 15 cells lie farther than 25 um from every full group once "
+            "the 1 groups nearest (38.00, 8.00) um are taken (01); worst u_load2, 30.68 um from group 00; "
+            "55 of 55 anchor points fail") in result.stdout
+    assert ("worst anchor    (38.00, 8.00) um taking 01: farthest placed cell 30.68 um from a full group "
+            "(u_load2, group 00)") in result.stdout
+
+
+def test_sweep_with_nearby_group_passes(tmp_path):
+    result = run_check(tmp_path, base_layout(lefts=(10.0, 40.0, 30.0, 70.0)), None, *SWEEP_OPTIONS)
+    assert result.returncode == 0, result.stdout
+    assert "region sweep    1 groups taken nearest each of 55 points of (38, 8)-(48, 12) um, step 1 um" \
+        in result.stdout
+    assert ("worst anchor    (39.00, 8.00) um taking 01: farthest placed cell 13.32 um from a full group "
+            "(spare_01_tielo, group 02)") in result.stdout
+
+
+def test_sweep_taking_every_group_cannot_check(tmp_path):
+    result = run_check(tmp_path, base_layout(), None, "--near-region", "0", "0", "50", "20", "--take-out", "2")
+    assert result.returncode == 2, result.stdout
+    assert "cannot check: only 2 full groups, 2 to take out" in result.stdout
