@@ -7,6 +7,7 @@ module output_stage #(
 ) (
     input                  control_clk,
     input                  data_clk,
+    input                  port_clk,
     input                  rst,
     input                  scan_en,
 
@@ -74,7 +75,9 @@ module output_stage #(
 
     // The port register is clocked in groups of 16 bits, each on a gate
     // that opens on a load, so the port ready reaches a few gate enables in
-    // place of a select on every bit.
+    // place of a select on every bit. The gates take the free-running clock,
+    // which reaches them later than the unit's gated clock does, because a
+    // load needs a word and so the unit's gate is open whenever they open.
     localparam GROUPS = (WIDTH + 15) / 16;
 
     wire [16*GROUPS-1:0] group_word = {{(16*GROUPS-WIDTH){1'b0}}, load_word};
@@ -87,7 +90,7 @@ module output_stage #(
             reg  [15:0] data;
 
             clock_gate u_port_gate (
-                .clk         (data_clk),
+                .clk         (port_clk),
                 .enable      (port_load),
                 .rst         (rst),
                 .test_enable (scan_en),

@@ -469,6 +469,7 @@ module output_writer (
     ) u_tree_stage (
         .control_clk  (control_clk),
         .data_clk     (output_clk),
+        .port_clk     (clk),
         .rst          (rst),
         .scan_en      (scan_en),
         .source_valid (queue_valid),
