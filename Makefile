@@ -594,11 +594,6 @@ CLOSING_MACRO_HOLD_BAR  := 25
 CLOSING_INSERT_FLOOR    := 80
 export CLOSING_HOLD_CELL := BUFx2_ASAP7_75t_R
 
-# East port clock buffers with 15 or more clock pins take a stronger cell,
-# to keep their registers within 5 % of the period of the mean port
-# register arrival (eco/closing.tcl gives the figures of run 39)
-export CLOSING_EAST_LOADS := 15
-export CLOSING_EAST_CELL  := BUFx4_ASAP7_75t_R
 CLOSING_PATHS         = $(REPORT_EXE) -no_init -no_splash -exit eco/closing_paths.tcl
 
 $(eval $(call content_stamp,closing,eco/closing_paths.tcl eco/closing_pick.py eco/closing.tcl tools/closing.mk constraints/func.sdc))

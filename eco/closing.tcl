@@ -118,31 +118,8 @@ if { [llength $inserted] != [llength $inserts] } {
   error "[llength $inserted] hold buffers were inserted for [llength $inserts] macro inputs."
 }
 
-# East port clock buffers on the heaviest leaves
-# The registers behind a BUFx2 with 16 clock pins stood 44.7 ps after the
-# mean arrival of the port registers in run 39, over sign-off's 41.65 ps,
-# while 14 pins gave 41.3 ps.  A BUFx4 there moved them 3.9 ps earlier and
-# left the ready class at +44.9 ps.
-set upsized {}
-foreach inst [$block getInsts] {
-  if { ![string match east_clock_delay_* [$inst getName]] } {
-    continue
-  }
-  set output [[$inst findITerm Y] getNet]
-  set loads [expr { [llength [$output getITerms]] - 1 }]
-  if { $loads < $::env(CLOSING_EAST_LOADS) } {
-    continue
-  }
-  lappend touched [$output getName] [[[$inst findITerm A] getNet] getName]
-  $inst setDoNotTouch 0
-  replace_cell [$inst getName] $::env(CLOSING_EAST_CELL)
-  $inst setDoNotTouch 1
-  lappend upsized $inst
-  utl::info FLW 961 "[$inst getName] with $loads clock pins becomes $::env(CLOSING_EAST_CELL)."
-}
-
-# Only the new and resized buffers move into legal sites
-set moving [concat $inserted $upsized]
+# Only the new buffers move into legal sites
+set moving $inserted
 if { [llength $moving] > 0 } {
   set held {}
   foreach inst [$block getInsts] {
@@ -209,5 +186,5 @@ if { $loose > 0 } {
   error "$loose supply pins of the new fillers are unconnected."
 }
 
-puts "closing: removed $removed hold buffers, inserted [llength $inserted] at macro inputs, resized [llength $upsized] east clock buffers, routed $rerouted nets again, placed $filled fillers"
+puts "closing: removed $removed hold buffers, inserted [llength $inserted] at macro inputs, routed $rerouted nets again, placed $filled fillers"
 write_db $out_dir/route.odb

@@ -120,10 +120,6 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
   -buf_list {$(CTS_BUFFERS)} -root_buf BUFx24_ASAP7_75t_L \
   -sink_clustering_size 24 -sink_clustering_max_diameter 40 -apply_ndr none
 
-# One buffer between a leaf net and the registers that take the east port
-# readies (cts_finish.tcl)
-export EAST_CLOCK_DELAY_CELL  = BUFx2_ASAP7_75t_R
-
 export PRE_CTS_TCL            = $(FLOW_DIR)/cts_prepare.tcl
 export POST_CTS_TCL           = $(FLOW_DIR)/cts_finish.tcl
 export SKIP_CTS_REPAIR_TIMING = 1

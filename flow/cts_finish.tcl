@@ -324,63 +324,6 @@ foreach bterm [$block getBTerms] {
 global_connect
 utl::info FLW 976 "Port buffers: $kept kept, $added added."
 
-# ============================================================================
-# East port registers
-# ============================================================================
-
-# The registers that take tree_ready or chroma_ready (the tree port register
-# and skid, the chroma port register and the chroma accept counters) stood
-# about 48 ps before the mean clock arrival at SS, from which the ready
-# budget counts, while the east outputs that the port registers launch had
-# 91 ps to spare and the ready paths 24 ps of hold at FF (run 29).  A
-# buffer between their leaf nets and their clock pins moves them later by
-# the delay of EAST_CLOCK_DELAY_CELL.
-set east_master [$db findMaster $::env(EAST_CLOCK_DELAY_CELL)]
-if { $east_master == "NULL" } {
-  utl::error FLW 978 "No master $::env(EAST_CLOCK_DELAY_CELL) for the east port registers."
-}
-set east_leaves [dict create]
-foreach cell [get_fanout -from [get_ports {tree_ready chroma_ready}] -endpoints_only -only_cells] {
-  set inst [$block findInst [get_full_name $cell]]
-  if { $inst == "NULL" || ![regexp {^(SDF|DFF)} [[$inst getMaster] getName]] } {
-    continue
-  }
-  set clock_pin [$inst findITerm CLK]
-  set net [$clock_pin getNet]
-  if { $net == "NULL" } {
-    utl::error FLW 979 "Register [$inst getName] has no clock net."
-  }
-  dict lappend east_leaves [$net getName] $clock_pin
-}
-set east_registers 0
-set east_buffers 0
-dict for {name pins} $east_leaves {
-  set sum_x 0
-  set sum_y 0
-  foreach iterm $pins {
-    lassign [$iterm getAvgXY] found x y
-    incr sum_x $x
-    incr sum_y $y
-  }
-  set count [llength $pins]
-  set buffer [odb::dbInst_create $block $east_master "east_clock_delay_$east_buffers"]
-  set delayed [odb::dbNet_create $block "east_clock_delayed_$east_buffers"]
-  $delayed setSigType CLOCK
-  foreach iterm $pins {
-    $iterm disconnect
-    $iterm connect $delayed
-  }
-  [$buffer findITerm A] connect [$block findNet $name]
-  [$buffer findITerm Y] connect $delayed
-  $buffer setLocation [expr { $sum_x / $count }] [expr { $sum_y / $count }]
-  $buffer setPlacementStatus PLACED
-  $buffer setDoNotTouch 1
-  incr east_registers $count
-  incr east_buffers
-}
-global_connect
-detailed_placement
-utl::info FLW 980 "East port registers: $east_registers behind $east_buffers clock delay buffers."
 
 # ============================================================================
 # Constraints after the tree
