@@ -7,9 +7,7 @@ module output_stage #(
 ) (
     input                  control_clk,
     input                  data_clk,
-    input                  port_clk,
     input                  rst,
-    input                  scan_en,
 
     input                  source_valid,
     input      [WIDTH-1:0] source_word,
@@ -21,7 +19,7 @@ module output_stage #(
     output                 port_busy,
 
     output reg             port_valid,
-    output     [WIDTH-1:0] port_data,
+    output reg [WIDTH-1:0] port_data,
     input                  port_ready
 );
 
@@ -73,39 +71,11 @@ module output_stage #(
         end
     end
 
-    // The port register is clocked in groups of 16 bits, each on a gate
-    // that opens on a load, so the port ready reaches a few gate enables in
-    // place of a select on every bit. The gates take the free-running clock,
-    // which reaches them later than the unit's gated clock does, because a
-    // load needs a word and so the unit's gate is open whenever they open.
-    localparam GROUPS = (WIDTH + 15) / 16;
-
-    wire [16*GROUPS-1:0] group_word = {{(16*GROUPS-WIDTH){1'b0}}, load_word};
-    wire [16*GROUPS-1:0] group_data;
-
-    genvar group;
-    generate
-        for (group = 0; group < GROUPS; group = group + 1) begin : g_port
-            wire        group_clk;
-            reg  [15:0] data;
-
-            clock_gate u_port_gate (
-                .clk         (port_clk),
-                .enable      (port_load),
-                .rst         (rst),
-                .test_enable (scan_en),
-                .gclk        (group_clk)
-            );
-
-            always @(posedge group_clk) begin
-                data <= group_word[16*group +: 16];
-            end
-
-            assign group_data[16*group +: 16] = data;
+    always @(posedge data_clk) begin
+        if (port_load) begin
+            port_data <= load_word;
         end
-    endgenerate
-
-    assign port_data = group_data[WIDTH-1:0];
+    end
 
     // A full skid needs a full port register
     always @(posedge control_clk) begin

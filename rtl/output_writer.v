@@ -45,7 +45,7 @@ module output_writer (
     output     [63:0]  tree_data,
     input              tree_ready,
     output reg         chroma_valid,
-    output     [127:0] chroma_data,
+    output reg [127:0] chroma_data,
     input              chroma_ready
 );
 
@@ -469,9 +469,7 @@ module output_writer (
     ) u_tree_stage (
         .control_clk  (control_clk),
         .data_clk     (output_clk),
-        .port_clk     (clk),
         .rst          (rst),
-        .scan_en      (scan_en),
         .source_valid (queue_valid),
         .source_word  (queue_word),
         .source_take  (queue_take),
@@ -490,9 +488,8 @@ module output_writer (
 
     assign chroma_start = walk_ended & chroma_stored & ~chroma_running;
 
-    // The port ready comes late in the cycle. It selects between loads
-    // prepared from registers, and it opens the gates of the data register
-    // in place of a select on every bit.
+    // The port ready comes late in the cycle, so it selects between loads
+    // prepared from registers.
     wire station_match  = station_valid & (station_beat == accept_beat);
     wire load_if_ready  = chroma_running & station_match;
     wire load_if_held   = load_if_ready & ~chroma_full;
@@ -617,38 +614,12 @@ module output_writer (
     end
 
     // The data register follows the station whenever it is free or leaving,
-    // so valid marks a real beat. It is clocked in eight groups of 16 bits,
-    // each on a gate under the output gate.
-    localparam CHROMA_GROUPS = 8;
-
-    wire [127:0] chroma_next = {4'b0, station_data[119:60],
-                                station_beat == 8'd0, station_beat == CHROMA_BEATS - 8'd1, station_ancestor, 1'b0,
-                                station_data[59:0]};
-
-    genvar group;
-    generate
-        for (group = 0; group < CHROMA_GROUPS; group = group + 1) begin : g_chroma
-            wire        group_clk;
-            reg  [15:0] data;
-
-            clock_gate u_data_gate (
-                .clk         (output_clk),
-                .enable      (chroma_free_o),
-                .rst         (rst),
-                .test_enable (scan_en),
-                .gclk        (group_clk)
-            );
-
-            always @(posedge group_clk) begin
-                data <= chroma_next[16*group +: 16];
-            end
-
-            assign chroma_data[16*group +: 16] = data;
-        end
-    endgenerate
-
+    // so the port ready drives a plain enable, and valid marks a real beat.
     always @(posedge output_clk) begin
         if (chroma_free_o) begin
+            chroma_data <= {4'b0, station_data[119:60],
+                            station_beat == 8'd0, station_beat == CHROMA_BEATS - 8'd1, station_ancestor, 1'b0,
+                            station_data[59:0]};
             chroma_last <= (station_beat == CHROMA_BEATS - 8'd1);
         end
     end

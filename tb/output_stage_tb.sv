@@ -45,9 +45,7 @@ module output_stage_tb;
     ) dut (
         .control_clk  (clk),
         .data_clk     (clk),
-        .port_clk     (clk),
         .rst          (rst),
-        .scan_en      (1'b0),
         .source_valid (source_valid),
         .source_word  (source_word),
         .source_take  (source_take),

@@ -6,9 +6,6 @@ STAGE_DIR   ?= $(BUILD)/stage
 STAGE_RTL   := rtl/output_stage.v
 STAGE_BENCH := tb/output_stage_tb.sv
 
-# The port register sits behind the kit's clock gates
-STAGE_GATES := rtl/clock_gate.v -v $(CELL_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v
-
 # Four-state, so an unknown flag or word after reset fails a check
 STAGE_SIM = timeout 300 poppy sim --timescale 1ns/1ps --threads 1 --seed 1 --top output_stage_tb
 
@@ -16,7 +13,7 @@ STAGE_SIM = timeout 300 poppy sim --timescale 1ns/1ps --threads 1 --seed 1 --top
 
 output-stage-bench:
 	rm -rf $(STAGE_DIR)/good && mkdir -p $(STAGE_DIR)/good
-	@$(STAGE_SIM) $(STAGE_RTL) $(STAGE_GATES) $(STAGE_BENCH) > $(STAGE_DIR)/good/run.log 2>&1; status=$$?; \
+	@$(STAGE_SIM) $(STAGE_RTL) $(STAGE_BENCH) > $(STAGE_DIR)/good/run.log 2>&1; status=$$?; \
 	  grep -E '^(phase|ERROR)' $(STAGE_DIR)/good/run.log | head -30; \
 	  last=$$(tail -1 $(STAGE_DIR)/good/run.log); echo "$$last"; \
 	  test $$status -eq 0 && [[ "$$last" == "BENCH PASS"* ]]
@@ -63,7 +60,7 @@ output-stage-bench-bad:
 	  dir=$(STAGE_DIR)/bad/$$fault; mkdir -p $$dir; cp $(STAGE_RTL) $$dir/; \
 	  python3 scripts/text_edit.py $$dir "$${edits[@]}" > $$dir/edit.log 2>&1 \
 	    || { echo "FAIL $$fault: the copy could not be made"; cat $$dir/edit.log; exit 1; }; \
-	  $(STAGE_SIM) $$dir/output_stage.v $(STAGE_GATES) $(STAGE_BENCH) > $$dir/run.log 2>&1; status=$$?; \
+	  $(STAGE_SIM) $$dir/output_stage.v $(STAGE_BENCH) > $$dir/run.log 2>&1; status=$$?; \
 	  last=$$(tail -1 $$dir/run.log); \
 	  if [ $$status -ne 0 ] && [[ "$$last" == "BENCH FAIL"* ]] && grep -q "$$need" $$dir/run.log; then echo "pass $$fault: $$(echo "$$last" | cut -c1-150)"; \
 	  else echo "FAIL $$fault: the bench did not fail (exit $$status): $$last"; failed=1; fi; \
