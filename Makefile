@@ -28,10 +28,13 @@ SIM_MODELS := $(sort $(wildcard sim/*.v))
 # Own bench runs append the clk period of design.json, as sign-off does
 BENCH_PERIOD := $(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])' 2>/dev/null)
 
-# The flow writes the routed layout, and the closing stage of eco/ writes
-# the delivered one into FINAL_DIR.
+# The flow writes the routed layout, the closing stage of eco/ writes the
+# closed one into CLOSED_DIR, and the Vt recovery stage the delivered one
+# into FINAL_DIR.
 FINAL_DIR ?= $(BUILD)/final
-CLOSING_WORK := $(BUILD)/closing
+CLOSED_DIR    := $(BUILD)/closed
+CLOSING_WORK  := $(BUILD)/closing
+RECOVERY_WORK := $(BUILD)/recovery
 
 # The view and picture scripts only read the routed layout
 FLOW_FILES := $(filter-out flow/views.tcl flow/picture.tcl,$(sort $(wildcard flow/*.tcl))) flow/config.mk tools/pnr.mk
@@ -88,6 +91,7 @@ include tools/bench.mk
 include tools/stage.mk
 include tools/compare.mk
 include tools/closing.mk
+include tools/recovery.mk
 include tools/study.mk
 
 # =============================================================================
@@ -631,16 +635,52 @@ closing-report: $(FINAL_DIR)/final.def
 	sort -t $$'\t' -k 2 -g $(CLOSING_WORK)/after/closing_macro_hold.tsv | head -5
 
 # =============================================================================
+# Vt recovery stage
+# =============================================================================
+# Logic cells of the closed layout move up one Vt step at a time (SLVT to
+# LVT to RVT) wherever the setup slack through them at SS stays at the bar,
+# and hold at FF is checked in a session of its own with the swaps applied.
+# The Vt flavours share footprint and pins, so eco/vt_apply.tcl changes
+# masters on the routed database without new routing (tools/recovery.mk).
+
+# The closing stage's target: sign-off's +45 ps bar for a change of metal
+# and 10 ps for the error of the estimate
+RECOVERY_SETUP_BAR := $(CLOSING_SETUP_TARGET)
+
+# Cells on the hold paths under the closing stage's guard keep their
+# masters, and the macro inputs keep the memory hold target
+RECOVERY_HOLD_GUARD     := $(CLOSING_HOLD_GUARD)
+RECOVERY_MACRO_HOLD_BAR := $(CLOSING_MACRO_HOLD_BAR)
+
+# Cells that keep their masters, by master and by instance name
+#   DFF* SDF* DHL* DLL*   registers and latches stay RVT by the plan
+#   ICG*                  clock gates belong to the clock tree
+#   TIE*                  revision straps and ties are changed only in metal
+#   FILLER* TAPCELL* DECAP* fakeram*   no logic to recover
+#   spare_*               spare cells keep the masters their list names
+#   clkbuf* clkload* cts_* *clock*    clock tree and port clock buffers
+#   input[0-9]* output[0-9]* port_buffer_*   port buffers, which the flow
+#                         marks do-not-touch in the database but not in the DEF
+# Cells on a net of the clock tree or marked do-not-touch keep theirs too.
+export RECOVERY_FIXED_MASTERS := DFF* SDF* DHL* DLL* ICG* TIE* FILLER* TAPCELL* DECAP* fakeram*
+export RECOVERY_FIXED_NAMES   := spare_* clkbuf* clkload* cts_* *clock* input[0-9]* output[0-9]* port_buffer_*
+
+# The rounds and their order of names give the same swaps at a fixed count
+RECOVERY_THREADS := 4
+
+$(eval $(call content_stamp,recovery,eco/vt_recovery.tcl eco/vt_hold.tcl eco/vt_apply.tcl eco/vt_rules.tcl tools/recovery.mk constraints/func.sdc))
+
+# =============================================================================
 # Sign-off
 # =============================================================================
-# The own checks judge the delivered layout in FINAL_DIR, which the closing
-# stage writes from the flow's routed layout.
+# The own checks judge the delivered layout in FINAL_DIR, which the Vt
+# recovery stage writes from the closed layout.
 # SIGNOFF_ARGS=--record renews runs/signoff.csv after a change of figures.
 signoff: $(FINAL_DIR)/final.def $(FINAL_DIR)/final.gds closing-report views views-check eq resetx $(RESETX_DIR)/final.pass check-floorplan checks scan-capture-timing bus-plan idle-power \
          pins-check pins-check-bad deep-tree-bad floorplan-ceiling-bad extra-bench extra-bench-faults bench-id-bad \
          output-stage-bench output-stage-bench-bad port-compare port-compare-bad \
          spares-check spares-check-bad spares-reach-bad spares-sweep-bad revision-check revision-check-bad revision-check-restrap \
-         memory-hold memory-hold-bad \
+         memory-hold memory-hold-bad recovery-bad \
          base-layers base-layers-bad
 	signoff run signoff/sarissa.toml $(SIGNOFF_ARGS)
 	python3 scripts/deep_tree_check.py '$(DEEP_TREE_LOG)'
