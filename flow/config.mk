@@ -120,6 +120,11 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
   -buf_list {$(CTS_BUFFERS)} -root_buf BUFx24_ASAP7_75t_L \
   -sink_clustering_size 24 -sink_clustering_max_diameter 40 -apply_ndr none
 
+# The buffer that the clock tree step puts at an east ready port stands in
+# the ready's 333 ps, which the tree port register's enable select needs
+# whole: run 49 read +41.7 ps with a BUFx4 of LVT there (33.8 ps)
+export EAST_READY_BUFFER      = BUFx6f_ASAP7_75t_SL
+
 export PRE_CTS_TCL            = $(FLOW_DIR)/cts_prepare.tcl
 export POST_CTS_TCL           = $(FLOW_DIR)/cts_finish.tcl
 export SKIP_CTS_REPAIR_TIMING = 1

@@ -274,6 +274,10 @@ utl::info FLW 973 "Gave CLOCK_TRUNK to $trunks trunk nets."
 # Every signal port but the clocks meets a buffer, which no later repair may
 # take out.  Setup repair during placement had removed the one of cin_valid.
 set port_buffer [$db findMaster BUFx4_ASAP7_75t_L]
+set ready_buffer [$db findMaster $::env(EAST_READY_BUFFER)]
+if { $ready_buffer == "NULL" } {
+  utl::error FLW 988 "No master $::env(EAST_READY_BUFFER) for the east readies."
+}
 set added 0
 set kept 0
 foreach bterm [$block getBTerms] {
@@ -297,7 +301,11 @@ foreach bterm [$block getBTerms] {
   # parasitics, which then miss the buffer: reg_addr[7] was left without
   # them.
   set suffix [string map {[ _ ] {}} [$bterm getName]]
-  set buffer [odb::dbInst_create $block $port_buffer "port_buffer_$suffix"]
+  set master $port_buffer
+  if { [$bterm getName] in {tree_ready chroma_ready} } {
+    set master $ready_buffer
+  }
+  set buffer [odb::dbInst_create $block $master "port_buffer_$suffix"]
   set port_net [odb::dbNet_create $block "port_net_$suffix"]
   if { [$bterm getIoType] eq "INPUT" } {
     foreach iterm $iterms {
