@@ -8,7 +8,7 @@
 
 # The stage edits the flow's routed database, and the flow's final report
 # and GDS merge finish it as a variant of its own. With nothing to remove
-# or insert the flow's own results are delivered as they are.
+# or insert the flow's own results are taken as the closed layout.
 CLOSING_THREADS ?= 8
 CLOSING_FINISH   = $(CLOSING_WORK)/finish
 CLOSING_RESULTS  = $(CLOSING_FINISH)/results/asap7/sarissa/closing
@@ -25,22 +25,22 @@ CLOSING_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 .PHONY: closing
 
-closing: $(FINAL_DIR)/final.def
+closing: $(CLOSED_DIR)/final.def
 
 # ============================================================================
 # Edit, routing and finish
 # ============================================================================
 
-$(FINAL_DIR)/final.def: $(CLOSING_WORK)/remove.txt $(PNR_WORK)/final.def $(PNR_WORK)/final.gds $(PNR_WORK)/final.v
+$(CLOSED_DIR)/final.def: $(CLOSING_WORK)/remove.txt $(PNR_WORK)/final.def $(PNR_WORK)/final.gds $(PNR_WORK)/final.v
 	@test -n "$(PNR_EXE)" || { echo "laypnr is not on PATH"; exit 1; }
-	rm -rf $(FINAL_DIR) $(CLOSING_FINISH)
-	mkdir -p $(FINAL_DIR)
-	cp $(PNR_WORK)/scan_chains.tsv $(FINAL_DIR)/scan_chains.tsv
+	rm -rf $(CLOSED_DIR) $(CLOSING_FINISH)
+	mkdir -p $(CLOSED_DIR)
+	cp $(PNR_WORK)/scan_chains.tsv $(CLOSED_DIR)/scan_chains.tsv
 	@if [ ! -s $(CLOSING_WORK)/remove.txt ] && [ ! -s $(CLOSING_WORK)/insert.txt ]; then \
-	  echo "closing: no hold buffer to remove or insert, the flow's layout is delivered"; \
-	  cp $(PNR_RESULTS)/6_final.odb $(FINAL_DIR)/final.odb; \
-	  cp $(PNR_RESULTS)/6_final.sdc $(FINAL_DIR)/final.sdc; \
-	  cp $(PNR_WORK)/final.gds $(PNR_WORK)/final.v $(FINAL_DIR)/; \
+	  echo "closing: no hold buffer to remove or insert, the flow's layout is the closed one"; \
+	  cp $(PNR_RESULTS)/6_final.odb $(CLOSED_DIR)/final.odb; \
+	  cp $(PNR_RESULTS)/6_final.sdc $(CLOSED_DIR)/final.sdc; \
+	  cp $(PNR_WORK)/final.gds $(PNR_WORK)/final.v $(CLOSED_DIR)/; \
 	  cp $(PNR_WORK)/final.def $@; \
 	  exit 0; \
 	fi; \
@@ -58,10 +58,10 @@ $(FINAL_DIR)/final.def: $(CLOSING_WORK)/remove.txt $(PNR_WORK)/final.def $(PNR_W
 	cp $(PNR_RESULTS)/1_2_yosys.v $(PNR_RESULTS)/1_2_yosys.sdc $(CLOSING_RESULTS)/; \
 	$(CLOSING_FLOW) do-6_report do-gds > $(CLOSING_WORK)/finish.log 2>&1 \
 	  || { tail -20 $(CLOSING_WORK)/finish.log; exit 1; }; \
-	cp $(CLOSING_RESULTS)/6_final.odb $(FINAL_DIR)/final.odb; \
-	cp $(CLOSING_RESULTS)/6_final.gds $(FINAL_DIR)/final.gds; \
-	cp $(CLOSING_RESULTS)/6_final.v $(FINAL_DIR)/final.v; \
-	cp $(CLOSING_RESULTS)/6_final.sdc $(FINAL_DIR)/final.sdc; \
+	cp $(CLOSING_RESULTS)/6_final.odb $(CLOSED_DIR)/final.odb; \
+	cp $(CLOSING_RESULTS)/6_final.gds $(CLOSED_DIR)/final.gds; \
+	cp $(CLOSING_RESULTS)/6_final.v $(CLOSED_DIR)/final.v; \
+	cp $(CLOSING_RESULTS)/6_final.sdc $(CLOSED_DIR)/final.sdc; \
 	cp $(CLOSING_RESULTS)/6_final.def $@
 
-$(FINAL_DIR)/final.gds $(FINAL_DIR)/final.v $(FINAL_DIR)/final.odb $(FINAL_DIR)/scan_chains.tsv: $(FINAL_DIR)/final.def
+$(CLOSED_DIR)/final.gds $(CLOSED_DIR)/final.v $(CLOSED_DIR)/final.odb $(CLOSED_DIR)/scan_chains.tsv: $(CLOSED_DIR)/final.def
