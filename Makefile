@@ -483,11 +483,11 @@ revision-check-restrap:
 	  status=$$?; tail -2 $(REVISION_DIR)/restrap.log; test $$status -eq 1
 	grep -q '^FAIL bit $(REVISION_RESTRAP) .*spare_strap$(REVISION_RESTRAP)_tiehi .*a tie to 1' $(REVISION_DIR)/restrap.log
 
-# Metal-only changes on release 1.3 must leave every layer up to M1 as it
-# is. The digest is written from the final GDS of release 1.3, and each
+# Metal-only changes on release 1.4 must leave every layer up to M1 as it
+# is. The digest is written from the final GDS of release 1.4, and each
 # later GDS, a clean rebuild of the release among them, is checked against
 # it.
-BASE_LAYERS_DIGEST := flow/base_layers_release_1_3.tsv
+BASE_LAYERS_DIGEST := flow/base_layers_release_1_4.tsv
 BASE_LAYERS_DIR    := $(BUILD)/base-layers
 BASE_LAYERS_GDS    ?= $(FINAL_DIR)/final.gds
 BASE_LAYERS_CELL   ?= u_decision_core.u_node_walker.u_clock_gate.u_icg
