@@ -1508,9 +1508,9 @@ c      Station gates under the unit gates, where the  Full load: about -1.4 mW, 
        data: one gate for each of the three entries   queue loads in 4.3 % of its clocked cycles, a
        of the ingress beat queue (on ``push`` into    slot in 7.8 %). Idle: -0.03 mW, from the header
        the entry), one for each of the two job slots  registers, which run 41 clocks in every cycle.
-       of each lane (on the slot's load) and one for  Cell area about -210 um2, since each gate takes
-       the header registers of the ingress (on        the place of an enable mux on every bit.
-       ``take_header``).
+       of each of the two lanes (on the slot's        Cell area -247.8 um2 by synthesis (about -210
+       load) and one for the header registers of the  um2 by the activity estimate), since each gate
+       ingress (on ``take_header``), eight in all.    takes the place of an enable mux on every bit.
 d      East readies at their cause: the 128-bit       Run 41's worst ready path spends 179 ps from
        chroma port register and the 64-bit tree port  the port to the last gate, through a buffer
        register are clocked in groups of 16 bits by   tree to about 145 loads, and 57 ps in two hold
@@ -1530,8 +1530,12 @@ through the slew of a side input, and hold at FF stayed +6.9 ps in both
 modes. The stage's own hold check failed, because an RVT input loads its
 net less than an SLVT one, so the driver of a hold path gets faster: 42
 scan inputs already under the 15 ps guard lost up to 1.64 ps. The stage
-therefore keeps every cell on the nets of the hold paths under the guard
-at FF, and of the worst setup path to each endpoint under the bar.
+therefore keeps the master of every cell on a net in the fan-in of an FF
+hold endpoint within 5 ps of the guard, or of a macro input under 40 ps,
+back to its registers, and of every cell on the worst setup path to an
+endpoint under the bar. Its rounds try cells at 300, 200, 140, 100, 70
+and 40 ps above the bar, because the rounds under 70 ps of the trial
+undid nearly all that they tried.
 
 Synthesis keeps reading all three Vts and the flow's repair keeps using
 them, with a setup margin of 35 ps, because the recovery stage takes
@@ -1616,7 +1620,39 @@ lattice pitch, 104 groups and 191.2 um2, which gives 24.00 um on run
 lattice itself. The ten groups in the macro pin channels stay, for the
 reason of section 10.4. No metal change is made on release 1.4.
 
-11.7  Runs that close the plan
+11.7  Review of the plan
+=======================
+
+The plan was read once for faults at limits, mode changes and budgets
+by a reviewer given only the requirements and this section. The
+findings are rows F1 to F8 of the Sarissa-PDE Design Review, and the
+plan was corrected as follows before the release was built.
+
+* Every macro input under 40 ps of hold at FF is in the fan-in list of
+  change a, and the stage's hold check fails below 25 ps or on any loss
+  there (row F1). Its setup freeze covers the drivers and loads on the
+  worst path of each endpoint under the bar (row F2), and sign-off's
+  electrical check judges the slews after the swaps (row F8).
+* The idle target has no margin by the estimates: 1.590 mW less 0.35 mW
+  of leakage, 0.29 mW of west port registers net of the 17 gates' own
+  clock power (about 0.02 mW) and 0.03 mW of header registers leaves
+  about 0.92 mW, and trial a had fewer cells kept than the stage now
+  keeps. The idle figure is therefore read on the release layout, by
+  change, before the target is judged (row F3).
+* Change d rests on the ready paths needing no hold buffers once the
+  east clock delay is off. That is checked on the routed layout at FF
+  (row F4).
+* The block has two lanes, so change c builds eight station gates (row
+  F5). The 17 west gates leave the tree above them running in cycles of
+  back-pressure, which the full-load figure counts (row F6). Release 1.3
+  is commit 82d7d0e, whose design inputs are those of 74df3be, run 41's
+  commit (row F7).
+* The minimum input and output delays of the ports stay 0 (section 7.4),
+  the new gates are RVT kit gates that the recovery stage does not
+  touch, and every reset reaches them through the synchronous OR of the
+  wrapper.
+
+11.8  Runs that close the plan
 ==============================
 
 Each part of the plan is shown closed by the runs below.
