@@ -1621,7 +1621,7 @@ lattice itself. The ten groups in the macro pin channels stay, for the
 reason of section 10.4. No metal change is made on release 1.4.
 
 11.7  Review of the plan
-=======================
+========================
 
 The plan was read once for faults at limits, mode changes and budgets
 by a reviewer given only the requirements and this section. The
