@@ -312,6 +312,8 @@ def main():
     parser.add_argument("--database", required=True, help="routed DEF that the netlist and parasitics came from")
     parser.add_argument("--run-name", help="name of the run, for the titles of the tables")
     parser.add_argument("--slvt-limit-pct", type=float, default=28.0)
+    parser.add_argument("--idle-max-mw", type=float, default=0.90, help="idle target of release 1.4")
+    parser.add_argument("--full-max-mw", type=float, default=12.8, help="full-load target of release 1.4")
     parser.add_argument("--tolerance-pct", type=float, default=1.0,
                         help="largest gap between the sum of the instances and the report's total")
     args = parser.parse_args()
@@ -409,7 +411,13 @@ def main():
     slvt = 100.0 * by_vt["SL"] / logic
     ratio = summary["ratio_pct"]
     limit = summary["limit_pct"]
+    idle_mw = 1e3 * table[("idle", "SS")]["cells"]
+    full_mw = 1e3 * table[("workload", "SS")]["cells"]
     rows = [
+        ["Standard cells with clock, idle, SS", "at most %g mW" % args.idle_max_mw, "%.3f mW" % idle_mw,
+         "met" if idle_mw <= args.idle_max_mw else "missed"],
+        ["Standard cells with clock, full load, SS", "at most %g mW" % args.full_max_mw, "%.3f mW" % full_mw,
+         "met" if full_mw <= args.full_max_mw else "missed"],
         ["Idle over full-load standard-cell power, SS", "at most %g %%" % limit, percent(ratio["SS"]),
          "met" if ratio["SS"] <= limit else "missed"],
         ["Idle over full-load standard-cell power, TT", "none", percent(ratio["TT"]), "-"],
