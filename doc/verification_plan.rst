@@ -654,27 +654,27 @@ S1    the port register never loads                  wait-one   5       no load 
 ====  =============================================  =========  ======  ===============================
 
 
-1.9  Port comparison with release 1.2.1
-=======================================
+1.9  Port comparison with release 1.3
+=====================================
 
-The output stage must leave the ports as they were. The port register
-still loads in the cycle in which the ready allows it, so the ports show
-the same transfers in the same cycles as in release 1.2.1 (Sarissa-PDE
-Specification, section 10.2). The testbench checks the data and order of
+The clock gates and the late ready select of release 1.4 must leave the
+ports as they were, so the ports show the same transfers in the same
+cycles as in release 1.3 (Sarissa-PDE Specification, section 11.3).
+Release 1.3 was itself compared in this way with release 1.2.1. The testbench checks the data and order of
 the output but not the cycle of each transfer, so ``make port-compare``
 runs both versions of the RTL through the twelve runs and compares their
 ports cycle by cycle.
 
-The RTL of release 1.2.1 is taken from git at its release commit,
-0e26562. The files that the ``design.json`` of that commit lists are read
+The RTL of release 1.3 is taken from git at its release commit,
+82d7d0e. The files that the ``design.json`` of that commit lists are read
 with ``git show`` into a folder of the build. Both versions are built
 two-state with the present testbench and memory models, and with
 ``scripts/port_trace.sv`` bound into ``sarissa``, so neither the
 testbench nor the RTL is changed. The simulator also looks for missing
-modules in the working tree's ``rtl/``, so the build of release 1.2.1
+modules in the working tree's ``rtl/``, so the build of release 1.3
 fails when it has read a file from there. Both versions make the twelve
 runs of ``design.json``, with ``+period_ns=0.833``, seed 1 and a limit of
-300 s a run, and the runs of release 1.2.1 expect the ID 0x5350_2102.
+300 s a run, and the runs of release 1.3 expect the ID 0x5350_3002.
 Those runs are made again only when the base commit, its ID, the
 testbench, the trace, the memory models, ``design.json`` or the make
 rules change.
@@ -700,15 +700,15 @@ passes when both bench runs end with BENCH PASS, both traces are whole
 and hold a transfer, each stream holds the same entries (edge and data)
 in the same order and number on both versions, and both runs end at the
 same edges. Two differences are allowed. A read of ID (address 0x0000,
-bits [1:0] ignored) must return 0x5350_2102 on release 1.2.1 and
-0x5350_3002 on release 1.3. The read data during a write is not compared,
+bits [1:0] ignored) must return 0x5350_3002 on release 1.3 and
+0x5350_4002 on release 1.4. The read data during a write is not compared,
 and the script prints it as a note. The script ends with status 1 when a
 run differs, and with status 2 when it cannot run, for example when the
 two lists of runs differ in more than their release data.
 
-In the CI run of commit 3fc32c1 the twelve runs took 6.2 s on release
-1.2.1 and 6.5 s on release 1.3, and all twelve passed. The transfers
-compared are given below.
+On commit 5a0679a all twelve runs passed, on release 1.3 and on
+release 1.4. The transfers compared are given below, the same as in the
+comparison of release 1.3 with 1.2.1.
 
 =================  ===================
 Stream             Compared
@@ -723,7 +723,7 @@ reset changes      88
 The regs run printed two notes, for the writes to 0x0000 at reg_clk edges
 371 and 5,792, whose read data was the ID of each release.
 
-``make port-compare-bad`` builds two copies of the RTL of release 1.3,
+``make port-compare-bad`` builds two copies of the present RTL,
 each with a fault in the output stage that acts once a run, at its first
 chance. It passes only when the comparison ends each copy with status 1
 and a tree transfer that differs. In the bubble copy, the first time a
@@ -731,7 +731,7 @@ queued word would follow a leaving word back to back, its load and the
 queue read wait one cycle. The skid is empty then, so the copy still
 keeps the handshake of the port. In the repeat copy, the first word
 loaded into an empty port register stays in the queue and is sent twice.
-The results of the CI run of commit 3fc32c1 are given below.
+The results on commit 5a0679a are given below.
 
 ======  ===========  ==============  ===============================================
 Copy    Runs failed  Testbench runs  First difference, in the workload run
@@ -740,7 +740,7 @@ Copy    Runs failed  Testbench runs  First difference, in the workload run
 bubble  10 of 12     0 of 12         tree word 3 at clk edge 12,948 instead of
                                      12,947
 repeat  11 of 12     11 of 12        tree word 1 again at clk edge 12,942, where
-                                     release 1.2.1 sent word 2 at 12,946
+                                     release 1.3 sent word 2 at 12,946
 ======  ===========  ==============  ===============================================
 
 The testbench passed all twelve runs of the bubble copy, so a bubble at
@@ -922,10 +922,10 @@ has been seen to fail on the bad input given in the table.
 |                         | a model of the port register: no bubble, no   | never loads (S1), which must end   |
 |                         | word sent twice or lost, and words in order.  | at the watchdog.                   |
 +-------------------------+-----------------------------------------------+------------------------------------+
-| Port comparison with    | Section 1.9: each transfer at the west, tree, | Two copies of release 1.3, one     |
-| release 1.2.1           | chroma and register ports in the twelve runs, | with a one-cycle bubble and one    |
+| Port comparison with    | Section 1.9: each transfer at the west, tree, | Two copies of the present RTL, one |
+| release 1.3             | chroma and register ports in the twelve runs, | with a one-cycle bubble and one    |
 |                         | by edge and data, between the RTL of release  | with a word sent twice at the tree |
-|                         | 1.2.1 (commit 0e26562) and the present RTL.   | port, each of which must fail on a |
+|                         | 1.3 (commit 82d7d0e) and the present RTL.     | port, each of which must fail on a |
 |                         | Only the read data of ID and that during a    | tree transfer.                     |
 |                         | write may differ.                             |                                    |
 +-------------------------+-----------------------------------------------+------------------------------------+
