@@ -40,7 +40,9 @@ each dumped over the window that the run itself prints. Full load is the
 steady part of the workload run, in which six units of mixed trees are
 sent back to back with both outputs always ready. Idle is the idle run,
 in which both clocks run for 20,000 cycles after reset and the default
-registers, with no input. The clock runs at 1.0 GHz in both. The netlist
+registers, with no input. Both runs carry ``+period_ns=0.833``, the
+1.2 GHz clock, which the testbench runs at 834 ps because it rounds the
+half period to 1 ps (Sarissa-PDE Verification Plan, section 6). The netlist
 is simulated without cell delays, so glitch power is not counted. The
 windows of the run are given below.
 
