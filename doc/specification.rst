@@ -705,15 +705,22 @@ Total      32      9,350        at most 297
 ================================
 
 Each unit closes its clock at the root of its own subtree whenever it has
-no work. The gates that were built are listed below, each a kit clock
-gate behind the ``clock_gate`` wrapper. The register block and the
-crossing gate each group of registers on its own load enable.
+no work, and station gates nested below the unit gates close register
+groups that the workload clocks without new data (section 11.3). The
+gates that were built are listed below, each a kit clock gate behind the
+``clock_gate`` wrapper. The register block and the crossing gate each
+group of registers on its own load enable.
 
 =====================  ==========  ==================================================
 Module                 Gates       Instances
 =====================  ==========  ==================================================
-``record_ingress``     2           ``u_port_gate``, ``u_datapath_gate``
-``cost_lane``          1 a lane    ``u_clock_gate``
+``record_ingress``     22          ``u_datapath_gate``; west port: 16 ``g_port[g]``
+                                   ``.u_port_gate`` and ``u_stamp_gate`` on
+                                   ``cin_valid & cin_ready``; stations: three
+                                   ``g_entry[e].u_entry_gate`` on a push into
+                                   entry e, ``u_header_gate`` on ``take_header``
+``cost_lane``          3 a lane    ``u_clock_gate``; stations: ``u_slot0_gate``,
+                                   ``u_slot1_gate`` on the slot's job load
 ``node_walker``        1           ``u_clock_gate``
 ``legality_unit``      1           ``u_clock_gate``
 ``cost_banks``         1           ``u_clock_gate``
@@ -721,23 +728,23 @@ Module                 Gates       Instances
 ``output_writer``      2           ``u_control_gate``, ``u_output_gate``
 ``reg_block``          56          ``u_pic_size_gate``, ``u_split_gate``, 54 ``u_rate_gate``
 ``config_sync``        5           received, active, counter, snapshot, status copy
-Total                  69 + lanes  71 at two lanes
+Total                  89 + 3      95 at two lanes
+                       a lane
 =====================  ==========  ==================================================
 
-The plan also nested station gates below the unit gates, for the pipeline
-stations of the long buses. They were not built, because the idle target
-is met without them. The idle target of section 9 limits standard-cell
-power with the clock running and no input to 15% of full load at SS. On
-the routed layout of release 1.2.1 (run 18, commit 37ff818), with its
-parasitics and the leakage of the spare cells, idle power is 5.87% of
-full load at SS and 3.61% at TT (release 1.2, run 14: 5.83% and 3.57%,
-release 1.1, run 12: 6.42% and 4.07%). The split of both figures is given
-in the Sarissa-PDE Power Datasheet.
+Release 1.3 gated the west port registers on the registered
+``cin_ready``, so the idle run clocked them in every cycle, and had no
+station gates (section 10.2, change 3). The idle target of section 9
+limits standard-cell power with the clock running and no input to 15% of
+full load at SS. The figures of release 1.4 and of earlier releases are
+given in section 11 and in the Sarissa-PDE Power Datasheet.
 
 Leakage at SS, 100 C is six to fourteen times that at TT, so the leakage
 budget is part of the idle target. Synthesis and repair choose the Vt of
-each logic cell, the registers are RVT and the clock buffers LVT, and SLVT
-is held to 28% of cells at most (2.37% in runs 14 and 18, 2.81% in run 12).
+each logic cell, the registers are RVT and the clock buffers LVT, and the
+Vt recovery stage moves logic cells to a higher Vt after routing wherever
+the setup slack allows (section 11.3). SLVT is held to 28% of cells at
+most.
 
 
 --------------------------------------------------------------------------
