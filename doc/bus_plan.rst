@@ -245,8 +245,8 @@ and each stage lists one or more instance names.
    "Level rates", "144", "walker rate table", "lane accumulators", 0, "M2-M7", "u_decision_core.u_node_walker.level_rates > u_decision_core.g_lane[*].u_cost_lane.acc0 u_decision_core.g_lane[*].u_cost_lane.acc1"
    "Job descriptors", "210 a lane", "walker", "lane job slots", 0, "M2-M7", "u_decision_core.u_node_walker.held_* > u_decision_core.g_lane[*].u_cost_lane.*"
    "Descriptor look-up", "11", "walker fetch address", "descriptor ROM register", 0, "M2-M7", "u_decision_core.u_node_walker.fetch_addr u_decision_core.u_node_walker.look_addr > u_decision_core.u_node_walker.u_node_table.desc"
-   "West input", "256", "``cin_data`` pins", "ingress port register", 0, "M2-M7", "port:cin_data > u_record_ingress.port_data"
-   "Beat queue", "256", "ingress port register", "beat queue, staging FIFO", 0, "M2-M7", "u_record_ingress.port_data > u_record_ingress.queue_data u_record_ingress.queue_kinds u_record_ingress.queue_pending u_record_ingress.u_staging_fifo.g_slot[*].u_sram.u_macro"
+   "West input", "256", "``cin_data`` pins", "ingress port register", 0, "M2-M7", "port:cin_data > u_record_ingress.g_port[*].data"
+   "Beat queue", "256", "ingress port register", "beat queue, staging FIFO", 0, "M2-M7", "u_record_ingress.g_port[*].data > u_record_ingress.queue_data u_record_ingress.queue_kinds u_record_ingress.queue_pending u_record_ingress.u_staging_fifo.g_slot[*].u_sram.u_macro"
    "Tree output", "64", "writer", "``tree_data`` pins", 0, "M2-M7", "u_output_writer.u_tree_stage.port_data > port:tree_data"
    "Chroma output", "128", "writer", "``chroma_data`` pins", 0, "M2-M7", "u_output_writer.chroma_data > port:chroma_data"
    "Chroma read address", "8", "writer", "chroma macros", 0, "M2-M7", "u_output_writer.chroma_read_beat > u_chroma_rollback.g_macro[*].u_sram.u_macro"
