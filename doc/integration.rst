@@ -18,6 +18,22 @@ the ports are defined in the Sarissa-PDE Specification and the
 Sarissa-PDE Interface. These notes give what the chip needs to place,
 feed, clock, test and time the block.
 
+Release 1.4 is the 1.2 GHz grade of release 1.3 with its standard-cell
+power recovered (Sarissa-PDE Specification, section 11). Its function,
+outline, macros, pins, clk period of 833 ps and LEF abstract are those
+of release 1.3, and the abstract is still the file of release 1.0. It is
+built as a new base, base revision 4 at metal revision 0, so the ID
+register reads 0x5350_4002. Every mask is new, because the Vt recovery
+changes the implant layers of thousands of cells and the clock gates
+move cells on every layer, so the chip must take all masks from release
+1.4, with its netlist, Liberty models at 1.2 GHz, SPEF, written SDC,
+scan chain map and spare list together. The protocol at the pins is
+unchanged, and the ports show the same transfers in the same cycles as
+release 1.3 in all 12 bench runs, ID reads apart (Sarissa-PDE
+Verification Plan, section 1.9). The figures below that name release
+1.3 or an earlier run describe release 1.3 and are kept for comparison
+where release 1.4 gives no figure of its own.
+
 Release 1.3 is the 1.2 GHz grade of the block (Sarissa-PDE
 Specification, section 10). Its function, outline, macros, pins and LEF
 abstract are those of release 1.2.1, and the abstract is still the file
@@ -552,14 +568,13 @@ reaching the D pin of its read data register. A metal-only change of
 release 1.3 moves the bits that it needs, so that software can tell it
 apart.
 
-The 44 base layers of release 1.3, every layer up to and including M1
+The 44 base layers of release 1.4, every layer up to and including M1
 with the marker layers that the GDS carries, are recorded as a digest of
 each layer merged, as its mask prints it, in
-``flow/base_layers_release_1_3.tsv``. A clean build of the release and
-every metal-only change of it must reproduce the digest. The digest was
-written from the layout of commit 4752b3e, which is also the layout of
-run 39, because commit 67afb37 changes only the digest. The GDS of run
-39 matched it on all 44 layers (7,056,318 merged shapes).
+``flow/base_layers_release_1_4.tsv`` (7,021,574 merged shapes). A clean
+build of the release and every metal-only change of it must reproduce
+the digest. It was written from the layout of run 50, and the digest of
+release 1.3 stays in that release's commit.
 
 8.1  Building the releases
 ==========================

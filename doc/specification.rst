@@ -1317,7 +1317,7 @@ of run 22). A NAND2 and an INV with the reroute and the wire to a group
 Release 1.3 is a new base: base revision 3 and metal revision 0, so the
 ID register reads 0x5350_3002 (Sarissa-PDE Interface, section 5.1). The
 revision straps stand at metal revision 0, and the digest of the base
-layers, ``flow/base_layers_release_1_3.tsv`` (44 layers, 7,047,610
+layers, ``flow/base_layers_release_1_3.tsv`` in commit 82d7d0e (44 layers, 7,047,610
 merged shapes), was written from the layout of commit 3fc32c1's flow and
 closing stage and is reproduced by every clean build.
 

@@ -62,6 +62,13 @@ synthesis tool's own layout estimate, not from a timer on a layout.
    40     rebuild-1.2.1e      0e26562    full sign-off    +92.6          0           +5.7    0           0      59,499 placed cells
    41     signoff-1.3e        74df3be    full sign-off    +44.9          0           +6.9    0           0      60,806 placed cells
    42     release-1.3         82d7d0e    full sign-off    +44.9          0           +6.9    0           0      60,806 placed cells
+   43     rebuild-1.3a        82d7d0e    full sign-off    +44.9          0           +6.9    0           0      lock not applied
+   44     trial-westgates     74df3be    clock tree       +60.1 (est.)   n/a         n/a     n/a         n/a    16 leaf gates, run 41's placement
+   45     trial-vt            74df3be    sign-off part    +44.8          0           +6.9    0           n/r    SLVT 1.52 %, run 41's layout
+   46     flow-1.4a           n/c        sign-off part    +31.5          0           +5.9    0           0      east port data gates
+   47     flow-1.4b           119dc21    sign-off part    -1.0           -0.0014     n/r     0           0      50.1 % starting
+   48     rebuild-1.3b        82d7d0e    full sign-off    +44.9          0           +6.9    0           0      60,806 placed cells
+   49     flow-1.4c           5a0679a    sign-off part    +41.7          0           +6.9    0           0      closed layout, no Vt stage
    =====  ==================  =========  ===============  =============  ==========  ======  ==========  =====  =========================
 
 2. Notes on each run
