@@ -100,8 +100,8 @@ below. The ingress assertion checks the bound of 5 cycles.
 =====  ===========================================  ===============
 Cycle  Register at the end of the cycle             Drives
 =====  ===========================================  ===============
-0      ``port_data``, the port register             beat queue
-1      ``queue_data``, the beat queue               record bus
+0      ``g_port[*].data``, the port register        beat queue
+1      ``g_entry[*].data``, the beat queue          record bus
 2      ``station_data``, the station                record bus
 3      bank write
 =====  ===========================================  ===============
@@ -234,8 +234,8 @@ and each stage lists one or more instance names.
    :header: "Bus", "Width", "From", "To", "Stations", "Layers", "Stages"
    :widths: 12, 6, 12, 12, 5, 6, 47
 
-   "Record bus", "4 x 60", "ingress beat queue", "cost banks", 1, "M2-M7", "u_record_ingress.queue_data u_record_ingress.queue_kinds u_record_ingress.queue_pending u_record_ingress.head_kinds > u_record_ingress.station_data u_record_ingress.station_chroma_index > u_decision_core.u_cost_banks.g_bank[*].u_sram.u_macro"
-   "Chroma records", "4 x 60", "ingress beat queue", "chroma macros", 2, "M2-M7", "u_record_ingress.queue_data u_record_ingress.queue_kinds u_record_ingress.queue_pending u_record_ingress.head_kinds > u_record_ingress.station_data u_record_ingress.station_chroma_index > u_chroma_rollback.station_data > u_chroma_rollback.g_macro[*].u_sram.u_macro"
+   "Record bus", "4 x 60", "ingress beat queue", "cost banks", 1, "M2-M7", "u_record_ingress.g_entry[*].data u_record_ingress.g_entry[*].kinds u_record_ingress.queue_pending u_record_ingress.head_kinds > u_record_ingress.station_data u_record_ingress.station_chroma_index > u_decision_core.u_cost_banks.g_bank[*].u_sram.u_macro"
+   "Chroma records", "4 x 60", "ingress beat queue", "chroma macros", 2, "M2-M7", "u_record_ingress.g_entry[*].data u_record_ingress.g_entry[*].kinds u_record_ingress.queue_pending u_record_ingress.head_kinds > u_record_ingress.station_data u_record_ingress.station_chroma_index > u_chroma_rollback.station_data > u_chroma_rollback.g_macro[*].u_sram.u_macro"
    "Lane read address", "11 a lane", "lane job slots", "cost banks", 1, "M2-M7", "u_decision_core.g_lane[*].u_cost_lane.addr0 u_decision_core.g_lane[*].u_cost_lane.addr1 > u_decision_core.g_lane[*].u_cost_lane.rd_addr > u_decision_core.u_cost_banks.g_bank[*].u_sram.u_macro"
    "Lane read data", "26 a lane", "bank read registers", "lane read-data registers", 1, "M2-M7", "u_decision_core.u_cost_banks.bank_data > u_decision_core.u_cost_banks.rd_data > u_decision_core.g_lane[*].u_cost_lane.read_cost0 u_decision_core.g_lane[*].u_cost_lane.read_cost1"
    "Lane write", "43 a lane", "lane decided word", "cost banks", 1, "M2-M7", "u_decision_core.g_lane[*].u_cost_lane.decided_addr u_decision_core.g_lane[*].u_cost_lane.decided_word > u_decision_core.g_lane[*].u_cost_lane.wr_addr u_decision_core.g_lane[*].u_cost_lane.wr_data > u_decision_core.u_cost_banks.g_bank[*].u_sram.u_macro"
@@ -246,7 +246,7 @@ and each stage lists one or more instance names.
    "Job descriptors", "210 a lane", "walker", "lane job slots", 0, "M2-M7", "u_decision_core.u_node_walker.held_* > u_decision_core.g_lane[*].u_cost_lane.*"
    "Descriptor look-up", "11", "walker fetch address", "descriptor ROM register", 0, "M2-M7", "u_decision_core.u_node_walker.fetch_addr u_decision_core.u_node_walker.look_addr > u_decision_core.u_node_walker.u_node_table.desc"
    "West input", "256", "``cin_data`` pins", "ingress port register", 0, "M2-M7", "port:cin_data > u_record_ingress.g_port[*].data"
-   "Beat queue", "256", "ingress port register", "beat queue, staging FIFO", 0, "M2-M7", "u_record_ingress.g_port[*].data > u_record_ingress.queue_data u_record_ingress.queue_kinds u_record_ingress.queue_pending u_record_ingress.u_staging_fifo.g_slot[*].u_sram.u_macro"
+   "Beat queue", "256", "ingress port register", "beat queue, staging FIFO", 0, "M2-M7", "u_record_ingress.g_port[*].data > u_record_ingress.g_entry[*].data u_record_ingress.g_entry[*].kinds u_record_ingress.queue_pending u_record_ingress.u_staging_fifo.g_slot[*].u_sram.u_macro"
    "Tree output", "64", "writer", "``tree_data`` pins", 0, "M2-M7", "u_output_writer.u_tree_stage.port_data > port:tree_data"
    "Chroma output", "128", "writer", "``chroma_data`` pins", 0, "M2-M7", "u_output_writer.chroma_data > port:chroma_data"
    "Chroma read address", "8", "writer", "chroma macros", 0, "M2-M7", "u_output_writer.chroma_read_beat > u_chroma_rollback.g_macro[*].u_sram.u_macro"

@@ -123,10 +123,10 @@ module record_ingress #(
     reg  [1:0]   queue_count;
     reg  [1:0]   queue_head;
     reg  [1:0]   queue_tail;
-    reg  [255:0] queue_data    [0:QUEUE_DEPTH-1];
+    wire [255:0] queue_data    [0:QUEUE_DEPTH-1];
     reg  [3:0]   queue_pending [0:QUEUE_DEPTH-1];
-    reg  [25:0]  queue_kinds   [0:QUEUE_DEPTH-1];
-    reg  [7:0]   queue_stamp   [0:QUEUE_DEPTH-1];
+    wire [25:0]  queue_kinds   [0:QUEUE_DEPTH-1];
+    wire [7:0]   queue_stamp   [0:QUEUE_DEPTH-1];
     reg  [3:0]   head_pending;
     reg  [3:0]   head_first;
     reg  [4:0]   head_class;
@@ -510,7 +510,10 @@ module record_ingress #(
     genvar entry;
     generate
         for (entry = 0; entry < QUEUE_DEPTH; entry = entry + 1) begin : g_entry
-            wire entry_clk;
+            wire         entry_clk;
+            reg  [255:0] data;
+            reg  [25:0]  kinds;
+            reg  [7:0]   stamp;
 
             clock_gate u_entry_gate (
                 .clk         (datapath_clk),
@@ -521,10 +524,14 @@ module record_ingress #(
             );
 
             always @(posedge entry_clk) begin
-                queue_data[entry]  <= push_data;
-                queue_kinds[entry] <= push_kinds;
-                queue_stamp[entry] <= push_stamp;
+                data  <= push_data;
+                kinds <= push_kinds;
+                stamp <= push_stamp;
             end
+
+            assign queue_data[entry]  = data;
+            assign queue_kinds[entry] = kinds;
+            assign queue_stamp[entry] = stamp;
         end
     endgenerate
 
