@@ -92,6 +92,7 @@ include tools/stage.mk
 include tools/compare.mk
 include tools/closing.mk
 include tools/recovery.mk
+include tools/gates.mk
 include tools/study.mk
 
 # =============================================================================
@@ -680,7 +681,7 @@ signoff: $(FINAL_DIR)/final.def $(FINAL_DIR)/final.gds closing-report views view
          pins-check pins-check-bad deep-tree-bad floorplan-ceiling-bad extra-bench extra-bench-faults bench-id-bad \
          output-stage-bench output-stage-bench-bad port-compare port-compare-bad \
          spares-check spares-check-bad spares-reach-bad spares-sweep-bad revision-check revision-check-bad revision-check-restrap \
-         memory-hold memory-hold-bad recovery-bad \
+         memory-hold memory-hold-bad recovery-bad gate-bench gate-bench-bad \
          base-layers base-layers-bad
 	signoff run signoff/sarissa.toml $(SIGNOFF_ARGS)
 	python3 scripts/deep_tree_check.py '$(DEEP_TREE_LOG)'
