@@ -30,7 +30,13 @@ reading of release 1.2 as a base that a chip team would take late fixes
 on, rows W1 and W2 from a reading of release 1.2.1 as a late fix
 that a chip team would take on a mask set already made, and rows X1 to
 X7 from a reading of the study of the 1.2 GHz grade and the plan of
-release 1.3 for faults at limits, mode changes and budgets.
+release 1.3 for faults at limits, mode changes and budgets. Rows Y1 to
+Y4 come from a reading of release 1.3 as a speed grade that a chip team
+would take, rows Z1 to Z4 from a reading of the plan of power recovery
+of release 1.4 for faults at limits, mode changes and budgets, and rows
+F1 to F8 from a reading of that plan, as written in the Sarissa-PDE
+Specification, section 11, by a reviewer given only the requirements
+and that section.
 
 
 --------------------------------------------------------------------------
@@ -471,12 +477,14 @@ section 1.2, and check names those of its section 3.
 |     |                                                |          | the 264 port registers clocked while         |                                |
 |     |                                                |          | cin_ready is high.                           |                                |
 +-----+------------------------------------------------+----------+----------------------------------------------+--------------------------------+
-| X4  | Section 10.3 of the plan halved the room kept  | medium   | Fixed in the specification, section 10.3:    | whole sign-off of runs 39 and  |
-|     | for a metal change to +25 ps, which carries    |          | setup at least +45 ps at SS in func. Run 41  | 41                             |
-|     | one spare gate (16 to 18.5 ps at SS); a two-   |          | gives +44.9 ps, 0.1 ps short in the east     |                                |
-|     | gate fix with its reroute and the wire to a    |          | readies after three attempts (README, still  |                                |
-|     | group 25 um away needs about 45 ps.            |          | open); every other class is at +79.6 ps or   |                                |
-|     |                                                |          | more. None of the standby changes was taken. |                                |
+| X4  | Section 10.3 of the plan halved the room kept  | medium   | Bar set in the specification, section 10.3:  | whole sign-off of runs 39, 41  |
+|     | for a metal change to +25 ps, which carries    |          | setup at least +45 ps at SS in func. Open in | and 51                         |
+|     | one spare gate (16 to 18.5 ps at SS); a two-   |          | release 1.3: run 41 gave +44.9 ps, 0.1 ps    |                                |
+|     | gate fix with its reroute and the wire to a    |          | short in the east readies after three        |                                |
+|     | group 25 um away needs about 45 ps.            |          | attempts on the east clock buffer. Met in    |                                |
+|     |                                                |          | release 1.4 at the cause (row Y1): run 51    |                                |
+|     |                                                |          | gives +50.2 ps in the readies, the worst     |                                |
+|     |                                                |          | class.                                       |                                |
 +-----+------------------------------------------------+----------+----------------------------------------------+--------------------------------+
 | X5  | The repair margin rested on one calibration    | medium   | Fixed: run 32 was routed in detail at 833 ps | run 32 (sign-off timing        |
 |     | point from release 1.2 at 1,000 ps (the        |          | and timed by sign-off's timing group: +30.2  | group), run 41                 |
@@ -498,6 +506,109 @@ section 1.2, and check names those of its section 3.
 |     | lock check on the bench file, since their      |          | commit 0e26562, and the README says how each | 0e26562, run 40                |
 |     | bench holds the ID in its source; the plan     |          | earlier release is built and that its lock   |                                |
 |     | named dd036dd as the way to build 1.2.1.       |          | check fails.                                 |                                |
++-----+------------------------------------------------+----------+----------------------------------------------+--------------------------------+
+| Y1  | The open setup row of release 1.3 (east        | medium   | Release 1.4 works at the cause. Gates on the | sign-off timing of the readies |
+|     | readies +44.9 ps against +45 ps) rests on      |          | east port data registers (run 47) put the    | class, runs 49 and 51; port    |
+|     | three attempts that are one idea, the size of  |          | ready into a gate enable whose clock pin     | comparison with release 1.3,   |
+|     | the east clock buffer. The cause is untouched: |          | stood 146 ps before the mean arrival, and    | 12 runs                        |
+|     | chroma_ready reaches about 145 register inputs |          | were dropped. The chroma counters and        |                                |
+|     | through the load condition.                    |          | controls take the ready as the last select   |                                |
+|     |                                                |          | of loads made from registers, the east clock |                                |
+|     |                                                |          | delay is off so the ready paths need no hold |                                |
+|     |                                                |          | buffers, and the ready ports take an SLVT    |                                |
+|     |                                                |          | buffer. Run 51: the readies class at +50.2   |                                |
+|     |                                                |          | ps at SS, the worst class of the block, and  |                                |
+|     |                                                |          | row X4's +45 ps bar is met.                  |                                |
++-----+------------------------------------------------+----------+----------------------------------------------+--------------------------------+
+| Y2  | The east clock delay held the 16 chroma accept | medium   | The delay is taken off in release 1.4. Run   | sign-off clock check, port     |
+|     | counters 41.3 ps after the mean arrival, 0.35  |          | 51: the worst port register of clk stands    | skew item, run 51              |
+|     | ps inside sign-off's bound of 41.65 ps. Any    |          | 13.3 ps from the mean at SS (10.2 ps at TT,  |                                |
+|     | later clock change can fail sign-off's clock   |          | 8.8 ps at FF), 28 ps inside the bound.       |                                |
+|     | check, as run 39 did.                          |          |                                              |                                |
++-----+------------------------------------------------+----------+----------------------------------------------+--------------------------------+
+| Y3  | README and specification section 10.5 credit   | low      | Fixed: specification section 11.1 and the    | power tables of run 51         |
+|     | the rise of idle power (0.599 to 1.590 mW at   |          | power datasheet split the rise by component  |                                |
+|     | SS) to the west port registers alone; the      |          | (leakage +0.410 mW, 41 %). The Vt recovery   |                                |
+|     | datasheet shows leakage rising from 0.22 to    |          | stage recovers the leakage. Run 50: leakage  |                                |
+|     | 0.629 mW with SLVT from 2.37 % to 11.30 %,     |          | at SS 0.279 mW at idle and 0.245 mW at full  |                                |
+|     | about 40 % of the rise.                        |          | load (0.629 and 0.570 mW in release 1.3),    |                                |
+|     |                                                |          | SLVT 3.13 %.                                 |                                |
++-----+------------------------------------------------+----------+----------------------------------------------+--------------------------------+
+| Y4  | Power datasheet section 1 said that the clock  | low      | Fixed: section 1 states the clock of the     | reading of the datasheet       |
+|     | runs at 1.0 GHz in both bench runs, while the  |          | bench runs, 0.833 ns.                        |                                |
+|     | tables were measured at 833 ps.                |          |                                              |                                |
++-----+------------------------------------------------+----------+----------------------------------------------+--------------------------------+
+| Z1  | The floorplan check holds the starting         | high     | Fixed: specification section 11.5 counts     | floorplan check on the placed  |
+|     | utilization to 51 %, and release 1.3 stood     |          | every change at the check's areas on the     | layout of runs 47 and 51       |
+|     | about 11 um2 under it; leaf gates, counter     |          | synthesis. The station gates and port gates  |                                |
+|     | registers or a skid, and station gates had to  |          | take the place of enable muxes, so synthesis |                                |
+|     | fit.                                           |          | fell from 14,871.6 to 14,642.6 um2 with the  |                                |
+|     |                                                |          | macros, and the spares grew to 104 groups.   |                                |
+|     |                                                |          | The floorplan check of run 50 gives 50.3 %   |                                |
+|     |                                                |          | with 191.2 um2 of spares, under the 51 %     |                                |
+|     |                                                |          | ceiling.                                     |                                |
++-----+------------------------------------------------+----------+----------------------------------------------+--------------------------------+
+| Z2  | Leaf gates on the 256 west registers were      | high     | The trial of run 44 found that sign-off's    | run 44; sign-off timing of the |
+|     | taken to move the mean arrival of the 477 port |          | mean counts all 8,603 registers of clk, so   | west, readies and east output  |
+|     | registers 18 to 30 ps later, and the east      |          | the west registers move it by about 3 % of   | classes and the port skew      |
+|     | readies with it; gates one level up put        |          | their shift; the 16 leaf gates moved it by   | item, run 51                   |
+|     | cin_valid against an early enable.             |          | -4.6 ps through the tree builder's balance.  |                                |
+|     |                                                |          | The gates stand at the leaves (specification |                                |
+|     |                                                |          | section 11.4). Run 51: west port class +76.9 |                                |
+|     |                                                |          | ps at SS, readies +50.2 ps, east outputs     |                                |
+|     |                                                |          | +93.8 ps, port skew 13.3 ps.                 |                                |
++-----+------------------------------------------------+----------+----------------------------------------------+--------------------------------+
+| Z3  | A skid at the chroma port changes the port's   | medium   | Fixed: no skid. The drop and re-read stay,   | port comparison with release   |
+|     | cycles under back-pressure, since release 1.3  |          | and the ready selects between loads prepared | 1.3, 12 runs, and its bubble   |
+|     | drops a beat that meets a full port and reads  |          | from registers. The expected gain was set    | and repeat copies failing      |
+|     | it again; runs random1 to random3 would fail   |          | from run 41's path.                          |                                |
+|     | the port comparison.                           |          |                                              |                                |
++-----+------------------------------------------------+----------+----------------------------------------------+--------------------------------+
+| Z4  | Idle at most 0.76 mW and full load at most     | medium   | Targets of 0.90 and 12.8 mW at SS            | power tables of run 51; runs   |
+|     | 12.4 mW could not be reached with +45 ps in    |          | (specification section 11.2), with 0.76 and  | 44 and 45                      |
+|     | every class.                                   |          | 12.4 mW kept as the estimates the results    |                                |
+|     |                                                |          | are set against. Run 50: 0.840 mW at idle    |                                |
+|     |                                                |          | and 10.370 mW at full load at SS (8.10 %, TT |                                |
+|     |                                                |          | 5.40 %), both targets met, and idle above    |                                |
+|     |                                                |          | the 0.76 mW estimate.                        |                                |
++-----+------------------------------------------------+----------+----------------------------------------------+--------------------------------+
+| F1  | The recovery stage protected only hold paths   | high     | Fixed: the nets in the fan-in of every macro | the stage's FF hold check and  |
+|     | under 15 ps at FF, while SRAM inputs need 20   |          | input under 40 ps keep their cells, and the  | the memory hold check, run 51  |
+|     | ps: an input at +21.0 ps could lose 1.64 ps    |          | stage's hold check fails below 25 ps or on   |                                |
+|     | through a swap.                                |          | any loss at a macro input.                   |                                |
++-----+------------------------------------------------+----------+----------------------------------------------+--------------------------------+
+| F2  | The stage kept only the cells on the worst     | medium   | Fixed: every cell with a pin on a net of the | sign-off timing by class, run  |
+|     | setup path of an endpoint under the bar; a     |          | worst setup path of an endpoint under the    | 51                             |
+|     | side input's slew took the readies from +44.9  |          | bar keeps its master, and sign-off times     |                                |
+|     | to +44.8 ps in run 45.                         |          | every class.                                 |                                |
++-----+------------------------------------------------+----------+----------------------------------------------+--------------------------------+
+| F3  | The idle target had no margin by the plan's    | medium   | The plan was corrected (specification        | power tables of run 51         |
+|     | own figures, and the cost of the new gates and |          | section 11.7), and idle power is read on the |                                |
+|     | the smaller gain of a stage that keeps more    |          | release layout by change. Run 50: 0.840 mW   |                                |
+|     | cells were not counted.                        |          | at idle, 0.06 mW under the target.           |                                |
++-----+------------------------------------------------+----------+----------------------------------------------+--------------------------------+
+| F4  | Without the east clock delay the ready paths   | medium   | Run 47 and run 49 needed no hold buffer on   | sign-off hold at FF in both    |
+|     | were taken to need no hold buffers, which the  |          | any ready path at FF, and the closing stage  | modes, runs 49 and 51          |
+|     | plan's figures did not show.                   |          | found none to take off. Hold at FF in run 51 |                                |
+|     |                                                |          | is +9.2 ps in both modes.                    |                                |
++-----+------------------------------------------------+----------+----------------------------------------------+--------------------------------+
+| F5  | The station gate count was not tied to the     | low      | Fixed: two lanes, eight station gates;       | synthesis of the RTL with and  |
+|     | lane count, and change c gave -210 um2 where   |          | -247.8 um2 is the synthesis figure and -210  | without the gates              |
+|     | the area table gave -247.8 um2.                |          | um2 the activity estimate.                   |                                |
++-----+------------------------------------------------+----------+----------------------------------------------+--------------------------------+
+| F6  | The leaf gates leave the tree above them       | low      | Counted in the measured clock-network power  | power tables of run 51         |
+|     | running in cycles of back-pressure, which the  |          | at full load. Run 50: clock network 2.642 mW |                                |
+|     | full-load estimate left out.                   |          | at full load, against 3.123 mW in release    |                                |
+|     |                                                |          | 1.3.                                         |                                |
++-----+------------------------------------------------+----------+----------------------------------------------+--------------------------------+
+| F7  | Release 1.3 was named by two commits, 74df3be  | low      | Fixed: 82d7d0e is 74df3be with the sign-off  | git diff of the two commits    |
+|     | for the trials and 82d7d0e for the comparison  |          | figures of run 41 added, so their design     |                                |
+|     | and the clean build.                           |          | inputs are equal (specification section      |                                |
+|     |                                                |          | 11.7).                                       |                                |
++-----+------------------------------------------------+----------+----------------------------------------------+--------------------------------+
+| F8  | A swap to RVT weakens a driver and can break a | low      | Judged by sign-off's electrical check on the | sign-off electrical, run 51    |
+|     | slew or capacitance limit that the setup and   |          | release layout. Run 51: the electrical check |                                |
+|     | hold checks of the stage do not see.           |          | passes.                                      |                                |
 +-----+------------------------------------------------+----------+----------------------------------------------+--------------------------------+
 
 
