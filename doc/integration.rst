@@ -571,9 +571,9 @@ apart.
 The 44 base layers of release 1.4, every layer up to and including M1
 with the marker layers that the GDS carries, are recorded as a digest of
 each layer merged, as its mask prints it, in
-``flow/base_layers_release_1_4.tsv`` (7,021,574 merged shapes). A clean
+``flow/base_layers_release_1_4.tsv`` (7,017,298 merged shapes). A clean
 build of the release and every metal-only change of it must reproduce
-the digest. It was written from the layout of run 50, and the digest of
+the digest. It was written from the layout of run 51, and the digest of
 release 1.3 stays in that release's commit.
 
 8.1  Building the releases
