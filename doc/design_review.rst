@@ -483,7 +483,7 @@ section 1.2, and check names those of its section 3.
 |     | gate fix with its reroute and the wire to a    |          | short in the east readies after three        |                                |
 |     | group 25 um away needs about 45 ps.            |          | attempts on the east clock buffer. Met in    |                                |
 |     |                                                |          | release 1.4 at the cause (row Y1): run 51    |                                |
-|     |                                                |          | gives +50.2 ps in the readies, the worst     |                                |
+|     |                                                |          | gives +51.3 ps in the readies, the worst     |                                |
 |     |                                                |          | class.                                       |                                |
 +-----+------------------------------------------------+----------+----------------------------------------------+--------------------------------+
 | X5  | The repair margin rested on one calibration    | medium   | Fixed: run 32 was routed in detail at 833 ps | run 32 (sign-off timing        |
@@ -532,7 +532,7 @@ section 1.2, and check names those of its section 3.
 |     | datasheet shows leakage rising from 0.22 to    |          | stage recovers the leakage. Run 50: leakage  |                                |
 |     | 0.629 mW with SLVT from 2.37 % to 11.30 %,     |          | at SS 0.279 mW at idle and 0.245 mW at full  |                                |
 |     | about 40 % of the rise.                        |          | load (0.629 and 0.570 mW in release 1.3),    |                                |
-|     |                                                |          | SLVT 3.13 %.                                 |                                |
+|     |                                                |          | SLVT 2.70 %.                                 |                                |
 +-----+------------------------------------------------+----------+----------------------------------------------+--------------------------------+
 | Y4  | Power datasheet section 1 said that the clock  | low      | Fixed: section 1 states the clock of the     | reading of the datasheet       |
 |     | runs at 1.0 GHz in both bench runs, while the  |          | bench runs, 0.833 ns.                        |                                |
@@ -544,7 +544,7 @@ section 1.2, and check names those of its section 3.
 |     | registers or a skid, and station gates had to  |          | take the place of enable muxes, so synthesis |                                |
 |     | fit.                                           |          | fell from 14,871.6 to 14,642.6 um2 with the  |                                |
 |     |                                                |          | macros, and the spares grew to 104 groups.   |                                |
-|     |                                                |          | The floorplan check of run 50 gives 50.3 %   |                                |
+|     |                                                |          | The floorplan check of run 51 gives 50.3 %   |                                |
 |     |                                                |          | with 191.2 um2 of spares, under the 51 %     |                                |
 |     |                                                |          | ceiling.                                     |                                |
 +-----+------------------------------------------------+----------+----------------------------------------------+--------------------------------+
@@ -555,7 +555,7 @@ section 1.2, and check names those of its section 3.
 |     | cin_valid against an early enable.             |          | -4.6 ps through the tree builder's balance.  |                                |
 |     |                                                |          | The gates stand at the leaves (specification |                                |
 |     |                                                |          | section 11.4). Run 51: west port class +76.9 |                                |
-|     |                                                |          | ps at SS, readies +50.2 ps, east outputs     |                                |
+|     |                                                |          | ps at SS, readies +51.3 ps, east outputs     |                                |
 |     |                                                |          | +93.8 ps, port skew 13.3 ps.                 |                                |
 +-----+------------------------------------------------+----------+----------------------------------------------+--------------------------------+
 | Z3  | A skid at the chroma port changes the port's   | medium   | Fixed: no skid. The drop and re-read stay,   | port comparison with release   |
@@ -597,7 +597,7 @@ section 1.2, and check names those of its section 3.
 |     | the area table gave -247.8 um2.                |          | um2 the activity estimate.                   |                                |
 +-----+------------------------------------------------+----------+----------------------------------------------+--------------------------------+
 | F6  | The leaf gates leave the tree above them       | low      | Counted in the measured clock-network power  | power tables of run 51         |
-|     | running in cycles of back-pressure, which the  |          | at full load. Run 50: clock network 2.642 mW |                                |
+|     | running in cycles of back-pressure, which the  |          | at full load. Run 51: clock network 2.606 mW |                                |
 |     | full-load estimate left out.                   |          | at full load, against 3.123 mW in release    |                                |
 |     |                                                |          | 1.3.                                         |                                |
 +-----+------------------------------------------------+----------+----------------------------------------------+--------------------------------+

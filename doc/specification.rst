@@ -1673,32 +1673,35 @@ their unit gate is closed, so they saved nothing, and the port data
 registers went back to enable selects. The chroma counters and controls
 keep the late ready select, the east clock delay is off, and the clock
 tree step puts an SLVT buffer at each east ready port, where run 49 had
-33.8 ps in an LVT BUFx4. The measured figures of run 50 (commit
-2ec2873) are set beside the expected ones below. The changes overlap in
+33.8 ps in an LVT BUFx4. The measured figures of run 51 (commit
+2575ad7) are set beside the expected ones below. The changes overlap in
 the components that they save, so the power is given by component.
 
 =====================================  ==================  ==================  ==================
-Figure, SS                             Release 1.3         Expected            Run 50
+Figure, SS                             Release 1.3         Expected            Run 51
                                        (run 41)
 =====================================  ==================  ==================  ==================
-Standard cells with clock, idle        1.590 mW            about 0.92 mW       0.840 mW
+Standard cells with clock, idle        1.590 mW            about 0.92 mW       0.717 mW
   internal                             0.452 mW            about 0.12 mW       0.109 mW
-  clock network                        0.509 mW            about 0.49 mW       0.452 mW
-  leakage                              0.629 mW            about 0.28 mW       0.279 mW
-Standard cells with clock, full load   13.445 mW           about 11.6 mW       10.370 mW
-  internal                             7.394 mW                                5.448 mW
-  switching                            2.358 mW                                2.035 mW
-  leakage                              0.570 mW            about 0.22 mW       0.245 mW
-  clock network                        3.123 mW                                2.642 mW
-Idle over full load                    11.83 %             about 8 %           8.10 % (TT 5.40 %)
-SLVT share                             11.30 %             about 1.5 %         3.13 %
-Cells moved to a higher Vt             none                12,234 (run 45)     5,085
+  clock network                        0.509 mW            about 0.49 mW       0.346 mW
+  leakage                              0.629 mW            about 0.28 mW       0.261 mW
+Standard cells with clock, full load   13.445 mW           about 11.6 mW       10.264 mW
+  internal                             7.394 mW                                5.428 mW
+  switching                            2.358 mW                                1.998 mW
+  leakage                              0.570 mW            about 0.22 mW       0.234 mW
+  clock network                        3.123 mW                                2.606 mW
+Idle over full load                    11.83 %             about 8 %           6.98 % (TT 4.36 %)
+SLVT share                             11.30 %             about 1.5 %         2.70 %
+Cells moved to a higher Vt             none                12,234 (run 45)     3,697
+Setup at SS in func                    +44.9 ps            +45 ps at least     +51.3 ps (readies)
+Hold at FF, both modes                 +6.9 ps             0 at least          +6.8 ps
+Port register skew of clk, SS          41.3 ps             36.65 ps at most    17.5 ps
 =====================================  ==================  ==================  ==================
 
 The Vt recovery moved fewer cells than trial a, because it now keeps
-7,431 cells on the nets of hold paths and 51 on setup paths near their
-bars, and because the new RTL left fewer SLVT cells to move (3,489, 5.91
-%, on the closed layout of run 50). Its rounds from 125 ps down undid up
+9,419 cells on the nets of hold paths near the guard, and because the
+new RTL left fewer SLVT cells to move (2,663, 4.52 %, on the closed
+layout of run 51). Its rounds from 125 ps down undid up
 to 62 % of what they tried. The station gates gave more than their
 estimate at full load, since the gated branches of the clock tree also
 stopped.

@@ -69,6 +69,8 @@ synthesis tool's own layout estimate, not from a timer on a layout.
    47     flow-1.4b           119dc21    sign-off part    -1.0           -0.0014     n/r     0           0      50.1 % starting
    48     rebuild-1.3b        82d7d0e    full sign-off    +44.9          0           +6.9    0           0      60,806 placed cells
    49     flow-1.4c           5a0679a    sign-off part    +41.7          0           +6.9    0           0      closed layout, no Vt stage
+   50     signoff-1.4         2ec2873    full sign-off    +50.2          0           +9.2    0           0      59,007 placed cells
+   51     signoff-1.4b        2575ad7    full sign-off    +51.3          0           +6.8     0           0      58,907 placed cells
    =====  ==================  =========  ===============  =============  ==========  ======  ==========  =====  =========================
 
 2. Notes on each run
