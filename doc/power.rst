@@ -14,10 +14,10 @@ running and no input matters as much as the power at full load. Every
 figure below is measured on the routed netlist with the parasitics
 extracted from the routed layout, and every table is written by the power
 report from one routed database. The tables of this release were measured
-on the routed database of run 41 (commit 74df3be), the sign-off run of
-release 1.3, with clk at 833 ps and the activity of the bench runs at
-0.833 ns, and each gives the hash of its DEF (28e03e447e6f) and the checkout
-that measured it.
+on the routed database of run 51 (commit 2575ad7), the sign-off run of
+release 1.4, with clk at 833 ps and the activity of the bench runs at
+0.833 ns, and each gives the hash of its DEF and the checkout that
+measured it.
 
 
 --------------------------------------------------------------------------
@@ -82,21 +82,24 @@ are given below.
 
 .. include:: generated/power_targets.rst
 
-Release 1.3 runs clk at 1.2 GHz, and its west port registers are clocked
-while ``cin_ready`` is high, which the idle run holds (Sarissa-PDE
-Specification, section 10.5). Its figures are set against those of
-releases 1.2 and 1.2.1 below, at SS unless TT is named.
+Release 1.4 recovers the power that release 1.3 spent at 1.2 GHz
+(Sarissa-PDE Specification, section 11). Of the rise of idle power from
+release 1.2.1 to 1.3 (0.599 to 1.590 mW), 0.410 mW was leakage, with
+SLVT from 2.37 % to 11.30 % of cells, 0.335 mW the internal power of the
+west port registers, which release 1.3 clocked while ``cin_ready`` was
+high, and 0.246 mW the clock network. The figures of each release are
+set side by side below, at SS unless TT is named.
 
-========================================  ==============  ==============  ==============
-Figure                                    1.2 (run 14)    1.2.1 (run 18)  1.3 (run 41)
-========================================  ==============  ==============  ==============
-Sign-off power on the workload            71.21 mW        71.21 mW        78.43 mW
-Standard cells with clock, full load      10.202 mW       10.206 mW       13.445 mW
-Standard cells with clock, idle           0.595 mW        0.599 mW        1.590 mW
-Idle over full load                       5.83%           5.87%           11.83%
-Idle over full load, TT                   3.57%           3.61%           7.80%
-SLVT share of standard cells              2.37%           2.37%           11.30%
-========================================  ==============  ==============  ==============
+========================================  ==============  ==============  ==============  ==============
+Figure                                    1.2 (run 14)    1.2.1 (run 18)  1.3 (run 41)    1.4 (run 51)
+========================================  ==============  ==============  ==============  ==============
+Sign-off power on the workload            71.21 mW        71.21 mW        78.43 mW        75.51 mW
+Standard cells with clock, full load      10.202 mW       10.206 mW       13.445 mW       10.264 mW
+Standard cells with clock, idle           0.595 mW        0.599 mW        1.590 mW        0.717 mW
+Idle over full load                       5.83%           5.87%           11.83%          6.98%
+Idle over full load, TT                   3.57%           3.61%           7.80%           4.36%
+SLVT share of standard cells              2.37%           2.37%           11.30%          2.70%
+========================================  ==============  ==============  ==============  ==============
 
 The change of release 1.2.1 added 0.004 mW at SS, at full load and at
 idle alike.
@@ -109,7 +112,7 @@ the clock network (0.307 to 0.262 mW) and in leakage (0.231 to 0.219
 mW), while full load rose from 10.148 to 10.202 mW.
 
 The spare cells are counted in every figure. No spare is taken in
-release 1.3, and the power by unit lists them, with their ties, as logic
+release 1.4, and the power by unit lists them, with their ties, as logic
 that reaches no unit.
 
 
