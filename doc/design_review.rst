@@ -477,8 +477,8 @@ section 1.2, and check names those of its section 3.
 |     |                                                |          | the 264 port registers clocked while         |                                |
 |     |                                                |          | cin_ready is high.                           |                                |
 +-----+------------------------------------------------+----------+----------------------------------------------+--------------------------------+
-| X4  | Section 10.3 of the plan halved the room kept  | medium   | Bar set in the specification, section 10.3:  | whole sign-off of runs 39, 41  |
-|     | for a metal change to +25 ps, which carries    |          | setup at least +45 ps at SS in func. Open in | and 51                         |
+| X4  | Section 10.3 of the plan halved the room kept  | medium   | Bar set in the specification, section 10.3:  | whole sign-off of runs 39, 41, |
+|     | for a metal change to +25 ps, which carries    |          | setup at least +45 ps at SS in func. Open in | 51 and release run 52          |
 |     | one spare gate (16 to 18.5 ps at SS); a two-   |          | release 1.3: run 41 gave +44.9 ps, 0.1 ps    |                                |
 |     | gate fix with its reroute and the wire to a    |          | short in the east readies after three        |                                |
 |     | group 25 um away needs about 45 ps.            |          | attempts on the east clock buffer. Met in    |                                |

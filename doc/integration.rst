@@ -34,6 +34,17 @@ Verification Plan, section 1.9). The figures below that name release
 1.3 or an earlier run describe release 1.3 and are kept for comparison
 where release 1.4 gives no figure of its own.
 
+Release 1.4 was signed off by run 51 (commit 2575ad7): ``make signoff``
+passed every own check and the sign-off command gave SIGNOFF PASS in
+both modes at the slow, typical and fast corners. Its release run, run
+52 on commit b8fc4c3, rebuilt the same routed layout byte for byte from
+a clean checkout with an empty ``HOME`` and gave SIGNOFF PASS with the
+lock check passed and the record check 23 of 23 against run 51. Setup at
+SS in ``func`` is +51.3 ps, from ``chroma_ready`` into the chroma data
+registers of the output writer, hold at FF is +6.8 ps in both modes, and
+the worst hold into a macro input is 25.9 ps at FF. Its power is given
+in the Sarissa-PDE Power Datasheet.
+
 Release 1.3 is the 1.2 GHz grade of the block (Sarissa-PDE
 Specification, section 10). Its function, outline, macros, pins and LEF
 abstract are those of release 1.2.1, and the abstract is still the file
@@ -101,25 +112,25 @@ signed off by run 18 (commit 37ff818), release 1.2 by run 14 (commit
 --------------------------------------------------------------------------
 
 The views are written by ``make views`` into ``build/views`` from the
-delivered layout in ``build/final``, which the closing stage makes from
-the flow's routed layout (section 8.1). They are listed below with their
-sizes in run 39. The LEF abstract is that of release 1.0 byte for byte
-(sha256 d1128575bc72).
+delivered layout in ``build/final``, which the closing and Vt recovery
+stages make from the flow's routed layout (section 8.1). They are listed
+below with their sizes in run 52. The LEF abstract is that of release
+1.0 byte for byte (sha256 d1128575bc72).
 
 =======================  ==========================================  ========  ==========================================
 View                     File                                        Size      Note
 =======================  ==========================================  ========  ==========================================
-GDS                      ``sarissa.gds``                             88.8 MB   routed layout with the cells merged
+GDS                      ``sarissa.gds``                             85.9 MB   routed layout with the cells merged
 LEF abstract             ``sarissa.lef``                             97.1 kB   pins, supply straps and obstructions
-Netlist, routed          ``sarissa.v``                               7.7 MB    with scan chains, clock tree and buffers
+Netlist, routed          ``sarissa.v``                               7.4 MB    with scan chains, clock tree and buffers
 Liberty model, SS        ``sarissa_SS.lib``                          1.5 MB    timing model of the block at SS
-Liberty model, TT        ``sarissa_TT.lib``                          1.5 MB    timing model of the block at TT
-Liberty model, FF        ``sarissa_FF.lib``                          1.5 MB    timing model of the block at FF
-SPEF, SS, TT and FF      ``sarissa_SS.spef``, ``sarissa_TT.spef``,   77.9 MB   each, one extraction, see below
+Liberty model, TT        ``sarissa_TT.lib``                          1.6 MB    timing model of the block at TT
+Liberty model, FF        ``sarissa_FF.lib``                          1.6 MB    timing model of the block at FF
+SPEF, SS, TT and FF      ``sarissa_SS.spef``, ``sarissa_TT.spef``,   73.8 MB   each, one extraction, see below
                          ``sarissa_FF.spef``
 SDC, ``func``            ``sarissa_func.sdc``                        0.9 MB    functional mode, ``clk`` at 833 ps
 SDC, ``shift``           ``sarissa_shift.sdc``                       0.9 MB    scan shift mode
-Spare-cell list          ``sarissa_spares.tsv``                      99.6 kB   every spare, its group and place (section 8)
+Spare-cell list          ``sarissa_spares.tsv``                      108.1 kB  every spare, its group and place (section 8)
 Scan chain map           ``build/final/scan_chains.tsv``             0.6 MB    written by the flow's scan stitching
 Bus plan                 Sarissa-PDE Bus Plan                                  every bus over 100 um
 Power                    Sarissa-PDE Power Datasheet                           full load and idle, by unit and corner
@@ -579,18 +590,28 @@ release 1.3 stays in that release's commit.
 8.1  Building the releases
 ==========================
 
-Release 1.3 is built from this checkout by ``make signoff``. Synthesis
+Release 1.4 is built from this checkout by ``make signoff``. Synthesis
 at 833 ps feeds the flow, which routes the layout in ``build/flow``. The
 closing stage (``eco/closing.tcl``) then edits that routed layout into
-the delivered one in ``build/final``. It removes the hold buffers that
+the closed one in ``build/closed``, and the Vt recovery stage
+(``eco/vt_recovery.tcl``) edits the closed layout into the delivered one
+in ``build/final``. The closing stage removes the hold buffers that
 the flow's repair left on setup paths under +55 ps at SS where FF hold
 keeps at least 15 ps without them, puts one hold buffer in front of each
 macro input under 25 ps of hold at FF whose setup at SS allows it, and
 routes the changed nets again. In run 39 it removed 3 hold buffers,
 inserted none, and routed the 3 changed nets again with no violation.
 The worst hold into a macro input was then 30.6 ps at FF in both modes
-(``wd_in[63]`` of staging macro 3). The views, the project's own checks
-and the sign-off all read ``build/final``.
+(``wd_in[63]`` of staging macro 3). In runs 51 and 52 it found no setup
+endpoint under +55 ps and no macro input under 25 ps, so the flow's
+layout is the closed one. The Vt recovery stage moves logic cells to a
+higher Vt in rounds of falling slack while setup at SS stays at +55 ps
+or more. It keeps the Vt of every cell in the fan-in of an FF hold
+endpoint within 5 ps of its 15 ps guard or of a macro input under 40 ps
+of hold, and checks hold at FF afterwards (Sarissa-PDE Specification,
+section 11.3). In run 52 it moved 3,697 cells and took SLVT from 4.52 % to
+2.70 % of cells. The views, the project's own checks and the sign-off
+all read ``build/final``.
 
 The earlier releases are built from the commits below, each from a clean
 checkout with an empty build folder by ``make signoff
@@ -638,12 +659,11 @@ estimates, at every corner:
 
 The other limits of this hand-off are listed below.
 
-- Setup slack at SS in func is +44.9 ps in run 41, 0.1 ps under the
-  +45 ps kept for a later metal change (Sarissa-PDE Specification,
-  section 10.3).
-- In run 39, setup slack at SS in func was +51.3 ps (``chroma_ready`` into
-  ``accept_beat[1]`` of the output writer), and hold slack at FF is
-  +6.9 ps (``reg_wdata[6]`` into the register block).
+- Setup slack at SS in func is +51.3 ps in run 51 (``chroma_ready`` into
+  ``chroma_data[28]`` of the output writer), 6.3 ps over the +45 ps kept
+  for a later metal change (Sarissa-PDE Specification, section 10.3).
+- Hold slack at FF is +6.8 ps in run 51 in both modes, into the scan
+  input of a node table register of the walker.
 - The bench runs ``clk`` at 0.834 ns where the sign-off times 0.833 ns,
   so the workload's activity for power is that of 0.834 ns. The activity
   comes from a simulation without cell delays, which leaves glitch power

@@ -1,9 +1,9 @@
 .. ---------------------------------------------------------------------------
-.. release_1_4.rst  Release 1.4, power recovery at 1.2 GHz, runs 43 to 51
+.. release_1_4.rst  Release 1.4, power recovery at 1.2 GHz, runs 43 to 53
 .. ---------------------------------------------------------------------------
 
 ==============================================
-Run record: release 1.4, runs 43 to 51
+Run record: release 1.4, runs 43 to 53
 ==============================================
 
 1. What changed
@@ -184,7 +184,33 @@ at idle, the Vt recovery most of the leakage, and the station gates most
 of the internal and clock power at full load, where their gated
 branches of the clock tree stop too.
 
-6. Release 1.3 rebuilt
+6. Release run
+==============
+
+Run 52 is the release run of release 1.4. Commit b8fc4c3 holds the RTL,
+constraints and layout scripts of commit 2575ad7 (run 51), the
+base-layer digest and ``runs/signoff.csv`` of run 51, the gate bench and
+documents. It was cloned into a checkout beside the lock and built with
+an empty build folder and an empty HOME, in a shell without
+``FLOW_HOME`` or ``PDK_ROOT``, by ``make signoff SIGNOFF_ARGS=--release``.
+It took 90.0 minutes. Every own check passed, the gate bench among them,
+and the sign-off command gave the line below, with the lock check
+passed and the record check 23 of 23 against run 51.
+
+::
+
+   base layers PASS: 44 layers, 7017298 shapes of sarissa, 0 differ, 0 emptied, against flow/base_layers_release_1_4.tsv in 54 s
+   pass workload: GATES PASS 17 west port gates, 4260 clock edges each, all on accepts and reset cycles
+   PASS  lock         3 of 3 items passed, 1 s
+   PASS  record       23 of 23 items passed, 0 s
+   SIGNOFF PASS sarissa: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   deep tree PASS: 7655 cycles a unit, limit 7760
+
+The closed layout and the routed DEF of run 52 equal those of run 51
+byte for byte (sha256 7e305a5d48a9 and cd9e9437ef29), so every figure
+of run 51 stands for the release.
+
+7. Release 1.3 rebuilt
 ======================
 
 Run 43 built commit 82d7d0e from a clean checkout with an empty build
@@ -196,10 +222,9 @@ check passed, the record check 23 of 23 against run 41, the deep-tree
 check at 7,655 cycles a unit, and the routed DEF equal to run 41's
 (sha256 28e03e447e6f), in 61.8 minutes beside other runs.
 
-7. Not checked
+8. Not checked
 ==============
 
-* The release run of release 1.4 was not made in this session.
 * The recovery stage's incremental timing read the worst slack well
   under the bar after rounds 4 to 6 of runs 50 and 51, and a fresh read
   of the parasitics gave the same figures, so those rounds undid swaps
@@ -212,4 +237,5 @@ check at 7,655 cycles a unit, and the routed DEF equal to run 41's
   on release 1.3's layout, so their figures are estimates for release
   1.4.
 * The gate bench of the west port gates was run on commit 05f89e7,
-  whose RTL is that of run 51, and not within run 51.
+  whose RTL is that of run 51, and not within run 51. It ran within the
+  release run, run 52.

@@ -70,7 +70,8 @@ synthesis tool's own layout estimate, not from a timer on a layout.
    48     rebuild-1.3b        82d7d0e    full sign-off    +44.9          0           +6.9    0           0      60,806 placed cells
    49     flow-1.4c           5a0679a    sign-off part    +41.7          0           +6.9    0           0      closed layout, no Vt stage
    50     signoff-1.4         2ec2873    full sign-off    +50.2          0           +9.2    0           0      59,007 placed cells
-   51     signoff-1.4b        2575ad7    full sign-off    +51.3          0           +6.8     0           0      58,907 placed cells
+   51     signoff-1.4b        2575ad7    full sign-off    +51.3          0           +6.8    0           0      58,907 placed cells
+   52     release-1.4         b8fc4c3    full sign-off    +51.3          0           +6.8    0           0      58,907 placed cells
    =====  ==================  =========  ===============  =============  ==========  ======  ==========  =====  =========================
 
 2. Notes on each run
@@ -316,3 +317,14 @@ clean checkout with an empty build folder and an empty HOME, in a shell
 without ``FLOW_HOME`` or ``PDK_ROOT``: SIGNOFF PASS with 29 checks, the
 record check 23 of 23 against run 41, every own check passing, its
 routed DEF run 41's byte for byte, in 51.7 minutes.
+
+Runs 43 to 51 are given in the run record of release 1.4. Run 52 is the
+release run of release 1.4 on commit b8fc4c3, whose RTL, constraints
+and layout scripts are those of commit 2575ad7 and whose
+``runs/signoff.csv`` is that of run 51,
+from a clean checkout beside the lock with an empty build folder and an
+empty HOME, in a shell without ``FLOW_HOME`` or ``PDK_ROOT``: SIGNOFF
+PASS with 29 checks, the lock check passed, the record check 23 of 23
+against run 51, every own check passing, the base-layer digest
+reproduced (7,017,298 shapes, none different), its routed DEF run 51's
+byte for byte (sha256 cd9e9437ef29), in 90.0 minutes.
