@@ -616,12 +616,14 @@ all read ``build/final``.
 The earlier releases are built from the commits below, each from a clean
 checkout with an empty build folder by ``make signoff
 SIGNOFF_ARGS=--release``. The lock check compares the checkout with the
-locked limits and testbench of the present lock. Its results in run 37
-are given below.
+locked limits and testbench of the present lock. Its results in run 37,
+and for release 1.3 in runs 48 and 53, are given below.
 
 =======  =======  ==================================================
 Release  Commit   Lock check under the present lock
 =======  =======  ==================================================
+1.3      82d7d0e  passes (release commit), SIGNOFF PASS, record 23 of
+                  23 against run 41, routed DEF equal to run 41's
 1.2.1    0e26562  passes
 1.2.1    dd036dd  fails on the testbench (release commit)
 1.2      3a9ed41  fails on the testbench (release commit)

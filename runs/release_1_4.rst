@@ -220,7 +220,11 @@ built the same commit in a checkout beside the lock, in a shell without
 ``FLOW_HOME`` or ``PDK_ROOT``: SIGNOFF PASS with 29 checks, the lock
 check passed, the record check 23 of 23 against run 41, the deep-tree
 check at 7,655 cycles a unit, and the routed DEF equal to run 41's
-(sha256 28e03e447e6f), in 61.8 minutes beside other runs.
+(sha256 28e03e447e6f), in 61.8 minutes beside other runs. Run 53 built
+it again in the same way in the session of the release run of 1.4, after
+run 52, with the same results (29 checks, the lock check passed, record
+23 of 23, deep tree 7,655 cycles, DEF 28e03e447e6f), in 62.4 minutes
+beside a CI run.
 
 8. Not checked
 ==============

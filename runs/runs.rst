@@ -72,6 +72,7 @@ synthesis tool's own layout estimate, not from a timer on a layout.
    50     signoff-1.4         2ec2873    full sign-off    +50.2          0           +9.2    0           0      59,007 placed cells
    51     signoff-1.4b        2575ad7    full sign-off    +51.3          0           +6.8    0           0      58,907 placed cells
    52     release-1.4         b8fc4c3    full sign-off    +51.3          0           +6.8    0           0      58,907 placed cells
+   53     rebuild-1.3c        82d7d0e    full sign-off    +44.9          0           +6.9    0           0      60,806 placed cells
    =====  ==================  =========  ===============  =============  ==========  ======  ==========  =====  =========================
 
 2. Notes on each run
@@ -328,3 +329,11 @@ PASS with 29 checks, the lock check passed, the record check 23 of 23
 against run 51, every own check passing, the base-layer digest
 reproduced (7,017,298 shapes, none different), its routed DEF run 51's
 byte for byte (sha256 cd9e9437ef29), in 90.0 minutes.
+
+Run 53 is a clean rebuild of release 1.3 on commit 82d7d0e in the
+session of the release run of 1.4, from a checkout beside the lock with
+an empty build folder and an empty HOME, in a shell without
+``FLOW_HOME`` or ``PDK_ROOT``: SIGNOFF PASS with 29 checks, the lock
+check passed, the record check 23 of 23 against run 41, the deep-tree
+check at 7,655 cycles, its routed DEF run 41's byte for byte (sha256
+28e03e447e6f), in 62.4 minutes beside a CI run.
