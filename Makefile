@@ -43,7 +43,7 @@ TOOL_FILES := tools/tools.mk tools/synth.tcl
 comma := ,
 space := $(subst ,, )
 
-.PHONY: all rtl cases test synth place eq eq-synth early resetx check-placed check-floorplan ci signoff clean
+.PHONY: all rtl cases test synth place eq eq-synth early resetx check-placed check-floorplan crossing-check crossing-check-bad ci signoff clean
 .DELETE_ON_ERROR:
 
 all: synth
@@ -215,6 +215,45 @@ export placed_check
 check-placed: $(PNR_WORK)/placed.def
 	openroad -no_init -no_splash <<< "$$placed_check"
 
+# Crossing bounds. Every register path between clk and reg_clk, in both
+# modes and in capture, must end under the crossing bound of one clk period
+# with no hold check. CI reads the placed layout and make signoff the
+# delivered one. The bad input leaves the reg_clk reset synchronizer out of
+# the crossing patterns of func.
+CROSSING_DIR   := $(BUILD)/ci/crossing
+CROSSING_DEF   := $(if $(filter signoff,$(MAKECMDGOALS)),$(FINAL_DIR)/final.def,$(PNR_WORK)/placed.def)
+CROSSING_BOUND := $(shell awk '$$1 == "create_clock" && $$3 == "clk" { print $$5 }' constraints/func.sdc)
+CROSSING_CHECK  = CROSSING_LEFS="$(PLACED_LEFS)" CROSSING_LIBS="$(SS_LIBS)" CROSSING_DEF=$(CROSSING_DEF) \
+                  CROSSING_BOUND_PS=$(CROSSING_BOUND) openroad -no_init -no_splash -exit scripts/crossing_check.tcl
+
+# $(1) mode name, $(2) constraints
+define crossing_run
+CROSSING_MODE=$(1) CROSSING_SDC=$(2) $(CROSSING_CHECK) > $(CROSSING_DIR)/$(1).log 2>&1; \
+  status=$$?; grep "^unbounded crossing" $(CROSSING_DIR)/$(1).log | head -20 | cut -c1-300; \
+  grep "^crossing check $(1):" $(CROSSING_DIR)/$(1).log \
+    || { tail -5 $(CROSSING_DIR)/$(1).log; echo "no result line for $(1)"; exit 1; }; \
+  test $$status
+endef
+
+crossing-check: $(CROSSING_DEF)
+	test -n "$(CROSSING_BOUND)"
+	mkdir -p $(CROSSING_DIR)
+	sed 's/^set_case_analysis 1 \[get_ports scan_en\]/set_case_analysis 0 [get_ports scan_en]/' \
+	  constraints/shift.sdc > $(CROSSING_DIR)/capture.sdc
+	! cmp -s constraints/shift.sdc $(CROSSING_DIR)/capture.sdc
+	$(call crossing_run,func,constraints/func.sdc) -eq 0
+	$(call crossing_run,shift,constraints/shift.sdc) -eq 0
+	$(call crossing_run,capture,$(CROSSING_DIR)/capture.sdc) -eq 0
+	grep -q "^crossing check func: [1-9][0-9]* register paths" $(CROSSING_DIR)/func.log
+
+crossing-check-bad: $(CROSSING_DEF)
+	mkdir -p $(CROSSING_DIR)
+	sed 's/ u_reg_reset_sync\[\.\/\]\*}/}/' constraints/func.sdc > $(CROSSING_DIR)/bad.sdc
+	! cmp -s constraints/func.sdc $(CROSSING_DIR)/bad.sdc
+	$(call crossing_run,bad,$(CROSSING_DIR)/bad.sdc) -eq 1
+	grep -q "^unbounded crossing, mode bad, setup reg_clk to clk, .*u_reg_reset_sync.second_stage.* to u_config_sync.u_status_reset_sync.first_stage" \
+	  $(CROSSING_DIR)/bad.log
+
 FLOORPLAN_CHECK := $(firstword $(wildcard scripts/check_floorplan.*))
 
 check-floorplan: $(PNR_WORK)/placed.def
@@ -228,7 +267,7 @@ resetx: $(RESETX_DIR)/rtl.pass $(RESETX_DIR)/bad.pass $(RESETX_DIR)/netlist.pass
 # =============================================================================
 # Independent steps run side by side. Each writes its log to build/ci/results,
 # and a step that cannot run counts as failed.
-CI_STEPS := pytest bench extra compare synth eq-synth place eq early floorplan resetx
+CI_STEPS := pytest bench extra compare synth eq-synth place eq early floorplan crossing resetx
 CI_JOBS  ?= 4
 
 ci:
@@ -266,6 +305,7 @@ $(eval $(call ci_step,place,$(STEP_MAKE) place check-placed,synth))
 $(eval $(call ci_step,eq,$(STEP_MAKE) eq,place))
 $(eval $(call ci_step,early,$(STEP_MAKE) early,place))
 $(eval $(call ci_step,floorplan,$(STEP_MAKE) check-floorplan floorplan-ceiling-bad,place))
+$(eval $(call ci_step,crossing,$(STEP_MAKE) crossing-check crossing-check-bad,place))
 $(eval $(call ci_step,resetx,$(STEP_MAKE) resetx,synth))
 
 # =============================================================================
@@ -682,7 +722,7 @@ signoff: $(FINAL_DIR)/final.def $(FINAL_DIR)/final.gds closing-report views view
          output-stage-bench output-stage-bench-bad port-compare port-compare-bad \
          spares-check spares-check-bad spares-reach-bad spares-sweep-bad revision-check revision-check-bad revision-check-restrap \
          memory-hold memory-hold-bad recovery-bad gate-bench gate-bench-bad \
-         base-layers base-layers-bad
+         base-layers base-layers-bad crossing-check crossing-check-bad
 	signoff run signoff/sarissa.toml $(SIGNOFF_ARGS)
 	python3 scripts/deep_tree_check.py '$(DEEP_TREE_LOG)'
 

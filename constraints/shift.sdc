@@ -102,6 +102,8 @@ set_input_delay  {*}$register_clock -min 0    [get_ports reg_rst_n]
 # data under a request/acknowledge handshake through two-flop synchronizers.
 # Each crossing path is bounded by one clk period, so the held data settles
 # before the synchronized request samples it, and hold is not checked across.
+# The synchronized reg_clk reset also crosses, into the status reset
+# synchronizer on the clk side, so its synchronizer joins the reg_clk side.
 proc crossing_registers {clock patterns} {
     set found {}
     foreach cell [all_registers -cells -clock $clock] {
@@ -115,7 +117,7 @@ proc crossing_registers {clock patterns} {
     }
     return $found
 }
-set register_side [crossing_registers reg_clk {u_reg_block[./]* u_config_sync[./]*}]
+set register_side [crossing_registers reg_clk {u_reg_block[./]* u_config_sync[./]* u_reg_reset_sync[./]*}]
 set core_side     [crossing_registers clk {u_config_sync[./]*}]
 
 # Configuration and handshake request, reg_clk to clk
