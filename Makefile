@@ -296,7 +296,7 @@ endef
 STEP_MAKE := $(MAKE) --no-print-directory -j 1
 
 $(eval $(call ci_step,pytest,python3 -m pytest -q tests,))
-$(eval $(call ci_step,bench,{ signoff run signoff/sarissa.toml -j 4 --only lock$(comma)design$(comma)bench$(comma)mutants && python3 scripts/deep_tree_check.py '$$(DEEP_TREE_LOG)'; },))
+$(eval $(call ci_step,bench,{ signoff run signoff/sarissa.toml -j 4 --only lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants && python3 scripts/deep_tree_check.py '$$(DEEP_TREE_LOG)'; },))
 $(eval $(call ci_step,extra,$(STEP_MAKE) extra-bench extra-bench-faults bench-id-bad output-stage-bench output-stage-bench-bad,))
 $(eval $(call ci_step,compare,$(STEP_MAKE) port-compare port-compare-bad,))
 $(eval $(call ci_step,synth,$(STEP_MAKE) synth,))
