@@ -132,7 +132,8 @@ carried to the output unchanged.
 
 The records below are format errors. Records around them are unaffected.
 The table gives what each adds to the error count in STATUS, which stops
-at 255 and which the host clears by a write to STATUS (section 5.4).
+at 255 and which the host clears by a write to STATUS (section 5.4). A
+cost record here is a record of kind 2 or 3.
 
 =============================================  ================================  ============================
 Record                                         Outcome                           Count
@@ -158,12 +159,15 @@ the chroma store held.
 2.4  Acceptance rate
 ====================
 
-At full rate the engine takes one beat a cycle. ``cin_ready`` is low in
-the following cases:
+At full rate the engine takes one beat a cycle. ``cin_ready`` is low only
+in the following cases:
 
 - while records of the accepted beat that share a bank are written in
   turn, in slot order
 - while the staging FIFO drains, four records a cycle
+- while the staging FIFO drains after the beat queue has filled. The
+  queue holds three beats, and its head executes one header, end record
+  or record in error, or one run of cost or of chroma records, a cycle.
 - while the staging FIFO is full
 - while the clk reset is in effect
 
@@ -247,7 +251,7 @@ The registers are listed below with their reset values after
 ========================  ===========  ======  ===============  ===============================================
 Address                   Name         Access  Reset            Fields
 ========================  ===========  ======  ===============  ===============================================
-0x0000                    ID           RO      0x5350_21nn      [31:16] 0x5350, [15:8] version, [7:0] ``LANES``
+0x0000                    ID           RO      0x5350_40nn      [31:16] 0x5350, [15:8] version, [7:0] ``LANES``
 0x0004                    PIC_SIZE     RW      0x0870_0F00      [28:16] height, [12:0] width
 0x0008                    SPLIT_RULES  RW      0x0084_6363      see below
 0x000C                    STATUS       RC      0x0000_0000      [31:24] format errors, [23:0] units completed
@@ -308,6 +312,8 @@ Release                    Version    ID           Base layers
 1.2                        0x20       0x5350_2002  new
 1.2.1                      0x21       0x5350_2102  those of 1.2
 metal-only change of 1.2   0x2m       0x5350_2m02  those of 1.2
+1.3                        0x30       0x5350_3002  new
+1.4                        0x40       0x5350_4002  new
 =========================  =========  ===========  =============
 
 A metal-only change of release 1.2 sets m to its own metal revision.
@@ -320,7 +326,8 @@ it changes. Units completed counts units whose last tree word has been
 offered on ``tree_data``, modulo 2^24. The format error count stops at
 255. Both counts and the copy are cleared by a reset of reg_clk and kept
 through a reset of clk. A write to STATUS clears the format error count
-alone (section 5.4).
+alone (section 5.4). A read whose ``reg_req`` rises 12 reg_clk cycles or
+more after a count changes returns the new count or a later one.
 
 5.2  Register port protocol
 ===========================
@@ -330,16 +337,23 @@ reg_clk:
 
 1. The host raises ``reg_req`` with ``reg_write``, ``reg_addr`` and
    ``reg_wdata`` stable.
-2. The engine raises ``reg_ack``. For a read, ``reg_rdata`` is valid while
-   ``reg_ack`` is high.
+2. The engine raises ``reg_ack``. For a read, ``reg_rdata`` is valid, and
+   holds its value, while ``reg_ack`` is high.
 3. The host lowers ``reg_req``, and may change the other inputs from then.
-4. The engine lowers ``reg_ack``.
+4. The engine lowers ``reg_ack`` within two reg_clk cycles of ``reg_req``
+   falling.
 
 A new request may start only once ``reg_ack`` is low. Every access is
 acknowledged, mapped or not. A write to PIC_SIZE, SPLIT_RULES, CONTROL or
 a rate register is acknowledged only after the clk side has captured the
-new configuration. While clk runs, in reset or not, every access is
-acknowledged within 16 reg_clk cycles of ``reg_req`` rising.
+new configuration. While clk runs, in a clk reset or not, every access is
+acknowledged within 16 reg_clk cycles of ``reg_req`` rising, or of edge 3
+after ``reg_rst_n`` rises for a request raised before that edge.
+
+clk may be stopped between units, once the last chroma beat has been
+accepted. Reads and writes to STATUS are then acknowledged as usual, and a
+write to PIC_SIZE, SPLIT_RULES, CONTROL or a rate register within 16
+reg_clk cycles of clk running again.
 
 5.3  When a configuration write takes effect
 ============================================
@@ -349,7 +363,9 @@ Every write to PIC_SIZE, SPLIT_RULES, CONTROL or a rate register replaces
 that copy in one piece with the current values of all these registers.
 The engine takes the configuration at each unit header that it takes from
 the record stream, and it takes a header only while its copy of ENABLE is
-1. While ENABLE is 0 a header waits at the head of the staging FIFO, as it
+1. An idle engine with the banks free and ENABLE 1 takes a header at the
+second clk edge after the west port accepts it, one edge later for each
+non-empty record ahead of it in its beat. While ENABLE is 0 a header waits at the head of the staging FIFO, as it
 does while the banks are owned, and the records behind it fill the FIFO
 and then wait at the port. A unit whose header has been taken is completed
 with the configuration taken at its header, whatever ENABLE or the other
@@ -533,7 +549,7 @@ must stay low until the reg_clk reset is in effect (edge 3 of
 the reg_clk reset.
 
 The reset pins are asynchronous to their clocks. In mode ``func`` each
-pin must reach the first flop of its synchronizer within 1 ns, with no
+pin must reach the first flop of its synchronizer within 833 ps, with no
 hold requirement, and its effect then follows the edges above. In mode
 ``shift`` the synchronizers are bypassed, so each pin acts directly on
 every register of its domain. The tester then drives it like the other

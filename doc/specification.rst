@@ -378,12 +378,13 @@ lanes and the writer never meet on a bank port.
 
 Records that arrive while the banks or the chroma store are owned wait in
 the staging FIFO, which holds 1,024 records in four single-port macros,
-one for each record slot of the input beat. While the FIFO holds records,
-new beats are written into it. It drains four records a cycle, and the
-port waits while it drains because a single-port macro cannot be written
-and read in the same cycle. An empty FIFO is bypassed. The FIFO does not
-shorten the period. It lets the source run ahead by up to 256 beats while
-a unit is decided or its chroma is held back.
+one for each record slot of the input beat. Beats also pass through the
+FIFO while the three-place beat queue ahead of it is full. While the FIFO
+holds records, new beats are written into it. It drains four records a
+cycle, and the port waits while it drains because a single-port macro
+cannot be written and read in the same cycle. An empty FIFO is bypassed.
+The FIFO does not shorten the period. It lets the source run ahead by at
+least 256 beats while a unit is decided or its chroma is held back.
 
 
 --------------------------------------------------------------------------
@@ -399,7 +400,9 @@ which is 120 x 68 x 30 / 2 = 122,400 units a second, the same as one
 cycles a unit. The requirement is 8,000 cycles a unit at four lanes and
 8,000 x 4 / ``LANES`` in general, held as a goal on the product of the
 measured period and the lane count (32,000 at most). The testbench reads
-the lane count from the ID register.
+the lane count from the ID register. The product bound is held on the
+workload's period. Every tree, at every lane count, takes at most the
+7,760 cycles of section 4.2.
 
 4.2  Period
 ===========
@@ -588,11 +591,12 @@ synchronizer wrapper, so that synthesis cannot add a term that would leave
 the pin a path to every register in mode ``func``.
 
 The constraints follow the two paths. In mode ``func`` the bypass is off,
-and ``rst_n`` and ``reg_rst_n`` are bounded by a maximum delay of 1 ns
+and ``rst_n`` and ``reg_rst_n`` are bounded by a maximum delay of 833 ps
 only into the first stages of their synchronizers, with no hold check. In
-mode ``shift`` the reset pins reach every register through the bypass,
-and that path is bounded by 1 ns from the pins to every register. The
-layout repairs both bounds in one pass after the clock tree.
+mode ``shift`` the pins reach every register through the bypass and are
+timed like the other south-edge inputs, within 5 ns of the 10 ns cycle,
+with hold checked. The layout repairs both in one pass after the clock
+tree.
 
 6.3  Reset of clk alone
 =======================
