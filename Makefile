@@ -40,6 +40,11 @@ RECOVERY_WORK := $(BUILD)/recovery
 FLOW_FILES := $(filter-out flow/views.tcl flow/picture.tcl,$(sort $(wildcard flow/*.tcl))) flow/config.mk tools/pnr.mk
 TOOL_FILES := tools/tools.mk tools/synth.tcl
 
+# Synthesis and the flow build the delivered layout from the functional
+# constraints of release 1.4, so that it is rebuilt exactly. Sign-off, the
+# views and the own timing checks read constraints/func.sdc and shift.sdc.
+LAYOUT_SDC := constraints/func_release_1_4.sdc
+
 comma := ,
 space := $(subst ,, )
 
@@ -69,15 +74,15 @@ $(eval $(call content_stamp,node_table,model/node_table.py))
 $(eval $(call content_stamp,cases,$(sort $(wildcard model/*.py))))
 $(eval $(call content_stamp,rtl_files,$(RTL_FILES)))
 $(eval $(call content_stamp,tools,$(TOOL_FILES)))
-$(eval $(call content_stamp,synth,$(RTL_FILES) constraints/func.sdc $(TOOL_FILES)))
-$(eval $(call content_stamp,place,$(FLOW_FILES) constraints/func.sdc constraints/shift.sdc))
+$(eval $(call content_stamp,synth,$(RTL_FILES) $(LAYOUT_SDC) $(TOOL_FILES)))
+$(eval $(call content_stamp,place,$(FLOW_FILES) $(LAYOUT_SDC)))
 $(eval $(call content_stamp,resetx,$(RTL_FILES) $(SIM_MODELS) scripts/reset_x_check.sv scripts/reset_x_check.py $(TOOL_FILES)))
 $(eval $(call content_stamp,early,$(wildcard signoff/*.toml) design.json constraints/func.sdc constraints/shift.sdc))
 
 # The flow reruns on a change of content in its settings, not of their dates
 PNR_WORK    ?= $(BUILD)/flow
 PNR_NETLIST ?= $(SYNTH_DIR)/sarissa.v
-PNR_SDC     ?= constraints/func.sdc
+PNR_SDC     ?= $(LAYOUT_SDC)
 override PNR_SETTINGS = $(STAMPS)/place.sha
 
 include tools/tools.mk
@@ -641,11 +646,11 @@ export CLOSING_HOLD_CELL := BUFx2_ASAP7_75t_R
 
 CLOSING_PATHS         = $(REPORT_EXE) -no_init -no_splash -exit eco/closing_paths.tcl
 
-$(eval $(call content_stamp,closing,eco/closing_paths.tcl eco/closing_pick.py eco/closing.tcl tools/closing.mk constraints/func.sdc))
+$(eval $(call content_stamp,closing,eco/closing_paths.tcl eco/closing_pick.py eco/closing.tcl tools/closing.mk $(LAYOUT_SDC)))
 
 # $(1) corner, $(2) DEF, $(3) folder
 define closing_paths
-CLOSING_CORNER=$(1) CLOSING_DEF=$(2) CLOSING_OUT=$(3) CLOSING_SDC=constraints/func.sdc \
+CLOSING_CORNER=$(1) CLOSING_DEF=$(2) CLOSING_OUT=$(3) CLOSING_SDC=$(PNR_SDC) \
 CLOSING_SETUP_BAR=$(CLOSING_SETUP_TARGET) CLOSING_BUFFERS=$(3)/buffers.txt CLOSING_MACRO_HOLD_BAR=$(CLOSING_MACRO_HOLD_BAR) \
   $(CLOSING_PATHS) > $(3)/paths_$(1).log 2>&1 || { tail -10 $(3)/paths_$(1).log; exit 1; }
 grep "^closing:" $(3)/paths_$(1).log
@@ -709,7 +714,7 @@ export RECOVERY_FIXED_NAMES   := spare_* clkbuf* clkload* cts_* *clock* input[0-
 # The rounds and their order of names give the same swaps at a fixed count
 RECOVERY_THREADS := 4
 
-$(eval $(call content_stamp,recovery,eco/vt_recovery.tcl eco/vt_hold.tcl eco/vt_apply.tcl eco/vt_rules.tcl tools/recovery.mk constraints/func.sdc))
+$(eval $(call content_stamp,recovery,eco/vt_recovery.tcl eco/vt_hold.tcl eco/vt_apply.tcl eco/vt_rules.tcl tools/recovery.mk $(LAYOUT_SDC)))
 
 # =============================================================================
 # Sign-off

@@ -12,7 +12,7 @@ PROJECT_ROOT := $(abspath $(FLOW_DIR)/..)
 export DESIGN_NAME     = sarissa
 export DESIGN_NICKNAME = sarissa
 export PLATFORM        = asap7
-export SDC_FILE       ?= $(PROJECT_ROOT)/constraints/func.sdc
+export SDC_FILE       ?= $(PROJECT_ROOT)/constraints/func_release_1_4.sdc
 
 # The netlist comes from synthesis outside the flow, so VERILOG_FILES only
 # names the top for the flow's own checks.
