@@ -8,7 +8,7 @@
 
 PNR_EXE       ?= $(shell command -v laypnr)
 PNR_NETLIST   ?= build/synth/sarissa.v
-PNR_SDC       ?= constraints/func.sdc
+PNR_SDC       ?= $(LAYOUT_SDC)
 PNR_WORK      ?= build/flow
 FINAL_DIR     ?= build/final
 PNR_THREADS   ?= 8

@@ -26,7 +26,7 @@ SYNTH_DIR := $(BUILD)/synth
 define synthesize
 rm -rf $(1)/stages $(1)/sarissa.v
 mkdir -p $(1)
-gatesyn tools/synth.tcl $(1) $(or $(3),constraints/func.sdc) $(2) \
+gatesyn tools/synth.tcl $(1) $(or $(3),$(LAYOUT_SDC)) $(2) \
   > $(1)/synth.log 2>&1 || { tail -30 $(1)/synth.log; exit 1; }
 grep -E "FLOW-04[0-2]|PROOF-001" $(1)/synth.log || true
 endef
