@@ -246,16 +246,16 @@ crossing-check: $(CROSSING_DEF)
 	sed 's/^set_case_analysis 1 \[get_ports scan_en\]/set_case_analysis 0 [get_ports scan_en]/' \
 	  constraints/shift.sdc > $(CROSSING_DIR)/capture.sdc
 	! cmp -s constraints/shift.sdc $(CROSSING_DIR)/capture.sdc
-	$(call crossing_run,func,constraints/func.sdc) -eq 0
-	$(call crossing_run,shift,constraints/shift.sdc) -eq 0
-	$(call crossing_run,capture,$(CROSSING_DIR)/capture.sdc) -eq 0
+	@$(call crossing_run,func,constraints/func.sdc) -eq 0
+	@$(call crossing_run,shift,constraints/shift.sdc) -eq 0
+	@$(call crossing_run,capture,$(CROSSING_DIR)/capture.sdc) -eq 0
 	grep -q "^crossing check func: [1-9][0-9]* register paths" $(CROSSING_DIR)/func.log
 
 crossing-check-bad: $(CROSSING_DEF)
 	mkdir -p $(CROSSING_DIR)
 	sed 's/ u_reg_reset_sync\[\.\/\]\*}/}/' constraints/func.sdc > $(CROSSING_DIR)/bad.sdc
 	! cmp -s constraints/func.sdc $(CROSSING_DIR)/bad.sdc
-	$(call crossing_run,bad,$(CROSSING_DIR)/bad.sdc) -eq 1
+	@$(call crossing_run,bad,$(CROSSING_DIR)/bad.sdc) -eq 1
 	grep -q "^unbounded crossing, mode bad, setup reg_clk to clk, .*u_reg_reset_sync.second_stage.* to u_config_sync.u_status_reset_sync.first_stage" \
 	  $(CROSSING_DIR)/bad.log
 

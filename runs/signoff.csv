@@ -10,7 +10,7 @@ sarissa,core_area_um2,30049.4
 sarissa,ctu_lane_cycles,12708
 sarissa,die_area_um2,31661.3
 sarissa,die_aspect,2
-sarissa,excepted_endpoints,3032
+sarissa,excepted_endpoints,3034
 sarissa,exceptions,18
 sarissa,hold_slack_ns,0.006823
 sarissa,max_delays_ns,5.833
