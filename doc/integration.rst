@@ -45,6 +45,19 @@ registers of the output writer, hold at FF is +6.8 ps in both modes, and
 the worst hold into a macro input is 25.9 ps at FF. Its power is given
 in the Sarissa-PDE Power Datasheet.
 
+The constraints of both modes were then mended so that the synchronized
+reg_clk reset, which crosses into the status reset synchronizer on clk,
+is bounded like every other crossing path (section 4.1). The layout and
+masks stay those of release 1.4. Run 54 (commit c1a7d03) rebuilt them
+byte for byte and passed every own check, run 55 gave SIGNOFF PASS with
+the same timing, power and layout figures, and the release run, run 56
+on commit 8be9934, gave SIGNOFF PASS with 29 checks from a clean
+checkout, with the lock check passed, the record check 23 of 23 against
+run 55 and the delivered DEF cd9e9437ef29. The written SDC of both
+modes is new and the Liberty models are written again from the mended
+constraints, so the chip takes every view from a build of this
+checkout.
+
 Release 1.3 is the 1.2 GHz grade of the block (Sarissa-PDE
 Specification, section 10). Its function, outline, macros, pins and LEF
 abstract are those of release 1.2.1, and the abstract is still the file
@@ -293,8 +306,14 @@ those of release 1.2.1 (run 18).
 ===========
 
 The two clocks are asynchronous to each other, and the block crosses
-between them only through its own synchronizers. The clocks are listed
-below.
+between them only through its own synchronizers. Every register path
+between them (the configuration and status data, the handshakes, the
+clear toggle and the synchronized reg_clk reset into the status reset
+synchronizer) is bounded in the block's SDC by a maximum delay of one
+clk period, 833 ps, without clock latency, and has no hold check. The
+written SDC carries these bounds. Asynchronous clock groups in the chip's
+SDC would remove them, so the chip keeps the bounds in their place. The
+clocks are listed below.
 
 ===========  ===========  ============  =========================================
 Clock        ``func``     ``shift``     Uncertainty, setup and hold
@@ -591,7 +610,12 @@ release 1.3 stays in that release's commit.
 ==========================
 
 Release 1.4 is built from this checkout by ``make signoff``. Synthesis
-at 833 ps feeds the flow, which routes the layout in ``build/flow``. The
+at 833 ps feeds the flow, which routes the layout in ``build/flow``.
+Synthesis, the flow and its two stages below read the functional
+constraints that built release 1.4 (``constraints/func_release_1_4.sdc``),
+so the delivered layout is rebuilt byte for byte, and the views, the
+own timing checks and the sign-off read the mended ``func.sdc`` and
+``shift.sdc`` (section 4.1). The
 closing stage (``eco/closing.tcl``) then edits that routed layout into
 the closed one in ``build/closed``, and the Vt recovery stage
 (``eco/vt_recovery.tcl``) edits the closed layout into the delivered one
@@ -616,12 +640,20 @@ all read ``build/final``.
 The earlier releases are built from the commits below, each from a clean
 checkout with an empty build folder by ``make signoff
 SIGNOFF_ARGS=--release``. The lock check compares the checkout with the
-locked limits and testbench of the present lock. Its results in run 37,
-and for release 1.3 in runs 48 and 53, are given below.
+locked limits and testbench of the lock. The lock now also holds the
+limits of the four-lane derivative, whose copy came in with commit
+64b34f0, so the check fails on every earlier commit on the missing
+``signoff/sarissa4.limits.toml`` (82d7d0e and b8fc4c3 were read in the
+session of run 56). The results below are those of run 37, of runs 48
+and 53 for release 1.3 and of run 52 for release 1.4, under the lock of
+their time.
 
 =======  =======  ==================================================
-Release  Commit   Lock check under the present lock
+Release  Commit   Lock check under the lock of its last build
 =======  =======  ==================================================
+1.4      b8fc4c3  passes (release commit, constraints before the
+                  crossing bound), SIGNOFF PASS, record 23 of 23
+                  against run 51, routed DEF cd9e9437ef29
 1.3      82d7d0e  passes (release commit), SIGNOFF PASS, record 23 of
                   23 against run 41, routed DEF equal to run 41's
 1.2.1    0e26562  passes

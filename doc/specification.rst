@@ -647,7 +647,10 @@ in the cycle a header is taken. The held data is stable for the whole
 handshake and its path is bounded by a maximum delay of one clk period.
 The status crosses the other way in the same manner. The clk side holds
 a 32-bit snapshot and sends it whenever it changes and no transfer is in
-flight.
+flight. The synchronized reg_clk reset also crosses, into the status
+reset synchronizer (``u_status_reset_sync``) on the clk side, and its
+path is bounded in the same way. No other register path joins the two
+clocks, and none has a hold check.
 
 The received copy has no reset, so that it survives a clk reset, and after
 power-on it is unknown until the first transfer of defaults. Its ENABLE

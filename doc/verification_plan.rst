@@ -972,6 +972,17 @@ has been seen to fail on the bad input given in the table.
 |                         | macro, 8 ps uncertainty and derates           |                                    |
 |                         | included, at least 20 ps.                     |                                    |
 +-------------------------+-----------------------------------------------+------------------------------------+
+| Crossing bounds         | The layout timed at SS in modes func and      | The functional constraints with    |
+|                         | shift and in capture mode (OpenROAD): every   | the reg_clk reset synchronizer     |
+|                         | path that a register of one clock launches    | left out of the crossing patterns, |
+|                         | and the other captures lies under a maximum   | which fails on its one path into   |
+|                         | delay of at most one clk period, and none has | the status reset synchronizer.     |
+|                         | a hold check. Paths to output ports are left  |                                    |
+|                         | out, since in shift the scan outputs are      |                                    |
+|                         | timed against both clocks. CI runs it on the  |                                    |
+|                         | placed layout and ``make signoff`` on the     |                                    |
+|                         | delivered one.                                |                                    |
++-------------------------+-----------------------------------------------+------------------------------------+
 | Power and layout tables | The power, bus plan, outline, pin and bump    | An instance power report cut       |
 |                         | tables of the documents are written from the  | short, and power sources with VDD  |
 |                         | routed database, the sign-off reports and the | and VSS swapped.                   |

@@ -73,6 +73,9 @@ synthesis tool's own layout estimate, not from a timer on a layout.
    51     signoff-1.4b        2575ad7    full sign-off    +51.3          0           +6.8    0           0      58,907 placed cells
    52     release-1.4         b8fc4c3    full sign-off    +51.3          0           +6.8    0           0      58,907 placed cells
    53     rebuild-1.3c        82d7d0e    full sign-off    +44.9          0           +6.9    0           0      60,806 placed cells
+   54     crossing-1.4        c1a7d03    full sign-off    +51.3          0           +6.8    0           0      58,907, record 22 of 23
+   55     crossing-record     8be9934    sign-off record  +51.3          0           +6.8    0           0      58,907 placed cells
+   56     release-1.4-xb      8be9934    full sign-off    +51.3          0           +6.8    0           0      58,907 placed cells
    =====  ==================  =========  ===============  =============  ==========  ======  ==========  =====  =========================
 
 2. Notes on each run
@@ -337,3 +340,18 @@ an empty build folder and an empty HOME, in a shell without
 check passed, the record check 23 of 23 against run 41, the deep-tree
 check at 7,655 cycles, its routed DEF run 41's byte for byte (sha256
 28e03e447e6f), in 62.4 minutes beside a CI run.
+
+Runs 54 to 56 are given in the run record of the crossing bound. Run 54
+is ``make signoff`` on commit c1a7d03, whose synthesis and flow read the
+functional constraints of release 1.4 and whose sign-off reads the
+mended ones: the layout of run 51 rebuilt byte for byte, every own check
+passing, the crossing check among them, and SIGNOFF FAIL on the record
+check alone (3,034 excepted endpoints against 3,032), in 28.0 minutes.
+Run 55 is the sign-off command with ``--record`` on the same build:
+SIGNOFF PASS with 28 checks, in 11.3 minutes. Run 56 is the release
+run on commit 8be9934, from a clean checkout beside the lock with an
+empty build folder and an empty HOME, in a shell without ``FLOW_HOME``
+or ``PDK_ROOT``: SIGNOFF PASS with 29 checks, the lock check passed, the
+record check 23 of 23 against run 55, every own check passing, the
+base-layer digest reproduced, its closed and delivered DEF those of run
+51 (sha256 7e305a5d48a9 and cd9e9437ef29), in 52.3 minutes.
