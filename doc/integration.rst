@@ -45,18 +45,18 @@ registers of the output writer, hold at FF is +6.8 ps in both modes, and
 the worst hold into a macro input is 25.9 ps at FF. Its power is given
 in the Sarissa-PDE Power Datasheet.
 
-The constraints of both modes were then mended so that the synchronized
-reg_clk reset, which crosses into the status reset synchronizer on clk,
-is bounded like every other crossing path (section 4.1). The layout and
-masks stay those of release 1.4. Run 54 (commit c1a7d03) rebuilt them
-byte for byte and passed every own check, run 55 gave SIGNOFF PASS with
-the same timing, power and layout figures, and the release run, run 56
+The constraints of both modes bound the synchronized reg_clk reset,
+which crosses into the status reset synchronizer on clk, like every
+other crossing path (section 4.1). The layout and masks are those of
+release 1.4, signed off under these constraints. Run 54 (commit c1a7d03)
+rebuilt them byte for byte and passed every own check, run 55 gave
+SIGNOFF PASS with the same timing, power and layout figures, and the
+release run, run 56
 on commit 8be9934, gave SIGNOFF PASS with 29 checks from a clean
 checkout, with the lock check passed, the record check 23 of 23 against
 run 55 and the delivered DEF cd9e9437ef29. The written SDC of both
-modes is new and the Liberty models are written again from the mended
-constraints, so the chip takes every view from a build of this
-checkout.
+modes and the Liberty models are written from these constraints, so the
+chip takes every view from a build of this checkout.
 
 Release 1.3 is the 1.2 GHz grade of the block (Sarissa-PDE
 Specification, section 10). Its function, outline, macros, pins and LEF
@@ -614,7 +614,7 @@ at 833 ps feeds the flow, which routes the layout in ``build/flow``.
 Synthesis, the flow and its two stages below read the functional
 constraints that built release 1.4 (``constraints/func_release_1_4.sdc``),
 so the delivered layout is rebuilt byte for byte, and the views, the
-own timing checks and the sign-off read the mended ``func.sdc`` and
+own timing checks and the sign-off read ``func.sdc`` and
 ``shift.sdc`` (section 4.1). The
 closing stage (``eco/closing.tcl``) then edits that routed layout into
 the closed one in ``build/closed``, and the Vt recovery stage
